@@ -116,16 +116,22 @@ is a write or read to node 5 with ``done`` clear, which is answered in place:
 
 - write: the mirror takes ``data`` (writable registers only), the write is
   queued to the core, and ``done`` is set. If the ring write FIFO is full, or
-  the core domain is in reset, nothing is written and ``done`` stays clear.
-- read: ``data`` is replaced by the mirror's value and ``done`` is set, unless
-  the core domain is in reset, in which case the word leaves unchanged.
+  the node is not answering (below), nothing is written and ``done`` stays
+  clear.
+- read: ``data`` is replaced by the mirror's value and ``done`` is set. If the
+  node is not answering, the word leaves unchanged.
 
-Writes take effect in the core in ring order, 8 to 40 core cycles after the
-ring cycle, so a write at ring cycle T and a write at T+1 both land, in that
-order. A read returns the value last written through the ring, or else the
-core's value as of at most about 20 ring cycles earlier. Writes to read-only
-or unused addresses are answered and change nothing. Reads of unused addresses
-return 0.
+The node does not answer while the core domain is in reset, and after either
+``rst_core_n`` or ``rst_ring_n`` it does not answer until one full snapshot of
+the core's registers has reached the mirror, which takes at most 30 ring
+cycles. A read therefore never returns a value that the core did not hold.
+
+Writes take effect in the core in ring order, 33 to 50 ns after the ring edge
+that takes them, so a write at ring cycle T and a write at T+1 both land, in
+that order. A read returns the value last written through the ring, or else
+the core's value as of at most 32 ring cycles earlier (counters change in the
+meantime). Writes to read-only or unused addresses are answered and change
+nothing. Reads of unused addresses return 0.
 
 Registers
 ---------
@@ -169,13 +175,13 @@ Widths are in bits. Unused high bits read 0.
      - ``annulus``
      - rw
      - 16
-     - 512
+     - 1024
      - gate half-width, scale 2^16 of the algebraic distance
    * - 0x05
      - ``residual_max``
      - rw
      - 16
-     - 2048
+     - 8192
      - rejection bound ``r``, scale 2^20
    * - 0x06
      - ``init_d``
@@ -272,8 +278,10 @@ Requests that meet
      - returns the written value (from the mirror)
    * - event FIFO full
      - ``evt_ready`` is low; nothing is lost
-   * - event FIFO holding words at ``rst_core_n`` or ``rst_evt_n``
+   * - event FIFO holding words at ``rst_core_n``
      - the words are discarded; ``evt_ready`` is low until both sides are out of reset and re-initialized
+   * - event FIFO holding words at ``rst_evt_n`` alone
+     - words not yet read by the core are discarded, and up to two words already in the core's read stage are still delivered; ``evt_ready`` is low until both sides are re-initialized
    * - candidate queue full
      - the new candidate is dropped and counted in ``drop_count`` and in the next header
    * - result FIFO without room for six words
@@ -285,4 +293,8 @@ Requests that meet
    * - ring request during a core reset
      - forwarded with ``done`` clear and no effect
    * - ring writes queued but not applied at a core reset
-     - discarded; the configuration returns to its defaults, and the snapshot brings the defaults back to the mirror
+     - discarded, including writes answered in the first three ring cycles after ``rst_core_n`` falls; the configuration returns to its defaults, and the snapshot brings the defaults back to the mirror
+   * - ring writes queued but not applied at a ring reset
+     - discarded; the core keeps its configuration, and the snapshot refills the mirror
+   * - readout timestamps restarted after ``rst_evt_n`` alone
+     - ``offset`` is taken again only after a core reset, so the readout must keep its timestamp running across its own reset

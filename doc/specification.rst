@@ -51,6 +51,51 @@ Events flow west to east through five units.
 Every rule below is bit-exact. The reference model (model/lyrebird_model.py)
 implements the same rules, and the testbench compares every result word with it.
 
+Reference model
+~~~~~~~~~~~~~~~
+
+The model is written from this document alone. It takes the register writes and
+the event words in order and gives the result words and the counters. It works
+per transaction and has no notion of a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - model
+   * - timestamp extension
+     - ``TimeBase``, with ``now`` held as an unbounded integer whose low 16 bits are the core time
+   * - filter rule
+     - ``TimeSurface``, the ideal rule on unbounded time: a cell that was never written, or whose age is negative or at least 2^15, is old
+   * - contour gate
+     - ``regressor``, ``snapshot`` and ``in_annulus``
+   * - RLS update and reciprocal
+     - ``RlsState.update`` and ``reciprocal``, in exact Python integers with ``>>`` as the floor shift and ``sat32`` on every named quantity
+   * - result words and counters
+     - ``LyrebirdModel``, ``result_words`` and ``Counters``
+
+The ideal filter rule matches the RTL only while the scrub revisits every word
+in less than 3 * 2^14 us of core time, waits for free slots included (see
+Aging scrub).
+
+A candidate is updated as soon as it is queued. In the RTL it waits in the
+queue, and up to about 18 candidates can be between the gate and the end of
+their update. The test cases are generated with the model in the loop and obey
+two rules, so that their expected words do not depend on cycle timing:
+
+- An event that passes the filter is left out if its gate decision differs
+  between the snapshots after n-18 and n accepted updates, where n counts the
+  accepted updates among all earlier candidates.
+- A conservative queue estimate, with one event every two core cycles and 24
+  cycles per candidate, never exceeds 12, so no candidate is dropped.
+
+The model leaves out cycle timing (frame lengths, the event interval and every
+latency), the event FIFO and its backpressure, ``res_ready``, the decision to
+drop a candidate at a full queue (a drop can be entered, and it is counted in
+the next header), the clear sweep, the scrub's slots and dropped writes, the
+ring node and the resets. A floating-point RLS (``FloatRls``) on the same
+candidates serves as the yardstick for the fixed-point formats.
+
 Event ingress
 -------------
 
@@ -58,7 +103,7 @@ An event word is ``column[31:24]``, ``row[23:16]``, ``polarity[15]`` (1 = ON)
 and ``timestamp[14:0]`` in microseconds. It is written into the FIFO on a
 ``clk_evt`` edge with ``evt_valid`` and ``evt_ready`` both high. The FIFO holds
 16 words in flip-flops, with 5-bit Gray-coded pointers that cross through
-two-stage synchronizers.
+three flip-flop stages (see Resets and modes).
 
 On the core side the ingress bins the event to ``x = column[7:1]`` and
 ``y = row[7:1]`` and extends the timestamp to the 16-bit core time ``t`` as
@@ -69,7 +114,10 @@ follows. The core keeps a 16-bit microsecond time ``now`` and a 15-bit
   ``cycles_per_us`` core cycles (register, default 120).
 - At the first event after a core reset, ``offset = (now - timestamp) mod 2^15``.
 - For every event, ``d = (timestamp + offset - now) mod 2^15`` is read as a
-  signed 15-bit number, ``t = (now + d) mod 2^16``, and ``now`` is set to ``t``.
+  signed 15-bit number, ``t = (now + d) mod 2^16``, and ``now`` is set to ``t``
+  when ``d`` is zero or positive. An event behind ``now`` leaves it alone,
+  because stepping back would leave stored cells ahead of ``now``, and the
+  scrub would take them for old.
 
 So the first event after a reset is at ``t = now``, and every cleared cell
 (value 0) is then exactly 2^15 us old, which counts as old. A quiet period of
@@ -77,7 +125,18 @@ any length is bridged correctly, because ``now`` keeps counting. Two events must
 lie less than 2^14 us apart in readout time, or closer to ``now`` than 2^14 us,
 which always holds when ``cycles_per_us`` matches the core clock.
 
+The extension is made in the cycle in which the event enters the ingress output
+register. In that cycle ``now`` takes ``t``, plus one if a microsecond ends in
+the same cycle. A new ``cycles_per_us`` takes effect at the next step of
+``now``. No event enters the output register before the clear sweep has ended.
+
 The ingress hands at most one event every two core cycles to the time surface.
+The limit is the time surface's ``ev_ready``. The ingress has the next event in
+its output register on the cycle after a transfer, so while the FIFO holds
+words the rate is exactly one event per two cycles. After the first event that
+follows a core reset, the read stage stays empty for one cycle while the offset
+is set. The rate does not drop, because the time surface takes the next event
+two cycles later at the earliest.
 
 Time surface
 ------------
@@ -116,36 +175,52 @@ Schedule
 ~~~~~~~~
 
 Core cycles alternate between read slots and write slots. An accepted event uses
-one read slot (up to six banks) and, two slots later, one write slot (one bank,
-16 bits under ``A_BM``). With R the clock edge at which the banks sample the
-read:
+one read slot (up to six banks) and, three edges later, one write slot (one
+bank, 16 bits under ``A_BM``). ``ev_ready`` is high only in cycles that end on
+an edge of the read-slot parity. With R the clock edge at which the banks sample
+the read:
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - action
+   * - R-2
+     - event transferred and registered at the time surface input
    * - R-1
-     - read addresses, bank enables and the event's write address, data and mask are registered at the bank ports
+     - read addresses and bank enables registered at the bank ports of the event's slice
    * - R
      - banks sample the read
    * - R+1
      - read data captured in the read-capture flops at the macro pins
    * - R+2
-     - cells carried to the filter of the event's polarity slice
+     - write address, data, lane mask and write enable registered at the own bank's port, cells of the eight neighbours registered at the filter
    * - R+3
-     - filter decided, write enable at the bank; the bank samples the write at R+3
-   * - R+4
-     - pass decision registered at the slice output
+     - the own bank samples the write, pass decision registered at the slice output
+
+An event transferred in cycle n (``ev_valid`` and ``ev_ready`` high) gives its
+``pass_valid`` pulse in cycle n+6. Both slices have this latency, so passed
+events leave in arrival order.
 
 The macro's clock-to-output is 6.4 ns at the slow corner, so the read data
 cycle holds nothing but the capture flops.
 
+The refractory test of the event's own cell is made at the port of the own
+bank, from that bank's capture flops, in the cycle before R+2. The write enable
+register is therefore fed by logic next to the macro, and it is the only port
+register that depends on read data. Address, data and mask come from the
+slice's event pipeline. The pass decision combines the write enable of the own
+bank with the window test of the eight neighbours.
+
 The next event of the same polarity reads its banks at R+2, before the write at
 R+3 lands. A one-entry bypass per polarity holds the last decided write (cell
-address, timestamp, write flag) and substitutes it into that event's cells at
-its filter stage, for its own cell and each neighbour. An event two or more
-events later reads the write from the banks.
+address, timestamp, write flag). The own bank's port substitutes it into the
+next event's refractory test, and the filter substitutes it into each
+neighbour. An event two or more events later reads the write from the banks.
+
+A window test on a cell with value ``c`` is made as a range check, ``c`` between
+``t - limit + 1`` and ``t`` modulo 2^16, with the lower end computed one stage
+ahead. This is the same rule as an age below ``limit``.
 
 Aging scrub
 ~~~~~~~~~~~
@@ -155,17 +230,37 @@ young after a wrap. Each slice has its own scrub, which visits its 4,096 words
 in bank-major order, starting a visit every ``scrub_interval`` core cycles
 (register, default 480, which visits every word once per 2^14 us at 120 MHz).
 A visit reads the word in a read slot in which the event does not use that bank,
-and writes back, under ``A_BM``, each cell whose age against ``now`` is 2^15
-or more, with the value ``(now - 2^15) mod 2^16``. The write goes into a later
+and writes back, under ``A_BM``, each cell whose age against ``now`` is 2^14
+or more, with the value ``(now - 2^14) mod 2^16``. The write goes into a later
 write slot in which no event writes that bank. It is dropped when an event
 wrote the same word after the scrub read it. A visit that has not found a free
 read slot waits, and the next visit starts only after it has ended.
 
-Since every old cell is rewritten to an age of exactly 2^15, the filter's
-decisions are those of the ideal rule with unbounded time, as long as each word
-is visited at least once in every 2^15 us of core time. Verification uses that
-equivalence, and the testbench sets ``scrub_interval`` and ``cycles_per_us``
-to keep it.
+A visit uses the slots as follows, with R its read edge:
+
+- The read slot at R is taken when the bank is not read by the event of that
+  slot and is not the own bank of the event read at R-2, whose write lands at
+  R+1. ``now`` is sampled when the slot is taken, at R-1.
+- The word is captured at R+1 and its old cells are found at the slice centre.
+- The write goes into the write slot at R+3, which the event read at R cannot
+  use because that event does not touch the bank. No write is made when no
+  cell is old.
+
+No event write can reach the bank between R and R+3, so the case in which a
+scrub write is dropped does not arise in this design. The interval timer
+restarts when a visit starts, and a visit that finds its slot at once ends at
+most five cycles after it starts, inside the minimum interval of 8 cycles.
+
+The scrub starts at word 0 of bank 0 when the clear sweep ends. A cell of age
+2^14 or more is beyond every window and refractory time (both are 14-bit), so
+rewriting it to an age of exactly 2^14 changes no decision. After a rewrite the
+cell has 3 * 2^14 us before its age would wrap, so the filter's decisions are
+those of the ideal rule with unbounded time as long as each word is visited
+in less than 3 * 2^14 us of core time, waits for free slots included. The
+plan's rewrite to an age of 2^15 left only 2^15 us, which the minimum
+``scrub_interval`` of 8 at ``cycles_per_us`` 1 just missed. Verification uses
+the equivalence, and the testbench sets ``scrub_interval`` and
+``cycles_per_us`` to keep it.
 
 Clear sweep
 ~~~~~~~~~~~
@@ -218,6 +313,22 @@ and the event becomes a candidate if ``|DG| <= annulus * 256``. A candidate
 (x, y) enters the 16-entry candidate queue. When the queue is full the candidate
 is dropped and counted in ``drop_count``.
 
+The gate is a pipeline of five stages that can take a passed event in every
+cycle. For an event with ``pass_valid`` in cycle c:
+
+- the products use the snapshot as it stands in cycle c+2, and the compare uses
+  ``annulus`` as it stands in cycle c+4
+- the candidate is written into the queue at the end of cycle c+4, so it is at
+  the head of an empty queue, with ``cand_valid`` high, in cycle c+5
+- the pulse that counts it in ``candidate_count`` or ``drop_count`` is also in
+  cycle c+5
+
+The queue hands its entries to the engine in arrival order. A candidate that
+meets a full queue is dropped unless the engine takes the head at the same
+clock edge. ``enable`` is checked in each of the cycles c to c+4, and while it
+is 0 the queue is emptied. An event that is still in the gate when ``enable``
+clears is therefore discarded and counted nowhere.
+
 RLS engine
 ----------
 
@@ -263,7 +374,7 @@ products is formed exactly and shifted once.
      - ``YE``
      - 2^28
      - 32
-   * - ``g * g^T``
+   * - ``g * g^T / 2^(n-16)``
      - ``H[i][j]``
      - 2^16
      - 32
@@ -280,8 +391,8 @@ Update
 
 For each candidate (x, y) taken from the queue:
 
-1. Scale, unless a diagonal entry ``P[i][i]`` exceeds ``P_CEILING = 2^29``
-   (8192.0), in which case ``P' = P``:
+1. Scale, unless a diagonal entry ``P[i][i]`` exceeds ``P_CEILING = 2^28``
+   (4096.0), in which case ``P' = P``:
    ``P'[i][j] = sat32(P[i][j] + (P[i][j] >>> 6))``, so lambda = 1 - 2^-6.
 2. ``G[i] = sat32((sum_j P'[i][j] * PHI[j]) >>> 12)``,
    ``Q = sat32((sum_i PHI[i] * G[i]) >>> 12)``,
@@ -289,16 +400,22 @@ For each candidate (x, y) taken from the queue:
 3. ``W = min(max(Q, 0) + 2^16, 2^31 - 1)``. The candidate is rejected if
    ``E*E > R*R*W``, with ``R = residual_max`` (scale 2^20, unsigned), the
    products exact. A rejected candidate commits ``P = P'`` and leaves theta alone.
-4. ``Y`` from the reciprocal unit below.
-   ``H[i][j] = sat32((G[i] * G[j]) >>> 16)`` for ``i <= j``.
+4. ``Y``, ``Y1`` and ``n`` from the reciprocal unit below.
+   ``H[i][j] = sat32((G[i] * G[j]) >>> n)`` for ``i <= j``.
 5. ``YE = sat32((Y * E) >>> 30)``,
    ``THETA[i] = sat32(THETA[i] + ((G[i] * YE) >>> 16))``,
-   ``P[i][j] = sat32(P'[i][j] - ((H[i][j] * Y) >>> 30))``.
+   ``P[i][j] = sat32(P'[i][j] - ((H[i][j] * Y1) >>> 30))``.
 
 The ceiling keeps the covariance finite when candidates do not excite every
 parameter (a row of candidates at ``v = 0`` leaves ``b`` and ``e`` unobserved).
-A diagonal entry can pass 2^29 by at most one scaling, so every product above
-stays within 64 bits.
+A diagonal entry can pass 2^28 by at most one scaling, so ``|G|`` stays below
+5 * 2^28 and every product above stays within 64 bits.
+
+``H`` is shifted by the reciprocal's exponent ``n`` rather than by 16, and the
+covariance step multiplies it by the unshifted ``Y1``. Both forms give
+``g * g^T * y``, but ``g[i]^2 / (1 + q)`` is bounded by ``P'[i][i]``, while
+``g[i]^2`` alone overflows 32 bits once ``|g|`` passes 181. A plain ``H``
+saturated after a lost track, and the covariance then went indefinite.
 
 Reciprocal
 ~~~~~~~~~~
@@ -310,7 +427,8 @@ the unit's own narrow multiplier.
    ``M = W << (30 - n)`` lies in [2^30, 2^31).
 2. ``Y0 = SEED[M[29:22]]`` with
    ``SEED[k] = floor(2^16 / (1 + (k + 0.5)/256) + 0.5)`` (17 bits).
-3. ``T = (M * Y0) >> 16``, ``C = 2^31 - T``, ``Y1 = (Y0 * C) >> 16``.
+3. ``T = (M * Y0) >> 16``, ``C = 2^31 - T``, ``Y1 = (Y0 * C) >> 16``
+   (at most 2^30, since the step approaches ``1/M`` from below).
 4. ``Y = Y1 >> (n - 16)``.
 
 The table is generated with the RTL by scripts/gen_seed_table.py.
@@ -351,6 +469,14 @@ cycle of the frame:
 the previous accepted update, saturating at 255. ``c`` is ``1 - a`` and is not
 sent. ``res_last`` marks word 5.
 
+The head of the FIFO is a register that drives ``res_valid``, ``res_data`` and
+``res_last`` directly. A word written in cycle k into an empty FIFO is offered
+in cycle k+1. The FIFO reports room to the engine (``res_room``) in every cycle
+in which it holds at most six words, the head included. A word written in cycle
+k is counted from cycle k+1. The engine starts a frame only with room, and the
+FIFO cannot overflow because the six words of that frame are written before the
+next frame starts.
+
 Register ring node
 ------------------
 
@@ -360,21 +486,201 @@ Configuration and counters live in ``core_regs`` in the core domain. The node
 keeps a ring-domain mirror of every register. A write lands in the mirror in its
 own cycle and is queued, with its address, in an 8-entry asynchronous FIFO to
 the core, which applies the writes in ring order. The core domain sends a
-continuous snapshot of every register back, one register at a time, through a
-toggle handshake with held data. A snapshot of a register is not applied while
-a write to that register that was queued before the snapshot was taken is
-still in flight. Reads are answered from the mirror.
+continuous snapshot of every register back through a toggle handshake with
+held data. Reads are answered from the mirror.
+
+Only writes to the configuration registers (0x00 to 0x0A) are queued, with a
+4-bit address. A write that is answered but not queued (a read-only or unused
+address) changes nothing. A write becomes a ``reg_wr_valid`` cycle at
+``core_regs`` and takes effect on the fifth or sixth core clock edge after the
+ring clock edge that takes it (33 to 50 ns). Writes arrive at most once per ring
+cycle and leave the queue at one per core cycle, so the queue only fills while
+the core is blocked, and a full queue does not occur in normal operation.
+
+Snapshot
+~~~~~~~~
+
+The snapshot moves the registers in groups of four addresses, with group
+``g = addr[4:2]`` taking the values 0, 1, 2, 4 and 5 in turn. The core reads the
+four registers of a group through ``reg_rd_addr`` in four consecutive cycles,
+holds them with the group number and the write count below, and toggles the
+request. The node captures the group on the ring edge after it sees the toggle,
+returns the acknowledge toggle on that edge, and applies the group to the mirror
+one ring cycle later. The next group is read once the core sees the
+acknowledge. A group takes 4 or 5 ring cycles, so a round of five groups takes
+20 to 25 ring cycles. A read of a counter returns a value that the counter held
+at most 32 ring cycles (1.3 us) earlier.
+
+A snapshot value must not replace a newer write in the mirror. We use the
+following rule, which is exact.
+
+- The core counts the writes that ``core_regs`` has taken, modulo 16. The count
+  at the cycle in which the first register of a group is read travels with the
+  group as ``applied``. Every register of the group already holds every write
+  counted there.
+- The node counts the writes it has queued, modulo 16 (``queued``), and reads
+  the addresses of the last eight from its own queue storage.
+- When the group is applied, a configuration register of the group keeps its
+  mirror value if one of the writes with a queue index from ``applied`` up to
+  ``queued - 1`` is addressed to it. Such a write is newer than the snapshot
+  value, and the mirror already holds it or a later write.
+- If ``queued - applied`` exceeds 8, the storage no longer holds every such
+  write, and every configuration register of the group keeps its mirror value.
+- Otherwise a register takes the snapshot value, masked to its width. A write
+  taken in the same ring cycle wins over the snapshot.
+
+Read-only registers always take the snapshot value. Keeping a mirror value is
+always safe, since the skipped register is sampled again in the next round.
 
 Resets and modes
 ----------------
 
 Each reset is asserted asynchronously in its own domain and released through
-that domain's reset synchronizer. A structure that spans two domains (the event
-FIFO, the ring write FIFO and the snapshot handshake) is cleared by either
-reset. The other domain sees the reset through a synchronizer of its own, so
-that its flops are cleared on its own clock edge: it first blocks its side of
-the crossing (``evt_ready`` low, no read, no snapshot transfer) and then clears
-its pointers.
+that domain's reset synchronizer (``cell_reset_sync``). A structure that spans
+two domains (the event FIFO, the ring write FIFO and the snapshot handshake) is
+cleared by either reset, each flop by the reset of its own domain. A domain sees
+another domain's reset only through a ``cell_sync2`` of its own, whose input is
+the other domain's synchronized reset. We call its output the peer flag. It is
+low while the other domain is in reset.
+
+Blocking and clearing
+~~~~~~~~~~~~~~~~~~~~~
+
+The surviving side reacts on its own clock edges, in two steps.
+
+- Block. From the cycle in which the peer flag is low, the side starts no
+  transfer. The flag gates the FIFO read and write enables and the snapshot
+  capture directly, and it is registered into ``evt_ready``. So the core reads
+  neither FIFO and starts no snapshot group, and the ring node answers no
+  request and captures no snapshot.
+- Clear. On the next edge a block flop is set (``evt_block``, ``core_block``,
+  ``ring_block``). While it is set, it holds the side's FIFO pointers, the third
+  pointer stages, the snapshot toggles and the snapshot sequencer at zero.
+
+The block flop falls on the edge after the peer flag rises again. By then the
+other domain is out of reset with all its pointers at zero, so both sides start
+from an empty FIFO and an idle handshake.
+
+A Gray pointer that is reset to zero can change several bits at once, and a
+synchronizer can show any mix of old and new bits for a cycle. Every FIFO
+pointer therefore crosses through three flops: the two of ``cell_sync2`` and a
+third stage that the block flop clears. The pointer flops and the other domain's
+synchronized reset fall on the same reset edge, well within a clock period of
+each other. The peer flag shows that edge on the third clock edge after it at
+the latest (two stages and one edge lost to metastability). The third pointer
+stage shows a changed bit on the third edge at the earliest. Since the flag
+gates the FIFO's valid and ready logic directly, a mixed pointer never decides a
+read or a write. Without the third stage a pointer bit can be seen one edge
+before the flag, and the core side then reads a stale word as an event or a
+stale entry as a register write.
+
+The snapshot toggles cross through ``cell_sync2`` alone. A request toggle that a
+core reset forces to 0 can be captured by the ring node, but a capture is
+applied to the mirror one ring cycle later and only if the core is still seen
+out of reset, and that extra cycle does the work of the third stage. An
+acknowledge toggle that a ring reset clears only moves the core's snapshot
+sequencer, which writes nothing and is cleared by the block.
+
+Crossings
+~~~~~~~~~
+
+Instance names are those of the top ``lyrebird``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from (register)
+     - to (first stage)
+     - scheme
+   * - event FIFO write pointer
+     - ``u_ingress.u_fifo.wr_gray``
+     - ``u_ingress.u_fifo.g_wr_sync*.u_sync``, third stage ``wr_gray_seen``
+     - synchronizer, 3 stages, cleared by ``u_ingress.core_block``
+   * - event FIFO read pointer
+     - ``u_ingress.u_fifo.rd_gray``
+     - ``u_ingress.u_fifo.g_rd_sync*.u_sync``, third stage ``rd_gray_seen``
+     - synchronizer, 3 stages, cleared by ``u_ingress.evt_block``
+   * - event FIFO words
+     - ``u_ingress.u_fifo.g_word*.word``
+     - ``u_ingress.word_*``
+     - qualified by the write pointer synchronizer
+   * - ring FIFO write pointer
+     - ``u_ring.u_queue.wr_gray``
+     - ``u_ring.u_queue.g_wr_sync*.u_sync``, third stage ``wr_gray_seen``
+     - synchronizer, 3 stages, cleared by ``u_ring.u_core_port.core_block``
+   * - ring FIFO read pointer
+     - ``u_ring.u_queue.rd_gray``
+     - ``u_ring.u_queue.g_rd_sync*.u_sync``, third stage ``rd_gray_seen``
+     - synchronizer, 3 stages, cleared by ``u_ring.ring_block``
+   * - ring FIFO words
+     - ``u_ring.u_queue.g_word*.word``
+     - ``u_ring.u_core_port.reg_wr_addr``, ``reg_wr_data``
+     - qualified by the ring write pointer synchronizer
+   * - snapshot request
+     - ``u_ring.u_core_port.snapshot_request``
+     - ``u_ring.u_request_sync``
+     - synchronizer
+   * - snapshot data
+     - ``u_ring.u_core_port.snapshot_data``, ``snapshot_group``, ``snapshot_applied``
+     - ``u_ring.taken_*``
+     - qualified by the request synchronizer (clock gate ``u_ring.u_capture_gate``)
+   * - snapshot acknowledge
+     - ``u_ring.snapshot_acknowledge``
+     - ``u_ring.u_core_port.u_acknowledge_sync``
+     - synchronizer
+   * - core reset seen by the readout side
+     - ``u_core_reset_sync.stage2``
+     - ``u_ingress.u_core_alive_sync``
+     - synchronizer
+   * - core reset seen by the ring side
+     - ``u_core_reset_sync.stage2``
+     - ``u_ring.u_core_alive_sync``
+     - synchronizer
+   * - readout reset seen by the core
+     - ``u_evt_reset_sync.stage2``
+     - ``u_ingress.u_evt_alive_sync``
+     - synchronizer
+   * - ring reset seen by the core
+     - ``u_ring_reset_sync.stage2``
+     - ``u_ring.u_core_port.u_ring_alive_sync``
+     - synchronizer
+
+The reset ports themselves reach only their reset synchronizers in ``func``.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The surviving side has cleared its side of the crossings by its fifth clock
+edge after the reset falls: the peer flag is low by the third edge, the block
+flop is set on the fourth and the clear is done on the fifth. The resetting
+domain's synchronizers take their first sample on the third edge of its own
+clock after the reset port rises, which comes no earlier than two of its periods
+after the rise. A reset of length ``L`` is long enough when
+``L + 2 * T_reset >= 5 * T_surviving``. The same bound also lets the surviving
+side see the reset at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - surviving clock
+     - bound
+   * - ``rst_core_n``
+     - ``clk_ring``
+     - 5 x 40 - 2 x 8.333 = 183 ns
+   * - ``rst_core_n``
+     - ``clk_evt``
+     - 5 x 10 - 2 x 8.333 = 34 ns
+   * - ``rst_evt_n``
+     - ``clk_core``
+     - 5 x 8.333 - 2 x 10 = 22 ns
+   * - ``rst_ring_n``
+     - ``clk_core``
+     - 5 x 8.333 - 2 x 40, no bound
+
+The lengths below cover these bounds with margin at the nominal clocks. A
+slower surviving clock raises its bound by five of its periods.
 
 .. list-table::
    :header-rows: 1
@@ -390,12 +696,31 @@ its pointers.
      - the event FIFO, both sides
    * - ``rst_ring_n``
      - 320 ns
-     - the ring node, mirror, ring FIFO and snapshot handshake; the core configuration stays
+     - the ring node, mirror, ring FIFO with any writes still queued, and snapshot handshake; the core configuration stays
 
-``evt_ready`` stays low until both sides of the event FIFO are out of reset and
-the FIFO is empty on both sides. ``res_valid`` and ``ring_out_valid`` are low
-while their logic is in reset. A ring request that arrives while the core
-domain is in reset is forwarded with ``done`` clear.
+Behaviour at the ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+``res_valid`` and ``ring_out_valid`` are low while their logic is in reset. The
+rest follows from the synchronizer delays above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``rst_core_n`` falls
+     - ``evt_ready`` falls within four ``clk_evt`` edges; words taken on those edges are discarded with the FIFO
+   * - ``rst_evt_n`` falls
+     - ``evt_ready`` falls at once; the core reads no FIFO word after its third edge, and at most the two words already in the ingress pipeline still reach the time surface
+   * - either ingress reset ends
+     - ``evt_ready`` rises once both sides are out of reset and unblocked, within eight ``clk_evt`` edges after the later release
+   * - ``rst_core_n`` falls, ring side
+     - the node sees the reset within three ring edges; requests taken before are answered, and their writes are discarded with the queue; later requests are forwarded with ``done`` clear
+   * - ``rst_ring_n`` falls
+     - writes already read by the core are applied, the rest of the queue is discarded; the core configuration does not change otherwise
+   * - either ring node reset ends
+     - requests are forwarded with ``done`` clear until the node has applied one full snapshot round, at most 30 ring cycles after the later release, so that no read returns a value that the core did not hold
 
 In ``scan_shift``, ``test_mode`` and ``scan_en`` are 1, the three clocks run at
 25 MHz, the reset synchronizers pass their ports straight through, every clock

@@ -1,0 +1,116 @@
+// Twelve-word result FIFO that drives the result stream from its head register.
+module result_packetizer (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        res_wr_valid,
+    input  logic [31:0] res_wr_data,
+    input  logic        res_wr_last,
+    output logic        res_room,
+    input  logic        res_ready,
+    output logic        res_valid,
+    output logic [31:0] res_data,
+    output logic        res_last
+);
+
+    // The head register holds the twelfth word, so the buffer behind it has eleven.
+    localparam int BUFFER_DEPTH = 11;
+    localparam int ROOM_WORDS = 6;
+    localparam int FIFO_DEPTH = BUFFER_DEPTH + 1;
+
+    logic [32:0] buffer [BUFFER_DEPTH];   // {last, data}
+    logic [3:0]  write_index;
+    logic [3:0]  read_index;
+    logic [3:0]  buffer_count;
+
+    // HANDSHAKE
+
+    logic pop;
+    logic head_free;
+    logic buffer_empty;
+    logic refill;
+    logic bypass;
+    logic buffer_write;
+
+    assign pop = res_valid && res_ready;
+    assign head_free = !res_valid || pop;
+    assign buffer_empty = buffer_count == 4'd0;
+    assign refill = head_free && !buffer_empty;
+    assign bypass = head_free && buffer_empty && res_wr_valid;
+    assign buffer_write = res_wr_valid && !bypass;
+
+    // BUFFER
+
+    always_ff @(posedge clk) begin
+        if (buffer_write) begin
+            buffer[write_index] <= {res_wr_last, res_wr_data};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_index <= 4'd0;
+        end else if (buffer_write) begin
+            write_index <= write_index == 4'(BUFFER_DEPTH - 1) ? 4'd0 : write_index + 4'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_index <= 4'd0;
+        end else if (refill) begin
+            read_index <= read_index == 4'(BUFFER_DEPTH - 1) ? 4'd0 : read_index + 4'd1;
+        end
+    end
+
+    logic [3:0] buffer_count_next;
+
+    assign buffer_count_next = buffer_count + 4'(buffer_write) - 4'(refill);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buffer_count <= 4'd0;
+        end else begin
+            buffer_count <= buffer_count_next;
+        end
+    end
+
+    // HEAD REGISTER
+
+    logic valid_next;
+
+    assign valid_next = refill || bypass || (res_valid && !pop);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            res_valid <= 1'b0;
+            res_last  <= 1'b0;
+            res_data  <= 32'd0;
+        end else if (refill) begin
+            res_valid <= 1'b1;
+            res_last  <= buffer[read_index][32];
+            res_data  <= buffer[read_index][31:0];
+        end else begin
+            res_valid <= valid_next;
+            if (bypass) begin
+                res_last <= res_wr_last;
+                res_data <= res_wr_data;
+            end
+        end
+    end
+
+    // ROOM
+
+    // Room is registered from the next fill level, so a word written at an edge is counted from the following cycle.
+    logic [4:0] fill_next;
+
+    assign fill_next = 5'(buffer_count_next) + 5'(valid_next);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            res_room <= 1'b1;
+        end else begin
+            res_room <= fill_next <= 5'(FIFO_DEPTH - ROOM_WORDS);
+        end
+    end
+
+endmodule

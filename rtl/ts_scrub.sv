@@ -1,0 +1,92 @@
+// Aging scrub of one slice: visits its 4,096 words in bank-major order.
+module ts_scrub (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             sweep_active,
+    input  logic             read_phase,
+    input  logic [15:0]      scrub_interval,
+    input  logic [15:0]      now,
+    input  logic [7:0]       event_read_banks,    // read by the event in the next read slot
+    input  logic [7:0]       event_write_banks,   // own bank of the event read two cycles earlier
+    input  logic [7:0][63:0] bank_word,
+    output logic [7:0]       read_grant,
+    output logic [7:0]       write_slot,
+    output logic [8:0]       address,
+    output logic [15:0]      write_data,
+    output logic [3:0]       old_cells
+);
+
+    // VISIT TIMER
+    logic [15:0] interval;
+    logic [15:0] remaining;
+    logic        pending;
+    logic [3:1]  flight;                    // visit stages after its read slot is granted
+    logic        start;
+    logic        grant;
+
+    assign interval = (scrub_interval < 16'd8) ? 16'd8 : scrub_interval;
+    assign start = (remaining == 16'd0) & ~pending & (flight == 3'b000) & ~sweep_active;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            remaining <= 16'd0;
+        end else if (start) begin
+            remaining <= interval - 16'd1;
+        end else if (remaining != 16'd0) begin
+            remaining <= remaining - 16'd1;
+        end
+    end
+
+    // WORD ORDER
+    logic [2:0] bank;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank    <= 3'd0;
+            address <= 9'd0;
+        end else if (flight[3]) begin
+            {bank, address} <= {bank, address} + 12'd1;
+        end
+    end
+
+    // READ SLOT
+    // A slot is taken only when the bank is neither read by the event of that
+    // slot nor written by the event read two cycles earlier, so no event write
+    // can land between the scrub read and the scrub write three cycles later.
+    logic [7:0] bank_select;
+
+    assign bank_select = 8'b0000_0001 << bank;
+    assign grant = pending & ~read_phase & ~(|(bank_select & (event_read_banks | event_write_banks)));
+    assign read_grant = grant ? bank_select : 8'd0;
+    assign write_slot = flight[3] ? bank_select : 8'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending <= 1'b0;
+            flight  <= 3'b000;
+        end else begin
+            pending <= start | (pending & ~grant);
+            flight  <= {flight[2:1], grant};
+        end
+    end
+
+    // OLD CELLS
+    logic [15:0]      visit_now;             // no reset, taken with every grant
+    logic [63:0]      word;
+    logic [3:0][15:0] age;
+
+    always_ff @(posedge clk) begin
+        if (grant) begin
+            visit_now <= now;
+        end
+    end
+
+    assign word = bank_word[bank];
+    assign write_data = visit_now - 16'd16384;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+        assign age[lane] = visit_now - word[16*lane +: 16];
+        assign old_cells[lane] = age[lane][15] | age[lane][14];
+    end
+
+endmodule
