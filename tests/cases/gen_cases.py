@@ -21,7 +21,7 @@ QUEUE_LIMIT = 12
 STRETCH_MINIMUM = 40
 STRETCH_OCCUPANCY = 3
 IDLE_WORD = 0xFFFFFFFF
-MAX_GAP = 255
+MAX_GAP = 254  # an idle line of gap 255 would read as the end marker
 
 
 def register_writes(**values):
