@@ -448,6 +448,119 @@ FIFO has room for six words. An accepted candidate takes a fixed frame of
 cycles. The cycle table of the frame at the chosen ``LANES`` is in the RLS
 frame table section of this document; the testbench checks both lengths.
 
+RLS frame table
+~~~~~~~~~~~~~~~
+
+The frame is run by a cycle counter and a table that is generated for each
+``LANES`` value by scripts/gen_frame_table.py (``rls_frame_table``). Cycle 0 of
+a frame is the cycle in which the candidate is taken. ``cand_ready`` is high in
+every cycle in which no frame is running, ``enable`` and ``engine_enabled`` are
+both set and ``res_room`` is high, and the candidate is taken when
+``cand_valid`` is high as well. A new frame can therefore start in the cycle
+after the last cycle of the previous one. The engine takes ``enable`` into
+``engine_enabled`` only between frames, so a frame that has started always
+finishes, and the state returns to the initial circle afterwards.
+
+An entry in a lane column is the cycle in which the lane's operand registers are
+loaded. The product is registered one cycle later, and the accumulate stage
+adds, saturates or commits it in the cycle after that. The notation is:
+
+- ``G i,j`` is ``P'[i][j] * PHI[j]``, accumulated into ``G[i]``, and ``E i`` and
+  ``Q i`` are ``PHI[i] * THETA[i]`` and ``PHI[i] * G[i]``, which the reduction
+  adder sums two cycles later (``sum``).
+- ``EE`` is ``E * E`` and ``HW`` is ``(R*R >> 1) * W``.
+- ``H i,j`` is ``G[i] * G[j]``, and ``HY i,j`` is ``H[i][j] * Y1``, after which
+  ``P[i][j]`` commits two cycles later. ``YE`` is ``Y * E``, and ``T i`` is
+  ``G[i] * YE``, after which ``THETA[i]`` commits two cycles later.
+- In the last two columns, ``E``, ``W`` and ``Y1`` are loaded into their
+  registers, ``seed``, ``M*Y0`` and ``Y0*~T`` are the reciprocal's steps, and
+  the commits are at the end of the cycle.
+
+The accepted frame at ``LANES = 5`` is:
+
+=====  ======  ======  ======  ======  ======  ================  =================
+cycle  lane 0  lane 1  lane 2  lane 3  lane 4  other units       commits
+=====  ======  ======  ======  ======  ======  ================  =================
+0      G 0,4   G 1,4   G 2,4   G 3,4   G 4,4
+1      G 0,2   G 1,2   G 2,2   G 3,2   G 4,2
+2      G 0,3   G 1,3   G 2,3   G 3,3   G 4,3
+3      G 0,0   G 1,0   G 2,0   G 3,0   G 4,0
+4      G 0,1   G 1,1   G 2,1   G 3,1   G 4,1
+5      E 4     E 2     E 3     E 0     E 1
+6      Q 0     Q 1     Q 2     Q 3     Q 4
+7                                              sum
+8      EE                                      sum, E
+9      HW      H 0,0   H 0,2           H 0,1   W
+10     H 0,4                   H 0,3           seed
+11     H 1,2           H 1,1   H 1,3   H 1,4   M*Y0, test
+12     H 2,3   H 2,4   H 2,2   H 3,3   H 3,4   Y0*~T
+13     HY 0,4  YE      HY 1,1  HY 0,3  HY 1,4  Y1
+14     HY 2,3  HY 2,4  HY 0,2  HY 3,3  HY 3,4
+15     HY 1,2  HY 0,0  H 4,4   HY 1,3  HY 0,1                    P x4
+16     T 0             HY 2,2  T 1     T 2                       P x5
+17     T 3             HY 4,4  T 4                               P x4
+18                                             header            P x1, THETA 0,1,2
+19                                             word 1            P x1, THETA 3,4
+20                                             snapshot, word 2
+21                                             word 3
+22                                             word 4
+23                                             word 5
+=====  ======  ======  ======  ======  ======  ================  =================
+
+The first read of each covariance entry, in cycles 0 to 4, scales it, and the
+lane writes ``P'`` back from its operand register one cycle later, so the store
+holds ``P'`` from the end of cycle 5. The ceiling is decided on the store as it
+stands in cycle 0. ``R*R`` is formed on the reciprocal's multiplier in cycle 0
+from ``residual_max`` as it stands in that cycle. The residual test is decided
+in cycle 11 by comparing ``E*E``, held in a lane's accumulator, with
+``2 * (R*R >> 1) * W + (R*R mod 2) * W``. ``H`` is shifted by the reciprocal's
+exponent ``n``, which is registered at the end of cycle 10, so no ``H`` is
+issued before cycle 9. The header is written in cycle 18 and ``a`` to ``f`` in
+cycles 19 to 23, all inside the frame, so ``res_room`` in the next frame's
+cycle 0 counts them. The snapshot register is loaded at the end of cycle 20,
+the cycle after the last ``THETA`` commit, and ``update_done`` is high in
+cycle 21, when the new snapshot is first seen.
+
+A rejected frame runs cycles 0 to 11 of the same table and stops there. It has
+already committed ``P = P'``, writes no word, and ``reject_done`` is high in the
+cycle after it. ``drops`` in a header counts the ``cand_dropped`` pulses before
+the header cycle, and a pulse in the header cycle is counted for the next
+update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``FRAME_ACCEPT``
+     - ``FRAME_REJECT``
+     - header cycle
+     - ``update_done`` cycle
+   * - 3
+     - 30
+     - 17
+     - 23
+     - 28
+   * - 4
+     - 29
+     - 17
+     - 23
+     - 28
+   * - 5
+     - 24
+     - 12
+     - 18
+     - 21
+   * - 6
+     - 24
+     - 12
+     - 18
+     - 20
+
+At ``LANES = 3`` and 4 a lane accumulates two rows of ``G``, which delays ``Q``
+and with it ``W``. Beyond five lanes the frame is bound by the latency of the
+chain ``G``, ``Q``, ``W``, ``Y1``, ``YE``, ``THETA``, so a sixth lane does not
+shorten it.
+
 Result packetizer
 -----------------
 

@@ -32,10 +32,9 @@ module lyrebird_tb;
 
     localparam int EVENT_FIFO_DEPTH = 16;
     localparam int QUEUE_DEPTH = 16;
-    // Frame lengths at LANES = 5. The specification's RLS frame table is
-    // not written yet, so FRAME_REJECT stays 0 and its check fails.
+    // Frame lengths at LANES = 5, from the RLS frame table
     localparam int FRAME_ACCEPT = 24;
-    localparam int FRAME_REJECT = 0;
+    localparam int FRAME_REJECT = 12;
 
     localparam int EVENT_LINES = 1 << 20;
     localparam int RESULT_LINES = 1 << 18;

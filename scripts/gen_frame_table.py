@@ -1,0 +1,483 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import random
+from collections import defaultdict
+from dataclasses import dataclass, field
+
+LANE_COUNTS = (3, 4, 5, 6)
+COUNT_BITS = 5
+FRAME_LIMIT = 1 << COUNT_BITS
+SEARCH_SEED = 1
+SEARCH_TRIALS = 4000
+
+# PHI[4] is a constant, PHI[2] and PHI[3] are wiring from the candidate
+# registers, PHI[0] and PHI[1] are registered at the end of cycle 1.
+COLUMN_ORDER = (4, 2, 3, 0, 1)
+PHI_READY = {4: 0, 2: 1, 3: 1, 0: 2, 1: 2}
+
+ENTRIES = [(i, j) for i in range(5) for j in range(i, 5)]
+ENTRY = {pair: number for number, pair in enumerate(ENTRIES)}
+
+ISSUE_OPS = ("gain", "error", "quad", "square", "bound", "outer",
+             "update_acc", "update_prod", "step", "theta")
+FINISH_OPS = ("gain_first", "gain_add", "gain_last", "pass", "outer",
+              "step", "update", "theta", "reduce")
+ACC_WRITERS = ("gain_first", "gain_add", "gain_last", "pass", "outer")
+EVENTS = ("reduce_first", "load_e", "load_w", "recip_seed", "recip_product",
+          "recip_refine", "load_refined", "compare", "write_valid", "snapshot_load",
+          "frame_last")
+
+
+def entry(i, j):
+    return ENTRY[(min(i, j), max(i, j))]
+
+
+@dataclass
+class Issue:
+    op: str
+    flag: int = 0
+    row: int = 0
+    col: int = 0
+    entry: int = 0
+
+
+@dataclass
+class Frame:
+    lanes: int
+    issue: dict = field(default_factory=dict)
+    finish: dict = field(default_factory=dict)
+    writeback: dict = field(default_factory=dict)
+    events: dict = field(default_factory=lambda: defaultdict(set))
+    write_word: dict = field(default_factory=dict)
+    square_lane: int = 0
+    bound_lane: int = 0
+    accept_length: int = 0
+    reject_length: int = 0
+
+    def free(self, cycle, lane):
+        return (cycle, lane) not in self.issue
+
+    def place(self, cycle, lane, issue, finish=None, finish_index=0):
+        assert self.free(cycle, lane), (cycle, lane, issue)
+        assert cycle + 2 < FRAME_LIMIT
+        self.issue[(cycle, lane)] = issue
+        if finish:
+            self.finish[(cycle + 2, lane)] = (finish, finish_index)
+
+    def acc_writes(self, lane):
+        return {cycle for (cycle, other), (op, _) in self.finish.items()
+                if other == lane and op in ACC_WRITERS}
+
+    def copy(self):
+        duplicate = Frame(self.lanes)
+        duplicate.issue = dict(self.issue)
+        duplicate.finish = dict(self.finish)
+        duplicate.writeback = dict(self.writeback)
+        duplicate.events = defaultdict(set, {k: set(v) for k, v in self.events.items()})
+        duplicate.write_word = dict(self.write_word)
+        duplicate.square_lane = self.square_lane
+        duplicate.bound_lane = self.bound_lane
+        return duplicate
+
+
+def earliest(frame, start, lanes=None):
+    lanes = range(frame.lanes) if lanes is None else lanes
+    cycle = start
+    while True:
+        for lane in lanes:
+            if frame.free(cycle, lane):
+                return cycle, lane
+        cycle += 1
+
+
+# GAIN: one row of P' * PHI per lane, rows dealt out round robin
+def schedule_gain(frame):
+    gain_ready = {}
+    gain_lane = {}
+    reads = defaultdict(list)
+    for lane in range(frame.lanes):
+        cycle = 0
+        for row in range(lane, 5, frame.lanes):
+            for position, col in enumerate(COLUMN_ORDER):
+                cycle = max(cycle, PHI_READY[col])
+                if position == 0:
+                    finish = "gain_first"
+                elif position == 4:
+                    finish = "gain_last"
+                else:
+                    finish = "gain_add"
+                number = entry(row, col)
+                frame.place(cycle, lane, Issue("gain", row=row, col=col, entry=number),
+                            finish, row)
+                reads[number].append((cycle, lane))
+                cycle += 1
+            gain_ready[row] = cycle + 1
+            gain_lane[row] = lane
+
+    # The first reader scales the entry and writes P' back from its operand
+    # register one cycle later, so reads from two cycles on see P'.
+    for number, readers in reads.items():
+        first_cycle, first_lane = min(readers)
+        frame.writeback[(first_cycle + 1, first_lane)] = number
+        for cycle, lane in readers:
+            if cycle <= first_cycle + 1:
+                frame.issue[(cycle, lane)].flag = 1
+    return gain_ready, gain_lane
+
+
+# ERROR AND QUADRATIC FORM: two windows of the reduction adder
+def schedule_sums(frame, gain_ready, gain_lane):
+    error_reduce = []
+    for index in sorted(range(5), key=lambda i: PHI_READY[i]):
+        cycle, lane = earliest(frame, PHI_READY[index])
+        frame.place(cycle, lane, Issue("error", row=index, col=index), "reduce")
+        error_reduce.append(cycle + 2)
+    load_e = max(error_reduce) + 1
+
+    quad_reduce = []
+    for index in sorted(range(5), key=lambda i: gain_ready[i]):
+        bypass = gain_ready[index]
+        lane = gain_lane[index]
+        if frame.free(bypass, lane) and bypass + 2 >= load_e:
+            cycle, flag = bypass, 1
+        else:
+            cycle, lane = earliest(frame, max(bypass + 1, load_e - 2))
+            flag = 0
+        frame.place(cycle, lane, Issue("quad", flag=flag, row=index, col=index), "reduce")
+        quad_reduce.append(cycle + 2)
+    load_w = max(quad_reduce) + 1
+
+    frame.events[min(error_reduce)].add("reduce_first")
+    frame.events[min(quad_reduce)].add("reduce_first")
+    frame.events[load_e].add("load_e")
+    frame.events[load_w].add("load_w")
+    return load_e, load_w
+
+
+# RESIDUAL TEST: E*E in one lane's accumulator, RR/2 * W in another's product
+def schedule_test(frame, load_e, load_w):
+    compare = load_w + 2
+    bound_lane = next(lane for lane in range(frame.lanes) if frame.free(load_w, lane))
+    frame.place(load_w, bound_lane, Issue("bound", flag=1))
+    frame.bound_lane = bound_lane
+
+    for cycle in range(load_e, compare - 2):
+        for lane in range(frame.lanes):
+            hold = range(cycle + 3, compare)
+            if frame.free(cycle, lane) and not frame.acc_writes(lane) & set(hold):
+                frame.place(cycle, lane, Issue("square", flag=int(cycle == load_e)), "pass")
+                frame.square_lane = lane
+                frame.events[compare].add("compare")
+                return compare, {lane: set(hold)}
+    raise RuntimeError("no slot for E*E")
+
+
+# TAIL: Y*E, theta, and the fifteen H and H*Y pairs
+def schedule_tail(frame, gain_ready, load_w, hold, rng):
+    y_cycle = load_w + 4
+    # H is shifted by the reciprocal's exponent, which is registered at the
+    # end of cycle load_w + 1 and so reaches an H issued at load_w or later.
+    pair_ready = {pair: max(gain_ready[pair[0]] + 1, gain_ready[pair[1]] + 1, load_w)
+                  for pair in ENTRIES}
+    pairs = sorted(ENTRIES, key=lambda pair: pair_ready[pair])
+    pending = {lane: [] for lane in range(frame.lanes)}
+    acc_writes = {lane: frame.acc_writes(lane) for lane in range(frame.lanes)}
+    step_cycle = None
+    theta_cycles = []
+    update_cycles = []
+
+    def place_update(cycle, lane, pair, kind):
+        if cycle < y_cycle or cycle + 2 >= FRAME_LIMIT or not frame.free(cycle, lane):
+            return False
+        frame.place(cycle, lane, Issue(kind, flag=int(cycle == y_cycle)),
+                    "update", entry(*pair))
+        update_cycles.append(cycle)
+        return True
+
+    start = min(pair_ready.values())
+    for cycle in range(start, FRAME_LIMIT - 4):
+        for lane in rng.sample(range(frame.lanes), frame.lanes):
+            if not frame.free(cycle, lane):
+                continue
+            options = []
+            waiting = [item for item in pending[lane] if item[2] is None]
+            if waiting and cycle >= max(waiting[0][0] + 3, y_cycle):
+                options.append(("update_acc", 8))
+            if step_cycle is None and cycle >= y_cycle:
+                options.append(("step", 6))
+            if step_cycle is not None and cycle >= step_cycle + 3 and len(theta_cycles) < 5:
+                options.append(("theta", 4))
+            if pairs and cycle >= pair_ready[pairs[0]]:
+                if cycle + 2 >= y_cycle and frame.free(cycle + 2, lane):
+                    options.append(("outer_prod", 5))
+                if cycle + 2 not in hold.get(lane, ()):
+                    options.append(("outer_acc", 5))
+            options.append(("idle", 1))
+            choice = rng.choices([o for o, _ in options], [w for _, w in options])[0]
+
+            if choice == "update_acc":
+                item = waiting[0]
+                place_update(cycle, lane, item[1], "update_acc")
+                item[2] = cycle
+            elif choice == "step":
+                frame.place(cycle, lane, Issue("step", flag=int(cycle == y_cycle)), "step")
+                step_cycle = cycle
+            elif choice == "theta":
+                index = len(theta_cycles)
+                frame.place(cycle, lane, Issue("theta", row=index), "theta", index)
+                theta_cycles.append(cycle)
+            elif choice == "outer_prod":
+                pair = pairs.pop(0)
+                frame.place(cycle, lane, Issue("outer", row=pair[0], col=pair[1]))
+                place_update(cycle + 2, lane, pair, "update_prod")
+            elif choice == "outer_acc":
+                # The write lands at cycle + 2, so the H waiting in the
+                # accumulator must be consumed by then.
+                for item in waiting:
+                    slots = [c for c in (cycle + 1, cycle + 2)
+                             if c >= max(item[0] + 3, y_cycle) and frame.free(c, lane)]
+                    if not slots:
+                        break
+                    place_update(slots[0], lane, item[1], "update_acc")
+                    item[2] = slots[0]
+                else:
+                    pair = pairs.pop(0)
+                    frame.place(cycle, lane, Issue("outer", row=pair[0], col=pair[1]),
+                                "outer")
+                    pending[lane].append([cycle, pair, None])
+                    acc_writes[lane].add(cycle + 2)
+
+    if pairs or step_cycle is None or len(theta_cycles) < 5:
+        return None
+    if any(item[2] is None for items in pending.values() for item in items):
+        return None
+    for lane, items in pending.items():
+        writes = sorted(acc_writes[lane])
+        for outer_cycle, _, update_cycle in items:
+            later = [w for w in writes if w > outer_cycle + 2]
+            if later and later[0] < update_cycle:
+                return None
+    return y_cycle, step_cycle, theta_cycles, update_cycles
+
+
+def finish_frame(frame, compare, load_w, tail):
+    y_cycle, step_cycle, theta_cycles, update_cycles = tail
+    header = max([compare + 1] + [cycle + 2 - index for index, cycle in enumerate(theta_cycles)])
+    snapshot = max(theta_cycles) + 3
+    length = max(header + 6, max(update_cycles) + 3, snapshot + 1)
+    if length > FRAME_LIMIT:
+        return None
+
+    events = frame.events
+    events[load_w + 1].add("recip_seed")
+    events[load_w + 2].add("recip_product")
+    events[load_w + 3].add("recip_refine")
+    events[y_cycle].add("load_refined")
+
+    for word in range(6):
+        events[header + word].add("write_valid")
+        frame.write_word[header + word] = word
+    events[snapshot].add("snapshot_load")
+    events[length - 1].add("frame_last")
+    frame.accept_length = length
+    frame.reject_length = compare + 1
+    return (length, max(update_cycles) + 2, snapshot)
+
+
+def build(lanes):
+    rng = random.Random(SEARCH_SEED)
+    base = Frame(lanes)
+    gain_ready, gain_lane = schedule_gain(base)
+    load_e, load_w = schedule_sums(base, gain_ready, gain_lane)
+    compare, hold = schedule_test(base, load_e, load_w)
+    best = None
+    for _ in range(SEARCH_TRIALS):
+        frame = base.copy()
+        tail = schedule_tail(frame, gain_ready, load_w, hold, rng)
+        if tail is None:
+            continue
+        score = finish_frame(frame, compare, load_w, tail)
+        if score is None:
+            continue
+        if best is None or score < best[0]:
+            best = (score, frame)
+    assert best is not None, lanes
+    return best[1]
+
+
+# OUTPUT
+def vector(lanes, values, width):
+    parts = [f"{width}'d{values[lane]}" for lane in reversed(range(lanes))]
+    return "{" + ", ".join(parts) + "}"
+
+
+def bits(lanes, members):
+    return f"{lanes}'b" + "".join("1" if lane in members else "0" for lane in reversed(range(lanes)))
+
+
+def row_lines(frame, cycle):
+    lanes = frame.lanes
+    lines = []
+    issues = {lane: frame.issue.get((cycle, lane)) for lane in range(lanes)}
+    for op in ISSUE_OPS:
+        members = {lane for lane, item in issues.items() if item and item.op == op}
+        if members:
+            lines.append(f"issue_{op} = {bits(lanes, members)};")
+    flags = {lane for lane, item in issues.items() if item and item.flag}
+    if flags:
+        lines.append(f"issue_flag = {bits(lanes, flags)};")
+    for name in ("row", "col", "entry"):
+        values = [getattr(issues[lane], name) if issues[lane] else 0 for lane in range(lanes)]
+        if any(values):
+            width = 4 if name == "entry" else 3
+            lines.append(f"issue_{name} = {vector(lanes, values, width)};")
+
+    writers = {lane: frame.writeback.get((cycle, lane)) for lane in range(lanes)}
+    members = {lane for lane, value in writers.items() if value is not None}
+    if members:
+        lines.append(f"writeback = {bits(lanes, members)};")
+        values = [writers[lane] or 0 for lane in range(lanes)]
+        if any(values):
+            lines.append(f"writeback_entry = {vector(lanes, values, 4)};")
+
+    finishes = {lane: frame.finish.get((cycle, lane)) for lane in range(lanes)}
+    for op in FINISH_OPS:
+        members = {lane for lane, item in finishes.items() if item and item[0] == op}
+        if members:
+            lines.append(f"finish_{op} = {bits(lanes, members)};")
+    values = [finishes[lane][1] if finishes[lane] else 0 for lane in range(lanes)]
+    if any(values):
+        lines.append(f"finish_index = {vector(lanes, values, 4)};")
+
+    for event in EVENTS:
+        if event in frame.events.get(cycle, ()):
+            lines.append(f"{event} = 1'b1;")
+    if frame.write_word.get(cycle):
+        lines.append(f"write_word = 3'd{frame.write_word[cycle]};")
+    return lines
+
+
+def render(frames):
+    out = [
+        "// Generated by scripts/gen_frame_table.py; do not edit.",
+        "module rls_frame_table #(",
+        "    parameter int LANES = 5",
+        ") (",
+        f"    input  logic [{COUNT_BITS - 1}:0]            count,",
+    ]
+    ports = [f"issue_{op}" for op in ISSUE_OPS] + ["issue_flag"]
+    ports_wide = [("issue_row", 3), ("issue_col", 3), ("issue_entry", 4)]
+    ports_late = ["writeback"]
+    ports_late_wide = [("writeback_entry", 4)]
+    finish_ports = [f"finish_{op}" for op in FINISH_OPS]
+    declarations = []
+    for name in ports + ports_late + finish_ports:
+        declarations.append(f"    output logic [LANES-1:0]       {name}")
+    for name, width in ports_wide + ports_late_wide + [("finish_index", 4)]:
+        declarations.append(f"    output logic [LANES-1:0][{width - 1}:0]  {name}")
+    for event in EVENTS:
+        declarations.append(f"    output logic                   {event}")
+    declarations.append("    output logic [2:0]             write_word")
+    declarations.append("    output logic [2:0]             square_lane")
+    declarations.append("    output logic [2:0]             bound_lane")
+    out.append(",\n".join(declarations))
+    out.append(");")
+
+    every = (ports + ports_late + finish_ports + [name for name, _ in ports_wide]
+             + [name for name, _ in ports_late_wide] + ["finish_index"] + list(EVENTS)
+             + ["write_word"])
+    for frame in frames:
+        out.append("")
+        out.append(f"    // FRAME_ACCEPT = {frame.accept_length}, FRAME_REJECT = {frame.reject_length}")
+        out.append(f"    if (LANES == {frame.lanes}) begin : g_lanes{frame.lanes}")
+        out.append(f"        assign square_lane = 3'd{frame.square_lane};")
+        out.append(f"        assign bound_lane  = 3'd{frame.bound_lane};")
+        out.append("")
+        out.append("        always_comb begin")
+        for name in every:
+            out.append(f"            {name} = '0;")
+        out.append("            case (count)")
+        for cycle in range(frame.accept_length):
+            lines = row_lines(frame, cycle)
+            if not lines:
+                continue
+            out.append(f"                {COUNT_BITS}'d{cycle}: begin")
+            out += [f"                    {line}" for line in lines]
+            out.append("                end")
+        out.append("                default: begin")
+        out.append("                end")
+        out.append("            endcase")
+        out.append("        end")
+        out.append("    end")
+    out.append("")
+    out.append("endmodule")
+    return "\n".join(out) + "\n"
+
+
+def table(frame):
+    labels = {"gain": "G {row},{col}", "error": "E {row}", "quad": "Q {row}",
+              "square": "EE", "bound": "HW", "outer": "H {row},{col}", "step": "YE",
+              "theta": "T {row}"}
+    actions = {"reduce_first": None, "load_e": "E", "load_w": "W", "recip_seed": "seed",
+               "recip_product": "M*Y0", "recip_refine": "Y0*~T", "load_refined": "Y1",
+               "compare": "test", "snapshot_load": "snapshot"}
+    header = ["cycle"] + [f"lane {lane}" for lane in range(frame.lanes)] + ["other units", "commits"]
+    rows = []
+    for cycle in range(frame.accept_length):
+        cells = [str(cycle)]
+        for lane in range(frame.lanes):
+            item = frame.issue.get((cycle, lane))
+            if item is None:
+                cells.append("")
+            elif item.op.startswith("update"):
+                finish = frame.finish[(cycle + 2, lane)]
+                pair = ENTRIES[finish[1]]
+                cells.append(f"HY {pair[0]},{pair[1]}")
+            else:
+                cells.append(labels[item.op].format(row=item.row, col=item.col))
+        other = []
+        if any(op == "reduce" for (c, _), (op, _) in frame.finish.items() if c == cycle):
+            other.append("sum")
+        for event, text in actions.items():
+            if text and event in frame.events.get(cycle, ()):
+                other.append(text)
+        if cycle in frame.write_word:
+            word = frame.write_word[cycle]
+            other.append("header" if word == 0 else f"word {word}")
+        cells.append(", ".join(other))
+        commits = []
+        p_count = sum(1 for (c, _), (op, _) in frame.finish.items() if c == cycle and op == "update")
+        if p_count:
+            commits.append(f"P x{p_count}")
+        thetas = sorted(index for (c, _), (op, index) in frame.finish.items()
+                        if c == cycle and op == "theta")
+        if thetas:
+            commits.append("THETA " + ",".join(str(index) for index in thetas))
+        cells.append(", ".join(commits))
+        rows.append(cells)
+    widths = [max(len(row[k]) for row in rows + [header]) for k in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("output", type=pathlib.Path)
+    parser.add_argument("--table", type=int, choices=LANE_COUNTS)
+    arguments = parser.parse_args()
+    frames = [build(lanes) for lanes in LANE_COUNTS]
+    arguments.output.write_text(render(frames))
+    for frame in frames:
+        print(f"LANES={frame.lanes} FRAME_ACCEPT={frame.accept_length} "
+              f"FRAME_REJECT={frame.reject_length}")
+        if arguments.table == frame.lanes:
+            print(table(frame))
+
+
+if __name__ == "__main__":
+    main()
