@@ -7,6 +7,7 @@
     "rtl/async_fifo.sv",
     "rtl/evt_ingress.sv",
     "rtl/sram_bank.sv",
+    "rtl/ts_recent.sv",
     "rtl/ts_port.sv",
     "rtl/ts_scrub.sv",
     "rtl/ts_slice.sv",
