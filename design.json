@@ -74,6 +74,7 @@
       "+test=quiet",
       "+test=wrap",
       "+test=epoch",
+      "+test=ceiling",
       "+test=ring +seed=1",
       "+test=queue +seed=2",
       "+test=backpressure +seed=3",

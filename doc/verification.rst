@@ -74,6 +74,11 @@ of the events file from its line count.
      - words and counters
      - S4
      -
+   * - ``+test=ceiling``
+     - ceiling case (candidates on row y = 64 only)
+     - words and counters, with the covariance ceiling reached
+     - S2
+     -
    * - ``+test=ring +seed=1``
      - ring words alone, then events on two bands
      - defaults, widths, read-only and unused addresses, back-to-back writes to all registers and to one register, read right after write, forwarding of foreign, idle, reserved and answered words, write order seen by the engine
@@ -189,7 +194,7 @@ update rule of the specification.
    * - workload
      - fail
      - result word 7 differs in its low bits; both figures meet their goals (2.000 and 24.000)
-   * - quiet, wrap, epoch
+   * - quiet, wrap, epoch, ceiling
      - fail
      - result words differ in their low bits from the second packet on; every counter matches
    * - ring

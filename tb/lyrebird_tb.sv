@@ -2205,8 +2205,8 @@ module lyrebird_tb;
         real limit;
         bit known;
         string tests [$];
-        tests = '{"workload", "quiet", "wrap", "epoch", "ring", "queue", "backpressure", "reset_core", "reset_evt",
-                  "reset_ring", "reset_all"};
+        tests = '{"workload", "quiet", "wrap", "epoch", "ceiling", "ring", "queue", "backpressure", "reset_core",
+                  "reset_evt", "reset_ring", "reset_all"};
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         if (!$value$plusargs("seed=%d", seed))
@@ -2257,7 +2257,7 @@ module lyrebird_tb;
 
     initial begin
         #0.1;
-        if (test_name == "quiet" || test_name == "wrap" || test_name == "epoch") begin
+        if (test_name == "quiet" || test_name == "wrap" || test_name == "epoch" || test_name == "ceiling") begin
             test_case(test_name);
             finish_run();
         end

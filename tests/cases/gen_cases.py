@@ -520,6 +520,23 @@ def build_epoch():
     return builder, dict(first=32760, last=timestamp & 0x7FFF)
 
 
+def build_ceiling():
+    rng = random.Random(777)
+    writes = register_writes(cycles_per_us=2, scrub_interval=8)
+    builder = CaseBuilder("ceiling", writes)
+    timestamp = 1000
+    largest = 0
+    while len(builder.core_history) < 9000:
+        side = rng.randrange(2)
+        x = (46, 78)[side] + rng.randrange(5)
+        column, row = sensor_address(rng, x, 64)
+        if builder.offer(column, row, side, timestamp & 0x7FFF):
+            timestamp += rng.choice((0, 1, 1, 2))
+            covariance = builder.model.rls.p
+            largest = max(largest, max(covariance[i][i] for i in range(5)))
+    return builder, dict(largest=largest / 65536.0)
+
+
 # INFO FILES
 
 GENERATOR_NOTE = (
@@ -695,9 +712,26 @@ def write_epoch(builder, facts):
     ))
 
 
+def write_ceiling(builder, facts):
+    builder.write(paragraphs(
+        "Candidates on one row only. " + GENERATOR_NOTE,
+        f"Configuration in write order: {describe_writes(builder.writes)}. Every other "
+        "register keeps its default.",
+        "Every event lies on row y = 64 (v = 0), at x = 46 to 50 (OFF) or x = 78 to 82 "
+        "(ON), where the default circle of radius 16 at the grid centre crosses the row. "
+        "The regressor's u*v and v entries are then zero, so nothing observes b and e, "
+        "and their diagonal entries of the covariance grow by 65/64 per candidate until "
+        f"the ceiling of 4096.0 stops the scaling. The largest diagonal entry reaches "
+        f"{facts['largest']:.1f}.",
+        f"Expected counts: {describe_counts(builder)}.",
+        TIMING_NOTE,
+    ))
+
+
 def main():
     for build, write in ((build_workload, write_workload), (build_quiet, write_quiet),
-                         (build_wrap, write_wrap), (build_epoch, write_epoch)):
+                         (build_wrap, write_wrap), (build_epoch, write_epoch),
+                         (build_ceiling, write_ceiling)):
         builder, facts = build()
         write(builder, facts)
         print(builder.summary())
