@@ -737,7 +737,7 @@ Instance names are those of the top ``lyrebird``.
    * - snapshot data
      - ``u_ring.u_core_port.snapshot_data``, ``snapshot_group``, ``snapshot_applied``
      - ``u_ring.taken_*``
-     - qualified by the request synchronizer (clock gate ``u_ring.u_capture_gate``)
+     - qualified by the request synchronizer (load enable ``capture``)
    * - snapshot acknowledge
      - ``u_ring.snapshot_acknowledge``
      - ``u_ring.u_core_port.u_acknowledge_sync``

@@ -103,11 +103,13 @@ module ring_core_port (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            snapshot_data <= '0;
-        end else if (collect) begin
-            snapshot_data[16*lane +: 16] <= reg_rd_data;
+    for (genvar slot = 0; slot < 4; slot++) begin : g_snapshot
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                snapshot_data[16*slot +: 16] <= '0;
+            end else if (collect && (lane == 2'(slot))) begin
+                snapshot_data[16*slot +: 16] <= reg_rd_data;
+            end
         end
     end
 

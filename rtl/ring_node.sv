@@ -57,7 +57,6 @@ module ring_node #(
     logic [3:0]  snapshot_applied;
     logic [63:0] snapshot_data;
     logic        capture;
-    logic        capture_clock;
     logic        taken_pending;
     logic [2:0]  taken_group;
     logic [3:0]  taken_applied;
@@ -204,19 +203,12 @@ module ring_node #(
         end
     end
 
-    cell_clock_gate u_capture_gate (
-        .clk     (clk_ring),
-        .enable  (capture),
-        .scan_en (scan_en),
-        .gclk    (capture_clock)
-    );
-
-    always_ff @(posedge capture_clock or negedge ring_rst_n) begin
+    always_ff @(posedge clk_ring or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             taken_group   <= '0;
             taken_applied <= '0;
             taken_data    <= '0;
-        end else begin
+        end else if (capture) begin
             taken_group   <= snapshot_group;
             taken_applied <= snapshot_applied;
             taken_data    <= snapshot_data;

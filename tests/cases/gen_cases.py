@@ -418,7 +418,7 @@ def build_quiet():
 def build_wrap():
     rng = random.Random(9001)
     writes = register_writes(
-        window_us=2000, refractory_us=100, support_min=1,
+        window_us=16383, refractory_us=100, support_min=1,
         cycles_per_us=2, scrub_interval=8)
     builder = CaseBuilder("wrap", writes)
     cycles_per_us = 2
@@ -522,19 +522,42 @@ def build_epoch():
 
 def build_ceiling():
     rng = random.Random(777)
-    writes = register_writes(cycles_per_us=2, scrub_interval=8)
+    writes = register_writes(support_min=0, annulus=0xFFFF, cycles_per_us=2, scrub_interval=8)
     builder = CaseBuilder("ceiling", writes)
     timestamp = 1000
     largest = 0
-    while len(builder.core_history) < 9000:
-        side = rng.randrange(2)
-        x = (46, 78)[side] + rng.randrange(5)
-        column, row = sensor_address(rng, x, 64)
-        if builder.offer(column, row, side, timestamp & 0x7FFF):
-            timestamp += rng.choice((0, 1, 1, 2))
-            covariance = builder.model.rls.p
-            largest = max(largest, max(covariance[i][i] for i in range(5)))
-    return builder, dict(largest=largest / 65536.0)
+    weights = []
+    update = lm.RlsState.update
+
+    def recorded(state, x, y, residual_max):
+        result = update(state, x, y, residual_max)
+        weights.append(result.w)
+        return result
+
+    lm.RlsState.update = recorded
+    try:
+        # candidates on row 64
+        while len(builder.core_history) < 9000:
+            side = rng.randrange(2)
+            x = (46, 78)[side] + rng.randrange(5)
+            column, row = sensor_address(rng, x, 64)
+            if builder.offer(column, row, side, timestamp & 0x7FFF):
+                timestamp += rng.choice((0, 1, 1, 2))
+                covariance = builder.model.rls.p
+                largest = max(largest, max(covariance[i][i] for i in range(5)))
+        row_weight = max(weights)
+
+        # far rows after the inflation
+        while len(builder.core_history) < 9600:
+            x = rng.randrange(lm.GRID)
+            y = rng.choice((rng.randrange(0, 32), rng.randrange(97, lm.GRID)))
+            column, row = sensor_address(rng, x, y)
+            if builder.offer(column, row, rng.randrange(2), timestamp & 0x7FFF):
+                timestamp += rng.choice((0, 1, 1, 2))
+    finally:
+        lm.RlsState.update = update
+    return builder, dict(largest=largest / 65536.0, row_lead=row_weight.bit_length() - 1,
+                         lead=max(weights).bit_length() - 1)
 
 
 # INFO FILES
@@ -722,7 +745,12 @@ def write_ceiling(builder, facts):
         "The regressor's u*v and v entries are then zero, so nothing observes b and e, "
         "and their diagonal entries of the covariance grow by 65/64 per candidate until "
         f"the ceiling of 4096.0 stops the scaling. The largest diagonal entry reaches "
-        f"{facts['largest']:.1f}.",
+        f"{facts['largest']:.1f}, and 1 + q stays below 2^{facts['row_lead'] - 15}.",
+        "Then 600 events follow on rows far from the centre (y below 32 or above 96), "
+        "which the wide gate passes. Their regressors excite the inflated entries, so "
+        f"1 + q reaches 2^{facts['lead'] - 15} and the reciprocal's normalization "
+        "shifts by less than 8 and 4, paths that tracking near the centre never uses. "
+        "support_min 0 and annulus 0xFFFF let every event through the filter and the gate.",
         f"Expected counts: {describe_counts(builder)}.",
         TIMING_NOTE,
     ))
