@@ -173,7 +173,7 @@ the kit's primitives file besides the cell file.
        $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
        -DFUNCTIONAL tb/lyrebird_tb.sv
 
-The build takes about a minute, and the eleven runs take about 22 s together.
+The build takes about a minute, and the twelve runs take about 36 s together.
 Each run has a watchdog at about twice its normal simulated time
 (``+limit_ns`` overrides it). ``+case=NAME`` picks the case of the reset and
 backpressure runs (epoch by default), and ``+cases=DIR`` another directory of
@@ -182,37 +182,46 @@ case files.
 Results
 -------
 
-The runs were made on RTL whose RLS engine did not yet follow the present
-update rule of the specification.
+All twelve runs pass in ``signoff run signoff/lyrebird.toml --only bench``
+on the RTL of the commit that added the ceiling case's far rows. The
+figures of that run are ``event_interval_cycles`` 2.0,
+``update_interval_cycles`` 24.0 and ``cycles`` 140,250 (workload run).
+
+Each check that the bench makes was seen to fail once on a bad input while
+it was written: a flipped expected word, a flipped ``res_last``, a wrong
+count, one changed entry of a golden trace, and a stub whose ``evt_ready``
+ignored the core reset.
+
+Mutants
+-------
+
+``signoff run signoff/lyrebird.toml --only mutants`` on the same RTL catches
+26 of 30 mutants over all modules and 14 of 20 in control logic, which meets
+both bars. The survivors and what we know of them:
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - result
-     - first failing check
-   * - workload
-     - fail
-     - result word 7 differs in its low bits; both figures meet their goals (2.000 and 24.000)
-   * - quiet, wrap, epoch, ceiling
-     - fail
-     - result words differ in their low bits from the second packet on; every counter matches
-   * - ring
-     - pass
-     -
-   * - queue
-     - fail
-     - packet 1 differs from the bench RLS model; the rejected frame measures 12 cycles, but the specification gives no ``FRAME_REJECT`` yet
-   * - backpressure, reset_core, reset_ring, reset_all
-     - fail
-     - only the result word comparison, as above
-   * - reset_evt
-     - pass
-     -
-
-With the covariance step of the earlier update rule (``H`` shifted by 16 and
-multiplied by ``Y``) the bench RLS model matches the RTL on all 16 checked
-packets of the queue run. The RTL therefore still computes the earlier rule.
+   * - mutant
+     - reason it survives
+   * - ``init_e[3]`` stuck at 1 in the snapshot held while ``enable`` is 0
+     - only the gate decisions before the first update see it, and the cases leave out events near the annulus edge; a directed event exactly on the edge of the initial circle would catch it and is not written yet
+   * - ``capture_enable`` of bank 1 stuck at 1
+     - the macro holds its output between reads, so loading the capture flops every cycle changes nothing visible; a power-saving enable
+   * - ``now`` without reset in the ingress
+     - the clear sweep sets ``now`` to 2^15 before it is used, so the reset is redundant
+   * - theta index bit of lane 2 inverted
+     - lane 2 makes no theta step at ``LANES = 5``, so the select is unused
+   * - ``read_q`` of bank 9 stuck at 1
+     - as the capture enable above
+   * - ``u_core_alive_sync.q`` and ``snapshot_acknowledge`` without reset
+     - both are written from their reset sources within two ring cycles, before the node answers
+   * - packetizer ``bypass`` stuck at 0
+     - a word then waits one more cycle in the buffer; the golden cycle trace, once taken, will catch it
+   * - ``capture_bypass_refractory`` stuck at 1 in the OFF slice
+     - the refractory bypass of back-to-back events on one cell; the cases rarely repeat a cell within two events
+   * - ``out_load`` stuck at 0 in the ingress's ``fifo_take``
+     - not analysed yet
 
 Not covered
 -----------
@@ -222,6 +231,5 @@ Not covered
 - Readout timestamps restarted across an event reset. The bench keeps them
   running, as the interface asks of the readout.
 - Two events on one cell back to back, other than as they occur in the cases.
-- The covariance ceiling, other than as the cases reach it.
 - R7 belongs to the ECO revision's bench, and R8 to R10 are checked outside the
   testbench.

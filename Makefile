@@ -1,0 +1,96 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+LANES ?= 5
+FLOW_VARIANT ?= base
+VERILOG_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+
+.PHONY: all
+all: final
+
+# FLOW
+# Each stage reruns only when the hash of its inputs, its settings and the
+# stage before it differs from its stamp in build/flow/stamps.
+
+FLOW_WORK = $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(FLOW_VARIANT)
+FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_SETTINGS = lanes=$(LANES) variant=$(FLOW_VARIANT) flow=$(FLOW_HOME) pdk=$(PDK_ROOT) \
+  $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) LANES=$(LANES) \
+  NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(VERILOG_FILES)"
+STAGE = STAGE_SETTINGS="$(FLOW_SETTINGS)" scripts/stage.sh $(FLOW_STAMPS)
+CHECK = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+FLOORPLAN_INPUTS = constraints/lyrebird_func.sdc flow/config.mk\#FLOORPLAN flow/outline.py flow/tracks.tcl flow/fastroute.tcl \
+  flow/macros.tcl flow/keepouts.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl flow/power_check.tcl
+
+.PHONY: synth floorplan global_place place cts route final ci-flow
+synth:
+	@$(STAGE) synth "" $(VERILOG_FILES) flow/config.mk\#SYNTHESIS -- $(ORFS) do-yosys-canonicalize do-yosys
+
+floorplan: synth
+	@$(STAGE) floorplan synth $(FLOORPLAN_INPUTS) -- $(MAKE) --no-print-directory do-floorplan
+
+global_place: floorplan
+	@$(STAGE) global_place floorplan flow/config.mk\#PLACEMENT flow/global_place_post.tcl flow/scan_stitch.tcl -- \
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: global_place
+	@$(STAGE) place global_place flow/config.mk\#PLACEMENT flow/supplies.tcl -- \
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: place
+	@$(STAGE) cts place flow/config.mk\#CLOCK\ TREE flow/post_cts.tcl -- $(ORFS) do-cts
+
+route: cts
+	@$(STAGE) route cts flow/config.mk\#ROUTING flow/route_layers.tcl -- $(ORFS) do-route
+
+final: route
+	@$(STAGE) final route flow/config.mk\#FINISHING -- $(ORFS) do-finish
+
+# The flow through global placement, held to its constraint, macro, supply,
+# floorplan and scan checks.
+ci-flow: global_place
+	ODB=$(FLOW_RESULTS)/3_3_place_gp.odb SDC=constraints/lyrebird_func.sdc GRID_CHECK=floorplan $(CHECK) scripts/flow_checks.tcl
+	ODB=$(FLOW_RESULTS)/3_3_place_gp.odb SDC=constraints/lyrebird_scan_shift.sdc GRID_CHECK=floorplan $(CHECK) scripts/flow_checks.tcl
+	ODB=$(FLOW_RESULTS)/3_3_place_gp.odb OUTLINE=$(FLOW_WORK)/outline/$(FLOW_VARIANT).json \
+	  $(CHECK) scripts/check_floorplan.tcl
+
+.PHONY: do-floorplan
+
+# The outline follows the synthesized area. The SDC joins the netlist here, so
+# that a change to it reruns the floorplan and not synthesis. It is copied
+# again after the scan flops are swapped in, since the copy that the database
+# step writes names the cells it replaced.
+do-floorplan:
+	mkdir -p $(FLOW_WORK)/outline
+	python3 flow/outline.py $(FLOW_RESULTS)/1_2_yosys.v \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  --mk $(FLOW_WORK)/outline/$(FLOW_VARIANT).mk --record $(FLOW_WORK)/outline/$(FLOW_VARIANT).json
+	cp constraints/lyrebird_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	cp constraints/lyrebird_func.sdc $(FLOW_RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+
+# CHECKS
+# The test command of the project: specification checks, bench and mutants,
+# the flow through global placement with its own checks, and the early
+# sign-off of the placed database.
+
+SIGNOFF_CONFIG = signoff/lyrebird.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: bench mutants early ci
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
+
+early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+ci:
+	python3 scripts/ci_steps.py

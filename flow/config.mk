@@ -1,0 +1,78 @@
+export PLATFORM         = ihp-sg13g2
+export DESIGN_NAME      = lyrebird
+export DESIGN_NICKNAME  = lyrebird
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_DIR
+
+SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# DESIGN
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export LANES ?= 5
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/lyrebird_func.sdc
+
+# The SDC is sourced again after the clock tree, when SDC_FILE is no longer set.
+export LYREBIRD_SDC = $(SDC_FILE)
+
+# MACROS
+export ADDITIONAL_LEFS  = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS   = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS  = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS  = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export CORNERS = slow fast
+
+# The platform bars both gating cells. The RTL instantiates sg13g2_slgcp_1 for
+# its clock gates, and repair and the tree builder must be free to use it.
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export SYNTH_ARGS = -booth -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# Scan flops replace plain ones while the netlist becomes a database, ahead of
+# the power grid (see flow/scan_replace.tcl).
+export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+# CORE_AREA and DIE_AREA come from the synthesized area, see flow/outline.py.
+-include $(WORK_HOME)/outline/$(FLOW_VARIANT).mk
+export MAKE_TRACKS        = $(PROJECT_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL      = $(PROJECT_DIR)/flow/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/keepouts.tcl
+export IO_CONSTRAINTS     = $(PROJECT_DIR)/flow/pins.tcl
+export PDN_TCL            = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL       = $(PROJECT_DIR)/flow/power_check.tcl
+
+# PLACEMENT
+# The east block must hold the RLS engine, gate, packetizer and ring node,
+# about 1.05 mm2 after repair in 1.9 mm2, which a density of 0.6 leaves
+# without headroom.
+export PLACE_DENSITY = 0.70
+# Timing-driven placement would add several minutes of virtual repair to a
+# global placement that already takes most of the time CI grants the flow.
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+
+# FINISHING
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,3 @@
+# SUPPLIES OF NEW CELLS
+# Repair buffers come without supply connections.
+global_connect
