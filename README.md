@@ -10,8 +10,12 @@ OpenROAD-flow-scripts and judged by the `signoff` command.
 
 ![Global placement](doc/layout.png)
 
-The picture is the globally placed block (macros in four rows, the east block
-with the RLS engine on the right), from the flow run described in runs/place-2.rst.
+The picture is the globally placed block of commit 126ba55 (`make ci-flow`,
+then `make picture`): the 16 SRAM macros in four rows, the ON and OFF channels
+between them with their density limits (pink), the ingress at the west end of
+the north channel, and the east block with the RLS engine, the ring node (cyan)
+and the packetizer (yellow). Grey dots are cells that synthesis left without a
+unit name.
 
 ## Status
 
