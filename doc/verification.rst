@@ -196,8 +196,9 @@ Mutants
 -------
 
 ``signoff run signoff/lyrebird.toml --only mutants`` on the same RTL catches
-26 of 30 mutants over all modules and 14 of 20 in control logic, which meets
-both bars. The survivors and what we know of them:
+26 of 30 mutants over all modules and 15 of 20 in control logic, which meets
+both bars. The golden cycle trace caught one more control mutant (the
+packetizer's bypass stuck at 0, which delays every word by one cycle). The survivors and what we know of them:
 
 .. list-table::
    :header-rows: 1
@@ -216,8 +217,6 @@ both bars. The survivors and what we know of them:
      - as the capture enable above
    * - ``u_core_alive_sync.q`` and ``snapshot_acknowledge`` without reset
      - both are written from their reset sources within two ring cycles, before the node answers
-   * - packetizer ``bypass`` stuck at 0
-     - a word then waits one more cycle in the buffer; the golden cycle trace, once taken, will catch it
    * - ``capture_bypass_refractory`` stuck at 1 in the OFF slice
      - the refractory bypass of back-to-back events on one cell; the cases rarely repeat a cell within two events
    * - ``out_load`` stuck at 0 in the ingress's ``fifo_take``

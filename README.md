@@ -19,7 +19,9 @@ unit name.
 
 ## Status
 
-The figures below come from commit 8a8dc5a unless a row says otherwise. The
+The bench and mutant figures come from `signoff run --only lock,design,bench,mutants`
+on a clean checkout of commit 4b7433a, and the early sign-off from `make ci` on a
+clean checkout of commit 126ba55 (the RTL is the same). Other rows name their run. The
 design is **not signed off**: it has been taken through placement, and no
 clock tree, routing or whole `signoff run` has been made yet.
 
@@ -31,7 +33,7 @@ clock tree, routing or whole `signoff run` has been made yet.
 | size | about 31,000 cells (plan); at most 93,000 (1.5 x the locked 62,000) | 93,700 logic cells at LANES = 5 | runs/synth-lanes.rst, run s2-l5 |
 | outline | 3.5 to 1, 52 % at start | core 4,858.08 x 1,391.04 um (3.49 to 1) | runs/synth-lanes.rst, run s2-l5 |
 | bench | every run passes | 12 of 12 runs pass | `signoff run --only bench` |
-| mutants | 85 % of 30, 70 % of 20 | 26 of 30, 14 of 20 | `signoff run --only mutants` |
+| mutants | 85 % of 30, 70 % of 20 | 26 of 30, 15 of 20 | `signoff run --only mutants` |
 | early sign-off | constraints and exceptions clean | lock, sdc, constrained, exceptions pass | `signoff run --early` on 3_3_place_gp.odb |
 | uncertainty, port budgets, derates | as the specification | in constraints/, held by the early run | as above |
 | IR drop | 3 % per rail | not measured yet | |
