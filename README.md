@@ -27,7 +27,7 @@ clock tree, routing or whole `signoff run` has been made yet.
 
 | target | goal | measured | run |
 |---|---|---|---|
-| core clock | 8.333 ns at slow, 5% OCV | placed slow-corner WNS of clk_core -25.18 ns (ideal clocks) | runs/place-1.rst (RTL snapshot before 30e494e) |
+| core clock | 8.333 ns at slow, 5% OCV | slow-corner WNS -19.10 ns, TNS -28,086 ns after placement repair (ideal clocks); bound -0.42 ns | runs/place-2.rst (RTL of 8a8dc5a) |
 | event interval | at most 2.0 cycles | 2.0 | `signoff run --only bench`, workload |
 | update interval | at most 24.0 cycles | 24.0 | `signoff run --only bench`, workload |
 | size | about 31,000 cells (plan); at most 93,000 (1.5 x the locked 62,000) | 93,700 logic cells at LANES = 5 | runs/synth-lanes.rst, run s2-l5 |
@@ -49,10 +49,11 @@ Closed:
 
 Open:
 
-- Timing. The placed design misses the core clock by far. The worst paths
-  start at the RLS engine's frame counter, whose decode drives the wide
-  operand selects through three to four levels of fanout buffers
-  (runs/place-1.rst). The decode must be registered and replicated per lane.
+- Timing. The placed design misses the core clock by 18.7 ns beyond the
+  bound of -0.42 ns. The worst paths start at the RLS engine's frame counter,
+  whose decode drives the wide operand selects through three to four levels
+  of fanout buffers (runs/place-1.rst, runs/place-2.rst). The decode must be
+  registered and replicated per lane, keeping the golden cycle trace.
 - Size. At LANES = 5 the synthesized netlist holds 93,700 logic cells, just
   over 1.5 times the locked 62,000, and three times the plan's 31,000. Each
   lane costs 8,000 to 12,000 cells and the rest of the design about 42,000.
