@@ -2,8 +2,7 @@ Lyrebird-PT interface
 =====================
 
 This is what is seen at the block's ports and registers. Function, number
-formats and the pipeline are given in the Lyrebird-PT specification
-(doc/specification.rst).
+formats and the pipeline are given in the Lyrebird-PT specification.
 
 Ports
 -----

@@ -7,8 +7,8 @@ binned 128x128 grid in 16 SRAM macros, passes events that have local support and
 lie near the predicted pupil ellipse to a recursive least-squares (RLS) fit of the
 ellipse's conic, and streams six 32-bit words per fit update to the packetizer.
 It is one flat block in IHP SG13G2 with three asynchronous clocks. Ports,
-registers and the outcome of colliding requests are given in the interface
-specification (doc/interface.rst). This document gives the function, the
+registers and the outcome of colliding requests are given in the Lyrebird-PT
+interface. This document gives the function, the
 pipeline, the number formats, the floorplan and the clocking.
 
 Data flow
