@@ -78,8 +78,8 @@ Fixes that followed
   with the clocks stopped.
 * ``global_connect`` now runs after global placement and after detailed
   placement, since port buffers and repair buffers had no supply connection.
-* The RTL owners were given the worst path: the frame counter's decode must
-  be registered and replicated per lane before it fans out.
+* The worst path is a matter for the RTL: the frame counter's decode must be
+  registered and replicated per lane before it fans out.
 
 Not checked in this run: hold (no clock tree yet), routing beyond the scratch
 global route, and the scan_shift mode's slack.

@@ -1,14 +1,15 @@
-run,rtl,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,logic_cells,record
-s1-l3,RLS engine before 30e494e,synthesis,,,,,,930248,72445,runs/synth-lanes.rst
-s1-l4,RLS engine before 30e494e,synthesis,,,,,,1004329,82413,runs/synth-lanes.rst
-s1-l5,RLS engine before 30e494e,synthesis,,,,,,1052396,84355,runs/synth-lanes.rst
-s1-l6,RLS engine before 30e494e,synthesis,,,,,,1137827,94413,runs/synth-lanes.rst
-p1,RLS engine before 30e494e,detailed placement,-25.18,-39951.55,-0.65,14644 (scratch global route),,1052396,84355,runs/place-1.rst
-f1,30e494e,floorplan (stopped),,,,,,,,runs/floorplan-f1.rst
-f2,30e494e,floorplan,,,,,,,,runs/floorplan-f2.rst
-s2-l3,30e494e,synthesis,,,,,,958005,72599,runs/synth-lanes.rst
-s2-l4,30e494e,synthesis,,,,,,1018069,84258,runs/synth-lanes.rst
-s2-l5,30e494e,synthesis,,,,,,1112481,93700,runs/synth-lanes.rst
-s2-l6,30e494e,synthesis,,,,,,1189263,101316,runs/synth-lanes.rst
-ci-126ba55,126ba55,global placement (make ci),-184.40 (before repair),,,,,1258929 (after placement),93700,runs/place-2.rst
-p2,8a8dc5a,placement repair,-19.10,-28085.65,,,,,93700,runs/place-2.rst
+id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+s1-l3,synth,,,,,,930248,snapshot of the RTL before the RLS engine was committed; 72445 logic cells
+s1-l4,synth,,,,,,1004329,same snapshot; 82413 logic cells
+s1-l5,synth,,,,,,1052396,same snapshot; 84355 logic cells
+s1-l6,synth,,,,,,1137827,same snapshot; 94413 logic cells
+f1,floorplan,,,,,,,failed STA-0562: SDC written after scan_replace lost its registers
+f2,floorplan,,,,,,,failed PSM-0069 on tie cells off the rows; grid complete
+p1,detail place,-25.18,-39951.55,-0.65,14644,,1302654,same snapshot at LANES 5; overflow from a scratch global route
+s2-l3,synth,,,,,,958005,commit with the RLS engine; 72599 logic cells
+s2-l4,synth,,,,,,1018069,same commit; 84258 logic cells
+s2-l5,synth,,,,,,1112481,same commit; 93700 logic cells
+s2-l6,synth,,,,,,1189263,same commit; 101316 logic cells
+p2-fence,global place,,,,,,,failed GPL-0305 with unit regions; dropped
+p2-caps,detail place,,,,,,,detailed placement stalled over 23 min on capped channels; stopped
+p2,detail place,-18.67,-27093.96,-0.64,17960,,1371128,RTL of commit 5eeb2ca at LANES 5; overflow from a scratch global route
