@@ -27,7 +27,7 @@ clock tree, routing or whole `signoff run` has been made yet.
 
 | target | goal | measured | run |
 |---|---|---|---|
-| core clock | 8.333 ns at slow, 5% OCV | slow-corner WNS -19.10 ns, TNS -28,086 ns after placement repair (ideal clocks); bound -0.42 ns | runs/place-2.rst (RTL of 8a8dc5a) |
+| core clock | 8.333 ns at slow, 5% OCV | slow-corner WNS -18.67 ns, TNS -27,094 ns after detailed placement (ideal clocks); bound -0.42 ns | runs/place-2.rst (RTL of 5eeb2ca) |
 | event interval | at most 2.0 cycles | 2.0 | `signoff run --only bench`, workload |
 | update interval | at most 24.0 cycles | 24.0 | `signoff run --only bench`, workload |
 | size | about 31,000 cells (plan); at most 93,000 (1.5 x the locked 62,000) | 93,700 logic cells at LANES = 5 | runs/synth-lanes.rst, run s2-l5 |
@@ -49,7 +49,7 @@ Closed:
 
 Open:
 
-- Timing. The placed design misses the core clock by 18.7 ns beyond the
+- Timing. The placed design misses the core clock by 18.25 ns beyond the
   bound of -0.42 ns. The worst paths start at the RLS engine's frame counter,
   whose decode drives the wide operand selects through three to four levels
   of fanout buffers (runs/place-1.rst, runs/place-2.rst). The decode must be
