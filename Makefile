@@ -47,7 +47,7 @@ route: cts
 	@$(STAGE) route cts flow/config.mk\#ROUTING flow/route_layers.tcl -- $(ORFS) do-route
 
 final: route
-	@$(STAGE) final route flow/config.mk\#FINISHING -- $(ORFS) do-finish
+	@$(STAGE) final route flow/config.mk\#FINISHING -- $(ORFS) do-finish do-gds
 
 # The flow through global placement, held to its constraint, macro, supply,
 # floorplan and scan checks.

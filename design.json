@@ -16,6 +16,7 @@
     "rtl/contour_gate.sv",
     "rtl/rls_frame_table.sv",
     "rtl/rls_seed_table.sv",
+    "rtl/rls_compress.sv",
     "rtl/rls_reciprocal.sv",
     "rtl/rls_lane.sv",
     "rtl/rls_engine.sv",

@@ -645,6 +645,410 @@ following rule, which is exact.
 Read-only registers always take the snapshot value. Keeping a mirror value is
 always safe, since the skipped register is sampled again in the next round.
 
+Floorplan, clocking and power
+-----------------------------
+
+The block is a strip with the 16 banks in four rows along its middle, the event
+ingress at its west end and the RLS engine at its east end, so that an event
+crosses it once from west to east. The figures below come from run p3, a
+synthesis of the RTL at ``LANES = 5``, and the floorplan that the flow built
+from it, or are derived from them and from the flow scripts.
+
+Outline
+~~~~~~~
+
+The outline follows the synthesized area (flow/outline.py). The core area is
+the standard-cell area plus the macro area, divided by the starting utilization
+of 52 %. ABC's buffers are left out, because the floorplan step removes them.
+The core height is the square root of the area over 3.5, rounded to whole rows
+of 3.78 um, and the width is the area over that height, rounded to whole sites
+of 0.48 um. The die adds 42 sites (20.16 um) on the east and west sides and
+five rows (18.9 um) on the north and south sides, so that the rows and tracks
+start on the core's corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - logic cells, flops
+     - 91,126, 7,703
+     - run p3
+   * - standard-cell area
+     - 1,126,118 um2
+     - run p3
+   * - macro area, 16 x 784.48 x 191.34 um
+     - 2,401,639 um2
+     - macro LEF
+   * - core area, (1,126,118 + 2,401,639) / 0.52
+     - 6,784,148 um2
+     - derived
+   * - core height, sqrt(6,784,148 / 3.5) = 1,392.2 um
+     - 368 rows, 1,391.04 um
+     - run p3
+   * - core width, 6,784,148 / 1,391.04 = 4,877.0 um
+     - 10,160 sites, 4,876.80 um
+     - run p3
+   * - aspect ratio, utilization
+     - 3.51 to 1, 52.0 %
+     - run p3
+   * - die
+     - 4,917.12 x 1,428.84 um
+     - run p3
+
+The utilization counts the macros. Standard cells alone take 26 % of the
+4.38 mm2 that the macros leave, before scan, the clock tree and repair add
+their share.
+
+Macro rows and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal pin of the macro lies within 0.26 um of its lower edge in R0.
+flow/macros.tcl finds the banks by instance name and places them in four rows
+of four. Rows 1 and 2 hold the ON banks and face the north channel, and rows
+3 and 4 hold the OFF banks and face the south channel. Rows 2 and 3 sit back to
+back, 2 um apart, and rows 1 and 4 lie on the core's north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - y (um)
+     - orientation
+     - pins face
+     - banks
+   * - 1
+     - 1,218.60 to 1,409.94
+     - R0
+     - south
+     - 0, 2, 4, 6 (ON, ``wx[0] = 0``)
+   * - 2
+     - 715.42 to 906.76
+     - MX
+     - north
+     - 1, 3, 5, 7 (ON, ``wx[0] = 1``)
+   * - 3
+     - 522.08 to 713.42
+     - R0
+     - south
+     - 9, 11, 13, 15 (OFF, ``wx[0] = 1``)
+   * - 4
+     - 18.90 to 210.24
+     - MX
+     - north
+     - 8, 10, 12, 14 (OFF, ``wx[0] = 0``)
+
+A bank's column is its ``y[1:0]``. Column c starts 200 + c x (784.48 + 40) um
+east of the core's west edge, snapped to the site grid, which gives x = 220.32,
+1,044.48, 1,869.12 and 2,693.76 um. The macro span runs from 220.32 to
+3,478.24 um (3,257.92 um), and the column gaps come out between 39.68 and
+40.16 um. Each channel is (1,391.04 - 4 x 191.34 - 2.0) / 2 = 311.84 um tall.
+
+The rows follow the data flow:
+
+- The event pins and the event FIFO are in the west block, which feeds the west
+  end of both channels.
+- Each channel holds one polarity's ``ts_slice``. The bank ports (address,
+  mask, write enable and read-capture flops) belong at their macro's pin edge,
+  and the crossbar, bypass and filter at the middle of the channel. The
+  farthest bank port is then half the macro span, 1,629 um, from the middle.
+- Passed events leave both channels at their east end for the contour gate.
+- The contour gate, candidate queue and RLS engine belong in the east block,
+  the packetizer at its south edge beside the result pins and the ring node at
+  its east edge beside the ring pins.
+
+No fence holds a unit in its place. The placer follows the nets, steered only
+by the keep-outs below.
+
+flow/keepouts.tcl adds three kinds of keep-out once the banks are placed:
+
+- a 5 um halo round each macro, clipped at the core edge, which keeps cells
+  clear of the macro's pins and edges
+- a full blockage over each column gap, so that the gaps carry only wires
+  between the channels
+- a density cap of 40 % over each channel during global placement. The time
+  surface needs about 15 % of the channels (an estimate), and the cap keeps the
+  contour gate and the RLS engine in the east block. The caps are removed
+  before legalization (flow/global_place_post.tcl).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - area (mm2)
+     - placement limit
+   * - west block, inside the halos
+     - 195.16 x 1,391.04
+     - 0.27
+     - ``PLACE_DENSITY`` 0.70
+   * - north channel, inside the halos
+     - 3,257.92 x 301.84
+     - 0.98
+     - 40 % in global placement
+   * - south channel, inside the halos
+     - 3,257.92 x 301.84
+     - 0.98
+     - 40 % in global placement
+   * - east block
+     - 1,418.72 x 1,391.04
+     - 1.97
+     - ``PLACE_DENSITY`` 0.70
+   * - macro rows with halos and gaps
+     -
+     - 2.57
+     - closed
+
+The areas are derived from the run p3 floorplan. The west block and the macro
+span have fixed widths, so any growth of the core goes to the east block, whose
+width is 4,896.96 - 3,478.24 = 1,418.72 um. The flow settings estimate the
+east block's logic at about 1.05 mm2 after repair, which is 53 % of its area.
+
+Pins
+~~~~
+
+flow/pins.tcl places every signal pin on a track centre at a fixed pitch and
+stops the floorplan on a port name that the netlist lacks. The pitch is 4.8 um
+(ten Metal2 tracks) on the north and south edges and 8.4 um (twenty Metal3
+tracks) on the east and west edges, so nine and nineteen free tracks separate
+two pins. The ring and test pins are centred on the core's height. The result
+pins start about 48 um east of x = 3,896.96 um, the west end of the last
+1,000 um of the core, which is also where the floorplan check takes the east
+block's south edge to begin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, in order
+     - pins
+     - layer
+     - span (um)
+   * - north
+     - ``clk_evt``, ``rst_evt_n``, ``evt_valid``, ``evt_ready``, ``evt_data[0:31]``
+     - 36
+     - Metal2
+     - x 29.76 to 197.76
+   * - south
+     - ``clk_core``, ``rst_core_n``, ``res_valid``, ``res_ready``, ``res_last``, ``res_data[0:31]``
+     - 37
+     - Metal2
+     - x 3,945.12 to 4,117.92
+   * - east
+     - ``ring_in_valid``, ``ring_in_data[0:31]``, ``clk_ring``, ``rst_ring_n``, ``ring_out_valid``, ``ring_out_data[0:31]``
+     - 68
+     - Metal3
+     - y 433.02 to 995.82
+   * - west
+     - ``test_mode``, ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``
+     - 18
+     - Metal3
+     - y 643.02 to 785.82
+
+Every edge has room to spare. The event pins take 168 um of the west block's
+200 um, the ring pins 563 um of the 1,391 um east edge, and the result pins
+173 um of the east block's south edge.
+
+Clocks
+~~~~~~
+
+IHP's Liberty limits every net to a fanout of 8, clock nets included, so a
+tree of n sinks needs ceil(log8(n)) buffer levels. The flow builds every tree
+with clusters of at most 8 sinks (``CTS_CLUSTER_SIZE``) and a buffer about
+every 100 um along long wires (``CTS_BUF_DISTANCE``). The flop counts per clock
+are those of the run p3 scan chain list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - flops
+     - clock gates
+     - macro clock pins
+     - buffer levels, derived
+   * - ``clk_core``
+     - 8.333 ns
+     - 6,664
+     - 66
+     - 16
+     - 5 (835, 105, 14, 2, 1)
+   * - ``clk_evt``
+     - 10 ns
+     - 510
+     - 16
+     -
+     - 3 (64, 8, 1)
+   * - ``clk_ring``
+     - 40 ns
+     - 529
+     - 8
+     -
+     - 4 (67, 9, 2, 1)
+
+With its 16 macro clock pins, ``clk_core`` has 6,680 sinks. Since
+8^4 = 4,096 < 6,680 <= 8^5, its tree needs five levels. 3,677 of these sinks
+sit behind the 66 clock gates, each of which drives 31 to 320 of them. The
+largest gate needs two buffer levels below it (40 and 5), so the builder must
+balance the gated branches, with their gate as an extra stage, against the free
+ones.
+
+The ``clk_core`` pin is at x = 3,945.12 um on the south edge. Its tree runs as
+a spine north into the east block and then west along the middle of both
+channels, some 3.7 mm to the west end of the macro span, with branches to the
+bank ports at the macro pin edges and on into the west block. The port budgets
+count from the mean clock arrival at the registers, so the spine's insertion
+delay does not eat into them. The 5 % derate does act on the part of a clock
+path that launch and capture do not share, which for a path from a channel
+into the east block is most of the channel branch.
+
+Each macro's ``A_CLK`` is balanced to zero skew against its bank's read-capture
+flops. An early ``A_CLK`` gives time to the read path and takes it from every
+path into the macro's inputs. Design review row R9 put the room on both sides
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - launch
+     - capture
+     - room at the slow corner
+   * - read
+     - ``A_CLK``, edge R
+     - read-capture flop, edge R+1
+     - 8.333 - 0.25 - 1.05 x 6.6 = 1.15 ns for wire, setup and skew (derived), about 0.8 ns after setup (R9)
+   * - write enable
+     - write-enable logic
+     - ``A_WEN``
+     - about 0.7 ns from the filter to the farthest ``A_WEN`` (R9)
+
+Neither side can lend to the other, so the target is zero. The write-enable
+figure was taken on the plan, in which the filter drove ``A_WEN``. The schedule
+in the section Time surface registers the write enable at the bank port, which
+shortens that path. The routed slow-corner slack of both paths is to be
+recorded with the clock tree run.
+
+``clk_evt`` and ``clk_ring`` have local trees. The ``clk_evt`` pin is the first
+pin at the west end of the north edge, beside the write side of the event FIFO.
+The ``clk_ring`` pin is in the middle of the ring pins, beside the ring node.
+
+No clock tree has been built yet. The flow has no step of its own for the
+spine or for the ``A_CLK`` balance, and the tree step runs the stock builder
+with the settings above.
+
+Power grid
+~~~~~~~~~~
+
+flow/pdn.tcl builds two grids on one supply pair, ``VDD`` and ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - job
+     - width
+     - pitch per net
+     - extent
+   * - Metal1
+     - followpins
+     - 0.44 um
+     - every other row edge
+     - every row
+   * - Metal5
+     - macro grid
+     - 2.0 um
+     - 20 um, ``VSS`` 5 um and ``VDD`` 15 um above the macro's lower edge
+     - over each macro
+   * - TopMetal1
+     - block supply pins
+     - 2.2 um
+     - 75.6 um, first ``VSS`` 13.6 um and first ``VDD`` 51.4 um east of the core's west edge
+     - full core height
+   * - TopMetal2
+     - none
+     -
+     -
+     - left to the chip
+
+The followpins join the TopMetal1 straps through via stacks at every crossing,
+each with five cuts on Via1 to Via4 and two on TopVia1 in run p3. The run p3
+grid has 65 ``VSS`` straps and 64 ``VDD`` straps over the full height, and
+three short ``VDD`` pieces on TopMetal1 in the column gaps, over the macro rows
+only.
+
+The macro's supply pins run upright on Metal4 at a pitch of 11.24 um and are
+2.81 um wide. ``VSS!`` spans the full height. ``VDD!`` reaches only 38.8 um in
+from the pin edge, and ``VDDARRAY!`` covers the rest from 45.5 um. At a 20 um
+pitch two ``VDD`` straps lie over the ``VDD!`` band in either orientation (15
+and 35 um from the pin edge in R0, 16.3 and 36.3 um in MX) and seven over
+``VDDARRAY!``. The Metal5 straps join each Metal4 pin of their net with 24 cuts
+and the TopMetal1 straps above them with two. Metal5 carries power only over
+the macros, so it stays free for signals over the channels and both blocks.
+Signals are routed on Metal2 to Metal5.
+
+IR drop
+~~~~~~~
+
+The limit is 3 % of the typical supply of 1.2 V, which is 36 mV on each rail.
+Setup is timed at the slow corner's 1.08 V, and the drop is judged at the
+typical corner with the power of the testbench's workload.
+
+The block's supply pins are its TopMetal1 straps, and the chip feeds them from
+its own TopMetal2 straps. The drop is judged with a source at each crossing of
+a chip strap with a block strap of the same net (scripts/power_sources.tcl).
+The chip's straps are taken to run east to west, ``VDD`` and ``VSS``
+alternating, at a pitch of 150 um per net, with ``VDD`` 40 um above the die's
+south edge and each ``VSS`` strap half a pitch above a ``VDD`` strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - chip straps, y (um)
+     - block straps
+     - feed points, run p3
+   * - ``VDD``
+     - 40 to 1,390, ten
+     - 64, plus three short pieces
+     - 658
+   * - ``VSS``
+     - 115 to 1,315, nine
+     - 65
+     - 585
+
+The worst path from a feed point to a cell runs along a TopMetal1 strap, down
+a via stack and along a followpin. For a current density J spread evenly over
+the core, the drop on each part is as follows (derived from the kit's sheet and
+cut resistances and the run p3 grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - resistance
+     - drop per A/mm2
+   * - followpin, middle of 75.6 um between straps
+     - 0.307 ohm/um
+     - 0.83 mV
+   * - via stack, Metal1 to TopMetal1
+     - 18 ohm
+     - 5.14 mV
+   * - ``VDD`` strap, middle of 150 um between feed points
+     - 9.5 mohm/um
+     - 2.03 mV
+   * - ``VSS`` strap, last 97 um past the end feed point
+     - 9.5 mohm/um
+     - 3.38 mV
+
+The worst rail is ``VSS`` at the core's north and south ends, with 9.35 mV per
+A/mm2, so the grid would spend the 36 mV at 3.8 A/mm2 (4.6 W/mm2). At 1 W
+spread evenly over the core (0.12 A/mm2) it would drop 1.1 mV. The arithmetic
+leaves out the macros' own currents, crowding under the RLS engine and the
+chip's grid above the feed points. The measured drop comes from the sign-off's IR check on
+the routed design, which has not been run.
+
 Resets and modes
 ----------------
 

@@ -15,10 +15,16 @@ module candidate_queue (
 );
 
     localparam int DEPTH = 16;
+    // One slot more than the queue holds: the slot at write_index is always
+    // free, so it takes every offered candidate, and only the index waits for
+    // the accept decision, which depends on the engine taking the head when
+    // the queue is full. The engine's ready then reaches ten pointer and count
+    // flops and not the 224 storage flops.
+    localparam int SLOTS = DEPTH + 1;
 
-    logic [13:0] entry [DEPTH];     // {x, y}
-    logic [3:0]  write_index;
-    logic [3:0]  read_index;
+    logic [13:0] entry [SLOTS];     // {x, y}
+    logic [4:0]  write_index;
+    logic [4:0]  read_index;
     logic [4:0]  count;
 
     // HANDSHAKE
@@ -43,7 +49,7 @@ module candidate_queue (
     // STORAGE
 
     always_ff @(posedge clk) begin
-        if (accept) begin
+        if (offered) begin
             entry[write_index] <= {push_x, push_y};
         end
     end
@@ -52,19 +58,19 @@ module candidate_queue (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_index <= 4'd0;
-            read_index  <= 4'd0;
+            write_index <= 5'd0;
+            read_index  <= 5'd0;
             count       <= 5'd0;
         end else if (flush) begin
-            write_index <= 4'd0;
-            read_index  <= 4'd0;
+            write_index <= 5'd0;
+            read_index  <= 5'd0;
             count       <= 5'd0;
         end else begin
             if (accept) begin
-                write_index <= write_index + 4'd1;
+                write_index <= (write_index == 5'(SLOTS - 1)) ? 5'd0 : write_index + 5'd1;
             end
             if (pop) begin
-                read_index <= read_index + 4'd1;
+                read_index <= (read_index == 5'(SLOTS - 1)) ? 5'd0 : read_index + 5'd1;
             end
             count <= count + 5'(accept) - 5'(pop);
         end

@@ -18,7 +18,6 @@ module evt_ingress (
     output logic        ev_pol,
     output logic [15:0] ev_time,
     output logic [15:0] now,
-    input  logic        sweep_done,
     input  logic [7:0]  cycles_per_us
 );
 
@@ -46,6 +45,13 @@ module evt_ingress (
     logic [14:0] offset;
     logic [15:0] stamp_difference;
     logic [15:0] event_time;
+    logic        event_behind;
+    logic        sweep_done;
+    logic        sweep_active;
+    logic [8:0]  sweep_address;
+    logic [15:0] now_plus;
+    logic [15:0] later_time;
+    logic [14:0] word_sum_plus;
 
     // RESET GUARDS
     cell_sync2 u_core_alive_sync (
@@ -134,6 +140,25 @@ module evt_ingress (
         end
     end
 
+    // CLEAR SWEEP
+    // A copy of the time surface's clear-sweep counter. Both leave reset with
+    // the core reset and count the same 512 cycles, so this sweep_done equals
+    // the time surface's at every cycle; the copy keeps the time surface's
+    // register out of the paths into now. Kept, so that synthesis does not
+    // merge it with the original.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_active  <= 1'b1;
+            sweep_address <= 9'd0;
+        end else if (sweep_active) begin
+            sweep_active  <= sweep_address != 9'd511;
+            sweep_address <= sweep_address + 9'd1;
+        end
+    end
+
+    assign sweep_done = ~sweep_active;
+
     // MICROSECOND TIME
     assign us_reload = (cycles_per_us == 8'd0) ? 8'd0 : cycles_per_us - 8'd1;
     assign us_tick = sweep_done && (us_count == 8'd0);
@@ -159,15 +184,23 @@ module evt_ingress (
     // stored cells ahead of now, and the scrub would take them for old.
     assign event_behind = !first_event && stamp_difference[14];
 
+    // now + tick and event_time + tick are selected between the value and
+    // its increment, both taken from registers, so that the tick, the sweep
+    // and the handshake only drive the last multiplexers. The first event
+    // takes event_time = now, which the last branch gives.
+    assign now_plus = now + 16'd1;
+    assign word_sum_plus = word_sum + 15'd1;
+    assign later_time = us_tick ? {event_time[15] ^ (&word_sum), word_sum_plus} : event_time;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             now <= 16'h8000;
         end else if (!sweep_done) begin
             now <= 16'h8000;
-        end else if (out_load && !event_behind) begin
-            now <= event_time + {15'd0, us_tick};
-        end else begin
-            now <= now + {15'd0, us_tick};
+        end else if (out_load && !first_event && !event_behind) begin
+            now <= later_time;
+        end else if (us_tick) begin
+            now <= now_plus;
         end
     end
 

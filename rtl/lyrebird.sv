@@ -105,7 +105,6 @@ module lyrebird #(
         .ev_pol        (ev_pol),
         .ev_time       (ev_time),
         .now           (now),
-        .sweep_done    (sweep_done),
         .cycles_per_us (cycles_per_us)
     );
 

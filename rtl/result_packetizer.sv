@@ -40,8 +40,12 @@ module result_packetizer (
 
     // BUFFER
 
+    // The free slot at write_index takes every offered word; only the index
+    // waits for the bypass decision. So res_ready reaches four index flops
+    // and not the 396 storage flops. A bypassed word stays in the free slot
+    // unread and is overwritten by the next word.
     always_ff @(posedge clk) begin
-        if (buffer_write) begin
+        if (res_wr_valid) begin
             buffer[write_index] <= {res_wr_last, res_wr_data};
         end
     end

@@ -30,101 +30,114 @@ module rls_engine #(
     localparam logic signed [31:0] MOST      = 32'sh7FFF_FFFF;
     localparam logic signed [31:0] LEAST     = 32'sh8000_0000;
     localparam int                 FORGET    = 6;
-    localparam int                 DIAGONAL [5] = '{0, 5, 9, 12, 14};
+    localparam logic [19:0]        DIAGONAL     = {4'd14, 4'd12, 4'd9, 4'd5, 4'd0};
     localparam logic [14:0]        ON_DIAGONAL  = 15'b101_0010_0010_0001;
 
     // FRAME TABLE
-    logic [4:0]            count;
-    logic [LANES-1:0]      issue_gain;
-    logic [LANES-1:0]      issue_error;
-    logic [LANES-1:0]      issue_quad;
-    logic [LANES-1:0]      issue_square;
-    logic [LANES-1:0]      issue_bound;
-    logic [LANES-1:0]      issue_outer;
-    logic [LANES-1:0]      issue_update_acc;
-    logic [LANES-1:0]      issue_update_prod;
-    logic [LANES-1:0]      issue_step;
-    logic [LANES-1:0]      issue_theta;
-    logic [LANES-1:0]      issue_flag;
-    logic [LANES-1:0]      writeback;
-    logic [LANES-1:0]      finish_gain_first;
-    logic [LANES-1:0]      finish_gain_add;
-    logic [LANES-1:0]      finish_gain_last;
-    logic [LANES-1:0]      finish_pass;
-    logic [LANES-1:0]      finish_outer;
-    logic [LANES-1:0]      finish_step;
-    logic [LANES-1:0]      finish_update;
-    logic [LANES-1:0]      finish_theta;
-    logic [LANES-1:0]      finish_reduce;
-    logic [LANES-1:0][2:0] issue_row;
-    logic [LANES-1:0][2:0] issue_col;
-    logic [LANES-1:0][3:0] issue_entry;
-    logic [LANES-1:0][3:0] writeback_entry;
-    logic [LANES-1:0][3:0] finish_index;
-    logic                  reduce_first;
-    logic                  load_e;
-    logic                  load_w;
-    logic                  recip_seed;
-    logic                  recip_product;
-    logic                  recip_refine;
-    logic                  load_refined;
-    logic                  compare;
-    logic                  write_valid;
-    logic                  snapshot_load;
-    logic                  frame_last;
-    logic [2:0]            write_word;
-    logic [2:0]            square_lane;
-    logic [2:0]            bound_lane;
+    logic [4:0]             count;
+    logic [4:0]             address;
+    logic                   take_next;
+    logic [LANES-1:0]       issue_gain;
+    logic [LANES-1:0]       issue_error;
+    logic [LANES-1:0]       issue_quad;
+    logic [LANES-1:0]       issue_square;
+    logic [LANES-1:0]       issue_bound;
+    logic [LANES-1:0]       issue_outer;
+    logic [LANES-1:0]       issue_update_acc;
+    logic [LANES-1:0]       issue_update_prod;
+    logic [LANES-1:0]       issue_step;
+    logic [LANES-1:0]       issue_theta;
+    logic [LANES-1:0]       issue_flag;
+    logic [LANES-1:0][14:0] issue_entry_select;
+    logic [LANES-1:0][4:0]  issue_row_select;
+    logic [LANES-1:0][4:0]  issue_col_select;
+    logic [LANES-1:0][14:0] writeback_select;
+    logic [LANES-1:0][14:0] prepare_update_select;
+    logic [LANES-1:0][4:0]  prepare_theta_select;
+    logic [LANES-1:0]       finish_gain_first;
+    logic [LANES-1:0]       finish_gain_add;
+    logic [LANES-1:0]       finish_gain_last;
+    logic [LANES-1:0]       finish_pass;
+    logic [LANES-1:0]       finish_hold;
+    logic [LANES-1:0]       finish_step;
+    logic [LANES-1:0]       finish_update;
+    logic [LANES-1:0]       finish_theta;
+    logic [LANES-1:0]       finish_reduce;
+    logic [LANES-1:0][14:0] finish_update_select;
+    logic [LANES-1:0][4:0]  finish_theta_select;
+    logic [LANES-1:0][4:0]  finish_gain_select;
+    logic                   reduce_first;
+    logic                   load_e;
+    logic                   load_w;
+    logic                   recip_seed;
+    logic                   recip_product;
+    logic                   recip_refine;
+    logic                   load_refined;
+    logic                   compare;
+    logic                   write_valid;
+    logic                   snapshot_load;
+    logic                   frame_last;
+    logic [2:0]             write_word;
+    logic [2:0]             square_lane;
+    logic [2:0]             bound_lane;
 
     rls_frame_table #(
         .LANES (LANES)
     ) u_frame_table (
-        .count             (count),
-        .issue_gain        (issue_gain),
-        .issue_error       (issue_error),
-        .issue_quad        (issue_quad),
-        .issue_square      (issue_square),
-        .issue_bound       (issue_bound),
-        .issue_outer       (issue_outer),
-        .issue_update_acc  (issue_update_acc),
-        .issue_update_prod (issue_update_prod),
-        .issue_step        (issue_step),
-        .issue_theta       (issue_theta),
-        .issue_flag        (issue_flag),
-        .writeback         (writeback),
-        .finish_gain_first (finish_gain_first),
-        .finish_gain_add   (finish_gain_add),
-        .finish_gain_last  (finish_gain_last),
-        .finish_pass       (finish_pass),
-        .finish_outer      (finish_outer),
-        .finish_step       (finish_step),
-        .finish_update     (finish_update),
-        .finish_theta      (finish_theta),
-        .finish_reduce     (finish_reduce),
-        .issue_row         (issue_row),
-        .issue_col         (issue_col),
-        .issue_entry       (issue_entry),
-        .writeback_entry   (writeback_entry),
-        .finish_index      (finish_index),
-        .reduce_first      (reduce_first),
-        .load_e            (load_e),
-        .load_w            (load_w),
-        .recip_seed        (recip_seed),
-        .recip_product     (recip_product),
-        .recip_refine      (recip_refine),
-        .load_refined      (load_refined),
-        .compare           (compare),
-        .write_valid       (write_valid),
-        .snapshot_load     (snapshot_load),
-        .frame_last        (frame_last),
-        .write_word        (write_word),
-        .square_lane       (square_lane),
-        .bound_lane        (bound_lane)
+        .clk                   (clk),
+        .rst_n                 (rst_n),
+        .take_next             (take_next),
+        .address               (address),
+        .issue_gain            (issue_gain),
+        .issue_error           (issue_error),
+        .issue_quad            (issue_quad),
+        .issue_square          (issue_square),
+        .issue_bound           (issue_bound),
+        .issue_outer           (issue_outer),
+        .issue_update_acc      (issue_update_acc),
+        .issue_update_prod     (issue_update_prod),
+        .issue_step            (issue_step),
+        .issue_theta           (issue_theta),
+        .issue_flag            (issue_flag),
+        .issue_entry_select    (issue_entry_select),
+        .issue_row_select      (issue_row_select),
+        .issue_col_select      (issue_col_select),
+        .writeback_select      (writeback_select),
+        .prepare_update_select (prepare_update_select),
+        .prepare_theta_select  (prepare_theta_select),
+        .finish_gain_first     (finish_gain_first),
+        .finish_gain_add       (finish_gain_add),
+        .finish_gain_last      (finish_gain_last),
+        .finish_pass           (finish_pass),
+        .finish_hold           (finish_hold),
+        .finish_step           (finish_step),
+        .finish_update         (finish_update),
+        .finish_theta          (finish_theta),
+        .finish_reduce         (finish_reduce),
+        .finish_update_select  (finish_update_select),
+        .finish_theta_select   (finish_theta_select),
+        .finish_gain_select    (finish_gain_select),
+        .reduce_first          (reduce_first),
+        .load_e                (load_e),
+        .load_w                (load_w),
+        .recip_seed            (recip_seed),
+        .recip_product         (recip_product),
+        .recip_refine          (recip_refine),
+        .load_refined          (load_refined),
+        .compare               (compare),
+        .write_valid           (write_valid),
+        .snapshot_load         (snapshot_load),
+        .frame_last            (frame_last),
+        .write_word            (write_word),
+        .square_lane           (square_lane),
+        .bound_lane            (bound_lane)
     );
 
     // SEQUENCER
     // Count 0 is the idle state and also the first cycle of a frame, the
-    // one in which the candidate is taken.
+    // one in which the candidate is taken. The table row of the next cycle
+    // is read ahead and registered, and the late decisions (the candidate
+    // taken, the residual test) only choose between that row and row 0.
     logic busy;
     logic pop;
     logic run;
@@ -134,16 +147,16 @@ module rls_engine #(
     assign cand_ready = !busy && engine_enabled && enable && res_room;
     assign pop        = cand_ready && cand_valid;
     assign run        = busy || pop;
+    assign address    = busy ? count + 5'd1 : 5'd1;
+    assign take_next  = busy ? !(frame_last || (compare && reject)) : pop;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count <= '0;
-        end else if (pop) begin
-            count <= 5'd1;
-        end else if (frame_last || (compare && reject)) begin
+        end else if (take_next) begin
+            count <= address;
+        end else begin
             count <= '0;
-        end else if (busy) begin
-            count <= count + 5'd1;
         end
     end
 
@@ -219,10 +232,10 @@ module rls_engine #(
     logic signed [31:0] operand_a_next [LANES];
     logic signed [31:0] operand_b_next [LANES];
     logic signed [31:0] lane_base      [LANES];
-    logic signed [63:0] lane_product   [LANES];
+    logic [63:0]        lane_sum       [LANES];
+    logic [63:0]        lane_carry     [LANES];
     logic signed [63:0] lane_acc       [LANES];
     logic signed [31:0] lane_result    [LANES];
-    logic signed [31:0] lane_outer     [LANES];
 
     // COVARIANCE STORE
     logic signed [31:0] cov      [15];
@@ -240,8 +253,8 @@ module rls_engine #(
         logic [LANES-1:0]   update_hit;
 
         for (genvar lane = 0; lane < LANES; lane++) begin : g_hit
-            assign writeback_hit[lane] = writeback[lane] && writeback_entry[lane] == 4'(e);
-            assign update_hit[lane]    = finish_update[lane] && finish_index[lane] == 4'(e);
+            assign writeback_hit[lane] = writeback_select[lane][e];
+            assign update_hit[lane]    = finish_update_select[lane][e];
         end
 
         always_comb begin
@@ -281,7 +294,7 @@ module rls_engine #(
     for (genvar i = 0; i < 5; i++) begin : g_ceiling
         logic signed [31:0] diagonal;
 
-        assign diagonal        = cov[DIAGONAL[i]];
+        assign diagonal        = cov[DIAGONAL[4*i +: 4]];
         assign over_ceiling[i] = !diagonal[31] && ((|diagonal[30:29]) || (diagonal[28] && (|diagonal[27:0])));
     end
 
@@ -314,7 +327,7 @@ module rls_engine #(
         logic [LANES-1:0]   update_hit;
 
         for (genvar lane = 0; lane < LANES; lane++) begin : g_hit
-            assign update_hit[lane] = finish_theta[lane] && finish_index[lane] == 4'(i);
+            assign update_hit[lane] = finish_theta_select[lane][i];
         end
 
         always_comb begin
@@ -357,7 +370,7 @@ module rls_engine #(
         logic               gain_clock;
 
         for (genvar lane = 0; lane < LANES; lane++) begin : g_hit
-            assign hit[lane] = finish_gain_last[lane] && finish_index[lane] == 4'(i);
+            assign hit[lane] = finish_gain_select[lane][i];
         end
 
         always_comb begin
@@ -386,16 +399,34 @@ module rls_engine #(
     end
 
     // REDUCTION OF ERROR AND QUADRATIC FORM
-    logic               reduce_clock;
-    logic signed [47:0] reduce_sum;
-    logic signed [47:0] reduce_held;
+    // The sum stays in carry-save form, and E and W each resolve it with the
+    // one adder they need anyway.
+    localparam int REDUCE_ROWS = 2 * LANES + 2;
+
+    logic                              reduce_clock;
+    logic [REDUCE_ROWS-1:0][47:0]      reduce_rows;
+    logic [47:0]                       reduce_sum;
+    logic [47:0]                       reduce_carry;
+    logic [47:0]                       reduce_sum_held;
+    logic [47:0]                       reduce_carry_held;
 
     always_comb begin
-        reduce_sum = reduce_first ? '0 : reduce_held;
         for (int lane = 0; lane < LANES; lane++) begin
-            reduce_sum += {48{finish_reduce[lane]}} & lane_product[lane][47:0];
+            reduce_rows[2 * lane]     = {48{finish_reduce[lane]}} & lane_sum[lane][47:0];
+            reduce_rows[2 * lane + 1] = {48{finish_reduce[lane]}} & lane_carry[lane][47:0];
         end
+        reduce_rows[2 * LANES]     = {48{!reduce_first}} & reduce_sum_held;
+        reduce_rows[2 * LANES + 1] = {48{!reduce_first}} & reduce_carry_held;
     end
+
+    rls_compress #(
+        .ROWS  (REDUCE_ROWS),
+        .WIDTH (48)
+    ) u_reduce (
+        .rows  (reduce_rows),
+        .sum   (reduce_sum),
+        .carry (reduce_carry)
+    );
 
     cell_clock_gate u_reduce_gate (
         .clk     (clk),
@@ -406,16 +437,19 @@ module rls_engine #(
 
     always_ff @(posedge reduce_clock or negedge rst_n) begin
         if (!rst_n) begin
-            reduce_held <= '0;
+            reduce_sum_held   <= '0;
+            reduce_carry_held <= '0;
         end else begin
-            reduce_held <= reduce_sum;
+            reduce_sum_held   <= reduce_sum;
+            reduce_carry_held <= reduce_carry;
         end
     end
 
     // RESIDUAL, WEIGHT AND STEP
+    logic signed [47:0] reduce_total;
     logic signed [35:0] reduce_shifted;
-    logic signed [37:0] error_wide;
-    logic signed [37:0] error_negated;
+    logic signed [47:0] error_wide;
+    logic signed [35:0] error_negated;
     logic signed [31:0] error_now;
     logic signed [31:0] error_held;      // E
     logic [30:0]        weight_now;
@@ -426,15 +460,17 @@ module rls_engine #(
     logic               step_clock;
     logic signed [31:0] step_next;
 
-    assign reduce_shifted = 36'(reduce_held >>> 12);
-    assign error_wide     = 38'(reduce_shifted) + 38'(signed'({1'b0, vv, 16'd0}));
-
-    assign error_negated  = -error_wide;
+    // E = -floor(X / 2^12) - V*V * 2^16 = floor((4095 - X - V*V * 2^28) / 2^12),
+    // with -X = ~S + ~C + 2 for X = S + C.
+    assign reduce_total   = reduce_sum_held + reduce_carry_held;
+    assign reduce_shifted = 36'(reduce_total >>> 12);
+    assign error_wide     = ~reduce_sum_held + ~reduce_carry_held + 48'd4097 - {7'd0, vv, 28'd0};
+    assign error_negated  = 36'(error_wide >>> 12);
 
     always_comb begin
         error_now = error_negated[31:0];
-        if (error_negated[37:31] != {7{error_negated[37]}}) begin
-            error_now = error_negated[37] ? LEAST : MOST;
+        if (error_negated[35:31] != {5{error_negated[35]}}) begin
+            error_now = error_negated[35] ? LEAST : MOST;
         end
     end
 
@@ -502,6 +538,8 @@ module rls_engine #(
     end
 
     // RECIPROCAL
+    // R*R is formed in every idle cycle, so the value kept is the one of the
+    // cycle in which the candidate is taken, without the late select.
     logic [31:0] square_value;
     logic [3:0]  exponent;
     logic [30:0] refined_now;
@@ -511,7 +549,7 @@ module rls_engine #(
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .square       (pop),
+        .square       (!busy),
         .residual_max (residual_max),
         .seed_load    (recip_seed),
         .product_load (recip_product),
@@ -525,17 +563,21 @@ module rls_engine #(
     );
 
     // RESIDUAL TEST
-    // R*R*W = 2 * (RR >> 1) * W + RR[0] * W, with (RR >> 1) * W formed in a lane.
-    logic [62:0] bound_half;
+    // R*R*W = 2 * (RR >> 1) * W + RR[0] * W, with (RR >> 1) * W formed in a
+    // lane and still in carry-save form.
+    logic [63:0] bound_sum;
+    logic [63:0] bound_carry;
     logic [63:0] bound;
     logic [63:0] square_error;
 
     always_comb begin
-        bound_half   = '0;
+        bound_sum    = '0;
+        bound_carry  = '0;
         square_error = '0;
         for (int lane = 0; lane < LANES; lane++) begin
             if (bound_lane == 3'(lane)) begin
-                bound_half = lane_product[lane][62:0];
+                bound_sum   = lane_sum[lane];
+                bound_carry = lane_carry[lane];
             end
             if (square_lane == 3'(lane)) begin
                 square_error = lane_acc[lane];
@@ -543,7 +585,7 @@ module rls_engine #(
         end
     end
 
-    assign bound  = {bound_half, 1'b0} + (square_value[0] ? 64'(weight_held) : 64'd0);
+    assign bound  = {bound_sum[62:0], 1'b0} + {bound_carry[62:0], 1'b0} + (square_value[0] ? 64'(weight_held) : 64'd0);
     assign reject = square_error > bound;
 
     // OPERAND SELECTS
@@ -567,13 +609,30 @@ module rls_engine #(
         logic signed [31:0] refined_pick;
         logic signed [31:0] y_pick;
         logic               flag;
+        logic               own_result;
+        logic signed [31:0] operand_a_other;
 
-        assign flag      = issue_flag[lane];
-        assign cov_read  = cov[issue_entry[lane]];
-        assign gain_row  = gain[issue_row[lane]];
-        assign gain_col  = gain[issue_col[lane]];
-        assign theta_row = theta[issue_row[lane]];
-        assign phi_col   = 32'(phi[issue_col[lane]]);
+        assign flag = issue_flag[lane];
+
+        always_comb begin
+            cov_read = '0;
+            for (int e = 0; e < 15; e++) begin
+                cov_read |= {32{issue_entry_select[lane][e]}} & cov[e];
+            end
+        end
+
+        always_comb begin
+            gain_row  = '0;
+            gain_col  = '0;
+            theta_row = '0;
+            phi_col   = '0;
+            for (int i = 0; i < 5; i++) begin
+                gain_row  |= {32{issue_row_select[lane][i]}} & gain[i];
+                theta_row |= {32{issue_row_select[lane][i]}} & theta[i];
+                gain_col  |= {32{issue_col_select[lane][i]}} & gain[i];
+                phi_col   |= {32{issue_col_select[lane][i]}} & 32'(phi[i]);
+            end
+        end
 
         // Scaling P' = sat32(P + (P >>> 6)), skipped above the ceiling
         assign cov_scaled = 33'(cov_read) + 33'(cov_read >>> FORGET);
@@ -594,19 +653,20 @@ module rls_engine #(
         assign y_pick       = refined_pick >> exponent;
 
         always_comb begin
-            operand_a_next[lane] = '0;
-            operand_a_next[lane] |= {32{issue_gain[lane]}} & cov_operand;
-            operand_a_next[lane] |= {32{issue_error[lane]}} & theta_row;
-            operand_a_next[lane] |= {32{issue_quad[lane] && flag}} & lane_result[lane];
-            operand_a_next[lane] |= {32{issue_quad[lane] && !flag}} & gain_row;
-            operand_a_next[lane] |= {32{issue_square[lane]}} & error_pick;
-            operand_a_next[lane] |= {32{issue_bound[lane]}} & {1'b0, square_value[31:1]};
-            operand_a_next[lane] |= {32{issue_outer[lane]}} & gain_row;
-            operand_a_next[lane] |= {32{issue_update_acc[lane]}} & lane_acc[lane][31:0];
-            operand_a_next[lane] |= {32{issue_update_prod[lane]}} & lane_outer[lane];
-            operand_a_next[lane] |= {32{issue_step[lane]}} & error_held;
-            operand_a_next[lane] |= {32{issue_theta[lane]}} & gain_row;
+            operand_a_other = '0;
+            operand_a_other |= {32{issue_gain[lane]}} & cov_operand;
+            operand_a_other |= {32{issue_error[lane]}} & theta_row;
+            operand_a_other |= {32{issue_quad[lane] || issue_outer[lane] || issue_theta[lane]}} & gain_row;
+            operand_a_other |= {32{issue_square[lane]}} & error_pick;
+            operand_a_other |= {32{issue_bound[lane]}} & {1'b0, square_value[31:1]};
+            operand_a_other |= {32{issue_update_acc[lane]}} & lane_acc[lane][31:0];
+            operand_a_other |= {32{issue_step[lane]}} & error_held;
         end
+
+        // The lane's own accumulate-stage result (G for Q, H for its update)
+        // arrives last, so it is selected after the other sources.
+        assign own_result           = (issue_quad[lane] && flag) || issue_update_prod[lane];
+        assign operand_a_next[lane] = own_result ? lane_result[lane] : operand_a_other;
 
         always_comb begin
             operand_b_next[lane] = '0;
@@ -629,30 +689,59 @@ module rls_engine #(
             end
         end
 
-        // Base of the update and theta steps
-        assign lane_base[lane] = finish_update[lane] ? cov[finish_index[lane]] : theta[finish_index[lane][2:0]];
+        // Base of the update and theta steps, read one cycle ahead
+        logic               base_clock;
+        logic signed [31:0] base_next;
+        logic signed [31:0] base_held;
+
+        always_comb begin
+            base_next = '0;
+            for (int e = 0; e < 15; e++) begin
+                base_next |= {32{prepare_update_select[lane][e]}} & cov[e];
+            end
+            for (int i = 0; i < 5; i++) begin
+                base_next |= {32{prepare_theta_select[lane][i]}} & theta[i];
+            end
+        end
+
+        cell_clock_gate u_base_gate (
+            .clk     (clk),
+            .enable  ((|prepare_update_select[lane]) || (|prepare_theta_select[lane])),
+            .scan_en (scan_en),
+            .gclk    (base_clock)
+        );
+
+        always_ff @(posedge base_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                base_held <= '0;
+            end else begin
+                base_held <= base_next;
+            end
+        end
+
+        assign lane_base[lane] = base_held;
 
         rls_lane u_lane (
-            .clk         (clk),
-            .rst_n       (rst_n),
-            .scan_en     (scan_en),
-            .run         (run),
-            .operand_a   (operand_a[lane]),
-            .operand_b   (operand_b[lane]),
-            .gain_first  (finish_gain_first[lane]),
-            .gain_add    (finish_gain_add[lane]),
-            .gain_last   (finish_gain_last[lane]),
-            .pass        (finish_pass[lane]),
-            .outer       (finish_outer[lane]),
-            .step        (finish_step[lane]),
-            .update      (finish_update[lane]),
-            .theta       (finish_theta[lane]),
-            .base        (lane_base[lane]),
-            .outer_shift (exponent),
-            .product     (lane_product[lane]),
-            .accumulator (lane_acc[lane]),
-            .result      (lane_result[lane]),
-            .outer_value (lane_outer[lane])
+            .clk           (clk),
+            .rst_n         (rst_n),
+            .scan_en       (scan_en),
+            .run           (run),
+            .operand_a     (operand_a[lane]),
+            .operand_b     (operand_b[lane]),
+            .gain_first    (finish_gain_first[lane]),
+            .gain_add      (finish_gain_add[lane]),
+            .gain_last     (finish_gain_last[lane]),
+            .pass          (finish_pass[lane]),
+            .hold          (finish_hold[lane]),
+            .step          (finish_step[lane]),
+            .update        (finish_update[lane]),
+            .theta         (finish_theta[lane]),
+            .base          (lane_base[lane]),
+            .outer_shift   (exponent),
+            .product_sum   (lane_sum[lane]),
+            .product_carry (lane_carry[lane]),
+            .accumulator   (lane_acc[lane]),
+            .result        (lane_result[lane])
         );
     end
 

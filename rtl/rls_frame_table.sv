@@ -2,48 +2,96 @@
 module rls_frame_table #(
     parameter int LANES = 5
 ) (
-    input  logic [4:0]            count,
-    output logic [LANES-1:0]       issue_gain,
-    output logic [LANES-1:0]       issue_error,
-    output logic [LANES-1:0]       issue_quad,
-    output logic [LANES-1:0]       issue_square,
-    output logic [LANES-1:0]       issue_bound,
-    output logic [LANES-1:0]       issue_outer,
-    output logic [LANES-1:0]       issue_update_acc,
-    output logic [LANES-1:0]       issue_update_prod,
-    output logic [LANES-1:0]       issue_step,
-    output logic [LANES-1:0]       issue_theta,
-    output logic [LANES-1:0]       issue_flag,
-    output logic [LANES-1:0]       writeback,
-    output logic [LANES-1:0]       finish_gain_first,
-    output logic [LANES-1:0]       finish_gain_add,
-    output logic [LANES-1:0]       finish_gain_last,
-    output logic [LANES-1:0]       finish_pass,
-    output logic [LANES-1:0]       finish_outer,
-    output logic [LANES-1:0]       finish_step,
-    output logic [LANES-1:0]       finish_update,
-    output logic [LANES-1:0]       finish_theta,
-    output logic [LANES-1:0]       finish_reduce,
-    output logic [LANES-1:0][2:0]  issue_row,
-    output logic [LANES-1:0][2:0]  issue_col,
-    output logic [LANES-1:0][3:0]  issue_entry,
-    output logic [LANES-1:0][3:0]  writeback_entry,
-    output logic [LANES-1:0][3:0]  finish_index,
-    output logic                   reduce_first,
-    output logic                   load_e,
-    output logic                   load_w,
-    output logic                   recip_seed,
-    output logic                   recip_product,
-    output logic                   recip_refine,
-    output logic                   load_refined,
-    output logic                   compare,
-    output logic                   write_valid,
-    output logic                   snapshot_load,
-    output logic                   frame_last,
-    output logic [2:0]             write_word,
-    output logic [2:0]             square_lane,
-    output logic [2:0]             bound_lane
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic                    take_next,   // else return to row 0
+    input  logic [4:0]              address,     // row of the next cycle
+    output logic [LANES-1:0]        issue_gain,
+    output logic [LANES-1:0]        issue_error,
+    output logic [LANES-1:0]        issue_quad,
+    output logic [LANES-1:0]        issue_square,
+    output logic [LANES-1:0]        issue_bound,
+    output logic [LANES-1:0]        issue_outer,
+    output logic [LANES-1:0]        issue_update_acc,
+    output logic [LANES-1:0]        issue_update_prod,
+    output logic [LANES-1:0]        issue_step,
+    output logic [LANES-1:0]        issue_theta,
+    output logic [LANES-1:0]        issue_flag,
+    output logic [LANES-1:0][14:0]  issue_entry_select,
+    output logic [LANES-1:0][4:0]   issue_row_select,
+    output logic [LANES-1:0][4:0]   issue_col_select,
+    output logic [LANES-1:0][14:0]  writeback_select,
+    output logic [LANES-1:0][14:0]  prepare_update_select,
+    output logic [LANES-1:0][4:0]   prepare_theta_select,
+    output logic [LANES-1:0]        finish_gain_first,
+    output logic [LANES-1:0]        finish_gain_add,
+    output logic [LANES-1:0]        finish_gain_last,
+    output logic [LANES-1:0]        finish_pass,
+    output logic [LANES-1:0]        finish_hold,
+    output logic [LANES-1:0]        finish_step,
+    output logic [LANES-1:0]        finish_update,
+    output logic [LANES-1:0]        finish_theta,
+    output logic [LANES-1:0]        finish_reduce,
+    output logic [LANES-1:0][14:0]  finish_update_select,
+    output logic [LANES-1:0][4:0]   finish_theta_select,
+    output logic [LANES-1:0][4:0]   finish_gain_select,
+    output logic                    reduce_first,
+    output logic                    load_e,
+    output logic                    load_w,
+    output logic                    recip_seed,
+    output logic                    recip_product,
+    output logic                    recip_refine,
+    output logic                    load_refined,
+    output logic                    compare,
+    output logic                    write_valid,
+    output logic                    snapshot_load,
+    output logic                    frame_last,
+    output logic [2:0]              write_word,
+    output logic [2:0]              square_lane,
+    output logic [2:0]              bound_lane
 );
+
+    logic [LANES-1:0]        issue_gain_next;
+    logic [LANES-1:0]        issue_error_next;
+    logic [LANES-1:0]        issue_quad_next;
+    logic [LANES-1:0]        issue_square_next;
+    logic [LANES-1:0]        issue_bound_next;
+    logic [LANES-1:0]        issue_outer_next;
+    logic [LANES-1:0]        issue_update_acc_next;
+    logic [LANES-1:0]        issue_update_prod_next;
+    logic [LANES-1:0]        issue_step_next;
+    logic [LANES-1:0]        issue_theta_next;
+    logic [LANES-1:0]        issue_flag_next;
+    logic [LANES-1:0][14:0]  issue_entry_select_next;
+    logic [LANES-1:0][4:0]   issue_row_select_next;
+    logic [LANES-1:0][4:0]   issue_col_select_next;
+    logic [LANES-1:0][14:0]  writeback_select_next;
+    logic [LANES-1:0][14:0]  prepare_update_select_next;
+    logic [LANES-1:0][4:0]   prepare_theta_select_next;
+    logic [LANES-1:0]        finish_gain_first_next;
+    logic [LANES-1:0]        finish_gain_add_next;
+    logic [LANES-1:0]        finish_gain_last_next;
+    logic [LANES-1:0]        finish_pass_next;
+    logic [LANES-1:0]        finish_hold_next;
+    logic [LANES-1:0]        finish_step_next;
+    logic [LANES-1:0]        finish_update_next;
+    logic [LANES-1:0]        finish_theta_next;
+    logic [LANES-1:0]        finish_reduce_next;
+    logic [LANES-1:0][14:0]  finish_update_select_next;
+    logic [LANES-1:0][4:0]   finish_theta_select_next;
+    logic [LANES-1:0][4:0]   finish_gain_select_next;
+    logic                    reduce_first_next;
+    logic                    load_e_next;
+    logic                    load_w_next;
+    logic                    recip_seed_next;
+    logic                    recip_product_next;
+    logic                    recip_refine_next;
+    logic                    load_refined_next;
+    logic                    compare_next;
+    logic                    write_valid_next;
+    logic                    snapshot_load_next;
+    logic                    frame_last_next;
+    logic [2:0]              write_word_next;
 
     // FRAME_ACCEPT = 30, FRAME_REJECT = 17
     if (LANES == 3) begin : g_lanes3
@@ -51,299 +99,428 @@ module rls_frame_table #(
         assign bound_lane  = 3'd0;
 
         always_comb begin
-            issue_gain = '0;
-            issue_error = '0;
-            issue_quad = '0;
-            issue_square = '0;
-            issue_bound = '0;
-            issue_outer = '0;
-            issue_update_acc = '0;
-            issue_update_prod = '0;
-            issue_step = '0;
-            issue_theta = '0;
-            issue_flag = '0;
-            writeback = '0;
-            finish_gain_first = '0;
-            finish_gain_add = '0;
-            finish_gain_last = '0;
-            finish_pass = '0;
-            finish_outer = '0;
-            finish_step = '0;
-            finish_update = '0;
-            finish_theta = '0;
-            finish_reduce = '0;
-            issue_row = '0;
-            issue_col = '0;
-            issue_entry = '0;
-            writeback_entry = '0;
-            finish_index = '0;
-            reduce_first = '0;
-            load_e = '0;
-            load_w = '0;
-            recip_seed = '0;
-            recip_product = '0;
-            recip_refine = '0;
-            load_refined = '0;
-            compare = '0;
-            write_valid = '0;
-            snapshot_load = '0;
-            frame_last = '0;
-            write_word = '0;
-            case (count)
+            issue_gain_next = '0;
+            issue_error_next = '0;
+            issue_quad_next = '0;
+            issue_square_next = '0;
+            issue_bound_next = '0;
+            issue_outer_next = '0;
+            issue_update_acc_next = '0;
+            issue_update_prod_next = '0;
+            issue_step_next = '0;
+            issue_theta_next = '0;
+            issue_flag_next = '0;
+            issue_entry_select_next = '0;
+            issue_row_select_next = '0;
+            issue_col_select_next = '0;
+            writeback_select_next = '0;
+            prepare_update_select_next = '0;
+            prepare_theta_select_next = '0;
+            finish_gain_first_next = '0;
+            finish_gain_add_next = '0;
+            finish_gain_last_next = '0;
+            finish_pass_next = '0;
+            finish_hold_next = '0;
+            finish_step_next = '0;
+            finish_update_next = '0;
+            finish_theta_next = '0;
+            finish_reduce_next = '0;
+            finish_update_select_next = '0;
+            finish_theta_select_next = '0;
+            finish_gain_select_next = '0;
+            reduce_first_next = '0;
+            load_e_next = '0;
+            load_w_next = '0;
+            recip_seed_next = '0;
+            recip_product_next = '0;
+            recip_refine_next = '0;
+            load_refined_next = '0;
+            compare_next = '0;
+            write_valid_next = '0;
+            snapshot_load_next = '0;
+            frame_last_next = '0;
+            write_word_next = '0;
+            case (address)
                 5'd0: begin
-                    issue_gain = 3'b111;
-                    issue_flag = 3'b111;
-                    issue_row = {3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd4, 3'd4, 3'd4};
-                    issue_entry = {4'd11, 4'd8, 4'd4};
+                    issue_gain_next = 3'b111;
+                    issue_flag_next = 3'b111;
+                    issue_entry_select_next = {15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+                    issue_col_select_next = {5'b10000, 5'b10000, 5'b10000};
                 end
                 5'd1: begin
-                    issue_gain = 3'b111;
-                    issue_flag = 3'b111;
-                    issue_row = {3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd2, 3'd2, 3'd2};
-                    issue_entry = {4'd9, 4'd6, 4'd2};
-                    writeback = 3'b111;
-                    writeback_entry = {4'd11, 4'd8, 4'd4};
+                    issue_gain_next = 3'b111;
+                    issue_flag_next = 3'b111;
+                    issue_entry_select_next = {15'b000001000000000, 15'b000000001000000, 15'b000000000000100};
+                    issue_col_select_next = {5'b00100, 5'b00100, 5'b00100};
+                    writeback_select_next = {15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
                 end
                 5'd2: begin
-                    issue_gain = 3'b111;
-                    issue_flag = 3'b111;
-                    issue_row = {3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd3, 3'd3, 3'd3};
-                    issue_entry = {4'd10, 4'd7, 4'd3};
-                    writeback = 3'b111;
-                    writeback_entry = {4'd9, 4'd6, 4'd2};
-                    finish_gain_first = 3'b111;
-                    finish_index = {4'd2, 4'd1, 4'd0};
+                    issue_gain_next = 3'b111;
+                    issue_flag_next = 3'b111;
+                    issue_entry_select_next = {15'b000010000000000, 15'b000000010000000, 15'b000000000001000};
+                    issue_col_select_next = {5'b01000, 5'b01000, 5'b01000};
+                    writeback_select_next = {15'b000001000000000, 15'b000000001000000, 15'b000000000000100};
+                    finish_gain_first_next = 3'b111;
                 end
                 5'd3: begin
-                    issue_gain = 3'b111;
-                    issue_flag = 3'b011;
-                    issue_row = {3'd2, 3'd1, 3'd0};
-                    issue_entry = {4'd2, 4'd1, 4'd0};
-                    writeback = 3'b111;
-                    writeback_entry = {4'd10, 4'd7, 4'd3};
-                    finish_gain_add = 3'b111;
-                    finish_index = {4'd2, 4'd1, 4'd0};
+                    issue_gain_next = 3'b111;
+                    issue_flag_next = 3'b011;
+                    issue_entry_select_next = {15'b000000000000100, 15'b000000000000010, 15'b000000000000001};
+                    issue_col_select_next = {5'b00001, 5'b00001, 5'b00001};
+                    writeback_select_next = {15'b000010000000000, 15'b000000010000000, 15'b000000000001000};
+                    finish_gain_add_next = 3'b111;
                 end
                 5'd4: begin
-                    issue_gain = 3'b111;
-                    issue_flag = 3'b011;
-                    issue_row = {3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd1, 3'd1, 3'd1};
-                    issue_entry = {4'd6, 4'd5, 4'd1};
-                    writeback = 3'b011;
-                    writeback_entry = {4'd0, 4'd1, 4'd0};
-                    finish_gain_add = 3'b111;
-                    finish_index = {4'd2, 4'd1, 4'd0};
+                    issue_gain_next = 3'b111;
+                    issue_flag_next = 3'b011;
+                    issue_entry_select_next = {15'b000000001000000, 15'b000000000100000, 15'b000000000000010};
+                    issue_col_select_next = {5'b00010, 5'b00010, 5'b00010};
+                    writeback_select_next = {15'b000000000000000, 15'b000000000000010, 15'b000000000000001};
+                    finish_gain_add_next = 3'b111;
                 end
                 5'd5: begin
-                    issue_gain = 3'b011;
-                    issue_error = 3'b100;
-                    issue_flag = 3'b011;
-                    issue_row = {3'd4, 3'd4, 3'd3};
-                    issue_col = {3'd4, 3'd4, 3'd4};
-                    issue_entry = {4'd0, 4'd14, 4'd13};
-                    writeback = 3'b010;
-                    writeback_entry = {4'd0, 4'd5, 4'd0};
-                    finish_gain_add = 3'b111;
-                    finish_index = {4'd2, 4'd1, 4'd0};
+                    issue_gain_next = 3'b011;
+                    issue_error_next = 3'b100;
+                    issue_flag_next = 3'b011;
+                    issue_entry_select_next = {15'b000000000000000, 15'b100000000000000, 15'b010000000000000};
+                    issue_row_select_next = {5'b10000, 5'b00000, 5'b00000};
+                    issue_col_select_next = {5'b10000, 5'b10000, 5'b10000};
+                    writeback_select_next = {15'b000000000000000, 15'b000000000100000, 15'b000000000000000};
+                    finish_gain_add_next = 3'b111;
                 end
                 5'd6: begin
-                    issue_gain = 3'b011;
-                    issue_error = 3'b100;
-                    issue_row = {3'd2, 3'd4, 3'd3};
-                    issue_col = {3'd2, 3'd2, 3'd2};
-                    issue_entry = {4'd0, 4'd11, 4'd10};
-                    writeback = 3'b011;
-                    writeback_entry = {4'd0, 4'd14, 4'd13};
-                    finish_gain_last = 3'b111;
-                    finish_index = {4'd2, 4'd1, 4'd0};
+                    issue_gain_next = 3'b011;
+                    issue_error_next = 3'b100;
+                    issue_entry_select_next = {15'b000000000000000, 15'b000100000000000, 15'b000010000000000};
+                    issue_row_select_next = {5'b00100, 5'b00000, 5'b00000};
+                    issue_col_select_next = {5'b00100, 5'b00100, 5'b00100};
+                    writeback_select_next = {15'b000000000000000, 15'b100000000000000, 15'b010000000000000};
+                    finish_gain_last_next = 3'b111;
+                    finish_gain_select_next = {5'b00100, 5'b00010, 5'b00001};
                 end
                 5'd7: begin
-                    issue_gain = 3'b011;
-                    issue_error = 3'b100;
-                    issue_flag = 3'b001;
-                    issue_row = {3'd3, 3'd4, 3'd3};
-                    issue_col = {3'd3, 3'd3, 3'd3};
-                    issue_entry = {4'd0, 4'd13, 4'd12};
-                    finish_gain_first = 3'b011;
-                    finish_reduce = 3'b100;
-                    finish_index = {4'd0, 4'd4, 4'd3};
-                    reduce_first = 1'b1;
+                    issue_gain_next = 3'b011;
+                    issue_error_next = 3'b100;
+                    issue_flag_next = 3'b001;
+                    issue_entry_select_next = {15'b000000000000000, 15'b010000000000000, 15'b001000000000000};
+                    issue_row_select_next = {5'b01000, 5'b00000, 5'b00000};
+                    issue_col_select_next = {5'b01000, 5'b01000, 5'b01000};
+                    finish_gain_first_next = 3'b011;
+                    finish_reduce_next = 3'b100;
+                    reduce_first_next = 1'b1;
                 end
                 5'd8: begin
-                    issue_gain = 3'b011;
-                    issue_error = 3'b100;
-                    issue_row = {3'd0, 3'd4, 3'd3};
-                    issue_entry = {4'd0, 4'd4, 4'd3};
-                    writeback = 3'b001;
-                    writeback_entry = {4'd0, 4'd0, 4'd12};
-                    finish_gain_add = 3'b011;
-                    finish_reduce = 3'b100;
-                    finish_index = {4'd0, 4'd4, 4'd3};
+                    issue_gain_next = 3'b011;
+                    issue_error_next = 3'b100;
+                    issue_entry_select_next = {15'b000000000000000, 15'b000000000010000, 15'b000000000001000};
+                    issue_row_select_next = {5'b00001, 5'b00000, 5'b00000};
+                    issue_col_select_next = {5'b00001, 5'b00001, 5'b00001};
+                    writeback_select_next = {15'b000000000000000, 15'b000000000000000, 15'b001000000000000};
+                    finish_gain_add_next = 3'b011;
+                    finish_reduce_next = 3'b100;
                 end
                 5'd9: begin
-                    issue_gain = 3'b011;
-                    issue_error = 3'b100;
-                    issue_row = {3'd1, 3'd4, 3'd3};
-                    issue_col = {3'd1, 3'd1, 3'd1};
-                    issue_entry = {4'd0, 4'd8, 4'd7};
-                    finish_gain_add = 3'b011;
-                    finish_reduce = 3'b100;
-                    finish_index = {4'd0, 4'd4, 4'd3};
+                    issue_gain_next = 3'b011;
+                    issue_error_next = 3'b100;
+                    issue_entry_select_next = {15'b000000000000000, 15'b000000100000000, 15'b000000010000000};
+                    issue_row_select_next = {5'b00010, 5'b00000, 5'b00000};
+                    issue_col_select_next = {5'b00010, 5'b00010, 5'b00010};
+                    finish_gain_add_next = 3'b011;
+                    finish_reduce_next = 3'b100;
                 end
                 5'd10: begin
-                    issue_quad = 3'b111;
-                    issue_row = {3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd2, 3'd1, 3'd0};
-                    finish_gain_add = 3'b011;
-                    finish_reduce = 3'b100;
-                    finish_index = {4'd0, 4'd4, 4'd3};
+                    issue_quad_next = 3'b111;
+                    issue_row_select_next = {5'b00100, 5'b00010, 5'b00001};
+                    issue_col_select_next = {5'b00100, 5'b00010, 5'b00001};
+                    finish_gain_add_next = 3'b011;
+                    finish_reduce_next = 3'b100;
                 end
                 5'd11: begin
-                    issue_quad = 3'b011;
-                    issue_flag = 3'b011;
-                    issue_row = {3'd0, 3'd4, 3'd3};
-                    issue_col = {3'd0, 3'd4, 3'd3};
-                    finish_gain_last = 3'b011;
-                    finish_reduce = 3'b100;
-                    finish_index = {4'd0, 4'd4, 4'd3};
+                    issue_quad_next = 3'b011;
+                    issue_flag_next = 3'b011;
+                    issue_row_select_next = {5'b00000, 5'b10000, 5'b01000};
+                    issue_col_select_next = {5'b00000, 5'b10000, 5'b01000};
+                    finish_gain_last_next = 3'b011;
+                    finish_reduce_next = 3'b100;
+                    finish_gain_select_next = {5'b00000, 5'b10000, 5'b01000};
                 end
                 5'd12: begin
-                    issue_square = 3'b001;
-                    issue_flag = 3'b001;
-                    finish_reduce = 3'b111;
-                    reduce_first = 1'b1;
-                    load_e = 1'b1;
+                    issue_square_next = 3'b001;
+                    issue_flag_next = 3'b001;
+                    finish_reduce_next = 3'b111;
+                    reduce_first_next = 1'b1;
+                    load_e_next = 1'b1;
                 end
                 5'd13: begin
-                    finish_reduce = 3'b011;
+                    finish_reduce_next = 3'b011;
                 end
                 5'd14: begin
-                    issue_bound = 3'b001;
-                    issue_outer = 3'b110;
-                    issue_flag = 3'b001;
-                    issue_col = {3'd1, 3'd0, 3'd0};
-                    finish_pass = 3'b001;
-                    load_w = 1'b1;
+                    issue_bound_next = 3'b001;
+                    issue_outer_next = 3'b110;
+                    issue_flag_next = 3'b001;
+                    issue_row_select_next = {5'b00001, 5'b00001, 5'b00000};
+                    issue_col_select_next = {5'b00010, 5'b00001, 5'b00000};
+                    finish_pass_next = 3'b001;
+                    load_w_next = 1'b1;
                 end
                 5'd15: begin
-                    issue_outer = 3'b001;
-                    issue_col = {3'd0, 3'd0, 3'd2};
-                    recip_seed = 1'b1;
+                    issue_outer_next = 3'b001;
+                    issue_row_select_next = {5'b00000, 5'b00000, 5'b00001};
+                    issue_col_select_next = {5'b00000, 5'b00000, 5'b00100};
+                    recip_seed_next = 1'b1;
                 end
                 5'd16: begin
-                    issue_outer = 3'b011;
-                    issue_col = {3'd0, 3'd4, 3'd3};
-                    finish_outer = 3'b110;
-                    recip_product = 1'b1;
-                    compare = 1'b1;
+                    issue_outer_next = 3'b011;
+                    issue_row_select_next = {5'b00000, 5'b00001, 5'b00001};
+                    issue_col_select_next = {5'b00000, 5'b10000, 5'b01000};
+                    finish_hold_next = 3'b110;
+                    recip_product_next = 1'b1;
+                    compare_next = 1'b1;
                 end
                 5'd17: begin
-                    issue_outer = 3'b111;
-                    issue_row = {3'd1, 3'd1, 3'd1};
-                    issue_col = {3'd3, 3'd1, 3'd2};
-                    finish_outer = 3'b001;
-                    recip_refine = 1'b1;
+                    issue_outer_next = 3'b111;
+                    issue_row_select_next = {5'b00010, 5'b00010, 5'b00010};
+                    issue_col_select_next = {5'b01000, 5'b00010, 5'b00100};
+                    finish_hold_next = 3'b001;
+                    recip_refine_next = 1'b1;
                 end
                 5'd18: begin
-                    issue_update_prod = 3'b011;
-                    issue_step = 3'b100;
-                    issue_flag = 3'b111;
-                    load_refined = 1'b1;
+                    issue_update_prod_next = 3'b011;
+                    issue_step_next = 3'b100;
+                    issue_flag_next = 3'b111;
+                    load_refined_next = 1'b1;
                 end
                 5'd19: begin
-                    issue_update_acc = 3'b011;
-                    issue_update_prod = 3'b100;
-                    finish_outer = 3'b011;
+                    issue_update_acc_next = 3'b011;
+                    issue_update_prod_next = 3'b100;
+                    prepare_update_select_next = {15'b000000000000000, 15'b000000000010000, 15'b000000000001000};
+                    finish_hold_next = 3'b011;
                 end
                 5'd20: begin
-                    issue_update_acc = 3'b111;
-                    finish_step = 3'b100;
-                    finish_update = 3'b011;
-                    finish_index = {4'd0, 4'd4, 4'd3};
+                    issue_update_acc_next = 3'b111;
+                    prepare_update_select_next = {15'b000000010000000, 15'b000000000000001, 15'b000000000000100};
+                    finish_step_next = 3'b100;
+                    finish_update_next = 3'b011;
+                    finish_update_select_next = {15'b000000000000000, 15'b000000000010000, 15'b000000000001000};
                 end
                 5'd21: begin
-                    issue_outer = 3'b100;
-                    issue_theta = 3'b011;
-                    issue_row = {3'd1, 3'd1, 3'd0};
-                    issue_col = {3'd4, 3'd0, 3'd0};
-                    finish_update = 3'b111;
-                    finish_index = {4'd7, 4'd0, 4'd2};
+                    issue_outer_next = 3'b100;
+                    issue_theta_next = 3'b011;
+                    issue_row_select_next = {5'b00010, 5'b00010, 5'b00001};
+                    issue_col_select_next = {5'b10000, 5'b00000, 5'b00000};
+                    prepare_update_select_next = {15'b000000000000010, 15'b000000000100000, 15'b000000001000000};
+                    finish_update_next = 3'b111;
+                    finish_update_select_next = {15'b000000010000000, 15'b000000000000001, 15'b000000000000100};
                 end
                 5'd22: begin
-                    issue_outer = 3'b101;
-                    issue_theta = 3'b010;
-                    issue_row = {3'd2, 3'd2, 3'd2};
-                    issue_col = {3'd3, 3'd0, 3'd2};
-                    finish_update = 3'b111;
-                    finish_index = {4'd1, 4'd5, 4'd6};
+                    issue_outer_next = 3'b101;
+                    issue_theta_next = 3'b010;
+                    issue_row_select_next = {5'b00100, 5'b00100, 5'b00100};
+                    issue_col_select_next = {5'b01000, 5'b00000, 5'b00100};
+                    prepare_theta_select_next = {5'b00000, 5'b00010, 5'b00001};
+                    finish_update_next = 3'b111;
+                    finish_update_select_next = {15'b000000000000010, 15'b000000000100000, 15'b000000001000000};
                 end
                 5'd23: begin
-                    issue_outer = 3'b011;
-                    issue_update_prod = 3'b100;
-                    issue_row = {3'd0, 3'd3, 3'd2};
-                    issue_col = {3'd0, 3'd3, 3'd4};
-                    finish_theta = 3'b011;
-                    finish_index = {4'd0, 4'd1, 4'd0};
-                    write_valid = 1'b1;
+                    issue_outer_next = 3'b011;
+                    issue_update_prod_next = 3'b100;
+                    issue_row_select_next = {5'b00000, 5'b01000, 5'b00100};
+                    issue_col_select_next = {5'b00000, 5'b01000, 5'b10000};
+                    prepare_theta_select_next = {5'b00000, 5'b00100, 5'b00000};
+                    finish_theta_next = 3'b011;
+                    finish_theta_select_next = {5'b00000, 5'b00010, 5'b00001};
+                    write_valid_next = 1'b1;
                 end
                 5'd24: begin
-                    issue_outer = 3'b001;
-                    issue_theta = 3'b110;
-                    issue_row = {3'd4, 3'd3, 3'd3};
-                    issue_col = {3'd0, 3'd0, 3'd4};
-                    finish_outer = 3'b101;
-                    finish_theta = 3'b010;
-                    finish_index = {4'd0, 4'd2, 4'd0};
-                    write_valid = 1'b1;
-                    write_word = 3'd1;
+                    issue_outer_next = 3'b001;
+                    issue_theta_next = 3'b110;
+                    issue_row_select_next = {5'b10000, 5'b01000, 5'b01000};
+                    issue_col_select_next = {5'b00000, 5'b00000, 5'b10000};
+                    prepare_update_select_next = {15'b000000100000000, 15'b000000000000000, 15'b000000000000000};
+                    finish_hold_next = 3'b101;
+                    finish_theta_next = 3'b010;
+                    finish_theta_select_next = {5'b00000, 5'b00100, 5'b00000};
+                    write_valid_next = 1'b1;
+                    write_word_next = 3'd1;
                 end
                 5'd25: begin
-                    issue_outer = 3'b100;
-                    issue_update_acc = 3'b001;
-                    issue_update_prod = 3'b010;
-                    issue_row = {3'd4, 3'd0, 3'd0};
-                    issue_col = {3'd4, 3'd0, 3'd0};
-                    finish_outer = 3'b001;
-                    finish_update = 3'b100;
-                    finish_index = {4'd8, 4'd0, 4'd0};
-                    write_valid = 1'b1;
-                    write_word = 3'd2;
+                    issue_outer_next = 3'b100;
+                    issue_update_acc_next = 3'b001;
+                    issue_update_prod_next = 3'b010;
+                    issue_row_select_next = {5'b10000, 5'b00000, 5'b00000};
+                    issue_col_select_next = {5'b10000, 5'b00000, 5'b00000};
+                    prepare_theta_select_next = {5'b10000, 5'b01000, 5'b00000};
+                    finish_hold_next = 3'b001;
+                    finish_update_next = 3'b100;
+                    finish_update_select_next = {15'b000000100000000, 15'b000000000000000, 15'b000000000000000};
+                    write_valid_next = 1'b1;
+                    write_word_next = 3'd2;
                 end
                 5'd26: begin
-                    issue_update_acc = 3'b100;
-                    issue_update_prod = 3'b001;
-                    finish_theta = 3'b110;
-                    finish_index = {4'd4, 4'd3, 4'd0};
-                    write_valid = 1'b1;
-                    write_word = 3'd3;
+                    issue_update_acc_next = 3'b100;
+                    issue_update_prod_next = 3'b001;
+                    prepare_update_select_next = {15'b000000000000000, 15'b001000000000000, 15'b000001000000000};
+                    finish_theta_next = 3'b110;
+                    finish_theta_select_next = {5'b10000, 5'b01000, 5'b00000};
+                    write_valid_next = 1'b1;
+                    write_word_next = 3'd3;
                 end
                 5'd27: begin
-                    issue_update_acc = 3'b001;
-                    issue_update_prod = 3'b100;
-                    finish_update = 3'b011;
-                    finish_index = {4'd0, 4'd12, 4'd9};
-                    write_valid = 1'b1;
-                    snapshot_load = 1'b1;
-                    write_word = 3'd4;
+                    issue_update_acc_next = 3'b001;
+                    issue_update_prod_next = 3'b100;
+                    prepare_update_select_next = {15'b000010000000000, 15'b000000000000000, 15'b010000000000000};
+                    finish_update_next = 3'b011;
+                    finish_update_select_next = {15'b000000000000000, 15'b001000000000000, 15'b000001000000000};
+                    write_valid_next = 1'b1;
+                    snapshot_load_next = 1'b1;
+                    write_word_next = 3'd4;
                 end
                 5'd28: begin
-                    finish_update = 3'b101;
-                    finish_index = {4'd10, 4'd0, 4'd13};
-                    write_valid = 1'b1;
-                    write_word = 3'd5;
+                    prepare_update_select_next = {15'b100000000000000, 15'b000000000000000, 15'b000100000000000};
+                    finish_update_next = 3'b101;
+                    finish_update_select_next = {15'b000010000000000, 15'b000000000000000, 15'b010000000000000};
+                    write_valid_next = 1'b1;
+                    write_word_next = 3'd5;
                 end
                 5'd29: begin
-                    finish_update = 3'b101;
-                    finish_index = {4'd14, 4'd0, 4'd11};
-                    frame_last = 1'b1;
+                    finish_update_next = 3'b101;
+                    finish_update_select_next = {15'b100000000000000, 15'b000000000000000, 15'b000100000000000};
+                    frame_last_next = 1'b1;
                 end
                 default: begin
                 end
             endcase
+        end
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                issue_gain <= 3'b111;
+                issue_error <= '0;
+                issue_quad <= '0;
+                issue_square <= '0;
+                issue_bound <= '0;
+                issue_outer <= '0;
+                issue_update_acc <= '0;
+                issue_update_prod <= '0;
+                issue_step <= '0;
+                issue_theta <= '0;
+                issue_flag <= 3'b111;
+                issue_entry_select <= {15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+                issue_row_select <= '0;
+                issue_col_select <= {5'b10000, 5'b10000, 5'b10000};
+                writeback_select <= '0;
+                prepare_update_select <= '0;
+                prepare_theta_select <= '0;
+                finish_gain_first <= '0;
+                finish_gain_add <= '0;
+                finish_gain_last <= '0;
+                finish_pass <= '0;
+                finish_hold <= '0;
+                finish_step <= '0;
+                finish_update <= '0;
+                finish_theta <= '0;
+                finish_reduce <= '0;
+                finish_update_select <= '0;
+                finish_theta_select <= '0;
+                finish_gain_select <= '0;
+                reduce_first <= '0;
+                load_e <= '0;
+                load_w <= '0;
+                recip_seed <= '0;
+                recip_product <= '0;
+                recip_refine <= '0;
+                load_refined <= '0;
+                compare <= '0;
+                write_valid <= '0;
+                snapshot_load <= '0;
+                frame_last <= '0;
+                write_word <= '0;
+            end else if (take_next) begin
+                issue_gain <= issue_gain_next;
+                issue_error <= issue_error_next;
+                issue_quad <= issue_quad_next;
+                issue_square <= issue_square_next;
+                issue_bound <= issue_bound_next;
+                issue_outer <= issue_outer_next;
+                issue_update_acc <= issue_update_acc_next;
+                issue_update_prod <= issue_update_prod_next;
+                issue_step <= issue_step_next;
+                issue_theta <= issue_theta_next;
+                issue_flag <= issue_flag_next;
+                issue_entry_select <= issue_entry_select_next;
+                issue_row_select <= issue_row_select_next;
+                issue_col_select <= issue_col_select_next;
+                writeback_select <= writeback_select_next;
+                prepare_update_select <= prepare_update_select_next;
+                prepare_theta_select <= prepare_theta_select_next;
+                finish_gain_first <= finish_gain_first_next;
+                finish_gain_add <= finish_gain_add_next;
+                finish_gain_last <= finish_gain_last_next;
+                finish_pass <= finish_pass_next;
+                finish_hold <= finish_hold_next;
+                finish_step <= finish_step_next;
+                finish_update <= finish_update_next;
+                finish_theta <= finish_theta_next;
+                finish_reduce <= finish_reduce_next;
+                finish_update_select <= finish_update_select_next;
+                finish_theta_select <= finish_theta_select_next;
+                finish_gain_select <= finish_gain_select_next;
+                reduce_first <= reduce_first_next;
+                load_e <= load_e_next;
+                load_w <= load_w_next;
+                recip_seed <= recip_seed_next;
+                recip_product <= recip_product_next;
+                recip_refine <= recip_refine_next;
+                load_refined <= load_refined_next;
+                compare <= compare_next;
+                write_valid <= write_valid_next;
+                snapshot_load <= snapshot_load_next;
+                frame_last <= frame_last_next;
+                write_word <= write_word_next;
+            end else begin
+                issue_gain <= 3'b111;
+                issue_error <= '0;
+                issue_quad <= '0;
+                issue_square <= '0;
+                issue_bound <= '0;
+                issue_outer <= '0;
+                issue_update_acc <= '0;
+                issue_update_prod <= '0;
+                issue_step <= '0;
+                issue_theta <= '0;
+                issue_flag <= 3'b111;
+                issue_entry_select <= {15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+                issue_row_select <= '0;
+                issue_col_select <= {5'b10000, 5'b10000, 5'b10000};
+                writeback_select <= '0;
+                prepare_update_select <= '0;
+                prepare_theta_select <= '0;
+                finish_gain_first <= '0;
+                finish_gain_add <= '0;
+                finish_gain_last <= '0;
+                finish_pass <= '0;
+                finish_hold <= '0;
+                finish_step <= '0;
+                finish_update <= '0;
+                finish_theta <= '0;
+                finish_reduce <= '0;
+                finish_update_select <= '0;
+                finish_theta_select <= '0;
+                finish_gain_select <= '0;
+                reduce_first <= '0;
+                load_e <= '0;
+                load_w <= '0;
+                recip_seed <= '0;
+                recip_product <= '0;
+                recip_refine <= '0;
+                load_refined <= '0;
+                compare <= '0;
+                write_valid <= '0;
+                snapshot_load <= '0;
+                frame_last <= '0;
+                write_word <= '0;
+            end
         end
     end
 
@@ -353,267 +530,396 @@ module rls_frame_table #(
         assign bound_lane  = 3'd0;
 
         always_comb begin
-            issue_gain = '0;
-            issue_error = '0;
-            issue_quad = '0;
-            issue_square = '0;
-            issue_bound = '0;
-            issue_outer = '0;
-            issue_update_acc = '0;
-            issue_update_prod = '0;
-            issue_step = '0;
-            issue_theta = '0;
-            issue_flag = '0;
-            writeback = '0;
-            finish_gain_first = '0;
-            finish_gain_add = '0;
-            finish_gain_last = '0;
-            finish_pass = '0;
-            finish_outer = '0;
-            finish_step = '0;
-            finish_update = '0;
-            finish_theta = '0;
-            finish_reduce = '0;
-            issue_row = '0;
-            issue_col = '0;
-            issue_entry = '0;
-            writeback_entry = '0;
-            finish_index = '0;
-            reduce_first = '0;
-            load_e = '0;
-            load_w = '0;
-            recip_seed = '0;
-            recip_product = '0;
-            recip_refine = '0;
-            load_refined = '0;
-            compare = '0;
-            write_valid = '0;
-            snapshot_load = '0;
-            frame_last = '0;
-            write_word = '0;
-            case (count)
+            issue_gain_next = '0;
+            issue_error_next = '0;
+            issue_quad_next = '0;
+            issue_square_next = '0;
+            issue_bound_next = '0;
+            issue_outer_next = '0;
+            issue_update_acc_next = '0;
+            issue_update_prod_next = '0;
+            issue_step_next = '0;
+            issue_theta_next = '0;
+            issue_flag_next = '0;
+            issue_entry_select_next = '0;
+            issue_row_select_next = '0;
+            issue_col_select_next = '0;
+            writeback_select_next = '0;
+            prepare_update_select_next = '0;
+            prepare_theta_select_next = '0;
+            finish_gain_first_next = '0;
+            finish_gain_add_next = '0;
+            finish_gain_last_next = '0;
+            finish_pass_next = '0;
+            finish_hold_next = '0;
+            finish_step_next = '0;
+            finish_update_next = '0;
+            finish_theta_next = '0;
+            finish_reduce_next = '0;
+            finish_update_select_next = '0;
+            finish_theta_select_next = '0;
+            finish_gain_select_next = '0;
+            reduce_first_next = '0;
+            load_e_next = '0;
+            load_w_next = '0;
+            recip_seed_next = '0;
+            recip_product_next = '0;
+            recip_refine_next = '0;
+            load_refined_next = '0;
+            compare_next = '0;
+            write_valid_next = '0;
+            snapshot_load_next = '0;
+            frame_last_next = '0;
+            write_word_next = '0;
+            case (address)
                 5'd0: begin
-                    issue_gain = 4'b1111;
-                    issue_flag = 4'b1111;
-                    issue_row = {3'd3, 3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd4, 3'd4, 3'd4, 3'd4};
-                    issue_entry = {4'd13, 4'd11, 4'd8, 4'd4};
+                    issue_gain_next = 4'b1111;
+                    issue_flag_next = 4'b1111;
+                    issue_entry_select_next = {15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+                    issue_col_select_next = {5'b10000, 5'b10000, 5'b10000, 5'b10000};
                 end
                 5'd1: begin
-                    issue_gain = 4'b1111;
-                    issue_flag = 4'b1111;
-                    issue_row = {3'd3, 3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd2, 3'd2, 3'd2, 3'd2};
-                    issue_entry = {4'd10, 4'd9, 4'd6, 4'd2};
-                    writeback = 4'b1111;
-                    writeback_entry = {4'd13, 4'd11, 4'd8, 4'd4};
+                    issue_gain_next = 4'b1111;
+                    issue_flag_next = 4'b1111;
+                    issue_entry_select_next = {15'b000010000000000, 15'b000001000000000, 15'b000000001000000, 15'b000000000000100};
+                    issue_col_select_next = {5'b00100, 5'b00100, 5'b00100, 5'b00100};
+                    writeback_select_next = {15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
                 end
                 5'd2: begin
-                    issue_gain = 4'b1111;
-                    issue_flag = 4'b1111;
-                    issue_row = {3'd3, 3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd3, 3'd3, 3'd3, 3'd3};
-                    issue_entry = {4'd12, 4'd10, 4'd7, 4'd3};
-                    writeback = 4'b1111;
-                    writeback_entry = {4'd10, 4'd9, 4'd6, 4'd2};
-                    finish_gain_first = 4'b1111;
-                    finish_index = {4'd3, 4'd2, 4'd1, 4'd0};
+                    issue_gain_next = 4'b1111;
+                    issue_flag_next = 4'b1111;
+                    issue_entry_select_next = {15'b001000000000000, 15'b000010000000000, 15'b000000010000000, 15'b000000000001000};
+                    issue_col_select_next = {5'b01000, 5'b01000, 5'b01000, 5'b01000};
+                    writeback_select_next = {15'b000010000000000, 15'b000001000000000, 15'b000000001000000, 15'b000000000000100};
+                    finish_gain_first_next = 4'b1111;
                 end
                 5'd3: begin
-                    issue_gain = 4'b1111;
-                    issue_flag = 4'b1011;
-                    issue_row = {3'd3, 3'd2, 3'd1, 3'd0};
-                    issue_entry = {4'd3, 4'd2, 4'd1, 4'd0};
-                    writeback = 4'b1011;
-                    writeback_entry = {4'd12, 4'd0, 4'd7, 4'd3};
-                    finish_gain_add = 4'b1111;
-                    finish_index = {4'd3, 4'd2, 4'd1, 4'd0};
+                    issue_gain_next = 4'b1111;
+                    issue_flag_next = 4'b1011;
+                    issue_entry_select_next = {15'b000000000001000, 15'b000000000000100, 15'b000000000000010, 15'b000000000000001};
+                    issue_col_select_next = {5'b00001, 5'b00001, 5'b00001, 5'b00001};
+                    writeback_select_next = {15'b001000000000000, 15'b000000000000000, 15'b000000010000000, 15'b000000000001000};
+                    finish_gain_add_next = 4'b1111;
                 end
                 5'd4: begin
-                    issue_gain = 4'b1111;
-                    issue_flag = 4'b0011;
-                    issue_row = {3'd3, 3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd1, 3'd1, 3'd1, 3'd1};
-                    issue_entry = {4'd7, 4'd6, 4'd5, 4'd1};
-                    writeback = 4'b0011;
-                    writeback_entry = {4'd0, 4'd0, 4'd1, 4'd0};
-                    finish_gain_add = 4'b1111;
-                    finish_index = {4'd3, 4'd2, 4'd1, 4'd0};
+                    issue_gain_next = 4'b1111;
+                    issue_flag_next = 4'b0011;
+                    issue_entry_select_next = {15'b000000010000000, 15'b000000001000000, 15'b000000000100000, 15'b000000000000010};
+                    issue_col_select_next = {5'b00010, 5'b00010, 5'b00010, 5'b00010};
+                    writeback_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000000000000010, 15'b000000000000001};
+                    finish_gain_add_next = 4'b1111;
                 end
                 5'd5: begin
-                    issue_gain = 4'b0001;
-                    issue_error = 4'b1110;
-                    issue_flag = 4'b0001;
-                    issue_row = {3'd3, 3'd2, 3'd4, 3'd4};
-                    issue_col = {3'd3, 3'd2, 3'd4, 3'd4};
-                    issue_entry = {4'd0, 4'd0, 4'd0, 4'd14};
-                    writeback = 4'b0010;
-                    writeback_entry = {4'd0, 4'd0, 4'd5, 4'd0};
-                    finish_gain_add = 4'b1111;
-                    finish_index = {4'd3, 4'd2, 4'd1, 4'd0};
+                    issue_gain_next = 4'b0001;
+                    issue_error_next = 4'b1110;
+                    issue_flag_next = 4'b0001;
+                    issue_entry_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000000000000000, 15'b100000000000000};
+                    issue_row_select_next = {5'b01000, 5'b00100, 5'b10000, 5'b00000};
+                    issue_col_select_next = {5'b01000, 5'b00100, 5'b10000, 5'b10000};
+                    writeback_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000000000100000, 15'b000000000000000};
+                    finish_gain_add_next = 4'b1111;
                 end
                 5'd6: begin
-                    issue_gain = 4'b0001;
-                    issue_error = 4'b0110;
-                    issue_row = {3'd0, 3'd1, 3'd0, 3'd4};
-                    issue_col = {3'd0, 3'd1, 3'd0, 3'd2};
-                    issue_entry = {4'd0, 4'd0, 4'd0, 4'd11};
-                    writeback = 4'b0001;
-                    writeback_entry = {4'd0, 4'd0, 4'd0, 4'd14};
-                    finish_gain_last = 4'b1111;
-                    finish_index = {4'd3, 4'd2, 4'd1, 4'd0};
+                    issue_gain_next = 4'b0001;
+                    issue_error_next = 4'b0110;
+                    issue_entry_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000000000000000, 15'b000100000000000};
+                    issue_row_select_next = {5'b00000, 5'b00010, 5'b00001, 5'b00000};
+                    issue_col_select_next = {5'b00000, 5'b00010, 5'b00001, 5'b00100};
+                    writeback_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000000000000000, 15'b100000000000000};
+                    finish_gain_last_next = 4'b1111;
+                    finish_gain_select_next = {5'b01000, 5'b00100, 5'b00010, 5'b00001};
                 end
                 5'd7: begin
-                    issue_gain = 4'b0001;
-                    issue_quad = 4'b1110;
-                    issue_row = {3'd2, 3'd1, 3'd0, 3'd4};
-                    issue_col = {3'd2, 3'd1, 3'd0, 3'd3};
-                    issue_entry = {4'd0, 4'd0, 4'd0, 4'd13};
-                    finish_gain_first = 4'b0001;
-                    finish_reduce = 4'b1110;
-                    finish_index = {4'd0, 4'd0, 4'd0, 4'd4};
-                    reduce_first = 1'b1;
+                    issue_gain_next = 4'b0001;
+                    issue_quad_next = 4'b1110;
+                    issue_entry_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000000000000000, 15'b010000000000000};
+                    issue_row_select_next = {5'b00100, 5'b00010, 5'b00001, 5'b00000};
+                    issue_col_select_next = {5'b00100, 5'b00010, 5'b00001, 5'b01000};
+                    finish_gain_first_next = 4'b0001;
+                    finish_reduce_next = 4'b1110;
+                    reduce_first_next = 1'b1;
                 end
                 5'd8: begin
-                    issue_gain = 4'b0001;
-                    issue_quad = 4'b0010;
-                    issue_row = {3'd0, 3'd0, 3'd3, 3'd4};
-                    issue_col = {3'd0, 3'd0, 3'd3, 3'd0};
-                    issue_entry = {4'd0, 4'd0, 4'd0, 4'd4};
-                    finish_gain_add = 4'b0001;
-                    finish_reduce = 4'b0110;
-                    finish_index = {4'd0, 4'd0, 4'd0, 4'd4};
+                    issue_gain_next = 4'b0001;
+                    issue_quad_next = 4'b0010;
+                    issue_entry_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000000000000000, 15'b000000000010000};
+                    issue_row_select_next = {5'b00000, 5'b00000, 5'b01000, 5'b00000};
+                    issue_col_select_next = {5'b00000, 5'b00000, 5'b01000, 5'b00001};
+                    finish_gain_add_next = 4'b0001;
+                    finish_reduce_next = 4'b0110;
                 end
                 5'd9: begin
-                    issue_gain = 4'b0001;
-                    issue_square = 4'b0010;
-                    issue_flag = 4'b0010;
-                    issue_row = {3'd0, 3'd0, 3'd0, 3'd4};
-                    issue_col = {3'd0, 3'd0, 3'd0, 3'd1};
-                    issue_entry = {4'd0, 4'd0, 4'd0, 4'd8};
-                    finish_gain_add = 4'b0001;
-                    finish_reduce = 4'b1110;
-                    finish_index = {4'd0, 4'd0, 4'd0, 4'd4};
-                    reduce_first = 1'b1;
-                    load_e = 1'b1;
+                    issue_gain_next = 4'b0001;
+                    issue_square_next = 4'b0010;
+                    issue_flag_next = 4'b0010;
+                    issue_entry_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000000000000000, 15'b000000100000000};
+                    issue_col_select_next = {5'b00000, 5'b00000, 5'b00000, 5'b00010};
+                    finish_gain_add_next = 4'b0001;
+                    finish_reduce_next = 4'b1110;
+                    reduce_first_next = 1'b1;
+                    load_e_next = 1'b1;
                 end
                 5'd10: begin
-                    finish_gain_add = 4'b0001;
-                    finish_reduce = 4'b0010;
-                    finish_index = {4'd0, 4'd0, 4'd0, 4'd4};
+                    finish_gain_add_next = 4'b0001;
+                    finish_reduce_next = 4'b0010;
                 end
                 5'd11: begin
-                    issue_quad = 4'b0001;
-                    issue_flag = 4'b0001;
-                    issue_row = {3'd0, 3'd0, 3'd0, 3'd4};
-                    issue_col = {3'd0, 3'd0, 3'd0, 3'd4};
-                    finish_gain_last = 4'b0001;
-                    finish_pass = 4'b0010;
-                    finish_index = {4'd0, 4'd0, 4'd0, 4'd4};
+                    issue_quad_next = 4'b0001;
+                    issue_flag_next = 4'b0001;
+                    issue_row_select_next = {5'b00000, 5'b00000, 5'b00000, 5'b10000};
+                    issue_col_select_next = {5'b00000, 5'b00000, 5'b00000, 5'b10000};
+                    finish_gain_last_next = 4'b0001;
+                    finish_pass_next = 4'b0010;
+                    finish_gain_select_next = {5'b00000, 5'b00000, 5'b00000, 5'b10000};
                 end
                 5'd13: begin
-                    finish_reduce = 4'b0001;
+                    finish_reduce_next = 4'b0001;
                 end
                 5'd14: begin
-                    issue_bound = 4'b0001;
-                    issue_outer = 4'b1110;
-                    issue_flag = 4'b0001;
-                    issue_col = {3'd1, 3'd2, 3'd0, 3'd0};
-                    load_w = 1'b1;
+                    issue_bound_next = 4'b0001;
+                    issue_outer_next = 4'b1110;
+                    issue_flag_next = 4'b0001;
+                    issue_row_select_next = {5'b00001, 5'b00001, 5'b00001, 5'b00000};
+                    issue_col_select_next = {5'b00010, 5'b00100, 5'b00001, 5'b00000};
+                    load_w_next = 1'b1;
                 end
                 5'd15: begin
-                    recip_seed = 1'b1;
+                    recip_seed_next = 1'b1;
                 end
                 5'd16: begin
-                    issue_outer = 4'b1111;
-                    issue_row = {3'd0, 3'd1, 3'd1, 3'd0};
-                    issue_col = {3'd3, 3'd1, 3'd2, 3'd4};
-                    finish_outer = 4'b1110;
-                    recip_product = 1'b1;
-                    compare = 1'b1;
+                    issue_outer_next = 4'b1111;
+                    issue_row_select_next = {5'b00001, 5'b00010, 5'b00010, 5'b00001};
+                    issue_col_select_next = {5'b01000, 5'b00010, 5'b00100, 5'b10000};
+                    finish_hold_next = 4'b1110;
+                    recip_product_next = 1'b1;
+                    compare_next = 1'b1;
                 end
                 5'd17: begin
-                    issue_outer = 4'b1111;
-                    issue_row = {3'd1, 3'd2, 3'd2, 3'd1};
-                    issue_col = {3'd4, 3'd3, 3'd2, 3'd3};
-                    recip_refine = 1'b1;
+                    issue_outer_next = 4'b1111;
+                    issue_row_select_next = {5'b00010, 5'b00100, 5'b00100, 5'b00010};
+                    issue_col_select_next = {5'b10000, 5'b01000, 5'b00100, 5'b01000};
+                    recip_refine_next = 1'b1;
                 end
                 5'd18: begin
-                    issue_update_prod = 4'b1110;
-                    issue_step = 4'b0001;
-                    issue_flag = 4'b1111;
-                    finish_outer = 4'b0001;
-                    load_refined = 1'b1;
+                    issue_update_prod_next = 4'b1110;
+                    issue_step_next = 4'b0001;
+                    issue_flag_next = 4'b1111;
+                    finish_hold_next = 4'b0001;
+                    load_refined_next = 1'b1;
                 end
                 5'd19: begin
-                    issue_update_acc = 4'b0110;
-                    issue_update_prod = 4'b1001;
-                    finish_outer = 4'b0110;
+                    issue_update_acc_next = 4'b0110;
+                    issue_update_prod_next = 4'b1001;
+                    prepare_update_select_next = {15'b000000000001000, 15'b000000000100000, 15'b000000001000000, 15'b000000000000000};
+                    finish_hold_next = 4'b0110;
                 end
                 5'd20: begin
-                    issue_outer = 4'b1111;
-                    issue_row = {3'd2, 3'd4, 3'd3, 3'd3};
-                    issue_col = {3'd4, 3'd4, 3'd3, 3'd4};
-                    finish_step = 4'b0001;
-                    finish_update = 4'b1110;
-                    finish_index = {4'd3, 4'd5, 4'd6, 4'd0};
+                    issue_outer_next = 4'b1111;
+                    issue_row_select_next = {5'b00100, 5'b10000, 5'b01000, 5'b01000};
+                    issue_col_select_next = {5'b10000, 5'b10000, 5'b01000, 5'b10000};
+                    prepare_update_select_next = {15'b000000100000000, 15'b000000000000100, 15'b000000000000001, 15'b000000010000000};
+                    finish_step_next = 4'b0001;
+                    finish_update_next = 4'b1110;
+                    finish_update_select_next = {15'b000000000001000, 15'b000000000100000, 15'b000000001000000, 15'b000000000000000};
                 end
                 5'd21: begin
-                    issue_update_acc = 4'b1011;
-                    issue_theta = 4'b0100;
-                    finish_update = 4'b1111;
-                    finish_index = {4'd8, 4'd2, 4'd0, 4'd7};
+                    issue_update_acc_next = 4'b1011;
+                    issue_theta_next = 4'b0100;
+                    issue_row_select_next = {5'b00000, 5'b00001, 5'b00000, 5'b00000};
+                    finish_update_next = 4'b1111;
+                    finish_update_select_next = {15'b000000100000000, 15'b000000000000100, 15'b000000000000001, 15'b000000010000000};
                 end
                 5'd22: begin
-                    issue_update_prod = 4'b1100;
-                    issue_theta = 4'b0010;
-                    issue_row = {3'd0, 3'd0, 3'd1, 3'd0};
-                    finish_outer = 4'b0011;
+                    issue_update_prod_next = 4'b1100;
+                    issue_theta_next = 4'b0010;
+                    issue_row_select_next = {5'b00000, 5'b00000, 5'b00010, 5'b00000};
+                    prepare_update_select_next = {15'b000000000000010, 15'b000000000000000, 15'b000001000000000, 15'b000000000010000};
+                    prepare_theta_select_next = {5'b00000, 5'b00001, 5'b00000, 5'b00000};
+                    finish_hold_next = 4'b0011;
                 end
                 5'd23: begin
-                    issue_update_acc = 4'b0111;
-                    issue_theta = 4'b1000;
-                    issue_row = {3'd2, 3'd0, 3'd0, 3'd0};
-                    finish_update = 4'b1011;
-                    finish_theta = 4'b0100;
-                    finish_index = {4'd1, 4'd0, 4'd9, 4'd4};
-                    write_valid = 1'b1;
+                    issue_update_acc_next = 4'b0111;
+                    issue_theta_next = 4'b1000;
+                    issue_row_select_next = {5'b00100, 5'b00000, 5'b00000, 5'b00000};
+                    prepare_update_select_next = {15'b000100000000000, 15'b100000000000000, 15'b000000000000000, 15'b000000000000000};
+                    prepare_theta_select_next = {5'b00000, 5'b00000, 5'b00010, 5'b00000};
+                    finish_update_next = 4'b1011;
+                    finish_theta_next = 4'b0100;
+                    finish_update_select_next = {15'b000000000000010, 15'b000000000000000, 15'b000001000000000, 15'b000000000010000};
+                    finish_theta_select_next = {5'b00000, 5'b00001, 5'b00000, 5'b00000};
+                    write_valid_next = 1'b1;
                 end
                 5'd24: begin
-                    issue_theta = 4'b1001;
-                    issue_row = {3'd3, 3'd0, 3'd0, 3'd4};
-                    finish_update = 4'b1100;
-                    finish_theta = 4'b0010;
-                    finish_index = {4'd11, 4'd14, 4'd1, 4'd0};
-                    write_valid = 1'b1;
-                    write_word = 3'd1;
+                    issue_theta_next = 4'b1001;
+                    issue_row_select_next = {5'b01000, 5'b00000, 5'b00000, 5'b10000};
+                    prepare_update_select_next = {15'b000000000000000, 15'b000010000000000, 15'b001000000000000, 15'b010000000000000};
+                    prepare_theta_select_next = {5'b00100, 5'b00000, 5'b00000, 5'b00000};
+                    finish_update_next = 4'b1100;
+                    finish_theta_next = 4'b0010;
+                    finish_update_select_next = {15'b000100000000000, 15'b100000000000000, 15'b000000000000000, 15'b000000000000000};
+                    finish_theta_select_next = {5'b00000, 5'b00000, 5'b00010, 5'b00000};
+                    write_valid_next = 1'b1;
+                    write_word_next = 3'd1;
                 end
                 5'd25: begin
-                    finish_update = 4'b0111;
-                    finish_theta = 4'b1000;
-                    finish_index = {4'd2, 4'd10, 4'd12, 4'd13};
-                    write_valid = 1'b1;
-                    write_word = 3'd2;
+                    prepare_theta_select_next = {5'b01000, 5'b00000, 5'b00000, 5'b10000};
+                    finish_update_next = 4'b0111;
+                    finish_theta_next = 4'b1000;
+                    finish_update_select_next = {15'b000000000000000, 15'b000010000000000, 15'b001000000000000, 15'b010000000000000};
+                    finish_theta_select_next = {5'b00100, 5'b00000, 5'b00000, 5'b00000};
+                    write_valid_next = 1'b1;
+                    write_word_next = 3'd2;
                 end
                 5'd26: begin
-                    finish_theta = 4'b1001;
-                    finish_index = {4'd3, 4'd0, 4'd0, 4'd4};
-                    write_valid = 1'b1;
-                    write_word = 3'd3;
+                    finish_theta_next = 4'b1001;
+                    finish_theta_select_next = {5'b01000, 5'b00000, 5'b00000, 5'b10000};
+                    write_valid_next = 1'b1;
+                    write_word_next = 3'd3;
                 end
                 5'd27: begin
-                    write_valid = 1'b1;
-                    snapshot_load = 1'b1;
-                    write_word = 3'd4;
+                    write_valid_next = 1'b1;
+                    snapshot_load_next = 1'b1;
+                    write_word_next = 3'd4;
                 end
                 5'd28: begin
-                    write_valid = 1'b1;
-                    frame_last = 1'b1;
-                    write_word = 3'd5;
+                    write_valid_next = 1'b1;
+                    frame_last_next = 1'b1;
+                    write_word_next = 3'd5;
                 end
                 default: begin
                 end
             endcase
+        end
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                issue_gain <= 4'b1111;
+                issue_error <= '0;
+                issue_quad <= '0;
+                issue_square <= '0;
+                issue_bound <= '0;
+                issue_outer <= '0;
+                issue_update_acc <= '0;
+                issue_update_prod <= '0;
+                issue_step <= '0;
+                issue_theta <= '0;
+                issue_flag <= 4'b1111;
+                issue_entry_select <= {15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+                issue_row_select <= '0;
+                issue_col_select <= {5'b10000, 5'b10000, 5'b10000, 5'b10000};
+                writeback_select <= '0;
+                prepare_update_select <= '0;
+                prepare_theta_select <= '0;
+                finish_gain_first <= '0;
+                finish_gain_add <= '0;
+                finish_gain_last <= '0;
+                finish_pass <= '0;
+                finish_hold <= '0;
+                finish_step <= '0;
+                finish_update <= '0;
+                finish_theta <= '0;
+                finish_reduce <= '0;
+                finish_update_select <= '0;
+                finish_theta_select <= '0;
+                finish_gain_select <= '0;
+                reduce_first <= '0;
+                load_e <= '0;
+                load_w <= '0;
+                recip_seed <= '0;
+                recip_product <= '0;
+                recip_refine <= '0;
+                load_refined <= '0;
+                compare <= '0;
+                write_valid <= '0;
+                snapshot_load <= '0;
+                frame_last <= '0;
+                write_word <= '0;
+            end else if (take_next) begin
+                issue_gain <= issue_gain_next;
+                issue_error <= issue_error_next;
+                issue_quad <= issue_quad_next;
+                issue_square <= issue_square_next;
+                issue_bound <= issue_bound_next;
+                issue_outer <= issue_outer_next;
+                issue_update_acc <= issue_update_acc_next;
+                issue_update_prod <= issue_update_prod_next;
+                issue_step <= issue_step_next;
+                issue_theta <= issue_theta_next;
+                issue_flag <= issue_flag_next;
+                issue_entry_select <= issue_entry_select_next;
+                issue_row_select <= issue_row_select_next;
+                issue_col_select <= issue_col_select_next;
+                writeback_select <= writeback_select_next;
+                prepare_update_select <= prepare_update_select_next;
+                prepare_theta_select <= prepare_theta_select_next;
+                finish_gain_first <= finish_gain_first_next;
+                finish_gain_add <= finish_gain_add_next;
+                finish_gain_last <= finish_gain_last_next;
+                finish_pass <= finish_pass_next;
+                finish_hold <= finish_hold_next;
+                finish_step <= finish_step_next;
+                finish_update <= finish_update_next;
+                finish_theta <= finish_theta_next;
+                finish_reduce <= finish_reduce_next;
+                finish_update_select <= finish_update_select_next;
+                finish_theta_select <= finish_theta_select_next;
+                finish_gain_select <= finish_gain_select_next;
+                reduce_first <= reduce_first_next;
+                load_e <= load_e_next;
+                load_w <= load_w_next;
+                recip_seed <= recip_seed_next;
+                recip_product <= recip_product_next;
+                recip_refine <= recip_refine_next;
+                load_refined <= load_refined_next;
+                compare <= compare_next;
+                write_valid <= write_valid_next;
+                snapshot_load <= snapshot_load_next;
+                frame_last <= frame_last_next;
+                write_word <= write_word_next;
+            end else begin
+                issue_gain <= 4'b1111;
+                issue_error <= '0;
+                issue_quad <= '0;
+                issue_square <= '0;
+                issue_bound <= '0;
+                issue_outer <= '0;
+                issue_update_acc <= '0;
+                issue_update_prod <= '0;
+                issue_step <= '0;
+                issue_theta <= '0;
+                issue_flag <= 4'b1111;
+                issue_entry_select <= {15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+                issue_row_select <= '0;
+                issue_col_select <= {5'b10000, 5'b10000, 5'b10000, 5'b10000};
+                writeback_select <= '0;
+                prepare_update_select <= '0;
+                prepare_theta_select <= '0;
+                finish_gain_first <= '0;
+                finish_gain_add <= '0;
+                finish_gain_last <= '0;
+                finish_pass <= '0;
+                finish_hold <= '0;
+                finish_step <= '0;
+                finish_update <= '0;
+                finish_theta <= '0;
+                finish_reduce <= '0;
+                finish_update_select <= '0;
+                finish_theta_select <= '0;
+                finish_gain_select <= '0;
+                reduce_first <= '0;
+                load_e <= '0;
+                load_w <= '0;
+                recip_seed <= '0;
+                recip_product <= '0;
+                recip_refine <= '0;
+                load_refined <= '0;
+                compare <= '0;
+                write_valid <= '0;
+                snapshot_load <= '0;
+                frame_last <= '0;
+                write_word <= '0;
+            end
         end
     end
 
@@ -623,219 +929,351 @@ module rls_frame_table #(
         assign bound_lane  = 3'd0;
 
         always_comb begin
-            issue_gain = '0;
-            issue_error = '0;
-            issue_quad = '0;
-            issue_square = '0;
-            issue_bound = '0;
-            issue_outer = '0;
-            issue_update_acc = '0;
-            issue_update_prod = '0;
-            issue_step = '0;
-            issue_theta = '0;
-            issue_flag = '0;
-            writeback = '0;
-            finish_gain_first = '0;
-            finish_gain_add = '0;
-            finish_gain_last = '0;
-            finish_pass = '0;
-            finish_outer = '0;
-            finish_step = '0;
-            finish_update = '0;
-            finish_theta = '0;
-            finish_reduce = '0;
-            issue_row = '0;
-            issue_col = '0;
-            issue_entry = '0;
-            writeback_entry = '0;
-            finish_index = '0;
-            reduce_first = '0;
-            load_e = '0;
-            load_w = '0;
-            recip_seed = '0;
-            recip_product = '0;
-            recip_refine = '0;
-            load_refined = '0;
-            compare = '0;
-            write_valid = '0;
-            snapshot_load = '0;
-            frame_last = '0;
-            write_word = '0;
-            case (count)
+            issue_gain_next = '0;
+            issue_error_next = '0;
+            issue_quad_next = '0;
+            issue_square_next = '0;
+            issue_bound_next = '0;
+            issue_outer_next = '0;
+            issue_update_acc_next = '0;
+            issue_update_prod_next = '0;
+            issue_step_next = '0;
+            issue_theta_next = '0;
+            issue_flag_next = '0;
+            issue_entry_select_next = '0;
+            issue_row_select_next = '0;
+            issue_col_select_next = '0;
+            writeback_select_next = '0;
+            prepare_update_select_next = '0;
+            prepare_theta_select_next = '0;
+            finish_gain_first_next = '0;
+            finish_gain_add_next = '0;
+            finish_gain_last_next = '0;
+            finish_pass_next = '0;
+            finish_hold_next = '0;
+            finish_step_next = '0;
+            finish_update_next = '0;
+            finish_theta_next = '0;
+            finish_reduce_next = '0;
+            finish_update_select_next = '0;
+            finish_theta_select_next = '0;
+            finish_gain_select_next = '0;
+            reduce_first_next = '0;
+            load_e_next = '0;
+            load_w_next = '0;
+            recip_seed_next = '0;
+            recip_product_next = '0;
+            recip_refine_next = '0;
+            load_refined_next = '0;
+            compare_next = '0;
+            write_valid_next = '0;
+            snapshot_load_next = '0;
+            frame_last_next = '0;
+            write_word_next = '0;
+            case (address)
                 5'd0: begin
-                    issue_gain = 5'b11111;
-                    issue_flag = 5'b11111;
-                    issue_row = {3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd4, 3'd4, 3'd4, 3'd4, 3'd4};
-                    issue_entry = {4'd14, 4'd13, 4'd11, 4'd8, 4'd4};
+                    issue_gain_next = 5'b11111;
+                    issue_flag_next = 5'b11111;
+                    issue_entry_select_next = {15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+                    issue_col_select_next = {5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000};
                 end
                 5'd1: begin
-                    issue_gain = 5'b11111;
-                    issue_flag = 5'b11111;
-                    issue_row = {3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd2, 3'd2, 3'd2, 3'd2, 3'd2};
-                    issue_entry = {4'd11, 4'd10, 4'd9, 4'd6, 4'd2};
-                    writeback = 5'b11111;
-                    writeback_entry = {4'd14, 4'd13, 4'd11, 4'd8, 4'd4};
+                    issue_gain_next = 5'b11111;
+                    issue_flag_next = 5'b11111;
+                    issue_entry_select_next = {15'b000100000000000, 15'b000010000000000, 15'b000001000000000, 15'b000000001000000, 15'b000000000000100};
+                    issue_col_select_next = {5'b00100, 5'b00100, 5'b00100, 5'b00100, 5'b00100};
+                    writeback_select_next = {15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
                 end
                 5'd2: begin
-                    issue_gain = 5'b11111;
-                    issue_flag = 5'b01111;
-                    issue_row = {3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd3, 3'd3, 3'd3, 3'd3, 3'd3};
-                    issue_entry = {4'd13, 4'd12, 4'd10, 4'd7, 4'd3};
-                    writeback = 5'b01111;
-                    writeback_entry = {4'd0, 4'd10, 4'd9, 4'd6, 4'd2};
-                    finish_gain_first = 5'b11111;
-                    finish_index = {4'd4, 4'd3, 4'd2, 4'd1, 4'd0};
+                    issue_gain_next = 5'b11111;
+                    issue_flag_next = 5'b01111;
+                    issue_entry_select_next = {15'b010000000000000, 15'b001000000000000, 15'b000010000000000, 15'b000000010000000, 15'b000000000001000};
+                    issue_col_select_next = {5'b01000, 5'b01000, 5'b01000, 5'b01000, 5'b01000};
+                    writeback_select_next = {15'b000000000000000, 15'b000010000000000, 15'b000001000000000, 15'b000000001000000, 15'b000000000000100};
+                    finish_gain_first_next = 5'b11111;
                 end
                 5'd3: begin
-                    issue_gain = 5'b11111;
-                    issue_flag = 5'b01011;
-                    issue_row = {3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
-                    issue_entry = {4'd4, 4'd3, 4'd2, 4'd1, 4'd0};
-                    writeback = 5'b01011;
-                    writeback_entry = {4'd0, 4'd12, 4'd0, 4'd7, 4'd3};
-                    finish_gain_add = 5'b11111;
-                    finish_index = {4'd4, 4'd3, 4'd2, 4'd1, 4'd0};
+                    issue_gain_next = 5'b11111;
+                    issue_flag_next = 5'b01011;
+                    issue_entry_select_next = {15'b000000000010000, 15'b000000000001000, 15'b000000000000100, 15'b000000000000010, 15'b000000000000001};
+                    issue_col_select_next = {5'b00001, 5'b00001, 5'b00001, 5'b00001, 5'b00001};
+                    writeback_select_next = {15'b000000000000000, 15'b001000000000000, 15'b000000000000000, 15'b000000010000000, 15'b000000000001000};
+                    finish_gain_add_next = 5'b11111;
                 end
                 5'd4: begin
-                    issue_gain = 5'b11111;
-                    issue_flag = 5'b00011;
-                    issue_row = {3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd1, 3'd1, 3'd1, 3'd1, 3'd1};
-                    issue_entry = {4'd8, 4'd7, 4'd6, 4'd5, 4'd1};
-                    writeback = 5'b00011;
-                    writeback_entry = {4'd0, 4'd0, 4'd0, 4'd1, 4'd0};
-                    finish_gain_add = 5'b11111;
-                    finish_index = {4'd4, 4'd3, 4'd2, 4'd1, 4'd0};
+                    issue_gain_next = 5'b11111;
+                    issue_flag_next = 5'b00011;
+                    issue_entry_select_next = {15'b000000100000000, 15'b000000010000000, 15'b000000001000000, 15'b000000000100000, 15'b000000000000010};
+                    issue_col_select_next = {5'b00010, 5'b00010, 5'b00010, 5'b00010, 5'b00010};
+                    writeback_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000000000000000, 15'b000000000000010, 15'b000000000000001};
+                    finish_gain_add_next = 5'b11111;
                 end
                 5'd5: begin
-                    issue_error = 5'b11111;
-                    issue_row = {3'd1, 3'd0, 3'd3, 3'd2, 3'd4};
-                    issue_col = {3'd1, 3'd0, 3'd3, 3'd2, 3'd4};
-                    writeback = 5'b00010;
-                    writeback_entry = {4'd0, 4'd0, 4'd0, 4'd5, 4'd0};
-                    finish_gain_add = 5'b11111;
-                    finish_index = {4'd4, 4'd3, 4'd2, 4'd1, 4'd0};
+                    issue_error_next = 5'b11111;
+                    issue_row_select_next = {5'b00010, 5'b00001, 5'b01000, 5'b00100, 5'b10000};
+                    issue_col_select_next = {5'b00010, 5'b00001, 5'b01000, 5'b00100, 5'b10000};
+                    writeback_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000000000000000, 15'b000000000100000, 15'b000000000000000};
+                    finish_gain_add_next = 5'b11111;
                 end
                 5'd6: begin
-                    issue_quad = 5'b11111;
-                    issue_flag = 5'b11111;
-                    issue_row = {3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
-                    finish_gain_last = 5'b11111;
-                    finish_index = {4'd4, 4'd3, 4'd2, 4'd1, 4'd0};
+                    issue_quad_next = 5'b11111;
+                    issue_flag_next = 5'b11111;
+                    issue_row_select_next = {5'b10000, 5'b01000, 5'b00100, 5'b00010, 5'b00001};
+                    issue_col_select_next = {5'b10000, 5'b01000, 5'b00100, 5'b00010, 5'b00001};
+                    finish_gain_last_next = 5'b11111;
+                    finish_gain_select_next = {5'b10000, 5'b01000, 5'b00100, 5'b00010, 5'b00001};
                 end
                 5'd7: begin
-                    finish_reduce = 5'b11111;
-                    reduce_first = 1'b1;
+                    finish_reduce_next = 5'b11111;
+                    reduce_first_next = 1'b1;
                 end
                 5'd8: begin
-                    issue_square = 5'b00001;
-                    issue_flag = 5'b00001;
-                    finish_reduce = 5'b11111;
-                    reduce_first = 1'b1;
-                    load_e = 1'b1;
+                    issue_square_next = 5'b00001;
+                    issue_flag_next = 5'b00001;
+                    finish_reduce_next = 5'b11111;
+                    reduce_first_next = 1'b1;
+                    load_e_next = 1'b1;
                 end
                 5'd9: begin
-                    issue_bound = 5'b00001;
-                    issue_outer = 5'b10110;
-                    issue_flag = 5'b00001;
-                    issue_col = {3'd1, 3'd0, 3'd2, 3'd0, 3'd0};
-                    load_w = 1'b1;
+                    issue_bound_next = 5'b00001;
+                    issue_outer_next = 5'b10110;
+                    issue_flag_next = 5'b00001;
+                    issue_row_select_next = {5'b00001, 5'b00000, 5'b00001, 5'b00001, 5'b00000};
+                    issue_col_select_next = {5'b00010, 5'b00000, 5'b00100, 5'b00001, 5'b00000};
+                    load_w_next = 1'b1;
                 end
                 5'd10: begin
-                    issue_outer = 5'b01001;
-                    issue_col = {3'd0, 3'd3, 3'd0, 3'd0, 3'd4};
-                    finish_pass = 5'b00001;
-                    recip_seed = 1'b1;
+                    issue_outer_next = 5'b01001;
+                    issue_row_select_next = {5'b00000, 5'b00001, 5'b00000, 5'b00000, 5'b00001};
+                    issue_col_select_next = {5'b00000, 5'b01000, 5'b00000, 5'b00000, 5'b10000};
+                    finish_pass_next = 5'b00001;
+                    recip_seed_next = 1'b1;
                 end
                 5'd11: begin
-                    issue_outer = 5'b11101;
-                    issue_row = {3'd1, 3'd1, 3'd1, 3'd0, 3'd1};
-                    issue_col = {3'd4, 3'd3, 3'd1, 3'd0, 3'd2};
-                    finish_outer = 5'b10110;
-                    recip_product = 1'b1;
-                    compare = 1'b1;
+                    issue_outer_next = 5'b11101;
+                    issue_row_select_next = {5'b00010, 5'b00010, 5'b00010, 5'b00000, 5'b00010};
+                    issue_col_select_next = {5'b10000, 5'b01000, 5'b00010, 5'b00000, 5'b00100};
+                    finish_hold_next = 5'b10110;
+                    recip_product_next = 1'b1;
+                    compare_next = 1'b1;
                 end
                 5'd12: begin
-                    issue_outer = 5'b11111;
-                    issue_row = {3'd3, 3'd3, 3'd2, 3'd2, 3'd2};
-                    issue_col = {3'd4, 3'd3, 3'd2, 3'd4, 3'd3};
-                    finish_outer = 5'b01001;
-                    recip_refine = 1'b1;
+                    issue_outer_next = 5'b11111;
+                    issue_row_select_next = {5'b01000, 5'b01000, 5'b00100, 5'b00100, 5'b00100};
+                    issue_col_select_next = {5'b10000, 5'b01000, 5'b00100, 5'b10000, 5'b01000};
+                    finish_hold_next = 5'b01001;
+                    recip_refine_next = 1'b1;
                 end
                 5'd13: begin
-                    issue_update_acc = 5'b01001;
-                    issue_update_prod = 5'b10100;
-                    issue_step = 5'b00010;
-                    issue_flag = 5'b11111;
-                    finish_outer = 5'b01001;
-                    load_refined = 1'b1;
+                    issue_update_acc_next = 5'b01001;
+                    issue_update_prod_next = 5'b10100;
+                    issue_step_next = 5'b00010;
+                    issue_flag_next = 5'b11111;
+                    finish_hold_next = 5'b01001;
+                    load_refined_next = 1'b1;
                 end
                 5'd14: begin
-                    issue_update_acc = 5'b00100;
-                    issue_update_prod = 5'b11011;
-                    finish_outer = 5'b00100;
+                    issue_update_acc_next = 5'b00100;
+                    issue_update_prod_next = 5'b11011;
+                    prepare_update_select_next = {15'b000000100000000, 15'b000000000001000, 15'b000000000100000, 15'b000000000000000, 15'b000000000010000};
+                    finish_hold_next = 5'b00100;
                 end
                 5'd15: begin
-                    issue_outer = 5'b00100;
-                    issue_update_acc = 5'b11011;
-                    issue_row = {3'd0, 3'd0, 3'd4, 3'd0, 3'd0};
-                    issue_col = {3'd0, 3'd0, 3'd4, 3'd0, 3'd0};
-                    finish_step = 5'b00010;
-                    finish_update = 5'b11101;
-                    finish_index = {4'd8, 4'd3, 4'd5, 4'd0, 4'd4};
+                    issue_outer_next = 5'b00100;
+                    issue_update_acc_next = 5'b11011;
+                    issue_row_select_next = {5'b00000, 5'b00000, 5'b10000, 5'b00000, 5'b00000};
+                    issue_col_select_next = {5'b00000, 5'b00000, 5'b10000, 5'b00000, 5'b00000};
+                    prepare_update_select_next = {15'b010000000000000, 15'b001000000000000, 15'b000000000000100, 15'b000100000000000, 15'b000010000000000};
+                    finish_step_next = 5'b00010;
+                    finish_update_next = 5'b11101;
+                    finish_update_select_next = {15'b000000100000000, 15'b000000000001000, 15'b000000000100000, 15'b000000000000000, 15'b000000000010000};
                 end
                 5'd16: begin
-                    issue_update_acc = 5'b00100;
-                    issue_theta = 5'b11001;
-                    issue_row = {3'd2, 3'd1, 3'd0, 3'd0, 3'd0};
-                    finish_update = 5'b11111;
-                    finish_index = {4'd13, 4'd12, 4'd2, 4'd11, 4'd10};
+                    issue_update_acc_next = 5'b00100;
+                    issue_theta_next = 5'b11001;
+                    issue_row_select_next = {5'b00100, 5'b00010, 5'b00000, 5'b00000, 5'b00001};
+                    prepare_update_select_next = {15'b000000000000010, 15'b000000010000000, 15'b000000000000000, 15'b000000000000001, 15'b000000001000000};
+                    finish_update_next = 5'b11111;
+                    finish_update_select_next = {15'b010000000000000, 15'b001000000000000, 15'b000000000000100, 15'b000100000000000, 15'b000010000000000};
                 end
                 5'd17: begin
-                    issue_update_prod = 5'b00100;
-                    issue_theta = 5'b01001;
-                    issue_row = {3'd0, 3'd4, 3'd0, 3'd0, 3'd3};
-                    finish_update = 5'b11011;
-                    finish_index = {4'd1, 4'd7, 4'd0, 4'd0, 4'd6};
+                    issue_update_prod_next = 5'b00100;
+                    issue_theta_next = 5'b01001;
+                    issue_row_select_next = {5'b00000, 5'b10000, 5'b00000, 5'b00000, 5'b01000};
+                    prepare_update_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000001000000000, 15'b000000000000000, 15'b000000000000000};
+                    prepare_theta_select_next = {5'b00100, 5'b00010, 5'b00000, 5'b00000, 5'b00001};
+                    finish_update_next = 5'b11011;
+                    finish_update_select_next = {15'b000000000000010, 15'b000000010000000, 15'b000000000000000, 15'b000000000000001, 15'b000000001000000};
                 end
                 5'd18: begin
-                    finish_update = 5'b00100;
-                    finish_theta = 5'b11001;
-                    finish_index = {4'd2, 4'd1, 4'd9, 4'd0, 4'd0};
-                    write_valid = 1'b1;
+                    prepare_update_select_next = {15'b000000000000000, 15'b000000000000000, 15'b100000000000000, 15'b000000000000000, 15'b000000000000000};
+                    prepare_theta_select_next = {5'b00000, 5'b10000, 5'b00000, 5'b00000, 5'b01000};
+                    finish_update_next = 5'b00100;
+                    finish_theta_next = 5'b11001;
+                    finish_update_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000001000000000, 15'b000000000000000, 15'b000000000000000};
+                    finish_theta_select_next = {5'b00100, 5'b00010, 5'b00000, 5'b00000, 5'b00001};
+                    write_valid_next = 1'b1;
                 end
                 5'd19: begin
-                    finish_update = 5'b00100;
-                    finish_theta = 5'b01001;
-                    finish_index = {4'd0, 4'd4, 4'd14, 4'd0, 4'd3};
-                    write_valid = 1'b1;
-                    write_word = 3'd1;
+                    finish_update_next = 5'b00100;
+                    finish_theta_next = 5'b01001;
+                    finish_update_select_next = {15'b000000000000000, 15'b000000000000000, 15'b100000000000000, 15'b000000000000000, 15'b000000000000000};
+                    finish_theta_select_next = {5'b00000, 5'b10000, 5'b00000, 5'b00000, 5'b01000};
+                    write_valid_next = 1'b1;
+                    write_word_next = 3'd1;
                 end
                 5'd20: begin
-                    write_valid = 1'b1;
-                    snapshot_load = 1'b1;
-                    write_word = 3'd2;
+                    write_valid_next = 1'b1;
+                    snapshot_load_next = 1'b1;
+                    write_word_next = 3'd2;
                 end
                 5'd21: begin
-                    write_valid = 1'b1;
-                    write_word = 3'd3;
+                    write_valid_next = 1'b1;
+                    write_word_next = 3'd3;
                 end
                 5'd22: begin
-                    write_valid = 1'b1;
-                    write_word = 3'd4;
+                    write_valid_next = 1'b1;
+                    write_word_next = 3'd4;
                 end
                 5'd23: begin
-                    write_valid = 1'b1;
-                    frame_last = 1'b1;
-                    write_word = 3'd5;
+                    write_valid_next = 1'b1;
+                    frame_last_next = 1'b1;
+                    write_word_next = 3'd5;
                 end
                 default: begin
                 end
             endcase
+        end
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                issue_gain <= 5'b11111;
+                issue_error <= '0;
+                issue_quad <= '0;
+                issue_square <= '0;
+                issue_bound <= '0;
+                issue_outer <= '0;
+                issue_update_acc <= '0;
+                issue_update_prod <= '0;
+                issue_step <= '0;
+                issue_theta <= '0;
+                issue_flag <= 5'b11111;
+                issue_entry_select <= {15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+                issue_row_select <= '0;
+                issue_col_select <= {5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000};
+                writeback_select <= '0;
+                prepare_update_select <= '0;
+                prepare_theta_select <= '0;
+                finish_gain_first <= '0;
+                finish_gain_add <= '0;
+                finish_gain_last <= '0;
+                finish_pass <= '0;
+                finish_hold <= '0;
+                finish_step <= '0;
+                finish_update <= '0;
+                finish_theta <= '0;
+                finish_reduce <= '0;
+                finish_update_select <= '0;
+                finish_theta_select <= '0;
+                finish_gain_select <= '0;
+                reduce_first <= '0;
+                load_e <= '0;
+                load_w <= '0;
+                recip_seed <= '0;
+                recip_product <= '0;
+                recip_refine <= '0;
+                load_refined <= '0;
+                compare <= '0;
+                write_valid <= '0;
+                snapshot_load <= '0;
+                frame_last <= '0;
+                write_word <= '0;
+            end else if (take_next) begin
+                issue_gain <= issue_gain_next;
+                issue_error <= issue_error_next;
+                issue_quad <= issue_quad_next;
+                issue_square <= issue_square_next;
+                issue_bound <= issue_bound_next;
+                issue_outer <= issue_outer_next;
+                issue_update_acc <= issue_update_acc_next;
+                issue_update_prod <= issue_update_prod_next;
+                issue_step <= issue_step_next;
+                issue_theta <= issue_theta_next;
+                issue_flag <= issue_flag_next;
+                issue_entry_select <= issue_entry_select_next;
+                issue_row_select <= issue_row_select_next;
+                issue_col_select <= issue_col_select_next;
+                writeback_select <= writeback_select_next;
+                prepare_update_select <= prepare_update_select_next;
+                prepare_theta_select <= prepare_theta_select_next;
+                finish_gain_first <= finish_gain_first_next;
+                finish_gain_add <= finish_gain_add_next;
+                finish_gain_last <= finish_gain_last_next;
+                finish_pass <= finish_pass_next;
+                finish_hold <= finish_hold_next;
+                finish_step <= finish_step_next;
+                finish_update <= finish_update_next;
+                finish_theta <= finish_theta_next;
+                finish_reduce <= finish_reduce_next;
+                finish_update_select <= finish_update_select_next;
+                finish_theta_select <= finish_theta_select_next;
+                finish_gain_select <= finish_gain_select_next;
+                reduce_first <= reduce_first_next;
+                load_e <= load_e_next;
+                load_w <= load_w_next;
+                recip_seed <= recip_seed_next;
+                recip_product <= recip_product_next;
+                recip_refine <= recip_refine_next;
+                load_refined <= load_refined_next;
+                compare <= compare_next;
+                write_valid <= write_valid_next;
+                snapshot_load <= snapshot_load_next;
+                frame_last <= frame_last_next;
+                write_word <= write_word_next;
+            end else begin
+                issue_gain <= 5'b11111;
+                issue_error <= '0;
+                issue_quad <= '0;
+                issue_square <= '0;
+                issue_bound <= '0;
+                issue_outer <= '0;
+                issue_update_acc <= '0;
+                issue_update_prod <= '0;
+                issue_step <= '0;
+                issue_theta <= '0;
+                issue_flag <= 5'b11111;
+                issue_entry_select <= {15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+                issue_row_select <= '0;
+                issue_col_select <= {5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000};
+                writeback_select <= '0;
+                prepare_update_select <= '0;
+                prepare_theta_select <= '0;
+                finish_gain_first <= '0;
+                finish_gain_add <= '0;
+                finish_gain_last <= '0;
+                finish_pass <= '0;
+                finish_hold <= '0;
+                finish_step <= '0;
+                finish_update <= '0;
+                finish_theta <= '0;
+                finish_reduce <= '0;
+                finish_update_select <= '0;
+                finish_theta_select <= '0;
+                finish_gain_select <= '0;
+                reduce_first <= '0;
+                load_e <= '0;
+                load_w <= '0;
+                recip_seed <= '0;
+                recip_product <= '0;
+                recip_refine <= '0;
+                load_refined <= '0;
+                compare <= '0;
+                write_valid <= '0;
+                snapshot_load <= '0;
+                frame_last <= '0;
+                write_word <= '0;
+            end
         end
     end
 
@@ -845,211 +1283,342 @@ module rls_frame_table #(
         assign bound_lane  = 3'd0;
 
         always_comb begin
-            issue_gain = '0;
-            issue_error = '0;
-            issue_quad = '0;
-            issue_square = '0;
-            issue_bound = '0;
-            issue_outer = '0;
-            issue_update_acc = '0;
-            issue_update_prod = '0;
-            issue_step = '0;
-            issue_theta = '0;
-            issue_flag = '0;
-            writeback = '0;
-            finish_gain_first = '0;
-            finish_gain_add = '0;
-            finish_gain_last = '0;
-            finish_pass = '0;
-            finish_outer = '0;
-            finish_step = '0;
-            finish_update = '0;
-            finish_theta = '0;
-            finish_reduce = '0;
-            issue_row = '0;
-            issue_col = '0;
-            issue_entry = '0;
-            writeback_entry = '0;
-            finish_index = '0;
-            reduce_first = '0;
-            load_e = '0;
-            load_w = '0;
-            recip_seed = '0;
-            recip_product = '0;
-            recip_refine = '0;
-            load_refined = '0;
-            compare = '0;
-            write_valid = '0;
-            snapshot_load = '0;
-            frame_last = '0;
-            write_word = '0;
-            case (count)
+            issue_gain_next = '0;
+            issue_error_next = '0;
+            issue_quad_next = '0;
+            issue_square_next = '0;
+            issue_bound_next = '0;
+            issue_outer_next = '0;
+            issue_update_acc_next = '0;
+            issue_update_prod_next = '0;
+            issue_step_next = '0;
+            issue_theta_next = '0;
+            issue_flag_next = '0;
+            issue_entry_select_next = '0;
+            issue_row_select_next = '0;
+            issue_col_select_next = '0;
+            writeback_select_next = '0;
+            prepare_update_select_next = '0;
+            prepare_theta_select_next = '0;
+            finish_gain_first_next = '0;
+            finish_gain_add_next = '0;
+            finish_gain_last_next = '0;
+            finish_pass_next = '0;
+            finish_hold_next = '0;
+            finish_step_next = '0;
+            finish_update_next = '0;
+            finish_theta_next = '0;
+            finish_reduce_next = '0;
+            finish_update_select_next = '0;
+            finish_theta_select_next = '0;
+            finish_gain_select_next = '0;
+            reduce_first_next = '0;
+            load_e_next = '0;
+            load_w_next = '0;
+            recip_seed_next = '0;
+            recip_product_next = '0;
+            recip_refine_next = '0;
+            load_refined_next = '0;
+            compare_next = '0;
+            write_valid_next = '0;
+            snapshot_load_next = '0;
+            frame_last_next = '0;
+            write_word_next = '0;
+            case (address)
                 5'd0: begin
-                    issue_gain = 6'b011111;
-                    issue_error = 6'b100000;
-                    issue_flag = 6'b011111;
-                    issue_row = {3'd4, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd4, 3'd4, 3'd4, 3'd4, 3'd4, 3'd4};
-                    issue_entry = {4'd0, 4'd14, 4'd13, 4'd11, 4'd8, 4'd4};
+                    issue_gain_next = 6'b011111;
+                    issue_error_next = 6'b100000;
+                    issue_flag_next = 6'b011111;
+                    issue_entry_select_next = {15'b000000000000000, 15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+                    issue_row_select_next = {5'b10000, 5'b00000, 5'b00000, 5'b00000, 5'b00000, 5'b00000};
+                    issue_col_select_next = {5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000};
                 end
                 5'd1: begin
-                    issue_gain = 6'b011111;
-                    issue_error = 6'b100000;
-                    issue_flag = 6'b011111;
-                    issue_row = {3'd2, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2};
-                    issue_entry = {4'd0, 4'd11, 4'd10, 4'd9, 4'd6, 4'd2};
-                    writeback = 6'b011111;
-                    writeback_entry = {4'd0, 4'd14, 4'd13, 4'd11, 4'd8, 4'd4};
+                    issue_gain_next = 6'b011111;
+                    issue_error_next = 6'b100000;
+                    issue_flag_next = 6'b011111;
+                    issue_entry_select_next = {15'b000000000000000, 15'b000100000000000, 15'b000010000000000, 15'b000001000000000, 15'b000000001000000, 15'b000000000000100};
+                    issue_row_select_next = {5'b00100, 5'b00000, 5'b00000, 5'b00000, 5'b00000, 5'b00000};
+                    issue_col_select_next = {5'b00100, 5'b00100, 5'b00100, 5'b00100, 5'b00100, 5'b00100};
+                    writeback_select_next = {15'b000000000000000, 15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
                 end
                 5'd2: begin
-                    issue_gain = 6'b011111;
-                    issue_error = 6'b100000;
-                    issue_flag = 6'b001111;
-                    issue_row = {3'd3, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd3, 3'd3, 3'd3, 3'd3, 3'd3, 3'd3};
-                    issue_entry = {4'd0, 4'd13, 4'd12, 4'd10, 4'd7, 4'd3};
-                    writeback = 6'b001111;
-                    writeback_entry = {4'd0, 4'd0, 4'd10, 4'd9, 4'd6, 4'd2};
-                    finish_gain_first = 6'b011111;
-                    finish_reduce = 6'b100000;
-                    finish_index = {4'd0, 4'd4, 4'd3, 4'd2, 4'd1, 4'd0};
-                    reduce_first = 1'b1;
+                    issue_gain_next = 6'b011111;
+                    issue_error_next = 6'b100000;
+                    issue_flag_next = 6'b001111;
+                    issue_entry_select_next = {15'b000000000000000, 15'b010000000000000, 15'b001000000000000, 15'b000010000000000, 15'b000000010000000, 15'b000000000001000};
+                    issue_row_select_next = {5'b01000, 5'b00000, 5'b00000, 5'b00000, 5'b00000, 5'b00000};
+                    issue_col_select_next = {5'b01000, 5'b01000, 5'b01000, 5'b01000, 5'b01000, 5'b01000};
+                    writeback_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000010000000000, 15'b000001000000000, 15'b000000001000000, 15'b000000000000100};
+                    finish_gain_first_next = 6'b011111;
+                    finish_reduce_next = 6'b100000;
+                    reduce_first_next = 1'b1;
                 end
                 5'd3: begin
-                    issue_gain = 6'b011111;
-                    issue_error = 6'b100000;
-                    issue_flag = 6'b001011;
-                    issue_row = {3'd0, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
-                    issue_entry = {4'd0, 4'd4, 4'd3, 4'd2, 4'd1, 4'd0};
-                    writeback = 6'b001011;
-                    writeback_entry = {4'd0, 4'd0, 4'd12, 4'd0, 4'd7, 4'd3};
-                    finish_gain_add = 6'b011111;
-                    finish_reduce = 6'b100000;
-                    finish_index = {4'd0, 4'd4, 4'd3, 4'd2, 4'd1, 4'd0};
+                    issue_gain_next = 6'b011111;
+                    issue_error_next = 6'b100000;
+                    issue_flag_next = 6'b001011;
+                    issue_entry_select_next = {15'b000000000000000, 15'b000000000010000, 15'b000000000001000, 15'b000000000000100, 15'b000000000000010, 15'b000000000000001};
+                    issue_row_select_next = {5'b00001, 5'b00000, 5'b00000, 5'b00000, 5'b00000, 5'b00000};
+                    issue_col_select_next = {5'b00001, 5'b00001, 5'b00001, 5'b00001, 5'b00001, 5'b00001};
+                    writeback_select_next = {15'b000000000000000, 15'b000000000000000, 15'b001000000000000, 15'b000000000000000, 15'b000000010000000, 15'b000000000001000};
+                    finish_gain_add_next = 6'b011111;
+                    finish_reduce_next = 6'b100000;
                 end
                 5'd4: begin
-                    issue_gain = 6'b011111;
-                    issue_error = 6'b100000;
-                    issue_flag = 6'b000011;
-                    issue_row = {3'd1, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd1, 3'd1, 3'd1, 3'd1, 3'd1, 3'd1};
-                    issue_entry = {4'd0, 4'd8, 4'd7, 4'd6, 4'd5, 4'd1};
-                    writeback = 6'b000011;
-                    writeback_entry = {4'd0, 4'd0, 4'd0, 4'd0, 4'd1, 4'd0};
-                    finish_gain_add = 6'b011111;
-                    finish_reduce = 6'b100000;
-                    finish_index = {4'd0, 4'd4, 4'd3, 4'd2, 4'd1, 4'd0};
+                    issue_gain_next = 6'b011111;
+                    issue_error_next = 6'b100000;
+                    issue_flag_next = 6'b000011;
+                    issue_entry_select_next = {15'b000000000000000, 15'b000000100000000, 15'b000000010000000, 15'b000000001000000, 15'b000000000100000, 15'b000000000000010};
+                    issue_row_select_next = {5'b00010, 5'b00000, 5'b00000, 5'b00000, 5'b00000, 5'b00000};
+                    issue_col_select_next = {5'b00010, 5'b00010, 5'b00010, 5'b00010, 5'b00010, 5'b00010};
+                    writeback_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000000000000000, 15'b000000000000000, 15'b000000000000010, 15'b000000000000001};
+                    finish_gain_add_next = 6'b011111;
+                    finish_reduce_next = 6'b100000;
                 end
                 5'd5: begin
-                    writeback = 6'b000010;
-                    writeback_entry = {4'd0, 4'd0, 4'd0, 4'd0, 4'd5, 4'd0};
-                    finish_gain_add = 6'b011111;
-                    finish_reduce = 6'b100000;
-                    finish_index = {4'd0, 4'd4, 4'd3, 4'd2, 4'd1, 4'd0};
+                    writeback_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000000000000000, 15'b000000000000000, 15'b000000000100000, 15'b000000000000000};
+                    finish_gain_add_next = 6'b011111;
+                    finish_reduce_next = 6'b100000;
                 end
                 5'd6: begin
-                    issue_quad = 6'b011111;
-                    issue_flag = 6'b011111;
-                    issue_row = {3'd0, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
-                    issue_col = {3'd0, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
-                    finish_gain_last = 6'b011111;
-                    finish_reduce = 6'b100000;
-                    finish_index = {4'd0, 4'd4, 4'd3, 4'd2, 4'd1, 4'd0};
+                    issue_quad_next = 6'b011111;
+                    issue_flag_next = 6'b011111;
+                    issue_row_select_next = {5'b00000, 5'b10000, 5'b01000, 5'b00100, 5'b00010, 5'b00001};
+                    issue_col_select_next = {5'b00000, 5'b10000, 5'b01000, 5'b00100, 5'b00010, 5'b00001};
+                    finish_gain_last_next = 6'b011111;
+                    finish_reduce_next = 6'b100000;
+                    finish_gain_select_next = {5'b00000, 5'b10000, 5'b01000, 5'b00100, 5'b00010, 5'b00001};
                 end
                 5'd7: begin
-                    issue_square = 6'b000001;
-                    issue_flag = 6'b000001;
-                    load_e = 1'b1;
+                    issue_square_next = 6'b000001;
+                    issue_flag_next = 6'b000001;
+                    load_e_next = 1'b1;
                 end
                 5'd8: begin
-                    finish_reduce = 6'b011111;
-                    reduce_first = 1'b1;
+                    finish_reduce_next = 6'b011111;
+                    reduce_first_next = 1'b1;
                 end
                 5'd9: begin
-                    issue_bound = 6'b000001;
-                    issue_outer = 6'b111110;
-                    issue_flag = 6'b000001;
-                    issue_col = {3'd2, 3'd1, 3'd3, 3'd4, 3'd0, 3'd0};
-                    finish_pass = 6'b000001;
-                    load_w = 1'b1;
+                    issue_bound_next = 6'b000001;
+                    issue_outer_next = 6'b111110;
+                    issue_flag_next = 6'b000001;
+                    issue_row_select_next = {5'b00001, 5'b00001, 5'b00001, 5'b00001, 5'b00001, 5'b00000};
+                    issue_col_select_next = {5'b00100, 5'b00010, 5'b01000, 5'b10000, 5'b00001, 5'b00000};
+                    finish_pass_next = 6'b000001;
+                    load_w_next = 1'b1;
                 end
                 5'd10: begin
-                    recip_seed = 1'b1;
+                    recip_seed_next = 1'b1;
                 end
                 5'd11: begin
-                    issue_outer = 6'b111011;
-                    issue_row = {3'd1, 3'd1, 3'd1, 3'd0, 3'd2, 3'd1};
-                    issue_col = {3'd4, 3'd1, 3'd3, 3'd0, 3'd2, 3'd2};
-                    finish_outer = 6'b111110;
-                    recip_product = 1'b1;
-                    compare = 1'b1;
+                    issue_outer_next = 6'b111011;
+                    issue_row_select_next = {5'b00010, 5'b00010, 5'b00010, 5'b00000, 5'b00100, 5'b00010};
+                    issue_col_select_next = {5'b10000, 5'b00010, 5'b01000, 5'b00000, 5'b00100, 5'b00100};
+                    finish_hold_next = 6'b111110;
+                    recip_product_next = 1'b1;
+                    compare_next = 1'b1;
                 end
                 5'd12: begin
-                    issue_outer = 6'b111110;
-                    issue_row = {3'd2, 3'd3, 3'd3, 3'd4, 3'd2, 3'd0};
-                    issue_col = {3'd3, 3'd4, 3'd3, 3'd4, 3'd4, 3'd0};
-                    recip_refine = 1'b1;
+                    issue_outer_next = 6'b111110;
+                    issue_row_select_next = {5'b00100, 5'b01000, 5'b01000, 5'b10000, 5'b00100, 5'b00000};
+                    issue_col_select_next = {5'b01000, 5'b10000, 5'b01000, 5'b10000, 5'b10000, 5'b00000};
+                    recip_refine_next = 1'b1;
                 end
                 5'd13: begin
-                    issue_update_acc = 6'b111100;
-                    issue_update_prod = 6'b000010;
-                    issue_step = 6'b000001;
-                    issue_flag = 6'b111111;
-                    finish_outer = 6'b111001;
-                    load_refined = 1'b1;
+                    issue_update_acc_next = 6'b111100;
+                    issue_update_prod_next = 6'b000010;
+                    issue_step_next = 6'b000001;
+                    issue_flag_next = 6'b111111;
+                    finish_hold_next = 6'b111001;
+                    load_refined_next = 1'b1;
                 end
                 5'd14: begin
-                    issue_update_acc = 6'b101011;
-                    issue_update_prod = 6'b010000;
-                    finish_outer = 6'b101110;
+                    issue_update_acc_next = 6'b101011;
+                    issue_update_prod_next = 6'b010000;
+                    prepare_update_select_next = {15'b000000000000100, 15'b000000000000010, 15'b000000000001000, 15'b000000000010000, 15'b000001000000000, 15'b000000000000000};
+                    finish_hold_next = 6'b101110;
                 end
                 5'd15: begin
-                    issue_update_acc = 6'b111110;
-                    finish_step = 6'b000001;
-                    finish_update = 6'b111110;
-                    finish_index = {4'd2, 4'd1, 4'd3, 4'd4, 4'd9, 4'd0};
+                    issue_update_acc_next = 6'b111110;
+                    prepare_update_select_next = {15'b000000100000000, 15'b010000000000000, 15'b000000010000000, 15'b000000000000000, 15'b000000000000001, 15'b000000001000000};
+                    finish_step_next = 6'b000001;
+                    finish_update_next = 6'b111110;
+                    finish_update_select_next = {15'b000000000000100, 15'b000000000000010, 15'b000000000001000, 15'b000000000010000, 15'b000001000000000, 15'b000000000000000};
                 end
                 5'd16: begin
-                    issue_theta = 6'b111011;
-                    issue_row = {3'd2, 3'd4, 3'd1, 3'd0, 3'd3, 3'd0};
-                    finish_update = 6'b111011;
-                    finish_index = {4'd8, 4'd13, 4'd7, 4'd0, 4'd0, 4'd6};
+                    issue_theta_next = 6'b111011;
+                    issue_row_select_next = {5'b00100, 5'b10000, 5'b00010, 5'b00000, 5'b01000, 5'b00001};
+                    prepare_update_select_next = {15'b000010000000000, 15'b000000000100000, 15'b001000000000000, 15'b100000000000000, 15'b000100000000000, 15'b000000000000000};
+                    finish_update_next = 6'b111011;
+                    finish_update_select_next = {15'b000000100000000, 15'b010000000000000, 15'b000000010000000, 15'b000000000000000, 15'b000000000000001, 15'b000000001000000};
                 end
                 5'd17: begin
-                    finish_update = 6'b111110;
-                    finish_index = {4'd10, 4'd5, 4'd12, 4'd14, 4'd11, 4'd0};
+                    prepare_theta_select_next = {5'b00100, 5'b10000, 5'b00010, 5'b00000, 5'b01000, 5'b00001};
+                    finish_update_next = 6'b111110;
+                    finish_update_select_next = {15'b000010000000000, 15'b000000000100000, 15'b001000000000000, 15'b100000000000000, 15'b000100000000000, 15'b000000000000000};
                 end
                 5'd18: begin
-                    finish_theta = 6'b111011;
-                    finish_index = {4'd2, 4'd4, 4'd1, 4'd0, 4'd3, 4'd0};
-                    write_valid = 1'b1;
+                    finish_theta_next = 6'b111011;
+                    finish_theta_select_next = {5'b00100, 5'b10000, 5'b00010, 5'b00000, 5'b01000, 5'b00001};
+                    write_valid_next = 1'b1;
                 end
                 5'd19: begin
-                    write_valid = 1'b1;
-                    snapshot_load = 1'b1;
-                    write_word = 3'd1;
+                    write_valid_next = 1'b1;
+                    snapshot_load_next = 1'b1;
+                    write_word_next = 3'd1;
                 end
                 5'd20: begin
-                    write_valid = 1'b1;
-                    write_word = 3'd2;
+                    write_valid_next = 1'b1;
+                    write_word_next = 3'd2;
                 end
                 5'd21: begin
-                    write_valid = 1'b1;
-                    write_word = 3'd3;
+                    write_valid_next = 1'b1;
+                    write_word_next = 3'd3;
                 end
                 5'd22: begin
-                    write_valid = 1'b1;
-                    write_word = 3'd4;
+                    write_valid_next = 1'b1;
+                    write_word_next = 3'd4;
                 end
                 5'd23: begin
-                    write_valid = 1'b1;
-                    frame_last = 1'b1;
-                    write_word = 3'd5;
+                    write_valid_next = 1'b1;
+                    frame_last_next = 1'b1;
+                    write_word_next = 3'd5;
                 end
                 default: begin
                 end
             endcase
+        end
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                issue_gain <= 6'b011111;
+                issue_error <= 6'b100000;
+                issue_quad <= '0;
+                issue_square <= '0;
+                issue_bound <= '0;
+                issue_outer <= '0;
+                issue_update_acc <= '0;
+                issue_update_prod <= '0;
+                issue_step <= '0;
+                issue_theta <= '0;
+                issue_flag <= 6'b011111;
+                issue_entry_select <= {15'b000000000000000, 15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+                issue_row_select <= {5'b10000, 5'b00000, 5'b00000, 5'b00000, 5'b00000, 5'b00000};
+                issue_col_select <= {5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000};
+                writeback_select <= '0;
+                prepare_update_select <= '0;
+                prepare_theta_select <= '0;
+                finish_gain_first <= '0;
+                finish_gain_add <= '0;
+                finish_gain_last <= '0;
+                finish_pass <= '0;
+                finish_hold <= '0;
+                finish_step <= '0;
+                finish_update <= '0;
+                finish_theta <= '0;
+                finish_reduce <= '0;
+                finish_update_select <= '0;
+                finish_theta_select <= '0;
+                finish_gain_select <= '0;
+                reduce_first <= '0;
+                load_e <= '0;
+                load_w <= '0;
+                recip_seed <= '0;
+                recip_product <= '0;
+                recip_refine <= '0;
+                load_refined <= '0;
+                compare <= '0;
+                write_valid <= '0;
+                snapshot_load <= '0;
+                frame_last <= '0;
+                write_word <= '0;
+            end else if (take_next) begin
+                issue_gain <= issue_gain_next;
+                issue_error <= issue_error_next;
+                issue_quad <= issue_quad_next;
+                issue_square <= issue_square_next;
+                issue_bound <= issue_bound_next;
+                issue_outer <= issue_outer_next;
+                issue_update_acc <= issue_update_acc_next;
+                issue_update_prod <= issue_update_prod_next;
+                issue_step <= issue_step_next;
+                issue_theta <= issue_theta_next;
+                issue_flag <= issue_flag_next;
+                issue_entry_select <= issue_entry_select_next;
+                issue_row_select <= issue_row_select_next;
+                issue_col_select <= issue_col_select_next;
+                writeback_select <= writeback_select_next;
+                prepare_update_select <= prepare_update_select_next;
+                prepare_theta_select <= prepare_theta_select_next;
+                finish_gain_first <= finish_gain_first_next;
+                finish_gain_add <= finish_gain_add_next;
+                finish_gain_last <= finish_gain_last_next;
+                finish_pass <= finish_pass_next;
+                finish_hold <= finish_hold_next;
+                finish_step <= finish_step_next;
+                finish_update <= finish_update_next;
+                finish_theta <= finish_theta_next;
+                finish_reduce <= finish_reduce_next;
+                finish_update_select <= finish_update_select_next;
+                finish_theta_select <= finish_theta_select_next;
+                finish_gain_select <= finish_gain_select_next;
+                reduce_first <= reduce_first_next;
+                load_e <= load_e_next;
+                load_w <= load_w_next;
+                recip_seed <= recip_seed_next;
+                recip_product <= recip_product_next;
+                recip_refine <= recip_refine_next;
+                load_refined <= load_refined_next;
+                compare <= compare_next;
+                write_valid <= write_valid_next;
+                snapshot_load <= snapshot_load_next;
+                frame_last <= frame_last_next;
+                write_word <= write_word_next;
+            end else begin
+                issue_gain <= 6'b011111;
+                issue_error <= 6'b100000;
+                issue_quad <= '0;
+                issue_square <= '0;
+                issue_bound <= '0;
+                issue_outer <= '0;
+                issue_update_acc <= '0;
+                issue_update_prod <= '0;
+                issue_step <= '0;
+                issue_theta <= '0;
+                issue_flag <= 6'b011111;
+                issue_entry_select <= {15'b000000000000000, 15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+                issue_row_select <= {5'b10000, 5'b00000, 5'b00000, 5'b00000, 5'b00000, 5'b00000};
+                issue_col_select <= {5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000};
+                writeback_select <= '0;
+                prepare_update_select <= '0;
+                prepare_theta_select <= '0;
+                finish_gain_first <= '0;
+                finish_gain_add <= '0;
+                finish_gain_last <= '0;
+                finish_pass <= '0;
+                finish_hold <= '0;
+                finish_step <= '0;
+                finish_update <= '0;
+                finish_theta <= '0;
+                finish_reduce <= '0;
+                finish_update_select <= '0;
+                finish_theta_select <= '0;
+                finish_gain_select <= '0;
+                reduce_first <= '0;
+                load_e <= '0;
+                load_w <= '0;
+                recip_seed <= '0;
+                recip_product <= '0;
+                recip_refine <= '0;
+                load_refined <= '0;
+                compare <= '0;
+                write_valid <= '0;
+                snapshot_load <= '0;
+                frame_last <= '0;
+                write_word <= '0;
+            end
         end
     end
 

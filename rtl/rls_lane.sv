@@ -10,32 +10,90 @@ module rls_lane (
     input  logic               gain_add,
     input  logic               gain_last,
     input  logic               pass,
-    input  logic               outer,
+    input  logic               hold,          // keep H in the accumulator
     input  logic               step,
     input  logic               update,
     input  logic               theta,
-    input  logic signed [31:0] base,         // P' for update, THETA for theta
-    input  logic [3:0]         outer_shift,  // n - 16 from the reciprocal
-    output logic signed [63:0] product,
+    input  logic signed [31:0] base,          // P' for update, THETA for theta
+    input  logic [3:0]         outer_shift,   // n - 16 from the reciprocal
+    output logic [63:0]        product_sum,
+    output logic [63:0]        product_carry,
     output logic signed [63:0] accumulator,
-    output logic signed [31:0] result,
-    output logic signed [31:0] outer_value   // H = sat32(product >>> n)
+    output logic signed [31:0] result
 );
 
     localparam logic signed [31:0] MOST  = 32'sh7FFF_FFFF;
     localparam logic signed [31:0] LEAST = 32'sh8000_0000;
+    localparam int                 ROWS  = 18;
 
-    logic               product_clock;
-    logic               accumulator_clock;
-    logic               accumulator_load;
-    logic signed [47:0] term;
-    logic signed [47:0] addend;
-    logic signed [47:0] sum;
-    logic signed [47:0] sum_scaled;
-    logic signed [47:0] outer_wide;
-    logic signed [63:0] accumulator_next;
+    // BOOTH PARTIAL PRODUCTS
+    // Each row is |d| * A in 33 bits with its sign bit inverted, which adds
+    // 2^32 to the row. The constant row takes those offsets back, and the
+    // negation row holds the +1 of every negative digit.
+    logic [ROWS-1:0][63:0] partial;
+    logic [63:0]           negation;
+    logic [32:0]           multiplicand;
+    logic [32:0]           multiplicand_twice;
+    logic [63:0]           offset;
+
+    assign multiplicand       = {operand_a[31], operand_a};
+    assign multiplicand_twice = {operand_a, 1'b0};
+
+    always_comb begin
+        offset = '0;
+        for (int k = 0; k < 16; k++) begin
+            offset = offset - (64'd1 << (32 + 2 * k));
+        end
+    end
+
+    for (genvar k = 0; k < 16; k++) begin : g_booth
+        logic        low;
+        logic        middle;
+        logic        high;
+        logic        single;
+        logic        double;
+        logic        negative;
+        logic [32:0] magnitude;
+        logic [32:0] row;
+
+        assign low      = (k == 0) ? 1'b0 : operand_b[2 * k - 1];
+        assign middle   = operand_b[2 * k];
+        assign high     = operand_b[2 * k + 1];
+        assign single   = middle ^ low;
+        assign double   = (high && !middle && !low) || (!high && middle && low);
+        assign negative = high && !(middle && low);
+
+        assign magnitude = ({33{single}} & multiplicand) | ({33{double}} & multiplicand_twice);
+        assign row       = magnitude ^ {33{negative}};
+
+        assign partial[k]      = 64'({~row[32], row[31:0]}) << (2 * k);
+        assign negation[2 * k] = negative;
+
+        if (k < 15) begin : g_gap
+            assign negation[2 * k + 1] = 1'b0;
+        end
+    end
+
+    assign negation[63:31] = '0;
+    assign partial[16]     = negation;
+    assign partial[17]     = offset;
+
+    // CARRY-SAVE TREE
+    logic [63:0] tree_sum;
+    logic [63:0] tree_carry;
+
+    rls_compress #(
+        .ROWS  (ROWS),
+        .WIDTH (64)
+    ) u_tree (
+        .rows  (partial),
+        .sum   (tree_sum),
+        .carry (tree_carry)
+    );
 
     // PRODUCT STAGE
+    logic product_clock;
+
     cell_clock_gate u_product_gate (
         .clk     (clk),
         .enable  (run),
@@ -45,54 +103,83 @@ module rls_lane (
 
     always_ff @(posedge product_clock or negedge rst_n) begin
         if (!rst_n) begin
-            product <= '0;
+            product_sum   <= '0;
+            product_carry <= '0;
         end else begin
-            product <= operand_a * operand_b;
+            product_sum   <= tree_sum;
+            product_carry <= tree_carry;
         end
     end
 
     // ACCUMULATE STAGE
-    // Every sum fits 48 bits: gain and error sums stay below 2^46, and the
-    // theta update, the largest of the others, below 2^47.
-    always_comb begin
-        term = product[47:0];
-        if (theta) begin
-            term = product[63:16];
-        end else if (step || update) begin
-            term = 48'(signed'(product[63:30]));
-        end
-    end
+    // The update step uses P' - floor(X / 2^30) = floor((P' * 2^30 + 2^30 - 1 - X) / 2^30),
+    // so the negated product needs no add of its own: both rows are inverted
+    // and the two +1 go into the free carry bit and the carry input.
+    logic [63:0]        addend;
+    logic [63:0]        row_sum;
+    logic [63:0]        row_carry;
+    logic [63:0]        merged_sum;
+    logic [63:0]        majority;
+    logic [63:0]        merged_carry;
+    logic signed [63:0] total;
+    logic [3:0]         shift;
+    logic signed [47:0] scaled;
+    logic signed [47:0] gain_scaled;
+    logic signed [31:0] scaled_result;
+    logic signed [31:0] gain_result;
+    logic               accumulator_clock;
+    logic               accumulator_load;
 
     always_comb begin
         addend = '0;
         if (gain_add || gain_last) begin
-            addend = accumulator[47:0];
-        end else if (update || theta) begin
-            addend = 48'(base);
+            addend = accumulator;
+        end else if (theta) begin
+            addend = {48'(base), 16'd0};
+        end else if (update) begin
+            addend = {34'(base), 30'h3FFF_FFFF};
         end
     end
 
-    assign sum        = addend + (term ^ {48{update}}) + 48'(update);
-    assign sum_scaled = gain_last ? sum >>> 12 : sum;
+    assign row_sum   = product_sum ^ {64{update}};
+    assign row_carry = product_carry ^ {64{update}};
+
+    assign merged_sum   = addend ^ row_sum ^ row_carry;
+    assign majority     = (addend & row_sum) | (addend & row_carry) | (row_sum & row_carry);
+    assign merged_carry = {majority[62:0], update};
+    assign total        = merged_sum + merged_carry + 64'(update);
+
+    // Shift beyond the first 16 bits: 0 for theta, 14 for update and step, n - 16 for H
+    always_comb begin
+        shift = outer_shift;
+        if (theta) begin
+            shift = '0;
+        end else if (update || step) begin
+            shift = 4'd14;
+        end
+    end
+
+    assign scaled      = signed'(total[63:16]) >>> shift;
+    assign gain_scaled = total[59:12];
 
     // A value fits 32 bits when its bits 47 to 31 are all equal.
     always_comb begin
-        result = sum_scaled[31:0];
-        if (sum_scaled[47:31] != {17{sum_scaled[47]}}) begin
-            result = sum_scaled[47] ? LEAST : MOST;
+        scaled_result = scaled[31:0];
+        if (scaled[47:31] != {17{scaled[47]}}) begin
+            scaled_result = scaled[47] ? LEAST : MOST;
         end
     end
 
     always_comb begin
-        accumulator_next = 64'(sum);
-        if (pass) begin
-            accumulator_next = product;
-        end else if (outer) begin
-            accumulator_next = 64'(outer_value);
+        gain_result = gain_scaled[31:0];
+        if (gain_scaled[47:31] != {17{gain_scaled[47]}}) begin
+            gain_result = gain_scaled[47] ? LEAST : MOST;
         end
     end
 
-    assign accumulator_load = gain_first || gain_add || gain_last || pass || outer;
+    assign result = gain_last ? gain_result : scaled_result;
+
+    assign accumulator_load = gain_first || gain_add || gain_last || pass || hold;
 
     cell_clock_gate u_accumulator_gate (
         .clk     (clk),
@@ -104,18 +191,10 @@ module rls_lane (
     always_ff @(posedge accumulator_clock or negedge rst_n) begin
         if (!rst_n) begin
             accumulator <= '0;
+        end else if (hold) begin
+            accumulator <= 64'(scaled_result);
         end else begin
-            accumulator <= accumulator_next;
-        end
-    end
-
-    // H, READ BY THE NEXT-BUT-ONE ISSUE OR HELD IN THE ACCUMULATOR
-    assign outer_wide = signed'(product[63:16]) >>> outer_shift;
-
-    always_comb begin
-        outer_value = outer_wide[31:0];
-        if (outer_wide[47:31] != {17{outer_wide[47]}}) begin
-            outer_value = outer_wide[47] ? LEAST : MOST;
+            accumulator <= total;
         end
     end
 

@@ -28,6 +28,8 @@ module rls_reciprocal (
     logic [30:0] shifted2;
     logic [30:0] normalized;
     logic [15:0] seed_next;
+    logic [14:0] leading;        // one-hot leading one of W, bits 16 to 30
+    logic [7:0]  seed_index;
     logic [29:0] mantissa;       // M[29:0], M[30] is always 1
     logic [15:0] seed;
     logic [30:0] factor_a;
@@ -37,17 +39,34 @@ module rls_reciprocal (
 
     // NORMALIZE AND SEED
     // W is at least 2^16, so the four steps never shift by more than 14.
-    assign zero8    = weight[30:23] == '0;
-    assign shifted8 = zero8 ? weight << 8 : weight;
-    assign zero4    = shifted8[30:27] == '0;
-    assign shifted4 = zero4 ? shifted8 << 4 : shifted8;
-    assign zero2    = shifted4[30:29] == '0;
-    assign shifted2 = zero2 ? shifted4 << 2 : shifted4;
-    assign zero1    = !shifted2[30];
+    assign zero8      = weight[30:23] == '0;
+    assign shifted8   = zero8 ? weight << 8 : weight;
+    assign zero4      = shifted8[30:27] == '0;
+    assign shifted4   = zero4 ? shifted8 << 4 : shifted8;
+    assign zero2      = shifted4[30:29] == '0;
+    assign shifted2   = zero2 ? shifted4 << 2 : shifted4;
+    assign zero1      = !shifted2[30];
     assign normalized = zero1 ? shifted2 << 1 : shifted2;
 
+    // The table index is taken straight from W by the one-hot leading one,
+    // which is shorter than waiting for the normalizing shifts.
+    for (genvar n = 16; n <= 30; n++) begin : g_leading
+        if (n == 30) begin : g_top
+            assign leading[n - 16] = weight[30];
+        end else begin : g_below
+            assign leading[n - 16] = weight[n] && !(|weight[30:n + 1]);
+        end
+    end
+
+    always_comb begin
+        seed_index = '0;
+        for (int n = 16; n <= 30; n++) begin
+            seed_index |= {8{leading[n - 16]}} & weight[n - 1 -: 8];
+        end
+    end
+
     rls_seed_table u_seed_table (
-        .index (normalized[29:22]),
+        .index (seed_index),
         .seed  (seed_next)
     );
 

@@ -1,4 +1,5 @@
 // Aging scrub of one slice: visits its 4,096 words in bank-major order.
+// Its registers carry (* keep *), so that the two slices keep a scrub each.
 module ts_scrub (
     input  logic             clk,
     input  logic             rst_n,
@@ -27,6 +28,7 @@ module ts_scrub (
     assign interval = (scrub_interval < 16'd8) ? 16'd8 : scrub_interval;
     assign start = (remaining == 16'd0) & ~pending & (flight == 3'b000) & ~sweep_active;
 
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             remaining <= 16'd0;
@@ -40,6 +42,7 @@ module ts_scrub (
     // WORD ORDER
     logic [2:0] bank;
 
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bank    <= 3'd0;
@@ -60,6 +63,7 @@ module ts_scrub (
     assign read_grant = grant ? bank_select : 8'd0;
     assign write_slot = flight[3] ? bank_select : 8'd0;
 
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= 1'b0;
@@ -75,6 +79,7 @@ module ts_scrub (
     logic [63:0]      word;
     logic [3:0][15:0] age;
 
+    (* keep *)
     always_ff @(posedge clk) begin
         if (grant) begin
             visit_now <= now;

@@ -1,4 +1,6 @@
 // One polarity of the time surface: eight banks, crossbar, bypass, filter and scrub.
+// Its registers carry (* keep *): flat synthesis would otherwise merge the two
+// slices' equal pipeline registers into one copy that drives both channels.
 module ts_slice #(
     parameter int BASE = 0                   // instance index of the first bank
 ) (
@@ -95,6 +97,7 @@ module ts_slice #(
     logic [6:0]  filter_y;
     logic [15:0] filter_time;
 
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_valid    <= 1'b0;
@@ -109,6 +112,7 @@ module ts_slice #(
         end
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
         read_x       <= event_x;
         read_y       <= event_y;
@@ -149,6 +153,7 @@ module ts_slice #(
     assign refractory_empty = refractory_us == 14'd0;
     assign window_bound = {1'b0, capture_time} + 17'd1 - {3'd0, window_us};
 
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             capture_refractory_wraps <= 1'b0;
@@ -163,6 +168,7 @@ module ts_slice #(
         end
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
         capture_refractory_first <= refractory_bound[15:0];
         filter_window_first      <= window_bound[15:0];
@@ -208,6 +214,7 @@ module ts_slice #(
         .recent (bypass_refractory)
     );
 
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             capture_match_own         <= 1'b0;
@@ -339,6 +346,7 @@ module ts_slice #(
 
     logic [7:0][15:0] filter_cell;           // no reset, data only
 
+    (* keep *)
     always_ff @(posedge clk) begin
         filter_cell <= neighbour_cell;
     end
@@ -402,6 +410,7 @@ module ts_slice #(
     assign wrote = |(filter_banks & bank_write);
     assign pass_next = filter_valid & wrote & (support >= support_min);
 
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             last_wrote <= 1'b0;
@@ -410,6 +419,7 @@ module ts_slice #(
         end
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
         if (filter_valid) begin
             last_time <= filter_time;
@@ -417,6 +427,7 @@ module ts_slice #(
     end
 
     // PASS OUTPUT
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pass_valid <= 1'b0;
@@ -426,6 +437,7 @@ module ts_slice #(
     end
 
     // no reset, qualified by pass_valid
+    (* keep *)
     always_ff @(posedge clk) begin
         pass_x <= filter_x;
         pass_y <= filter_y;

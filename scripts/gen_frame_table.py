@@ -21,9 +21,10 @@ ENTRY = {pair: number for number, pair in enumerate(ENTRIES)}
 
 ISSUE_OPS = ("gain", "error", "quad", "square", "bound", "outer",
              "update_acc", "update_prod", "step", "theta")
-FINISH_OPS = ("gain_first", "gain_add", "gain_last", "pass", "outer",
+FINISH_OPS = ("gain_first", "gain_add", "gain_last", "pass", "hold",
               "step", "update", "theta", "reduce")
-ACC_WRITERS = ("gain_first", "gain_add", "gain_last", "pass", "outer")
+PREPARE_OPS = ("update", "theta")
+ACC_WRITERS = ("gain_first", "gain_add", "gain_last", "pass", "hold")
 EVENTS = ("reduce_first", "load_e", "load_w", "recip_seed", "recip_product",
           "recip_refine", "load_refined", "compare", "write_valid", "snapshot_load",
           "frame_last")
@@ -48,6 +49,7 @@ class Frame:
     issue: dict = field(default_factory=dict)
     finish: dict = field(default_factory=dict)
     writeback: dict = field(default_factory=dict)
+    prepare: dict = field(default_factory=dict)
     events: dict = field(default_factory=lambda: defaultdict(set))
     write_word: dict = field(default_factory=dict)
     square_lane: int = 0
@@ -64,6 +66,8 @@ class Frame:
         self.issue[(cycle, lane)] = issue
         if finish:
             self.finish[(cycle + 2, lane)] = (finish, finish_index)
+        if finish in PREPARE_OPS:
+            self.prepare[(cycle + 1, lane)] = (finish, finish_index)
 
     def acc_writes(self, lane):
         return {cycle for (cycle, other), (op, _) in self.finish.items()
@@ -74,6 +78,7 @@ class Frame:
         duplicate.issue = dict(self.issue)
         duplicate.finish = dict(self.finish)
         duplicate.writeback = dict(self.writeback)
+        duplicate.prepare = dict(self.prepare)
         duplicate.events = defaultdict(set, {k: set(v) for k, v in self.events.items()})
         duplicate.write_word = dict(self.write_word)
         duplicate.square_lane = self.square_lane
@@ -218,8 +223,8 @@ def schedule_tail(frame, gain_ready, load_w, hold, rng):
 
             if choice == "update_acc":
                 item = waiting[0]
-                place_update(cycle, lane, item[1], "update_acc")
-                item[2] = cycle
+                if place_update(cycle, lane, item[1], "update_acc"):
+                    item[2] = cycle
             elif choice == "step":
                 frame.place(cycle, lane, Issue("step", flag=int(cycle == y_cycle)), "step")
                 step_cycle = cycle
@@ -244,11 +249,11 @@ def schedule_tail(frame, gain_ready, load_w, hold, rng):
                 else:
                     pair = pairs.pop(0)
                     frame.place(cycle, lane, Issue("outer", row=pair[0], col=pair[1]),
-                                "outer")
+                                "hold")
                     pending[lane].append([cycle, pair, None])
                     acc_writes[lane].add(cycle + 2)
 
-    if pairs or step_cycle is None or len(theta_cycles) < 5:
+    if pairs or step_cycle is None or len(theta_cycles) < 5 or len(update_cycles) < 15:
         return None
     if any(item[2] is None for items in pending.values() for item in items):
         return None
@@ -285,6 +290,9 @@ def finish_frame(frame, compare, load_w, tail):
     return (length, max(update_cycles) + 2, snapshot)
 
 
+# The head of the frame is fixed by its dependencies. The tail is placed by
+# a randomized greedy search with a fixed seed, so the table is reproducible,
+# and the shortest frame found is kept.
 def build(lanes):
     rng = random.Random(SEARCH_SEED)
     base = Frame(lanes)
@@ -307,55 +315,92 @@ def build(lanes):
 
 
 # OUTPUT
-def vector(lanes, values, width):
-    parts = [f"{width}'d{values[lane]}" for lane in reversed(range(lanes))]
-    return "{" + ", ".join(parts) + "}"
-
-
 def bits(lanes, members):
     return f"{lanes}'b" + "".join("1" if lane in members else "0" for lane in reversed(range(lanes)))
 
 
-def row_lines(frame, cycle):
+def one_hot(lanes, chosen, size):
+    parts = []
+    for lane in reversed(range(lanes)):
+        value = chosen.get(lane)
+        parts.append(f"{size}'b" + "".join("1" if value == k else "0" for k in reversed(range(size))))
+    return "{" + ", ".join(parts) + "}"
+
+
+ROW_USERS = ("error", "quad", "outer", "theta")
+COL_USERS = ("gain", "error", "quad", "outer")
+
+
+def row_fields(frame, cycle):
     lanes = frame.lanes
-    lines = []
+    fields = {}
     issues = {lane: frame.issue.get((cycle, lane)) for lane in range(lanes)}
     for op in ISSUE_OPS:
         members = {lane for lane, item in issues.items() if item and item.op == op}
         if members:
-            lines.append(f"issue_{op} = {bits(lanes, members)};")
+            fields[f"issue_{op}"] = bits(lanes, members)
     flags = {lane for lane, item in issues.items() if item and item.flag}
     if flags:
-        lines.append(f"issue_flag = {bits(lanes, flags)};")
-    for name in ("row", "col", "entry"):
-        values = [getattr(issues[lane], name) if issues[lane] else 0 for lane in range(lanes)]
-        if any(values):
-            width = 4 if name == "entry" else 3
-            lines.append(f"issue_{name} = {vector(lanes, values, width)};")
+        fields["issue_flag"] = bits(lanes, flags)
+    entries = {lane: item.entry for lane, item in issues.items() if item and item.op == "gain"}
+    rows = {lane: item.row for lane, item in issues.items() if item and item.op in ROW_USERS}
+    cols = {lane: item.col for lane, item in issues.items() if item and item.op in COL_USERS}
+    if entries:
+        fields["issue_entry_select"] = one_hot(lanes, entries, 15)
+    if rows:
+        fields["issue_row_select"] = one_hot(lanes, rows, 5)
+    if cols:
+        fields["issue_col_select"] = one_hot(lanes, cols, 5)
 
-    writers = {lane: frame.writeback.get((cycle, lane)) for lane in range(lanes)}
-    members = {lane for lane, value in writers.items() if value is not None}
-    if members:
-        lines.append(f"writeback = {bits(lanes, members)};")
-        values = [writers[lane] or 0 for lane in range(lanes)]
-        if any(values):
-            lines.append(f"writeback_entry = {vector(lanes, values, 4)};")
+    writers = {lane: frame.writeback[(cycle, lane)] for lane in range(lanes)
+               if (cycle, lane) in frame.writeback}
+    if writers:
+        fields["writeback_select"] = one_hot(lanes, writers, 15)
+
+    prepares = {lane: frame.prepare.get((cycle, lane)) for lane in range(lanes)}
+    updates = {lane: item[1] for lane, item in prepares.items() if item and item[0] == "update"}
+    thetas = {lane: item[1] for lane, item in prepares.items() if item and item[0] == "theta"}
+    if updates:
+        fields["prepare_update_select"] = one_hot(lanes, updates, 15)
+    if thetas:
+        fields["prepare_theta_select"] = one_hot(lanes, thetas, 5)
 
     finishes = {lane: frame.finish.get((cycle, lane)) for lane in range(lanes)}
     for op in FINISH_OPS:
         members = {lane for lane, item in finishes.items() if item and item[0] == op}
         if members:
-            lines.append(f"finish_{op} = {bits(lanes, members)};")
-    values = [finishes[lane][1] if finishes[lane] else 0 for lane in range(lanes)]
-    if any(values):
-        lines.append(f"finish_index = {vector(lanes, values, 4)};")
+            fields[f"finish_{op}"] = bits(lanes, members)
+    for op, name, size in (("update", "finish_update_select", 15),
+                           ("theta", "finish_theta_select", 5),
+                           ("gain_last", "finish_gain_select", 5)):
+        chosen = {lane: item[1] for lane, item in finishes.items() if item and item[0] == op}
+        if chosen:
+            fields[name] = one_hot(lanes, chosen, size)
 
     for event in EVENTS:
         if event in frame.events.get(cycle, ()):
-            lines.append(f"{event} = 1'b1;")
+            fields[event] = "1'b1"
     if frame.write_word.get(cycle):
-        lines.append(f"write_word = 3'd{frame.write_word[cycle]};")
-    return lines
+        fields["write_word"] = f"3'd{frame.write_word[cycle]}"
+    return fields
+
+
+LANE_PORTS = ([(f"issue_{op}", 1) for op in ISSUE_OPS] + [("issue_flag", 1),
+              ("issue_entry_select", 15), ("issue_row_select", 5), ("issue_col_select", 5),
+              ("writeback_select", 15), ("prepare_update_select", 15), ("prepare_theta_select", 5)]
+              + [(f"finish_{op}", 1) for op in FINISH_OPS]
+              + [("finish_update_select", 15), ("finish_theta_select", 5),
+                 ("finish_gain_select", 5)])
+GLOBAL_PORTS = [(event, 1) for event in EVENTS] + [("write_word", 3)]
+
+
+def packing(name, width):
+    lane = any(name == port for port, _ in LANE_PORTS)
+    if lane:
+        text = "[LANES-1:0]" if width == 1 else f"[LANES-1:0][{width - 1}:0]"
+    else:
+        text = "" if width == 1 else f"[{width - 1}:0]"
+    return text.ljust(18)
 
 
 def render(frames):
@@ -364,30 +409,25 @@ def render(frames):
         "module rls_frame_table #(",
         "    parameter int LANES = 5",
         ") (",
-        f"    input  logic [{COUNT_BITS - 1}:0]            count,",
+        f"    input  logic {''.ljust(18)} clk,",
+        f"    input  logic {''.ljust(18)} rst_n,",
+        f"    input  logic {''.ljust(18)} take_next,   // else return to row 0",
+        f"    input  logic {f'[{COUNT_BITS - 1}:0]'.ljust(18)} address,     // row of the next cycle",
     ]
-    ports = [f"issue_{op}" for op in ISSUE_OPS] + ["issue_flag"]
-    ports_wide = [("issue_row", 3), ("issue_col", 3), ("issue_entry", 4)]
-    ports_late = ["writeback"]
-    ports_late_wide = [("writeback_entry", 4)]
-    finish_ports = [f"finish_{op}" for op in FINISH_OPS]
     declarations = []
-    for name in ports + ports_late + finish_ports:
-        declarations.append(f"    output logic [LANES-1:0]       {name}")
-    for name, width in ports_wide + ports_late_wide + [("finish_index", 4)]:
-        declarations.append(f"    output logic [LANES-1:0][{width - 1}:0]  {name}")
-    for event in EVENTS:
-        declarations.append(f"    output logic                   {event}")
-    declarations.append("    output logic [2:0]             write_word")
-    declarations.append("    output logic [2:0]             square_lane")
-    declarations.append("    output logic [2:0]             bound_lane")
+    for name, width in LANE_PORTS + GLOBAL_PORTS:
+        declarations.append(f"    output logic {packing(name, width)} {name}")
+    declarations.append(f"    output logic {'[2:0]'.ljust(18)} square_lane")
+    declarations.append(f"    output logic {'[2:0]'.ljust(18)} bound_lane")
     out.append(",\n".join(declarations))
     out.append(");")
+    out.append("")
+    names = [name for name, _ in LANE_PORTS + GLOBAL_PORTS]
+    for name, width in LANE_PORTS + GLOBAL_PORTS:
+        out.append(f"    logic {packing(name, width)} {name}_next;")
 
-    every = (ports + ports_late + finish_ports + [name for name, _ in ports_wide]
-             + [name for name, _ in ports_late_wide] + ["finish_index"] + list(EVENTS)
-             + ["write_word"])
     for frame in frames:
+        first = row_fields(frame, 0)
         out.append("")
         out.append(f"    // FRAME_ACCEPT = {frame.accept_length}, FRAME_REJECT = {frame.reject_length}")
         out.append(f"    if (LANES == {frame.lanes}) begin : g_lanes{frame.lanes}")
@@ -395,19 +435,33 @@ def render(frames):
         out.append(f"        assign bound_lane  = 3'd{frame.bound_lane};")
         out.append("")
         out.append("        always_comb begin")
-        for name in every:
-            out.append(f"            {name} = '0;")
-        out.append("            case (count)")
+        for name in names:
+            out.append(f"            {name}_next = '0;")
+        out.append("            case (address)")
         for cycle in range(frame.accept_length):
-            lines = row_lines(frame, cycle)
-            if not lines:
+            fields = row_fields(frame, cycle)
+            if not fields:
                 continue
             out.append(f"                {COUNT_BITS}'d{cycle}: begin")
-            out += [f"                    {line}" for line in lines]
+            out += [f"                    {name}_next = {value};" for name, value in fields.items()]
             out.append("                end")
         out.append("                default: begin")
         out.append("                end")
         out.append("            endcase")
+        out.append("        end")
+        out.append("")
+        # Idle cycles and the reset state hold row 0, the cycle in which a
+        # candidate can be taken. The registers are kept, so that synthesis
+        # does not merge lanes' equal bits into one flop that drives all lanes.
+        out.append("        (* keep *)")
+        out.append("        always_ff @(posedge clk or negedge rst_n) begin")
+        out.append("            if (!rst_n) begin")
+        out += [f"                {name} <= {first.get(name, chr(39) + '0')};" for name in names]
+        out.append("            end else if (take_next) begin")
+        out += [f"                {name} <= {name}_next;" for name in names]
+        out.append("            end else begin")
+        out += [f"                {name} <= {first.get(name, chr(39) + '0')};" for name in names]
+        out.append("            end")
         out.append("        end")
         out.append("    end")
     out.append("")

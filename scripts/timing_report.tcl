@@ -1,7 +1,10 @@
 # Slack summary and the worst paths of a placed or routed database.
-# Environment: ODB, SDC, optionally PATHS (default 10).
+# Environment: ODB, SDC, optionally PATHS (default 10) and TREE (1 after the
+# clock tree).
 
 source [file join [file dirname [info script]] open_design.tcl]
+# A database after the clock tree is timed with propagated clocks.
+set ::clock_tree_built [expr {[info exists ::env(TREE)] ? $::env(TREE) : 0}]
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 

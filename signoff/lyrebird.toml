@@ -1,9 +1,14 @@
-include = "signoff/lyrebird.limits.toml"
+include = ["signoff/lyrebird.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+
+# A stage before the final one can stand in for a partial run while working,
+# for example -D final=3_place for the crossings.
+[vars]
+final = "6_final"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/lyrebird/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/lyrebird/base/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/lyrebird/base/$final.odb"
 gds = "build/flow/results/ihp-sg13g2/lyrebird/base/6_final.gds"
 
 [[mode]]
@@ -79,3 +84,47 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; test_mode and scan_en are 0 in func"
+
+# CLOCK-DOMAIN CROSSINGS
+# The specification's crossing table gives each scheme. The reset entries hold
+# in func only, since in scan_shift the reset synchronizers pass their ports
+# straight through. Sign-off searches scan_shift for no crossing.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_fifo.rd_binary[4]", "u_ingress.u_fifo.rd_gray", "u_ingress.u_fifo.wr_count[4]", "u_ingress.u_fifo.wr_gray", "u_ring.snapshot_acknowledge", "u_ring.u_core_port.snapshot_request", "u_ring.u_queue.rd_binary[3]", "u_ring.u_queue.rd_gray", "u_ring.u_queue.wr_count[3]", "u_ring.u_queue.wr_gray"]
+reason = "Gray pointers of the event FIFO and the ring write queue, and the snapshot request and acknowledge toggles, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_fifo.g_word[*].word"]
+to = ["u_ingress.word_pol", "u_ingress.word_sum", "u_ingress.word_x", "u_ingress.word_y"]
+reason = "event FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_queue.g_word[*].word"]
+to = ["u_ring.u_core_port.reg_wr_addr", "u_ring.u_core_port.reg_wr_data"]
+reason = "ring write queue words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_core_port.snapshot_group", "u_ring.u_core_port.snapshot_data", "u_ring.u_core_port.snapshot_applied"]
+to = ["u_ring.taken_group", "u_ring.taken_data", "u_ring.taken_applied"]
+reason = "snapshot held by the core until the ring side takes it on the synchronized request toggle"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_evt_n", "rst_ring_n"]
+reason = "each reset port is asserted asynchronously and released through its own domain's reset synchronizer, and reaches the other domains only through their alive synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset_sync.stage2", "u_evt_reset_sync.stage2", "u_ring_reset_sync.stage2"]
+reason = "a domain's synchronized reset clears the shared FIFO and handshake flops of its own side; the other side sees it through its alive synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is held at 0 in func and at 1 in scan_shift, and changes only while the clocks are stopped"
