@@ -84,7 +84,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: bench mutants early ci
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
@@ -101,3 +101,39 @@ ci:
 picture:
 	ODB=$(FLOW_RESULTS)/3_3_place_gp.odb OUT=build/layout_dump.txt openroad -no_init -no_splash -threads 1 -exit scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py build/layout_dump.txt doc/layout.png
+
+# SIGN-OFF
+# `make signoff` takes the flow to the GDS, runs the project's own checks and
+# the signoff command, and fails if any of them fails.
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+OWN = build/own
+
+.PHONY: signoff signoff-run power-sources four-state scan-shift clock-report topmetal2
+signoff:
+	python3 scripts/ci_steps.py signoff
+
+signoff-run: final
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/lyrebird
+
+# The feed points follow the grid, which follows the outline.
+power-sources: place
+	ODB=$(FLOW_RESULTS)/3_place.odb OUT=signoff/power_sources.toml \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/power_sources.tcl
+
+four-state:
+	python3 scripts/four_state_sim.py --out $(OWN)/four_state
+
+scan-shift: final
+	python3 scripts/scan_shift_sim.py $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt \
+	  --work $(OWN)/scan_shift --threads $(NUM_CORES)
+
+# One corner per session, since several loaded corners mix their latencies.
+clock-report: final
+	mkdir -p $(OWN)/clocks
+	for mode in func scan_shift; do for corner in slow fast; do \
+	  ODB=$(FINAL_ODB) SDC=constraints/lyrebird_$$mode.sdc CORNER=$$corner REPORT=$(OWN)/clocks/$$mode-$$corner.txt \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl || exit 1; \
+	done; done
+
+topmetal2: final
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FLOW_RESULTS)/6_final.gds

@@ -21,10 +21,11 @@ are from the first round and S1 to S6 from the second.
        fresh cells are suppressed as refractory. Every idle cell repeats this
        after each wrap.
      - serious
-     - Aging scrub in free bank slots rewrites every cell older than 2^15 us to
-       exactly 2^15 us old. Ages of 2^15 or more count as old. ``window_us`` and
-       ``refractory_us`` are 14-bit. A scrub write loses to an event write on
-       the same word.
+     - Aging scrub in free bank slots. Ages of 2^15 or more count as old.
+       ``window_us`` and ``refractory_us`` are 14-bit. A scrub write loses to an
+       event write on the same word. The specification rewrites cells at an age
+       of 2^14 to exactly 2^14 rather than at 2^15, which leaves 3 * 2^14 us for
+       each visit (section Aging scrub).
      - bench runs ``workload`` and ``wrap`` (two wraps, idle regions, scrub
        racing an event write), compared with the reference model
    * - R2

@@ -1,19 +1,30 @@
-"""Runs the continuous-integration steps in order and reports each one."""
+"""Runs the steps of the continuous integration or of the sign-off in order and
+reports each one. Every step runs, so one failure does not hide another."""
 import subprocess
 import sys
 import time
 
-STEPS = [
-    ("bench", ["make", "bench"]),
-    ("mutants", ["make", "mutants"]),
-    ("flow and early sign-off", ["make", "early"]),
-]
+STEPS = {
+    "ci": [
+        ("bench and coverage", ["make", "bench"]),
+        ("mutants", ["make", "mutants"]),
+        ("flow and early sign-off", ["make", "early"]),
+    ],
+    "signoff": [
+        ("flow to the GDS", ["make", "final"]),
+        ("four-state simulation", ["make", "four-state"]),
+        ("scan shift simulation", ["make", "scan-shift"]),
+        ("clock report", ["make", "clock-report"]),
+        ("TopMetal2 check", ["make", "topmetal2"]),
+        ("sign-off", ["make", "signoff-run"]),
+    ],
+}
 
 
 def main():
     passed = []
     failed = []
-    for name, command in STEPS:
+    for name, command in STEPS[sys.argv[1] if len(sys.argv) > 1 else "ci"]:
         start = time.time()
         print(f"== {name}: {' '.join(command)}", flush=True)
         result = subprocess.run(command)

@@ -1,5 +1,8 @@
 include = ["signoff/lyrebird.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# The netlist simulations and the DRC deck take several times their default
+# time-outs at this size.
+patience = 3
 
 # A stage before the final one can stand in for a partial run while working,
 # for example -D final=3_place for the crossings.
