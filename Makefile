@@ -113,7 +113,7 @@ signoff:
 	python3 scripts/ci_steps.py signoff
 
 signoff-run: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/lyrebird
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/lyrebird
 
 # The feed points follow the grid, which follows the outline.
 power-sources: place

@@ -182,10 +182,14 @@ case files.
 Results
 -------
 
-All twelve runs pass in ``signoff run signoff/lyrebird.toml --only bench``
-on the RTL of the commit that added the ceiling case's far rows. The
-figures of that run are ``event_interval_cycles`` 2.0,
-``update_interval_cycles`` 24.0 and ``cycles`` 140,250 (workload run).
+All twelve runs pass in ``signoff run signoff/lyrebird.toml --only
+lock,design,bench,coverage,mutants`` on the RTL of commit 541bc3d (run p3).
+The figures of that run are ``event_interval_cycles`` 2.0,
+``update_interval_cycles`` 24.0 and ``cycles`` 140,250 (workload run). The
+same run reads 99.0 % of lines (1,214 of 1,226) and 97.6 % of branches (440 of
+451) covered. The misses are listed in the run's coverage/uncovered.txt, among
+them the unused register addresses of ``core_regs`` and the reciprocal's
+range guards in ``rls_engine``.
 
 Each check that the bench makes was seen to fail once on a bad input while
 it was written: a flipped expected word, a flipped ``res_last``, a wrong
@@ -195,32 +199,73 @@ ignored the core reset.
 Mutants
 -------
 
-``signoff run signoff/lyrebird.toml --only mutants`` on the same RTL catches
-26 of 30 mutants over all modules and 15 of 20 in control logic, which meets
-both bars. The golden cycle trace caught one more control mutant (the
-packetizer's bypass stuck at 0, which delays every word by one cycle). The survivors and what we know of them:
+The same run catches 28 of 30 mutants over all modules (two more were proved
+equivalent and replaced) and 16 of 20 in control logic, which meets both bars.
+The survivors and what we know of them:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - reason it survives
+   * - ``enable_q & read_q`` stuck at 1 in the capture enable of bank 1
+     - the macro holds its output between reads, so loading the capture flops every cycle changes nothing visible; a power-saving enable
    * - ``init_e[3]`` stuck at 1 in the snapshot held while ``enable`` is 0
      - only the gate decisions before the first update see it, and the cases leave out events near the annulus edge; a directed event exactly on the edge of the initial circle would catch it and is not written yet
-   * - ``capture_enable`` of bank 1 stuck at 1
-     - the macro holds its output between reads, so loading the capture flops every cycle changes nothing visible; a power-saving enable
-   * - ``now`` without reset in the ingress
-     - the clear sweep sets ``now`` to 2^15 before it is used, so the reset is redundant
-   * - theta index bit of lane 2 inverted
-     - lane 2 makes no theta step at ``LANES = 5``, so the select is unused
    * - ``read_q`` of bank 9 stuck at 1
      - as the capture enable above
-   * - ``u_core_alive_sync.q`` and ``snapshot_acknowledge`` without reset
-     - both are written from their reset sources within two ring cycles, before the node answers
+   * - ``issue_flag`` of the frame table without reset
+     - the frame table loads row 0 in the first cycle after reset, before any candidate can be taken, so the reset value is never read
+   * - ``u_ring.u_core_alive_sync.q`` without reset
+     - written from its reset source within two ring cycles, before the node answers
    * - ``capture_bypass_refractory`` stuck at 1 in the OFF slice
-     - the refractory bypass of back-to-back events on one cell; the cases rarely repeat a cell within two events
-   * - ``out_load`` stuck at 0 in the ingress's ``fifo_take``
-     - not analysed yet
+     - the refractory bypass of back-to-back events on one cell; the cases rarely repeat a cell within two events, and a directed run for it is not written yet
+
+Four-state simulation
+---------------------
+
+``python3 scripts/four_state_sim.py`` (``make four-state``) builds the RTL with
+Icarus Verilog 13 and the kit's SRAM and cell models, starts every register at
+X, asserts all three resets together at their minimum lengths, then plays a
+ring write and read back, 24 events on the initial circle and more ring reads.
+On every rising edge of the three clocks from the assertion of the resets on,
+``evt_ready``, ``res_valid``, ``res_last``, ``ring_out_valid`` and
+``scan_out`` must be 0 or 1, and the data outputs must be known while their
+valid is high. On the RTL of run p3 it passes with 1,490 clock edges, 36
+result words, 6 updates and 4 ring answers, in about 3 s. Its ``--self-test``
+leaves the core or the readout reset deasserted and must fail, and does
+(``res_valid is x``, ``evt_ready is x``). Icarus treats an X condition of an
+``if`` as false, so it can hide some unknowns, and the cell models' specify
+blocks are ignored. A ring reset left out is not caught, since the core reset
+clears the node's state too.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift_sim.py`` (``make scan-shift``) reads the final netlist and
+traces each of the eight chains from ``scan_out`` back to ``scan_in``. It fails
+on a chain that is broken, differs in length or order from the flow's chain
+list, mixes clocks or ends on a synchronizer's first stage, and when
+``scan_en`` and ``test_mode`` alone do not hold the scan enables, the resets
+and the clock gates in shift. Verilator then runs the netlist with the kit's
+cell and SRAM models (patched in the work folder, since Verilator ignores the
+models' timing checks), flushes twice the longest chain and makes eight
+captures on each clock. In each capture ``scan_en`` is 0 and one clock is
+pulsed. Chains of the clocks that were not pulsed must return what was loaded,
+unmasked flops of the pulsed clock must match a model built from the Liberty
+functions, and two random power-up seeds must agree. The masked flops are
+those whose capture depends on another clock, a macro output or a clock net:
+1,084 on clk_core (60 crossing receivers and 1,024 SRAM read-word flops), 5 on
+clk_evt and 76 on clk_ring.
+
+On the post-tree netlist of run p3 the chains hold 1,110 or 1,111 flops on
+clk_core, 510 on clk_evt and 529 on clk_ring, and the run passes in about 3.5
+minutes with four threads. Its ``--self-test`` breaks seven copies of the
+netlist (two scan inputs swapped, a broken chain, a chain ending on a
+synchronizer, a chain mixing clocks, a scan enable tied low, a scan enable
+tied high, the masks dropped) and each copy fails. The simulation is zero-delay
+and two-state, so it proves neither shift nor capture timing nor fault
+coverage, and the SRAM read-word flops get no capture check.
 
 Not covered
 -----------

@@ -73,6 +73,13 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+# Repair after global routing ran 80 minutes on run p3 without closing setup
+# or hold, at 100 to 500 iterations an hour. Timing is repaired after the tree
+# and after routing instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING
+# The stock metrics of the final report take most of its time at this size,
+# and sign-off makes its own timing, power and layout reports.
+export SKIP_REPORT_METRICS = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

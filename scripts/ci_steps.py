@@ -7,6 +7,7 @@ import time
 STEPS = {
     "ci": [
         ("bench and coverage", ["make", "bench"]),
+        ("four-state simulation", ["make", "four-state"]),
         ("mutants", ["make", "mutants"]),
         ("flow and early sign-off", ["make", "early"]),
     ],

@@ -82,6 +82,11 @@ driver = "sg13g2_buf_4"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+[[allow]]
+what = "unread_input"
+names = ["evt_data[16]", "evt_data[24]"]
+reason = "the lowest bits of the readout row and column, which the 2x2 binning drops"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
