@@ -96,10 +96,11 @@ ci:
 	python3 scripts/ci_steps.py
 
 # PICTURE
-# The committed layout picture, drawn from the latest placement.
+# The committed layout picture, drawn from the final database, filler aside.
 .PHONY: picture
+PICTURE_ODB ?= $(FINAL_ODB)
 picture:
-	ODB=$(FLOW_RESULTS)/3_3_place_gp.odb OUT=build/layout_dump.txt openroad -no_init -no_splash -threads 1 -exit scripts/layout_dump.tcl
+	ODB=$(PICTURE_ODB) OUT=build/layout_dump.txt openroad -no_init -no_splash -threads 1 -exit scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py build/layout_dump.txt doc/layout.png
 
 # SIGN-OFF

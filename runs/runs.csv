@@ -16,3 +16,4 @@ p2,detail place,-18.67,-27093.96,-0.64,17960,,1371128,RTL of commit 5eeb2ca at L
 p3,detail place,-10.22,-11309.83,-0.67,0,,1280778,RTL with kept slice registers and the restructured RLS engine; 91126 logic cells; overflow from a scratch global route
 p3-cts,clock tree,-2.76,-4036.68,0.03,,,1524020,same database after the tree and repair_timing; propagated clocks
 t1,detail place,-11.35,-7212.4,,,,,RTL trial on branch rtl-timing-trial (bae911e); 95315 logic cells; scratch repair -3.49 ns; not taken
+p3-route,route,-5.96,-6628,-0.38,0,,1568881,sign-off of the routed p3 at slow; hold worst of func corners; router violations 0

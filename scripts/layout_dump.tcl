@@ -9,6 +9,9 @@ puts $out "die [$die xMax] [$die yMax]"
 set units {u_rls rls u_time_surface.u_slice_on on u_time_surface.u_slice_off off u_time_surface surface
   u_gate gate u_ingress ingress u_ring ring u_regs regs u_packetizer packetizer}
 foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill* [[$inst getMaster] getName]]} {
+    continue
+  }
   set box [$inst getBBox]
   set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
   set name [$inst getName]
