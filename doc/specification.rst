@@ -934,9 +934,11 @@ recorded with the clock tree run.
 pin at the west end of the north edge, beside the write side of the event FIFO.
 The ``clk_ring`` pin is in the middle of the ring pins, beside the ring node.
 
-No clock tree has been built yet. The flow has no step of its own for the
-spine or for the ``A_CLK`` balance, and the tree step runs the stock builder
-with the settings above.
+The flow has no step of its own for the spine or for the ``A_CLK`` balance
+yet, and the tree step runs the stock builder with the settings above. In run
+p3 that tree put 3.5 to 4.3 ns of insertion delay before the clk_core
+registers at the slow corner, with 0.82 ns of skew, and each macro's
+``A_CLK`` 45 to 199 ps after its read-capture flops (runs/route-3.rst).
 
 Power grid
 ~~~~~~~~~~

@@ -126,7 +126,7 @@ run; ``rebuilt`` and ``frozen`` had nothing to judge.
    * - lvs
      - pass, the SRAMs as black boxes
    * - drc
-     - still running when this record was written; no result
+     - not judged: of the deck's seven parts, two ended with 0 errors (1,272 s and 2,045 s, one thread each), and five were still running after up to 45 minutes when this record was written
    * - sdc, constrained, exceptions, corners, parasitics
      - pass
    * - slack
