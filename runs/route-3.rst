@@ -126,7 +126,7 @@ run; ``rebuilt`` and ``frozen`` had nothing to judge.
    * - lvs
      - pass, the SRAMs as black boxes
    * - drc
-     - not judged: of the deck's seven parts, two ended with 0 errors (1,272 s and 2,045 s, one thread each), and five were still running after up to 45 minutes when this record was written
+     - not judged: of the deck's seven parts, three ended with 0 errors (1,272 s, 2,045 s and about 3,300 s, one thread each), and four, the kit's main deck among them, were still running when this record was written
    * - sdc, constrained, exceptions, corners, parasitics
      - pass
    * - slack

@@ -45,7 +45,7 @@ runs) with the configuration of commit 42fe69f on the p3 database.
 | clock edges | 150 ps at the registers | 5 of 7,703 pins over at typical | sign-off of p3 |
 | power | reported | about 101 mW on the workload | sign-off of p3 |
 | IR drop | 3 % per rail | 0.14 % VDD, 0.22 % VSS | sign-off of p3 |
-| DRC, LVS | clean | DRC not finished: 2 of the deck's 7 parts ended with 0 errors, 5 still ran at hand-off; LVS passes | sign-off of p3 |
+| DRC, LVS | clean | DRC not finished: 3 of the deck's 7 parts ended with 0 errors, 4 still ran at hand-off; LVS passes | sign-off of p3 |
 | TopMetal2 | nothing drawn | no shape | `make topmetal2` on p3 |
 | scan shift, four-state | pass | pass | `make scan-shift`, `make four-state` on p3 |
 
@@ -85,9 +85,10 @@ Open:
   read-capture flops where the plan asks for zero skew (design review R9).
 - Size. 91,126 logic cells pass the bar of 93,000, but they are three times
   the plan's 31,000.
-- DRC. The kit's deck ran on the p3 GDS in seven parts. Two ended with no
-  error after 21 and 34 minutes; the other five had run up to 45 minutes
-  without a result when these figures were taken, so DRC stands unjudged
+- DRC. The kit's deck ran on the p3 GDS in seven parts. Three ended with no
+  error after 21 to 55 minutes; the other four, the kit's main deck among
+  them, had no result yet when these figures were taken, so DRC stands
+  unjudged
   (signoff/pending).
 - The clock report estimates parasitics from the placement rather than
   reading the extracted ones.
