@@ -113,8 +113,10 @@ OWN = build/own
 signoff:
 	python3 scripts/ci_steps.py signoff
 
+# The run writes its main figures to runs/signoff.csv, which the next run's
+# record check compares with; commit the file after a run that moves them.
 signoff-run: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/lyrebird
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/lyrebird
 
 # The feed points follow the grid, which follows the outline.
 power-sources: place
