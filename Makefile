@@ -13,19 +13,24 @@ all: final
 
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(FLOW_VARIANT)
+# The repair after routing hands its database to the finishing steps, which
+# run in a variant of their own, since they read the routing stage's file name.
+FINAL_VARIANT = $(FLOW_VARIANT)-eco
+FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(FINAL_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_SETTINGS = lanes=$(LANES) variant=$(FLOW_VARIANT) flow=$(FLOW_HOME) pdk=$(PDK_ROOT) \
   $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) LANES=$(LANES) \
+ORFS_IN = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) LANES=$(LANES) \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(VERILOG_FILES)"
+ORFS = $(call ORFS_IN,$(FLOW_VARIANT))
 STAGE = STAGE_SETTINGS="$(FLOW_SETTINGS)" scripts/stage.sh $(FLOW_STAMPS)
 CHECK = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 FLOORPLAN_INPUTS = constraints/lyrebird_func.sdc flow/config.mk\#FLOORPLAN flow/outline.py flow/tracks.tcl flow/fastroute.tcl \
   flow/macros.tcl flow/keepouts.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl flow/power_check.tcl
 
-.PHONY: synth floorplan global_place place cts route final ci-flow
+.PHONY: synth floorplan global_place place cts route eco final ci-flow
 synth:
 	@$(STAGE) synth "" $(VERILOG_FILES) flow/config.mk\#SYNTHESIS -- $(ORFS) do-yosys-canonicalize do-yosys
 
@@ -46,8 +51,11 @@ cts: place
 route: cts
 	@$(STAGE) route cts flow/config.mk\#ROUTING flow/route_layers.tcl -- $(ORFS) do-route
 
-final: route
-	@$(STAGE) final route flow/config.mk\#FINISHING -- $(ORFS) do-finish do-gds
+eco: route
+	@$(STAGE) eco route flow/config.mk\#ECO flow/eco.tcl flow/scale_spef.py -- $(MAKE) --no-print-directory do-eco
+
+final: eco
+	@$(STAGE) final eco flow/config.mk\#FINISHING -- $(call ORFS_IN,$(FINAL_VARIANT)) do-finish do-gds
 
 # The flow through global placement, held to its constraint, macro, supply,
 # floorplan and scan checks.
@@ -57,7 +65,7 @@ ci-flow: global_place
 	ODB=$(FLOW_RESULTS)/3_3_place_gp.odb OUTLINE=$(FLOW_WORK)/outline/$(FLOW_VARIANT).json \
 	  $(CHECK) scripts/check_floorplan.tcl
 
-.PHONY: do-floorplan
+.PHONY: do-floorplan do-eco
 
 # The outline follows the synthesized area. The SDC joins the netlist here, so
 # that a change to it reruns the floorplan and not synthesis. It is copied
@@ -73,6 +81,15 @@ do-floorplan:
 	$(ORFS) do-1_synth
 	cp constraints/lyrebird_func.sdc $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) do-floorplan
+
+# The repair after routing (flow/eco.tcl) writes 5_4_eco.odb, which becomes the
+# routed database of the finishing variant.
+do-eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	mkdir -p $(FINAL_RESULTS)
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FINAL_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FINAL_RESULTS)/5_route.sdc
+	cp $(FLOW_WORK)/outline/$(FLOW_VARIANT).mk $(FLOW_WORK)/outline/$(FINAL_VARIANT).mk
 
 # CHECKS
 # The test command of the project: specification checks, bench and mutants,
@@ -106,7 +123,7 @@ picture:
 # SIGN-OFF
 # `make signoff` takes the flow to the GDS, runs the project's own checks and
 # the signoff command, and fails if any of them fails.
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 OWN = build/own
 
 .PHONY: signoff signoff-run power-sources four-state scan-shift clock-report topmetal2
@@ -127,7 +144,7 @@ four-state:
 	python3 scripts/four_state_sim.py --out $(OWN)/four_state
 
 scan-shift: final
-	python3 scripts/scan_shift_sim.py $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt \
+	python3 scripts/scan_shift_sim.py $(FINAL_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt \
 	  --work $(OWN)/scan_shift --threads $(NUM_CORES)
 
 # One corner per session, since several loaded corners mix their latencies.
@@ -139,4 +156,4 @@ clock-report: final
 	done; done
 
 topmetal2: final
-	$(PYTHON_EXE) scripts/check_topmetal2.py $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_RESULTS)/6_final.gds

@@ -78,6 +78,20 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
 # and after routing instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# ECO
+# The repair after detailed routing (flow/eco.tcl) times the extracted layout
+# with its resistance and capacitance raised 12 % at the slow corner and
+# lowered 12 % at the fast one, as the sign-off corners take maximum and
+# minimum RC about 11 % from nominal.
+export ECO_RC_SLOW = 1.12
+export ECO_RC_FAST = 0.88
+# Register clock pins over this slew at slow get a buffer of their own.
+export ECO_CLOCK_SLEW = 0.14
+export ECO_SLEW_MARGIN = 40
+export ECO_CAP_MARGIN = 30
+export ECO_SETUP_ITERATIONS = 3000
+export ECO_HOLD_MARGIN = 0.05
+
 # FINISHING
 # The stock metrics of the final report take most of its time at this size,
 # and sign-off makes its own timing, power and layout reports.

@@ -4,15 +4,18 @@ design = "design.json"
 # time-outs at this size.
 patience = 3
 
-# A stage before the final one can stand in for a partial run while working,
-# for example -D final=3_place for the crossings.
+# The finishing steps run in the variant base-eco, after the repair that
+# follows routing. A stage before the final one can stand in for a partial
+# run while working, for example -D variant=base -D final=3_place for the
+# crossings.
 [vars]
+variant = "base-eco"
 final = "6_final"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/lyrebird/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/lyrebird/base/$final.odb"
-gds = "build/flow/results/ihp-sg13g2/lyrebird/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/lyrebird/$variant/$final.odb"
+gds = "build/flow/results/ihp-sg13g2/lyrebird/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
