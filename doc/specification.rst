@@ -650,9 +650,11 @@ Floorplan, clocking and power
 
 The block is a strip with the 16 banks in four rows along its middle, the event
 ingress at its west end and the RLS engine at its east end, so that an event
-crosses it once from west to east. The figures below come from run p3, a
-synthesis of the RTL at ``LANES = 5``, and the floorplan that the flow built
-from it, or are derived from them and from the flow scripts.
+crosses it once from west to east. The outline and floorplan figures below
+come from run r1, the synthesis of the frozen RTL at ``LANES = 5`` from a clean
+checkout, and the floorplan that the flow builds from it; the clock, scan and
+grid figures come from run p3. The rest are derived from them and from the flow
+scripts.
 
 Outline
 ~~~~~~~
@@ -673,32 +675,32 @@ start on the core's corner.
      - value
      - source
    * - logic cells, flops
-     - 91,126, 7,703
-     - run p3
+     - 91,333, 7,703
+     - run r1
    * - standard-cell area
-     - 1,126,118 um2
-     - run p3
+     - 1,128,372 um2
+     - run r1
    * - macro area, 16 x 784.48 x 191.34 um
      - 2,401,639 um2
      - macro LEF
-   * - core area, (1,126,118 + 2,401,639) / 0.52
-     - 6,784,148 um2
+   * - core area, (1,128,372 + 2,401,639) / 0.52
+     - 6,788,483 um2
      - derived
-   * - core height, sqrt(6,784,148 / 3.5) = 1,392.2 um
+   * - core height, sqrt(6,788,483 / 3.5) = 1,392.7 um
      - 368 rows, 1,391.04 um
-     - run p3
-   * - core width, 6,784,148 / 1,391.04 = 4,877.0 um
-     - 10,160 sites, 4,876.80 um
-     - run p3
+     - run r1
+   * - core width, 6,788,483 / 1,391.04 = 4,880.1 um
+     - 10,167 sites, 4,880.16 um
+     - run r1
    * - aspect ratio, utilization
      - 3.51 to 1, 52.0 %
-     - run p3
+     - run r1
    * - die
-     - 4,917.12 x 1,428.84 um
-     - run p3
+     - 4,920.48 x 1,428.84 um
+     - run r1
 
 The utilization counts the macros. Standard cells alone take 26 % of the
-4.38 mm2 that the macros leave, before scan, the clock tree and repair add
+4.39 mm2 that the macros leave, before scan, the clock tree and repair add
 their share.
 
 Macro rows and channels
@@ -708,7 +710,8 @@ Every signal pin of the macro lies within 0.26 um of its lower edge in R0.
 flow/macros.tcl finds the banks by instance name and places them in four rows
 of four. Rows 1 and 2 hold the ON banks and face the north channel, and rows
 3 and 4 hold the OFF banks and face the south channel. Rows 2 and 3 sit back to
-back, 2 um apart, and rows 1 and 4 lie on the core's north and south edges.
+back, 10 um apart, so that the gap holds both halos, and rows 1 and 4 lie on
+the core's north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -724,12 +727,12 @@ back, 2 um apart, and rows 1 and 4 lie on the core's north and south edges.
      - south
      - 0, 2, 4, 6 (ON, ``wx[0] = 0``)
    * - 2
-     - 715.42 to 906.76
+     - 719.42 to 910.76
      - MX
      - north
      - 1, 3, 5, 7 (ON, ``wx[0] = 1``)
    * - 3
-     - 522.08 to 713.42
+     - 518.08 to 709.42
      - R0
      - south
      - 9, 11, 13, 15 (OFF, ``wx[0] = 1``)
@@ -743,7 +746,7 @@ A bank's column is its ``y[1:0]``. Column c starts 200 + c x (784.48 + 40) um
 east of the core's west edge, snapped to the site grid, which gives x = 220.32,
 1,044.48, 1,869.12 and 2,693.76 um. The macro span runs from 220.32 to
 3,478.24 um (3,257.92 um), and the column gaps come out between 39.68 and
-40.16 um. Each channel is (1,391.04 - 4 x 191.34 - 2.0) / 2 = 311.84 um tall.
+40.16 um. Each channel is (1,391.04 - 4 x 191.34 - 10.0) / 2 = 307.84 um tall.
 
 The rows follow the data flow:
 
@@ -784,25 +787,25 @@ flow/keepouts.tcl adds three kinds of keep-out once the banks are placed:
      - 0.27
      - ``PLACE_DENSITY`` 0.70
    * - north channel, inside the halos
-     - 3,257.92 x 301.84
-     - 0.98
+     - 3,257.92 x 297.84
+     - 0.97
      - 40 % in global placement
    * - south channel, inside the halos
-     - 3,257.92 x 301.84
-     - 0.98
+     - 3,257.92 x 297.84
+     - 0.97
      - 40 % in global placement
    * - east block
-     - 1,418.72 x 1,391.04
-     - 1.97
+     - 1,422.08 x 1,391.04
+     - 1.98
      - ``PLACE_DENSITY`` 0.70
    * - macro rows with halos and gaps
      -
-     - 2.57
+     - 2.60
      - closed
 
-The areas are derived from the run p3 floorplan. The west block and the macro
+The areas are derived from the outline of run r1 with the 10 um gap. The west block and the macro
 span have fixed widths, so any growth of the core goes to the east block, whose
-width is 4,896.96 - 3,478.24 = 1,418.72 um. The flow settings estimate the
+width is 4,900.32 - 3,478.24 = 1,422.08 um. The flow settings estimate the
 east block's logic at about 1.05 mm2 after repair, which is 53 % of its area.
 
 Pins
@@ -934,11 +937,14 @@ recorded with the clock tree run.
 pin at the west end of the north edge, beside the write side of the event FIFO.
 The ``clk_ring`` pin is in the middle of the ring pins, beside the ring node.
 
-The flow has no step of its own for the spine or for the ``A_CLK`` balance
-yet, and the tree step runs the stock builder with the settings above. In run
-p3 that tree put 3.5 to 4.3 ns of insertion delay before the clk_core
-registers at the slow corner, with 0.82 ns of skew, and each macro's
-``A_CLK`` 45 to 199 ps after its read-capture flops (runs/route-3.rst).
+The flow has no step of its own for the spine yet, and the tree step runs the
+stock builder with the settings above. In run p3 that tree put 3.5 to 4.3 ns of
+insertion delay before the clk_core registers at the slow corner, with 0.82 ns
+of skew, and each macro's ``A_CLK`` 45 to 199 ps after its read-capture flops
+(runs/route-3.rst). The ``A_CLK`` balance is made after routing
+(flow/eco_clock.tcl): the builder's delay buffers that only macro clock pins
+follow are taken out while each macro stays within half a buffer's delay of
+its read-capture flops.
 
 Power grid
 ~~~~~~~~~~
