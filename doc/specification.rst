@@ -710,8 +710,7 @@ Every signal pin of the macro lies within 0.26 um of its lower edge in R0.
 flow/macros.tcl finds the banks by instance name and places them in four rows
 of four. Rows 1 and 2 hold the ON banks and face the north channel, and rows
 3 and 4 hold the OFF banks and face the south channel. Rows 2 and 3 sit back to
-back, 10 um apart, so that the gap holds both halos, and rows 1 and 4 lie on
-the core's north and south edges.
+back, 2 um apart, and rows 1 and 4 lie on the core's north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -727,12 +726,12 @@ the core's north and south edges.
      - south
      - 0, 2, 4, 6 (ON, ``wx[0] = 0``)
    * - 2
-     - 719.42 to 910.76
+     - 715.42 to 906.76
      - MX
      - north
      - 1, 3, 5, 7 (ON, ``wx[0] = 1``)
    * - 3
-     - 518.08 to 709.42
+     - 522.08 to 713.42
      - R0
      - south
      - 9, 11, 13, 15 (OFF, ``wx[0] = 1``)
@@ -746,7 +745,7 @@ A bank's column is its ``y[1:0]``. Column c starts 200 + c x (784.48 + 40) um
 east of the core's west edge, snapped to the site grid, which gives x = 220.32,
 1,044.48, 1,869.12 and 2,693.76 um. The macro span runs from 220.32 to
 3,478.24 um (3,257.92 um), and the column gaps come out between 39.68 and
-40.16 um. Each channel is (1,391.04 - 4 x 191.34 - 10.0) / 2 = 307.84 um tall.
+40.16 um. Each channel is (1,391.04 - 4 x 191.34 - 2.0) / 2 = 311.84 um tall.
 
 The rows follow the data flow:
 
@@ -787,12 +786,12 @@ flow/keepouts.tcl adds three kinds of keep-out once the banks are placed:
      - 0.27
      - ``PLACE_DENSITY`` 0.70
    * - north channel, inside the halos
-     - 3,257.92 x 297.84
-     - 0.97
+     - 3,257.92 x 301.84
+     - 0.98
      - 40 % in global placement
    * - south channel, inside the halos
-     - 3,257.92 x 297.84
-     - 0.97
+     - 3,257.92 x 301.84
+     - 0.98
      - 40 % in global placement
    * - east block
      - 1,422.08 x 1,391.04
@@ -800,10 +799,10 @@ flow/keepouts.tcl adds three kinds of keep-out once the banks are placed:
      - ``PLACE_DENSITY`` 0.70
    * - macro rows with halos and gaps
      -
-     - 2.60
+     - 2.58
      - closed
 
-The areas are derived from the outline of run r1 with the 10 um gap. The west block and the macro
+The areas are derived from the outline of run r1. The west block and the macro
 span have fixed widths, so any growth of the core goes to the east block, whose
 width is 4,900.32 - 3,478.24 = 1,422.08 um. The flow settings estimate the
 east block's logic at about 1.05 mm2 after repair, which is 53 % of its area.

@@ -37,9 +37,7 @@ set macro_height [expr {[$master getHeight] / double($dbu)}]
 
 # ROW HEIGHTS
 # Rows 2 and 3 sit back to back in the middle, with the two channels equal.
-# At 2 um the sign-off's reduced views of the two arrays kept their untapped
-# wells and read them as NW.b1 errors, so the gap holds both halos.
-set middle_gap 10.0
+set middle_gap 2.0
 set pair_height [expr {2 * $macro_height + $middle_gap}]
 set channel [expr {(($core_top - $core_bottom) - 2 * $macro_height - $pair_height) / 2}]
 set row_y [dict create \
