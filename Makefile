@@ -13,10 +13,8 @@ all: final
 
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(FLOW_VARIANT)
-# The repair after routing hands its database to the finishing steps, which
-# run in a variant of their own, since they read the routing stage's file name.
-FINAL_VARIANT = $(FLOW_VARIANT)-eco
-FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(FINAL_VARIANT)
+ECO_VARIANT = $(FLOW_VARIANT)-eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(ECO_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_SETTINGS = lanes=$(LANES) variant=$(FLOW_VARIANT) flow=$(FLOW_HOME) pdk=$(PDK_ROOT) \
   $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
@@ -51,11 +49,15 @@ cts: place
 route: cts
 	@$(STAGE) route cts flow/config.mk\#ROUTING flow/route_layers.tcl -- $(ORFS) do-route
 
+final: route
+	@$(STAGE) final route flow/config.mk\#FINISHING -- $(ORFS) do-finish do-gds
+
+# The repair after routing stays outside final until it has routed clean:
+# on the p3 database the router stopped on pin-access wires of the first
+# route (runs/eco-1.rst). Its result is finished in a variant of its own,
+# since the finishing steps read the routing stage's file name.
 eco: route
 	@$(STAGE) eco route flow/config.mk\#ECO flow/eco.tcl flow/scale_spef.py -- $(MAKE) --no-print-directory do-eco
-
-final: eco
-	@$(STAGE) final eco flow/config.mk\#FINISHING -- $(call ORFS_IN,$(FINAL_VARIANT)) do-finish do-gds
 
 # The flow through global placement, held to its constraint, macro, supply,
 # floorplan and scan checks.
@@ -82,14 +84,13 @@ do-floorplan:
 	cp constraints/lyrebird_func.sdc $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) do-floorplan
 
-# The repair after routing (flow/eco.tcl) writes 5_4_eco.odb, which becomes the
-# routed database of the finishing variant.
 do-eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	mkdir -p $(FINAL_RESULTS)
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(FINAL_RESULTS)/5_route.odb
-	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FINAL_RESULTS)/5_route.sdc
-	cp $(FLOW_WORK)/outline/$(FLOW_VARIANT).mk $(FLOW_WORK)/outline/$(FINAL_VARIANT).mk
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_WORK)/outline/$(FLOW_VARIANT).mk $(FLOW_WORK)/outline/$(ECO_VARIANT).mk
+	$(call ORFS_IN,$(ECO_VARIANT)) do-finish do-gds
 
 # CHECKS
 # The test command of the project: specification checks, bench and mutants,
@@ -123,7 +124,7 @@ picture:
 # SIGN-OFF
 # `make signoff` takes the flow to the GDS, runs the project's own checks and
 # the signoff command, and fails if any of them fails.
-FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 OWN = build/own
 
 .PHONY: signoff signoff-run power-sources four-state scan-shift clock-report topmetal2
@@ -144,7 +145,7 @@ four-state:
 	python3 scripts/four_state_sim.py --out $(OWN)/four_state
 
 scan-shift: final
-	python3 scripts/scan_shift_sim.py $(FINAL_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt \
+	python3 scripts/scan_shift_sim.py $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt \
 	  --work $(OWN)/scan_shift --threads $(NUM_CORES)
 
 # One corner per session, since several loaded corners mix their latencies.
@@ -156,4 +157,4 @@ clock-report: final
 	done; done
 
 topmetal2: final
-	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FLOW_RESULTS)/6_final.gds

@@ -172,6 +172,19 @@ foreach net [$block getNets] {
     set touched_net($name) $net
   }
 }
+# The first route reached the off-grid pins of the macros and ports with
+# short diagonal jogs, which the router cannot read back (DRT-1010, fatal in
+# run e5), so every net on such a pin is routed again too.
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } { continue }
+  set offgrid [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } { set offgrid 1 }
+  }
+  if { $offgrid } {
+    set touched_net([$net getName]) $net
+  }
+}
 set destroyed 0
 foreach name [array names touched_net] {
   set wire [$touched_net($name) getWire]

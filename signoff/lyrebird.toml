@@ -4,12 +4,11 @@ design = "design.json"
 # time-outs at this size.
 patience = 3
 
-# The finishing steps run in the variant base-eco, after the repair that
-# follows routing. A stage before the final one can stand in for a partial
-# run while working, for example -D variant=base -D final=3_place for the
-# crossings.
+# -D variant=base-eco judges the result of make eco. A stage before the
+# final one can stand in for a partial run while working, for example
+# -D final=3_place for the crossings.
 [vars]
-variant = "base-eco"
+variant = "base"
 final = "6_final"
 
 [files]

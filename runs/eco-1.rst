@@ -1,0 +1,139 @@
+Repair after routing on p3
+==========================
+
+Run p3 skipped the repair after global routing, which had run 80 minutes
+without converging (runs/route-3.rst). Its sign-off then read -5.96 ns of
+setup at the slow corner, 1,170 pins over their slew limit and 344 over their
+capacitance limit. The worst path showed why: single-drive cells on wires
+that the placement estimate had not foreseen::
+
+     8  474.0692    2.4457    1.9161    8.2120 v fanout13687/X (sg13g2_buf_1)
+     1   76.6447    1.3923    1.7901   10.0021 ^ _178135_/Y (sg13g2_nor2_1)
+
+We added a repair stage after detailed routing (flow/eco.tcl, ``make eco``).
+It extracts the routed layout, repairs against it, legalizes the new and
+resized cells with every other cell locked, takes out the wires of each net
+whose pins changed, and routes those nets again. Six runs on the routed p3
+database (the base variant's 5_route.odb) found the settings of the repair;
+none has yet routed its result.
+
+Runs
+----
+
+e1
+  Nominal extraction at both corners. Before any repair it read -4.87 ns,
+  where sign-off reads -5.96 ns on the same layout. The sign-off corners take
+  maximum RC at slow and minimum RC at fast, about 11 % from nominal, and the
+  net caps of the worst path were 11 % below sign-off's. Stopped.
+e2
+  The extraction is scaled by 1.12 at slow and 0.88 at fast
+  (flow/scale_spef.py). Before repair it now read -5.95 ns, TNS -6,650 ns,
+  1,177 pins over slew and 345 over capacitance, against sign-off's -5.96 ns,
+  -6,628 ns, 1,170 and 344. But ``EST-0027 no estimated parasitics. Using
+  wire load models`` showed that the repair saw no wire on the nets it
+  changed: 207 slew misses were left, and ``repair_timing`` inserted no
+  buffer (``RSZ-0075 makeBufferedNet failed``, 1,001 times) while its WNS
+  stayed at -3.84 ns. Stopped.
+e3
+  ``estimate_parasitics -placement`` ahead of reading the extraction, so
+  that changed nets are estimated and the rest keep their extracted values.
+  Slew misses fell to 3 and capacitance misses to 0 after ``repair_design``,
+  and ``repair_timing`` buffered again, but it stopped on the incremental
+  global router (``GRT-0703 No segment was found in the routing that
+  connects to the pin position``).
+e4
+  No incremental global routing. After the repair, a full ``global_route``
+  routes only the nets without wires (8,758 nets, no overflow), and
+  ``detailed_route`` keeps the rest. It spent 17 minutes in ``pin_access``,
+  which the router then repeated, and its first routing pass had reached 20 %
+  after 23 minutes at four threads when it was stopped to free the cores.
+e5
+  As e4, with the clock edits below and without the separate ``pin_access``.
+  The repair gave the same figures as e4. The router printed 136 errors
+  ``DRT-1010 Unsupported non-orthogonal wire`` on nets at the macros' and
+  ports' pins, whose first route had reached the off-grid pins with short
+  diagonal jogs, and after 24 minutes one of them stopped the run::
+
+      [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(4036.32, 0.84) end=(4035.84, 1.26), layer Metal2 on net res_data[14]
+      Error: eco.tcl, 198 DRT-1010
+
+e6
+  As e5, and the 4,855 nets on a macro pin or a port lose their wires too.
+  Started at the end of the session; its result was not read.
+
+Clock edits
+-----------
+
+Two clock items of the p3 sign-off are mended in the same stage, ahead of
+the repair so that it times against them:
+
+* The tree builder balanced the SRAM branch with chains of delay buffers and
+  overshot, so each SRAM clock arrived 56 to 274 ps after the flops that
+  capture its output (design review R9). Delay buffers that only SRAM clock
+  pins follow are taken out while each macro stays within half a buffer of
+  its flops.
+* A few registers hang straight on upper tree nets, whose long wires gave
+  them slow edges (0.52 ns at slow on ``filter_cell[48]``). Register clock
+  pins over 0.14 ns at slow get a buffer of the branch's own kind halfway
+  between the branch's driver and the pins.
+
+Figures
+-------
+
+The stage's own figures on p3 (e5; e4 agreed within 0.03 ns), slow corner
+for setup and fast for hold unless named, with the extraction scaled as
+above. Every figure after "before" is timed before the new wires exist: the
+nets that the repair changed are estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS
+     - setup TNS
+     - hold WNS, slow and fast
+     - pins over slew, capacitance
+   * - before
+     - -5.951 ns
+     - -6,650 ns
+     - -0.424, -0.272 ns
+     - 1,177, 345
+   * - clock edits
+     - -5.951 ns
+     - -6,647 ns
+     - -0.208, -0.228 ns
+     - 1,177, 345
+   * - repair_design
+     - -4.997 ns
+     - -5,210 ns
+     - -0.618, -0.302 ns
+     - 3, 0
+   * - repair_timing -setup
+     - -2.216 ns
+     - -2,646 ns
+     - -0.618, -0.302 ns
+     - 0, 0
+   * - repair_timing -hold
+     - -2.216 ns
+     - -2,642 ns
+     - +0.079, +0.050 ns
+     - 0, 0
+
+``repair_design`` resized some of the tree's hold buffers at the SRAM inputs
+(a ``dlygate4sd3_1`` became a ``buf_2``), so hold got worse before its own
+repair added 23 buffers back. ``repair_timing -setup`` (19 minutes) stopped
+at -2.216 ns on ``u_rls.u_frame_table.finish_hold[2]``, launched by
+``u_rls.engine_enabled``: the enable's clear fans out to every covariance and
+theta register, and sizing cannot shorten it.
+
+Not done
+--------
+
+- No ECO run has routed clean yet, so the stage stays outside ``make
+  final``; ``make eco`` runs it and finishes its result in the variant
+  ``base-eco``.
+- A fresh router session reads the whole design again, and its first pass
+  was far slower than the router's own passes after antenna repair in the
+  routing stage (under a minute for 20 % on r1). Running the repair inside
+  the routing stage, between global and detailed routing or after the first
+  detailed pass in the same session, is the next thing to try.
