@@ -161,11 +161,41 @@ module rls_engine #(
     end
 
     // Enable is taken between frames only, so a frame that has started ends normally.
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             engine_enabled <= 1'b0;
         end else if (!busy) begin
             engine_enabled <= enable;
+        end
+    end
+
+    // Each covariance entry, theta entry and the snapshot clear from their own
+    // copy of engine_enabled, so that no flop drives all of them. The copies
+    // are unpacked, since synthesis folds equal bits of a vector register into
+    // one flop.
+    logic engine_enabled_cov   [15];
+    logic engine_enabled_theta [5];
+    logic engine_enabled_snapshot;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int e = 0; e < 15; e++) begin
+                engine_enabled_cov[e] <= 1'b0;
+            end
+            for (int i = 0; i < 5; i++) begin
+                engine_enabled_theta[i] <= 1'b0;
+            end
+            engine_enabled_snapshot <= 1'b0;
+        end else if (!busy) begin
+            for (int e = 0; e < 15; e++) begin
+                engine_enabled_cov[e] <= enable;
+            end
+            for (int i = 0; i < 5; i++) begin
+                engine_enabled_theta[i] <= enable;
+            end
+            engine_enabled_snapshot <= enable;
         end
     end
 
@@ -263,12 +293,12 @@ module rls_engine #(
                 cov_next[e] |= {32{writeback_hit[lane]}} & operand_a[lane];
                 cov_next[e] |= {32{update_hit[lane]}} & lane_result[lane];
             end
-            if (!engine_enabled) begin
+            if (!engine_enabled_cov[e]) begin
                 cov_next[e] = ON_DIAGONAL[e] ? P0 : '0;
             end
         end
 
-        assign cov_load[e] = !engine_enabled || (|writeback_hit) || (|update_hit);
+        assign cov_load[e] = !engine_enabled_cov[e] || (|writeback_hit) || (|update_hit);
 
         cell_clock_gate u_gate (
             .clk     (clk),
@@ -335,12 +365,12 @@ module rls_engine #(
             for (int lane = 0; lane < LANES; lane++) begin
                 theta_next[i] |= {32{update_hit[lane]}} & lane_result[lane];
             end
-            if (!engine_enabled) begin
+            if (!engine_enabled_theta[i]) begin
                 theta_next[i] = theta_start[i];
             end
         end
 
-        assign theta_load[i] = !engine_enabled || (|update_hit);
+        assign theta_load[i] = !engine_enabled_theta[i] || (|update_hit);
 
         cell_clock_gate u_gate (
             .clk     (clk),
@@ -811,7 +841,7 @@ module rls_engine #(
 
     cell_clock_gate u_snapshot_gate (
         .clk     (clk),
-        .enable  (!engine_enabled || snapshot_load),
+        .enable  (!engine_enabled_snapshot || snapshot_load),
         .scan_en (scan_en),
         .gclk    (snapshot_clock)
     );
@@ -819,7 +849,7 @@ module rls_engine #(
     always_ff @(posedge snapshot_clock or negedge rst_n) begin
         if (!rst_n) begin
             snapshot <= {16'h0800, 64'd0};
-        end else if (!engine_enabled) begin
+        end else if (!engine_enabled_snapshot) begin
             snapshot <= {16'h0800, 16'd0, init_d, init_e, init_f};
         end else begin
             snapshot <= {theta[0][31:16], theta[1][31:16], theta[2][31:16], theta[3][31:16], theta[4][31:16]};

@@ -40,15 +40,28 @@ module ts_scrub (
     end
 
     // WORD ORDER
-    logic [2:0] bank;
+    // Each bank pair selects from its own copy of bank, so that no flop fans
+    // out along the slice. The copies are unpacked, since synthesis folds
+    // equal bits of a vector register into one flop.
+    logic [2:0]  bank;
+    logic [2:0]  bank_copy [4];             // one per bank pair
+    logic [11:0] position_next;
+
+    assign position_next = {bank, address} + 12'd1;
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bank    <= 3'd0;
             address <= 9'd0;
+            for (int pair = 0; pair < 4; pair++) begin
+                bank_copy[pair] <= 3'd0;
+            end
         end else if (flight[3]) begin
-            {bank, address} <= {bank, address} + 12'd1;
+            {bank, address} <= position_next;
+            for (int pair = 0; pair < 4; pair++) begin
+                bank_copy[pair] <= position_next[11:9];
+            end
         end
     end
 
@@ -58,7 +71,10 @@ module ts_scrub (
     // can land between the scrub read and the scrub write three cycles later.
     logic [7:0] bank_select;
 
-    assign bank_select = 8'b0000_0001 << bank;
+    for (genvar b = 0; b < 8; b++) begin : g_select
+        assign bank_select[b] = bank_copy[b / 2] == 3'(b);
+    end
+
     assign grant = pending & ~read_phase & ~(|(bank_select & (event_read_banks | event_write_banks)));
     assign read_grant = grant ? bank_select : 8'd0;
     assign write_slot = flight[3] ? bank_select : 8'd0;
@@ -78,6 +94,8 @@ module ts_scrub (
     logic [15:0]      visit_now;             // no reset, taken with every grant
     logic [63:0]      word;
     logic [3:0][15:0] age;
+    logic [3:0]       pair_hit;
+    logic [3:0][63:0] pair_word;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -86,7 +104,18 @@ module ts_scrub (
         end
     end
 
-    assign word = bank_word[bank];
+    for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+        assign pair_hit[pair]  = bank_copy[pair][2:1] == 2'(pair);
+        assign pair_word[pair] = bank_copy[pair][0] ? bank_word[2 * pair + 1] : bank_word[2 * pair];
+    end
+
+    always_comb begin
+        word = '0;
+        for (int pair = 0; pair < 4; pair++) begin
+            word |= {64{pair_hit[pair]}} & pair_word[pair];
+        end
+    end
+
     assign write_data = visit_now - 16'd16384;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
