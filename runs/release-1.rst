@@ -77,13 +77,14 @@ Sign-off
 
 The signoff command (``make signoff-run``, ``-j 8``) started 242 minutes
 into the run. These are the lines it had printed when this record was
-written; drc, ir, lvs, rtl, frozen and record were still running, so the run
-has no verdict line yet.
+written; drc was still running, and the project checks that come after it,
+so the run has no verdict line yet.
 
 Passed: lock, design, bench, coverage, mutants (28 of 30, 16 of 20), size
 (91,333 logic cells), structure, crossings, equiv, gatesim (24 of 24),
 placement, macros, grid, routing, antenna, parasitics, corners, power
-(102 mW on the workload), sdc, constrained and exceptions.
+(102 mW on the workload), ir (0.15 % on each rail), lvs, rtl, sdc,
+constrained and exceptions.
 
 Failed::
 
@@ -107,7 +108,7 @@ after routing is for (runs/eco-1.rst).
 Not checked here
 ----------------
 
-- drc, ir, lvs, rtl, frozen and record had not ended at hand-off. The drc
-  of p3, on the same floorplan, ended with 0 violations after 10,803 s.
+- drc had not ended at hand-off (on p3, on the same floorplan, it took
+  10,803 s and found 0 violations), nor the checks after it.
 - runs/signoff.csv is written only at the end of the run, so the record check
   has no committed figures yet.

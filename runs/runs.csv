@@ -19,7 +19,7 @@ t1,detail place,-11.35,-7212.4,,,,,RTL trial on branch rtl-timing-trial (bae911e
 p3-route,route,-5.96,-6628,-0.38,0,,1568881,sign-off of the routed p3 at slow; hold worst of func corners; router violations 0
 r1,detail place,-9.26,-12611.26,-0.67,,,,make signoff from a clean checkout of 814684c; 91333 logic cells; ideal clocks before repair; hold at slow
 r1-cts,clock tree,-2.57,-3483.3,0.05,,,,same run after the tree and repair_timing; propagated clocks
-r1-route,route,-6.10,-5992,-0.37,0,,1578418,sign-off of r1 at slow; hold worst of func corners; router violations 0; drc still running at hand-off
+r1-route,route,-6.10,-5992,-0.37,0,,1578418,sign-off of r1 at slow; hold worst of func corners; router violations 0; ir and lvs pass; drc still running at hand-off
 e4,eco,-2.216,-2612.2,0.072,0,,,repair after routing on p3 before its reroute; stopped in detailed routing
 e5,eco,-2.216,-2642.4,0.079,0,,,as e4 with the clock edits; repair figures before the reroute; router stopped on DRT-1010
 p3-drc,drc,,,,,0,,drc of signoff on the p3 GDS alone; SRAMs as black boxes; 10803 s

@@ -26,9 +26,10 @@ behind the figures below:
 
 - **r1**, `make signoff` from a clean checkout of commit 814684c, the frozen
   RTL, with its sign-off step at dc7439b (runs/release-1.rst). At hand-off its
-  flow, own checks and most sign-off checks had finished; drc, ir, lvs and the
-  rtl, frozen and record checks were still running, and its verdict line and
-  runs/signoff.csv were not yet written.
+  flow, its own checks and every sign-off check but drc had printed their
+  results; drc and the project checks that follow it (frozen, record) were
+  still running, so its verdict line and runs/signoff.csv were not yet
+  written.
 - **p3**, the earlier routed run, synthesized from the working tree just
   before the freeze commit (207 logic cells fewer), taken through a whole
   `signoff run` with the configuration of commit 42fe69f ("sign-off of p3",
@@ -53,14 +54,14 @@ behind the figures below:
 | bench, coverage | every run passes; 90 % | 12 of 12 runs; 95.5 % of lines, 90.7 % of branches | `make ci` at f870737 |
 | mutants | 85 % of 30, 70 % of 20 | 28 of 30, 16 of 20 | `make ci` at f870737; sign-off of r1 |
 | gate-level simulation | every run from four starts | 24 of 24 on both netlists | sign-off of r1 |
-| equivalence, structure, crossings | clean | pass | sign-off of r1 |
+| equivalence, RTL match, structure, crossings | clean | pass | sign-off of r1 |
 | placement, macros, grid, routing, antenna | clean | pass; 0 router violations, 0 antenna nets | sign-off of r1 |
 | slew, capacitance | Liberty limits | r1: 1,029 pins over slew (worst 9.95 ns), 322 over capacitance at slow. p3-eco before its reroute: 0 and 0 | sign-off of r1; run e5 |
 | clock edges | 150 ps at the registers | r1: 4 of 7,703 pins over at typical (worst 490 ps) | sign-off of r1 |
 | power | reported | 102 mW on the workload | sign-off of r1 |
-| IR drop | 3 % per rail | p3: 0.14 % VDD, 0.22 % VSS; r1 still running at hand-off | sign-off of p3 |
+| IR drop | 3 % per rail | 0.15 % VDD, 0.15 % VSS | sign-off of r1 |
 | DRC | clean | p3: 0 violations (SRAMs as black boxes, density not checked); r1 still running at hand-off | drc of p3 |
-| LVS | clean | p3: pass; r1 still running at hand-off | sign-off of p3 |
+| LVS | clean | pass | sign-off of r1 |
 | TopMetal2 | nothing drawn | no shape | `make topmetal2` in r1 |
 | scan shift, four-state | pass | pass | `make scan-shift`, `make four-state` in r1 |
 
@@ -115,9 +116,8 @@ Open:
   still about 0.2 ns late; neither edit is routed yet.
 - Size. 91,333 logic cells pass the bar of 93,000, but they are three times
   the plan's 31,000.
-- The sign-off run of r1 (drc, ir, lvs, rtl, frozen, record) had not ended
-  at hand-off, so r1 has no verdict line and runs/signoff.csv is not
-  committed.
+- The sign-off run of r1 was still in its drc step at hand-off, so r1 has
+  no verdict line and runs/signoff.csv is not committed.
 - The clock report estimates parasitics from the placement rather than
   reading the extracted ones.
 - Hand-off views. The flow writes the GDS, the netlist, the SPEF and the SDC
