@@ -77,8 +77,9 @@ Sign-off
 
 The signoff command (``make signoff-run``, ``-j 8``) started 242 minutes
 into the run. These are the lines it had printed when this record was
-written; drc was still running, and the project checks that come after it,
-so the run has no verdict line yet.
+written; drc was still running, and the project checks that come after it
+(levels, goals, faults, record), so the run has no verdict line yet. frozen
+and rebuilt are not applicable.
 
 Passed: lock, design, bench, coverage, mutants (28 of 30, 16 of 20), size
 (91,333 logic cells), structure, crossings, equiv, gatesim (24 of 24),
@@ -86,7 +87,7 @@ placement, macros, grid, routing, antenna, parasitics, corners, power
 (102 mW on the workload), ir (0.15 % on each rail), lvs, rtl, sdc,
 constrained and exceptions.
 
-Failed::
+Open, under the rows of the pending list (slack, electrical, clocks)::
 
     fail setup/func/slow_1p08V_125C: -6.1046 ns (at least 0), u_rls.u_frame_table.finish_reduce[1]$_DFF_PN0_/Q to u_rls.reduce_carry_held[15]$_DFF_PN0_/D; 2941 of 17734 endpoints miss, by 5992 ns in all
     fail setup/func/typ_1p20V_25C: -0.11708 ns (at least 0), ... 2 of 17734 endpoints miss

@@ -27,9 +27,10 @@ behind the figures below:
 - **r1**, `make signoff` from a clean checkout of commit 814684c, the frozen
   RTL, with its sign-off step at dc7439b (runs/release-1.rst). At hand-off its
   flow, its own checks and every sign-off check but drc had printed their
-  results; drc and the project checks that follow it (frozen, record) were
-  still running, so its verdict line and runs/signoff.csv were not yet
-  written.
+  results; drc and the project checks that follow it (levels, goals, faults,
+  record) were still running, so its verdict line and runs/signoff.csv were
+  not yet written. slack, electrical and clocks read OPEN, since the pending
+  list names them.
 - **p3**, the earlier routed run, synthesized from the working tree just
   before the freeze commit (207 logic cells fewer), taken through a whole
   `signoff run` with the configuration of commit 42fe69f ("sign-off of p3",
