@@ -132,8 +132,12 @@ Not done
 - No ECO run has routed clean yet, so the stage stays outside ``make
   final``; ``make eco`` runs it and finishes its result in the variant
   ``base-eco``.
-- A fresh router session reads the whole design again, and its first pass
-  was far slower than the router's own passes after antenna repair in the
-  routing stage (under a minute for 20 % on r1). Running the repair inside
-  the routing stage, between global and detailed routing or after the first
-  detailed pass in the same session, is the next thing to try.
+- The router's first pass in these runs was far slower than in a whole
+  route: r1's first pass took 15 minutes at eight threads for the whole
+  block, while e4 and e6 reached 20 % in 7 to 23 minutes at four threads and
+  then stalled for most of an hour. Track assignment in e6 handled 820,834
+  wires, about every wire of the block, so the router took guides for the
+  nets that kept their wires too, probably the original route's guides
+  stored in the database. Removing the guides of untouched nets, or running
+  the repair inside the routing stage between global and detailed routing,
+  is the next thing to try.
