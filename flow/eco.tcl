@@ -202,6 +202,18 @@ global_connect
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
+# The database keeps the first route's guides for every net, and with them
+# the router took up every net again (runs e4 to e6). Only the nets routed
+# again keep guides.
+set cleared 0
+foreach net [$block getNets] {
+  if { ![info exists touched_net([$net getName])] && [llength [$net getGuides]] } {
+    $net clearGuides
+    incr cleared
+  }
+}
+eco_note "eco: guides cleared on $cleared nets that keep their wires"
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1

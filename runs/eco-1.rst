@@ -58,8 +58,13 @@ e5
       Error: eco.tcl, 198 DRT-1010
 
 e6
-  As e5, and the 4,855 nets on a macro pin or a port lose their wires too.
-  Started at the end of the session; its result was not read.
+  As e5, and the 4,855 nets on a macro pin or a port lose their wires too
+  (13,318 nets in all). No DRT-1010 this time, but the router's first pass
+  stalled after 20 % as in e4.
+e7
+  As e6, and every net that keeps its wires loses the guides of the first
+  route (see below). Started at the end of the session; its result was not
+  read.
 
 Clock edits
 -----------
@@ -136,8 +141,8 @@ Not done
   route: r1's first pass took 15 minutes at eight threads for the whole
   block, while e4 and e6 reached 20 % in 7 to 23 minutes at four threads and
   then stalled for most of an hour. Track assignment in e6 handled 820,834
-  wires, about every wire of the block, so the router took guides for the
-  nets that kept their wires too, probably the original route's guides
-  stored in the database. Removing the guides of untouched nets, or running
-  the repair inside the routing stage between global and detailed routing,
-  is the next thing to try.
+  wires, about every wire of the block, so the router took up the nets that
+  kept their wires too: the database holds the first route's guides for
+  116,184 of its 116,188 nets. e7 clears them on the nets that keep their
+  wires. If that is not enough, the repair can run inside the routing stage,
+  between global and detailed routing.
