@@ -166,3 +166,10 @@ the clock report at both corners in both modes, the TopMetal2 check and the
 four-state simulation, then `signoff run` on the final database, and fails if
 any of them fails. Each flow stage reruns only when the content of its inputs
 changed.
+
+    make eco
+
+This runs the repair after detailed routing (flow/eco.tcl) on the routed
+database and finishes its result in the variant base-eco, which
+`signoff run signoff/lyrebird.toml -D variant=base-eco` judges. It is not part
+of `make final` yet, because no run of it has routed clean (runs/eco-1.rst).
