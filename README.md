@@ -165,7 +165,9 @@ This takes the flow to the GDS (`make final`), runs the scan shift simulation,
 the clock report at both corners in both modes, the TopMetal2 check and the
 four-state simulation, then `signoff run` on the final database, and fails if
 any of them fails. Each flow stage reruns only when the content of its inputs
-changed.
+changed. The sign-off run writes its main figures to runs/signoff.csv, which
+the record check of the next run compares with; it is committed after a run
+that moves them.
 
     make eco
 
