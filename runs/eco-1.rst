@@ -13,7 +13,7 @@ that the placement estimate had not foreseen::
 We added a repair stage after detailed routing (flow/eco.tcl, ``make eco``).
 It extracts the routed layout, repairs against it, legalizes the new and
 resized cells with every other cell locked, takes out the wires of each net
-whose pins changed, and routes those nets again. Six runs on the routed p3
+whose pins changed, and routes those nets again. Seven runs on the routed p3
 database (the base variant's 5_route.odb) found the settings of the repair;
 none has yet routed its result.
 
@@ -76,7 +76,10 @@ the repair so that it times against them:
   overshot, so each SRAM clock arrived 56 to 274 ps after the flops that
   capture its output (design review R9). Delay buffers that only SRAM clock
   pins follow are taken out while each macro stays within half a buffer of
-  its flops.
+  its flops. On p3 two passes took out 11 and 2 buffers, which left 14 macros
+  between 42 ps early and 133 ps late (estimated before the reroute); banks 13
+  and 15 stayed 0.21 to 0.23 ns late, since their branches also feed
+  registers.
 * A few registers hang straight on upper tree nets, whose long wires gave
   them slow edges (0.52 ns at slow on ``filter_cell[48]``). Register clock
   pins over 0.14 ns at slow get a buffer of the branch's own kind halfway
