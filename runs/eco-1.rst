@@ -60,7 +60,8 @@ e5
 e6
   As e5, and the 4,855 nets on a macro pin or a port lose their wires too
   (13,318 nets in all). No DRT-1010 this time, but the router's first pass
-  stalled after 20 % as in e4.
+  took 25 minutes from 20 % to 40 % and then counted 294,873 violations: it
+  was routing every net again over the old wires. Stopped.
 e7
   As e6, and every net that keeps its wires loses the guides of the first
   route (see below). Started at the end of the session; its result was not

@@ -100,9 +100,9 @@ Open:
 - The repair after routing. On p3 it reaches -2.22 ns with hold, slew and
   capacitance clean before routing, but no run has rerouted its result yet:
   e5 stopped on wires of the first route that a new router session cannot
-  read (DRT-1010), and e6, which routes those nets again, stalled in the
-  router's first pass, which took up every net because the database keeps
-  the first route's guides. Run e7, which clears them, started at the end of
+  read (DRT-1010), and e6, which routes those nets again, went on to route
+  every net again over the old wires (294,873 violations at 40 % of the
+  first pass), because the database keeps the first route's guides. Run e7, which clears them, started at the end of
   the session. The stage stays outside `make final` until it routes clean.
 - RTL. The repair stops on paths launched by `u_rls.engine_enabled` and on the
   frame table's `take_next`, which fan out to about a thousand flops. Commit
