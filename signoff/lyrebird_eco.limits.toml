@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 184000
 
 [limits]
 ir_drop_pct = 3
@@ -64,3 +64,7 @@ max = 2.0
 [[goal]]
 figure = "bench_update_interval_cycles"
 max = 24.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 7030579
