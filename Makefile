@@ -69,7 +69,11 @@ ci-flow: global_place
 
 .PHONY: do-floorplan do-eco
 
-# The outline follows the synthesized area. The SDC joins the netlist here, so
+OUTLINE_CORE = $(shell sed -n 's/^export CORE_AREA *= *//p' flow/config.mk)
+OUTLINE_DIE = $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)
+
+# The outline is fixed in flow/config.mk; the record gives the synthesized
+# cells' utilization in it. The SDC joins the netlist here, so
 # that a change to it reruns the floorplan and not synthesis. It is copied
 # again after the scan flops are swapped in, since the copy that the database
 # step writes names the cells it replaced.
@@ -78,7 +82,7 @@ do-floorplan:
 	python3 flow/outline.py $(FLOW_RESULTS)/1_2_yosys.v \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-	  --mk $(FLOW_WORK)/outline/$(FLOW_VARIANT).mk --record $(FLOW_WORK)/outline/$(FLOW_VARIANT).json
+	  --core $(OUTLINE_CORE) --die $(OUTLINE_DIE) --record $(FLOW_WORK)/outline/$(FLOW_VARIANT).json
 	cp constraints/lyrebird_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	cp constraints/lyrebird_func.sdc $(FLOW_RESULTS)/1_synth.sdc
@@ -89,7 +93,6 @@ do-eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(FLOW_WORK)/outline/$(FLOW_VARIANT).mk $(FLOW_WORK)/outline/$(ECO_VARIANT).mk
 	$(call ORFS_IN,$(ECO_VARIANT)) do-finish do-gds
 
 # CHECKS

@@ -659,14 +659,18 @@ scripts.
 Outline
 ~~~~~~~
 
-The outline follows the synthesized area (flow/outline.py). The core area is
-the standard-cell area plus the macro area, divided by the starting utilization
-of 52 %. ABC's buffers are left out, because the floorplan step removes them.
-The core height is the square root of the area over 3.5, rounded to whole rows
-of 3.78 um, and the width is the area over that height, rounded to whole sites
-of 0.48 um. The die adds 42 sites (20.16 um) on the east and west sides and
-five rows (18.9 um) on the north and south sides, so that the rows and tracks
-start on the core's corner.
+The outline was sized at RTL freeze from the synthesized area of the frozen
+RTL and is fixed from then on: flow/config.mk gives the core and die as
+coordinates, and the floorplan check of CI fails if the placed die differs
+from them. The core area is the standard-cell area plus the macro area, divided
+by the starting utilization of 52 %. ABC's buffers are left out, because the
+floorplan step removes them. The core height is the square root of the area
+over 3.5, rounded to whole rows of 3.78 um, and the width is the area over that
+height, rounded to whole sites of 0.48 um. The die adds 42 sites (20.16 um) on
+the east and west sides and five rows (18.9 um) on the north and south sides,
+so that the rows and tracks start on the core's corner. A later RTL change
+moves the utilization (flow/outline.py records it at each synthesis), and the
+check allows 51.5 to 56 %.
 
 .. list-table::
    :header-rows: 1

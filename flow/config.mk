@@ -41,8 +41,11 @@ export REMOVE_ABC_BUFFERS = 1
 # Scan flops replace plain ones while the netlist becomes a database, ahead of
 # the power grid (see flow/scan_replace.tcl).
 export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
-# CORE_AREA and DIE_AREA come from the synthesized area, see flow/outline.py.
--include $(WORK_HOME)/outline/$(FLOW_VARIANT).mk
+# The outline of RTL freeze: the frozen RTL's cells and macros over 52 %
+# utilization at 3.5 to 1, in whole sites and rows. It no longer follows
+# synthesis, so a later RTL change moves the utilization, not the outline.
+export CORE_AREA = 20.16 18.9 4900.32 1409.94
+export DIE_AREA  = 0 0 4920.48 1428.84
 export MAKE_TRACKS        = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL      = $(PROJECT_DIR)/flow/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl

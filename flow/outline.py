@@ -1,21 +1,11 @@
 #!/usr/bin/env python3
-"""Core and die outline from the synthesized netlist's cell area."""
+"""Cell counts and utilization of the synthesized netlist in the fixed outline."""
 
 import argparse
 import json
-import math
 import re
 from collections import Counter
 from pathlib import Path
-
-UTILIZATION = 0.52
-ASPECT = 3.5                # width over height
-# Die beyond the core: whole sites across (0.48 um) and whole rows up (3.78 um),
-# so that the rows and the cells' tracks start on the core's corner.
-MARGIN_X = 20.16
-MARGIN_Y = 18.9
-SITE_WIDTH = 0.48
-ROW_HEIGHT = 3.78
 
 
 def lef_sizes(paths):
@@ -35,15 +25,12 @@ def netlist_masters(path):
     return masters
 
 
-def snap(value, step):
-    return round(round(value / step) * step, 3)
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--mk", required=True)
+    parser.add_argument("--core", nargs=4, type=float, required=True, help="CORE_AREA of the flow")
+    parser.add_argument("--die", nargs=4, type=float, required=True, help="DIE_AREA of the flow")
     parser.add_argument("--record", required=True)
     args = parser.parse_args()
 
@@ -62,12 +49,9 @@ def main():
 
     cell_area = sum(sizes[name] * count for name, count in cells.items())
     macro_area = sum(sizes[name] * count for name, count in macros.items())
-    core_area = (cell_area + macro_area) / UTILIZATION
-
-    height = snap(math.sqrt(core_area / ASPECT), ROW_HEIGHT)
-    width = snap(core_area / height, SITE_WIDTH)
-    core = [MARGIN_X, MARGIN_Y, round(MARGIN_X + width, 3), round(MARGIN_Y + height, 3)]
-    die = [0, 0, round(width + 2 * MARGIN_X, 3), round(height + 2 * MARGIN_Y, 3)]
+    width = round(args.core[2] - args.core[0], 3)
+    height = round(args.core[3] - args.core[1], 3)
+    die = [round(value, 3) for value in args.die]
 
     record = {
         "cells": sum(cells.values()),
@@ -80,15 +64,11 @@ def main():
         "macro_area_um2": round(macro_area, 1),
         "core_um": [width, height],
         "core_area_um2": round(width * height, 1),
-        "die_um": die[2:],
-        "die_area_um2": round(die[2] * die[3], 1),
+        "die_um": [round(die[2] - die[0], 3), round(die[3] - die[1], 3)],
+        "die_area_um2": round((die[2] - die[0]) * (die[3] - die[1]), 1),
         "utilization_pct": round(100 * (cell_area + macro_area) / (width * height), 2),
     }
     Path(args.record).write_text(json.dumps(record) + "\n")
-    Path(args.mk).write_text(
-        f"export CORE_AREA = {' '.join(map(str, core))}\n"
-        f"export DIE_AREA = {' '.join(map(str, die))}\n"
-    )
     print(json.dumps(record))
 
 

@@ -22,16 +22,34 @@ proc um {value} {
 }
 
 # OUTLINE
+# The outline is the fixed one of RTL freeze in flow/config.mk. Later RTL
+# changes move the utilization a little; a larger move means the outline no
+# longer fits the logic.
+set config [read [open [file join $project flow config.mk]]]
+regexp -line {^export CORE_AREA *= *(.*)$} $config -> freeze_core
+regexp -line {^export DIE_AREA *= *(.*)$} $config -> freeze_die
 set record [read [open $::env(OUTLINE)]]
 regexp {"utilization_pct": ([\d.]+)} $record -> start_utilization
-regexp {"core_um": \[([\d.]+), ([\d.]+)\]} $record -> record_width record_height
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-if {abs($start_utilization - 52.0) > 0.5} {
-  miss "starting utilization $start_utilization %, target 52 %"
+set db_core [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set db_die [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+foreach name {core die} {
+  foreach have [set db_$name] want [set freeze_$name] {
+    if {abs($have - $want) > 0.001} {
+      miss "$name [set db_$name] um differs from the freeze outline [set freeze_$name] um"
+      break
+    }
+  }
 }
-if {abs($core_width - $record_width) > 0.5 || abs($core_height - $record_height) > 0.5} {
-  miss "core $core_width x $core_height um differs from the outline record $record_width x $record_height um"
+set limits [read [open [file join $project signoff lyrebird.limits.toml]]]
+if {![regexp {figure = "die_area_um2"\s*\nmax = ([\d.]+)} $limits -> die_goal]} {
+  miss "no die_area_um2 goal in signoff/lyrebird.limits.toml"
+} elseif {[um [$die dx]] * [um [$die dy]] > $die_goal} {
+  miss [format "die %.0f um2 over the goal of %.0f um2" [expr {[um [$die dx]] * [um [$die dy]]}] $die_goal]
+}
+if {$start_utilization < 51.5 || $start_utilization > 56.0} {
+  miss "starting utilization $start_utilization %, 52 % at freeze"
 }
 set aspect [expr {$core_width / $core_height}]
 if {$aspect < 3.15 || $aspect > 3.85} {
