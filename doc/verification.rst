@@ -185,11 +185,42 @@ Results
 All twelve runs pass in ``signoff run signoff/lyrebird.toml --only
 lock,design,bench,coverage,mutants`` on the RTL of commit 541bc3d (run p3).
 The figures of that run are ``event_interval_cycles`` 2.0,
-``update_interval_cycles`` 24.0 and ``cycles`` 140,250 (workload run). The
-same run reads 99.0 % of lines (1,214 of 1,226) and 97.6 % of branches (440 of
-451) covered. The misses are listed in the run's coverage/uncovered.txt, among
-them the unused register addresses of ``core_regs`` and the reciprocal's
-range guards in ``rls_engine``.
+``update_interval_cycles`` 24.0 and ``cycles`` 140,250 (workload run).
+
+That run covers 95.5 % of lines (1,417 of 1,484) and 90.7 % of branches (641 of
+707). On the RTL of commit e2ad826 the coverage check covers 95.6 % (1,440 of
+1,507) and 90.7 % (646 of 712), whether it runs alone or after the bench, and
+the sign-offs of p3 and r1 list the same misses. These figures stand. The
+99.0 % of lines (1,214 of 1,226) and 97.6 % of branches (440 of 451) once given
+for p3 came from the coverage check on a working tree ahead of commit 541bc3d,
+whose ``rls_seed_table`` was still a constant array. That commit wrote the
+table as a case statement, which Icarus can read, and the check counts each of
+its 256 entries as a line and a branch. The bench reaches 201 of them. With the
+array put back into the RTL of commit e2ad826, the check reads 99.0 % and
+97.6 % again, with the same eleven other misses, so the 55 unselected entries
+are the whole difference. Every run used signoff 1.6d and the same bench and
+run list.
+
+The misses, and what would reach them:
+
+- 55 seed table entries, between index 123 and 254. No candidate brings
+  ``1 + q`` into their mantissa bins. A run is needed whose candidates sweep
+  ``1 + q`` over every bin, with ``P`` near its start value and near the
+  ceiling.
+- The saturation of ``E`` and ``P'`` and the clamp of ``W`` at 2^31 - 1 in
+  ``rls_engine``, and the negative saturation of a lane's scaled result.
+  Candidates that drive these quantities past 32 bits are needed. Where the
+  annulus and the covariance ceiling keep them out of reach from the ports, an
+  exclusion with that reason is the answer instead.
+- The ``default`` arm of the write decode in ``core_regs``. The ring node
+  queues only addresses 0x00 to 0x0A, so no test can reach it, and it needs an
+  exclusion.
+- Row 0 in the case statement of ``rls_frame_table``. The table loads row 0
+  through its idle branch, so the row is dead in the case, which
+  scripts/gen_frame_table.py could leave out.
+- The ``test_mode`` arm of ``cell_reset_sync``. A phase with ``test_mode``
+  high would reach it. The bench already has the twelve runs that the sign-off
+  allows, so the phase must join an existing run.
 
 Each check that the bench makes was seen to fail once on a bad input while
 it was written: a flipped expected word, a flipped ``res_last``, a wrong
