@@ -113,6 +113,17 @@ early: ci-flow
 ci:
 	python3 scripts/ci_steps.py
 
+# CELLS BY UNIT
+# Flat synthesis names no unit on its combinational cells, so the units are
+# synthesized once more with their boundaries kept, in a variant of their own.
+UNITS_VARIANT = units
+
+.PHONY: unit-cells
+unit-cells: synth
+	python3 scripts/unit_cells.py --results $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(UNITS_VARIANT) \
+	  --flat $(FLOW_RESULTS)/1_2_yosys.v --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --out build/unit_cells.txt -- $(call ORFS_IN,$(UNITS_VARIANT))
+
 # PICTURE
 # The committed layout picture, drawn from the final database, filler aside.
 .PHONY: picture

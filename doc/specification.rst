@@ -703,6 +703,123 @@ The utilization counts the macros. Standard cells alone take 26 % of the
 4.39 mm2 that the macros leave, before scan, the clock tree and repair add
 their share.
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The flat netlist keeps unit names only on its flops, so ``make unit-cells``
+(scripts/unit_cells.py) synthesizes the RTL a second time with the flow's own
+script and settings and keeps the unit boundaries below
+(``SYNTH_KEEP_MODULES``, with constants and unused outputs carried across them
+by ``SYNTH_OPT_HIER``). Cells are counted as for the outline, without ABC's
+buffers and the tie cells, and the 16 macros are left out. The figures are
+from commit 368751e at ``LANES = 5``. The script writes them to
+build/unit_cells.txt and must be run again when the RTL changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - logic cells
+     - flops
+     - cell area (um2)
+   * - event ingress
+     - ``u_ingress``
+     - 2,581
+     - 648
+     - 48,914
+   * - time surface, ON slice
+     - ``u_time_surface.u_slice_on``
+     - 8,934
+     - 1,174
+     - 126,337
+   * - time surface, OFF slice
+     - ``u_time_surface.u_slice_off``
+     - 9,028
+     - 1,174
+     - 126,743
+   * - time surface, clear sweep and dispatch
+     - ``u_time_surface``
+     - 102
+     - 43
+     - 2,763
+   * - contour gate
+     - ``u_gate``
+     - 7,038
+     - 198
+     - 70,176
+   * - candidate queue
+     - ``u_gate.u_queue``
+     - 1,179
+     - 255
+     - 20,285
+   * - RLS covariance store, operand selects, reduction, control
+     - ``u_rls``
+     - 33,853
+     - 1,666
+     - 368,868
+   * - RLS lanes, 5 x (7,350 cells, 187 flops, 76,805 um2)
+     - ``u_rls.g_lane[0:4].u_lane``
+     - 36,750
+     - 935
+     - 384,027
+   * - RLS reciprocal with seed table
+     - ``u_rls.u_reciprocal``
+     - 5,577
+     - 128
+     - 54,610
+   * - RLS frame table
+     - ``u_rls.u_frame_table``
+     - 421
+     - 222
+     - 12,365
+   * - result packetizer
+     - ``u_packetizer``
+     - 1,883
+     - 410
+     - 32,772
+   * - ring node
+     - ``u_ring``
+     - 3,004
+     - 653
+     - 52,355
+   * - core registers
+     - ``u_regs``
+     - 1,344
+     - 233
+     - 20,855
+   * - top level, reset synchronizers
+     - ``lyrebird``
+     - 16
+     - 6
+     - 406
+   * - sum
+     -
+     - 111,710
+     - 7,745
+     - 1,321,475
+   * - flat synthesis, same commit
+     -
+     - 91,175
+     - 7,748
+     - 1,129,105
+
+The units add up to 22.5 % more cells (17.0 % more area) than the flat
+synthesis, while the flops of every unit match those that carry its name in the
+flat netlist, but for three in the frame table. The excess comes from ABC,
+which maps each unit on its own. A one-off run of the same synthesis that
+dissolves the boundaries just before ABC gives 90,535 cells, 0.7 % below the
+flat count, so no logic is lost or repeated at the boundaries. The table
+therefore gives the split between the units, and the flat count stays the one
+that sizes the outline and that the size check judges.
+
+The RLS engine holds 69 % of the cells, and its lanes 33 %. Part of the
+engine's own logic grows with ``LANES`` (an operand select and two reduction
+rows per lane), so the synthesis per ``LANES`` value, which charges to a lane
+every cell that it adds, finds fewer cells outside the lanes (about 42,000)
+than this table does. By this count a slice takes 0.13 mm2, 13 % of its
+channel, where the channel's density cap assumed about 15 %.
+
 Macro rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
