@@ -98,12 +98,18 @@ are from the first round and S1 to S6 from the second.
      - bench run ``workload`` against the model, which computes ``f``
    * - S2
      - Candidates that do not excite every parameter (a row at ``v = 0``) let
-       the unobserved diagonal entries of ``P`` grow by 65/64 per candidate
-       until they overflow.
+       the unobserved diagonal entries of ``P`` grow by 65/64 per candidate,
+       rejected ones included. From 4.0 they saturate at 32,768.0 after 582
+       candidates.
      - serious
-     - No scaling while a diagonal entry exceeds 8192.0, in both revisions and
-       the model.
-     - RLS unit check with a row of candidates; model
+     - No scaling while a diagonal entry exceeds 4096.0 (``P_CEILING = 2^28``),
+       in both revisions and the model. The review's 8192.0 was lowered to
+       4096.0 by the numerics check of the reference model. An unobserved
+       entry passes the ceiling at the 448th candidate and stops there at
+       4,155.0. Both counts apply the specification's scaling step,
+       ``sat32(P + (P >>> 6))``, to ``P0 = 262144`` once per candidate.
+     - bench run ``ceiling`` against the model (largest diagonal entry
+       4,155.0)
    * - S3
      - The timestamp extension counted wraps only when events arrived, so a
        quiet period over 32.768 ms made old cells look new.
