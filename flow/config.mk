@@ -59,9 +59,14 @@ export POST_PDN_TCL       = $(PROJECT_DIR)/flow/power_check.tcl
 # about 1.05 mm2 after repair in 1.9 mm2, which a density of 0.6 leaves
 # without headroom.
 export PLACE_DENSITY = 0.70
-# Timing-driven placement would add several minutes of virtual repair to a
-# global placement that already takes most of the time CI grants the flow.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement: run t1 read -1.12 ns at slow after detailed
+# placement with it and -12.51 ns without, for 6 more minutes of placement.
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# Every repair_design of the flow keeps this much headroom below the Liberty
+# limits, since sign-off times the layout at maximum RC, 12 % above nominal.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 
@@ -76,10 +81,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
-# Repair after global routing ran 80 minutes on run p3 without closing setup
-# or hold, at 100 to 500 iterations an hour. Timing is repaired after the tree
-# and after routing instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, capacitance, setup and hold are repaired again on the global routes,
+# with incremental routing of the changed nets, before detailed routing.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # ECO
 # The repair after detailed routing (flow/eco.tcl) times the extracted layout

@@ -23,3 +23,6 @@ r1-route,route,-6.10,-5992,-0.37,0,,1578418,sign-off of r1 at slow; hold worst o
 e4,eco,-2.216,-2612.2,0.072,0,,,repair after routing on p3 before its reroute; stopped in detailed routing
 e5,eco,-2.216,-2642.4,0.079,0,,,as e4 with the clock edits; repair figures before the reroute; router stopped on DRT-1010
 p3-drc,drc,,,,,0,,drc of signoff on the p3 GDS alone; SRAMs as black boxes; 10803 s
+t1-base,place,-12.51,-12957.2,-0.65,,,,RTL e2ad826 in the freeze outline; global placement without timing mode; ideal clocks
+t1-td,place,-1.12,-456.3,-0.64,,,,same floorplan; GPL_TIMING_DRIVEN = 1; ideal clocks
+t1-td-cts,cts,-0.81,-594.6,0.05,,,,t1-td after the stock tree and its repair; placement parasitics
