@@ -34,7 +34,10 @@ module rls_engine #(
     localparam logic [14:0]        ON_DIAGONAL  = 15'b101_0010_0010_0001;
 
     // FRAME TABLE
-    logic [4:0]             count;
+    logic                   busy;
+    logic                   pop;
+    logic                   run;
+    logic                   reject;
     logic [4:0]             address;
     logic                   take_next;
     logic [LANES-1:0]       issue_gain;
@@ -47,37 +50,41 @@ module rls_engine #(
     logic [LANES-1:0]       issue_update_prod;
     logic [LANES-1:0]       issue_step;
     logic [LANES-1:0]       issue_theta;
-    logic [LANES-1:0]       issue_flag;
+    logic [LANES-1:0]       issue_scale;
+    logic [LANES-1:0][1:0]  issue_error_now;
+    logic [LANES-1:0][1:0]  issue_weight_now;
+    logic [LANES-1:0][1:0]  issue_refined_now;
+    logic [LANES-1:0][1:0]  issue_own_result;
     logic [LANES-1:0][14:0] issue_entry_select;
-    logic [LANES-1:0][4:0]  issue_row_select;
-    logic [LANES-1:0][4:0]  issue_col_select;
+    logic [LANES-1:0][1:0][4:0] issue_row_select;
+    logic [LANES-1:0][1:0][4:0] issue_col_select;
     logic [LANES-1:0][14:0] writeback_select;
     logic [LANES-1:0][14:0] prepare_update_select;
     logic [LANES-1:0][4:0]  prepare_theta_select;
     logic [LANES-1:0]       finish_gain_first;
-    logic [LANES-1:0]       finish_gain_add;
-    logic [LANES-1:0]       finish_gain_last;
+    logic [LANES-1:0][3:0]  finish_gain_add;
+    logic [LANES-1:0][3:0]  finish_gain_last;
     logic [LANES-1:0]       finish_pass;
-    logic [LANES-1:0]       finish_hold;
+    logic [LANES-1:0][3:0]  finish_hold;
     logic [LANES-1:0]       finish_step;
-    logic [LANES-1:0]       finish_update;
-    logic [LANES-1:0]       finish_theta;
-    logic [LANES-1:0]       finish_reduce;
+    logic [LANES-1:0][3:0]  finish_update;
+    logic [LANES-1:0][3:0]  finish_theta;
+    logic [LANES-1:0][2:0]  finish_reduce;
     logic [LANES-1:0][14:0] finish_update_select;
     logic [LANES-1:0][4:0]  finish_theta_select;
     logic [LANES-1:0][4:0]  finish_gain_select;
-    logic                   reduce_first;
+    logic [2:0]             reduce_first;
     logic                   load_e;
     logic                   load_w;
     logic                   recip_seed;
-    logic                   recip_product;
+    logic [1:0]             recip_product;
     logic                   recip_refine;
     logic                   load_refined;
     logic                   compare;
     logic                   write_valid;
     logic                   snapshot_load;
     logic                   frame_last;
-    logic [2:0]             write_word;
+    logic [1:0][5:0]        write_select;
     logic [2:0]             square_lane;
     logic [2:0]             bound_lane;
 
@@ -86,8 +93,9 @@ module rls_engine #(
     ) u_frame_table (
         .clk                   (clk),
         .rst_n                 (rst_n),
-        .take_next             (take_next),
         .address               (address),
+        .start                 (pop),
+        .stop                  (reject),
         .issue_gain            (issue_gain),
         .issue_error           (issue_error),
         .issue_quad            (issue_quad),
@@ -98,7 +106,11 @@ module rls_engine #(
         .issue_update_prod     (issue_update_prod),
         .issue_step            (issue_step),
         .issue_theta           (issue_theta),
-        .issue_flag            (issue_flag),
+        .issue_scale           (issue_scale),
+        .issue_error_now       (issue_error_now),
+        .issue_weight_now      (issue_weight_now),
+        .issue_refined_now     (issue_refined_now),
+        .issue_own_result      (issue_own_result),
         .issue_entry_select    (issue_entry_select),
         .issue_row_select      (issue_row_select),
         .issue_col_select      (issue_col_select),
@@ -128,35 +140,48 @@ module rls_engine #(
         .write_valid           (write_valid),
         .snapshot_load         (snapshot_load),
         .frame_last            (frame_last),
-        .write_word            (write_word),
+        .write_select          (write_select),
         .square_lane           (square_lane),
         .bound_lane            (bound_lane)
     );
 
     // SEQUENCER
-    // Count 0 is the idle state and also the first cycle of a frame, the
-    // one in which the candidate is taken. The table row of the next cycle
-    // is read ahead and registered, and the late decisions (the candidate
-    // taken, the residual test) only choose between that row and row 0.
-    logic busy;
-    logic pop;
-    logic run;
-    logic reject;
+    // Row 0 of the frame table is the idle state and also the first cycle of
+    // a frame, the one in which the candidate is taken. The address register
+    // holds the row of the next cycle if the frame goes on. The late
+    // decisions (the candidate taken, the residual test) only choose between
+    // that row and row 0, and inside the table they reach only the flops in
+    // which the two rows differ.
+    logic square_select [2];    // copies of !busy for the reciprocal
 
-    assign busy       = count != 5'd0;
     assign cand_ready = !busy && engine_enabled && enable && res_room;
     assign pop        = cand_ready && cand_valid;
     assign run        = busy || pop;
-    assign address    = busy ? count + 5'd1 : 5'd1;
     assign take_next  = busy ? !(frame_last || (compare && reject)) : pop;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count <= '0;
+            busy    <= 1'b0;
+            address <= 5'd1;
         end else if (take_next) begin
-            count <= address;
+            busy    <= 1'b1;
+            address <= address + 5'd1;
         end else begin
-            count <= '0;
+            busy    <= 1'b0;
+            address <= 5'd1;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int half = 0; half < 2; half++) begin
+                square_select[half] <= 1'b1;
+            end
+        end else begin
+            for (int half = 0; half < 2; half++) begin
+                square_select[half] <= !take_next;
+            end
         end
     end
 
@@ -170,13 +195,13 @@ module rls_engine #(
         end
     end
 
-    // Each covariance entry, theta entry and the snapshot clear from their own
-    // copy of engine_enabled, so that no flop drives all of them. The copies
-    // are unpacked, since synthesis folds equal bits of a vector register into
-    // one flop.
-    logic engine_enabled_cov   [15];
-    logic engine_enabled_theta [5];
-    logic engine_enabled_snapshot;
+    // Each covariance entry, theta entry and snapshot field clears from its
+    // own copy of engine_enabled, so that no flop drives all of them. The
+    // copies are unpacked, since synthesis folds equal bits of a vector
+    // register into one flop.
+    logic engine_enabled_cov      [15];
+    logic engine_enabled_theta    [5];
+    logic engine_enabled_snapshot [5];
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
@@ -185,17 +210,17 @@ module rls_engine #(
                 engine_enabled_cov[e] <= 1'b0;
             end
             for (int i = 0; i < 5; i++) begin
-                engine_enabled_theta[i] <= 1'b0;
+                engine_enabled_theta[i]    <= 1'b0;
+                engine_enabled_snapshot[i] <= 1'b0;
             end
-            engine_enabled_snapshot <= 1'b0;
         end else if (!busy) begin
             for (int e = 0; e < 15; e++) begin
                 engine_enabled_cov[e] <= enable;
             end
             for (int i = 0; i < 5; i++) begin
-                engine_enabled_theta[i] <= enable;
+                engine_enabled_theta[i]    <= enable;
+                engine_enabled_snapshot[i] <= enable;
             end
-            engine_enabled_snapshot <= enable;
         end
     end
 
@@ -213,11 +238,11 @@ module rls_engine #(
     logic signed [13:0] vv_wide;
     logic signed [13:0] phi [5];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            cand_x_held <= '0;
-            cand_y_held <= '0;
-        end else if (pop) begin
+    // Datapath registers have no reset, since each is written before it is
+    // read in every frame. A core reset clears the control state, P, THETA
+    // and the snapshot.
+    always_ff @(posedge clk) begin
+        if (pop) begin
             cand_x_held <= cand_x;
             cand_y_held <= cand_y;
         end
@@ -232,21 +257,15 @@ module rls_engine #(
 
     cell_clock_gate u_phi_gate (
         .clk     (clk),
-        .enable  (count == 5'd1),
+        .enable  (address == 5'd2),
         .scan_en (scan_en),
         .gclk    (phi_clock)
     );
 
-    always_ff @(posedge phi_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            phi0 <= '0;
-            phi1 <= '0;
-            vv   <= '0;
-        end else begin
-            phi0 <= uu_wide - vv_wide;
-            phi1 <= uv_wide;
-            vv   <= vv_wide[12:0];
-        end
+    always_ff @(posedge phi_clock) begin
+        phi0 <= uu_wide - vv_wide;
+        phi1 <= uv_wide;
+        vv   <= vv_wide[12:0];
     end
 
     assign phi[0] = phi0;
@@ -417,12 +436,8 @@ module rls_engine #(
             .gclk    (gain_clock)
         );
 
-        always_ff @(posedge gain_clock or negedge rst_n) begin
-            if (!rst_n) begin
-                value <= '0;
-            end else begin
-                value <= gain_next;
-            end
+        always_ff @(posedge gain_clock) begin
+            value <= gain_next;
         end
 
         assign gain[i] = value;
@@ -434,19 +449,26 @@ module rls_engine #(
     localparam int REDUCE_ROWS = 2 * LANES + 2;
 
     logic                              reduce_clock;
+    logic [LANES-1:0]                  reduce_load;
     logic [REDUCE_ROWS-1:0][47:0]      reduce_rows;
     logic [47:0]                       reduce_sum;
     logic [47:0]                       reduce_carry;
     logic [47:0]                       reduce_sum_held;
     logic [47:0]                       reduce_carry_held;
 
-    always_comb begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            reduce_rows[2 * lane]     = {48{finish_reduce[lane]}} & lane_sum[lane][47:0];
-            reduce_rows[2 * lane + 1] = {48{finish_reduce[lane]}} & lane_carry[lane][47:0];
+    // Each 16-bit slice of the rows takes its own copy of the controls.
+    for (genvar slice = 0; slice < 3; slice++) begin : g_reduce_slice
+        for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+            assign reduce_rows[2 * lane][16 * slice +: 16]     = {16{finish_reduce[lane][slice]}} & lane_sum[lane][16 * slice +: 16];
+            assign reduce_rows[2 * lane + 1][16 * slice +: 16] = {16{finish_reduce[lane][slice]}} & lane_carry[lane][16 * slice +: 16];
         end
-        reduce_rows[2 * LANES]     = {48{!reduce_first}} & reduce_sum_held;
-        reduce_rows[2 * LANES + 1] = {48{!reduce_first}} & reduce_carry_held;
+
+        assign reduce_rows[2 * LANES][16 * slice +: 16]     = {16{!reduce_first[slice]}} & reduce_sum_held[16 * slice +: 16];
+        assign reduce_rows[2 * LANES + 1][16 * slice +: 16] = {16{!reduce_first[slice]}} & reduce_carry_held[16 * slice +: 16];
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_reduce_load
+        assign reduce_load[lane] = finish_reduce[lane][0];
     end
 
     rls_compress #(
@@ -460,19 +482,14 @@ module rls_engine #(
 
     cell_clock_gate u_reduce_gate (
         .clk     (clk),
-        .enable  (|finish_reduce),
+        .enable  (|reduce_load),
         .scan_en (scan_en),
         .gclk    (reduce_clock)
     );
 
-    always_ff @(posedge reduce_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            reduce_sum_held   <= '0;
-            reduce_carry_held <= '0;
-        end else begin
-            reduce_sum_held   <= reduce_sum;
-            reduce_carry_held <= reduce_carry;
-        end
+    always_ff @(posedge reduce_clock) begin
+        reduce_sum_held   <= reduce_sum;
+        reduce_carry_held <= reduce_carry;
     end
 
     // RESIDUAL, WEIGHT AND STEP
@@ -522,12 +539,8 @@ module rls_engine #(
         .gclk    (error_clock)
     );
 
-    always_ff @(posedge error_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            error_held <= '0;
-        end else begin
-            error_held <= error_now;
-        end
+    always_ff @(posedge error_clock) begin
+        error_held <= error_now;
     end
 
     cell_clock_gate u_weight_gate (
@@ -537,12 +550,8 @@ module rls_engine #(
         .gclk    (weight_clock)
     );
 
-    always_ff @(posedge weight_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            weight_held <= '0;
-        end else begin
-            weight_held <= weight_now;
-        end
+    always_ff @(posedge weight_clock) begin
+        weight_held <= weight_now;
     end
 
     always_comb begin
@@ -559,12 +568,8 @@ module rls_engine #(
         .gclk    (step_clock)
     );
 
-    always_ff @(posedge step_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            step_held <= '0;
-        end else begin
-            step_held <= step_next;
-        end
+    always_ff @(posedge step_clock) begin
+        step_held <= step_next;
     end
 
     // RECIPROCAL
@@ -577,9 +582,8 @@ module rls_engine #(
 
     rls_reciprocal u_reciprocal (
         .clk          (clk),
-        .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .square       (!busy),
+        .square       ({square_select[1], square_select[0]}),
         .residual_max (residual_max),
         .seed_load    (recip_seed),
         .product_load (recip_product),
@@ -619,6 +623,16 @@ module rls_engine #(
     assign reject = square_error > bound;
 
     // OPERAND SELECTS
+    logic signed [31:0] weight_now_wide;
+    logic signed [31:0] weight_held_wide;
+    logic signed [31:0] refined_now_wide;
+    logic signed [31:0] refined_held_wide;
+
+    assign weight_now_wide   = 32'(weight_now);
+    assign weight_held_wide  = 32'(weight_held);
+    assign refined_now_wide  = 32'(refined_now);
+    assign refined_held_wide = 32'(refined_held);
+
     cell_clock_gate u_operand_gate (
         .clk     (clk),
         .enable  (run),
@@ -638,11 +652,7 @@ module rls_engine #(
         logic signed [31:0] weight_pick;
         logic signed [31:0] refined_pick;
         logic signed [31:0] y_pick;
-        logic               flag;
-        logic               own_result;
         logic signed [31:0] operand_a_other;
-
-        assign flag = issue_flag[lane];
 
         always_comb begin
             cov_read = '0;
@@ -657,10 +667,10 @@ module rls_engine #(
             theta_row = '0;
             phi_col   = '0;
             for (int i = 0; i < 5; i++) begin
-                gain_row  |= {32{issue_row_select[lane][i]}} & gain[i];
-                theta_row |= {32{issue_row_select[lane][i]}} & theta[i];
-                gain_col  |= {32{issue_col_select[lane][i]}} & gain[i];
-                phi_col   |= {32{issue_col_select[lane][i]}} & 32'(phi[i]);
+                gain_row  |= {32{issue_row_select[lane][0][i]}} & gain[i];
+                theta_row |= {32{issue_row_select[lane][1][i]}} & theta[i];
+                gain_col  |= {32{issue_col_select[lane][0][i]}} & gain[i];
+                phi_col   |= {32{issue_col_select[lane][1][i]}} & 32'(phi[i]);
             end
         end
 
@@ -669,7 +679,7 @@ module rls_engine #(
 
         always_comb begin
             cov_operand = cov_read;
-            if (flag && !ceiling) begin
+            if (issue_scale[lane] && !ceiling) begin
                 cov_operand = cov_scaled[31:0];
                 if (cov_scaled[32] != cov_scaled[31]) begin
                     cov_operand = cov_scaled[32] ? LEAST : MOST;
@@ -677,10 +687,14 @@ module rls_engine #(
             end
         end
 
-        assign error_pick   = flag ? error_now : error_held;
-        assign weight_pick  = flag ? 32'(weight_now) : 32'(weight_held);
-        assign refined_pick = flag ? 32'(refined_now) : 32'(refined_held);
-        assign y_pick       = refined_pick >> exponent;
+        // Each 16-bit half of a pick takes its own copy of the select.
+        for (genvar half = 0; half < 2; half++) begin : g_pick
+            assign error_pick[16 * half +: 16]   = issue_error_now[lane][half] ? error_now[16 * half +: 16] : error_held[16 * half +: 16];
+            assign weight_pick[16 * half +: 16]  = issue_weight_now[lane][half] ? weight_now_wide[16 * half +: 16] : weight_held_wide[16 * half +: 16];
+            assign refined_pick[16 * half +: 16] = issue_refined_now[lane][half] ? refined_now_wide[16 * half +: 16] : refined_held_wide[16 * half +: 16];
+        end
+
+        assign y_pick = refined_pick >> exponent;
 
         always_comb begin
             operand_a_other = '0;
@@ -695,8 +709,8 @@ module rls_engine #(
 
         // The lane's own accumulate-stage result (G for Q, H for its update)
         // arrives last, so it is selected after the other sources.
-        assign own_result           = (issue_quad[lane] && flag) || issue_update_prod[lane];
-        assign operand_a_next[lane] = own_result ? lane_result[lane] : operand_a_other;
+        assign operand_a_next[lane][15:0]  = issue_own_result[lane][0] ? lane_result[lane][15:0] : operand_a_other[15:0];
+        assign operand_a_next[lane][31:16] = issue_own_result[lane][1] ? lane_result[lane][31:16] : operand_a_other[31:16];
 
         always_comb begin
             operand_b_next[lane] = '0;
@@ -709,14 +723,9 @@ module rls_engine #(
             operand_b_next[lane] |= {32{issue_theta[lane]}} & step_held;
         end
 
-        always_ff @(posedge operand_clock or negedge rst_n) begin
-            if (!rst_n) begin
-                operand_a[lane] <= '0;
-                operand_b[lane] <= '0;
-            end else begin
-                operand_a[lane] <= operand_a_next[lane];
-                operand_b[lane] <= operand_b_next[lane];
-            end
+        always_ff @(posedge operand_clock) begin
+            operand_a[lane] <= operand_a_next[lane];
+            operand_b[lane] <= operand_b_next[lane];
         end
 
         // Base of the update and theta steps, read one cycle ahead
@@ -741,19 +750,14 @@ module rls_engine #(
             .gclk    (base_clock)
         );
 
-        always_ff @(posedge base_clock or negedge rst_n) begin
-            if (!rst_n) begin
-                base_held <= '0;
-            end else begin
-                base_held <= base_next;
-            end
+        always_ff @(posedge base_clock) begin
+            base_held <= base_next;
         end
 
         assign lane_base[lane] = base_held;
 
         rls_lane u_lane (
             .clk           (clk),
-            .rst_n         (rst_n),
             .scan_en       (scan_en),
             .run           (run),
             .operand_a     (operand_a[lane]),
@@ -779,22 +783,33 @@ module rls_engine #(
     logic [15:0] sequence_number;
     logic [7:0]  rejects;
     logic [7:0]  drops;
+    logic [31:0] header;
     logic        header_write;
     logic        rejected;
 
-    assign header_write = write_valid && write_word == 3'd0;
+    assign header_write = write_select[0][0];
     assign rejected     = compare && reject;
 
     assign res_wr_valid = write_valid;
-    assign res_wr_last  = write_valid && write_word == 3'd5;
+    assign res_wr_last  = write_select[0][5];
 
-    always_comb begin
-        res_wr_data = {sequence_number, rejects, drops};
-        for (int i = 0; i < 5; i++) begin
-            if (write_word == 3'(i + 1)) begin
-                res_wr_data = theta[i];
+    assign header = {sequence_number, rejects, drops};
+
+    // Each 16-bit half of the word takes its own copy of the word select.
+    for (genvar half = 0; half < 2; half++) begin : g_word_half
+        logic [5:0]  select;
+        logic [15:0] word;
+
+        assign select = write_select[half];
+
+        always_comb begin
+            word = {16{select[0]}} & header[16 * half +: 16];
+            for (int i = 0; i < 5; i++) begin
+                word |= {16{select[i + 1]}} & theta[i][16 * half +: 16];
             end
         end
+
+        assign res_wr_data[16 * half +: 16] = word;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -837,11 +852,16 @@ module rls_engine #(
     end
 
     // SNAPSHOT
-    logic snapshot_clock;
+    logic        snapshot_clock;
+    logic [79:0] snapshot_start;
+    logic [79:0] snapshot_fit;
+
+    assign snapshot_start = {16'h0800, 16'd0, init_d, init_e, init_f};
+    assign snapshot_fit   = {theta[0][31:16], theta[1][31:16], theta[2][31:16], theta[3][31:16], theta[4][31:16]};
 
     cell_clock_gate u_snapshot_gate (
         .clk     (clk),
-        .enable  (!engine_enabled_snapshot || snapshot_load),
+        .enable  (!engine_enabled_snapshot[0] || snapshot_load),
         .scan_en (scan_en),
         .gclk    (snapshot_clock)
     );
@@ -849,10 +869,10 @@ module rls_engine #(
     always_ff @(posedge snapshot_clock or negedge rst_n) begin
         if (!rst_n) begin
             snapshot <= {16'h0800, 64'd0};
-        end else if (!engine_enabled_snapshot) begin
-            snapshot <= {16'h0800, 16'd0, init_d, init_e, init_f};
         end else begin
-            snapshot <= {theta[0][31:16], theta[1][31:16], theta[2][31:16], theta[3][31:16], theta[4][31:16]};
+            for (int field = 0; field < 5; field++) begin
+                snapshot[16 * field +: 16] <= engine_enabled_snapshot[field] ? snapshot_fit[16 * field +: 16] : snapshot_start[16 * field +: 16];
+            end
         end
     end
 

@@ -2,99 +2,241 @@
 module rls_frame_table #(
     parameter int LANES = 5
 ) (
-    input  logic                    clk,
-    input  logic                    rst_n,
-    input  logic                    take_next,   // else return to row 0
-    input  logic [4:0]              address,     // row of the next cycle
-    output logic [LANES-1:0]        issue_gain,
-    output logic [LANES-1:0]        issue_error,
-    output logic [LANES-1:0]        issue_quad,
-    output logic [LANES-1:0]        issue_square,
-    output logic [LANES-1:0]        issue_bound,
-    output logic [LANES-1:0]        issue_outer,
-    output logic [LANES-1:0]        issue_update_acc,
-    output logic [LANES-1:0]        issue_update_prod,
-    output logic [LANES-1:0]        issue_step,
-    output logic [LANES-1:0]        issue_theta,
-    output logic [LANES-1:0]        issue_flag,
-    output logic [LANES-1:0][14:0]  issue_entry_select,
-    output logic [LANES-1:0][4:0]   issue_row_select,
-    output logic [LANES-1:0][4:0]   issue_col_select,
-    output logic [LANES-1:0][14:0]  writeback_select,
-    output logic [LANES-1:0][14:0]  prepare_update_select,
-    output logic [LANES-1:0][4:0]   prepare_theta_select,
-    output logic [LANES-1:0]        finish_gain_first,
-    output logic [LANES-1:0]        finish_gain_add,
-    output logic [LANES-1:0]        finish_gain_last,
-    output logic [LANES-1:0]        finish_pass,
-    output logic [LANES-1:0]        finish_hold,
-    output logic [LANES-1:0]        finish_step,
-    output logic [LANES-1:0]        finish_update,
-    output logic [LANES-1:0]        finish_theta,
-    output logic [LANES-1:0]        finish_reduce,
-    output logic [LANES-1:0][14:0]  finish_update_select,
-    output logic [LANES-1:0][4:0]   finish_theta_select,
-    output logic [LANES-1:0][4:0]   finish_gain_select,
-    output logic                    reduce_first,
-    output logic                    load_e,
-    output logic                    load_w,
-    output logic                    recip_seed,
-    output logic                    recip_product,
-    output logic                    recip_refine,
-    output logic                    load_refined,
-    output logic                    compare,
-    output logic                    write_valid,
-    output logic                    snapshot_load,
-    output logic                    frame_last,
-    output logic [2:0]              write_word,
-    output logic [2:0]              square_lane,
-    output logic [2:0]              bound_lane
+    input  logic                        clk,
+    input  logic                        rst_n,
+    input  logic [4:0]                  address,   // row of the next cycle if the frame goes on
+    input  logic                        start,     // candidate taken in row 0
+    input  logic                        stop,      // candidate rejected in the residual test
+    output logic [LANES-1:0]            issue_gain,
+    output logic [LANES-1:0]            issue_error,
+    output logic [LANES-1:0]            issue_quad,
+    output logic [LANES-1:0]            issue_square,
+    output logic [LANES-1:0]            issue_bound,
+    output logic [LANES-1:0]            issue_outer,
+    output logic [LANES-1:0]            issue_update_acc,
+    output logic [LANES-1:0]            issue_update_prod,
+    output logic [LANES-1:0]            issue_step,
+    output logic [LANES-1:0]            issue_theta,
+    output logic [LANES-1:0]            issue_scale,
+    output logic [LANES-1:0][1:0]       issue_error_now,
+    output logic [LANES-1:0][1:0]       issue_weight_now,
+    output logic [LANES-1:0][1:0]       issue_refined_now,
+    output logic [LANES-1:0][1:0]       issue_own_result,
+    output logic [LANES-1:0][14:0]      issue_entry_select,
+    output logic [LANES-1:0][1:0][4:0]  issue_row_select,
+    output logic [LANES-1:0][1:0][4:0]  issue_col_select,
+    output logic [LANES-1:0][14:0]      writeback_select,
+    output logic [LANES-1:0][14:0]      prepare_update_select,
+    output logic [LANES-1:0][4:0]       prepare_theta_select,
+    output logic [LANES-1:0]            finish_gain_first,
+    output logic [LANES-1:0][3:0]       finish_gain_add,
+    output logic [LANES-1:0][3:0]       finish_gain_last,
+    output logic [LANES-1:0]            finish_pass,
+    output logic [LANES-1:0][3:0]       finish_hold,
+    output logic [LANES-1:0]            finish_step,
+    output logic [LANES-1:0][3:0]       finish_update,
+    output logic [LANES-1:0][3:0]       finish_theta,
+    output logic [LANES-1:0][2:0]       finish_reduce,
+    output logic [LANES-1:0][14:0]      finish_update_select,
+    output logic [LANES-1:0][4:0]       finish_theta_select,
+    output logic [LANES-1:0][4:0]       finish_gain_select,
+    output logic [2:0]                  reduce_first,
+    output logic                        load_e,
+    output logic                        load_w,
+    output logic                        recip_seed,
+    output logic [1:0]                  recip_product,
+    output logic                        recip_refine,
+    output logic                        load_refined,
+    output logic                        compare,
+    output logic                        write_valid,
+    output logic                        snapshot_load,
+    output logic                        frame_last,
+    output logic [1:0][5:0]             write_select,
+    output logic [2:0]                  square_lane,
+    output logic [2:0]                  bound_lane
 );
 
-    logic [LANES-1:0]        issue_gain_next;
-    logic [LANES-1:0]        issue_error_next;
-    logic [LANES-1:0]        issue_quad_next;
-    logic [LANES-1:0]        issue_square_next;
-    logic [LANES-1:0]        issue_bound_next;
-    logic [LANES-1:0]        issue_outer_next;
-    logic [LANES-1:0]        issue_update_acc_next;
-    logic [LANES-1:0]        issue_update_prod_next;
-    logic [LANES-1:0]        issue_step_next;
-    logic [LANES-1:0]        issue_theta_next;
-    logic [LANES-1:0]        issue_flag_next;
-    logic [LANES-1:0][14:0]  issue_entry_select_next;
-    logic [LANES-1:0][4:0]   issue_row_select_next;
-    logic [LANES-1:0][4:0]   issue_col_select_next;
-    logic [LANES-1:0][14:0]  writeback_select_next;
-    logic [LANES-1:0][14:0]  prepare_update_select_next;
-    logic [LANES-1:0][4:0]   prepare_theta_select_next;
-    logic [LANES-1:0]        finish_gain_first_next;
-    logic [LANES-1:0]        finish_gain_add_next;
-    logic [LANES-1:0]        finish_gain_last_next;
-    logic [LANES-1:0]        finish_pass_next;
-    logic [LANES-1:0]        finish_hold_next;
-    logic [LANES-1:0]        finish_step_next;
-    logic [LANES-1:0]        finish_update_next;
-    logic [LANES-1:0]        finish_theta_next;
-    logic [LANES-1:0]        finish_reduce_next;
-    logic [LANES-1:0][14:0]  finish_update_select_next;
-    logic [LANES-1:0][4:0]   finish_theta_select_next;
-    logic [LANES-1:0][4:0]   finish_gain_select_next;
-    logic                    reduce_first_next;
-    logic                    load_e_next;
-    logic                    load_w_next;
-    logic                    recip_seed_next;
-    logic                    recip_product_next;
-    logic                    recip_refine_next;
-    logic                    load_refined_next;
-    logic                    compare_next;
-    logic                    write_valid_next;
-    logic                    snapshot_load_next;
-    logic                    frame_last_next;
-    logic [2:0]              write_word_next;
+    logic [LANES-1:0]            issue_gain_next;
+    logic [LANES-1:0]            issue_error_next;
+    logic [LANES-1:0]            issue_quad_next;
+    logic [LANES-1:0]            issue_square_next;
+    logic [LANES-1:0]            issue_bound_next;
+    logic [LANES-1:0]            issue_outer_next;
+    logic [LANES-1:0]            issue_update_acc_next;
+    logic [LANES-1:0]            issue_update_prod_next;
+    logic [LANES-1:0]            issue_step_next;
+    logic [LANES-1:0]            issue_theta_next;
+    logic [LANES-1:0]            issue_scale_next;
+    logic [LANES-1:0]            issue_error_now_next;
+    logic [LANES-1:0]            issue_weight_now_next;
+    logic [LANES-1:0]            issue_refined_now_next;
+    logic [LANES-1:0]            issue_own_result_next;
+    logic [LANES-1:0][14:0]      issue_entry_select_next;
+    logic [LANES-1:0][4:0]       issue_row_select_next;
+    logic [LANES-1:0][4:0]       issue_col_select_next;
+    logic [LANES-1:0][14:0]      writeback_select_next;
+    logic [LANES-1:0][14:0]      prepare_update_select_next;
+    logic [LANES-1:0][4:0]       prepare_theta_select_next;
+    logic [LANES-1:0]            finish_gain_first_next;
+    logic [LANES-1:0]            finish_gain_add_next;
+    logic [LANES-1:0]            finish_gain_last_next;
+    logic [LANES-1:0]            finish_pass_next;
+    logic [LANES-1:0]            finish_hold_next;
+    logic [LANES-1:0]            finish_step_next;
+    logic [LANES-1:0]            finish_update_next;
+    logic [LANES-1:0]            finish_theta_next;
+    logic [LANES-1:0]            finish_reduce_next;
+    logic [LANES-1:0][14:0]      finish_update_select_next;
+    logic [LANES-1:0][4:0]       finish_theta_select_next;
+    logic [LANES-1:0][4:0]       finish_gain_select_next;
+    logic                        reduce_first_next;
+    logic                        load_e_next;
+    logic                        load_w_next;
+    logic                        recip_seed_next;
+    logic                        recip_product_next;
+    logic                        recip_refine_next;
+    logic                        load_refined_next;
+    logic                        compare_next;
+    logic                        write_valid_next;
+    logic                        snapshot_load_next;
+    logic                        frame_last_next;
+    logic [5:0]                  write_select_next;
+
+    // REGISTERS
+    // Each lane and each copy has flops of its own. They are unpacked,
+    // since synthesis folds equal bits of one vector register into one flop.
+    logic                        issue_gain_q [LANES];
+    logic                        issue_error_q [LANES];
+    logic                        issue_quad_q [LANES];
+    logic                        issue_square_q [LANES];
+    logic                        issue_bound_q [LANES];
+    logic                        issue_outer_q [LANES];
+    logic                        issue_update_acc_q [LANES];
+    logic                        issue_update_prod_q [LANES];
+    logic                        issue_step_q [LANES];
+    logic                        issue_theta_q [LANES];
+    logic                        issue_scale_q [LANES];
+    logic                        issue_error_now_q [LANES * 2];
+    logic                        issue_weight_now_q [LANES * 2];
+    logic                        issue_refined_now_q [LANES * 2];
+    logic                        issue_own_result_q [LANES * 2];
+    logic [14:0]                 issue_entry_select_q [LANES];
+    logic [4:0]                  issue_row_select_q [LANES * 2];
+    logic [4:0]                  issue_col_select_q [LANES * 2];
+    logic [14:0]                 writeback_select_q [LANES];
+    logic [14:0]                 prepare_update_select_q [LANES];
+    logic [4:0]                  prepare_theta_select_q [LANES];
+    logic                        finish_gain_first_q [LANES];
+    logic                        finish_gain_add_q [LANES * 4];
+    logic                        finish_gain_last_q [LANES * 4];
+    logic                        finish_pass_q [LANES];
+    logic                        finish_hold_q [LANES * 4];
+    logic                        finish_step_q [LANES];
+    logic                        finish_update_q [LANES * 4];
+    logic                        finish_theta_q [LANES * 4];
+    logic                        finish_reduce_q [LANES * 3];
+    logic [14:0]                 finish_update_select_q [LANES];
+    logic [4:0]                  finish_theta_select_q [LANES];
+    logic [4:0]                  finish_gain_select_q [LANES];
+    logic                        reduce_first_q [3];
+    logic                        load_e_q;
+    logic                        load_w_q;
+    logic                        recip_seed_q;
+    logic                        recip_product_q [2];
+    logic                        recip_refine_q;
+    logic                        load_refined_q;
+    logic                        compare_q;
+    logic                        write_valid_q;
+    logic                        snapshot_load_q;
+    logic                        frame_last_q;
+    logic [5:0]                  write_select_q [2];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        assign issue_gain[lane] = issue_gain_q[lane];
+        assign issue_error[lane] = issue_error_q[lane];
+        assign issue_quad[lane] = issue_quad_q[lane];
+        assign issue_square[lane] = issue_square_q[lane];
+        assign issue_bound[lane] = issue_bound_q[lane];
+        assign issue_outer[lane] = issue_outer_q[lane];
+        assign issue_update_acc[lane] = issue_update_acc_q[lane];
+        assign issue_update_prod[lane] = issue_update_prod_q[lane];
+        assign issue_step[lane] = issue_step_q[lane];
+        assign issue_theta[lane] = issue_theta_q[lane];
+        assign issue_scale[lane] = issue_scale_q[lane];
+        for (genvar copy = 0; copy < 2; copy++) begin : g_issue_error_now
+            assign issue_error_now[lane][copy] = issue_error_now_q[2 * lane + copy];
+        end
+        for (genvar copy = 0; copy < 2; copy++) begin : g_issue_weight_now
+            assign issue_weight_now[lane][copy] = issue_weight_now_q[2 * lane + copy];
+        end
+        for (genvar copy = 0; copy < 2; copy++) begin : g_issue_refined_now
+            assign issue_refined_now[lane][copy] = issue_refined_now_q[2 * lane + copy];
+        end
+        for (genvar copy = 0; copy < 2; copy++) begin : g_issue_own_result
+            assign issue_own_result[lane][copy] = issue_own_result_q[2 * lane + copy];
+        end
+        assign issue_entry_select[lane] = issue_entry_select_q[lane];
+        for (genvar copy = 0; copy < 2; copy++) begin : g_issue_row_select
+            assign issue_row_select[lane][copy] = issue_row_select_q[2 * lane + copy];
+        end
+        for (genvar copy = 0; copy < 2; copy++) begin : g_issue_col_select
+            assign issue_col_select[lane][copy] = issue_col_select_q[2 * lane + copy];
+        end
+        assign writeback_select[lane] = writeback_select_q[lane];
+        assign prepare_update_select[lane] = prepare_update_select_q[lane];
+        assign prepare_theta_select[lane] = prepare_theta_select_q[lane];
+        assign finish_gain_first[lane] = finish_gain_first_q[lane];
+        for (genvar copy = 0; copy < 4; copy++) begin : g_finish_gain_add
+            assign finish_gain_add[lane][copy] = finish_gain_add_q[4 * lane + copy];
+        end
+        for (genvar copy = 0; copy < 4; copy++) begin : g_finish_gain_last
+            assign finish_gain_last[lane][copy] = finish_gain_last_q[4 * lane + copy];
+        end
+        assign finish_pass[lane] = finish_pass_q[lane];
+        for (genvar copy = 0; copy < 4; copy++) begin : g_finish_hold
+            assign finish_hold[lane][copy] = finish_hold_q[4 * lane + copy];
+        end
+        assign finish_step[lane] = finish_step_q[lane];
+        for (genvar copy = 0; copy < 4; copy++) begin : g_finish_update
+            assign finish_update[lane][copy] = finish_update_q[4 * lane + copy];
+        end
+        for (genvar copy = 0; copy < 4; copy++) begin : g_finish_theta
+            assign finish_theta[lane][copy] = finish_theta_q[4 * lane + copy];
+        end
+        for (genvar copy = 0; copy < 3; copy++) begin : g_finish_reduce
+            assign finish_reduce[lane][copy] = finish_reduce_q[3 * lane + copy];
+        end
+        assign finish_update_select[lane] = finish_update_select_q[lane];
+        assign finish_theta_select[lane] = finish_theta_select_q[lane];
+        assign finish_gain_select[lane] = finish_gain_select_q[lane];
+    end
+
+    for (genvar copy = 0; copy < 3; copy++) begin : g_reduce_first
+        assign reduce_first[copy] = reduce_first_q[copy];
+    end
+    assign load_e = load_e_q;
+    assign load_w = load_w_q;
+    assign recip_seed = recip_seed_q;
+    for (genvar copy = 0; copy < 2; copy++) begin : g_recip_product
+        assign recip_product[copy] = recip_product_q[copy];
+    end
+    assign recip_refine = recip_refine_q;
+    assign load_refined = load_refined_q;
+    assign compare = compare_q;
+    assign write_valid = write_valid_q;
+    assign snapshot_load = snapshot_load_q;
+    assign frame_last = frame_last_q;
+    for (genvar copy = 0; copy < 2; copy++) begin : g_write_select
+        assign write_select[copy] = write_select_q[copy];
+    end
 
     // FRAME_ACCEPT = 30, FRAME_REJECT = 17
     if (LANES == 3) begin : g_lanes3
+        localparam logic [LANES-1:0]            ISSUE_GAIN_ROW0 = 3'b111;
+        localparam logic [LANES-1:0]            ISSUE_SCALE_ROW0 = 3'b111;
+        localparam logic [LANES*15-1:0]         ISSUE_ENTRY_SELECT_ROW0 = {15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+        localparam logic [LANES*5-1:0]          ISSUE_COL_SELECT_ROW0 = {5'b10000, 5'b10000, 5'b10000};
+
         assign square_lane = 3'd0;
         assign bound_lane  = 3'd0;
 
@@ -109,7 +251,11 @@ module rls_frame_table #(
             issue_update_prod_next = '0;
             issue_step_next = '0;
             issue_theta_next = '0;
-            issue_flag_next = '0;
+            issue_scale_next = '0;
+            issue_error_now_next = '0;
+            issue_weight_now_next = '0;
+            issue_refined_now_next = '0;
+            issue_own_result_next = '0;
             issue_entry_select_next = '0;
             issue_row_select_next = '0;
             issue_col_select_next = '0;
@@ -139,24 +285,18 @@ module rls_frame_table #(
             write_valid_next = '0;
             snapshot_load_next = '0;
             frame_last_next = '0;
-            write_word_next = '0;
+            write_select_next = '0;
             case (address)
-                5'd0: begin
-                    issue_gain_next = 3'b111;
-                    issue_flag_next = 3'b111;
-                    issue_entry_select_next = {15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
-                    issue_col_select_next = {5'b10000, 5'b10000, 5'b10000};
-                end
                 5'd1: begin
-                    issue_gain_next = 3'b111;
-                    issue_flag_next = 3'b111;
-                    issue_entry_select_next = {15'b000001000000000, 15'b000000001000000, 15'b000000000000100};
-                    issue_col_select_next = {5'b00100, 5'b00100, 5'b00100};
-                    writeback_select_next = {15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+                    issue_gain_next = ISSUE_GAIN_ROW0;
+                    issue_scale_next = ISSUE_SCALE_ROW0;
+                    issue_entry_select_next = start ? {15'b000001000000000, 15'b000000001000000, 15'b000000000000100} : ISSUE_ENTRY_SELECT_ROW0;
+                    issue_col_select_next = start ? {5'b00100, 5'b00100, 5'b00100} : ISSUE_COL_SELECT_ROW0;
+                    writeback_select_next = start ? {15'b000100000000000, 15'b000000100000000, 15'b000000000010000} : '0;
                 end
                 5'd2: begin
                     issue_gain_next = 3'b111;
-                    issue_flag_next = 3'b111;
+                    issue_scale_next = 3'b111;
                     issue_entry_select_next = {15'b000010000000000, 15'b000000010000000, 15'b000000000001000};
                     issue_col_select_next = {5'b01000, 5'b01000, 5'b01000};
                     writeback_select_next = {15'b000001000000000, 15'b000000001000000, 15'b000000000000100};
@@ -164,7 +304,7 @@ module rls_frame_table #(
                 end
                 5'd3: begin
                     issue_gain_next = 3'b111;
-                    issue_flag_next = 3'b011;
+                    issue_scale_next = 3'b011;
                     issue_entry_select_next = {15'b000000000000100, 15'b000000000000010, 15'b000000000000001};
                     issue_col_select_next = {5'b00001, 5'b00001, 5'b00001};
                     writeback_select_next = {15'b000010000000000, 15'b000000010000000, 15'b000000000001000};
@@ -172,7 +312,7 @@ module rls_frame_table #(
                 end
                 5'd4: begin
                     issue_gain_next = 3'b111;
-                    issue_flag_next = 3'b011;
+                    issue_scale_next = 3'b011;
                     issue_entry_select_next = {15'b000000001000000, 15'b000000000100000, 15'b000000000000010};
                     issue_col_select_next = {5'b00010, 5'b00010, 5'b00010};
                     writeback_select_next = {15'b000000000000000, 15'b000000000000010, 15'b000000000000001};
@@ -181,7 +321,7 @@ module rls_frame_table #(
                 5'd5: begin
                     issue_gain_next = 3'b011;
                     issue_error_next = 3'b100;
-                    issue_flag_next = 3'b011;
+                    issue_scale_next = 3'b011;
                     issue_entry_select_next = {15'b000000000000000, 15'b100000000000000, 15'b010000000000000};
                     issue_row_select_next = {5'b10000, 5'b00000, 5'b00000};
                     issue_col_select_next = {5'b10000, 5'b10000, 5'b10000};
@@ -201,7 +341,7 @@ module rls_frame_table #(
                 5'd7: begin
                     issue_gain_next = 3'b011;
                     issue_error_next = 3'b100;
-                    issue_flag_next = 3'b001;
+                    issue_scale_next = 3'b001;
                     issue_entry_select_next = {15'b000000000000000, 15'b010000000000000, 15'b001000000000000};
                     issue_row_select_next = {5'b01000, 5'b00000, 5'b00000};
                     issue_col_select_next = {5'b01000, 5'b01000, 5'b01000};
@@ -237,7 +377,7 @@ module rls_frame_table #(
                 end
                 5'd11: begin
                     issue_quad_next = 3'b011;
-                    issue_flag_next = 3'b011;
+                    issue_own_result_next = 3'b011;
                     issue_row_select_next = {5'b00000, 5'b10000, 5'b01000};
                     issue_col_select_next = {5'b00000, 5'b10000, 5'b01000};
                     finish_gain_last_next = 3'b011;
@@ -246,7 +386,7 @@ module rls_frame_table #(
                 end
                 5'd12: begin
                     issue_square_next = 3'b001;
-                    issue_flag_next = 3'b001;
+                    issue_error_now_next = 3'b001;
                     finish_reduce_next = 3'b111;
                     reduce_first_next = 1'b1;
                     load_e_next = 1'b1;
@@ -257,7 +397,7 @@ module rls_frame_table #(
                 5'd14: begin
                     issue_bound_next = 3'b001;
                     issue_outer_next = 3'b110;
-                    issue_flag_next = 3'b001;
+                    issue_weight_now_next = 3'b001;
                     issue_row_select_next = {5'b00001, 5'b00001, 5'b00000};
                     issue_col_select_next = {5'b00010, 5'b00001, 5'b00000};
                     finish_pass_next = 3'b001;
@@ -278,21 +418,26 @@ module rls_frame_table #(
                     compare_next = 1'b1;
                 end
                 5'd17: begin
-                    issue_outer_next = 3'b111;
-                    issue_row_select_next = {5'b00010, 5'b00010, 5'b00010};
-                    issue_col_select_next = {5'b01000, 5'b00010, 5'b00100};
-                    finish_hold_next = 3'b001;
-                    recip_refine_next = 1'b1;
+                    issue_gain_next = stop ? ISSUE_GAIN_ROW0 : '0;
+                    issue_outer_next = stop ? '0 : 3'b111;
+                    issue_scale_next = stop ? ISSUE_SCALE_ROW0 : '0;
+                    issue_entry_select_next = stop ? ISSUE_ENTRY_SELECT_ROW0 : '0;
+                    issue_row_select_next = stop ? '0 : {5'b00010, 5'b00010, 5'b00010};
+                    issue_col_select_next = stop ? ISSUE_COL_SELECT_ROW0 : {5'b01000, 5'b00010, 5'b00100};
+                    finish_hold_next = stop ? '0 : 3'b001;
+                    recip_refine_next = stop ? '0 : 1'b1;
                 end
                 5'd18: begin
                     issue_update_prod_next = 3'b011;
                     issue_step_next = 3'b100;
-                    issue_flag_next = 3'b111;
+                    issue_refined_now_next = 3'b111;
+                    issue_own_result_next = 3'b011;
                     load_refined_next = 1'b1;
                 end
                 5'd19: begin
                     issue_update_acc_next = 3'b011;
                     issue_update_prod_next = 3'b100;
+                    issue_own_result_next = 3'b100;
                     prepare_update_select_next = {15'b000000000000000, 15'b000000000010000, 15'b000000000001000};
                     finish_hold_next = 3'b011;
                 end
@@ -324,12 +469,14 @@ module rls_frame_table #(
                 5'd23: begin
                     issue_outer_next = 3'b011;
                     issue_update_prod_next = 3'b100;
+                    issue_own_result_next = 3'b100;
                     issue_row_select_next = {5'b00000, 5'b01000, 5'b00100};
                     issue_col_select_next = {5'b00000, 5'b01000, 5'b10000};
                     prepare_theta_select_next = {5'b00000, 5'b00100, 5'b00000};
                     finish_theta_next = 3'b011;
                     finish_theta_select_next = {5'b00000, 5'b00010, 5'b00001};
                     write_valid_next = 1'b1;
+                    write_select_next = 6'b000001;
                 end
                 5'd24: begin
                     issue_outer_next = 3'b001;
@@ -341,12 +488,13 @@ module rls_frame_table #(
                     finish_theta_next = 3'b010;
                     finish_theta_select_next = {5'b00000, 5'b00100, 5'b00000};
                     write_valid_next = 1'b1;
-                    write_word_next = 3'd1;
+                    write_select_next = 6'b000010;
                 end
                 5'd25: begin
                     issue_outer_next = 3'b100;
                     issue_update_acc_next = 3'b001;
                     issue_update_prod_next = 3'b010;
+                    issue_own_result_next = 3'b010;
                     issue_row_select_next = {5'b10000, 5'b00000, 5'b00000};
                     issue_col_select_next = {5'b10000, 5'b00000, 5'b00000};
                     prepare_theta_select_next = {5'b10000, 5'b01000, 5'b00000};
@@ -354,33 +502,35 @@ module rls_frame_table #(
                     finish_update_next = 3'b100;
                     finish_update_select_next = {15'b000000100000000, 15'b000000000000000, 15'b000000000000000};
                     write_valid_next = 1'b1;
-                    write_word_next = 3'd2;
+                    write_select_next = 6'b000100;
                 end
                 5'd26: begin
                     issue_update_acc_next = 3'b100;
                     issue_update_prod_next = 3'b001;
+                    issue_own_result_next = 3'b001;
                     prepare_update_select_next = {15'b000000000000000, 15'b001000000000000, 15'b000001000000000};
                     finish_theta_next = 3'b110;
                     finish_theta_select_next = {5'b10000, 5'b01000, 5'b00000};
                     write_valid_next = 1'b1;
-                    write_word_next = 3'd3;
+                    write_select_next = 6'b001000;
                 end
                 5'd27: begin
                     issue_update_acc_next = 3'b001;
                     issue_update_prod_next = 3'b100;
+                    issue_own_result_next = 3'b100;
                     prepare_update_select_next = {15'b000010000000000, 15'b000000000000000, 15'b010000000000000};
                     finish_update_next = 3'b011;
                     finish_update_select_next = {15'b000000000000000, 15'b001000000000000, 15'b000001000000000};
                     write_valid_next = 1'b1;
                     snapshot_load_next = 1'b1;
-                    write_word_next = 3'd4;
+                    write_select_next = 6'b010000;
                 end
                 5'd28: begin
                     prepare_update_select_next = {15'b100000000000000, 15'b000000000000000, 15'b000100000000000};
                     finish_update_next = 3'b101;
                     finish_update_select_next = {15'b000010000000000, 15'b000000000000000, 15'b010000000000000};
                     write_valid_next = 1'b1;
-                    write_word_next = 3'd5;
+                    write_select_next = 6'b100000;
                 end
                 5'd29: begin
                     finish_update_next = 3'b101;
@@ -388,6 +538,10 @@ module rls_frame_table #(
                     frame_last_next = 1'b1;
                 end
                 default: begin
+                    issue_gain_next = ISSUE_GAIN_ROW0;
+                    issue_scale_next = ISSUE_SCALE_ROW0;
+                    issue_entry_select_next = ISSUE_ENTRY_SELECT_ROW0;
+                    issue_col_select_next = ISSUE_COL_SELECT_ROW0;
                 end
             endcase
         end
@@ -395,137 +549,172 @@ module rls_frame_table #(
         (* keep *)
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                issue_gain <= 3'b111;
-                issue_error <= '0;
-                issue_quad <= '0;
-                issue_square <= '0;
-                issue_bound <= '0;
-                issue_outer <= '0;
-                issue_update_acc <= '0;
-                issue_update_prod <= '0;
-                issue_step <= '0;
-                issue_theta <= '0;
-                issue_flag <= 3'b111;
-                issue_entry_select <= {15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
-                issue_row_select <= '0;
-                issue_col_select <= {5'b10000, 5'b10000, 5'b10000};
-                writeback_select <= '0;
-                prepare_update_select <= '0;
-                prepare_theta_select <= '0;
-                finish_gain_first <= '0;
-                finish_gain_add <= '0;
-                finish_gain_last <= '0;
-                finish_pass <= '0;
-                finish_hold <= '0;
-                finish_step <= '0;
-                finish_update <= '0;
-                finish_theta <= '0;
-                finish_reduce <= '0;
-                finish_update_select <= '0;
-                finish_theta_select <= '0;
-                finish_gain_select <= '0;
-                reduce_first <= '0;
-                load_e <= '0;
-                load_w <= '0;
-                recip_seed <= '0;
-                recip_product <= '0;
-                recip_refine <= '0;
-                load_refined <= '0;
-                compare <= '0;
-                write_valid <= '0;
-                snapshot_load <= '0;
-                frame_last <= '0;
-                write_word <= '0;
-            end else if (take_next) begin
-                issue_gain <= issue_gain_next;
-                issue_error <= issue_error_next;
-                issue_quad <= issue_quad_next;
-                issue_square <= issue_square_next;
-                issue_bound <= issue_bound_next;
-                issue_outer <= issue_outer_next;
-                issue_update_acc <= issue_update_acc_next;
-                issue_update_prod <= issue_update_prod_next;
-                issue_step <= issue_step_next;
-                issue_theta <= issue_theta_next;
-                issue_flag <= issue_flag_next;
-                issue_entry_select <= issue_entry_select_next;
-                issue_row_select <= issue_row_select_next;
-                issue_col_select <= issue_col_select_next;
-                writeback_select <= writeback_select_next;
-                prepare_update_select <= prepare_update_select_next;
-                prepare_theta_select <= prepare_theta_select_next;
-                finish_gain_first <= finish_gain_first_next;
-                finish_gain_add <= finish_gain_add_next;
-                finish_gain_last <= finish_gain_last_next;
-                finish_pass <= finish_pass_next;
-                finish_hold <= finish_hold_next;
-                finish_step <= finish_step_next;
-                finish_update <= finish_update_next;
-                finish_theta <= finish_theta_next;
-                finish_reduce <= finish_reduce_next;
-                finish_update_select <= finish_update_select_next;
-                finish_theta_select <= finish_theta_select_next;
-                finish_gain_select <= finish_gain_select_next;
-                reduce_first <= reduce_first_next;
-                load_e <= load_e_next;
-                load_w <= load_w_next;
-                recip_seed <= recip_seed_next;
-                recip_product <= recip_product_next;
-                recip_refine <= recip_refine_next;
-                load_refined <= load_refined_next;
-                compare <= compare_next;
-                write_valid <= write_valid_next;
-                snapshot_load <= snapshot_load_next;
-                frame_last <= frame_last_next;
-                write_word <= write_word_next;
+                for (int lane = 0; lane < LANES; lane++) begin
+                    issue_gain_q[lane] <= ISSUE_GAIN_ROW0[lane];
+                    issue_error_q[lane] <= '0;
+                    issue_quad_q[lane] <= '0;
+                    issue_square_q[lane] <= '0;
+                    issue_bound_q[lane] <= '0;
+                    issue_outer_q[lane] <= '0;
+                    issue_update_acc_q[lane] <= '0;
+                    issue_update_prod_q[lane] <= '0;
+                    issue_step_q[lane] <= '0;
+                    issue_theta_q[lane] <= '0;
+                    issue_scale_q[lane] <= ISSUE_SCALE_ROW0[lane];
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_error_now_q[2 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_weight_now_q[2 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_refined_now_q[2 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_own_result_q[2 * lane + copy] <= '0;
+                    end
+                    issue_entry_select_q[lane] <= ISSUE_ENTRY_SELECT_ROW0[15 * lane +: 15];
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_row_select_q[2 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_col_select_q[2 * lane + copy] <= ISSUE_COL_SELECT_ROW0[5 * lane +: 5];
+                    end
+                    writeback_select_q[lane] <= '0;
+                    prepare_update_select_q[lane] <= '0;
+                    prepare_theta_select_q[lane] <= '0;
+                    finish_gain_first_q[lane] <= '0;
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_gain_add_q[4 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_gain_last_q[4 * lane + copy] <= '0;
+                    end
+                    finish_pass_q[lane] <= '0;
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_hold_q[4 * lane + copy] <= '0;
+                    end
+                    finish_step_q[lane] <= '0;
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_update_q[4 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_theta_q[4 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 3; copy++) begin
+                        finish_reduce_q[3 * lane + copy] <= '0;
+                    end
+                    finish_update_select_q[lane] <= '0;
+                    finish_theta_select_q[lane] <= '0;
+                    finish_gain_select_q[lane] <= '0;
+                end
+                for (int copy = 0; copy < 3; copy++) begin
+                    reduce_first_q[copy] <= '0;
+                end
+                load_e_q <= '0;
+                load_w_q <= '0;
+                recip_seed_q <= '0;
+                for (int copy = 0; copy < 2; copy++) begin
+                    recip_product_q[copy] <= '0;
+                end
+                recip_refine_q <= '0;
+                load_refined_q <= '0;
+                compare_q <= '0;
+                write_valid_q <= '0;
+                snapshot_load_q <= '0;
+                frame_last_q <= '0;
+                for (int copy = 0; copy < 2; copy++) begin
+                    write_select_q[copy] <= '0;
+                end
             end else begin
-                issue_gain <= 3'b111;
-                issue_error <= '0;
-                issue_quad <= '0;
-                issue_square <= '0;
-                issue_bound <= '0;
-                issue_outer <= '0;
-                issue_update_acc <= '0;
-                issue_update_prod <= '0;
-                issue_step <= '0;
-                issue_theta <= '0;
-                issue_flag <= 3'b111;
-                issue_entry_select <= {15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
-                issue_row_select <= '0;
-                issue_col_select <= {5'b10000, 5'b10000, 5'b10000};
-                writeback_select <= '0;
-                prepare_update_select <= '0;
-                prepare_theta_select <= '0;
-                finish_gain_first <= '0;
-                finish_gain_add <= '0;
-                finish_gain_last <= '0;
-                finish_pass <= '0;
-                finish_hold <= '0;
-                finish_step <= '0;
-                finish_update <= '0;
-                finish_theta <= '0;
-                finish_reduce <= '0;
-                finish_update_select <= '0;
-                finish_theta_select <= '0;
-                finish_gain_select <= '0;
-                reduce_first <= '0;
-                load_e <= '0;
-                load_w <= '0;
-                recip_seed <= '0;
-                recip_product <= '0;
-                recip_refine <= '0;
-                load_refined <= '0;
-                compare <= '0;
-                write_valid <= '0;
-                snapshot_load <= '0;
-                frame_last <= '0;
-                write_word <= '0;
+                for (int lane = 0; lane < LANES; lane++) begin
+                    issue_gain_q[lane] <= issue_gain_next[lane];
+                    issue_error_q[lane] <= issue_error_next[lane];
+                    issue_quad_q[lane] <= issue_quad_next[lane];
+                    issue_square_q[lane] <= issue_square_next[lane];
+                    issue_bound_q[lane] <= issue_bound_next[lane];
+                    issue_outer_q[lane] <= issue_outer_next[lane];
+                    issue_update_acc_q[lane] <= issue_update_acc_next[lane];
+                    issue_update_prod_q[lane] <= issue_update_prod_next[lane];
+                    issue_step_q[lane] <= issue_step_next[lane];
+                    issue_theta_q[lane] <= issue_theta_next[lane];
+                    issue_scale_q[lane] <= issue_scale_next[lane];
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_error_now_q[2 * lane + copy] <= issue_error_now_next[lane];
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_weight_now_q[2 * lane + copy] <= issue_weight_now_next[lane];
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_refined_now_q[2 * lane + copy] <= issue_refined_now_next[lane];
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_own_result_q[2 * lane + copy] <= issue_own_result_next[lane];
+                    end
+                    issue_entry_select_q[lane] <= issue_entry_select_next[lane];
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_row_select_q[2 * lane + copy] <= issue_row_select_next[lane];
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_col_select_q[2 * lane + copy] <= issue_col_select_next[lane];
+                    end
+                    writeback_select_q[lane] <= writeback_select_next[lane];
+                    prepare_update_select_q[lane] <= prepare_update_select_next[lane];
+                    prepare_theta_select_q[lane] <= prepare_theta_select_next[lane];
+                    finish_gain_first_q[lane] <= finish_gain_first_next[lane];
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_gain_add_q[4 * lane + copy] <= finish_gain_add_next[lane];
+                    end
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_gain_last_q[4 * lane + copy] <= finish_gain_last_next[lane];
+                    end
+                    finish_pass_q[lane] <= finish_pass_next[lane];
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_hold_q[4 * lane + copy] <= finish_hold_next[lane];
+                    end
+                    finish_step_q[lane] <= finish_step_next[lane];
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_update_q[4 * lane + copy] <= finish_update_next[lane];
+                    end
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_theta_q[4 * lane + copy] <= finish_theta_next[lane];
+                    end
+                    for (int copy = 0; copy < 3; copy++) begin
+                        finish_reduce_q[3 * lane + copy] <= finish_reduce_next[lane];
+                    end
+                    finish_update_select_q[lane] <= finish_update_select_next[lane];
+                    finish_theta_select_q[lane] <= finish_theta_select_next[lane];
+                    finish_gain_select_q[lane] <= finish_gain_select_next[lane];
+                end
+                for (int copy = 0; copy < 3; copy++) begin
+                    reduce_first_q[copy] <= reduce_first_next;
+                end
+                load_e_q <= load_e_next;
+                load_w_q <= load_w_next;
+                recip_seed_q <= recip_seed_next;
+                for (int copy = 0; copy < 2; copy++) begin
+                    recip_product_q[copy] <= recip_product_next;
+                end
+                recip_refine_q <= recip_refine_next;
+                load_refined_q <= load_refined_next;
+                compare_q <= compare_next;
+                write_valid_q <= write_valid_next;
+                snapshot_load_q <= snapshot_load_next;
+                frame_last_q <= frame_last_next;
+                for (int copy = 0; copy < 2; copy++) begin
+                    write_select_q[copy] <= write_select_next;
+                end
             end
         end
     end
 
     // FRAME_ACCEPT = 29, FRAME_REJECT = 17
     if (LANES == 4) begin : g_lanes4
+        localparam logic [LANES-1:0]            ISSUE_GAIN_ROW0 = 4'b1111;
+        localparam logic [LANES-1:0]            ISSUE_SCALE_ROW0 = 4'b1111;
+        localparam logic [LANES*15-1:0]         ISSUE_ENTRY_SELECT_ROW0 = {15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+        localparam logic [LANES*5-1:0]          ISSUE_COL_SELECT_ROW0 = {5'b10000, 5'b10000, 5'b10000, 5'b10000};
+
         assign square_lane = 3'd1;
         assign bound_lane  = 3'd0;
 
@@ -540,7 +729,11 @@ module rls_frame_table #(
             issue_update_prod_next = '0;
             issue_step_next = '0;
             issue_theta_next = '0;
-            issue_flag_next = '0;
+            issue_scale_next = '0;
+            issue_error_now_next = '0;
+            issue_weight_now_next = '0;
+            issue_refined_now_next = '0;
+            issue_own_result_next = '0;
             issue_entry_select_next = '0;
             issue_row_select_next = '0;
             issue_col_select_next = '0;
@@ -570,24 +763,18 @@ module rls_frame_table #(
             write_valid_next = '0;
             snapshot_load_next = '0;
             frame_last_next = '0;
-            write_word_next = '0;
+            write_select_next = '0;
             case (address)
-                5'd0: begin
-                    issue_gain_next = 4'b1111;
-                    issue_flag_next = 4'b1111;
-                    issue_entry_select_next = {15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
-                    issue_col_select_next = {5'b10000, 5'b10000, 5'b10000, 5'b10000};
-                end
                 5'd1: begin
-                    issue_gain_next = 4'b1111;
-                    issue_flag_next = 4'b1111;
-                    issue_entry_select_next = {15'b000010000000000, 15'b000001000000000, 15'b000000001000000, 15'b000000000000100};
-                    issue_col_select_next = {5'b00100, 5'b00100, 5'b00100, 5'b00100};
-                    writeback_select_next = {15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+                    issue_gain_next = ISSUE_GAIN_ROW0;
+                    issue_scale_next = ISSUE_SCALE_ROW0;
+                    issue_entry_select_next = start ? {15'b000010000000000, 15'b000001000000000, 15'b000000001000000, 15'b000000000000100} : ISSUE_ENTRY_SELECT_ROW0;
+                    issue_col_select_next = start ? {5'b00100, 5'b00100, 5'b00100, 5'b00100} : ISSUE_COL_SELECT_ROW0;
+                    writeback_select_next = start ? {15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000} : '0;
                 end
                 5'd2: begin
                     issue_gain_next = 4'b1111;
-                    issue_flag_next = 4'b1111;
+                    issue_scale_next = 4'b1111;
                     issue_entry_select_next = {15'b001000000000000, 15'b000010000000000, 15'b000000010000000, 15'b000000000001000};
                     issue_col_select_next = {5'b01000, 5'b01000, 5'b01000, 5'b01000};
                     writeback_select_next = {15'b000010000000000, 15'b000001000000000, 15'b000000001000000, 15'b000000000000100};
@@ -595,7 +782,7 @@ module rls_frame_table #(
                 end
                 5'd3: begin
                     issue_gain_next = 4'b1111;
-                    issue_flag_next = 4'b1011;
+                    issue_scale_next = 4'b1011;
                     issue_entry_select_next = {15'b000000000001000, 15'b000000000000100, 15'b000000000000010, 15'b000000000000001};
                     issue_col_select_next = {5'b00001, 5'b00001, 5'b00001, 5'b00001};
                     writeback_select_next = {15'b001000000000000, 15'b000000000000000, 15'b000000010000000, 15'b000000000001000};
@@ -603,7 +790,7 @@ module rls_frame_table #(
                 end
                 5'd4: begin
                     issue_gain_next = 4'b1111;
-                    issue_flag_next = 4'b0011;
+                    issue_scale_next = 4'b0011;
                     issue_entry_select_next = {15'b000000010000000, 15'b000000001000000, 15'b000000000100000, 15'b000000000000010};
                     issue_col_select_next = {5'b00010, 5'b00010, 5'b00010, 5'b00010};
                     writeback_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000000000000010, 15'b000000000000001};
@@ -612,7 +799,7 @@ module rls_frame_table #(
                 5'd5: begin
                     issue_gain_next = 4'b0001;
                     issue_error_next = 4'b1110;
-                    issue_flag_next = 4'b0001;
+                    issue_scale_next = 4'b0001;
                     issue_entry_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000000000000000, 15'b100000000000000};
                     issue_row_select_next = {5'b01000, 5'b00100, 5'b10000, 5'b00000};
                     issue_col_select_next = {5'b01000, 5'b00100, 5'b10000, 5'b10000};
@@ -651,7 +838,7 @@ module rls_frame_table #(
                 5'd9: begin
                     issue_gain_next = 4'b0001;
                     issue_square_next = 4'b0010;
-                    issue_flag_next = 4'b0010;
+                    issue_error_now_next = 4'b0010;
                     issue_entry_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000000000000000, 15'b000000100000000};
                     issue_col_select_next = {5'b00000, 5'b00000, 5'b00000, 5'b00010};
                     finish_gain_add_next = 4'b0001;
@@ -665,7 +852,7 @@ module rls_frame_table #(
                 end
                 5'd11: begin
                     issue_quad_next = 4'b0001;
-                    issue_flag_next = 4'b0001;
+                    issue_own_result_next = 4'b0001;
                     issue_row_select_next = {5'b00000, 5'b00000, 5'b00000, 5'b10000};
                     issue_col_select_next = {5'b00000, 5'b00000, 5'b00000, 5'b10000};
                     finish_gain_last_next = 4'b0001;
@@ -678,7 +865,7 @@ module rls_frame_table #(
                 5'd14: begin
                     issue_bound_next = 4'b0001;
                     issue_outer_next = 4'b1110;
-                    issue_flag_next = 4'b0001;
+                    issue_weight_now_next = 4'b0001;
                     issue_row_select_next = {5'b00001, 5'b00001, 5'b00001, 5'b00000};
                     issue_col_select_next = {5'b00010, 5'b00100, 5'b00001, 5'b00000};
                     load_w_next = 1'b1;
@@ -695,21 +882,26 @@ module rls_frame_table #(
                     compare_next = 1'b1;
                 end
                 5'd17: begin
-                    issue_outer_next = 4'b1111;
-                    issue_row_select_next = {5'b00010, 5'b00100, 5'b00100, 5'b00010};
-                    issue_col_select_next = {5'b10000, 5'b01000, 5'b00100, 5'b01000};
-                    recip_refine_next = 1'b1;
+                    issue_gain_next = stop ? ISSUE_GAIN_ROW0 : '0;
+                    issue_outer_next = stop ? '0 : 4'b1111;
+                    issue_scale_next = stop ? ISSUE_SCALE_ROW0 : '0;
+                    issue_entry_select_next = stop ? ISSUE_ENTRY_SELECT_ROW0 : '0;
+                    issue_row_select_next = stop ? '0 : {5'b00010, 5'b00100, 5'b00100, 5'b00010};
+                    issue_col_select_next = stop ? ISSUE_COL_SELECT_ROW0 : {5'b10000, 5'b01000, 5'b00100, 5'b01000};
+                    recip_refine_next = stop ? '0 : 1'b1;
                 end
                 5'd18: begin
                     issue_update_prod_next = 4'b1110;
                     issue_step_next = 4'b0001;
-                    issue_flag_next = 4'b1111;
+                    issue_refined_now_next = 4'b1111;
+                    issue_own_result_next = 4'b1110;
                     finish_hold_next = 4'b0001;
                     load_refined_next = 1'b1;
                 end
                 5'd19: begin
                     issue_update_acc_next = 4'b0110;
                     issue_update_prod_next = 4'b1001;
+                    issue_own_result_next = 4'b1001;
                     prepare_update_select_next = {15'b000000000001000, 15'b000000000100000, 15'b000000001000000, 15'b000000000000000};
                     finish_hold_next = 4'b0110;
                 end
@@ -732,6 +924,7 @@ module rls_frame_table #(
                 5'd22: begin
                     issue_update_prod_next = 4'b1100;
                     issue_theta_next = 4'b0010;
+                    issue_own_result_next = 4'b1100;
                     issue_row_select_next = {5'b00000, 5'b00000, 5'b00010, 5'b00000};
                     prepare_update_select_next = {15'b000000000000010, 15'b000000000000000, 15'b000001000000000, 15'b000000000010000};
                     prepare_theta_select_next = {5'b00000, 5'b00001, 5'b00000, 5'b00000};
@@ -748,6 +941,7 @@ module rls_frame_table #(
                     finish_update_select_next = {15'b000000000000010, 15'b000000000000000, 15'b000001000000000, 15'b000000000010000};
                     finish_theta_select_next = {5'b00000, 5'b00001, 5'b00000, 5'b00000};
                     write_valid_next = 1'b1;
+                    write_select_next = 6'b000001;
                 end
                 5'd24: begin
                     issue_theta_next = 4'b1001;
@@ -759,7 +953,7 @@ module rls_frame_table #(
                     finish_update_select_next = {15'b000100000000000, 15'b100000000000000, 15'b000000000000000, 15'b000000000000000};
                     finish_theta_select_next = {5'b00000, 5'b00000, 5'b00010, 5'b00000};
                     write_valid_next = 1'b1;
-                    write_word_next = 3'd1;
+                    write_select_next = 6'b000010;
                 end
                 5'd25: begin
                     prepare_theta_select_next = {5'b01000, 5'b00000, 5'b00000, 5'b10000};
@@ -768,25 +962,29 @@ module rls_frame_table #(
                     finish_update_select_next = {15'b000000000000000, 15'b000010000000000, 15'b001000000000000, 15'b010000000000000};
                     finish_theta_select_next = {5'b00100, 5'b00000, 5'b00000, 5'b00000};
                     write_valid_next = 1'b1;
-                    write_word_next = 3'd2;
+                    write_select_next = 6'b000100;
                 end
                 5'd26: begin
                     finish_theta_next = 4'b1001;
                     finish_theta_select_next = {5'b01000, 5'b00000, 5'b00000, 5'b10000};
                     write_valid_next = 1'b1;
-                    write_word_next = 3'd3;
+                    write_select_next = 6'b001000;
                 end
                 5'd27: begin
                     write_valid_next = 1'b1;
                     snapshot_load_next = 1'b1;
-                    write_word_next = 3'd4;
+                    write_select_next = 6'b010000;
                 end
                 5'd28: begin
                     write_valid_next = 1'b1;
                     frame_last_next = 1'b1;
-                    write_word_next = 3'd5;
+                    write_select_next = 6'b100000;
                 end
                 default: begin
+                    issue_gain_next = ISSUE_GAIN_ROW0;
+                    issue_scale_next = ISSUE_SCALE_ROW0;
+                    issue_entry_select_next = ISSUE_ENTRY_SELECT_ROW0;
+                    issue_col_select_next = ISSUE_COL_SELECT_ROW0;
                 end
             endcase
         end
@@ -794,137 +992,172 @@ module rls_frame_table #(
         (* keep *)
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                issue_gain <= 4'b1111;
-                issue_error <= '0;
-                issue_quad <= '0;
-                issue_square <= '0;
-                issue_bound <= '0;
-                issue_outer <= '0;
-                issue_update_acc <= '0;
-                issue_update_prod <= '0;
-                issue_step <= '0;
-                issue_theta <= '0;
-                issue_flag <= 4'b1111;
-                issue_entry_select <= {15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
-                issue_row_select <= '0;
-                issue_col_select <= {5'b10000, 5'b10000, 5'b10000, 5'b10000};
-                writeback_select <= '0;
-                prepare_update_select <= '0;
-                prepare_theta_select <= '0;
-                finish_gain_first <= '0;
-                finish_gain_add <= '0;
-                finish_gain_last <= '0;
-                finish_pass <= '0;
-                finish_hold <= '0;
-                finish_step <= '0;
-                finish_update <= '0;
-                finish_theta <= '0;
-                finish_reduce <= '0;
-                finish_update_select <= '0;
-                finish_theta_select <= '0;
-                finish_gain_select <= '0;
-                reduce_first <= '0;
-                load_e <= '0;
-                load_w <= '0;
-                recip_seed <= '0;
-                recip_product <= '0;
-                recip_refine <= '0;
-                load_refined <= '0;
-                compare <= '0;
-                write_valid <= '0;
-                snapshot_load <= '0;
-                frame_last <= '0;
-                write_word <= '0;
-            end else if (take_next) begin
-                issue_gain <= issue_gain_next;
-                issue_error <= issue_error_next;
-                issue_quad <= issue_quad_next;
-                issue_square <= issue_square_next;
-                issue_bound <= issue_bound_next;
-                issue_outer <= issue_outer_next;
-                issue_update_acc <= issue_update_acc_next;
-                issue_update_prod <= issue_update_prod_next;
-                issue_step <= issue_step_next;
-                issue_theta <= issue_theta_next;
-                issue_flag <= issue_flag_next;
-                issue_entry_select <= issue_entry_select_next;
-                issue_row_select <= issue_row_select_next;
-                issue_col_select <= issue_col_select_next;
-                writeback_select <= writeback_select_next;
-                prepare_update_select <= prepare_update_select_next;
-                prepare_theta_select <= prepare_theta_select_next;
-                finish_gain_first <= finish_gain_first_next;
-                finish_gain_add <= finish_gain_add_next;
-                finish_gain_last <= finish_gain_last_next;
-                finish_pass <= finish_pass_next;
-                finish_hold <= finish_hold_next;
-                finish_step <= finish_step_next;
-                finish_update <= finish_update_next;
-                finish_theta <= finish_theta_next;
-                finish_reduce <= finish_reduce_next;
-                finish_update_select <= finish_update_select_next;
-                finish_theta_select <= finish_theta_select_next;
-                finish_gain_select <= finish_gain_select_next;
-                reduce_first <= reduce_first_next;
-                load_e <= load_e_next;
-                load_w <= load_w_next;
-                recip_seed <= recip_seed_next;
-                recip_product <= recip_product_next;
-                recip_refine <= recip_refine_next;
-                load_refined <= load_refined_next;
-                compare <= compare_next;
-                write_valid <= write_valid_next;
-                snapshot_load <= snapshot_load_next;
-                frame_last <= frame_last_next;
-                write_word <= write_word_next;
+                for (int lane = 0; lane < LANES; lane++) begin
+                    issue_gain_q[lane] <= ISSUE_GAIN_ROW0[lane];
+                    issue_error_q[lane] <= '0;
+                    issue_quad_q[lane] <= '0;
+                    issue_square_q[lane] <= '0;
+                    issue_bound_q[lane] <= '0;
+                    issue_outer_q[lane] <= '0;
+                    issue_update_acc_q[lane] <= '0;
+                    issue_update_prod_q[lane] <= '0;
+                    issue_step_q[lane] <= '0;
+                    issue_theta_q[lane] <= '0;
+                    issue_scale_q[lane] <= ISSUE_SCALE_ROW0[lane];
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_error_now_q[2 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_weight_now_q[2 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_refined_now_q[2 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_own_result_q[2 * lane + copy] <= '0;
+                    end
+                    issue_entry_select_q[lane] <= ISSUE_ENTRY_SELECT_ROW0[15 * lane +: 15];
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_row_select_q[2 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_col_select_q[2 * lane + copy] <= ISSUE_COL_SELECT_ROW0[5 * lane +: 5];
+                    end
+                    writeback_select_q[lane] <= '0;
+                    prepare_update_select_q[lane] <= '0;
+                    prepare_theta_select_q[lane] <= '0;
+                    finish_gain_first_q[lane] <= '0;
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_gain_add_q[4 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_gain_last_q[4 * lane + copy] <= '0;
+                    end
+                    finish_pass_q[lane] <= '0;
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_hold_q[4 * lane + copy] <= '0;
+                    end
+                    finish_step_q[lane] <= '0;
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_update_q[4 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_theta_q[4 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 3; copy++) begin
+                        finish_reduce_q[3 * lane + copy] <= '0;
+                    end
+                    finish_update_select_q[lane] <= '0;
+                    finish_theta_select_q[lane] <= '0;
+                    finish_gain_select_q[lane] <= '0;
+                end
+                for (int copy = 0; copy < 3; copy++) begin
+                    reduce_first_q[copy] <= '0;
+                end
+                load_e_q <= '0;
+                load_w_q <= '0;
+                recip_seed_q <= '0;
+                for (int copy = 0; copy < 2; copy++) begin
+                    recip_product_q[copy] <= '0;
+                end
+                recip_refine_q <= '0;
+                load_refined_q <= '0;
+                compare_q <= '0;
+                write_valid_q <= '0;
+                snapshot_load_q <= '0;
+                frame_last_q <= '0;
+                for (int copy = 0; copy < 2; copy++) begin
+                    write_select_q[copy] <= '0;
+                end
             end else begin
-                issue_gain <= 4'b1111;
-                issue_error <= '0;
-                issue_quad <= '0;
-                issue_square <= '0;
-                issue_bound <= '0;
-                issue_outer <= '0;
-                issue_update_acc <= '0;
-                issue_update_prod <= '0;
-                issue_step <= '0;
-                issue_theta <= '0;
-                issue_flag <= 4'b1111;
-                issue_entry_select <= {15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
-                issue_row_select <= '0;
-                issue_col_select <= {5'b10000, 5'b10000, 5'b10000, 5'b10000};
-                writeback_select <= '0;
-                prepare_update_select <= '0;
-                prepare_theta_select <= '0;
-                finish_gain_first <= '0;
-                finish_gain_add <= '0;
-                finish_gain_last <= '0;
-                finish_pass <= '0;
-                finish_hold <= '0;
-                finish_step <= '0;
-                finish_update <= '0;
-                finish_theta <= '0;
-                finish_reduce <= '0;
-                finish_update_select <= '0;
-                finish_theta_select <= '0;
-                finish_gain_select <= '0;
-                reduce_first <= '0;
-                load_e <= '0;
-                load_w <= '0;
-                recip_seed <= '0;
-                recip_product <= '0;
-                recip_refine <= '0;
-                load_refined <= '0;
-                compare <= '0;
-                write_valid <= '0;
-                snapshot_load <= '0;
-                frame_last <= '0;
-                write_word <= '0;
+                for (int lane = 0; lane < LANES; lane++) begin
+                    issue_gain_q[lane] <= issue_gain_next[lane];
+                    issue_error_q[lane] <= issue_error_next[lane];
+                    issue_quad_q[lane] <= issue_quad_next[lane];
+                    issue_square_q[lane] <= issue_square_next[lane];
+                    issue_bound_q[lane] <= issue_bound_next[lane];
+                    issue_outer_q[lane] <= issue_outer_next[lane];
+                    issue_update_acc_q[lane] <= issue_update_acc_next[lane];
+                    issue_update_prod_q[lane] <= issue_update_prod_next[lane];
+                    issue_step_q[lane] <= issue_step_next[lane];
+                    issue_theta_q[lane] <= issue_theta_next[lane];
+                    issue_scale_q[lane] <= issue_scale_next[lane];
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_error_now_q[2 * lane + copy] <= issue_error_now_next[lane];
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_weight_now_q[2 * lane + copy] <= issue_weight_now_next[lane];
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_refined_now_q[2 * lane + copy] <= issue_refined_now_next[lane];
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_own_result_q[2 * lane + copy] <= issue_own_result_next[lane];
+                    end
+                    issue_entry_select_q[lane] <= issue_entry_select_next[lane];
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_row_select_q[2 * lane + copy] <= issue_row_select_next[lane];
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_col_select_q[2 * lane + copy] <= issue_col_select_next[lane];
+                    end
+                    writeback_select_q[lane] <= writeback_select_next[lane];
+                    prepare_update_select_q[lane] <= prepare_update_select_next[lane];
+                    prepare_theta_select_q[lane] <= prepare_theta_select_next[lane];
+                    finish_gain_first_q[lane] <= finish_gain_first_next[lane];
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_gain_add_q[4 * lane + copy] <= finish_gain_add_next[lane];
+                    end
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_gain_last_q[4 * lane + copy] <= finish_gain_last_next[lane];
+                    end
+                    finish_pass_q[lane] <= finish_pass_next[lane];
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_hold_q[4 * lane + copy] <= finish_hold_next[lane];
+                    end
+                    finish_step_q[lane] <= finish_step_next[lane];
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_update_q[4 * lane + copy] <= finish_update_next[lane];
+                    end
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_theta_q[4 * lane + copy] <= finish_theta_next[lane];
+                    end
+                    for (int copy = 0; copy < 3; copy++) begin
+                        finish_reduce_q[3 * lane + copy] <= finish_reduce_next[lane];
+                    end
+                    finish_update_select_q[lane] <= finish_update_select_next[lane];
+                    finish_theta_select_q[lane] <= finish_theta_select_next[lane];
+                    finish_gain_select_q[lane] <= finish_gain_select_next[lane];
+                end
+                for (int copy = 0; copy < 3; copy++) begin
+                    reduce_first_q[copy] <= reduce_first_next;
+                end
+                load_e_q <= load_e_next;
+                load_w_q <= load_w_next;
+                recip_seed_q <= recip_seed_next;
+                for (int copy = 0; copy < 2; copy++) begin
+                    recip_product_q[copy] <= recip_product_next;
+                end
+                recip_refine_q <= recip_refine_next;
+                load_refined_q <= load_refined_next;
+                compare_q <= compare_next;
+                write_valid_q <= write_valid_next;
+                snapshot_load_q <= snapshot_load_next;
+                frame_last_q <= frame_last_next;
+                for (int copy = 0; copy < 2; copy++) begin
+                    write_select_q[copy] <= write_select_next;
+                end
             end
         end
     end
 
     // FRAME_ACCEPT = 24, FRAME_REJECT = 12
     if (LANES == 5) begin : g_lanes5
+        localparam logic [LANES-1:0]            ISSUE_GAIN_ROW0 = 5'b11111;
+        localparam logic [LANES-1:0]            ISSUE_SCALE_ROW0 = 5'b11111;
+        localparam logic [LANES*15-1:0]         ISSUE_ENTRY_SELECT_ROW0 = {15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+        localparam logic [LANES*5-1:0]          ISSUE_COL_SELECT_ROW0 = {5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000};
+
         assign square_lane = 3'd0;
         assign bound_lane  = 3'd0;
 
@@ -939,7 +1172,11 @@ module rls_frame_table #(
             issue_update_prod_next = '0;
             issue_step_next = '0;
             issue_theta_next = '0;
-            issue_flag_next = '0;
+            issue_scale_next = '0;
+            issue_error_now_next = '0;
+            issue_weight_now_next = '0;
+            issue_refined_now_next = '0;
+            issue_own_result_next = '0;
             issue_entry_select_next = '0;
             issue_row_select_next = '0;
             issue_col_select_next = '0;
@@ -969,24 +1206,18 @@ module rls_frame_table #(
             write_valid_next = '0;
             snapshot_load_next = '0;
             frame_last_next = '0;
-            write_word_next = '0;
+            write_select_next = '0;
             case (address)
-                5'd0: begin
-                    issue_gain_next = 5'b11111;
-                    issue_flag_next = 5'b11111;
-                    issue_entry_select_next = {15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
-                    issue_col_select_next = {5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000};
-                end
                 5'd1: begin
-                    issue_gain_next = 5'b11111;
-                    issue_flag_next = 5'b11111;
-                    issue_entry_select_next = {15'b000100000000000, 15'b000010000000000, 15'b000001000000000, 15'b000000001000000, 15'b000000000000100};
-                    issue_col_select_next = {5'b00100, 5'b00100, 5'b00100, 5'b00100, 5'b00100};
-                    writeback_select_next = {15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+                    issue_gain_next = ISSUE_GAIN_ROW0;
+                    issue_scale_next = ISSUE_SCALE_ROW0;
+                    issue_entry_select_next = start ? {15'b000100000000000, 15'b000010000000000, 15'b000001000000000, 15'b000000001000000, 15'b000000000000100} : ISSUE_ENTRY_SELECT_ROW0;
+                    issue_col_select_next = start ? {5'b00100, 5'b00100, 5'b00100, 5'b00100, 5'b00100} : ISSUE_COL_SELECT_ROW0;
+                    writeback_select_next = start ? {15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000} : '0;
                 end
                 5'd2: begin
                     issue_gain_next = 5'b11111;
-                    issue_flag_next = 5'b01111;
+                    issue_scale_next = 5'b01111;
                     issue_entry_select_next = {15'b010000000000000, 15'b001000000000000, 15'b000010000000000, 15'b000000010000000, 15'b000000000001000};
                     issue_col_select_next = {5'b01000, 5'b01000, 5'b01000, 5'b01000, 5'b01000};
                     writeback_select_next = {15'b000000000000000, 15'b000010000000000, 15'b000001000000000, 15'b000000001000000, 15'b000000000000100};
@@ -994,7 +1225,7 @@ module rls_frame_table #(
                 end
                 5'd3: begin
                     issue_gain_next = 5'b11111;
-                    issue_flag_next = 5'b01011;
+                    issue_scale_next = 5'b01011;
                     issue_entry_select_next = {15'b000000000010000, 15'b000000000001000, 15'b000000000000100, 15'b000000000000010, 15'b000000000000001};
                     issue_col_select_next = {5'b00001, 5'b00001, 5'b00001, 5'b00001, 5'b00001};
                     writeback_select_next = {15'b000000000000000, 15'b001000000000000, 15'b000000000000000, 15'b000000010000000, 15'b000000000001000};
@@ -1002,7 +1233,7 @@ module rls_frame_table #(
                 end
                 5'd4: begin
                     issue_gain_next = 5'b11111;
-                    issue_flag_next = 5'b00011;
+                    issue_scale_next = 5'b00011;
                     issue_entry_select_next = {15'b000000100000000, 15'b000000010000000, 15'b000000001000000, 15'b000000000100000, 15'b000000000000010};
                     issue_col_select_next = {5'b00010, 5'b00010, 5'b00010, 5'b00010, 5'b00010};
                     writeback_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000000000000000, 15'b000000000000010, 15'b000000000000001};
@@ -1017,7 +1248,7 @@ module rls_frame_table #(
                 end
                 5'd6: begin
                     issue_quad_next = 5'b11111;
-                    issue_flag_next = 5'b11111;
+                    issue_own_result_next = 5'b11111;
                     issue_row_select_next = {5'b10000, 5'b01000, 5'b00100, 5'b00010, 5'b00001};
                     issue_col_select_next = {5'b10000, 5'b01000, 5'b00100, 5'b00010, 5'b00001};
                     finish_gain_last_next = 5'b11111;
@@ -1029,7 +1260,7 @@ module rls_frame_table #(
                 end
                 5'd8: begin
                     issue_square_next = 5'b00001;
-                    issue_flag_next = 5'b00001;
+                    issue_error_now_next = 5'b00001;
                     finish_reduce_next = 5'b11111;
                     reduce_first_next = 1'b1;
                     load_e_next = 1'b1;
@@ -1037,7 +1268,7 @@ module rls_frame_table #(
                 5'd9: begin
                     issue_bound_next = 5'b00001;
                     issue_outer_next = 5'b10110;
-                    issue_flag_next = 5'b00001;
+                    issue_weight_now_next = 5'b00001;
                     issue_row_select_next = {5'b00001, 5'b00000, 5'b00001, 5'b00001, 5'b00000};
                     issue_col_select_next = {5'b00010, 5'b00000, 5'b00100, 5'b00001, 5'b00000};
                     load_w_next = 1'b1;
@@ -1058,23 +1289,28 @@ module rls_frame_table #(
                     compare_next = 1'b1;
                 end
                 5'd12: begin
-                    issue_outer_next = 5'b11111;
-                    issue_row_select_next = {5'b01000, 5'b01000, 5'b00100, 5'b00100, 5'b00100};
-                    issue_col_select_next = {5'b10000, 5'b01000, 5'b00100, 5'b10000, 5'b01000};
-                    finish_hold_next = 5'b01001;
-                    recip_refine_next = 1'b1;
+                    issue_gain_next = stop ? ISSUE_GAIN_ROW0 : '0;
+                    issue_outer_next = stop ? '0 : 5'b11111;
+                    issue_scale_next = stop ? ISSUE_SCALE_ROW0 : '0;
+                    issue_entry_select_next = stop ? ISSUE_ENTRY_SELECT_ROW0 : '0;
+                    issue_row_select_next = stop ? '0 : {5'b01000, 5'b01000, 5'b00100, 5'b00100, 5'b00100};
+                    issue_col_select_next = stop ? ISSUE_COL_SELECT_ROW0 : {5'b10000, 5'b01000, 5'b00100, 5'b10000, 5'b01000};
+                    finish_hold_next = stop ? '0 : 5'b01001;
+                    recip_refine_next = stop ? '0 : 1'b1;
                 end
                 5'd13: begin
                     issue_update_acc_next = 5'b01001;
                     issue_update_prod_next = 5'b10100;
                     issue_step_next = 5'b00010;
-                    issue_flag_next = 5'b11111;
+                    issue_refined_now_next = 5'b11111;
+                    issue_own_result_next = 5'b10100;
                     finish_hold_next = 5'b01001;
                     load_refined_next = 1'b1;
                 end
                 5'd14: begin
                     issue_update_acc_next = 5'b00100;
                     issue_update_prod_next = 5'b11011;
+                    issue_own_result_next = 5'b11011;
                     prepare_update_select_next = {15'b000000100000000, 15'b000000000001000, 15'b000000000100000, 15'b000000000000000, 15'b000000000010000};
                     finish_hold_next = 5'b00100;
                 end
@@ -1099,6 +1335,7 @@ module rls_frame_table #(
                 5'd17: begin
                     issue_update_prod_next = 5'b00100;
                     issue_theta_next = 5'b01001;
+                    issue_own_result_next = 5'b00100;
                     issue_row_select_next = {5'b00000, 5'b10000, 5'b00000, 5'b00000, 5'b01000};
                     prepare_update_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000001000000000, 15'b000000000000000, 15'b000000000000000};
                     prepare_theta_select_next = {5'b00100, 5'b00010, 5'b00000, 5'b00000, 5'b00001};
@@ -1113,6 +1350,7 @@ module rls_frame_table #(
                     finish_update_select_next = {15'b000000000000000, 15'b000000000000000, 15'b000001000000000, 15'b000000000000000, 15'b000000000000000};
                     finish_theta_select_next = {5'b00100, 5'b00010, 5'b00000, 5'b00000, 5'b00001};
                     write_valid_next = 1'b1;
+                    write_select_next = 6'b000001;
                 end
                 5'd19: begin
                     finish_update_next = 5'b00100;
@@ -1120,27 +1358,31 @@ module rls_frame_table #(
                     finish_update_select_next = {15'b000000000000000, 15'b000000000000000, 15'b100000000000000, 15'b000000000000000, 15'b000000000000000};
                     finish_theta_select_next = {5'b00000, 5'b10000, 5'b00000, 5'b00000, 5'b01000};
                     write_valid_next = 1'b1;
-                    write_word_next = 3'd1;
+                    write_select_next = 6'b000010;
                 end
                 5'd20: begin
                     write_valid_next = 1'b1;
                     snapshot_load_next = 1'b1;
-                    write_word_next = 3'd2;
+                    write_select_next = 6'b000100;
                 end
                 5'd21: begin
                     write_valid_next = 1'b1;
-                    write_word_next = 3'd3;
+                    write_select_next = 6'b001000;
                 end
                 5'd22: begin
                     write_valid_next = 1'b1;
-                    write_word_next = 3'd4;
+                    write_select_next = 6'b010000;
                 end
                 5'd23: begin
                     write_valid_next = 1'b1;
                     frame_last_next = 1'b1;
-                    write_word_next = 3'd5;
+                    write_select_next = 6'b100000;
                 end
                 default: begin
+                    issue_gain_next = ISSUE_GAIN_ROW0;
+                    issue_scale_next = ISSUE_SCALE_ROW0;
+                    issue_entry_select_next = ISSUE_ENTRY_SELECT_ROW0;
+                    issue_col_select_next = ISSUE_COL_SELECT_ROW0;
                 end
             endcase
         end
@@ -1148,137 +1390,174 @@ module rls_frame_table #(
         (* keep *)
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                issue_gain <= 5'b11111;
-                issue_error <= '0;
-                issue_quad <= '0;
-                issue_square <= '0;
-                issue_bound <= '0;
-                issue_outer <= '0;
-                issue_update_acc <= '0;
-                issue_update_prod <= '0;
-                issue_step <= '0;
-                issue_theta <= '0;
-                issue_flag <= 5'b11111;
-                issue_entry_select <= {15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
-                issue_row_select <= '0;
-                issue_col_select <= {5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000};
-                writeback_select <= '0;
-                prepare_update_select <= '0;
-                prepare_theta_select <= '0;
-                finish_gain_first <= '0;
-                finish_gain_add <= '0;
-                finish_gain_last <= '0;
-                finish_pass <= '0;
-                finish_hold <= '0;
-                finish_step <= '0;
-                finish_update <= '0;
-                finish_theta <= '0;
-                finish_reduce <= '0;
-                finish_update_select <= '0;
-                finish_theta_select <= '0;
-                finish_gain_select <= '0;
-                reduce_first <= '0;
-                load_e <= '0;
-                load_w <= '0;
-                recip_seed <= '0;
-                recip_product <= '0;
-                recip_refine <= '0;
-                load_refined <= '0;
-                compare <= '0;
-                write_valid <= '0;
-                snapshot_load <= '0;
-                frame_last <= '0;
-                write_word <= '0;
-            end else if (take_next) begin
-                issue_gain <= issue_gain_next;
-                issue_error <= issue_error_next;
-                issue_quad <= issue_quad_next;
-                issue_square <= issue_square_next;
-                issue_bound <= issue_bound_next;
-                issue_outer <= issue_outer_next;
-                issue_update_acc <= issue_update_acc_next;
-                issue_update_prod <= issue_update_prod_next;
-                issue_step <= issue_step_next;
-                issue_theta <= issue_theta_next;
-                issue_flag <= issue_flag_next;
-                issue_entry_select <= issue_entry_select_next;
-                issue_row_select <= issue_row_select_next;
-                issue_col_select <= issue_col_select_next;
-                writeback_select <= writeback_select_next;
-                prepare_update_select <= prepare_update_select_next;
-                prepare_theta_select <= prepare_theta_select_next;
-                finish_gain_first <= finish_gain_first_next;
-                finish_gain_add <= finish_gain_add_next;
-                finish_gain_last <= finish_gain_last_next;
-                finish_pass <= finish_pass_next;
-                finish_hold <= finish_hold_next;
-                finish_step <= finish_step_next;
-                finish_update <= finish_update_next;
-                finish_theta <= finish_theta_next;
-                finish_reduce <= finish_reduce_next;
-                finish_update_select <= finish_update_select_next;
-                finish_theta_select <= finish_theta_select_next;
-                finish_gain_select <= finish_gain_select_next;
-                reduce_first <= reduce_first_next;
-                load_e <= load_e_next;
-                load_w <= load_w_next;
-                recip_seed <= recip_seed_next;
-                recip_product <= recip_product_next;
-                recip_refine <= recip_refine_next;
-                load_refined <= load_refined_next;
-                compare <= compare_next;
-                write_valid <= write_valid_next;
-                snapshot_load <= snapshot_load_next;
-                frame_last <= frame_last_next;
-                write_word <= write_word_next;
+                for (int lane = 0; lane < LANES; lane++) begin
+                    issue_gain_q[lane] <= ISSUE_GAIN_ROW0[lane];
+                    issue_error_q[lane] <= '0;
+                    issue_quad_q[lane] <= '0;
+                    issue_square_q[lane] <= '0;
+                    issue_bound_q[lane] <= '0;
+                    issue_outer_q[lane] <= '0;
+                    issue_update_acc_q[lane] <= '0;
+                    issue_update_prod_q[lane] <= '0;
+                    issue_step_q[lane] <= '0;
+                    issue_theta_q[lane] <= '0;
+                    issue_scale_q[lane] <= ISSUE_SCALE_ROW0[lane];
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_error_now_q[2 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_weight_now_q[2 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_refined_now_q[2 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_own_result_q[2 * lane + copy] <= '0;
+                    end
+                    issue_entry_select_q[lane] <= ISSUE_ENTRY_SELECT_ROW0[15 * lane +: 15];
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_row_select_q[2 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_col_select_q[2 * lane + copy] <= ISSUE_COL_SELECT_ROW0[5 * lane +: 5];
+                    end
+                    writeback_select_q[lane] <= '0;
+                    prepare_update_select_q[lane] <= '0;
+                    prepare_theta_select_q[lane] <= '0;
+                    finish_gain_first_q[lane] <= '0;
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_gain_add_q[4 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_gain_last_q[4 * lane + copy] <= '0;
+                    end
+                    finish_pass_q[lane] <= '0;
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_hold_q[4 * lane + copy] <= '0;
+                    end
+                    finish_step_q[lane] <= '0;
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_update_q[4 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_theta_q[4 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 3; copy++) begin
+                        finish_reduce_q[3 * lane + copy] <= '0;
+                    end
+                    finish_update_select_q[lane] <= '0;
+                    finish_theta_select_q[lane] <= '0;
+                    finish_gain_select_q[lane] <= '0;
+                end
+                for (int copy = 0; copy < 3; copy++) begin
+                    reduce_first_q[copy] <= '0;
+                end
+                load_e_q <= '0;
+                load_w_q <= '0;
+                recip_seed_q <= '0;
+                for (int copy = 0; copy < 2; copy++) begin
+                    recip_product_q[copy] <= '0;
+                end
+                recip_refine_q <= '0;
+                load_refined_q <= '0;
+                compare_q <= '0;
+                write_valid_q <= '0;
+                snapshot_load_q <= '0;
+                frame_last_q <= '0;
+                for (int copy = 0; copy < 2; copy++) begin
+                    write_select_q[copy] <= '0;
+                end
             end else begin
-                issue_gain <= 5'b11111;
-                issue_error <= '0;
-                issue_quad <= '0;
-                issue_square <= '0;
-                issue_bound <= '0;
-                issue_outer <= '0;
-                issue_update_acc <= '0;
-                issue_update_prod <= '0;
-                issue_step <= '0;
-                issue_theta <= '0;
-                issue_flag <= 5'b11111;
-                issue_entry_select <= {15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
-                issue_row_select <= '0;
-                issue_col_select <= {5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000};
-                writeback_select <= '0;
-                prepare_update_select <= '0;
-                prepare_theta_select <= '0;
-                finish_gain_first <= '0;
-                finish_gain_add <= '0;
-                finish_gain_last <= '0;
-                finish_pass <= '0;
-                finish_hold <= '0;
-                finish_step <= '0;
-                finish_update <= '0;
-                finish_theta <= '0;
-                finish_reduce <= '0;
-                finish_update_select <= '0;
-                finish_theta_select <= '0;
-                finish_gain_select <= '0;
-                reduce_first <= '0;
-                load_e <= '0;
-                load_w <= '0;
-                recip_seed <= '0;
-                recip_product <= '0;
-                recip_refine <= '0;
-                load_refined <= '0;
-                compare <= '0;
-                write_valid <= '0;
-                snapshot_load <= '0;
-                frame_last <= '0;
-                write_word <= '0;
+                for (int lane = 0; lane < LANES; lane++) begin
+                    issue_gain_q[lane] <= issue_gain_next[lane];
+                    issue_error_q[lane] <= issue_error_next[lane];
+                    issue_quad_q[lane] <= issue_quad_next[lane];
+                    issue_square_q[lane] <= issue_square_next[lane];
+                    issue_bound_q[lane] <= issue_bound_next[lane];
+                    issue_outer_q[lane] <= issue_outer_next[lane];
+                    issue_update_acc_q[lane] <= issue_update_acc_next[lane];
+                    issue_update_prod_q[lane] <= issue_update_prod_next[lane];
+                    issue_step_q[lane] <= issue_step_next[lane];
+                    issue_theta_q[lane] <= issue_theta_next[lane];
+                    issue_scale_q[lane] <= issue_scale_next[lane];
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_error_now_q[2 * lane + copy] <= issue_error_now_next[lane];
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_weight_now_q[2 * lane + copy] <= issue_weight_now_next[lane];
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_refined_now_q[2 * lane + copy] <= issue_refined_now_next[lane];
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_own_result_q[2 * lane + copy] <= issue_own_result_next[lane];
+                    end
+                    issue_entry_select_q[lane] <= issue_entry_select_next[lane];
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_row_select_q[2 * lane + copy] <= issue_row_select_next[lane];
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_col_select_q[2 * lane + copy] <= issue_col_select_next[lane];
+                    end
+                    writeback_select_q[lane] <= writeback_select_next[lane];
+                    prepare_update_select_q[lane] <= prepare_update_select_next[lane];
+                    prepare_theta_select_q[lane] <= prepare_theta_select_next[lane];
+                    finish_gain_first_q[lane] <= finish_gain_first_next[lane];
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_gain_add_q[4 * lane + copy] <= finish_gain_add_next[lane];
+                    end
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_gain_last_q[4 * lane + copy] <= finish_gain_last_next[lane];
+                    end
+                    finish_pass_q[lane] <= finish_pass_next[lane];
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_hold_q[4 * lane + copy] <= finish_hold_next[lane];
+                    end
+                    finish_step_q[lane] <= finish_step_next[lane];
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_update_q[4 * lane + copy] <= finish_update_next[lane];
+                    end
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_theta_q[4 * lane + copy] <= finish_theta_next[lane];
+                    end
+                    for (int copy = 0; copy < 3; copy++) begin
+                        finish_reduce_q[3 * lane + copy] <= finish_reduce_next[lane];
+                    end
+                    finish_update_select_q[lane] <= finish_update_select_next[lane];
+                    finish_theta_select_q[lane] <= finish_theta_select_next[lane];
+                    finish_gain_select_q[lane] <= finish_gain_select_next[lane];
+                end
+                for (int copy = 0; copy < 3; copy++) begin
+                    reduce_first_q[copy] <= reduce_first_next;
+                end
+                load_e_q <= load_e_next;
+                load_w_q <= load_w_next;
+                recip_seed_q <= recip_seed_next;
+                for (int copy = 0; copy < 2; copy++) begin
+                    recip_product_q[copy] <= recip_product_next;
+                end
+                recip_refine_q <= recip_refine_next;
+                load_refined_q <= load_refined_next;
+                compare_q <= compare_next;
+                write_valid_q <= write_valid_next;
+                snapshot_load_q <= snapshot_load_next;
+                frame_last_q <= frame_last_next;
+                for (int copy = 0; copy < 2; copy++) begin
+                    write_select_q[copy] <= write_select_next;
+                end
             end
         end
     end
 
     // FRAME_ACCEPT = 24, FRAME_REJECT = 12
     if (LANES == 6) begin : g_lanes6
+        localparam logic [LANES-1:0]            ISSUE_GAIN_ROW0 = 6'b011111;
+        localparam logic [LANES-1:0]            ISSUE_ERROR_ROW0 = 6'b100000;
+        localparam logic [LANES-1:0]            ISSUE_SCALE_ROW0 = 6'b011111;
+        localparam logic [LANES*15-1:0]         ISSUE_ENTRY_SELECT_ROW0 = {15'b000000000000000, 15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+        localparam logic [LANES*5-1:0]          ISSUE_ROW_SELECT_ROW0 = {5'b10000, 5'b00000, 5'b00000, 5'b00000, 5'b00000, 5'b00000};
+        localparam logic [LANES*5-1:0]          ISSUE_COL_SELECT_ROW0 = {5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000};
+
         assign square_lane = 3'd0;
         assign bound_lane  = 3'd0;
 
@@ -1293,7 +1572,11 @@ module rls_frame_table #(
             issue_update_prod_next = '0;
             issue_step_next = '0;
             issue_theta_next = '0;
-            issue_flag_next = '0;
+            issue_scale_next = '0;
+            issue_error_now_next = '0;
+            issue_weight_now_next = '0;
+            issue_refined_now_next = '0;
+            issue_own_result_next = '0;
             issue_entry_select_next = '0;
             issue_row_select_next = '0;
             issue_col_select_next = '0;
@@ -1323,29 +1606,21 @@ module rls_frame_table #(
             write_valid_next = '0;
             snapshot_load_next = '0;
             frame_last_next = '0;
-            write_word_next = '0;
+            write_select_next = '0;
             case (address)
-                5'd0: begin
-                    issue_gain_next = 6'b011111;
-                    issue_error_next = 6'b100000;
-                    issue_flag_next = 6'b011111;
-                    issue_entry_select_next = {15'b000000000000000, 15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
-                    issue_row_select_next = {5'b10000, 5'b00000, 5'b00000, 5'b00000, 5'b00000, 5'b00000};
-                    issue_col_select_next = {5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000};
-                end
                 5'd1: begin
-                    issue_gain_next = 6'b011111;
-                    issue_error_next = 6'b100000;
-                    issue_flag_next = 6'b011111;
-                    issue_entry_select_next = {15'b000000000000000, 15'b000100000000000, 15'b000010000000000, 15'b000001000000000, 15'b000000001000000, 15'b000000000000100};
-                    issue_row_select_next = {5'b00100, 5'b00000, 5'b00000, 5'b00000, 5'b00000, 5'b00000};
-                    issue_col_select_next = {5'b00100, 5'b00100, 5'b00100, 5'b00100, 5'b00100, 5'b00100};
-                    writeback_select_next = {15'b000000000000000, 15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
+                    issue_gain_next = ISSUE_GAIN_ROW0;
+                    issue_error_next = ISSUE_ERROR_ROW0;
+                    issue_scale_next = ISSUE_SCALE_ROW0;
+                    issue_entry_select_next = start ? {15'b000000000000000, 15'b000100000000000, 15'b000010000000000, 15'b000001000000000, 15'b000000001000000, 15'b000000000000100} : ISSUE_ENTRY_SELECT_ROW0;
+                    issue_row_select_next = start ? {5'b00100, 5'b00000, 5'b00000, 5'b00000, 5'b00000, 5'b00000} : ISSUE_ROW_SELECT_ROW0;
+                    issue_col_select_next = start ? {5'b00100, 5'b00100, 5'b00100, 5'b00100, 5'b00100, 5'b00100} : ISSUE_COL_SELECT_ROW0;
+                    writeback_select_next = start ? {15'b000000000000000, 15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000} : '0;
                 end
                 5'd2: begin
                     issue_gain_next = 6'b011111;
                     issue_error_next = 6'b100000;
-                    issue_flag_next = 6'b001111;
+                    issue_scale_next = 6'b001111;
                     issue_entry_select_next = {15'b000000000000000, 15'b010000000000000, 15'b001000000000000, 15'b000010000000000, 15'b000000010000000, 15'b000000000001000};
                     issue_row_select_next = {5'b01000, 5'b00000, 5'b00000, 5'b00000, 5'b00000, 5'b00000};
                     issue_col_select_next = {5'b01000, 5'b01000, 5'b01000, 5'b01000, 5'b01000, 5'b01000};
@@ -1357,7 +1632,7 @@ module rls_frame_table #(
                 5'd3: begin
                     issue_gain_next = 6'b011111;
                     issue_error_next = 6'b100000;
-                    issue_flag_next = 6'b001011;
+                    issue_scale_next = 6'b001011;
                     issue_entry_select_next = {15'b000000000000000, 15'b000000000010000, 15'b000000000001000, 15'b000000000000100, 15'b000000000000010, 15'b000000000000001};
                     issue_row_select_next = {5'b00001, 5'b00000, 5'b00000, 5'b00000, 5'b00000, 5'b00000};
                     issue_col_select_next = {5'b00001, 5'b00001, 5'b00001, 5'b00001, 5'b00001, 5'b00001};
@@ -1368,7 +1643,7 @@ module rls_frame_table #(
                 5'd4: begin
                     issue_gain_next = 6'b011111;
                     issue_error_next = 6'b100000;
-                    issue_flag_next = 6'b000011;
+                    issue_scale_next = 6'b000011;
                     issue_entry_select_next = {15'b000000000000000, 15'b000000100000000, 15'b000000010000000, 15'b000000001000000, 15'b000000000100000, 15'b000000000000010};
                     issue_row_select_next = {5'b00010, 5'b00000, 5'b00000, 5'b00000, 5'b00000, 5'b00000};
                     issue_col_select_next = {5'b00010, 5'b00010, 5'b00010, 5'b00010, 5'b00010, 5'b00010};
@@ -1383,7 +1658,7 @@ module rls_frame_table #(
                 end
                 5'd6: begin
                     issue_quad_next = 6'b011111;
-                    issue_flag_next = 6'b011111;
+                    issue_own_result_next = 6'b011111;
                     issue_row_select_next = {5'b00000, 5'b10000, 5'b01000, 5'b00100, 5'b00010, 5'b00001};
                     issue_col_select_next = {5'b00000, 5'b10000, 5'b01000, 5'b00100, 5'b00010, 5'b00001};
                     finish_gain_last_next = 6'b011111;
@@ -1392,7 +1667,7 @@ module rls_frame_table #(
                 end
                 5'd7: begin
                     issue_square_next = 6'b000001;
-                    issue_flag_next = 6'b000001;
+                    issue_error_now_next = 6'b000001;
                     load_e_next = 1'b1;
                 end
                 5'd8: begin
@@ -1402,7 +1677,7 @@ module rls_frame_table #(
                 5'd9: begin
                     issue_bound_next = 6'b000001;
                     issue_outer_next = 6'b111110;
-                    issue_flag_next = 6'b000001;
+                    issue_weight_now_next = 6'b000001;
                     issue_row_select_next = {5'b00001, 5'b00001, 5'b00001, 5'b00001, 5'b00001, 5'b00000};
                     issue_col_select_next = {5'b00100, 5'b00010, 5'b01000, 5'b10000, 5'b00001, 5'b00000};
                     finish_pass_next = 6'b000001;
@@ -1420,22 +1695,28 @@ module rls_frame_table #(
                     compare_next = 1'b1;
                 end
                 5'd12: begin
-                    issue_outer_next = 6'b111110;
-                    issue_row_select_next = {5'b00100, 5'b01000, 5'b01000, 5'b10000, 5'b00100, 5'b00000};
-                    issue_col_select_next = {5'b01000, 5'b10000, 5'b01000, 5'b10000, 5'b10000, 5'b00000};
-                    recip_refine_next = 1'b1;
+                    issue_gain_next = stop ? ISSUE_GAIN_ROW0 : '0;
+                    issue_error_next = stop ? ISSUE_ERROR_ROW0 : '0;
+                    issue_outer_next = stop ? '0 : 6'b111110;
+                    issue_scale_next = stop ? ISSUE_SCALE_ROW0 : '0;
+                    issue_entry_select_next = stop ? ISSUE_ENTRY_SELECT_ROW0 : '0;
+                    issue_row_select_next = stop ? ISSUE_ROW_SELECT_ROW0 : {5'b00100, 5'b01000, 5'b01000, 5'b10000, 5'b00100, 5'b00000};
+                    issue_col_select_next = stop ? ISSUE_COL_SELECT_ROW0 : {5'b01000, 5'b10000, 5'b01000, 5'b10000, 5'b10000, 5'b00000};
+                    recip_refine_next = stop ? '0 : 1'b1;
                 end
                 5'd13: begin
                     issue_update_acc_next = 6'b111100;
                     issue_update_prod_next = 6'b000010;
                     issue_step_next = 6'b000001;
-                    issue_flag_next = 6'b111111;
+                    issue_refined_now_next = 6'b111111;
+                    issue_own_result_next = 6'b000010;
                     finish_hold_next = 6'b111001;
                     load_refined_next = 1'b1;
                 end
                 5'd14: begin
                     issue_update_acc_next = 6'b101011;
                     issue_update_prod_next = 6'b010000;
+                    issue_own_result_next = 6'b010000;
                     prepare_update_select_next = {15'b000000000000100, 15'b000000000000010, 15'b000000000001000, 15'b000000000010000, 15'b000001000000000, 15'b000000000000000};
                     finish_hold_next = 6'b101110;
                 end
@@ -1462,30 +1743,37 @@ module rls_frame_table #(
                     finish_theta_next = 6'b111011;
                     finish_theta_select_next = {5'b00100, 5'b10000, 5'b00010, 5'b00000, 5'b01000, 5'b00001};
                     write_valid_next = 1'b1;
+                    write_select_next = 6'b000001;
                 end
                 5'd19: begin
                     write_valid_next = 1'b1;
                     snapshot_load_next = 1'b1;
-                    write_word_next = 3'd1;
+                    write_select_next = 6'b000010;
                 end
                 5'd20: begin
                     write_valid_next = 1'b1;
-                    write_word_next = 3'd2;
+                    write_select_next = 6'b000100;
                 end
                 5'd21: begin
                     write_valid_next = 1'b1;
-                    write_word_next = 3'd3;
+                    write_select_next = 6'b001000;
                 end
                 5'd22: begin
                     write_valid_next = 1'b1;
-                    write_word_next = 3'd4;
+                    write_select_next = 6'b010000;
                 end
                 5'd23: begin
                     write_valid_next = 1'b1;
                     frame_last_next = 1'b1;
-                    write_word_next = 3'd5;
+                    write_select_next = 6'b100000;
                 end
                 default: begin
+                    issue_gain_next = ISSUE_GAIN_ROW0;
+                    issue_error_next = ISSUE_ERROR_ROW0;
+                    issue_scale_next = ISSUE_SCALE_ROW0;
+                    issue_entry_select_next = ISSUE_ENTRY_SELECT_ROW0;
+                    issue_row_select_next = ISSUE_ROW_SELECT_ROW0;
+                    issue_col_select_next = ISSUE_COL_SELECT_ROW0;
                 end
             endcase
         end
@@ -1493,131 +1781,161 @@ module rls_frame_table #(
         (* keep *)
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                issue_gain <= 6'b011111;
-                issue_error <= 6'b100000;
-                issue_quad <= '0;
-                issue_square <= '0;
-                issue_bound <= '0;
-                issue_outer <= '0;
-                issue_update_acc <= '0;
-                issue_update_prod <= '0;
-                issue_step <= '0;
-                issue_theta <= '0;
-                issue_flag <= 6'b011111;
-                issue_entry_select <= {15'b000000000000000, 15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
-                issue_row_select <= {5'b10000, 5'b00000, 5'b00000, 5'b00000, 5'b00000, 5'b00000};
-                issue_col_select <= {5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000};
-                writeback_select <= '0;
-                prepare_update_select <= '0;
-                prepare_theta_select <= '0;
-                finish_gain_first <= '0;
-                finish_gain_add <= '0;
-                finish_gain_last <= '0;
-                finish_pass <= '0;
-                finish_hold <= '0;
-                finish_step <= '0;
-                finish_update <= '0;
-                finish_theta <= '0;
-                finish_reduce <= '0;
-                finish_update_select <= '0;
-                finish_theta_select <= '0;
-                finish_gain_select <= '0;
-                reduce_first <= '0;
-                load_e <= '0;
-                load_w <= '0;
-                recip_seed <= '0;
-                recip_product <= '0;
-                recip_refine <= '0;
-                load_refined <= '0;
-                compare <= '0;
-                write_valid <= '0;
-                snapshot_load <= '0;
-                frame_last <= '0;
-                write_word <= '0;
-            end else if (take_next) begin
-                issue_gain <= issue_gain_next;
-                issue_error <= issue_error_next;
-                issue_quad <= issue_quad_next;
-                issue_square <= issue_square_next;
-                issue_bound <= issue_bound_next;
-                issue_outer <= issue_outer_next;
-                issue_update_acc <= issue_update_acc_next;
-                issue_update_prod <= issue_update_prod_next;
-                issue_step <= issue_step_next;
-                issue_theta <= issue_theta_next;
-                issue_flag <= issue_flag_next;
-                issue_entry_select <= issue_entry_select_next;
-                issue_row_select <= issue_row_select_next;
-                issue_col_select <= issue_col_select_next;
-                writeback_select <= writeback_select_next;
-                prepare_update_select <= prepare_update_select_next;
-                prepare_theta_select <= prepare_theta_select_next;
-                finish_gain_first <= finish_gain_first_next;
-                finish_gain_add <= finish_gain_add_next;
-                finish_gain_last <= finish_gain_last_next;
-                finish_pass <= finish_pass_next;
-                finish_hold <= finish_hold_next;
-                finish_step <= finish_step_next;
-                finish_update <= finish_update_next;
-                finish_theta <= finish_theta_next;
-                finish_reduce <= finish_reduce_next;
-                finish_update_select <= finish_update_select_next;
-                finish_theta_select <= finish_theta_select_next;
-                finish_gain_select <= finish_gain_select_next;
-                reduce_first <= reduce_first_next;
-                load_e <= load_e_next;
-                load_w <= load_w_next;
-                recip_seed <= recip_seed_next;
-                recip_product <= recip_product_next;
-                recip_refine <= recip_refine_next;
-                load_refined <= load_refined_next;
-                compare <= compare_next;
-                write_valid <= write_valid_next;
-                snapshot_load <= snapshot_load_next;
-                frame_last <= frame_last_next;
-                write_word <= write_word_next;
+                for (int lane = 0; lane < LANES; lane++) begin
+                    issue_gain_q[lane] <= ISSUE_GAIN_ROW0[lane];
+                    issue_error_q[lane] <= ISSUE_ERROR_ROW0[lane];
+                    issue_quad_q[lane] <= '0;
+                    issue_square_q[lane] <= '0;
+                    issue_bound_q[lane] <= '0;
+                    issue_outer_q[lane] <= '0;
+                    issue_update_acc_q[lane] <= '0;
+                    issue_update_prod_q[lane] <= '0;
+                    issue_step_q[lane] <= '0;
+                    issue_theta_q[lane] <= '0;
+                    issue_scale_q[lane] <= ISSUE_SCALE_ROW0[lane];
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_error_now_q[2 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_weight_now_q[2 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_refined_now_q[2 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_own_result_q[2 * lane + copy] <= '0;
+                    end
+                    issue_entry_select_q[lane] <= ISSUE_ENTRY_SELECT_ROW0[15 * lane +: 15];
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_row_select_q[2 * lane + copy] <= ISSUE_ROW_SELECT_ROW0[5 * lane +: 5];
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_col_select_q[2 * lane + copy] <= ISSUE_COL_SELECT_ROW0[5 * lane +: 5];
+                    end
+                    writeback_select_q[lane] <= '0;
+                    prepare_update_select_q[lane] <= '0;
+                    prepare_theta_select_q[lane] <= '0;
+                    finish_gain_first_q[lane] <= '0;
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_gain_add_q[4 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_gain_last_q[4 * lane + copy] <= '0;
+                    end
+                    finish_pass_q[lane] <= '0;
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_hold_q[4 * lane + copy] <= '0;
+                    end
+                    finish_step_q[lane] <= '0;
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_update_q[4 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_theta_q[4 * lane + copy] <= '0;
+                    end
+                    for (int copy = 0; copy < 3; copy++) begin
+                        finish_reduce_q[3 * lane + copy] <= '0;
+                    end
+                    finish_update_select_q[lane] <= '0;
+                    finish_theta_select_q[lane] <= '0;
+                    finish_gain_select_q[lane] <= '0;
+                end
+                for (int copy = 0; copy < 3; copy++) begin
+                    reduce_first_q[copy] <= '0;
+                end
+                load_e_q <= '0;
+                load_w_q <= '0;
+                recip_seed_q <= '0;
+                for (int copy = 0; copy < 2; copy++) begin
+                    recip_product_q[copy] <= '0;
+                end
+                recip_refine_q <= '0;
+                load_refined_q <= '0;
+                compare_q <= '0;
+                write_valid_q <= '0;
+                snapshot_load_q <= '0;
+                frame_last_q <= '0;
+                for (int copy = 0; copy < 2; copy++) begin
+                    write_select_q[copy] <= '0;
+                end
             end else begin
-                issue_gain <= 6'b011111;
-                issue_error <= 6'b100000;
-                issue_quad <= '0;
-                issue_square <= '0;
-                issue_bound <= '0;
-                issue_outer <= '0;
-                issue_update_acc <= '0;
-                issue_update_prod <= '0;
-                issue_step <= '0;
-                issue_theta <= '0;
-                issue_flag <= 6'b011111;
-                issue_entry_select <= {15'b000000000000000, 15'b100000000000000, 15'b010000000000000, 15'b000100000000000, 15'b000000100000000, 15'b000000000010000};
-                issue_row_select <= {5'b10000, 5'b00000, 5'b00000, 5'b00000, 5'b00000, 5'b00000};
-                issue_col_select <= {5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000, 5'b10000};
-                writeback_select <= '0;
-                prepare_update_select <= '0;
-                prepare_theta_select <= '0;
-                finish_gain_first <= '0;
-                finish_gain_add <= '0;
-                finish_gain_last <= '0;
-                finish_pass <= '0;
-                finish_hold <= '0;
-                finish_step <= '0;
-                finish_update <= '0;
-                finish_theta <= '0;
-                finish_reduce <= '0;
-                finish_update_select <= '0;
-                finish_theta_select <= '0;
-                finish_gain_select <= '0;
-                reduce_first <= '0;
-                load_e <= '0;
-                load_w <= '0;
-                recip_seed <= '0;
-                recip_product <= '0;
-                recip_refine <= '0;
-                load_refined <= '0;
-                compare <= '0;
-                write_valid <= '0;
-                snapshot_load <= '0;
-                frame_last <= '0;
-                write_word <= '0;
+                for (int lane = 0; lane < LANES; lane++) begin
+                    issue_gain_q[lane] <= issue_gain_next[lane];
+                    issue_error_q[lane] <= issue_error_next[lane];
+                    issue_quad_q[lane] <= issue_quad_next[lane];
+                    issue_square_q[lane] <= issue_square_next[lane];
+                    issue_bound_q[lane] <= issue_bound_next[lane];
+                    issue_outer_q[lane] <= issue_outer_next[lane];
+                    issue_update_acc_q[lane] <= issue_update_acc_next[lane];
+                    issue_update_prod_q[lane] <= issue_update_prod_next[lane];
+                    issue_step_q[lane] <= issue_step_next[lane];
+                    issue_theta_q[lane] <= issue_theta_next[lane];
+                    issue_scale_q[lane] <= issue_scale_next[lane];
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_error_now_q[2 * lane + copy] <= issue_error_now_next[lane];
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_weight_now_q[2 * lane + copy] <= issue_weight_now_next[lane];
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_refined_now_q[2 * lane + copy] <= issue_refined_now_next[lane];
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_own_result_q[2 * lane + copy] <= issue_own_result_next[lane];
+                    end
+                    issue_entry_select_q[lane] <= issue_entry_select_next[lane];
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_row_select_q[2 * lane + copy] <= issue_row_select_next[lane];
+                    end
+                    for (int copy = 0; copy < 2; copy++) begin
+                        issue_col_select_q[2 * lane + copy] <= issue_col_select_next[lane];
+                    end
+                    writeback_select_q[lane] <= writeback_select_next[lane];
+                    prepare_update_select_q[lane] <= prepare_update_select_next[lane];
+                    prepare_theta_select_q[lane] <= prepare_theta_select_next[lane];
+                    finish_gain_first_q[lane] <= finish_gain_first_next[lane];
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_gain_add_q[4 * lane + copy] <= finish_gain_add_next[lane];
+                    end
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_gain_last_q[4 * lane + copy] <= finish_gain_last_next[lane];
+                    end
+                    finish_pass_q[lane] <= finish_pass_next[lane];
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_hold_q[4 * lane + copy] <= finish_hold_next[lane];
+                    end
+                    finish_step_q[lane] <= finish_step_next[lane];
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_update_q[4 * lane + copy] <= finish_update_next[lane];
+                    end
+                    for (int copy = 0; copy < 4; copy++) begin
+                        finish_theta_q[4 * lane + copy] <= finish_theta_next[lane];
+                    end
+                    for (int copy = 0; copy < 3; copy++) begin
+                        finish_reduce_q[3 * lane + copy] <= finish_reduce_next[lane];
+                    end
+                    finish_update_select_q[lane] <= finish_update_select_next[lane];
+                    finish_theta_select_q[lane] <= finish_theta_select_next[lane];
+                    finish_gain_select_q[lane] <= finish_gain_select_next[lane];
+                end
+                for (int copy = 0; copy < 3; copy++) begin
+                    reduce_first_q[copy] <= reduce_first_next;
+                end
+                load_e_q <= load_e_next;
+                load_w_q <= load_w_next;
+                recip_seed_q <= recip_seed_next;
+                for (int copy = 0; copy < 2; copy++) begin
+                    recip_product_q[copy] <= recip_product_next;
+                end
+                recip_refine_q <= recip_refine_next;
+                load_refined_q <= load_refined_next;
+                compare_q <= compare_next;
+                write_valid_q <= write_valid_next;
+                snapshot_load_q <= snapshot_load_next;
+                frame_last_q <= frame_last_next;
+                for (int copy = 0; copy < 2; copy++) begin
+                    write_select_q[copy] <= write_select_next;
+                end
             end
         end
     end

@@ -1,19 +1,18 @@
 // Signed 32x32 multiplier lane of the RLS engine with its accumulate stage.
 module rls_lane (
     input  logic               clk,
-    input  logic               rst_n,
     input  logic               scan_en,
     input  logic               run,
     input  logic signed [31:0] operand_a,
     input  logic signed [31:0] operand_b,
     input  logic               gain_first,
-    input  logic               gain_add,
-    input  logic               gain_last,
+    input  logic [3:0]         gain_add,      // one copy per 16-bit slice
+    input  logic [3:0]         gain_last,
     input  logic               pass,
-    input  logic               hold,          // keep H in the accumulator
+    input  logic [3:0]         hold,          // keep H in the accumulator
     input  logic               step,
-    input  logic               update,
-    input  logic               theta,
+    input  logic [3:0]         update,
+    input  logic [3:0]         theta,
     input  logic signed [31:0] base,          // P' for update, THETA for theta
     input  logic [3:0]         outer_shift,   // n - 16 from the reciprocal
     output logic [63:0]        product_sum,
@@ -101,20 +100,18 @@ module rls_lane (
         .gclk    (product_clock)
     );
 
-    always_ff @(posedge product_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            product_sum   <= '0;
-            product_carry <= '0;
-        end else begin
-            product_sum   <= tree_sum;
-            product_carry <= tree_carry;
-        end
+    always_ff @(posedge product_clock) begin
+        product_sum   <= tree_sum;
+        product_carry <= tree_carry;
     end
 
     // ACCUMULATE STAGE
     // The update step uses P' - floor(X / 2^30) = floor((P' * 2^30 + 2^30 - 1 - X) / 2^30),
     // so the negated product needs no add of its own: both rows are inverted
     // and the two +1 go into the free carry bit and the carry input.
+    // Each 16-bit slice of the stage takes its own copy of the controls.
+    logic [63:0]        theta_addend;
+    logic [63:0]        update_addend;
     logic [63:0]        addend;
     logic [63:0]        row_sum;
     logic [63:0]        row_carry;
@@ -127,34 +124,40 @@ module rls_lane (
     logic signed [47:0] gain_scaled;
     logic signed [31:0] scaled_result;
     logic signed [31:0] gain_result;
+    logic [63:0]        held_result;
+    logic [63:0]        accumulator_next;
     logic               accumulator_clock;
     logic               accumulator_load;
 
+    assign theta_addend  = {48'(base), 16'd0};
+    assign update_addend = {34'(base), 30'h3FFF_FFFF};
+
     always_comb begin
-        addend = '0;
-        if (gain_add || gain_last) begin
-            addend = accumulator;
-        end else if (theta) begin
-            addend = {48'(base), 16'd0};
-        end else if (update) begin
-            addend = {34'(base), 30'h3FFF_FFFF};
+        for (int slice = 0; slice < 4; slice++) begin
+            addend[16 * slice +: 16] = '0;
+            if (gain_add[slice] || gain_last[slice]) begin
+                addend[16 * slice +: 16] = accumulator[16 * slice +: 16];
+            end else if (theta[slice]) begin
+                addend[16 * slice +: 16] = theta_addend[16 * slice +: 16];
+            end else if (update[slice]) begin
+                addend[16 * slice +: 16] = update_addend[16 * slice +: 16];
+            end
+            row_sum[16 * slice +: 16]   = product_sum[16 * slice +: 16] ^ {16{update[slice]}};
+            row_carry[16 * slice +: 16] = product_carry[16 * slice +: 16] ^ {16{update[slice]}};
         end
     end
 
-    assign row_sum   = product_sum ^ {64{update}};
-    assign row_carry = product_carry ^ {64{update}};
-
     assign merged_sum   = addend ^ row_sum ^ row_carry;
     assign majority     = (addend & row_sum) | (addend & row_carry) | (row_sum & row_carry);
-    assign merged_carry = {majority[62:0], update};
-    assign total        = merged_sum + merged_carry + 64'(update);
+    assign merged_carry = {majority[62:0], update[0]};
+    assign total        = merged_sum + merged_carry + 64'(update[0]);
 
     // Shift beyond the first 16 bits: 0 for theta, 14 for update and step, n - 16 for H
     always_comb begin
         shift = outer_shift;
-        if (theta) begin
+        if (theta[0]) begin
             shift = '0;
-        end else if (update || step) begin
+        end else if (update[0] || step) begin
             shift = 4'd14;
         end
     end
@@ -177,9 +180,18 @@ module rls_lane (
         end
     end
 
-    assign result = gain_last ? gain_result : scaled_result;
+    assign result[15:0]  = gain_last[0] ? gain_result[15:0] : scaled_result[15:0];
+    assign result[31:16] = gain_last[1] ? gain_result[31:16] : scaled_result[31:16];
 
-    assign accumulator_load = gain_first || gain_add || gain_last || pass || hold;
+    assign held_result = 64'(scaled_result);
+
+    always_comb begin
+        for (int slice = 0; slice < 4; slice++) begin
+            accumulator_next[16 * slice +: 16] = hold[slice] ? held_result[16 * slice +: 16] : total[16 * slice +: 16];
+        end
+    end
+
+    assign accumulator_load = gain_first || gain_add[0] || gain_last[0] || pass || hold[0];
 
     cell_clock_gate u_accumulator_gate (
         .clk     (clk),
@@ -188,14 +200,8 @@ module rls_lane (
         .gclk    (accumulator_clock)
     );
 
-    always_ff @(posedge accumulator_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            accumulator <= '0;
-        end else if (hold) begin
-            accumulator <= 64'(scaled_result);
-        end else begin
-            accumulator <= total;
-        end
+    always_ff @(posedge accumulator_clock) begin
+        accumulator <= accumulator_next;
     end
 
 endmodule

@@ -1,12 +1,11 @@
 // Reciprocal of W by seed table and one Newton-Raphson step.
 module rls_reciprocal (
     input  logic        clk,
-    input  logic        rst_n,
     input  logic        scan_en,
-    input  logic        square,        // residual_max squared into the product register
+    input  logic [1:0]  square,        // residual_max squared into the product register
     input  logic [15:0] residual_max,
     input  logic        seed_load,
-    input  logic        product_load,
+    input  logic [1:0]  product_load,  // one copy per half of the multiplicand
     input  logic        refine_load,
     input  logic        refined_load,
     input  logic [30:0] weight,
@@ -32,6 +31,8 @@ module rls_reciprocal (
     logic [7:0]  seed_index;
     logic [29:0] mantissa;       // M[29:0], M[30] is always 1
     logic [15:0] seed;
+    logic [30:0] square_a;
+    logic [30:0] mantissa_a;
     logic [30:0] factor_a;
     logic [15:0] factor_b;
     logic [46:0] product;
@@ -77,45 +78,44 @@ module rls_reciprocal (
         .gclk    (seed_clock)
     );
 
-    always_ff @(posedge seed_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            mantissa <= '0;
-            seed     <= '0;
-            exponent <= '0;
-        end else begin
-            mantissa <= normalized[29:0];
-            seed     <= seed_next;
-            exponent <= 4'd14 - {zero8, zero4, zero2, zero1};
-        end
+    always_ff @(posedge seed_clock) begin
+        mantissa <= normalized[29:0];
+        seed     <= seed_next;
+        exponent <= 4'd14 - {zero8, zero4, zero2, zero1};
     end
 
     // NARROW MULTIPLIER
     // The refine step takes 2^31 - 1 - T = ~T and adds the missing Y0 when
-    // Y is formed, so no subtraction sits in front of the multiplier.
+    // Y is formed, so no subtraction sits in front of the multiplier. Each
+    // half of A takes its own copy of the selects.
+    assign square_a   = 31'(residual_max);
+    assign mantissa_a = {1'b1, mantissa};
+
     always_comb begin
         factor_a = ~product[46:16];
         factor_b = seed;
-        if (square) begin
-            factor_a = 31'(residual_max);
-            factor_b = residual_max;
-        end else if (product_load) begin
-            factor_a = {1'b1, mantissa};
+        if (square[0]) begin
+            factor_a[15:0] = square_a[15:0];
+            factor_b       = residual_max;
+        end else if (product_load[0]) begin
+            factor_a[15:0] = mantissa_a[15:0];
+        end
+        if (square[1]) begin
+            factor_a[30:16] = square_a[30:16];
+        end else if (product_load[1]) begin
+            factor_a[30:16] = mantissa_a[30:16];
         end
     end
 
     cell_clock_gate u_product_gate (
         .clk     (clk),
-        .enable  (square || product_load || refine_load),
+        .enable  (square[0] || product_load[0] || refine_load),
         .scan_en (scan_en),
         .gclk    (product_clock)
     );
 
-    always_ff @(posedge product_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            product <= '0;
-        end else begin
-            product <= factor_a * factor_b;
-        end
+    always_ff @(posedge product_clock) begin
+        product <= factor_a * factor_b;
     end
 
     assign square_value = product[31:0];
@@ -131,12 +131,8 @@ module rls_reciprocal (
         .gclk    (refined_clock)
     );
 
-    always_ff @(posedge refined_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            refined_held <= '0;
-        end else begin
-            refined_held <= refined_now;
-        end
+    always_ff @(posedge refined_clock) begin
+        refined_held <= refined_now;
     end
 
 endmodule

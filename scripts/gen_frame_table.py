@@ -328,6 +328,12 @@ def one_hot(lanes, chosen, size):
 
 
 ROW_USERS = ("error", "quad", "outer", "theta")
+FLAG_USERS = {
+    "issue_scale": ("gain",),                                     # P' instead of P
+    "issue_error_now": ("square",),                               # E before its register
+    "issue_weight_now": ("bound",),                               # W before its register
+    "issue_refined_now": ("update_acc", "update_prod", "step"),   # Y1 before its register
+}
 COL_USERS = ("gain", "error", "quad", "outer")
 
 
@@ -339,9 +345,16 @@ def row_fields(frame, cycle):
         members = {lane for lane, item in issues.items() if item and item.op == op}
         if members:
             fields[f"issue_{op}"] = bits(lanes, members)
-    flags = {lane for lane, item in issues.items() if item and item.flag}
-    if flags:
-        fields["issue_flag"] = bits(lanes, flags)
+    # The flag is split by its users, so that each select is set only in
+    # the rows that read it.
+    for name, ops in FLAG_USERS.items():
+        members = {lane for lane, item in issues.items() if item and item.flag and item.op in ops}
+        if members:
+            fields[name] = bits(lanes, members)
+    owners = {lane for lane, item in issues.items()
+              if item and ((item.op == "quad" and item.flag) or item.op == "update_prod")}
+    if owners:
+        fields["issue_own_result"] = bits(lanes, owners)
     entries = {lane: item.entry for lane, item in issues.items() if item and item.op == "gain"}
     rows = {lane: item.row for lane, item in issues.items() if item and item.op in ROW_USERS}
     cols = {lane: item.col for lane, item in issues.items() if item and item.op in COL_USERS}
@@ -380,57 +393,148 @@ def row_fields(frame, cycle):
     for event in EVENTS:
         if event in frame.events.get(cycle, ()):
             fields[event] = "1'b1"
-    if frame.write_word.get(cycle):
-        fields["write_word"] = f"3'd{frame.write_word[cycle]}"
+    if cycle in frame.write_word:
+        fields["write_select"] = "6'b" + "".join("1" if frame.write_word[cycle] == word else "0"
+                                                 for word in reversed(range(6)))
     return fields
 
 
-LANE_PORTS = ([(f"issue_{op}", 1) for op in ISSUE_OPS] + [("issue_flag", 1),
-              ("issue_entry_select", 15), ("issue_row_select", 5), ("issue_col_select", 5),
-              ("writeback_select", 15), ("prepare_update_select", 15), ("prepare_theta_select", 5)]
+LANE_PORTS = ([(f"issue_{op}", 1) for op in ISSUE_OPS] + [(name, 1) for name in FLAG_USERS]
+              + [("issue_own_result", 1), ("issue_entry_select", 15), ("issue_row_select", 5),
+                 ("issue_col_select", 5), ("writeback_select", 15), ("prepare_update_select", 15),
+                 ("prepare_theta_select", 5)]
               + [(f"finish_{op}", 1) for op in FINISH_OPS]
               + [("finish_update_select", 15), ("finish_theta_select", 5),
                  ("finish_gain_select", 5)])
-GLOBAL_PORTS = [(event, 1) for event in EVENTS] + [("write_word", 3)]
+GLOBAL_PORTS = [(event, 1) for event in EVENTS] + [("write_select", 6)]
+LANE_NAMES = {name for name, _ in LANE_PORTS}
+
+# Outputs with many loads come as several registered copies, each of which
+# feeds one slice or one group of the engine's datapath.
+COPIES = {
+    "issue_error_now": 2,     # 16-bit halves of the operand picks
+    "issue_weight_now": 2,
+    "issue_refined_now": 2,
+    "issue_own_result": 2,
+    "issue_row_select": 2,    # G and THETA rows
+    "issue_col_select": 2,    # G and PHI columns
+    "finish_gain_add": 4,     # 16-bit slices of the accumulate stage
+    "finish_gain_last": 4,
+    "finish_hold": 4,
+    "finish_update": 4,
+    "finish_theta": 4,
+    "finish_reduce": 3,       # 16-bit slices of the reduction rows
+    "reduce_first": 3,
+    "recip_product": 2,       # halves of the reciprocal's multiplicand
+    "write_select": 2,        # halves of the result word
+}
 
 
-def packing(name, width):
-    lane = any(name == port for port, _ in LANE_PORTS)
-    if lane:
-        text = "[LANES-1:0]" if width == 1 else f"[LANES-1:0][{width - 1}:0]"
-    else:
-        text = "" if width == 1 else f"[{width - 1}:0]"
-    return text.ljust(18)
+def dimensions(name, width, copies):
+    text = "[LANES-1:0]" if name in LANE_NAMES else ""
+    if copies > 1:
+        text += f"[{copies - 1}:0]"
+    if width > 1:
+        text += f"[{width - 1}:0]"
+    return text.ljust(22)
+
+
+def register(name, copies):
+    if name in LANE_NAMES:
+        return f"{name}_q[{copies} * lane + copy]" if copies > 1 else f"{name}_q[lane]"
+    return f"{name}_q[copy]" if copies > 1 else f"{name}_q"
+
+
+def idle(name):
+    return f"{name.upper()}_ROW0"
+
+
+def late_row(name, fields, first, decision, taken_first):
+    # One field of a row that a late decision turns back into row 0. Bits
+    # that agree with row 0 stay constant, so the decision reaches only the
+    # flops that differ.
+    value = fields.get(name, "'0")
+    back = idle(name) if name in first else "'0"
+    if value == first.get(name, "'0"):
+        return back
+    if taken_first:
+        return f"{decision} ? {back} : {value}"
+    return f"{decision} ? {value} : {back}"
 
 
 def render(frames):
+    ports = LANE_PORTS + GLOBAL_PORTS
+    names = [name for name, _ in ports]
     out = [
         "// Generated by scripts/gen_frame_table.py; do not edit.",
         "module rls_frame_table #(",
         "    parameter int LANES = 5",
         ") (",
-        f"    input  logic {''.ljust(18)} clk,",
-        f"    input  logic {''.ljust(18)} rst_n,",
-        f"    input  logic {''.ljust(18)} take_next,   // else return to row 0",
-        f"    input  logic {f'[{COUNT_BITS - 1}:0]'.ljust(18)} address,     // row of the next cycle",
+        f"    input  logic {''.ljust(22)} clk,",
+        f"    input  logic {''.ljust(22)} rst_n,",
+        f"    input  logic {f'[{COUNT_BITS - 1}:0]'.ljust(22)} address,   // row of the next cycle if the frame goes on",
+        f"    input  logic {''.ljust(22)} start,     // candidate taken in row 0",
+        f"    input  logic {''.ljust(22)} stop,      // candidate rejected in the residual test",
     ]
     declarations = []
-    for name, width in LANE_PORTS + GLOBAL_PORTS:
-        declarations.append(f"    output logic {packing(name, width)} {name}")
-    declarations.append(f"    output logic {'[2:0]'.ljust(18)} square_lane")
-    declarations.append(f"    output logic {'[2:0]'.ljust(18)} bound_lane")
+    for name, width in ports:
+        declarations.append(f"    output logic {dimensions(name, width, COPIES.get(name, 1))} {name}")
+    declarations.append(f"    output logic {'[2:0]'.ljust(22)} square_lane")
+    declarations.append(f"    output logic {'[2:0]'.ljust(22)} bound_lane")
     out.append(",\n".join(declarations))
     out.append(");")
     out.append("")
-    names = [name for name, _ in LANE_PORTS + GLOBAL_PORTS]
-    for name, width in LANE_PORTS + GLOBAL_PORTS:
-        out.append(f"    logic {packing(name, width)} {name}_next;")
+    for name, width in ports:
+        out.append(f"    logic {dimensions(name, width, 1)} {name}_next;")
+
+    # REGISTERS
+    out.append("")
+    out.append("    // REGISTERS")
+    out.append("    // Each lane and each copy has flops of its own. They are unpacked,")
+    out.append("    // since synthesis folds equal bits of one vector register into one flop.")
+    for name, width in ports:
+        copies = COPIES.get(name, 1)
+        packed = f"[{width - 1}:0]" if width > 1 else ""
+        if name in LANE_NAMES:
+            size = f" [LANES * {copies}]" if copies > 1 else " [LANES]"
+        else:
+            size = f" [{copies}]" if copies > 1 else ""
+        out.append(f"    logic {packed.ljust(22)} {name}_q{size};")
+    out.append("")
+    out.append("    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane")
+    for name, _ in LANE_PORTS:
+        copies = COPIES.get(name, 1)
+        if copies == 1:
+            out.append(f"        assign {name}[lane] = {name}_q[lane];")
+        else:
+            out.append(f"        for (genvar copy = 0; copy < {copies}; copy++) begin : g_{name}")
+            out.append(f"            assign {name}[lane][copy] = {register(name, copies)};")
+            out.append("        end")
+    out.append("    end")
+    out.append("")
+    for name, _ in GLOBAL_PORTS:
+        copies = COPIES.get(name, 1)
+        if copies == 1:
+            out.append(f"    assign {name} = {name}_q;")
+        else:
+            out.append(f"    for (genvar copy = 0; copy < {copies}; copy++) begin : g_{name}")
+            out.append(f"        assign {name}[copy] = {register(name, copies)};")
+            out.append("    end")
 
     for frame in frames:
         first = row_fields(frame, 0)
+        start_row = 1
+        stop_row = frame.reject_length
+        assert start_row < stop_row < frame.accept_length < FRAME_LIMIT
         out.append("")
         out.append(f"    // FRAME_ACCEPT = {frame.accept_length}, FRAME_REJECT = {frame.reject_length}")
         out.append(f"    if (LANES == {frame.lanes}) begin : g_lanes{frame.lanes}")
+        # Row 0 is kept flat, since Icarus cannot read a packed array parameter.
+        for name, width in ports:
+            if name in first:
+                size = f"[LANES*{width}-1:0]" if name in LANE_NAMES and width > 1 else dimensions(name, width, 1)
+                out.append(f"        localparam logic {size.ljust(22)} {idle(name)} = {first[name]};")
+        out.append("")
         out.append(f"        assign square_lane = 3'd{frame.square_lane};")
         out.append(f"        assign bound_lane  = 3'd{frame.bound_lane};")
         out.append("")
@@ -438,29 +542,58 @@ def render(frames):
         for name in names:
             out.append(f"            {name}_next = '0;")
         out.append("            case (address)")
-        for cycle in range(frame.accept_length):
+        for cycle in range(1, frame.accept_length):
             fields = row_fields(frame, cycle)
-            if not fields:
+            if cycle in (start_row, stop_row):
+                late = [name for name in names if name in fields or name in first]
+                if cycle == start_row:
+                    values = {name: late_row(name, fields, first, "start", False) for name in late}
+                else:
+                    values = {name: late_row(name, fields, first, "stop", True) for name in late}
+                values = {name: value for name, value in values.items() if value != "'0"}
+            else:
+                values = fields
+            if not values:
                 continue
             out.append(f"                {COUNT_BITS}'d{cycle}: begin")
-            out += [f"                    {name}_next = {value};" for name, value in fields.items()]
+            out += [f"                    {name}_next = {value};" for name, value in values.items()]
             out.append("                end")
         out.append("                default: begin")
+        out += [f"                    {name}_next = {idle(name)};" for name in names if name in first]
         out.append("                end")
         out.append("            endcase")
         out.append("        end")
         out.append("")
         # Idle cycles and the reset state hold row 0, the cycle in which a
-        # candidate can be taken. The registers are kept, so that synthesis
-        # does not merge lanes' equal bits into one flop that drives all lanes.
-        out.append("        (* keep *)")
-        out.append("        always_ff @(posedge clk or negedge rst_n) begin")
-        out.append("            if (!rst_n) begin")
-        out += [f"                {name} <= {first.get(name, chr(39) + '0')};" for name in names]
-        out.append("            end else if (take_next) begin")
-        out += [f"                {name} <= {name}_next;" for name in names]
-        out.append("            end else begin")
-        out += [f"                {name} <= {first.get(name, chr(39) + '0')};" for name in names]
+        # candidate can be taken.
+        for reset in (True, False):
+            if reset:
+                out.append("        (* keep *)")
+                out.append("        always_ff @(posedge clk or negedge rst_n) begin")
+                out.append("            if (!rst_n) begin")
+            else:
+                out.append("            end else begin")
+            out.append("                for (int lane = 0; lane < LANES; lane++) begin")
+            for name, width in LANE_PORTS:
+                row0 = f"{idle(name)}[{width} * lane +: {width}]" if width > 1 else f"{idle(name)}[lane]"
+                value = (row0 if name in first else "'0") if reset else f"{name}_next[lane]"
+                copies = COPIES.get(name, 1)
+                if copies == 1:
+                    out.append(f"                    {register(name, copies)} <= {value};")
+                else:
+                    out.append(f"                    for (int copy = 0; copy < {copies}; copy++) begin")
+                    out.append(f"                        {register(name, copies)} <= {value};")
+                    out.append("                    end")
+            out.append("                end")
+            for name, _ in GLOBAL_PORTS:
+                value = (idle(name) if name in first else "'0") if reset else f"{name}_next"
+                copies = COPIES.get(name, 1)
+                if copies == 1:
+                    out.append(f"                {register(name, copies)} <= {value};")
+                else:
+                    out.append(f"                for (int copy = 0; copy < {copies}; copy++) begin")
+                    out.append(f"                    {register(name, copies)} <= {value};")
+                    out.append("                end")
         out.append("            end")
         out.append("        end")
         out.append("    end")
