@@ -161,3 +161,46 @@ clock-report: final
 
 topmetal2: final
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FLOW_RESULTS)/6_final.gds
+
+# HAND-OFF
+# The views of a finished database for chip integration, in build/handoff.
+# HANDOFF_VARIANT=$(ECO_VARIANT) hands off the ECO revision, which make eco
+# finishes in a variant of its own.
+HANDOFF_VARIANT ?= $(FLOW_VARIANT)
+HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(HANDOFF_VARIANT)
+HANDOFF_DIR ?= $(CURDIR)/build/handoff/$(HANDOFF_VARIANT)
+HANDOFF_WORK ?= $(CURDIR)/build/handoff_work/$(HANDOFF_VARIANT)
+HANDOFF_SOURCE = $(if $(filter $(ECO_VARIANT),$(HANDOFF_VARIANT)),eco,final)
+HANDOFF_SESSION = FLOW_HOME=$(FLOW_HOME) ODB=$(HANDOFF_RESULTS)/6_final.odb \
+  openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+HANDOFF_VIEWS = lyrebird.gds lyrebird.v lyrebird_pg.v lyrebird.lef lyrebird_func.sdc lyrebird_scan_shift.sdc \
+  $(foreach corner,slow typ fast,lyrebird_$(corner).lib lyrebird_$(corner).spef)
+
+# The slow and fast parasitics take the RC factors of the repair after routing.
+HANDOFF_RC_SLOW = $(shell sed -n 's/^export ECO_RC_SLOW *= *//p' flow/config.mk)
+HANDOFF_RC_FAST = $(shell sed -n 's/^export ECO_RC_FAST *= *//p' flow/config.mk)
+
+.PHONY: handoff do-handoff
+handoff: $(HANDOFF_SOURCE)
+	@$(MAKE) --no-print-directory do-handoff
+
+# The timing models are written from a copy of the func constraints without
+# set_driving_cell and set_load, since write_timing_model would count the
+# clock port's driver into every arc.
+do-handoff:
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_WORK)/flat_*.txt
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/lyrebird.gds
+	cp constraints/lyrebird_func.sdc constraints/lyrebird_scan_shift.sdc $(HANDOFF_DIR)
+	grep -v -e '^set_driving_cell' -e '^set_load' constraints/lyrebird_func.sdc > $(HANDOFF_WORK)/model_func.sdc
+	OUT=$(HANDOFF_DIR) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
+	  $(HANDOFF_SESSION) scripts/handoff_layout.tcl
+	python3 flow/scale_spef.py $(HANDOFF_DIR)/lyrebird_typ.spef $(HANDOFF_DIR)/lyrebird_slow.spef $(HANDOFF_RC_SLOW)
+	python3 flow/scale_spef.py $(HANDOFF_DIR)/lyrebird_typ.spef $(HANDOFF_DIR)/lyrebird_fast.spef $(HANDOFF_RC_FAST)
+	for corner in slow typ fast; do \
+	  CORNER=$$corner SPEF=$(HANDOFF_DIR)/lyrebird_$$corner.spef SDC=$(HANDOFF_WORK)/model_func.sdc \
+	    LIB=$(HANDOFF_DIR)/lyrebird_$$corner.lib FIGURES=$(HANDOFF_WORK)/flat_$$corner.txt \
+	    $(HANDOFF_SESSION) scripts/handoff_model.tcl || exit 1; \
+	done
+	python3 scripts/handoff_check.py $(HANDOFF_DIR) --work $(HANDOFF_WORK) --rc-slow $(HANDOFF_RC_SLOW) \
+	  --rc-fast $(HANDOFF_RC_FAST) --report $(HANDOFF_WORK)/check.txt
