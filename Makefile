@@ -127,6 +127,29 @@ unit-cells: synth
 	  --flat $(FLOW_RESULTS)/1_2_yosys.v --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --out build/unit_cells.txt -- $(call ORFS_IN,$(UNITS_VARIANT))
 
+# ECO SOURCE
+# The lost-track ECO leaves the frozen sources alone. Its RTL, model, bench
+# and cases are a copy of them with eco/lost_track.patch applied, which
+# signoff/lyrebird_eco.toml judges. The copy fails to build if a hunk does
+# not apply exactly; eco/make_patch.sh writes the patch again from a tree that
+# holds the ECO's changes.
+ECO_SOURCE = build/eco/source
+ECO_CONFIG = signoff/lyrebird_eco.toml
+
+.PHONY: eco-source eco-bench eco-mutants
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -R rtl model tb tests doc design.json $(ECO_SOURCE)
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < eco/lost_track.patch
+	python3 eco/relocate_design.py $(ECO_SOURCE)
+
+eco-bench: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage --out build/signoff/eco-bench
+
+eco-mutants: eco-source
+	signoff run $(ECO_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/eco-mutants
+
 # PICTURE
 # The committed layout picture, drawn from the final database, filler aside.
 .PHONY: picture

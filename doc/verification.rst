@@ -298,6 +298,107 @@ tied high, the masks dropped) and each copy fails. The simulation is zero-delay
 and two-state, so it proves neither shift nor capture timing nor fault
 coverage, and the SRAM read-word flops get no capture check.
 
+Lost-track revision
+-------------------
+
+The ECO revision is verified on a copy of the frozen sources with
+eco/lost_track.patch applied (``make eco-source``, in build/eco/source), and
+judged by ``signoff run signoff/lyrebird_eco.toml``. The patch changes the RLS
+engine, the reference model, this testbench and the test cases. Its cases are
+written by tests/cases/gen_lost_track_cases.py with the revision's model in the
+loop, and each is compared word for word, with its counters.
+
+Sign-off allows twelve runs and the base bench uses all of them, so the
+revision's cases follow the ceiling case in the same run
+(``+test=ceiling +lost_track``), which takes about 1.4 s longer for them.
+Every case but ``lost_track_restart`` starts from a power-on of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+     - checks
+     - review rows
+   * - ``lost_track``
+     - 150 candidates on a circle, 60 candidates 6 to 9 px off it, 20 on it, 30 off, 20 on, 60 off
+     - words and counters: the 49th rejection of a run is the first candidate scaled with ``s = 4``, and the accepted candidate that ends the run too; the run of 30 stays at ``s = 6``
+     - R7
+   * - ``lost_track_restart``
+     - ``control`` 0 and 1 at the end of ``lost_track``, with the track lost and no reset, then 60 candidates on another circle
+     - words and counters: tracking off clears the count
+     -
+   * - ``reject_200``
+     - 150 candidates on a circle, 200 candidates at least 25 px off it, 20 on it
+     - words and counters: the count holds at 48, the diagonal passes the ceiling with the 125th rejection and stays at 4124.3, and no quantity saturates
+     - R7, S2
+   * - ``reject_200`` with a core reset
+     - the case again, with ``rst_core_n`` at its minimum length after the event of the 100th rejection (254 events, 588 words in), then the whole case after the reset
+     - defaults and zero counters after the reset, then words and counters of the case
+     -
+
+The workload has a run of 63 consecutive rejections while its pupil is
+hidden, so the revision changes its words. The first one that differs is word
+26,077, the ``a`` of update 4,346, which ends that run. In this revision the
+workload run compares words 0 to 26,076 with the case and words 26,077 to
+26,111 with workload_lost_track_results.hex, which the generator takes from
+the revision's model as far as the model can give them without cycle timing
+(up to event 60,109). It compares cycles with the golden trace up to word
+26,081, the end of the first changed update. Later words are checked only for
+their sequence numbers and ``res_last``, and the counters only for
+``event_count``, ``pass_count`` and the balance of candidates, updates and
+packets. The run then leaves the golden trace at word 26,088, the next update
+that this revision accepts earlier. The two interval figures are measured
+before the lost track and keep their values.
+
+On the RTL of the patch, all twelve runs pass with ``signoff run
+signoff/lyrebird_eco.toml --only lock,design,bench,coverage``, in 21.9 s of
+simulation together. Coverage reads 98.4 % of lines (1,492 of 1,517) and
+96.6 % of branches (692 of 716), and the new logic is fully covered. The
+same RTL fails the frozen bench's workload run, as it must.
+
+The cases were seen to fail on bad input once. With the words of
+``lost_track`` and ``reject_200`` taken from the base revision's model, the
+ceiling run on the patched RTL ends with ``BENCH FAIL: 30 errors``, at word
+709 of ``lost_track`` and word 589 of ``reject_200``, the first update after
+each lost track.
+
+The mutant check on the patched RTL catches 28 of 30 mutants over all modules
+and 16 of 20 in control logic, with the base revision's survivors, but none
+of its draws falls in the new logic. Fourteen mutants of the new logic were
+therefore built one at a time and run with ``+test=ceiling +lost_track``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - result
+   * - shift select stuck at 0, which is the base revision's scaling
+     - fails at word 709 of ``lost_track``
+   * - shift select stuck at 1
+     - fails at word 1 of the ceiling case
+   * - no clear while ``engine_enabled`` is low
+     - fails at word 1 of ``lost_track_restart``
+   * - no clear on an accepted candidate
+     - fails at word 247 of the ceiling case
+   * - clear on a rejected candidate instead
+     - fails at word 1,015 of the ceiling case
+   * - no hold at 48, or the hold inverted
+     - fails at word 709 of ``lost_track``
+   * - flag set at 49 or at 32 rejections, or a step of 3
+     - fails at word 709 of ``lost_track``
+   * - flag compare inverted, so that every rejection but the 48th sets it
+     - fails at word 13 of the ceiling case
+   * - ``s = 5`` in place of 4
+     - fails at word 709 of ``lost_track``
+   * - flag reset to 1, or count and flag without reset
+     - pass
+
+The last two survive because they change nothing that can be seen. Tracking
+is off after every core reset, and the clear while ``engine_enabled`` is low
+sets both registers to zero in the first cycle after the reset, before a
+candidate can be taken.
+
 Not covered
 -----------
 
@@ -306,5 +407,8 @@ Not covered
 - Readout timestamps restarted across an event reset. The bench keeps them
   running, as the interface asks of the readout.
 - Two events on one cell back to back, other than as they occur in the cases.
-- R7 belongs to the ECO revision's bench, and R8 to R10 are checked outside the
-  testbench.
+- R8 to R10 are checked outside the testbench. R7 is covered by the
+  lost-track revision's cases only.
+- In the lost-track revision, the workload's words after word 26,111 and its
+  cycles after word 26,081, which depend on cycle timing that the model leaves
+  out.
