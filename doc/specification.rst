@@ -451,8 +451,16 @@ frame table section of this document; the testbench checks both lengths.
 RLS frame table
 ~~~~~~~~~~~~~~~
 
-The frame is run by a cycle counter and a table that is generated for each
-``LANES`` value by scripts/gen_frame_table.py (``rls_frame_table``). Cycle 0 of
+The frame is run by a table that is generated for each ``LANES`` value by
+scripts/gen_frame_table.py (``rls_frame_table``) and by two registers in the
+engine, ``busy`` and ``address``, the row of the next cycle if the frame goes
+on. Every table register loads its next row in every cycle, with no enable.
+The two late decisions of a frame, the candidate taken in the idle row and
+the residual test's reject, only choose between the next row and row 0, and
+they reach only the table flops in which the two rows differ (35 and 51 at
+``LANES = 5``). Each control that steers a datapath slice has a registered
+copy per lane and per 16-bit slice, so that no table flop drives more than
+about 50 loads. Cycle 0 of
 a frame is the cycle in which the candidate is taken. ``cand_ready`` is high in
 every cycle in which no frame is running, ``enable`` and ``engine_enabled`` are
 both set and ``res_room`` is high, and the candidate is taken when
@@ -1335,7 +1343,7 @@ slower surviving clock raises its bound by five of its periods.
      - what it clears
    * - ``rst_core_n``
      - 320 ns
-     - every core register, configuration to defaults, the core side of all crossings, and through them the event FIFO and ring FIFO; starts the clear sweep
+     - every core control register, configuration to defaults, the core side of all crossings, and through them the event FIFO and ring FIFO; starts the clear sweep. Datapath registers that are written before they are read (operands, products, accumulators, held values) have no reset
    * - ``rst_evt_n``
      - 80 ns
      - the event FIFO, both sides

@@ -9,6 +9,7 @@ STEPS = {
         ("bench and coverage", ["make", "bench"]),
         ("four-state simulation", ["make", "four-state"]),
         ("mutants", ["make", "mutants"]),
+        ("lost-track revision bench", ["make", "eco-bench"]),
         ("flow and early sign-off", ["make", "early"]),
     ],
     "signoff": [
