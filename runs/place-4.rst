@@ -52,3 +52,19 @@ and the next groups start at the frame table's controls, the scrub's bank
 register and the reciprocal's product, which the RTL changes after e2ad826
 address. The placed bound of the specification (about -0.42 ns after the tree
 and its repair) is not yet met by this RTL.
+
+Global routing
+--------------
+
+The first global route of td (routing stage's adjustments: 0.65 on Metal2,
+0.5 on Metal3, 0.15 above) ended after 60 extra iterations with ten gcells of
+overflow, all in the north channel over the ON slice's filter::
+
+    Metal3          717905        464038           64.64%             1 /  0 /  2
+    Metal5         1217644        513812           42.20%             1 /  0 /  8
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The router itself suggested less derating above Metal3 (``GRT-0704 Try reduce
+the layer adjustment from 15.000001% to 0%``). With 0.1 on Metal4 and Metal5
+the same placement routed in 173 s with no overflow (Metal3 63.8 %, Metal5
+38.9 %), where the failing run had spent 42 minutes.

@@ -26,3 +26,5 @@ p3-drc,drc,,,,,0,,drc of signoff on the p3 GDS alone; SRAMs as black boxes; 1080
 t1-base,place,-12.51,-12957.2,-0.65,,,,RTL e2ad826 in the freeze outline; global placement without timing mode; ideal clocks
 t1-td,place,-1.12,-456.3,-0.64,,,,same floorplan; GPL_TIMING_DRIVEN = 1; ideal clocks
 t1-td-cts,cts,-0.81,-594.6,0.05,,,,t1-td after the stock tree and its repair; placement parasitics
+t1-td-grt,grt,,,,10,,,first global route of t1-td with 0.15 above Metal3; GRT-0116 after 60 extra iterations
+t1-td-grt2,grt,,,,0,,,the same with 0.1 on Metal4 and Metal5; 173 s
