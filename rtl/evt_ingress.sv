@@ -126,13 +126,8 @@ module evt_ingress (
     end
 
     // column[7:1] and row[7:1]
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            word_x     <= '0;
-            word_y     <= '0;
-            word_pol   <= 1'b0;
-            word_sum   <= '0;
-        end else if (word_load) begin
+    always_ff @(posedge clk) begin
+        if (word_load) begin
             word_x     <= fifo_data[31:25];
             word_y     <= fifo_data[23:17];
             word_pol   <= fifo_data[15];
@@ -225,13 +220,8 @@ module evt_ingress (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ev_x    <= '0;
-            ev_y    <= '0;
-            ev_pol  <= 1'b0;
-            ev_time <= '0;
-        end else if (out_load) begin
+    always_ff @(posedge clk) begin
+        if (out_load) begin
             ev_x    <= word_x;
             ev_y    <= word_y;
             ev_pol  <= word_pol;

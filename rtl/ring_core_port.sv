@@ -61,11 +61,8 @@ module ring_core_port (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            reg_wr_addr <= '0;
-            reg_wr_data <= '0;
-        end else if (queue_valid) begin
+    always_ff @(posedge clk) begin
+        if (queue_valid) begin
             reg_wr_addr <= {4'd0, queue_data[19:16]};
             reg_wr_data <= queue_data[15:0];
         end
@@ -103,21 +100,25 @@ module ring_core_port (
         end
     end
 
+    // The ring side applies the held snapshot only after the request toggles,
+    // which follows its last write, so the snapshot carries no reset.
     for (genvar slot = 0; slot < 4; slot++) begin : g_snapshot
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                snapshot_data[16*slot +: 16] <= '0;
-            end else if (collect && (lane == 2'(slot))) begin
+        always_ff @(posedge clk) begin
+            if (collect && (lane == 2'(slot))) begin
                 snapshot_data[16*slot +: 16] <= reg_rd_data;
             end
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            snapshot_applied <= '0;
-        end else if (collect && (lane == 2'd0)) begin
+    always_ff @(posedge clk) begin
+        if (collect && (lane == 2'd0)) begin
             snapshot_applied <= applied_count;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (collect && (lane == 2'd3)) begin
+            snapshot_group <= group;
         end
     end
 
@@ -126,15 +127,12 @@ module ring_core_port (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             snapshot_request <= 1'b0;
-            snapshot_group   <= '0;
             group            <= '0;
         end else if (core_block) begin
             snapshot_request <= 1'b0;
-            snapshot_group   <= '0;
             group            <= '0;
         end else if (collect && (lane == 2'd3)) begin
             snapshot_request <= !snapshot_request;
-            snapshot_group   <= group;
             case (group)
                 3'd2:    group <= 3'd4;
                 3'd5:    group <= 3'd0;

@@ -130,12 +130,14 @@ module ring_node #(
     always_ff @(posedge clk_ring or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             ring_out_valid <= 1'b0;
-            ring_out_data  <= '0;
         end else begin
             ring_out_valid <= ring_in_valid;
-            ring_out_data  <= {in_op, in_done || write_taken || read_taken, in_node, in_addr,
-                               read_taken ? read_value : in_value};
         end
+    end
+
+    always_ff @(posedge clk_ring) begin
+        ring_out_data <= {in_op, in_done || write_taken || read_taken, in_node, in_addr,
+                          read_taken ? read_value : in_value};
     end
 
     // WRITE QUEUE
@@ -203,12 +205,10 @@ module ring_node #(
         end
     end
 
-    always_ff @(posedge clk_ring or negedge ring_rst_n) begin
-        if (!ring_rst_n) begin
-            taken_group   <= '0;
-            taken_applied <= '0;
-            taken_data    <= '0;
-        end else if (capture) begin
+    // The taken group is read only while taken_pending is set, in the cycle
+    // after it was loaded, so it carries no reset.
+    always_ff @(posedge clk_ring) begin
+        if (capture) begin
             taken_group   <= snapshot_group;
             taken_applied <= snapshot_applied;
             taken_data    <= snapshot_data;
