@@ -41,6 +41,7 @@ module async_fifo #(
     logic [DEPTH_LOG2:0]   rd_binary;
     logic [DEPTH_LOG2:0]   rd_binary_next;
     logic [DEPTH_LOG2:0]   rd_gray;
+    logic [DEPTH-1:0]      rd_select;      // one-hot read index
     logic [DEPTH_LOG2:0]   wr_gray_synced;
     logic [DEPTH_LOG2:0]   wr_gray_seen;
 
@@ -159,6 +160,24 @@ module async_fifo #(
         end
     end
 
-    assign rd_data = wr_words[rd_binary[DEPTH_LOG2-1:0]*WIDTH +: WIDTH];
+    // READ DATA
+    // A one-hot copy of the read index selects the word, so that each of its
+    // flops drives one word's gates and no flop drives the whole multiplexer.
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_select <= DEPTH'(1);
+        end else if (rd_clear) begin
+            rd_select <= DEPTH'(1);
+        end else if (pop) begin
+            rd_select <= {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
+        end
+    end
+
+    always_comb begin
+        rd_data = '0;
+        for (int word_index = 0; word_index < DEPTH; word_index++) begin
+            rd_data |= {WIDTH{rd_select[word_index]}} & wr_words[word_index*WIDTH +: WIDTH];
+        end
+    end
 
 endmodule

@@ -17,10 +17,10 @@ module result_packetizer (
     localparam int ROOM_WORDS = 6;
     localparam int FIFO_DEPTH = BUFFER_DEPTH + 1;
 
-    logic [32:0] buffer [BUFFER_DEPTH];   // {last, data}
-    logic [3:0]  write_index;
-    logic [3:0]  read_index;
-    logic [3:0]  buffer_count;
+    logic [32:0]             buffer [BUFFER_DEPTH];   // {last, data}
+    logic [3:0]              write_index;
+    logic [BUFFER_DEPTH-1:0] read_select;             // one-hot read index
+    logic [3:0]              buffer_count;
 
     // HANDSHAKE
 
@@ -58,11 +58,22 @@ module result_packetizer (
         end
     end
 
+    // The read index is kept one-hot, so that each of its flops selects one
+    // buffer entry and no flop drives the whole multiplexer.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_index <= 4'd0;
+            read_select <= BUFFER_DEPTH'(1);
         end else if (refill) begin
-            read_index <= read_index == 4'(BUFFER_DEPTH - 1) ? 4'd0 : read_index + 4'd1;
+            read_select <= {read_select[BUFFER_DEPTH-2:0], read_select[BUFFER_DEPTH-1]};
+        end
+    end
+
+    logic [32:0] buffer_head;
+
+    always_comb begin
+        buffer_head = '0;
+        for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+            buffer_head |= {33{read_select[entry]}} & buffer[entry];
         end
     end
 
@@ -88,17 +99,22 @@ module result_packetizer (
         if (!rst_n) begin
             res_valid <= 1'b0;
             res_last  <= 1'b0;
-            res_data  <= 32'd0;
         end else if (refill) begin
             res_valid <= 1'b1;
-            res_last  <= buffer[read_index][32];
-            res_data  <= buffer[read_index][31:0];
+            res_last  <= buffer_head[32];
         end else begin
             res_valid <= valid_next;
             if (bypass) begin
                 res_last <= res_wr_last;
-                res_data <= res_wr_data;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (refill) begin
+            res_data <= buffer_head[31:0];
+        end else if (bypass) begin
+            res_data <= res_wr_data;
         end
     end
 
