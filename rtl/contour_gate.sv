@@ -19,6 +19,7 @@ module contour_gate (
     // STAGE 1: CAPTURE
 
     logic       capture_valid;
+    logic       capture_load [4];           // copies of capture_valid, one per slice of stage 2
     logic [6:0] capture_x;
     logic [6:0] capture_y;
 
@@ -27,6 +28,24 @@ module contour_gate (
             capture_valid <= 1'b0;
         end else begin
             capture_valid <= pass_valid && enable;
+        end
+    end
+
+    // Each slice of a stage's data loads on its own copy of the valid bit
+    // before it, so that no valid flop drives a whole stage. The copies are
+    // unpacked and kept, since synthesis merges equal registers. They carry
+    // the reset as well: without it synthesis reads the array as a memory
+    // and merges the copies all the same.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int slice = 0; slice < 4; slice++) begin
+                capture_load[slice] <= 1'b0;
+            end
+        end else begin
+            for (int slice = 0; slice < 4; slice++) begin
+                capture_load[slice] <= pass_valid && enable;
+            end
         end
     end
 
@@ -53,6 +72,7 @@ module contour_gate (
     assign uv_product = u * v;
 
     logic               regressor_valid;
+    logic               regressor_load [5];     // copies of regressor_valid, one per slice of stage 3
     logic [6:0]         regressor_x;
     logic [6:0]         regressor_y;
     logic signed [6:0]  regressor_u;
@@ -69,15 +89,34 @@ module contour_gate (
         end
     end
 
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int slice = 0; slice < 5; slice++) begin
+                regressor_load[slice] <= 1'b0;
+            end
+        end else begin
+            for (int slice = 0; slice < 5; slice++) begin
+                regressor_load[slice] <= capture_valid && enable;
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
-        if (capture_valid) begin
+        if (capture_load[0]) begin
             regressor_x <= capture_x;
             regressor_y <= capture_y;
             regressor_u <= u;
             regressor_v <= v;
-            phi_conic   <= u_squared - v_squared;
-            phi_cross   <= uv_product;
-            phi_square  <= v_squared;
+        end
+        if (capture_load[1]) begin
+            phi_conic <= u_squared - v_squared;
+        end
+        if (capture_load[2]) begin
+            phi_cross <= uv_product;
+        end
+        if (capture_load[3]) begin
+            phi_square <= v_squared;
         end
     end
 
@@ -227,6 +266,7 @@ module contour_gate (
     end
 
     logic        product_valid;
+    logic        product_load [3];          // copies of product_valid, one per slice of stage 4
     logic [6:0]  product_x;
     logic [6:0]  product_y;
     logic [31:0] partial_sum;
@@ -240,12 +280,41 @@ module contour_gate (
         end
     end
 
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int slice = 0; slice < 3; slice++) begin
+                product_load[slice] <= 1'b0;
+            end
+        end else begin
+            for (int slice = 0; slice < 3; slice++) begin
+                product_load[slice] <= regressor_valid && enable;
+            end
+        end
+    end
+
+    logic [31:0] tree_sum;
+    logic [31:0] tree_carry;
+
+    assign tree_sum = g_level[LEVELS - 1].rows_out[0];
+    assign tree_carry = g_level[LEVELS - 1].rows_out[1];
+
     always_ff @(posedge clk) begin
-        if (regressor_valid) begin
-            product_x     <= regressor_x;
-            product_y     <= regressor_y;
-            partial_sum   <= g_level[LEVELS - 1].rows_out[0];
-            partial_carry <= g_level[LEVELS - 1].rows_out[1];
+        if (regressor_load[0]) begin
+            product_x <= regressor_x;
+            product_y <= regressor_y;
+        end
+        if (regressor_load[1]) begin
+            partial_sum[15:0] <= tree_sum[15:0];
+        end
+        if (regressor_load[2]) begin
+            partial_sum[31:16] <= tree_sum[31:16];
+        end
+        if (regressor_load[3]) begin
+            partial_carry[15:0] <= tree_carry[15:0];
+        end
+        if (regressor_load[4]) begin
+            partial_carry[31:16] <= tree_carry[31:16];
         end
     end
 
@@ -274,10 +343,15 @@ module contour_gate (
     end
 
     always_ff @(posedge clk) begin
-        if (product_valid) begin
+        if (product_load[0]) begin
             distance_x <= product_x;
             distance_y <= product_y;
-            distance   <= {low_sum[16] ? high_sum_carry : high_sum, low_sum[15:0]};
+        end
+        if (product_load[1]) begin
+            distance[15:0] <= low_sum[15:0];
+        end
+        if (product_load[2]) begin
+            distance[31:16] <= low_sum[16] ? high_sum_carry : high_sum;
         end
     end
 
