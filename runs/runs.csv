@@ -28,3 +28,6 @@ t1-td,place,-1.12,-456.3,-0.64,,,,same floorplan; GPL_TIMING_DRIVEN = 1; ideal c
 t1-td-cts,cts,-0.81,-594.6,0.05,,,,t1-td after the stock tree and its repair; placement parasitics
 t1-td-grt,grt,,,,10,,,first global route of t1-td with 0.15 above Metal3; GRT-0116 after 60 extra iterations
 t1-td-grt2,grt,,,,0,,,the same with 0.1 on Metal4 and Metal5; 173 s
+t1-td-grt-repair,grt,-1.164,-914.9,0.050,0,,,t1-td after the repair at global routing (global-route parasitics); repair_timing 53 min at 4 threads
+a-place,place,-0.89,-82.2,-0.64,,,,commit a8efe6a (RLS control copies) from a clean clone; ideal clocks
+a-cts,cts,-0.35,-5.0,-0.06,,,,run a after the stock tree and its repair; 80 endpoints; placement parasitics

@@ -1,0 +1,51 @@
+Run a: the RLS engine's control copies through the tree
+=======================================================
+
+Run a took commit a8efe6a through ``make cts`` from a clean clone, six
+threads: the RLS engine with registered copies of its frame-table controls
+and no enable on the table (8f4bf06), timing-driven placement, the freeze
+outline. It measures the RTL change of 8f4bf06 against run t1, which placed
+e2ad826 with the same settings.
+
+Synthesis gave 92,091 logic cells and 7,913 flops, 52.23 % of the fixed core
+at the start (t1: 91,175, 7,748, 52.01 %). Timing is scripts/timing_report.tcl
+on 3_place.odb (ideal clocks) and 4_cts.odb (the stock tree, propagated
+clocks), slow corner, placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t1 (e2ad826)
+     - a (a8efe6a)
+   * - setup WNS, detailed placement
+     - -1.12 ns
+     - -0.89 ns
+   * - setup TNS, same
+     - -456 ns
+     - -82 ns
+   * - setup WNS after the tree and its repair
+     - -0.81 ns
+     - -0.35 ns
+   * - setup TNS, same
+     - -595 ns
+     - -5.0 ns
+   * - clk_core endpoints failing, same
+     - 1,475
+     - 80
+   * - hold WNS after the tree, fast
+     - +0.05 ns
+     - -0.06 ns
+
+The placed bound of the specification, clk_core within about 0.42 ns of the
+period after the tree and its repair, is met by this RTL (-0.35 ns). The
+worst path now runs from a copy of the frame table's ``finish_theta`` into
+lane 0's operand register::
+
+    Startpoint: u_rls.u_frame_table.finish_theta[14]$_DFF_PN0_
+    u_rls.operand_a[0][111]$_DFF_P_/D (sg13g2_sdfrbpq_1)   11.18   11.53   -0.35 (VIOLATED)
+
+Recovery into the RLS engine, which r1 missed by 1.34 ns, passes here by
+2.61 ns. The run has no time-surface change yet, and stopped after the tree.
+The hold figure is the tree stage's estimate, before the repairs at global
+routing and after detailed routing.
