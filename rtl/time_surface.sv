@@ -25,7 +25,7 @@ module time_surface (
 
     // SLOT PHASE
     // Banks read at the end of a cycle with read_phase set and write at the
-    // end of the others.
+    // end of the others. Each slice keeps its own copy of the phase.
     logic read_phase;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -37,6 +37,7 @@ module time_surface (
     end
 
     // CLEAR SWEEP
+    // Each slice counts the sweep with its own copy of this state.
     logic       sweep_active;
     logic [8:0] sweep_address;
 
@@ -51,26 +52,41 @@ module time_surface (
     end
 
     assign sweep_done = ~sweep_active;
-    assign ev_ready = sweep_done & read_phase;
+
+    // EVENT READY
+    // ev_ready equals sweep_done & read_phase. It is registered, so that the
+    // ingress takes it from a flop.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ev_ready <= 1'b0;
+        end else begin
+            ev_ready <= ~read_phase & ~(sweep_active & (sweep_address != 9'd511));
+        end
+    end
 
     // EVENT REGISTER
+    logic        take;
     logic        event_valid;
-    logic [6:0]  event_x;                   // event fields carry no reset
+    logic        event_pol;                 // event fields carry no reset
+    logic [6:0]  event_x;
     logic [6:0]  event_y;
-    logic        event_pol;
     logic [15:0] event_time;
+
+    assign take = ev_valid & ev_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             event_valid <= 1'b0;
-            event_pol   <= 1'b0;
         end else begin
-            event_valid <= ev_valid & ev_ready;
-            event_pol   <= ev_pol;
+            event_valid <= take;
         end
     end
 
+    // Kept apart from the slices' copies of the position, which synthesis
+    // would otherwise merge with it.
+    (* keep *)
     always_ff @(posedge clk) begin
+        event_pol  <= ev_pol;
         event_x    <= ev_x;
         event_y    <= ev_y;
         event_time <= ev_time;
@@ -79,6 +95,8 @@ module time_surface (
     assign event_taken = event_valid;
 
     // SLICES
+    // The slices also take the transfer itself, so that each bank pair can
+    // register the event's position on the same edge as this register.
     logic       on_pass_valid;
     logic [6:0] on_pass_x;
     logic [6:0] on_pass_y;
@@ -91,9 +109,9 @@ module time_surface (
         .rst_n          (rst_n),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .read_phase     (read_phase),
-        .sweep_active   (sweep_active),
-        .sweep_address  (sweep_address),
+        .take           (take & ev_pol),
+        .take_x         (ev_x),
+        .take_y         (ev_y),
         .event_valid    (event_valid & event_pol),
         .event_x        (event_x),
         .event_y        (event_y),
@@ -113,9 +131,9 @@ module time_surface (
         .rst_n          (rst_n),
         .test_mode      (test_mode),
         .scan_en        (scan_en),
-        .read_phase     (read_phase),
-        .sweep_active   (sweep_active),
-        .sweep_address  (sweep_address),
+        .take           (take & ~ev_pol),
+        .take_x         (ev_x),
+        .take_y         (ev_y),
         .event_valid    (event_valid & ~event_pol),
         .event_x        (event_x),
         .event_y        (event_y),

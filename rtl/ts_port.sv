@@ -1,24 +1,31 @@
-// Next access of one bank and the event write decision taken next to it.
+// Next access of one bank, decided next to its port registers.
 module ts_port (
+    input  logic        clk,
+    input  logic        rst_n,
     input  logic        sweep_active,
-    input  logic [8:0]  sweep_address,
-    input  logic        event_read,
+    input  logic        event_read,             // read by the event in the input register
     input  logic [8:0]  event_read_address,
-    input  logic        event_own,              // capture cycle of the event's own cell
-    input  logic [8:0]  event_write_address,
+    input  logic        event_own,              // own bank of the event in the input register
+    input  logic        bypass_match,           // the access stage's event has the filter stage's cell
+    input  logic        bypass_refractory,      // a cycle later, whether that write is still refractory
+    input  logic [15:0] event_time,             // capture stage, the bank pair's copies
     input  logic [1:0]  event_lane,
-    input  logic [15:0] event_time,
-    input  logic [15:0] refractory_first,       // oldest time still refractory
+    input  logic [8:0]  event_write_address,
+    input  logic [15:0] window_first,           // oldest time still inside the window
+    input  logic        window_wraps,
+    input  logic        window_empty,
+    input  logic [15:0] refractory_first,
     input  logic        refractory_wraps,
     input  logic        refractory_empty,
-    input  logic        bypass_hit,             // previous event wrote this very cell
-    input  logic        bypass_refractory,      // and is younger than refractory_us
-    input  logic        scrub_read,
-    input  logic        scrub_write,            // capture cycle of a scrub read
-    input  logic [8:0]  scrub_address,
-    input  logic [15:0] scrub_data,
-    input  logic [3:0]  scrub_old_cells,
+    input  logic        scrub_read_request,
+    input  logic        scrub_write_request,
+    input  logic [8:0]  scrub_address,          // also the clear sweep's address
+    input  logic [15:0] visit_now,
     input  logic [63:0] read_word,
+    input  logic        write_enable,           // the bank's own write enable register
+    output logic        scrub_slot,             // the visit may read this bank in this cycle
+    output logic        scrub_read,
+    output logic [3:0]  recent,                 // cells of the captured word inside the window
     output logic        enable_next,
     output logic        read_next,
     output logic        write_next,
@@ -27,9 +34,47 @@ module ts_port (
     output logic [3:0]  lane_mask_next
 );
 
+    // REQUESTS
+    // The event's own bank and the scrub's slots are registered here, so that
+    // the enables below are formed from local flops and the capture flops.
+    logic own_read;                             // own bank of the event in the read stage
+    logic own_access;
+    logic own_capture;
+    logic scrub_read_slot;
+    logic scrub_write_slot;
+    logic bypass_hit;                           // no reset, used only with own_capture
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            own_read         <= 1'b0;
+            own_access       <= 1'b0;
+            own_capture      <= 1'b0;
+            scrub_read_slot  <= 1'b0;
+            scrub_write_slot <= 1'b0;
+        end else begin
+            own_read         <= event_own;
+            own_access       <= own_read;
+            own_capture      <= own_access;
+            scrub_read_slot  <= scrub_read_request;
+            scrub_write_slot <= scrub_write_request;
+        end
+    end
+
+    // The event in the filter stage has its write enable in this bank's
+    // register while the next event is in the access stage. When both events
+    // have the same cell, that write has not landed before the next read.
+    always_ff @(posedge clk) begin
+        bypass_hit <= bypass_match & write_enable;
+    end
+
+    // SCRUB READ SLOT
+    // A slot is taken only when the bank is neither read by the event of that
+    // slot nor written by the event read two cycles earlier, so no event write
+    // can land between the scrub read and the scrub write three cycles later.
+    assign scrub_slot = scrub_read_slot;
+    assign scrub_read = scrub_read_slot & ~event_read & ~own_access;
+
     // REFRACTORY TEST OF THE OWN CELL
-    // Taken here rather than in the filter, so that the write enable only
-    // travels from the capture flops to the port register of the same bank.
     logic [15:0] own_cell;
     logic        own_recent;
     logic        own_refractory;
@@ -47,17 +92,43 @@ module ts_port (
     );
 
     assign own_refractory = bypass_hit ? bypass_refractory : own_recent;
-    assign event_write = event_own & ~own_refractory;
+    assign event_write = own_capture & ~own_refractory;
+
+    // WINDOW TEST OF THE NEIGHBOURS
+    // Every cell of the word is tested, and the filter picks the neighbours'
+    // results, so only four bits per bank cross the channel.
+    for (genvar lane = 0; lane < 4; lane++) begin : g_window
+        ts_recent u_window (
+            .stamp  (read_word[16*lane +: 16]),
+            .first  (window_first),
+            .last   (event_time),
+            .wraps  (window_wraps),
+            .empty  (window_empty),
+            .recent (recent[lane])
+        );
+    end
+
+    // OLD CELLS OF A SCRUB VISIT
+    logic [3:0]       old_cells;
+    logic [3:0][15:0] age;
+    logic [15:0]      scrub_data;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_age
+        assign age[lane] = visit_now - read_word[16*lane +: 16];
+        assign old_cells[lane] = age[lane][15] | age[lane][14];
+    end
+
+    assign scrub_data = visit_now - 16'd16384;
 
     // NEXT ACCESS
-    assign enable_next = sweep_active | event_read | scrub_read | event_own | scrub_write;
+    assign enable_next = sweep_active | event_read | scrub_read | own_capture | scrub_write_slot;
     assign read_next = event_read | scrub_read;
-    assign write_next = sweep_active | event_write | (scrub_write & (|scrub_old_cells));
+    assign write_next = sweep_active | event_write | (scrub_write_slot & (|old_cells));
 
+    // No event is taken during the clear sweep, which writes at the scrub's
+    // address.
     always_comb begin
-        if (sweep_active) begin
-            address_next = sweep_address;
-        end else if (event_own) begin
+        if (own_capture) begin
             address_next = event_write_address;
         end else if (event_read) begin
             address_next = event_read_address;
@@ -70,12 +141,12 @@ module ts_port (
         if (sweep_active) begin
             data_next      = 16'd0;
             lane_mask_next = 4'b1111;
-        end else if (event_own) begin
+        end else if (own_capture) begin
             data_next      = event_time;
             lane_mask_next = 4'b0001 << event_lane;
         end else begin
             data_next      = scrub_data;
-            lane_mask_next = scrub_old_cells;
+            lane_mask_next = old_cells;
         end
     end
 
