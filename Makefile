@@ -13,8 +13,6 @@ all: final
 
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(FLOW_VARIANT)
-ECO_VARIANT = $(FLOW_VARIANT)-eco
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(ECO_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_SETTINGS = lanes=$(LANES) variant=$(FLOW_VARIANT) flow=$(FLOW_HOME) pdk=$(PDK_ROOT) \
   $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
@@ -28,7 +26,7 @@ CHECK = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(NUM_CORES
 FLOORPLAN_INPUTS = constraints/lyrebird_func.sdc flow/config.mk\#FLOORPLAN flow/outline.py flow/tracks.tcl flow/fastroute.tcl \
   flow/macros.tcl flow/keepouts.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl flow/power_check.tcl
 
-.PHONY: synth floorplan global_place place cts route eco final ci-flow
+.PHONY: synth floorplan global_place place cts route final ci-flow
 synth:
 	@$(STAGE) synth "" $(VERILOG_FILES) flow/config.mk\#SYNTHESIS -- $(ORFS) do-yosys-canonicalize do-yosys
 
@@ -46,18 +44,14 @@ place: global_place
 cts: place
 	@$(STAGE) cts place flow/config.mk\#CLOCK\ TREE flow/post_cts.tcl -- $(ORFS) do-cts
 
+# The routing stage ends with the repair after detailed routing
+# (flow/eco.tcl), which runs in the router's session.
 route: cts
-	@$(STAGE) route cts flow/config.mk\#ROUTING flow/route_layers.tcl -- $(ORFS) do-route
+	@$(STAGE) route cts flow/config.mk\#ROUTING flow/route_layers.tcl flow/eco.tcl flow/eco_clock.tcl \
+	  flow/scale_spef.py -- $(ORFS) do-route
 
 final: route
 	@$(STAGE) final route flow/config.mk\#FINISHING -- $(ORFS) do-finish do-gds
-
-# The repair after routing stays outside final until it has routed clean:
-# on the p3 database the router stopped on pin-access wires of the first
-# route (runs/eco-1.rst). Its result is finished in a variant of its own,
-# since the finishing steps read the routing stage's file name.
-eco: route
-	@$(STAGE) eco route flow/config.mk\#ECO flow/eco.tcl flow/scale_spef.py -- $(MAKE) --no-print-directory do-eco
 
 # The flow through global placement, held to its constraint, macro, supply,
 # floorplan and scan checks.
@@ -67,7 +61,7 @@ ci-flow: global_place
 	ODB=$(FLOW_RESULTS)/3_3_place_gp.odb OUTLINE=$(FLOW_WORK)/outline/$(FLOW_VARIANT).json \
 	  $(CHECK) scripts/check_floorplan.tcl
 
-.PHONY: do-floorplan do-eco
+.PHONY: do-floorplan
 
 OUTLINE_CORE = $(shell sed -n 's/^export CORE_AREA *= *//p' flow/config.mk)
 OUTLINE_DIE = $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)
@@ -87,13 +81,6 @@ do-floorplan:
 	$(ORFS) do-1_synth
 	cp constraints/lyrebird_func.sdc $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) do-floorplan
-
-do-eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
-	cp $(FLOW_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_route.sdc
-	$(call ORFS_IN,$(ECO_VARIANT)) do-finish do-gds
 
 # CHECKS
 # The test command of the project: specification checks, bench and mutants,
@@ -198,13 +185,12 @@ topmetal2: final
 
 # HAND-OFF
 # The views of a finished database for chip integration, in build/handoff.
-# HANDOFF_VARIANT=$(ECO_VARIANT) hands off the ECO revision, which make eco
-# finishes in a variant of its own.
+# HANDOFF_VARIANT names another finished variant; the base revision's
+# final database is built first.
 HANDOFF_VARIANT ?= $(FLOW_VARIANT)
 HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(HANDOFF_VARIANT)
 HANDOFF_DIR ?= $(CURDIR)/build/handoff/$(HANDOFF_VARIANT)
 HANDOFF_WORK ?= $(CURDIR)/build/handoff_work/$(HANDOFF_VARIANT)
-HANDOFF_SOURCE = $(if $(filter $(ECO_VARIANT),$(HANDOFF_VARIANT)),eco,final)
 HANDOFF_SESSION = FLOW_HOME=$(FLOW_HOME) ODB=$(HANDOFF_RESULTS)/6_final.odb \
   openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 HANDOFF_VIEWS = lyrebird.gds lyrebird.v lyrebird_pg.v lyrebird.lef lyrebird_func.sdc lyrebird_scan_shift.sdc \
@@ -215,7 +201,7 @@ HANDOFF_RC_SLOW = $(shell sed -n 's/^export ECO_RC_SLOW *= *//p' flow/config.mk)
 HANDOFF_RC_FAST = $(shell sed -n 's/^export ECO_RC_FAST *= *//p' flow/config.mk)
 
 .PHONY: handoff do-handoff
-handoff: $(HANDOFF_SOURCE)
+handoff: final
 	@$(MAKE) --no-print-directory do-handoff
 
 # The timing models are written from a copy of the func constraints without

@@ -140,3 +140,17 @@ are from the first round and S1 to S6 from the second.
      - Writes cross in ring order through an 8-entry asynchronous FIFO. Stale
        snapshots do not overwrite a mirror entry with a write in flight.
      - bench run ``ring``
+   * - S7
+     - The window test of the eight neighbours at the filter needed 64 bits
+       of read data from each bank across the channel, and the scrub's bank
+       register and the capture stage's position decoded every bank's write
+       enable centrally (run r1: -4.1 ns from the scrub's bank register into
+       the banks, -3.3 ns from the capture position into the filter).
+     - serious
+     - Every bank port makes the window, refractory and old-cell tests on its
+       own capture flops and forms its write enable from its own registered
+       requests; each bank pair keeps its own copies of the event's fields,
+       and the crossbar carries four results per bank. ``window_us`` and
+       ``refractory_us`` are now sampled at edge R, so a ring write in the
+       same cycles as an event can give that event either value.
+     - bench runs against the golden trace; four-state run; not yet placed with the flow's settings

@@ -115,9 +115,9 @@ Views
 -----
 
 ``make handoff`` writes the views of the final database to
-build/handoff/base, and ``make handoff HANDOFF_VARIANT=base-eco`` writes those
-of the ECO revision from the database that ``make eco`` finishes. The target
-builds its database first and ends with scripts/handoff_check.py, so a view
+build/handoff/base, and ``make handoff HANDOFF_VARIANT=NAME`` those of
+another finished variant, such as the lost-track revision once its database
+exists. The target builds the base revision's database first and ends with scripts/handoff_check.py, so a view
 that fails its check fails the target.
 
 ========  ==============================  =========================================================

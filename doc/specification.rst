@@ -194,7 +194,7 @@ the read:
    * - R+1
      - read data captured in the read-capture flops at the macro pins
    * - R+2
-     - write address, data, lane mask and write enable registered at the own bank's port, cells of the eight neighbours registered at the filter
+     - write address, data, lane mask and write enable registered at the own bank's port, window results of the eight neighbours registered at the filter
    * - R+3
      - the own bank samples the write, pass decision registered at the slice output
 
@@ -205,22 +205,30 @@ events leave in arrival order.
 The macro's clock-to-output is 6.4 ns at the slow corner, so the read data
 cycle holds nothing but the capture flops.
 
-The refractory test of the event's own cell is made at the port of the own
-bank, from that bank's capture flops, in the cycle before R+2. The write enable
-register is therefore fed by logic next to the macro, and it is the only port
-register that depends on read data. Address, data and mask come from the
-slice's event pipeline. The pass decision combines the write enable of the own
-bank with the window test of the eight neighbours.
+The refractory test of the event's own cell, and the window test of all four
+cells of each captured word, are made at the bank ports from the capture flops
+in the cycle before R+2. Each bank pair (the two banks of one column of the
+bank map, whose macros face each other across the channel) keeps its own copy
+of the event's position, taken from the transfer at R-2, and of the capture
+stage's timestamp, lane, write address and both lower window ends, taken at
+R+1. Each port registers its own requests: the event's own bank at R-1, R and
+R+1, the bypass hit, and the scrub's read and write slots. The write enable
+register is therefore fed only by flops and logic next to its macro, and the
+crossbar carries four window results per bank to the filter. The pass
+decision combines the write enable of the own bank with the results of the
+eight neighbours.
 
 The next event of the same polarity reads its banks at R+2, before the write at
 R+3 lands. A one-entry bypass per polarity holds the last decided write (cell
 address, timestamp, write flag). The own bank's port substitutes it into the
 next event's refractory test, and the filter substitutes it into each
-neighbour. An event two or more events later reads the write from the banks.
+neighbour. Both tests of the held timestamp, against the next event's
+refractory time and window, are made in that event's access stage. An event
+two or more events later reads the write from the banks.
 
 A window test on a cell with value ``c`` is made as a range check, ``c`` between
-``t - limit + 1`` and ``t`` modulo 2^16, with the lower end computed one stage
-ahead. This is the same rule as an age below ``limit``.
+``t - limit + 1`` and ``t`` modulo 2^16, with both lower ends computed in the
+read stage, so ``window_us`` and ``refractory_us`` are sampled at edge R. This is the same rule as an age below ``limit``.
 
 Aging scrub
 ~~~~~~~~~~~
@@ -1057,8 +1065,8 @@ as follows.
 
 Neither side can lend to the other, so the target is zero. The write-enable
 figure was taken on the plan, in which the filter drove ``A_WEN``. The schedule
-in the section Time surface registers the write enable at the bank port, which
-shortens that path. The routed slow-corner slack of both paths is to be
+in the section Time surface registers the write enable at the bank port from
+flops of the port and its bank pair, which keeps that path beside the macro. The routed slow-corner slack of both paths is to be
 recorded with the clock tree run.
 
 ``clk_evt`` and ``clk_ring`` have local trees. The ``clk_evt`` pin is the first

@@ -84,9 +84,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
 # Slew, capacitance, setup and hold are repaired again on the global routes,
 # with incremental routing of the changed nets, before detailed routing.
 export SKIP_INCREMENTAL_REPAIR = 0
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/eco.tcl
 
-# ECO
-# The repair after detailed routing (flow/eco.tcl) times the extracted layout
+# The repair after detailed routing (flow/eco.tcl) runs in the routing
+# session, after the router's own antenna rounds. It times the extracted layout
 # with its resistance and capacitance raised 12 % at the slow corner and
 # lowered 12 % at the fast one, as the sign-off corners take maximum and
 # minimum RC about 11 % from nominal.

@@ -1,24 +1,26 @@
 # REPAIR AFTER DETAILED ROUTING
-# Runs in the flow's environment (make run RUN_SCRIPT=...). The repair after
-# the tree can only estimate wires, so slew, capacitance, setup and hold are
-# repaired again here against the extracted layout. Only the nets whose pins
-# changed lose their wires and are routed again. ECO_STOP=repair writes
-# 5_4_eco_repaired.odb after the repair and stops, to judge settings.
-
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# POST_DETAIL_ROUTE hook, in the routing session. The repairs before routing
+# can only estimate wires, so slew, capacitance, setup and hold are repaired
+# again against the extracted layout, and the router then routes the changed
+# nets in the same session. A new session cannot take the routing up again:
+# it reads the first route's patches at pins as wires of their own and
+# counted 269,000 violations at 30 % of its first pass (runs e8 and e9,
+# runs/eco-1.rst).
 
 proc eco_env { name default } {
   if { [info exists ::env($name)] && $::env($name) ne "" } { return $::env($name) }
   return $default
 }
 
-set ::eco_summary [open $::env(REPORTS_DIR)/5_4_eco.txt w]
+set ::eco_summary [open $::env(REPORTS_DIR)/5_2_eco.txt w]
 proc eco_note { text } {
   puts $text
   puts $::eco_summary $text
   flush $::eco_summary
 }
+
+# The routed database before the repair is kept for comparison.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
 # Port budgets count from the tree's mean arrival (see the POST_CTS hook).
 set ::clock_tree_built 1
@@ -30,17 +32,17 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 
 # The slow corner takes the extraction's RC raised and the fast corner takes
 # it lowered, as the sign-off corners are defined (maximum and minimum RC).
+# Nets that the repair changes are estimated from placement; every other net
+# keeps its extracted values.
+define_process_corner -ext_model_index 0 X
 proc eco_extract { tag } {
-  # Nets that the repair changes are estimated from placement; every other
-  # net keeps the extracted values read below.
   estimate_parasitics -placement
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
+  set spef $::env(RESULTS_DIR)/5_2_eco_$tag.spef
   write_spef $spef
   foreach corner $::env(CORNERS) {
     set factor [eco_env ECO_RC_[string toupper $corner] 1.0]
-    set scaled $::env(RESULTS_DIR)/5_4_eco_${tag}_$corner.spef
+    set scaled $::env(RESULTS_DIR)/5_2_eco_${tag}_$corner.spef
     exec python3 $::env(PROJECT_DIR)/flow/scale_spef.py $spef $scaled $factor
     read_spef -corner $corner $scaled
     file delete $scaled
@@ -61,8 +63,8 @@ proc eco_figures { tag } {
   eco_note [format "%-8s pins over slew %d, over capacitance %d" $tag $slew $cap]
 }
 
-# Register clock pins whose slew at the slow corner is over the bar that the
-# tree is held to at the typical one; listed so that a leaf can be split.
+# Register clock pins over the bar at slow, listed so that a leaf can be
+# split.
 proc eco_clock_slews { tag bar } {
   set over {}
   foreach pin [get_pins */CLK] {
@@ -80,58 +82,44 @@ proc eco_clock_slews { tag bar } {
 eco_extract before
 eco_figures before
 
-# Remember each instance's master and place, and each net's pins, so that the
-# nets that the repair touches can be found afterwards.
 set block [ord::get_db_block]
 array set before_inst {}
 foreach inst [$block getInsts] {
   set before_inst([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-proc net_signature { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [join [lsort $pins] " "]
-}
-array set before_net {}
+
+# The incremental global router stopped on a heap underflow (GRT-0183) in
+# run e9 while it took the clock nets' non-default rules off to ease
+# congestion, so they are taken off first. Existing clock wires keep their
+# drawn widths.
+set ndr_nets 0
 foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } { continue }
-  set before_net([$net getName]) [net_signature $net]
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
 }
+eco_note "eco: non-default rule taken off $ndr_nets nets"
 
-remove_fillers
+# The global router follows the edits, so that the changed nets get guides.
+# Buffer removal is left out: a net that loses a buffer takes pins that its
+# old route does not reach (GRT-0703 in runs e3 and e9).
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+log_cmd global_route -start_incremental
 
-# Clock edges first, since the repair below times against them.
 source $::env(PROJECT_DIR)/flow/eco_clock.tcl
-for { set round 0 } { $round < 3 } { incr round } {
-  if { ![eco_balance_sram_clocks] } { break }
-}
 eco_split_slow_sinks [eco_env ECO_CLOCK_SLEW 0.14]
 eco_figures clock
 
-set design_args [list -slew_margin [eco_env ECO_SLEW_MARGIN 20] -cap_margin [eco_env ECO_CAP_MARGIN 20]]
-if { [eco_env ECO_MAX_WIRE 0] > 0 } {
-  lappend design_args -max_wire_length [eco_env ECO_MAX_WIRE 0]
-}
-log_cmd repair_design {*}$design_args -verbose
+log_cmd repair_design -slew_margin [eco_env ECO_SLEW_MARGIN 20] -cap_margin [eco_env ECO_CAP_MARGIN 20] -verbose
 eco_figures design
 
-log_cmd repair_timing -setup -setup_margin 0 -max_iterations [eco_env ECO_SETUP_ITERATIONS 3000] -verbose
+log_cmd repair_timing -setup -skip_buffer_removal -setup_margin 0 \
+  -max_iterations [eco_env ECO_SETUP_ITERATIONS 3000] -verbose
 eco_figures setup
 
 log_cmd repair_timing -hold -hold_margin [eco_env ECO_HOLD_MARGIN 0.05] -verbose
 eco_figures hold
-
-if { [eco_env ECO_STOP ""] eq "repair" } {
-  eco_clock_slews repaired [eco_env ECO_CLOCK_SLEW 0.14]
-  close $::eco_summary
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
-  exit
-}
 
 # Legalize with the untouched cells locked, so that only new and changed
 # cells move.
@@ -150,95 +138,20 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-# Nets whose pins changed, or whose cells moved or changed master, lose their
-# wires and are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if { [info exists before_inst($name)] && $before_inst($name) eq $now } { continue }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      set touched_net([$net getName]) $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } { continue }
-  set name [$net getName]
-  if { ![info exists before_net($name)] || $before_net($name) ne [net_signature $net] } {
-    set touched_net($name) $net
-  }
-}
-# The first route reached the off-grid pins of the macros and ports with
-# short diagonal jogs, which the router cannot read back (DRT-1010, fatal in
-# run e5), so every net on such a pin is routed again too.
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } { continue }
-  set offgrid [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if { [[[$iterm getInst] getMaster] isBlock] } { set offgrid 1 }
-  }
-  if { $offgrid } {
-    set touched_net([$net getName]) $net
-  }
-}
-set destroyed 0
-foreach name [array names touched_net] {
-  set wire [$touched_net($name) getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-eco_note "eco: [llength [array names touched_net]] nets touched, $destroyed wires taken out"
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
 
-# The incremental global router stops on this database (GRT-0703, no segment
-# at a pin). The full one routes only the nets without wires, and detailed
-# routing keeps the wires that are left.
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-
-# The database keeps the first route's guides for every net, and with them
-# the router took up every net again (runs e4 to e6). Only the nets routed
-# again keep guides.
-set cleared 0
-foreach net [$block getNets] {
-  if { ![info exists touched_net([$net getName])] && [llength [$net getGuides]] } {
-    $net clearGuides
-    incr cleared
-  }
-}
-eco_note "eco: guides cleared on $cleared nets that keep their wires"
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-log_cmd detailed_route {*}$route_args
+# The router keeps its own copy of the routed design within the session and
+# takes up only the nets that changed.
+log_cmd detailed_route {*}$::all_args
 set rounds 0
 while { [check_antennas] && $rounds < [eco_env MAX_REPAIR_ANTENNAS_ITER_DRT 3] } {
   repair_antennas
-  detailed_route {*}$route_args
+  detailed_route {*}$::all_args
   incr rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if { ![design_is_routed] } {
-  error "Design has unrouted nets after the repair."
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
 eco_extract after
 eco_figures after
 eco_clock_slews after [eco_env ECO_CLOCK_SLEW 0.14]
 close $::eco_summary
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -135,12 +135,66 @@ at -2.216 ns on ``u_rls.u_frame_table.finish_hold[2]``, launched by
 ``u_rls.engine_enabled``: the enable's clear fans out to every covariance and
 theta register, and sizing cannot shorten it.
 
+A new router session on r1
+--------------------------
+
+Runs e8 and e9 took the same repair to run r1's routed database (release
+r1, 5_route.odb), four and six threads. Before any edit both read -6.13 ns
+at slow, 1,039 slew and 325 capacitance misses, against sign-off's -6.10 ns,
+1,029 and 322 on the same layout.
+
+e8
+  As e7: the nets on macro pins and ports and the repaired nets lose their
+  wires (13,279), and every other net loses its guides (103,344). Pin access
+  took 13 minutes, and the first pass then counted::
+
+      Completing 30% with 287226 violations.
+
+  where r1's own first pass had 4,315 at 30 %. Stopped.
+e9
+  The round of the closing notes: ``global_route -start_incremental`` ahead
+  of the edits and ``-end_incremental`` after them, so that every untouched
+  net keeps the guides of its wires. It stopped three times before the
+  router:
+
+  * ``GRT-0703 No segment was found in the routing that connects to the pin
+    position`` during the clock edits, which take delay buffers out of the
+    SRAM branches. A net that loses a buffer takes pins that its old route
+    does not reach. Without the SRAM edits, and with ``repair_timing
+    -skip_buffer_removal``, the repair went through (setup -3.39 ns, hold
+    +0.068 and +0.050 ns).
+  * ``GRT-0183 Net net22413: heap underflow during 3D maze routing`` in
+    ``-end_incremental``, after it had taken the non-default rule off a
+    dozen clock nets to ease congestion. Taking every rule off ahead of
+    ``-start_incremental`` cleared it.
+  * ``DRT-1010 Unsupported non-orthogonal wire`` on repair nets at the SRAM
+    pins, for example ``begin=(3339.12, 906.63) end=(3339.36, 906.78),
+    layer Metal2 on net net2259``: the router reads the first route's patches
+    at the off-grid macro pins back as wires. The nets on macro pins and
+    ports lose their wires again, as in e6.
+
+  The last e9 reached the router with 13,249 nets touched and 11,108 wires
+  taken out, and its first pass counted 268,937 violations at 30 %. Stopped.
+
+The port pins themselves are on the routing tracks (``res_data[14]`` at
+x = 4,039.68 um, 8,416 Metal2 pitches; ``ring_in_data[0]`` at y = 441.42 um,
+1,051 Metal3 pitches), so the pin script needs no change. The SRAM pins are
+0.26 um squares at every offset from the 0.48 um Metal2 grid and cannot be
+put on it. The routed r1 database holds 207,623 patch shapes on 78,613 nets
+and no diagonal path. A new session reads those patches back as wires, and
+the violations of e8 and e9 are of that size. The antenna rounds of the
+routing stage, in contrast, route again in the same session and start their
+first pass with 1,518 violations (r1, 5_2_route.log), since the router keeps
+its own copy of the routed design. The repair therefore moves into the
+routing session as its POST_DETAIL_ROUTE hook.
+
 Not done
 --------
 
-- No ECO run has routed clean yet, so the stage stays outside ``make
-  final``; ``make eco`` runs it and finishes its result in the variant
-  ``base-eco``.
+- No run has routed the repair's result clean yet. The hook (flow/eco.tcl)
+  is part of ``make final`` from this record on, and its first whole run is
+  still to come. It leaves out the SRAM branch edits, which the tree itself
+  must now balance.
 - The router's first pass in these runs was far slower than in a whole
   route: r1's first pass took 15 minutes at eight threads for the whole
   block, while e4 and e6 reached 20 % in 7 to 23 minutes at four threads and

@@ -49,3 +49,23 @@ Recovery into the RLS engine, which r1 missed by 1.34 ns, passes here by
 2.61 ns. The run has no time-surface change yet, and stopped after the tree.
 The hold figure is the tree stage's estimate, before the repairs at global
 routing and after detailed routing.
+
+Run b
+-----
+
+Run b took the RTL of commit a3b08b9, which adds the other units' changes
+(data registers without reset in the ingress, packetizer and ring node,
+one-hot FIFO read selects, copies of the contour gate's valid bits), through
+the same steps at seven threads, on its way to routing. Synthesis gave 91,589
+logic cells and 7,953 flops (52.19 %). After the tree and its repair it reads
+-0.59 ns (TNS -16.6 ns, 173 endpoints, hold +0.03 ns), so the bound is missed
+again by 0.17 ns. The worst paths are a frame-table copy into lane 0's
+accumulator and the OFF slice's filter::
+
+    Startpoint: u_rls.u_frame_table.finish_gain_add[0]$_DFF_PN0_
+    u_rls.g_lane[0].u_lane.accumulator[56]$_DFF_P_/D (sg13g2_sdfrbpq_1)   11.63   12.23   -0.59 (VIOLATED)
+    Startpoint: u_time_surface.u_slice_off.filter_time[15]$_DFF_P_
+
+Neither path runs through logic that the change between a and b touched, so
+the 0.24 ns between the runs is the placement's own spread on a different
+netlist; the bound has no margin yet.

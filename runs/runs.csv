@@ -31,3 +31,6 @@ t1-td-grt2,grt,,,,0,,,the same with 0.1 on Metal4 and Metal5; 173 s
 t1-td-grt-repair,grt,-1.164,-914.9,0.050,0,,,t1-td after the repair at global routing (global-route parasitics); repair_timing 53 min at 4 threads
 a-place,place,-0.89,-82.2,-0.64,,,,commit a8efe6a (RLS control copies) from a clean clone; ideal clocks
 a-cts,cts,-0.35,-5.0,-0.06,,,,run a after the stock tree and its repair; 80 endpoints; placement parasitics
+e8,eco,-6.132,-6103.8,-0.347,,,,r1 routed database; a new router session with guides cleared on untouched nets; 287226 violations at 30 % of the first pass; stopped
+e9,eco,-3.393,-2953.9,0.050,,,,r1 routed database; incremental global routing round; GRT-0703 and GRT-0183 cleared; 268937 violations at 30 % of the first pass; stopped
+b-cts,cts,-0.59,-16.6,0.03,,,,commit 9466493 plus records (RLS copies and the other units' changes) from a clean clone; after the stock tree and its repair; 173 endpoints

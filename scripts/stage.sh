@@ -23,7 +23,7 @@ content() {
     if [[ $input == *#* ]]; then
         local file=${input%%#*} section=${input#*#}
         awk -v section="# $section" '
-            /^# (SYNTHESIS|FLOORPLAN|PLACEMENT|CLOCK TREE|ROUTING|ECO|FINISHING)$/ { head_done = 1; inside = ($0 == section) }
+            /^# (SYNTHESIS|FLOORPLAN|PLACEMENT|CLOCK TREE|ROUTING|FINISHING)$/ { head_done = 1; inside = ($0 == section) }
             !head_done || inside' "$file"
     else
         cat "$input"

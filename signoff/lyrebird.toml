@@ -4,9 +4,8 @@ design = "design.json"
 # time-outs at this size.
 patience = 3
 
-# -D variant=base-eco judges the result of make eco. A stage before the
-# final one can stand in for a partial run while working, for example
-# -D final=3_place for the crossings.
+# A stage before the final one can stand in for a partial run while
+# working, for example -D final=3_place for the crossings.
 [vars]
 variant = "base"
 final = "6_final"
