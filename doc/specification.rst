@@ -855,11 +855,8 @@ Every edge has room to spare. The event pins take 168 um of the west block's
 Clocks
 ~~~~~~
 
-IHP's Liberty limits every net to a fanout of 8, clock nets included, so a
-tree of n sinks needs ceil(log8(n)) buffer levels. The flow builds every tree
-with clusters of at most 8 sinks (``CTS_CLUSTER_SIZE``) and a buffer about
-every 100 um along long wires (``CTS_BUF_DISTANCE``). The flop counts per clock
-are those of the run p3 scan chain list.
+IHP's Liberty limits every net to a fanout of 8, clock nets included. The
+flop counts per clock are those of the run p3 scan chain list.
 
 .. list-table::
    :header-rows: 1
@@ -869,41 +866,97 @@ are those of the run p3 scan chain list.
      - flops
      - clock gates
      - macro clock pins
-     - buffer levels, derived
+     - tree
    * - ``clk_core``
      - 8.333 ns
      - 6,664
      - 66
      - 16
-     - 5 (835, 105, 14, 2, 1)
+     - trunk, taps, leaf trees and balance of flow/clock_tree.tcl
    * - ``clk_evt``
      - 10 ns
      - 510
      - 16
      -
-     - 3 (64, 8, 1)
+     - tree builder
    * - ``clk_ring``
      - 40 ns
      - 529
      - 8
      -
-     - 4 (67, 9, 2, 1)
+     - tree builder
 
-With its 16 macro clock pins, ``clk_core`` has 6,680 sinks. Since
-8^4 = 4,096 < 6,680 <= 8^5, its tree needs five levels. 3,677 of these sinks
-sit behind the 66 clock gates, each of which drives 31 to 320 of them. The
-largest gate needs two buffer levels below it (40 and 5), so the builder must
-balance the gated branches, with their gate as an extra stage, against the free
-ones.
+The tree builder makes the two local trees from clusters of at most 8 sinks,
+with a buffer about every 100 um along long wires (``CTS_CLUSTER_SIZE`` and
+``CTS_BUF_DISTANCE``). The ``clk_evt`` pin is the first pin at the west end of
+the north edge, beside the write side of the event FIFO. The ``clk_ring`` pin
+is in the middle of the ring pins, beside the ring node.
 
-The ``clk_core`` pin is at x = 3,945.12 um on the south edge. Its tree runs as
-a spine north into the east block and then west along the middle of both
-channels, some 3.7 mm to the west end of the macro span, with branches to the
-bank ports at the macro pin edges and on into the west block. The port budgets
-count from the mean clock arrival at the registers, so the spine's insertion
-delay does not eat into them. The 5 % derate does act on the part of a clock
-path that launch and capture do not share, which for a path from a channel
-into the east block is most of the channel branch.
+flow/clock_tree.tcl builds the whole ``clk_core`` tree ahead of the tree
+builder, which then runs on the ``clk_evt`` and ``clk_ring`` nets alone. The
+script finds everything by query: the macros by their master, the channels
+from the gaps between the macro rows, and the registers, clock gates and macro
+clock pins from the nets that ``clk_core`` reaches. It builds the leaf trees
+too, because the tree builder runs once in a session and its trees could not
+be measured and balanced ahead of the flow's own run. The tree has four
+parts.
+
+- Trunk. The root buffer sits at the ``clk_core`` pin. A junction just east of
+  the macro span, midway between the channels, feeds a balanced binary spine
+  along the middle line of each channel, which ends in one node per macro
+  column. The west block hangs on the middle of the nearer spine with as many
+  stages as the column nodes. The east block hangs on the junction through a
+  zigzag with the stages and wire of a spine, so that both sides track over
+  the corners. Trunk buffers are ``sg13g2_buf_16`` at most 600 um apart.
+- Taps. Registers are grouped by channel segment (a macro column's stretch of
+  a channel), in the west block, and in the east block by unit. A group that
+  spreads over more than 500 um (x plus y) is cut into tiles, since the wire of
+  a wide leaf tree skews its registers. Each tile has a tap driver over a leaf
+  tree in which every buffer drives up to 8 registers within 100 um, with up
+  to 8 buffers per level above them.
+- Gates and macros. Clock gates and SRAM clock pins hang on drivers at the
+  centres of groups of up to 8 within 300 um. A gate drives one buffer at the
+  centre of its gated tree, with another next to the gate where that centre
+  lies away from it, since the gate's own drive is weak. The registers of a
+  gate that spreads over more than a tile get a subtree for each tile.
+- Balance. Every tile, every gate or gated tile, and every SRAM clock pin is a
+  unit with a chain of pads ahead of it. The chains bring every unit's mean
+  register arrival to that of the latest unit, and every ``A_CLK`` to the mean
+  arrival of the registers that capture its read data. The pads are
+  ``sg13g2_buf_2``, ``_4`` and ``_8`` and ``sg13g2_dlygate4sd1_1`` to
+  ``sd3_1``, and every chain ends in an ``sg13g2_buf_4``. The script measures
+  at the slow corner on placement parasitics after legalizing, and reworks the
+  chains in seven rounds from the pad delays that it measures.
+
+The goals below apply to the routed layout. The clock report measures the
+skew, insertion delay, ``A_CLK`` offsets and slew there at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity (``clk_core``)
+     - goal
+   * - skew at the slow corner over every register and SRAM clock pin
+     - 0.30 ns at most
+   * - insertion delay at the registers, slow corner
+     - 4.0 ns at most
+   * - ``A_CLK`` against the mean arrival of its read-capture flops, slow corner
+     - within 0.05 ns
+   * - register clock-pin slew at the typical corner
+     - 150 ps at most
+   * - loads on any clock net
+     - 8 at most
+
+The skew goal is 3.6 % of the period, against the 1.05 ns (an eighth) of the
+stock tree in run r1. The insertion goal only keeps the tree below the stock
+tree's 4.85 ns. The port budgets count from the mean clock arrival at the
+registers, so the trunk's delay does not eat into them.
+
+The 5 % derate does act on the part of a clock path that launch and capture do
+not share. On a path between a channel and the east block they share the root
+and the junction only, about 0.6 ns of some 3.6 ns at the slow corner, so the
+derates take about 0.3 ns from such a path's setup and hold margins. Within one
+unit they share all but its leaf tree.
 
 Each macro's ``A_CLK`` is balanced to zero skew against its bank's read-capture
 flops. An early ``A_CLK`` gives time to the read path and takes it from every
@@ -932,18 +985,44 @@ in the section Time surface registers the write enable at the bank port, which
 shortens that path. The routed slow-corner slack of both paths is to be
 recorded with the clock tree run.
 
-``clk_evt`` and ``clk_ring`` have local trees. The ``clk_evt`` pin is the first
-pin at the west end of the north edge, beside the write side of the event FIFO.
-The ``clk_ring`` pin is in the middle of the ring pins, beside the ring node.
+The balance is made at the slow corner. At the fast corner the delay cells in
+the ``A_CLK`` chains speed up more than the gate and buffers ahead of the
+capture flops, so ``A_CLK`` leads them there by up to 0.07 ns. That widens
+the hold margin at the macro inputs and takes nothing that the fast corner
+needs.
 
-The flow has no step of its own for the spine yet, and the tree step runs the
-stock builder with the settings above. In run p3 that tree put 3.5 to 4.3 ns of
-insertion delay before the clk_core registers at the slow corner, with 0.82 ns
-of skew, and each macro's ``A_CLK`` 45 to 199 ps after its read-capture flops
-(runs/route-3.rst). The ``A_CLK`` balance is made after routing
-(flow/eco_clock.tcl): the builder's delay buffers that only macro clock pins
-follow are taken out while each macro stays within half a buffer's delay of
-its read-capture flops.
+On the placed database of run r1, with placement parasitics and after the
+repair that follows the tree, the two trees compare as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core``, slow corner
+     - stock tree
+     - this tree
+   * - insertion delay at the registers
+     - 3.80 to 4.85 ns
+     - 3.52 to 3.74 ns
+   * - skew over registers and SRAM clock pins
+     - 1.05 ns
+     - 0.22 ns
+   * - ``A_CLK`` minus the mean of its capture flops
+     - +0.04 to +0.23 ns
+     - -0.01 to +0.01 ns (single flops -0.03 to +0.10 ns)
+   * - register clock-pin slew, slow and typical corner
+     - 491 and 476 ps, 13 and 10 pins over 150 ps
+     - 42 and 30 ps, none over
+   * - clock cells
+     - 2,440 buffers and 422 dummy loads
+     - 1,988 buffers and 1,132 pads
+   * - setup WNS and TNS, hold WNS (flow's repair)
+     - -2.57 ns, -3,483 ns, +0.05 ns
+     - -2.29 ns, -3,065 ns, +0.05 ns
+   * - hold buffers that the repair adds
+     - 1,692
+     - 908
+
+The repair after routing leaves the macro clocks as this tree balanced them.
 
 Power grid
 ~~~~~~~~~~

@@ -63,6 +63,17 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 
 # CLOCK TREE
+# clk_core gets its trunk, taps, leaf trees and balance from flow/clock_tree.tcl
+# ahead of the tree builder, which then builds clk_evt and clk_ring alone. The
+# trunk buffers stand 600 um apart at most, leaf groups span 100 um and
+# register tiles 500 um (x plus y). Every balancing chain ends in the first
+# pad cell.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export CLOCK_TREE_BUFFER = sg13g2_buf_16
+export CLOCK_TREE_SPACING = 600
+export CLOCK_TREE_LEAF_SPAN = 100
+export CLOCK_TREE_TILE_SPAN = 500
+export CLOCK_TREE_PAD_CELLS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1

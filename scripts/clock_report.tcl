@@ -1,5 +1,5 @@
-# Clock trees of a database after clock tree synthesis, at one corner and in one mode.
-# Environment: ODB, SDC, CORNER (slow or fast), REPORT, optionally SPEF.
+# Clock trees of a routed database with its extracted parasitics, at one corner and in one mode.
+# Environment: ODB, SDC, CORNER (slow or fast), REPORT, and SPEF, by default the SPEF beside the database.
 
 set failures {}
 proc fail {message} {
@@ -41,12 +41,13 @@ switch -- $corner {
 }
 set odb [setting ODB]
 set sdc [setting SDC]
+set spef [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne "" ? $::env(SPEF) : "[file rootname $odb].spef"}]
 set report_path [setting REPORT]
 if {![file writable [file dirname $report_path]]} {
   stop "the folder of $report_path can't be written"
 }
 set setrc [setting FLOW_HOME]/platforms/ihp-sg13g2/setRC.tcl
-foreach path [list {*}$views $odb $sdc $setrc] {
+foreach path [list {*}$views $odb $sdc $spef $setrc] {
   if {![file readable $path]} {
     stop "$path can't be read"
   }
@@ -63,21 +64,21 @@ if {[catch {read_db $odb} message]} {
 source $setrc
 
 # PARASITICS
-# They are loaded ahead of the SDC, since its port budgets are measured from
-# the tree while it is read.
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  set spef $::env(SPEF)
-  if {![file readable $spef]} {
-    stop "$spef can't be read"
-  }
-  if {[catch {read_spef $spef} message]} {
-    stop "$spef: $message"
-  }
-  set parasitics "SPEF $spef"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
+# The extraction of the routed layout, never an estimate. It is loaded ahead
+# of the SDC, since the port budgets are measured from the tree while the SDC
+# is read, and a warning while it is read means a net of another layout.
+utl::teeStringBegin
+set spef_error [catch {read_spef $spef} message]
+set log [utl::teeStringEnd]
+if {$spef_error} {
+  stop "$spef: $message"
 }
+foreach line [split $log "\n"] {
+  if {[regexp {\[(WARNING|ERROR) (STA|ORD|ODB)-\d+\]} $line]} {
+    fail "SPEF: $line"
+  }
+}
+set parasitics "SPEF $spef"
 
 # SDC
 # OpenSTA's slew check leaves out the limit that set_max_transition
@@ -362,6 +363,30 @@ foreach clock [all_clocks] {
 }
 if {![dict size $networks]} {
   stop "the SDC creates no clock with a source"
+}
+
+# Every net of a clock network carries parasitics from the SPEF. The report
+# lists each driver of a net without them on a line of its own, including
+# outputs that drive nothing, which have no wire and are left out here.
+utl::redirectStringBegin
+report_parasitic_annotation -report_unannotated
+set log [utl::redirectStringEnd]
+set unannotated {}
+foreach line [split $log "\n"] {
+  if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+    dict set unannotated $name 1
+  }
+}
+dict for {name network} $networks {
+  set missing {}
+  foreach pin [dict get $network pins] {
+    if {[$pin is_driver] && [dict exists $unannotated [get_full_name $pin]] && [llength [connected_loads $pin]]} {
+      lappend missing [get_full_name $pin]
+    }
+  }
+  if {[llength $missing]} {
+    fail "$name: [llength $missing] clock nets have no parasitics in $spef, such as the one driven by [lindex $missing 0]"
+  }
 }
 
 # Every sink's clock and arrival by instance, for the port and SRAM sections.
