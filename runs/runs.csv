@@ -34,3 +34,5 @@ a-cts,cts,-0.35,-5.0,-0.06,,,,run a after the stock tree and its repair; 80 endp
 e8,eco,-6.132,-6103.8,-0.347,,,,r1 routed database; a new router session with guides cleared on untouched nets; 287226 violations at 30 % of the first pass; stopped
 e9,eco,-3.393,-2953.9,0.050,,,,r1 routed database; incremental global routing round; GRT-0703 and GRT-0183 cleared; 268937 violations at 30 % of the first pass; stopped
 b-cts,cts,-0.59,-16.6,0.03,,,,commit 9466493 plus records (RLS copies and the other units' changes) from a clean clone; after the stock tree and its repair; 173 endpoints
+k1-stock,cts,-2.567,-3483.0,0.050,,,,r1 placed database; stock tree builder; skew 1.052 ns at slow
+k1-tree,cts,-2.293,-3065.0,0.050,,,,r1 placed database; flow/clock_tree.tcl; skew 0.220 ns at slow; A_CLK within 0.014 ns of its capture flops

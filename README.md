@@ -36,6 +36,8 @@ run of the present RTL has been routed yet.
   control copies and datapath without reset) and of a3b08b9 (the other
   units' changes on top), runs/place-5.rst. The time surface's change came
   after both.
+- **k1**, the clock-tree stage on r1's placed database with the stock
+  builder and with flow/clock_tree.tcl (runs/cts-1.rst).
 - **e8** and **e9**, the repair after routing in a new router session on
   r1's routed database (runs/eco-1.rst). Both were stopped in the router.
 
@@ -45,25 +47,26 @@ run of the present RTL has been routed yet.
 | placed clk_core WNS | at least -0.42 ns after the tree and its repair | a: -0.35 ns (80 endpoints); b: -0.59 ns (173 endpoints); r1: -2.57 ns | runs a, b, r1 |
 | hold, both modes | no miss at slow, typical, fast | r1: -0.37 ns at slow, -0.21 ns typical, -0.16 ns fast, the same in scan_shift | sign-off of r1 |
 | reset recovery | no miss | r1: -1.34 ns into the RLS engine. a: +2.61 ns after the tree (placement parasitics) | sign-off of r1; run a |
-| event interval | at most 2.0 cycles | 2.0 | bench workload at 9466493 |
-| update interval | at most 24.0 cycles | 24.0 | bench workload at 9466493 |
-| size | at most 184,000 cells; plan 31,000 | 91,589 logic cells (r1: 91,333) | synthesis of run b; sign-off of r1 |
-| outline | 3.5 to 1, 52 % at freeze; die at most 7,030,579 um2 | core 4,880.16 x 1,391.04 um fixed in flow/config.mk, die 7,030,578.6 um2, 52.19 % at the start of run b | runs/freeze.rst; run b |
-| bench, coverage | every run passes; 90 % | 12 of 12 runs and the golden trace; 95.9 % of lines, 91.2 % of branches | `make bench` at 9466493 |
-| mutants | 85 % of 30, 70 % of 20 | 29 of 30, 17 of 20 on the RLS change | mutants at 8f4bf06 |
+| event interval | at most 2.0 cycles | 2.0 | bench workload, `make ci` at 164cea9 |
+| update interval | at most 24.0 cycles | 24.0 | bench workload, `make ci` at 164cea9 |
+| size | at most 184,000 cells; plan 31,000 | 96,301 logic cells, 8,492 flops (r1: 91,333) | synthesis in `make ci` at 164cea9; sign-off of r1 |
+| outline | 3.5 to 1, 52 % at freeze; die at most 7,030,579 um2 | core 4,880.16 x 1,391.04 um fixed in flow/config.mk, die 7,030,578.6 um2, 53.05 % at the start | runs/freeze.rst; `make ci` at 164cea9 |
+| bench, coverage | every run passes; 90 % | 12 of 12 runs and the golden trace; 96.0 % of lines, 91.2 % of branches | `make ci` at 164cea9 |
+| mutants | 85 % of 30, 70 % of 20 | 29 of 30, 17 of 20 | `make ci` at 164cea9 |
 | gate-level simulation | every run from four starts | 24 of 24 on both netlists | sign-off of r1 |
 | equivalence, RTL match, structure, crossings | clean | pass | sign-off of r1 |
 | placement, macros, grid, routing, antenna | clean | pass; 0 router violations, 0 antenna nets | sign-off of r1 |
 | slew, capacitance | Liberty limits | r1: 1,029 pins over slew, 322 over capacitance at slow (no repair after the tree or after global routing in r1) | sign-off of r1 |
-| clock edges | 150 ps at the registers | r1: 4 of 7,703 pins over at typical (worst 490 ps) | sign-off of r1 |
+| clock edges | 150 ps at the registers | r1: 4 of 7,703 pins over at typical (worst 490 ps). k1: 30 ps worst at typical (placement parasitics) | sign-off of r1; run k1 |
+| clk_core skew | at most 0.30 ns at slow | r1: 1.05 ns. k1: 0.22 ns (placement parasitics) | clock report of r1; run k1 |
 | power | reported | 102 mW on the workload | sign-off of r1 |
 | IR drop | 3 % per rail | 0.15 % VDD, 0.15 % VSS | sign-off of r1 |
 | DRC | clean | p3: 0 violations (SRAMs as black boxes); r1 not finished | drc of p3 |
 | LVS | clean | pass | sign-off of r1 |
 | TopMetal2 | nothing drawn | no shape | `make topmetal2` in r1 |
-| scan shift, four-state | pass | r1: pass; four-state at 9466493: pass | r1; `make four-state` |
+| scan shift, four-state | pass | scan shift: r1 pass; four-state: pass | r1; `make ci` at 164cea9 |
 | hand-off views | every view, checked | all views of r1's database; Liberty within 0.37 ps of flat timing on 190 arcs a corner | `make do-handoff` on r1 (doc/integration.rst) |
-| lost-track revision | bench, coverage, mutants; then SIGNOFF PASS | patch applies, 12 runs pass, coverage 98.4 % of lines; no layout yet | `make eco-bench` at b9d8065 |
+| lost-track revision | bench, coverage, mutants; then SIGNOFF PASS | patch applies, 12 runs pass, coverage 98.7 % of lines, 96.9 % of branches; no layout yet | `make ci` at 164cea9 |
 
 The block is flat, so the sign-off's timing is the flat timing of the block.
 Coverage reads 95.5 % of lines in every run of the committed RTL since commit
@@ -108,10 +111,11 @@ Open:
   hook (flow/eco.tcl). No whole route has run with it yet.
 - Hold, slew and capacitance after routing, in both modes at every corner:
   last measured in r1, before the repairs came back.
-- Clocks. The clk_core tree is the stock builder's, not the planned spine;
-  r1 has 1.05 ns of skew at slow and each SRAM clock 47 to 242 ps after its
-  read-capture flops (design review R9). The clock report estimates
-  parasitics from the placement.
+- Clocks. flow/clock_tree.tcl builds the planned clk_core trunk and balances
+  the SRAM clocks (run k1 on r1's placement: skew 1.05 to 0.22 ns at slow,
+  A_CLK within 0.014 ns of its capture flops), but no routed run has used it
+  yet; r1, with the stock tree, has 1.05 ns of skew. The clock report now
+  reads the final layout's SPEF.
 - r1's sign-off has no verdict line (its drc did not finish), so
   runs/signoff.csv is not committed and the record check has nothing to
   compare.
