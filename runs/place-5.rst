@@ -69,3 +69,47 @@ accumulator and the OFF slice's filter::
 Neither path runs through logic that the change between a and b touched, so
 the 0.24 ns between the runs is the placement's own spread on a different
 netlist; the bound has no margin yet.
+
+Run c
+-----
+
+Run c took commit b589331, which adds the time surface's port-side write
+enables and window tests (5419971) and the repair after routing in the
+routing session, through ``make final`` at seven threads from a clean clone,
+with the stock tree. Synthesis gave 96,301 logic cells and 8,492 flops,
+53.05 % of the fixed core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - a
+     - b
+     - c
+   * - setup WNS, detailed placement, ideal clocks
+     - -0.89 ns
+     - not run
+     - -0.56 ns
+   * - setup WNS after the tree and its repair
+     - -0.35 ns
+     - -0.59 ns
+     - -0.07 ns
+   * - setup TNS, same
+     - -5.0 ns
+     - -16.6 ns
+     - -0.71 ns
+   * - clk_core endpoints failing, same
+     - 80
+     - 173
+     - 37
+   * - hold WNS, same
+     - -0.06 ns
+     - +0.03 ns
+     - +0.05 ns
+
+The placed bound is met with 0.35 ns to spare. The worst path now starts at
+the reciprocal's product register::
+
+    Startpoint: u_rls.u_reciprocal.product[0]$_DFF_P_
+
+Run c went on into global routing when these figures were taken.

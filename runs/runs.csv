@@ -36,3 +36,5 @@ e9,eco,-3.393,-2953.9,0.050,,,,r1 routed database; incremental global routing ro
 b-cts,cts,-0.59,-16.6,0.03,,,,commit 9466493 plus records (RLS copies and the other units' changes) from a clean clone; after the stock tree and its repair; 173 endpoints
 k1-stock,cts,-2.567,-3483.0,0.050,,,,r1 placed database; stock tree builder; skew 1.052 ns at slow
 k1-tree,cts,-2.293,-3065.0,0.050,,,,r1 placed database; flow/clock_tree.tcl; skew 0.220 ns at slow; A_CLK within 0.014 ns of its capture flops
+c-place,place,-0.56,-60.1,-0.63,,,,commit b589331 (with the time surface's port-side change) from a clean clone; ideal clocks
+c-cts,cts,-0.07,-0.71,0.05,,,,run c after the stock tree and its repair; 37 endpoints; placement parasitics

@@ -34,8 +34,9 @@ run of the present RTL has been routed yet.
   RTL of e2ad826 (runs/place-4.rst).
 - **a** and **b**, `make cts` from clean clones of a8efe6a (the RLS engine's
   control copies and datapath without reset) and of a3b08b9 (the other
-  units' changes on top), runs/place-5.rst. The time surface's change came
-  after both.
+  units' changes on top), runs/place-5.rst, and **c**, `make final` from a
+  clean clone of b589331 with the time surface's change, of which the
+  figures up to the tree are recorded there.
 - **k1**, the clock-tree stage on r1's placed database with the stock
   builder and with flow/clock_tree.tcl (runs/cts-1.rst).
 - **e8** and **e9**, the repair after routing in a new router session on
@@ -43,8 +44,8 @@ run of the present RTL has been routed yet.
 
 | target | goal | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.333 ns at slow, 5 % OCV | r1 routed: WNS -6.10 ns, TNS -5,992 ns, 2,941 endpoints; -0.12 ns at typical. Present RTL after the tree and its repair: -0.59 ns, TNS -16.6 ns (placement parasitics) | sign-off of r1; run b |
-| placed clk_core WNS | at least -0.42 ns after the tree and its repair | a: -0.35 ns (80 endpoints); b: -0.59 ns (173 endpoints); r1: -2.57 ns | runs a, b, r1 |
+| core clock, setup | 8.333 ns at slow, 5 % OCV | r1 routed: WNS -6.10 ns, TNS -5,992 ns, 2,941 endpoints; -0.12 ns at typical. Present RTL after the stock tree and its repair: -0.07 ns, TNS -0.71 ns, 37 endpoints (placement parasitics) | sign-off of r1; run c |
+| placed clk_core WNS | at least -0.42 ns after the tree and its repair | c: -0.07 ns (37 endpoints); a: -0.35 ns; b: -0.59 ns; r1: -2.57 ns | runs c, a, b, r1 |
 | hold, both modes | no miss at slow, typical, fast | r1: -0.37 ns at slow, -0.21 ns typical, -0.16 ns fast, the same in scan_shift | sign-off of r1 |
 | reset recovery | no miss | r1: -1.34 ns into the RLS engine. a: +2.61 ns after the tree (placement parasitics) | sign-off of r1; run a |
 | event interval | at most 2.0 cycles | 2.0 | bench workload, `make ci` at 164cea9 |
@@ -99,12 +100,10 @@ Closed:
 
 Open:
 
-- Timing. No run of the present RTL is routed. Without the time surface's
-  last change it reads -0.59 ns after the tree and its repair (run b), 0.17
-  ns short of the placed bound. The time surface's port-side write enables
-  and window tests (commit 5419971) have been placed only without repair and
-  without the flow's timing mode: its worst path went from -9.57 to
-  -2.64 ns there.
+- Timing. No run of the present RTL is routed. After the stock tree and its
+  repair it reads -0.07 ns with placement parasitics (run c), which meets the
+  placed bound; global routing, detailed routing with the repair after it,
+  and sign-off are still to run, with the new clk_core tree as well.
 - The repair after routing. A new router session cannot take up the routed
   database (runs e8 and e9: 269,000 violations at 30 % of the first pass),
   so the repair now runs in the routing session as its POST_DETAIL_ROUTE
