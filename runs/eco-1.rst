@@ -188,6 +188,27 @@ first pass with 1,518 violations (r1, 5_2_route.log), since the router keeps
 its own copy of the routed design. The repair therefore moves into the
 routing session as its POST_DETAIL_ROUTE hook.
 
+Same session
+------------
+
+Run i1 tried the same-session route on r1's globally routed database
+(5_1_grt.odb), six threads: a first ``detailed_route`` stopped after two
+iterations (7,658 violations left), then ``global_route -start_incremental``,
+``repair_design`` with 40 % margins (1,129 buffers on 978 nets),
+``detailed_placement`` with no cell locked (largest move 149 um),
+``-end_incremental``, and a second ``detailed_route`` of three iterations::
+
+    Completing 100% with 45495 violations.     (iteration 0, 17.8 min)
+    Completing 100% with 21180 violations.     (iteration 1, 12.4 min)
+    Completing 100% with 20080 violations.     (iteration 2, 12.0 min)
+
+The session kept the first route's wires: nothing was read back as a wire of
+its own, unlike e8 and e9. But the second route started from an unfinished
+first route and from cells that had all been free to move, and each of its
+passes took as long as a pass over the whole block, so i1 does not show
+whether the hook converges after a clean first route with the untouched cells
+locked, as flow/eco.tcl runs it. A whole run has to show that.
+
 Not done
 --------
 

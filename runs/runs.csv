@@ -38,3 +38,4 @@ k1-stock,cts,-2.567,-3483.0,0.050,,,,r1 placed database; stock tree builder; ske
 k1-tree,cts,-2.293,-3065.0,0.050,,,,r1 placed database; flow/clock_tree.tcl; skew 0.220 ns at slow; A_CLK within 0.014 ns of its capture flops
 c-place,place,-0.56,-60.1,-0.63,,,,commit b589331 (with the time surface's port-side change) from a clean clone; ideal clocks
 c-cts,cts,-0.07,-0.71,0.05,,,,run c after the stock tree and its repair; 37 endpoints; placement parasitics
+i1,route,,,,,20080,,r1 global routes; same-session second detailed route after 1129 repair buffers; 45495 / 21180 / 20080 violations over three iterations; test only
