@@ -112,4 +112,10 @@ the reciprocal's product register::
 
     Startpoint: u_rls.u_reciprocal.product[0]$_DFF_P_
 
-Run c went on into global routing when these figures were taken.
+Run c went on into global routing. Its first global route had no overflow
+(Metal2 to Metal5 at 31 % in all, 173 s), repair_design added 183 buffers,
+and repair_timing on the global routes then stood at -0.753 ns (global-route
+parasitics, 1,206 endpoints, from the reciprocal's product and into
+``u_rls.g_theta[4]``) from its first iterations to iteration 4,690, 45 minutes
+in at seven threads, while its TNS fell from -118.9 to -96.5 ns. The run was
+still in that repair when the session ended, so it has no routed result.

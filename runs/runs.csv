@@ -39,3 +39,4 @@ k1-tree,cts,-2.293,-3065.0,0.050,,,,r1 placed database; flow/clock_tree.tcl; ske
 c-place,place,-0.56,-60.1,-0.63,,,,commit b589331 (with the time surface's port-side change) from a clean clone; ideal clocks
 c-cts,cts,-0.07,-0.71,0.05,,,,run c after the stock tree and its repair; 37 endpoints; placement parasitics
 i1,route,,,,,20080,,r1 global routes; same-session second detailed route after 1129 repair buffers; 45495 / 21180 / 20080 violations over three iterations; test only
+c-grt,grt,-0.753,-96.5,,0,,,run c in the repair at global routing, iteration 4690 after 45 min at 7 threads; global-route parasitics; not finished
