@@ -118,4 +118,4 @@ and repair_timing on the global routes then stood at -0.753 ns (global-route
 parasitics, 1,206 endpoints, from the reciprocal's product and into
 ``u_rls.g_theta[4]``) from its first iterations to iteration 4,690, 45 minutes
 in at seven threads, while its TNS fell from -118.9 to -96.5 ns. The run was
-still in that repair when the session ended, so it has no routed result.
+still in that repair when this record was written, and has no routed result.
