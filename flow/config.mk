@@ -95,6 +95,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
 # Slew, capacitance, setup and hold are repaired again on the global routes,
 # with incremental routing of the changed nets, before detailed routing.
 export SKIP_INCREMENTAL_REPAIR = 0
+export GLOBAL_ROUTE_REPAIR_PASSES = 1500
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/eco.tcl
 
 # The repair after detailed routing (flow/eco.tcl) runs in the routing

@@ -5,3 +5,14 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# The repair at global routing gets at most GLOBAL_ROUTE_REPAIR_PASSES setup
+# passes. In run c it reached -0.763 ns by pass 1,010 (about ten minutes) and
+# then held at -0.753 ns for 3,700 passes and 35 minutes on one reciprocal
+# product path that buffering and sizing do not shorten.
+if {[info exists ::env(GLOBAL_ROUTE_REPAIR_PASSES)] && [info procs ::orfs_repair_timing_helper] eq ""} {
+    rename ::repair_timing_helper ::orfs_repair_timing_helper
+    proc ::repair_timing_helper {args} {
+        ::orfs_repair_timing_helper -max_passes $::env(GLOBAL_ROUTE_REPAIR_PASSES) {*}$args
+    }
+}
