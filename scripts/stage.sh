@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # stage.sh STAMPS STAGE PREVIOUS INPUT... -- COMMAND...
 # Runs COMMAND unless the hash of the previous stage's stamp, the inputs and
-# STAGE_SETTINGS equals the stage's own stamp. An input written FILE#SECTION
+# STAGE_SETTINGS equals the stage's own stamp. Inputs count by their path
+# below the project and their content, so that a checkout elsewhere keeps its
+# stamps. An input written FILE#SECTION
 # counts the file's common head, up to its first stage heading, and the
 # section headed '# SECTION'.
 set -euo pipefail
@@ -34,7 +36,7 @@ hash=$(
     {
         [[ -n $previous ]] && cat "$stamps/$previous"
         for input in "${inputs[@]}"; do
-            echo "== $input"
+            echo "== ${input#"$PWD"/}"
             content "$input"
         done
         echo "== settings ${STAGE_SETTINGS:-}"
