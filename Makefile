@@ -137,6 +137,19 @@ eco-bench: eco-source
 eco-mutants: eco-source
 	signoff run $(ECO_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/eco-mutants
 
+# ECO CELL COUNT
+# Cells added, removed, moved and resized between the two final databases,
+# held to the goal of signoff/lyrebird_eco.toml. Filler cells are counted
+# apart. It builds neither database, so it can be pointed at any two.
+ECO_BASE_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/base/6_final.odb
+ECO_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/base-lost-track/6_final.odb
+ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/config.mk)
+
+.PHONY: eco-cells
+eco-cells:
+	python3 scripts/eco_cells.py $(ECO_BASE_ODB) $(ECO_ODB) --config $(ECO_CONFIG) \
+	  --fill $(ECO_FILL_CELLS) --out build/eco/cells.txt
+
 # PICTURE
 # The committed layout picture, drawn from the final database, filler aside.
 .PHONY: picture

@@ -399,6 +399,84 @@ is off after every core reset, and the clear while ``engine_enabled`` is low
 sets both registers to zero in the first cycle after the reset, before a
 candidate can be taken.
 
+ECO cell count
+--------------
+
+``make eco-cells`` compares the base revision's final database with the ECO
+revision's, instance by instance, and writes build/eco/cells.txt with the
+counts, the masters involved and the first 50 changed instances. Each
+database is dumped by scripts/eco_cells.tcl at one thread, and
+scripts/eco_cells.py compares the dumps, which takes about 25 s for the two.
+ECO_BASE_ODB and ECO_ODB name other databases.
+
+An instance whose name is in one database only is added or removed. It is
+moved when its origin or orientation differs, and resized when its master
+differs, so one instance can be both. Filler cells are counted apart: the
+instances named ``FILLER_*``, those of the FILL_CELLS masters in
+flow/config.mk, and those of the LEF classes CORE SPACER, CORE WELLTAP and
+ENDCAP. An instance that turns from a filler into another master counts as a
+cell. The target fails when cells added plus cells moved exceed the goal
+``eco_cells_changed`` of signoff/lyrebird_eco.toml (400), when either
+database is missing or can't be read, and when any line of a dump can't be
+parsed or the dump's closing count differs from its lines.
+
+Note that antenna diodes and the repair's buffers count as cells, an instance
+that a later step renames counts as removed and added, and placement status
+is not compared.
+
+The cases are copies of a routed final database of the base revision
+(116,640 cells and 250,240 filler cells), changed by
+tests/cases/gen_eco_cells_case.tcl, which lists every change it makes::
+
+    ODB=base.odb OUT=case.odb LIST=case.txt ADD=401 \
+      openroad -no_init -no_splash -threads 1 -exit tests/cases/gen_eco_cells_case.tcl
+    make eco-cells ECO_BASE_ODB=base.odb ECO_ODB=case.odb
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO database
+     - report
+     - make
+   * - an identical copy
+     - no change
+     - passes
+   * - 2 buffers in place of fill_8 cells, 2 cells shifted by a site, 1
+       mirrored, 1 buf_1 sized to buf_2, 1 cell deleted
+     - the 9 instances of the generator's list and no other: 2 added, 1
+       removed, 3 moved, 1 resized, 2 filler removed; 5 against 400
+     - passes
+   * - 200 buffers added and 200 cells moved
+     - 400 against 400
+     - passes
+   * - 401 buffers added
+     - 401 against 400, with 401 filler removed
+     - fails
+   * - 401 cells moved
+     - 401 against 400
+     - fails
+   * - 200 buffers added and 201 cells moved
+     - 401 against 400
+     - fails
+   * - missing, either side
+     - does not exist
+     - fails
+   * - the first 60 MB of the database
+     - OpenROAD stops on a segmentation fault
+     - fails
+   * - a text file
+     - not an OpenDB database
+     - fails
+   * - one instance named with spaces
+     - that line of the dump can't be parsed
+     - fails
+
+For the large cases the report's total is the length of the generator's
+list, and its 50 listed instances all appear in that list. The parser also
+refuses dumps that are cut short, carry a wrong closing count, an unknown
+orientation, a fractional coordinate or a repeated name, and one without its
+units line.
+
 Not covered
 -----------
 
@@ -412,3 +490,5 @@ Not covered
 - In the lost-track revision, the workload's words after word 26,111 and its
   cycles after word 26,081, which depend on cycle timing that the model leaves
   out.
+- The ECO revision's own cell count. ``make eco-cells`` has run only on the
+  cases above, since the revision has no layout yet.

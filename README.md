@@ -92,8 +92,8 @@ Closed:
   surface forms each bank's write enable and window test at the bank's port
   (design review S7).
 - The project's own checks: four-state simulation (in CI), scan shift
-  simulation, clock report, TopMetal2 check, hand-off view check, all seen to
-  fail on bad inputs.
+  simulation, clock report, TopMetal2 check, hand-off view check and the ECO
+  cell count (`make eco-cells`), all seen to fail on bad inputs.
 - `make handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC.
 - The lost-track revision's RTL, model and bench as a patch (eco/), with its
   sign-off configuration; its bench runs in CI.
@@ -119,8 +119,8 @@ Open:
   runs/signoff.csv is not committed and the record check has nothing to
   compare.
 - The lost-track revision's layout: the script that adds its cells to the
-  routed base database, the 400-cell count, the cycle-exact comparison of the
-  netlists, its views and its sign-off.
+  routed base database, the 400-cell count on its result, the cycle-exact
+  comparison of the netlists, its views and its sign-off.
 - Release 1.0.
 
 ## Layout of the repository
@@ -175,6 +175,13 @@ This builds the final database and writes its views into build/handoff/base
 This copies the sources, applies the lost-track revision's patch
 (eco/lost_track.patch) and runs the bench, coverage and design checks of
 signoff/lyrebird_eco.toml on the copy. CI runs it too.
+
+    make eco-cells
+
+This counts the cells that the ECO revision's final database adds, removes,
+moves and resizes against the base revision's, with filler cells apart, writes
+build/eco/cells.txt, and fails if cells added plus cells moved exceed 400.
+ECO_BASE_ODB and ECO_ODB name other databases.
 
 Figures in this README come from the runs named in the table; the commit of
 this README is the one that last changed it.
