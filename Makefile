@@ -160,6 +160,15 @@ signoff:
 signoff-run: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/lyrebird
 
+# The table of pins and supply straps for the integration notes. The floorplan
+# is fixed, so any placed database of the base revision serves.
+PIN_ODB ?= $(FLOW_RESULTS)/3_place.odb
+.PHONY: pin-table
+pin-table:
+	mkdir -p build
+	rm -f build/pin_table.rst
+	ODB=$(PIN_ODB) OUT=build/pin_table.rst openroad -no_init -no_splash -threads 1 -exit scripts/pin_table.tcl
+
 # The feed points follow the grid, which follows the outline.
 power-sources: place
 	ODB=$(FLOW_RESULTS)/3_place.odb OUT=signoff/power_sources.toml \

@@ -2,102 +2,433 @@ Lyrebird-PT integration notes
 =============================
 
 Lyrebird-PT is one flat hard block with 16 SRAM macros inside, a single supply
-pair and three asynchronous clocks. It is a strip of about 3.5 to 1 that sits
-between the readout and the serializer. Its outline, its macro rows and the
-position of every pin are given in the Lyrebird-PT specification, section
-Floorplan, clocking and power. The pins are grouped by edge:
+pair and three asynchronous clocks. It is a strip of 4,920.48 x 1,428.84 um
+that sits between the readout and the serializer, with the event bus at the
+west end of its north edge, the result stream on its south edge and the ring on
+its east edge. Two revisions are delivered, the base revision and the
+lost-track ECO revision. The ECO changes cells inside the block only, so both
+have the same outline, ports, pins and supply straps.
 
-- event bus, ``clk_evt`` and ``rst_evt_n`` at the west end of the north edge
-- result stream, ``clk_core`` and ``rst_core_n`` on the south edge, towards its
-  east end
-- ring, ``clk_ring`` and ``rst_ring_n`` on the east edge
-- ``test_mode``, ``scan_en`` and the scan ports on the west edge
+The block is not signed off yet (section Open items). The views in hand are
+those of run r1, the frozen RTL. Pins, outline and straps are fixed and hold for
+every later run, while netlists, timing models, parasitics and GDS will be
+written again from the final run.
 
-Signal pins are on Metal2 (north and south) and Metal3 (east and west). The
-block routes signals on Metal2 to Metal5 and draws nothing on TopMetal2.
+Pins
+----
 
-Supply
+Every signal pin is a rectangle on the die edge, centred on a routing track.
+Positions are die coordinates in um with the origin at the south-west corner.
+Each row below is a stretch of pins at a fixed pitch, in order from west to
+east on the north and south edges and from south to north on the east and west
+edges, so the n-th pin of a row (counting from 0) is centred at the first
+centre plus n pitches. The pin size is given as x by y. The table was written by
+``make pin-table`` (scripts/pin_table.tcl) from run c's placement,
+3_place.odb, and the same script gives an identical table on the final
+database of run r1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pin (um)
+     - ports, in order
+     - pins
+     - first centre (um)
+     - last centre (um)
+     - pitch (um)
+   * - north
+     - Metal2
+     - 0.20 x 1.00
+     - ``clk_evt``, ``rst_evt_n``, ``evt_valid``, ``evt_ready``, ``evt_data[0:31]``
+     - 36
+     - x 29.76
+     - x 197.76
+     - 4.80
+   * - south
+     - Metal2
+     - 0.20 x 1.00
+     - ``clk_core``, ``rst_core_n``, ``res_valid``, ``res_ready``, ``res_last``, ``res_data[0:31]``
+     - 37
+     - x 3,948.48
+     - x 4,121.28
+     - 4.80
+   * - east
+     - Metal3
+     - 1.00 x 0.20
+     - ``ring_in_valid``, ``ring_in_data[0:31]``, ``clk_ring``, ``rst_ring_n``, ``ring_out_valid``, ``ring_out_data[0:31]``
+     - 68
+     - y 433.02
+     - y 995.82
+     - 8.40
+   * - west
+     - Metal3
+     - 1.00 x 0.20
+     - ``test_mode``, ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``
+     - 18
+     - y 643.02
+     - y 785.82
+     - 8.40
+
+Inside the block, signals are routed on Metal2 to Metal5, and Metal1 holds the
+cells and their rails. The abstract blocks Metal1 to TopMetal1 over the whole
+block and has nothing on TopMetal2. The script stops with an error when the
+database is missing, when a signal port has no pin or more than one pin shape,
+when a pin is off the die edge, or when a supply port has no strap over the
+core.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, which run north to south.
+The table comes from the same run of scripts/pin_table.tcl. The y column is
+the stretch that every strap of the row covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - width (um)
+     - straps
+     - x of the centres (um)
+     - y, every strap (um)
+   * - ``VDD``
+     - TopMetal1
+     - 2.20
+     - 64
+     - 71.56 to 4,834.36, pitch 75.60
+     - 18.68 to 1,410.16
+   * - ``VDD``
+     - TopMetal1
+     - 2.20
+     - 3
+     - 1,025.18, 1,839.14, 2,673.62
+     - 18.68 to 219.87
+   * - ``VDD``
+     - TopMetal1
+     - 2.20
+     - 3
+     - 1,025.18, 1,839.14, 2,673.62
+     - 513.45 to 915.39
+   * - ``VDD``
+     - TopMetal1
+     - 2.20
+     - 3
+     - 1,025.18, 1,839.14, 2,673.62
+     - 1,208.97 to 1,410.16
+   * - ``VSS``
+     - TopMetal1
+     - 2.20
+     - 65
+     - 33.76 to 4,872.16, pitch 75.60
+     - 18.68 to 1,410.16
+
+The short ``VDD`` pieces lie in the three gaps between the macro columns, over
+the macro rows only.
+
+The chip feeds the straps from its own TopMetal2 straps, which must run east
+to west across the whole block, ``VDD`` and ``VSS`` alternating, at a pitch of
+at most 150 um per net, with a TopVia2 array at every crossing of two straps of
+the same net, the short pieces included. In OpenROAD a macro grid over the block
+that holds only ``add_pdn_connect`` between TopMetal2 and TopMetal1 makes these
+vias. The block's IR drop was judged with the chip's straps at these heights:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - chip straps, y of the centres (um)
+     - feed points on the block's straps
+   * - ``VDD``
+     - ten, 40 to 1,390 at 150
+     - 658
+   * - ``VSS``
+     - nine, 115 to 1,315 at 150
+     - 585
+
+The feed points are listed in signoff/power_sources.toml, which
+scripts/power_sources.tcl writes from the placed grid. If the chip's straps lie
+elsewhere, the script takes another pitch and offset (``PITCH``, ``OFFSET``),
+and the block's IR check must then be run again with the new points.
+
+Nothing of the block is drawn on TopMetal2 (the TopMetal2 check of run r1
+found no shape in its GDS), so the chip's TopMetal2 is free over the whole
+block, for straps and signals alike. The chip must still keep the kit's TM2.bR
+rule among its own lines, 5 um between two TopMetal2 lines that run side by
+side for more than 50 um where either is wider than 5 um.
+
+IR drop
+~~~~~~~
+
+The 3 % per rail of the requirements is 36 mV of the typical 1.2 V supply. The
+block's drop counts from the feed points down, and the chip's drop from its
+supply down to the feed points adds to it. We take 1 % per rail for the block
+and leave 2 % to the chip. The block's sign-off judges only the whole 3 %, so
+the block's share is held by reading each sign-off figure against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's share
+     - chip's share
+     - measured in the block, run r1
+   * - ``VDD``
+     - 1 %, 12 mV
+     - 2 %, 24 mV
+     - 0.15 %, 1.74 mV
+   * - ``VSS``
+     - 1 %, 12 mV
+     - 2 %, 24 mV
+     - 0.15 %, 1.79 mV
+
+Run r1 is the last run that measured the drop, in the sign-off's static
+analysis at the typical corner with the workload's 102 mW and the feed points
+above (run p3 before it read 0.14 % and 0.22 %). The final run's figure is
+still to come.
+
+Clocks
 ------
 
-The block's supply pins are its TopMetal1 straps, which run north to south over
-the full core height. The chip must feed them from TopMetal2 straps that run
-east to west, ``VDD`` and ``VSS`` alternating, at a pitch of at most 150 um per
-net, with a TopVia2 array at every crossing of straps of the same net. In
-OpenROAD a macro grid over the block that holds only ``add_pdn_connect``
-between TopMetal2 and TopMetal1 makes these vias.
+The three clocks are asynchronous to each other, and the chip need not relate
+their phases. The port registers are clocked on the rising edge.
 
-The block's IR drop is judged under exactly that assumption, with a source at
-each such crossing, so its 3 % per rail counts from the chip's TopMetal2 down.
-The drop in the chip's own grid adds to it, and the chip's budget must hold
-the sum. scripts/power_sources.tcl writes the feed points for another pitch or
-offset (``PITCH``, ``OFFSET``) if the chip's straps lie elsewhere.
+.. list-table::
+   :header-rows: 1
 
-Since nothing of the block is on TopMetal2, the chip's TopMetal2 may run
-anywhere over it. It must still keep the kit's TM2.bR rule among its own
-lines: 5 um between two TopMetal2 lines that run side by side for more than
-50 um where either is wider than 5 um.
+   * - clock
+     - period in func
+     - period in scan_shift
+     - registers, r1
+     - registers, run c
+   * - ``clk_core``
+     - 8.333 ns (120 MHz)
+     - 40 ns
+     - 6,664
+     - 7,453
+   * - ``clk_evt``
+     - 10 ns (100 MHz)
+     - 40 ns
+     - 510
+     - 510
+   * - ``clk_ring``
+     - 40 ns (25 MHz)
+     - 40 ns
+     - 529
+     - 529
+
+The register counts are those of each run's scan chains. The constraints add a
+clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and derates of
+5 % early and late on cells and nets. Every crossing inside the block is bounded
+by ``set_max_delay -ignore_clock_latency`` in the block's constraints. A chip
+that times the block flat must take those exceptions over as they stand, since
+clock groups or false paths in their place would drop the bounds.
+
+The ``clk_core`` tree of flow/clock_tree.tcl is a trunk along both channels
+with balanced taps, and it balances each SRAM clock against the flops that
+capture its read data. The other two trees are local. Run r1 still has the
+stock tree, and no routed run has used the new one yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core``, slow corner unless named
+     - goal
+     - run r1, routed, stock tree
+     - run k1, r1's placement with flow/clock_tree.tcl
+   * - skew over the registers and SRAM clock pins
+     - 0.30 ns at most
+     - 1.05 ns
+     - 0.22 ns
+   * - insertion delay at the registers
+     - 4.0 ns at most
+     - 3.80 to 4.85 ns
+     - 3.52 to 3.74 ns
+   * - ``A_CLK`` against the mean of its read-capture flops
+     - within 0.05 ns
+     - 0.04 to 0.23 ns late
+     - within 0.014 ns
+   * - register clock-pin slew at the typical corner
+     - 150 ps at most
+     - 4 of 7,703 pins over, worst 490 ps
+     - 30 ps at worst
+
+The r1 skew, insertion and ``A_CLK`` figures come from its clock report, which
+then estimated the parasitics from the placement, and its slew figure from its
+sign-off. Run k1 used placement parasitics throughout. The goal of at most 8
+loads on a clock net is the kit's fanout limit, which sign-off judges with the
+other electrical limits.
+
+The timing models give the insertion delay that a chip balances against. They
+are written on extracted parasitics without derates, and in run r1 they read as
+follows (earliest to latest register, ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``
+     - 3.11 to 4.23
+     - 2.02 to 2.78
+     - 1.39 to 1.95
+   * - ``clk_evt``
+     - 0.94 to 1.07
+     - 0.60 to 0.69
+     - 0.42 to 0.48
+   * - ``clk_ring``
+     - 0.90 to 1.06
+     - 0.59 to 0.70
+     - 0.42 to 0.49
+
+Resets
+------
+
+Each reset is active low and may be asserted at any time and alone. It is
+released inside the block through its own domain's synchronizer. The lengths
+below count clock edges of the other domains, so all three clocks must run
+while any reset is low. They are set with margin for the nominal clocks. Each
+bound is five periods of the clock that stays out of reset less two periods of
+the reset's own clock, so a slower clock raises it (Lyrebird-PT specification,
+section Minimum reset lengths).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum low time
+     - what it clears
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 320 ns
+     - every core control register, the configuration (to its defaults) and the
+       core side of every crossing, and with them the event FIFO and the ring
+       write FIFO. It starts the clear sweep of the banks.
+   * - ``rst_evt_n``
+     - ``clk_evt``
+     - 80 ns
+     - the event FIFO, both sides
+   * - ``rst_ring_n``
+     - ``clk_ring``
+     - 320 ns
+     - the ring node, its mirror, the ring write FIFO and the snapshot
+       handshake. The core configuration stays.
+
+What the ports do during and after each reset is given in the specification,
+section Behaviour at the ports. The readout must keep its timestamp running
+across ``rst_evt_n`` (Lyrebird-PT interface, section Requests that meet).
 
 Port timing
 -----------
 
-Every input is driven by an ``sg13g2_buf_4`` and every output carries 10 fF.
-Delays count from the mean arrival of the port's clock at the block's own
+The constraints drive every input with an ``sg13g2_buf_4`` and load every
+output with 10 fF. The delays count from the mean arrival of the port's clock at the block's own
 registers, so the Liberty view's arcs, which start at the clock port, include
-the insertion delay.
+the insertion delay. "0.0 to 4.5" means ``-min 0.0`` and ``-max 4.5``, for
+input and output delays alike. The budgets of each mode are those of its SDC.
+The sign-off configuration only requires each ``-max`` to be at least its
+floor and each ``-min`` to be at most 0.0.
 
-========================================================  ============  ==========================  ==========================
-ports                                                     clock         input delay (ns)            output delay (ns)
-========================================================  ============  ==========================  ==========================
-``evt_valid``, ``evt_data``, ``evt_ready``                ``clk_evt``   0.0 to 4.5                  0.0 to 4.5
-``res_ready``, ``res_valid``, ``res_data``, ``res_last``  ``clk_core``  0.0 to 3.3                  0.0 to 3.3
-``ring_in_*``, ``ring_out_*``                             ``clk_ring``  0.0 to 20.0                 0.0 to 20.0
-``scan_in[5:0]``, ``scan_out[5:0]``                       ``clk_core``  0.0 to 3.3, 10.0 in shift   0.0 to 3.3, 10.0 in shift
-``scan_in[6]``, ``scan_out[6]``                           ``clk_evt``   0.0 to 4.5, 10.0 in shift   0.0 to 4.5, 10.0 in shift
-``scan_in[7]``, ``scan_out[7]``                           ``clk_ring``  0.0 to 20.0, 10.0 in shift  0.0 to 20.0, 10.0 in shift
-========================================================  ============  ==========================  ==========================
+.. list-table::
+   :header-rows: 1
 
-The resets, ``test_mode`` and ``scan_en`` have no clocked budget. Each reset
-port must reach the block's registers within 8.333 ns (40 ns in shift),
-``test_mode`` within 40 ns and ``scan_en`` within 20 ns, half a shift period.
-None of them has a hold check.
+   * - ports
+     - clock
+     - func (ns)
+     - scan_shift (ns)
+     - sign-off floor of ``-max`` (ns)
+   * - ``evt_valid``, ``evt_data``, ``evt_ready``
+     - ``clk_evt``
+     - 0.0 to 4.5
+     - 0.0 to 4.5
+     - 4.5
+   * - ``res_ready``, ``res_valid``, ``res_data``, ``res_last``
+     - ``clk_core``
+     - 0.0 to 3.3
+     - 0.0 to 3.3
+     - 3.3
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``clk_ring``
+     - 0.0 to 20.0
+     - 0.0 to 20.0
+     - 20.0
+   * - ``scan_in[0:5]``, ``scan_out[0:5]``
+     - ``clk_core``
+     - 0.0 to 3.3
+     - 0.0 to 10.0
+     - 3.3
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk_evt``
+     - 0.0 to 4.5
+     - 0.0 to 10.0
+     - 3.3
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_ring``
+     - 0.0 to 20.0
+     - 0.0 to 10.0
+     - 3.3
 
-Clocks and resets
------------------
+In scan_shift the functional ports keep their func budgets, and the tester
+applies and strobes each chain a quarter of the 40 ns period from its clock.
 
-``clk_core`` (120 MHz), ``clk_evt`` (100 MHz) and ``clk_ring`` (25 MHz) are
-asynchronous to each other, and the chip need not relate their phases. Every
-crossing inside the block is bounded by ``set_max_delay -ignore_clock_latency``
-in the block's constraints. A chip that times the block flat must take those
-exceptions over as they stand. Clock groups or false paths in their place would
-drop the bounds.
+The resets and test controls have no clocked budget and no hold check.
 
-Each reset is active low, may be asserted at any time and alone, and is
-released inside the block through its own domain's synchronizer. The minimum
-low time of each reset, and what the ports do during and after it, are in the
-specification, section Resets and modes. Those lengths count clock edges, so
-all three clocks must run while any reset is low. The readout must keep its
-timestamp running across ``rst_evt_n`` (the interface, section Requests that
-meet).
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func
+     - scan_shift
+   * - ``rst_core_n``, ``rst_evt_n``, ``rst_ring_n``
+     - reach the registers within 8.333 ns
+     - held high, reach the registers within 40 ns
+   * - ``test_mode``
+     - 0 in sign-off, bounded to 40 ns in the flow
+     - 1
+   * - ``scan_en``
+     - 0 in sign-off, bounded to 20 ns (half a shift period) in the flow
+     - 1
+
+Sign-off holds ``test_mode`` and ``scan_en`` by case analysis in both modes.
+The flow leaves them free under the bounds above, so that the reset bypasses and
+the shift paths are repaired too.
 
 Scan
 ----
 
-There are eight chains, each on one clock, with no lockup latch. In run p3
-they held:
+There are eight chains, each on one clock, with no lockup latch and no
+inversion. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 
-======  ============  ===================
-chains  clock         flops
-======  ============  ===================
-0 to 5  ``clk_core``  1,110 or 1,111 each
-6       ``clk_evt``   510
-7       ``clk_ring``  529
-======  ============  ===================
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops, r1
+     - flops, run c
+   * - 0 to 5
+     - ``clk_core``
+     - 1,110 or 1,111 each
+     - 1,242 or 1,243 each
+   * - 6
+     - ``clk_evt``
+     - 510
+     - 510
+   * - 7
+     - ``clk_ring``
+     - 529
+     - 529
 
 The flow stitches the chains by location after global placement and writes
 them to build/flow/results/ihp-sg13g2/lyrebird/base/scan_chains.txt, one line a
-flop: chain, clock, position (0 next to ``scan_in``) and instance. Pattern
-generation must take the file of the hand-off run, since every new placement
-restitches.
+flop: chain, clock, position (0 next to ``scan_in``) and instance. Every new
+placement restitches, so pattern generation must take the file of the run whose
+views it uses. The file is not among the views.
 
 - Shift holds ``test_mode`` and ``scan_en`` at 1 and the three resets high,
   with all three clock ports at 25 MHz. Every clock gate is then open and the
@@ -111,14 +442,23 @@ restitches.
   The macros are black boxes, and the read-capture flops behind them are
   masked as well.
 
+On run r1 the scan shift simulation shifted and captured all eight chains of
+the final netlist, with 1,165 of its 7,703 flops masked in capture: the 1,024
+read-capture flops and 141 flops that receive a crossing. The seven flops of the
+ECO revision join existing ``clk_core`` chains, so that revision has chain
+lengths and a chain file of its own.
+
 Views
 -----
 
-``make handoff`` writes the views of the final database to
-build/handoff/base, and ``make handoff HANDOFF_VARIANT=NAME`` those of
-another finished variant, such as the lost-track revision once its database
-exists. The target builds the base revision's database first and ends with scripts/handoff_check.py, so a view
-that fails its check fails the target.
+``make handoff`` writes the views of the base revision's final database to
+build/handoff/base, and ``make handoff HANDOFF_VARIANT=base-lost-track`` those
+of the ECO revision once its database exists. The target builds the base
+revision's database first and ends with scripts/handoff_check.py, so a view
+that fails its check fails the target. Both revisions take the same SDC files.
+The ECO revision's sign-off holds its ports, pins, pin order and outline to
+those of the base revision's final database, so its abstract and pin table are
+those of the base revision.
 
 ========  ==============================  =========================================================
 view      files                           made by
@@ -132,6 +472,9 @@ SPEF      lyrebird_{slow,typ,fast}.spef   OpenRCX with the kit's rules, scaled a
 SDC       lyrebird_func.sdc               copy of constraints/lyrebird_func.sdc
 \         lyrebird_scan_shift.sdc         copy of constraints/lyrebird_scan_shift.sdc
 ========  ==============================  =========================================================
+
+The views of the base revision were written from run r1's final database. The
+ECO revision has no views yet.
 
 Abstract
 ~~~~~~~~
@@ -188,7 +531,7 @@ A chip that reads the models should note the following:
   own.
 - Every arc starts at a clock port and includes the block's insertion delay.
   The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give its range
-  over the registers (``clk_core`` 3.11 to 4.23 ns at slow in run r1).
+  over the registers (section Clocks).
 - Output tables are indexed by the total capacitance on the block's output
   buffer. Each pin's capacitance holds the block's own wire to it, and a timer
   adds it to the chip's load. In run r1 that wire reaches 0.19 pF on
@@ -203,7 +546,7 @@ A chip that reads the models should note the following:
   by case analysis, as in the flow. Shift is not modelled.
 - The resets, ``test_mode`` and ``scan_en`` have setup arcs only, taken from
   the paths under their ``set_max_delay`` bounds. They have no cycle budget,
-  and the chip bounds them as Port timing states.
+  and the chip bounds them as section Port timing states.
 - ``evt_data[16]`` and ``evt_data[24]`` have no arc, because the binning drops
   the lowest bit of the row and the column.
 
@@ -212,8 +555,8 @@ Constraints
 
 The SDC files are the block's own. They source the sign-off command's sdc.tcl,
 which measures the mean clock arrival on this layout, so they time the block
-alone. A chip takes the budgets of Port timing and the crossing bounds of
-Clocks and resets instead.
+alone. A chip takes the budgets of section Port timing and the crossing bounds
+of section Clocks instead.
 
 Check
 ~~~~~
@@ -279,5 +622,37 @@ Some things are not checked:
   seen. Only the ports listed above are compared, and not the arcs of the
   resets and test controls.
 - No chip has read the views, and no route has been run against the abstract.
-- The views of the ECO revision have not been written, since no ECO database
-  is finished yet.
+- The check does not compare the two revisions' abstracts. That rests on the
+  ECO revision's sign-off.
+
+Open items
+----------
+
+These come from the sign-off's pending list (signoff/pending), the README and
+the sections above.
+
+- The block is not signed off. Run r1, the last whole sign-off and the source
+  of the views, misses ``clk_core`` setup by 6.10 ns at slow (TNS -5,992 ns) and
+  hold by 0.37 ns, has a recovery miss of 1.34 ns into the RLS engine, and has
+  1,029 pins over their slew limit and 322 over their capacitance limit. Its
+  DRC did not finish, so it has no verdict.
+- No run of the present RTL is routed. Run c reads -0.07 ns after the stock
+  tree and its repair (placement parasitics). Its repair at global routing
+  stood at -0.753 ns after 45 minutes, and it has no routed result. The repair
+  after routing now runs in the routing session, and no whole route has run
+  with it yet.
+- The views will change with the final run. Port timing, insertion delays,
+  capacitances, netlists, parasitics and the GDS of section Views are all r1's.
+  The pins, outline and supply straps will not change.
+- The ``clk_core`` tree of the routed block misses its goals in run r1
+  (1.05 ns of skew, SRAM clocks up to 0.23 ns late). The new tree meets them on
+  placement parasitics only (run k1), and its routed figures are still to come.
+- The IR drop of the final run is still to come, and it must be read against
+  the block's share of 1 % per rail. The last figure is r1's.
+- The ECO revision has no layout yet. The script that adds its cells to the
+  routed base database, its 400-cell count, the cycle-exact comparison of the
+  netlists, its chain file, its views and its sign-off are all open.
+- The scan chain file is not part of the views, and no pattern set has been
+  generated from it.
+- LVS with lyrebird_pg.v at the chip, and a chip route against the abstract,
+  have not been run.
