@@ -137,6 +137,21 @@ eco-bench: eco-source
 eco-mutants: eco-source
 	signoff run $(ECO_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/eco-mutants
 
+# CYCLE-EXACT COMPARISON
+# The workload's result stream, cycle by cycle, of the golden trace, the frozen
+# RTL, the base netlist, the lost-track RTL and the lost-track netlist, in
+# $(COMPARE_WORK)/report.txt. COMPARE_BASE and COMPARE_ECO name a database,
+# whose netlist is written if the flow left none beside it, or a netlist.
+COMPARE_WORK ?= $(CURDIR)/build/compare
+COMPARE_BASE ?= $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/base/6_final.odb
+COMPARE_ECO ?= $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/base-lost-track/6_final.odb
+COMPARE_CORES ?= 2
+
+.PHONY: compare
+compare: eco-source
+	python3 scripts/compare_streams.py --work $(COMPARE_WORK) --base $(COMPARE_BASE) --eco $(COMPARE_ECO) \
+	  --eco-source $(ECO_SOURCE) --threads $(COMPARE_CORES)
+
 # PICTURE
 # The committed layout picture, drawn from the final database, filler aside.
 .PHONY: picture

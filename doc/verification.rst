@@ -399,6 +399,139 @@ is off after every core reset, and the clear while ``engine_enabled`` is low
 sets both registers to zero in the first cycle after the reset, before a
 candidate can be taken.
 
+Cycle-exact comparison
+----------------------
+
+The workload's result stream must stay what the first verified RTL gave, in
+both revisions and on their netlists. ``make compare`` runs the workload run
+of the testbench on each design below, records the core cycle, the word and
+``res_last`` of every ``res_valid && res_ready`` transfer, and compares the
+streams. It writes build/compare/report.txt and fails when any comparison
+fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - design
+     - testbench
+   * - golden
+     - cycles from golden_trace.hex and words from workload_results.hex, 28,560 of each
+     -
+   * - frozen RTL
+     - rtl/
+     - ``lyrebird_tb``
+   * - base netlist
+     - netlist of the base revision's final database (``COMPARE_BASE``)
+     - ``lyrebird_tb``
+   * - lost-track RTL
+     - the revision's copy of the sources (``make eco-source``)
+     - the revision's ``lyrebird_tb``
+   * - lost-track netlist
+     - netlist of the final database of variant base-lost-track (``COMPARE_ECO``)
+     - the revision's ``lyrebird_tb``
+
+The comparisons and what each must show:
+
+- Frozen RTL and base netlist against golden. All 28,560 words are equal in
+  cycle, word and ``res_last``.
+- Lost-track RTL against golden. The revision can differ only after 48
+  consecutive rejections. Every word before the first update whose header
+  counts 48 or more rejections must be equal, and the first difference must
+  lie in that update after its header. It must be the word that the
+  revision's model gives in workload_lost_track_limits.hex, and the cycles
+  must be equal up to the word that file gives. The stream must consist of
+  whole packets and hold at least the words that the revision's bench
+  compares.
+- Lost-track netlist against lost-track RTL. Every word is equal and the
+  lengths are equal.
+
+A stream that is missing, whose build or simulation fails or runs past its
+time limit (3,600 s for a build, 1,800 s for a run), or whose file has no end
+line fails its comparison. So does a run whose bench does not end with
+``BENCH PASS``.
+
+The bench is used as it stands. tb/result_stream_tb.sv holds ``lyrebird_tb``
+and writes one line per transfer, with the cycle counted as in the golden
+trace. A netlist is the flow's own beside the database when it is at least as
+new, and otherwise is written by scripts/write_netlist.tcl with
+``write_verilog``, without supply pins and without fill and decap cells. The
+kit's cell models are patched in the work folder as for the scan shift
+simulation, and the SRAM models are read from the PDK. Every run starts its
+flops without reset from random values (``+verilator+rand+reset+2``, seed 1).
+``COMPARE_BASE`` and ``COMPARE_ECO`` name a database or a netlist,
+``COMPARE_WORK`` moves the work folder and ``COMPARE_CORES`` sets the threads
+(2).
+
+We use Verilator. Icarus Verilog 13 cannot elaborate the testbench, whose
+associative arrays it rejects before it stops on an internal assertion, and
+in Icarus the kit's models lose bits behind a clock tree. With two threads
+Verilator builds a netlist in 7 to 8 minutes and runs the whole workload in 19
+to 23 s (28 s with one thread), so no shortened run is needed. The RTL builds
+in about a minute and runs in 4 s.
+
+Results, from ``make compare`` on the RTL, bench and cases of commit
+3a9a101. Run c is a clean clone of commit b589331, whose RTL is that of
+3a9a101. No routed database of this RTL exists yet, so the placed database
+stands in for the base netlist (``COMPARE_BASE``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison
+     - design
+     - result
+   * - frozen RTL against golden
+     - rtl/ of 3a9a101
+     - pass, 28,560 words, the last at cycle 136,965
+   * - base netlist against golden
+     - 3_place.odb of run c (placed, scan stitched)
+     - pass, 28,560 words
+   * - base netlist against golden
+     - 4_cts.odb of run c (after the stock clock tree)
+     - pass, 28,560 words
+   * - base netlist against golden
+     - base/6_final.odb (routed)
+     - not run, the database does not exist yet
+   * - lost-track RTL against golden
+     - eco/lost_track.patch on 3a9a101
+     - pass, first difference at word 26,077
+   * - lost-track netlist against lost-track RTL
+     - base-lost-track/6_final.odb (routed)
+     - not run, the database does not exist yet
+
+The lost-track RTL leaves the golden stream at word 26,077, the ``a`` of
+update 4,346, at cycle 120,695 (0x07c34399 against 0x07d72f1f). The header
+of that update counts 63 consecutive rejections. From the 49th on, the
+revision scales the covariance with ``s = 4``, so this update, which ends the
+run, is the first one computed from another covariance. Its model gives the
+same word. The cycles stay equal up to word 26,087, and word 26,088 comes at
+cycle 120,972 instead of 121,056, since the revision accepts that update
+earlier. The revision's stream holds 28,638 words in 4,773 updates, against
+4,760 in the golden stream. Since the routed netlists are still missing,
+``make compare`` fails today on the lost-track netlist, and on the base
+netlist too unless ``COMPARE_BASE`` names the placed database.
+
+The check was seen to fail on bad input. ``--self-test`` takes the streams of
+the last run and changes them, with the frozen RTL's stream in place of a
+netlist's. Each of twelve copies fails: a golden word with one bit changed, a
+netlist word and a netlist cycle changed, a stream one packet short, a
+stopped run, a failed bench, a revision stream equal to the golden one, a
+revision stream that differs one word before the lost track or in the header
+of the update that ends it, a revision stream that ends with that update, a
+lost-track netlist stream without the revision, and one that differs in a
+word beyond those that the revision's bench compares. Two netlists were
+simulated as well:
+
+- The placed netlist with the D input of the flop of bit 0 of ``theta[0]``
+  tied to 0. Its comparison fails at word 1 (0x07feec38 against 0x07feec39),
+  20,997 of the 28,560 words differ, and its bench fails too.
+- The base netlist given as the lost-track netlist. Its comparison fails at
+  word 26,077, with 2,479 words that differ and 28,560 words against 28,638.
+
+The simulation is zero-delay and two-state, with one power-up seed. It shows
+that each netlist computes the RTL's stream, not that it meets timing.
+
 Not covered
 -----------
 

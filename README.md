@@ -119,8 +119,12 @@ Open:
   runs/signoff.csv is not committed and the record check has nothing to
   compare.
 - The lost-track revision's layout: the script that adds its cells to the
-  routed base database, the 400-cell count, the cycle-exact comparison of the
-  netlists, its views and its sign-off.
+  routed base database, the 400-cell count, its views and its sign-off.
+- The cycle-exact comparison of the routed netlists. `make compare` matches
+  the golden stream on the frozen RTL and on the placed and post-tree
+  netlists of run c, and the lost-track RTL leaves it where it must (word
+  26,077, after 63 rejections). Neither routed database exists yet, so the
+  target fails.
 - Release 1.0.
 
 ## Layout of the repository
@@ -175,6 +179,15 @@ This builds the final database and writes its views into build/handoff/base
 This copies the sources, applies the lost-track revision's patch
 (eco/lost_track.patch) and runs the bench, coverage and design checks of
 signoff/lyrebird_eco.toml on the copy. CI runs it too.
+
+    make compare
+
+This runs the workload on the frozen RTL, the base netlist, the lost-track
+RTL and the lost-track netlist, compares their result streams cycle by cycle
+with the golden trace and with each other, and writes
+build/compare/report.txt (Lyrebird-PT verification, section Cycle-exact
+comparison). It fails where a stream differs that must not, and on a missing
+database.
 
 Figures in this README come from the runs named in the table; the commit of
 this README is the one that last changed it.
