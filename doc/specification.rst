@@ -973,7 +973,7 @@ block's south edge to begin.
      - ``clk_core``, ``rst_core_n``, ``res_valid``, ``res_ready``, ``res_last``, ``res_data[0:31]``
      - 37
      - Metal2
-     - x 3,945.12 to 4,117.92
+     - x 3,948.48 to 4,121.28
    * - east
      - ``ring_in_valid``, ``ring_in_data[0:31]``, ``clk_ring``, ``rst_ring_n``, ``ring_out_valid``, ``ring_out_data[0:31]``
      - 68

@@ -119,8 +119,13 @@ Open:
   runs/signoff.csv is not committed and the record check has nothing to
   compare.
 - The lost-track revision's layout: the script that adds its cells to the
-  routed base database, the 400-cell count on its result, the cycle-exact
-  comparison of the netlists, its views and its sign-off.
+  routed base database, the 400-cell count on its result, its views and its
+  sign-off.
+- The cycle-exact comparison of the routed netlists. `make compare` matches
+  the golden stream on the frozen RTL and on the placed and post-tree
+  netlists of run c, and the lost-track RTL leaves it where it must (word
+  26,077, after 63 rejections). Neither routed database exists yet, so the
+  target fails.
 - Release 1.0.
 
 ## Layout of the repository
@@ -182,6 +187,15 @@ This counts the cells that the ECO revision's final database adds, removes,
 moves and resizes against the base revision's, with filler cells apart, writes
 build/eco/cells.txt, and fails if cells added plus cells moved exceed 400.
 ECO_BASE_ODB and ECO_ODB name other databases.
+
+    make compare
+
+This runs the workload on the frozen RTL, the base netlist, the lost-track
+RTL and the lost-track netlist, compares their result streams cycle by cycle
+with the golden trace and with each other, and writes
+build/compare/report.txt (Lyrebird-PT verification, section Cycle-exact
+comparison). It fails where a stream differs that must not, and on a missing
+database.
 
 Figures in this README come from the runs named in the table; the commit of
 this README is the one that last changed it.
