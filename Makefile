@@ -137,6 +137,44 @@ eco-bench: eco-source
 eco-mutants: eco-source
 	signoff run $(ECO_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/eco-mutants
 
+# ECO LAYOUT
+# The lost-track revision's layout is the base revision's final database with
+# the patch's logic added by script. The patched RTL is synthesized alone, and
+# eco/lost_track_plan.py compares its netlist with the base database's by
+# simulation to find the pins to rewire and the cells to copy; the edit adds
+# them in filler space, and only the changed nets are routed.
+ECO_VARIANT = base-lost-track
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(ECO_VARIANT)
+ECO_STAMPS = $(FLOW_WORK)/stamps/$(ECO_VARIANT)
+ECO_WORK = $(CURDIR)/build/eco/layout
+ECO_STAGE = STAGE_SETTINGS="$(FLOW_SETTINGS)" scripts/stage.sh $(ECO_STAMPS)
+ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) LANES=$(LANES) NUM_CORES=$(NUM_CORES)
+
+.PHONY: eco-synth eco-plan eco-edit
+eco-synth: eco-source
+	@$(ECO_STAGE) synth "" $(ECO_SOURCE)/rtl/*.sv flow/config.mk\#SYNTHESIS -- \
+	  $(ECO_ORFS) VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_SOURCE)/rtl/*.sv | tr '\n' ' ')" do-yosys-canonicalize do-yosys
+
+eco-plan: final eco-synth
+	@$(ECO_STAGE) plan synth $(FLOW_STAMPS)/final eco/lost_track_plan.py eco/netlist_sim.py -- sh -c '\
+	  mkdir -p $(ECO_WORK) && \
+	  ODB=$(FINAL_ODB) OUT=$(ECO_WORK)/base.v openroad -no_init -no_splash -threads 1 -exit scripts/write_netlist.tcl && \
+	  python3 eco/lost_track_plan.py --base $(ECO_WORK)/base.v --patched $(ECO_RESULTS)/1_2_yosys.v \
+	    --liberty $(ECO_LIBERTY) --out $(ECO_WORK)/plan.json --tcl $(ECO_WORK)/plan.tcl --jobs $(NUM_CORES)'
+
+eco-edit: eco-plan
+	@$(ECO_STAGE) edit plan eco/lost_track_edit.tcl -- sh -c '\
+	  BASE_ODB=$(FINAL_ODB) PLAN_TCL=$(ECO_WORK)/plan.tcl FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt OUT_CHAINS=$(ECO_RESULTS)/scan_chains.txt \
+	  OUT_ODB=$(ECO_RESULTS)/5_eco_edit.odb OUT_NETS=$(ECO_WORK)/changed_nets.txt \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/lost_track_edit.tcl && \
+	  ODB=$(ECO_RESULTS)/5_eco_edit.odb OUT=$(ECO_WORK)/edited.v \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/write_netlist.tcl && \
+	  python3 eco/lost_track_plan.py --check $(ECO_WORK)/edited.v --patched $(ECO_RESULTS)/1_2_yosys.v \
+	    --liberty $(ECO_LIBERTY)'
+
 # ECO CELL COUNT
 # Cells added, removed, moved and resized between the two final databases,
 # held to the goal of signoff/lyrebird_eco.toml. Filler cells are counted
