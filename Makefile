@@ -152,7 +152,9 @@ ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) LANES=$(LANES) NUM_CORES=$(NUM_CORES)
 
-.PHONY: eco-synth eco-plan eco-edit
+ECO_DONT_USE = $(shell sed -n 's/^override export DONT_USE_CELLS *= *//p' flow/config.mk)
+
+.PHONY: eco-synth eco-plan eco-edit eco-repair
 eco-synth: eco-source
 	@$(ECO_STAGE) synth "" $(ECO_SOURCE)/rtl/*.sv flow/config.mk\#SYNTHESIS -- \
 	  $(ECO_ORFS) VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_SOURCE)/rtl/*.sv | tr '\n' ' ')" do-yosys-canonicalize do-yosys
@@ -174,6 +176,14 @@ eco-edit: eco-plan
 	  openroad -no_init -no_splash -threads 1 -exit scripts/write_netlist.tcl && \
 	  python3 eco/lost_track_plan.py --check $(ECO_WORK)/edited.v --patched $(ECO_RESULTS)/1_2_yosys.v \
 	    --liberty $(ECO_LIBERTY)'
+
+eco-repair: eco-edit
+	@$(ECO_STAGE) repair edit eco/lost_track_repair.tcl constraints/lyrebird_func.sdc -- sh -c '\
+	  PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) ODB=$(ECO_RESULTS)/5_eco_edit.odb \
+	  SDC=constraints/lyrebird_func.sdc DONT_USE_CELLS="$(ECO_DONT_USE)" \
+	  CHANGED_NETS=$(ECO_WORK)/changed_nets.txt OUT_NETS=$(ECO_WORK)/route_nets.txt \
+	  OUT_ODB=$(ECO_RESULTS)/5_eco_repair.odb \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/lost_track_repair.tcl'
 
 # ECO CELL COUNT
 # Cells added, removed, moved and resized between the two final databases,
