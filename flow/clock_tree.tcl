@@ -52,7 +52,11 @@ proc tree_buffer {pins point name {cell ""}} {
   if {$cell eq ""} {
     set cell $::env(CLOCK_TREE_BUFFER)
   }
-  set options [list -buffer_cell $cell -load_pins [get_pins $pins] -location $point -buffer_name $name -net_name $name]
+  # Buffers and nets take separate numbers, so the same name for both would
+  # let a net share an instance's name, and SPEF readers take that net's
+  # nodes for the instance's pins.
+  set options [list -buffer_cell $cell -load_pins [get_pins $pins] -location $point -buffer_name $name \
+    -net_name ${name}_net]
   if {[llength $pins] > 1} {
     lappend options -net [get_nets -of_objects [get_pins [lindex $pins 0]]]
   }

@@ -104,7 +104,8 @@ eco_note "eco: non-default rule taken off $ndr_nets nets"
 # The global router follows the edits, so that the changed nets get guides.
 # Buffer removal is left out: a net that loses a buffer takes pins that its
 # old route does not reach (GRT-0703 in runs e3 and e9).
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+# The routing session has erased PRE_GLOBAL_ROUTE_TCL, a global-route variable.
+source $::env(PROJECT_DIR)/flow/route_layers.tcl
 log_cmd global_route -start_incremental
 
 source $::env(PROJECT_DIR)/flow/eco_clock.tcl
