@@ -40,6 +40,10 @@ foreach name [dict keys $changed] {
     dict set touching [[$iterm getInst] getName] 1
   }
 }
+set masters [dict create]
+foreach name [dict keys $touching] {
+  dict set masters $name [[[$block findInst $name] getMaster] getName]
+}
 set held {}
 set held_names [dict create]
 foreach inst [$block getInsts] {
@@ -90,10 +94,16 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Every net of a new cell or buffer goes to the router.
+# Every net of a new or resized cell goes to the router.
 set routed $changed
+set resized 0
 foreach inst [$block getInsts] {
-  if { [dict exists $held_names [$inst getName]] } { continue }
+  set name [$inst getName]
+  if { [dict exists $held_names $name] } { continue }
+  if { [dict exists $masters $name] } {
+    if { [dict get $masters $name] eq [[$inst getMaster] getName] } { continue }
+    incr resized
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && ![$net isSpecial] } { dict set routed [$net getName] 1 }
@@ -104,5 +114,5 @@ foreach name [lsort [dict keys $routed]] {
   puts $out $name
 }
 close $out
-puts "repair: [dict size $routed] nets to route"
+puts "repair: $resized base cells resized, [dict size $routed] nets to route"
 write_db $::env(OUT_ODB)
