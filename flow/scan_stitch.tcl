@@ -58,6 +58,21 @@ proc port_load_net {name} {
   return $net
 }
 
+# A scan port that RTL left unread or tied was not buffered with the other
+# ports, so it gets its buffer here, at the core edge next to the port.
+proc port_buffer {name port input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -136,6 +151,12 @@ set index 0
 foreach chain $chains {
   lassign $chain clock flops
   set previous [port_load_net "scan_in\[$index\]"]
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if {$previous eq [$port getNet]} {
+    set buffered [odb::dbNet_create $block "scan_in_buffered$index"]
+    port_buffer "scan_in_buffer$index" $port $previous $buffered
+    set previous $buffered
+  }
   set position 0
   foreach inst $flops {
     [$inst findITerm SCE] connect $enable_net
@@ -162,7 +183,9 @@ foreach chain $chains {
   } else {
     set tie_net $port_net
     $port disconnect
-    $port connect $previous
+    set buffered [odb::dbNet_create $block "scan_out_buffered$index"]
+    $port connect $buffered
+    port_buffer "scan_out_buffer$index" $port $previous $buffered
   }
   foreach iterm [$tie_net getITerms] {
     if {[regexp {^sg13g2_tie(lo|hi)$} [[[$iterm getInst] getMaster] getName]]} {
