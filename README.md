@@ -20,34 +20,36 @@ most of the RLS engine's, and the repair and clock buffers.
 
 ## Status
 
-The design is **not signed off**. It misses the core clock, and the items
-that fail are listed in signoff/pending with their figures. The last whole
-sign-off is that of run r1; the RTL and the flow have changed since, and no
-run of the present RTL has been routed yet.
+The design is **not signed off**. The items that fail are listed in
+signoff/pending with their figures.
 
-- **r1**, `make signoff` from a clean checkout of commit 814684c, the frozen
-  RTL, with its sign-off step at dc7439b (runs/release-1.rst). Every
-  sign-off check but drc printed its result; drc and the checks after it
-  were still running when that session ended, so r1 has no verdict line and
-  runs/signoff.csv is not yet committed.
-- **t1**, timing-driven global placement against the stock placement on the
-  RTL of e2ad826 (runs/place-4.rst).
-- **a** and **b**, `make cts` from clean clones of a8efe6a (the RLS engine's
-  control copies and datapath without reset) and of a3b08b9 (the other
-  units' changes on top), runs/place-5.rst, and **c**, `make final` from a
-  clean clone of b589331 with the time surface's change, of which the
-  figures up to the tree are recorded there.
-- **k1**, the clock-tree stage on r1's placed database with the stock
-  builder and with flow/clock_tree.tcl (runs/cts-1.rst).
-- **e8** and **e9**, the repair after routing in a new router session on
-  r1's routed database (runs/eco-1.rst). Both were stopped in the router.
+- **d**, `make final` at commit 3a9a101 (runs/route-4.rst): the present RTL
+  with flow/clock_tree.tcl, routed to 0 router violations. Its repair after
+  routing stopped on an erased variable, so the routed database before that
+  repair was finished with the stock fill, final and GDS steps and judged by
+  `signoff run` without drc; lvs had not ended when these figures were
+  written. Equivalence, RTL match, structure, crossings, power and IR did not
+  run on it: the tree script had named 1,831 nets like tree instances, which
+  Yosys refuses and which cost those nets their parasitics. Both faults are
+  fixed (3b21a27), and run e repeats the flow from the tree on.
+- **r1**, the last whole sign-off (commit 814684c, runs/release-1.rst), whose
+  drc did not finish; runs/signoff.csv is not yet committed.
+- The lost-track revision's plan and edit on run d's final database
+  (runs/eco-2.rst): 333 cells added, none moved, the edited netlist equal to
+  the patched one by simulation. Its counter paths miss setup by 6 ns with
+  placement parasitics, and the repair that brings them to -1.65 ns costs
+  332 more cell changes, over the 400 goal. Its routing and sign-off have not
+  run.
+- Earlier runs: **t1** (runs/place-4.rst), **a**, **b**, **c**
+  (runs/place-5.rst), **k1** (runs/cts-1.rst), **e8**, **e9**, **i1**
+  (runs/eco-1.rst).
 
 | target | goal | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.333 ns at slow, 5 % OCV | r1 routed: WNS -6.10 ns, TNS -5,992 ns, 2,941 endpoints; -0.12 ns at typical. Present RTL after the stock tree and its repair: -0.07 ns, TNS -0.71 ns, 37 endpoints (placement parasitics) | sign-off of r1; run c |
-| placed clk_core WNS | at least -0.42 ns after the tree and its repair | c: -0.07 ns (37 endpoints); a: -0.35 ns; b: -0.59 ns; r1: -2.57 ns | runs c, a, b, r1 |
-| hold, both modes | no miss at slow, typical, fast | r1: -0.37 ns at slow, -0.21 ns typical, -0.16 ns fast, the same in scan_shift | sign-off of r1 |
-| reset recovery | no miss | r1: -1.34 ns into the RLS engine. a: +2.61 ns after the tree (placement parasitics) | sign-off of r1; run a |
+| core clock, setup | 8.333 ns at slow, 5 % OCV | d routed, before its repair after routing: WNS -0.422 ns, TNS -14.8 ns, 144 of 19,314 endpoints; typical passes. r1: -6.10 ns | sign-off of d (without drc) |
+| placed clk_core WNS | at least -0.42 ns after the tree and its repair | d: +0.002 ns with flow/clock_tree.tcl; c: -0.07 ns with the stock tree | runs d, c |
+| hold, both modes | no miss at slow, typical, fast | d: func -0.072 ns at slow, -0.064 ns typical, -0.069 ns fast (time surface data to SRAM A_DIN); scan_shift passes. r1: -0.37 ns | sign-off of d |
+| reset recovery | no miss | d: passes | sign-off of d |
 | event interval | at most 2.0 cycles | 2.0 | bench workload, `make ci` at 164cea9 |
 | update interval | at most 24.0 cycles | 24.0 | bench workload, `make ci` at 164cea9 |
 | size | at most 184,000 cells; plan 31,000 | 96,301 logic cells, 8,492 flops (r1: 91,333) | synthesis in `make ci` at 164cea9; sign-off of r1 |
@@ -56,10 +58,10 @@ run of the present RTL has been routed yet.
 | mutants | 85 % of 30, 70 % of 20 | 29 of 30, 17 of 20 | `make ci` at 164cea9 |
 | gate-level simulation | every run from four starts | 24 of 24 on both netlists | sign-off of r1 |
 | equivalence, RTL match, structure, crossings | clean | pass | sign-off of r1 |
-| placement, macros, grid, routing, antenna | clean | pass; 0 router violations, 0 antenna nets | sign-off of r1 |
-| slew, capacitance | Liberty limits | r1: 1,029 pins over slew, 322 over capacitance at slow (no repair after the tree or after global routing in r1) | sign-off of r1 |
-| clock edges | 150 ps at the registers | r1: 4 of 7,703 pins over at typical (worst 490 ps). k1: 30 ps worst at typical (placement parasitics) | sign-off of r1; run k1 |
-| clk_core skew | at most 0.30 ns at slow | r1: 1.05 ns. k1: 0.22 ns (placement parasitics) | clock report of r1; run k1 |
+| placement, macros, grid, routing, antenna | clean | d: pass (routing: 0 violations, antenna: none) | sign-off of d |
+| slew, capacitance | Liberty limits | d: 4 pins over slew and 13 over capacitance at slow, 1 over capacitance at typical; 3 scan ports without a buffer (fixed in 6bac0f7, not yet routed). r1: 1,029 and 322 | sign-off of d |
+| clock edges | 150 ps at the registers | d: every clocks item passes, but 1,831 tree nets lacked parasitics there | sign-off of d |
+| clk_core skew | at most 0.30 ns at slow | d: register means within -0.040 to +0.060 ns of 3.742 ns after the tree (placement parasitics); the routed clock report waits for run e | run d |
 | power | reported | 102 mW on the workload | sign-off of r1 |
 | IR drop | 3 % per rail | 0.15 % VDD, 0.15 % VSS | sign-off of r1 |
 | DRC | clean | p3: 0 violations (SRAMs as black boxes); r1 not finished | drc of p3 |
@@ -67,7 +69,7 @@ run of the present RTL has been routed yet.
 | TopMetal2 | nothing drawn | no shape | `make topmetal2` in r1 |
 | scan shift, four-state | pass | scan shift: r1 pass; four-state: pass | r1; `make ci` at 164cea9 |
 | hand-off views | every view, checked | all views of r1's database; Liberty within 0.37 ps of flat timing on 190 arcs a corner | `make do-handoff` on r1 (doc/integration.rst) |
-| lost-track revision | bench, coverage, mutants; then SIGNOFF PASS | patch applies, 12 runs pass, coverage 98.7 % of lines, 96.9 % of branches; no layout yet | `make ci` at 164cea9 |
+| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches; layout: 333 cells added on run d, equal to the patched netlist by simulation; setup -6.0 ns on its counter paths (placement parasitics); not routed | `make ci` at 164cea9; runs/eco-2.rst |
 
 The block is flat, so the sign-off's timing is the flat timing of the block.
 Coverage reads 95.5 % of lines in every run of the committed RTL since commit
@@ -95,37 +97,40 @@ Closed:
   simulation, clock report, TopMetal2 check, hand-off view check and the ECO
   cell count (`make eco-cells`), all seen to fail on bad inputs.
 - `make handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC.
+- The clk_core tree of the specification in the flow (flow/clock_tree.tcl):
+  run d met the placed bound after it (+0.002 ns) and routed without
+  violations.
+- The lost-track revision's functional ECO as a script on the base's final
+  database (eco/lost_track_plan.py, eco/lost_track_edit.tcl): 333 cells on
+  run d, equal to the patched netlist by simulation (runs/eco-2.rst).
+- `make compare`, the cycle-exact comparison, and `make eco-cells`, the ECO's
+  cell count.
 - The lost-track revision's RTL, model and bench as a patch (eco/), with its
   sign-off configuration; its bench runs in CI.
 
 Open:
 
-- Timing. No run of the present RTL is routed. After the stock tree and its
-  repair it reads -0.07 ns with placement parasitics (run c), which meets the
-  placed bound; global routing, detailed routing with the repair after it,
-  and sign-off are still to run, with the new clk_core tree as well.
-- The repair after routing. A new router session cannot take up the routed
-  database (runs e8 and e9: 269,000 violations at 30 % of the first pass),
-  so the repair now runs in the routing session as its POST_DETAIL_ROUTE
-  hook (flow/eco.tcl). No whole route has run with it yet.
-- Hold, slew and capacitance after routing, in both modes at every corner:
-  last measured in r1, before the repairs came back.
-- Clocks. flow/clock_tree.tcl builds the planned clk_core trunk and balances
-  the SRAM clocks (run k1 on r1's placement: skew 1.05 to 0.22 ns at slow,
-  A_CLK within 0.014 ns of its capture flops), but no routed run has used it
-  yet; r1, with the stock tree, has 1.05 ns of skew. The clock report now
-  reads the final layout's SPEF.
-- r1's sign-off has no verdict line (its drc did not finish), so
+- Timing after routing. Run d's routed layout misses setup by 0.42 ns and
+  hold by 0.07 ns before any repair after routing; that repair (flow/eco.tcl,
+  the router's POST hook) stopped in run d and has yet to finish in a whole
+  run (run e).
+- Slew and capacitance: 4 and 13 pins in run d, for the same repair; the
+  scan ports' buffers (6bac0f7) still have to pass in a routed run.
+- The checks that run d could not take (equivalence, RTL match, structure,
+  crossings, power, IR, parasitics) and the routed clock report, for run e.
+- drc of the present layout; r1's sign-off has no verdict line, so
   runs/signoff.csv is not committed and the record check has nothing to
   compare.
-- The lost-track revision's layout: the script that adds its cells to the
-  routed base database, the 400-cell count on its result, its views and its
-  sign-off.
+- The lost-track revision's layout: the counter logic's placement and timing
+  (-6.0 ns before repair), the routing of its changed nets, its final
+  database, views and sign-off (runs/eco-2.rst). `make eco-plan`,
+  `eco-edit` and `eco-repair` run the steps so far.
 - The cycle-exact comparison of the routed netlists. `make compare` matches
   the golden stream on the frozen RTL and on the placed and post-tree
   netlists of run c, and the lost-track RTL leaves it where it must (word
-  26,077, after 63 rejections). Neither routed database exists yet, so the
-  target fails.
+  26,077, after 63 rejections). Run d's netlist has the same name for a net
+  and an instance, which the simulator refuses, and no ECO database is
+  routed yet, so the target fails.
 - Release 1.0.
 
 ## Layout of the repository
@@ -187,6 +192,15 @@ This counts the cells that the ECO revision's final database adds, removes,
 moves and resizes against the base revision's, with filler cells apart, writes
 build/eco/cells.txt, and fails if cells added plus cells moved exceed 400.
 ECO_BASE_ODB and ECO_ODB name other databases.
+
+    make eco-repair
+
+This synthesizes the lost-track revision's RTL alone (variant
+base-lost-track), plans the ECO against the base revision's final database
+(eco/lost_track_plan.py), adds its cells (eco/lost_track_edit.tcl), checks the
+edited netlist against the patched one by simulation, and repairs the new
+cells' paths (eco/lost_track_repair.tcl), each a stage of its own in
+build/flow/stamps/base-lost-track.
 
     make compare
 
