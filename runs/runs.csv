@@ -40,3 +40,8 @@ c-place,place,-0.56,-60.1,-0.63,,,,commit b589331 (with the time surface's port-
 c-cts,cts,-0.07,-0.71,0.05,,,,run c after the stock tree and its repair; 37 endpoints; placement parasitics
 i1,route,,,,,20080,,r1 global routes; same-session second detailed route after 1129 repair buffers; 45495 / 21180 / 20080 violations over three iterations; test only
 c-grt,grt,-0.753,-96.5,,0,,,run c in the repair at global routing, iteration 4690 after 45 min at 7 threads; global-route parasitics; not finished
+d-cts,cts,0.002,-11.4,0.05,,,,commit 3a9a101; flow/clock_tree.tcl; after the tree and its repair; placement parasitics; 717 hold buffers
+d-grt,grt,-0.219,-12.8,,0,,,run d repair at global routing; 42 endpoints; global-route parasitics; 25 min at 10 threads
+d-route,route,-0.422,-14.81,-0.072,0,0,,run d routed before its repair after routing (hook stopped); sign-off without drc; 144 endpoints; hold at slow
+eco-d-edit,eco,-6.04,,0.05,,,,lost-track ECO edit on run d: 333 cells added; placement parasitics
+eco-d-repair,eco,-1.65,,0.049,,,,lost-track ECO repair on run d: 489 added 176 moved 58 resized; placement parasitics
