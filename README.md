@@ -10,13 +10,13 @@ OpenROAD-flow-scripts and judged by the `signoff` command.
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed block of run r1 (`make picture` on the final
+The picture is the routed block of run d (`make picture` on its final
 database, filler cells left out): the 16 SRAM macros in four rows, the ON and
 OFF slices in the channels between them, the ingress at the west end of the
-north channel (purple), and the east block with the contour gate (orange),
-the ring node (cyan) and the packetizer (pink). Grey dots are cells without a
-unit name: the combinational cells that flat synthesis numbers, among them
-most of the RLS engine's, and the repair and clock buffers.
+north channel (purple), and the east block with the RLS engine, the contour
+gate (orange), the ring node (cyan) and the packetizer. Grey dots are cells
+without a unit name: the combinational cells that flat synthesis numbers,
+among them most of the RLS engine's, and the repair and clock buffers.
 
 ## Status
 
