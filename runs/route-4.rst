@@ -73,3 +73,49 @@ parasitics there, and Yosys refuses the netlist ("Cannot add cell
 ``clk_core_gated56785`` because a signal with the same name was already
 created"). Since 3b21a27 the nets end in ``_net``. Run e repeats run d from
 the tree on with both fixes.
+
+Sign-off
+--------
+
+``signoff run signoff/lyrebird.toml`` on that database, without drc and the
+function checks that CI runs (``--only``, six jobs). Passed: size,
+placement, macros, grid, routing (0 violations), antenna, corners, sdc,
+constrained, exceptions, and 35 of 39 slack items (typical setup, recovery,
+removal, both modes' scan_shift timing). The clocks items all passed, and
+the check failed only on its pending row, which is removed. Failed:
+
+.. code-block:: text
+
+    fail setup/func/slow_1p08V_125C: -0.42207 ns (at least 0), u_rls.g_lane[2].u_lane.product_carry[19]$_DFF_P_/Q to u_rls.operand_a[0][72]$_DFF_P_/D; 144 of 19314 endpoints miss, by 14.81 ns in all
+    fail hold/func/slow_1p08V_125C: -0.072296 ns (at least 0), u_time_surface.u_slice_off.u_bank[10].data_q[2]$_SDFF_PP0_/Q to u_time_surface.u_slice_off.u_bank[10].u_macro/A_DIN[2]; 21 of 19286 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.069083 ns (at least 0), same path; 80 of 19286 endpoints miss
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst u_time_surface.u_slice_off.access_refractory_first[2]$_DFF_P_/D 3.171 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 13 pins over; worst place50507/X 337.4 fF (at most 300)
+    fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[1], scan_in[6], scan_out[6]
+    fail slow_1p08V_125C: 1831 of 127143 loaded nets have no or partial parasitics (unrouted or open?): clk_core_leaf57430, ...
+
+Equivalence, RTL match, structure, crossings, power and IR stopped on the
+names (Yosys: "Cannot add cell ``\clk_core_gated56785`` because a signal
+with the same name was already created"). The worst setup path starts at a
+product register whose Q drives 138 fF with a size-1 flop (0.92 ns from the
+clock), which is the repair after routing's work:
+
+.. code-block:: text
+
+     3  137.7935  0.8728  0.9180  3.8905 ^ u_rls.g_lane[2].u_lane.product_carry[19]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+     3   16.6053  0.3441  0.5663  4.4568 ^ _190076_/X (sg13g2_xor2_1)
+     ...
+     2   63.6990  0.5994  0.5390 10.4213 v _215648_/Y (sg13g2_nand2_1)
+     1    3.9300  0.1911  0.2757 10.6970 ^ _215650_/Y (sg13g2_a22oi_1)
+                          0.0003 10.6973 ^ u_rls.operand_a[0][72]$_DFF_P_/D
+                                 -0.4221   slack (VIOLATED)
+
+The final report of the flow (vectorless power of 0.54 W at slow, every
+strap a source) reads a worst IR drop of 110 mV on VDD against an average
+of 1 mV; sign-off's IR check, which did not run here, judges the drop with
+the workload's power and the chip straps' feed points.
+
+Not run: drc, bench, coverage, mutants, gatesim (CI and r1 cover the RTL
+checks; the netlist's names stopped gatesim), the own clock report and scan
+shift simulation, and the cycle-exact comparison, whose simulator refuses
+the same names.
