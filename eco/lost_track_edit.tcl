@@ -233,8 +233,13 @@ for { set round 0 } { $round < 20 } { incr round } {
     set neighbours {}
     foreach {pin source} $inputs {
       set kind [lindex $source 0]
+      # the reset tree reaches everywhere and is not timed against the clock
+      if { $pin eq "RESET_B" } { continue }
       if { $kind in {base base_inverted} } {
-        lappend neighbours [eco_source_point $source $here]
+        # a base net counts three times, so that copied logic stays by the
+        # base nets it reads instead of stretching their wires
+        set base_point [eco_source_point $source $here]
+        lappend neighbours $base_point $base_point $base_point
       } elseif { [dict exists $producer $source] } {
         lappend neighbours [dict get $point [dict get $producer $source]]
       }

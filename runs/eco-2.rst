@@ -101,6 +101,10 @@ Placement parasitics at slow, the base being near closed there:
    * - after eco/lost_track_repair.tcl
      - -1.65 ns
      - 489 added, 176 moved, 58 resized: over the 400 goal
+   * - edited again, base nets weighted three times and resets left out
+       of the placement's averaging (commit of this record)
+     - -4.94 ns
+     - 333 added; 172 endpoints
 
 The worst path runs from the contour gate's partial sum through the
 rejection test into the copied counter logic, whose cells sit between
