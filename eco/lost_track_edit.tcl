@@ -207,6 +207,7 @@ foreach {name inputs} $floating { dict set point $name $middle }
 set taken [dict create]
 foreach item $plan_substitutions {
   lassign $item nets from flip
+  set from [lrange $from 0 end]
   foreach net_name $nets {
     foreach iterm [[eco_net $net_name] getITerms] {
       if { [$iterm isInputSignal] } { dict lappend taken $from [eco_center [$iterm getInst]] }
@@ -216,6 +217,7 @@ foreach item $plan_substitutions {
 set users [dict create]
 foreach {name inputs} $floating {
   foreach {pin source} $inputs {
+    set source [lrange $source 0 end]
     if { [lindex $source 0] in {copy register flag} } { dict lappend users $source $name }
   }
 }
@@ -232,6 +234,7 @@ for { set round 0 } { $round < 20 } { incr round } {
     set here [dict get $point $name]
     set neighbours {}
     foreach {pin source} $inputs {
+      set source [lrange $source 0 end]
       set kind [lindex $source 0]
       # the reset tree reaches everywhere and is not timed against the clock
       if { $pin eq "RESET_B" } { continue }
@@ -260,6 +263,45 @@ for { set round 0 } { $round < 20 } { incr round } {
     }
     dict set point $name [list [expr {$x / [llength $neighbours]}] [expr {$y / [llength $neighbours]}]]
   }
+}
+
+# The counter, its flag and the logic that feeds them form one cluster at the
+# mean of the base nets that they read, so that their own nets stay short.
+set inputs_of [dict create]
+foreach {name inputs} $floating { dict set inputs_of $name $inputs }
+set cluster {}
+set stack {}
+foreach item $plan_registers { lappend stack [eco_odb_name [lindex $item 0]] }
+while { [llength $stack] } {
+  set name [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  if { $name in $cluster } { continue }
+  lappend cluster $name
+  foreach {pin source} [dict get $inputs_of $name] {
+    set source [lrange $source 0 end]
+    if { [lindex $source 0] eq "copy" && [dict exists $producer $source] } {
+      lappend stack [dict get $producer $source]
+    }
+  }
+}
+set x 0
+set y 0
+set count 0
+foreach name $cluster {
+  foreach {pin source} [dict get $inputs_of $name] {
+    set source [lrange $source 0 end]
+    if { $pin eq "RESET_B" || [lindex $source 0] ni {base base_inverted} } { continue }
+    lassign [eco_source_point $source [dict get $point $name]] px py
+    incr x $px
+    incr y $py
+    incr count
+  }
+}
+if { $count } {
+  set centre [list [expr {$x / $count}] [expr {$y / $count}]]
+  foreach name $cluster { dict set point $name $centre }
+  puts "eco: [llength $cluster] counter cells clustered at [format {%.1f %.1f} \
+    [expr {[lindex $centre 0] / double($eco_dbu)}] [expr {[lindex $centre 1] / double($eco_dbu)}]] um"
 }
 
 # CONNECTIONS
@@ -328,6 +370,7 @@ foreach {name inputs} $floating {
   set inst [$block findInst $name]
   set here [dict get $point $name]
   foreach {pin source} $inputs {
+    set source [lrange $source 0 end]
     if { [lindex $source 0] eq "clock" } {
       lappend clock_pins $inst $pin
       continue
