@@ -102,11 +102,26 @@ Placement parasitics at slow, the base being near closed there:
      - -1.65 ns
      - 489 added, 176 moved, 58 resized: over the 400 goal
    * - edited again, base nets weighted three times and resets left out
-       of the placement's averaging (commit of this record)
+       of the placement's averaging (8f9353e)
      - -4.94 ns
      - 333 added; 172 endpoints
+   * - edited again, sources compared as lists and the counter clustered at
+       the mean of its base inputs (a10789a)
+     - -2.38 ns
+     - 333 added; 175 endpoints
+   * - that edit after eco/lost_track_repair.tcl
+     - -0.117 ns
+     - 417 added (84 of them the repair's), 87 moved and 35 resized: 504
+       against the 400 goal
+   * - the same repair with every base cell held
+     - -2.38 ns
+     - OpenROAD stops both repairs with RSZ-3006 (it cannot buffer in front
+       of a held load)
 
-The worst path runs from the contour gate's partial sum through the
+Until a10789a the placement of copied cells never saw each other: the plan's
+sources come as braced Tcl words, and as dictionary keys they missed every
+producer, so each copied cell settled by its base inputs alone. The worst path
+of the first edits runs from the contour gate's partial sum through the
 rejection test into the copied counter logic, whose cells sit between
 distant base nets with long unbuffered wires (a nand4_1 driving 73 fF took
 1.14 ns). The repair holds every base cell except those on changed nets,
@@ -116,7 +131,9 @@ those let it size 58 base cells and the legalization move 176.
 Open
 ----
 
-- Placement of the counter logic near the rejection test, so that the
-  repair has less to do and the 400-cell goal holds.
+- The 400-cell goal with timing met: the best result so far is -0.117 ns
+  with placement parasitics at 504 cells added or moved, or 333 cells at
+  -2.38 ns. The moves are base cells that the repair resized and the
+  legalization then shifted; holding them instead stops the repair.
 - Routing of the changed nets on the routed base, the ECO's final database
   and its sign-off; none has run.
