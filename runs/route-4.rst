@@ -78,8 +78,9 @@ Sign-off
 --------
 
 ``signoff run signoff/lyrebird.toml`` on that database, without drc and the
-function checks that CI runs (``--only``, six jobs). Passed: size,
-placement, macros, grid, routing (0 violations), antenna, corners, sdc,
+function checks that CI runs (``--only``, six jobs, 35 minutes, lvs the
+longest at 2,100 s). Passed: size, placement, macros, grid, routing (0
+violations), antenna, lvs (10 of 10), corners, sdc,
 constrained, exceptions, and 35 of 39 slack items (typical setup, recovery,
 removal, both modes' scan_shift timing). The clocks items all passed, and
 the check failed only on its pending row, which is removed. Failed:
@@ -114,6 +115,11 @@ The final report of the flow (vectorless power of 0.54 W at slow, every
 strap a source) reads a worst IR drop of 110 mV on VDD against an average
 of 1 mV; sign-off's IR check, which did not run here, judges the drop with
 the workload's power and the chip straps' feed points.
+
+The goals check found no bench figures, as the bench was left out. The
+verdict line::
+
+    SIGNOFF FAIL lyrebird (not signed off): 11 passed; failed: equiv, rtl, structure, crossings, power, ir, parasitics, clocks, goals; open: slack, electrical; not applicable: lock; not run: design, bench, coverage, mutants, gatesim, frozen, drc, rebuilt
 
 Not run: drc, bench, coverage, mutants, gatesim (CI and r1 cover the RTL
 checks; the netlist's names stopped gatesim), the own clock report and scan

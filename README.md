@@ -27,8 +27,7 @@ signoff/pending with their figures.
   with flow/clock_tree.tcl, routed to 0 router violations. Its repair after
   routing stopped on an erased variable, so the routed database before that
   repair was finished with the stock fill, final and GDS steps and judged by
-  `signoff run` without drc; lvs had not ended when these figures were
-  written. Equivalence, RTL match, structure, crossings, power and IR did not
+  `signoff run` without drc (lvs passes). Equivalence, RTL match, structure, crossings, power and IR did not
   run on it: the tree script had named 1,831 nets like tree instances, which
   Yosys refuses and which cost those nets their parasitics. Both faults are
   fixed (3b21a27), and run e repeats the flow from the tree on.
@@ -65,7 +64,7 @@ signoff/pending with their figures.
 | power | reported | 102 mW on the workload | sign-off of r1 |
 | IR drop | 3 % per rail | 0.15 % VDD, 0.15 % VSS | sign-off of r1 |
 | DRC | clean | p3: 0 violations (SRAMs as black boxes); r1 not finished | drc of p3 |
-| LVS | clean | pass | sign-off of r1 |
+| LVS | clean | d: pass | sign-off of d |
 | TopMetal2 | nothing drawn | no shape | `make topmetal2` in r1 |
 | scan shift, four-state | pass | scan shift: r1 pass; four-state: pass | r1; `make ci` at 164cea9 |
 | hand-off views | every view, checked | all views of r1's database; Liberty within 0.37 ps of flat timing on 190 arcs a corner | `make do-handoff` on r1 (doc/integration.rst) |
