@@ -185,6 +185,16 @@ eco-repair: eco-edit
 	  OUT_ODB=$(ECO_RESULTS)/5_eco_repair.odb \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/lost_track_repair.tcl'
 
+# The ECO's changed nets are not yet routed on the routed base by any
+# committed step, so its layout stops after the repair and its final database
+# is missing: eco-layout and the ECO's sign-off fail until that step lands.
+.PHONY: eco-layout eco-signoff-run
+eco-layout: eco-repair
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "eco-layout: no routing step for the changed nets yet, so no $(ECO_RESULTS)/6_final.odb"; exit 1; }
+
+eco-signoff-run: eco-source
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/lyrebird_eco
+
 # ECO CELL COUNT
 # Cells added, removed, moved and resized between the two final databases,
 # held to the goal of signoff/lyrebird_eco.toml. Filler cells are counted

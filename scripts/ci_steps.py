@@ -19,6 +19,10 @@ STEPS = {
         ("clock report", ["make", "clock-report"]),
         ("TopMetal2 check", ["make", "topmetal2"]),
         ("sign-off", ["make", "signoff-run"]),
+        ("lost-track layout", ["make", "eco-layout"]),
+        ("lost-track cell count", ["make", "eco-cells"]),
+        ("lost-track sign-off", ["make", "eco-signoff-run"]),
+        ("cycle-exact comparison", ["make", "compare"]),
     ],
 }
 

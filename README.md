@@ -168,8 +168,11 @@ to a cache folder.
 
 This takes the flow to the GDS (`make final`), runs the scan shift simulation,
 the clock report at both corners in both modes, the TopMetal2 check and the
-four-state simulation, then `signoff run` on the final database, and fails if
-any of them fails. Each flow stage reruns only when the content of its inputs
+four-state simulation, then `signoff run` on the final database; then the
+lost-track revision's layout, its cell count, its `signoff run`
+(signoff/lyrebird_eco.toml) and the cycle-exact comparison. It fails if any
+of them fails, and today the lost-track layout fails by design: no committed
+step routes its changed nets yet. Each flow stage reruns only when the content of its inputs
 changed. The sign-off run writes its main figures to runs/signoff.csv, which
 the record check of the next run compares with; it is committed after a run
 that moves them.
