@@ -31,6 +31,12 @@ signoff/pending with their figures.
   run on it: the tree script had named 1,831 nets like tree instances, which
   Yosys refuses and which cost those nets their parasitics. Both faults are
   fixed (3b21a27), and run e repeats the flow from the tree on.
+- **e**, run d again from the tree on with those fixes (runs/route-5.rst):
+  its repair after routing took the routed layout from -0.296 ns to
+  -0.046 ns of setup and every hold path above its margin, with slew and
+  capacitance clean but one pin (estimates in the routing session, before
+  the changed nets were routed again). The second route was running when
+  this README was written.
 - **r1**, the last whole sign-off (commit 814684c, runs/release-1.rst), whose
   drc did not finish; runs/signoff.csv is not yet committed.
 - The lost-track revision's plan and edit on run d's final database
