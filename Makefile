@@ -185,12 +185,52 @@ eco-repair: eco-edit
 	  OUT_ODB=$(ECO_RESULTS)/5_eco_repair.odb \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/lost_track_repair.tcl'
 
-# The ECO's changed nets are not yet routed on the routed base by any
-# committed step, so its layout stops after the repair and its final database
-# is missing: eco-layout and the ECO's sign-off fail until that step lands.
+# ECO ROUTING
+# The changed nets of a routed database whose ECO cells are placed and
+# connected (ECO_ROUTE_ODB, nets one a line in ECO_ROUTE_NETS) are routed in
+# scratch sessions from its DEF, with every other wire held as special
+# wiring, and spliced back; fill goes back in, the result is checked net by
+# net against the input, and 6_1_fill.odb and .sdc are written into the
+# ECO's variant, which eco-final finishes with the stock final stage. Every
+# round but the last stops after ECO_ROUTE_PROBE_ITERATIONS passes of the
+# router and releases the held nets that block it.
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/lyrebird/$(ECO_VARIANT)
+ECO_ROUTE_ODB ?= $(ECO_RESULTS)/5_eco_repair.odb
+ECO_ROUTE_NETS ?= $(ECO_WORK)/route_nets.txt
+ECO_ROUTE_SDC ?= $(FLOW_RESULTS)/6_final.sdc
+ECO_DIODE_CELLS = sg13g2_antennanp
+ECO_ROUTE_ROUNDS ?= 3
+ECO_ROUTE_PROBE_ITERATIONS ?= 5
+ECO_ROUTE_SESSION = $(call ORFS_IN,$(ECO_VARIANT)) run ECO_ROUTE_ODB=$(abspath $(ECO_ROUTE_ODB)) \
+  ECO_ROUTE_NETS=$(abspath $(ECO_ROUTE_NETS)) ECO_ROUTE_SDC=$(abspath $(ECO_ROUTE_SDC)) \
+  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_PROBE_ITERATIONS=$(ECO_ROUTE_PROBE_ITERATIONS)
+
+.PHONY: eco-route eco-final
+eco-route:
+	rm -f $(ECO_RESULTS)/eco_route_* $(ECO_RESULTS)/6_1_fill.*
+	$(ECO_ROUTE_SESSION) RUN_SCRIPT=$(CURDIR)/flow/eco_route_export.tcl RUN_LOG_NAME_STEM=eco_route_export
+	for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
+	  $(ECO_ROUTE_SESSION) ECO_ROUTE_ROUND=$$round RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=eco_route_$$round || exit 1; \
+	  test -f $(ECO_RESULTS)/eco_route_release_$$round.txt || break; \
+	done
+	python3 flow/eco_route_def.py splice $(ECO_RESULTS)/eco_route_out.def $(ECO_RESULTS)/eco_route_in.def \
+	  $(ECO_RESULTS)/eco_route_nets.txt $(ECO_RESULTS)/eco_route_wires.txt
+	$(ECO_ROUTE_SESSION) RUN_SCRIPT=$(CURDIR)/flow/eco_route_finish.tcl RUN_LOG_NAME_STEM=eco_route_finish
+	python3 flow/eco_route_def.py compare $(ECO_RESULTS)/eco_route_in.def $(ECO_RESULTS)/eco_route_after.def \
+	  $(ECO_RESULTS)/eco_route_out.def $(ECO_RESULTS)/eco_route_nets.txt --given $(ECO_ROUTE_NETS) \
+	  --fill $(ECO_FILL_CELLS) --added $(ECO_DIODE_CELLS) --report $(ECO_REPORTS)/eco_route_check.txt
+
+eco-final:
+	$(call ORFS_IN,$(ECO_VARIANT)) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# eco-route has run only on a synthetic change to r1's database, not yet on
+# the lost-track edit, so eco-layout stops after the repair, and it and the
+# ECO's sign-off fail until the two are joined.
 .PHONY: eco-layout eco-signoff-run
 eco-layout: eco-repair
-	@test -f $(ECO_RESULTS)/6_final.odb || { echo "eco-layout: no routing step for the changed nets yet, so no $(ECO_RESULTS)/6_final.odb"; exit 1; }
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "eco-layout: eco-route is not yet joined to the edit, so no $(ECO_RESULTS)/6_final.odb"; exit 1; }
 
 eco-signoff-run: eco-source
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/lyrebird_eco

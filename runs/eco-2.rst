@@ -137,3 +137,19 @@ Open
   legalization then shifted; holding them instead stops the repair.
 - Routing of the changed nets on the routed base, the ECO's final database
   and its sign-off; none has run.
+
+Routing step
+------------
+
+A new router session cannot take up a routed database of this size (runs e8
+and e9 in runs/eco-1.rst), so flow/eco_route.tcl routes the changed nets in
+scratch sessions read from the DEF, with every other wire held as special
+wiring inside a window around the changed nets' guides, and
+flow/eco_route_def.py splices the routed nets back and compares every other
+net's wiring with the input (``make eco-route``, ``make eco-final``). It has
+run only on a synthetic change to r1's routed database (about 150 muxes
+inserted by a scratch script), never on the lost-track edit. There the
+rounds ended with 308, 18 and 5 router faults, each releasing the held nets
+that took part, and the sixth ended with none; its antenna rounds and the
+net-by-net comparison were still running when this record was written, so
+the step is not yet joined to ``make eco-layout``.
