@@ -41,10 +41,10 @@ signoff/pending with their figures.
   drc did not finish; runs/signoff.csv is not yet committed.
 - The lost-track revision's plan and edit on run d's final database
   (runs/eco-2.rst): 333 cells added, none moved, the edited netlist equal to
-  the patched one by simulation. Its counter paths miss setup by 6 ns with
-  placement parasitics, and the repair that brings them to -1.65 ns costs
-  332 more cell changes, over the 400 goal. Its routing and sign-off have not
-  run.
+  the patched one by simulation. Its counter paths miss setup by 2.38 ns
+  with placement parasitics, and the repair that brings them to -0.117 ns
+  resizes and moves base cells, 504 cells added or moved against the 400
+  goal. Its routing and sign-off have not run.
 - Earlier runs: **t1** (runs/place-4.rst), **a**, **b**, **c**
   (runs/place-5.rst), **k1** (runs/cts-1.rst), **e8**, **e9**, **i1**
   (runs/eco-1.rst).
@@ -74,7 +74,7 @@ signoff/pending with their figures.
 | TopMetal2 | nothing drawn | no shape | `make topmetal2` in r1 |
 | scan shift, four-state | pass | scan shift: r1 pass; four-state: pass | r1; `make ci` at 164cea9 |
 | hand-off views | every view, checked | all views of r1's database; Liberty within 0.37 ps of flat timing on 190 arcs a corner | `make do-handoff` on r1 (doc/integration.rst) |
-| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches; layout: 333 cells added on run d, equal to the patched netlist by simulation; setup -6.0 ns on its counter paths (placement parasitics); not routed | `make ci` at 164cea9; runs/eco-2.rst |
+| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches; layout: 333 cells added on run d, equal to the patched netlist by simulation; setup -2.38 ns on its counter paths (placement parasitics), -0.117 ns at 504 cells after repair; not routed | `make ci` at 164cea9; runs/eco-2.rst |
 
 The block is flat, so the sign-off's timing is the flat timing of the block.
 Coverage reads 95.5 % of lines in every run of the committed RTL since commit
@@ -107,7 +107,9 @@ Closed:
   violations.
 - The lost-track revision's functional ECO as a script on the base's final
   database (eco/lost_track_plan.py, eco/lost_track_edit.tcl): 333 cells on
-  run d, equal to the patched netlist by simulation (runs/eco-2.rst).
+  run d, equal to the patched netlist by simulation (runs/eco-2.rst), and a
+  routing step for its changed nets with every other wire held
+  (`make eco-route`).
 - `make compare`, the cycle-exact comparison, and `make eco-cells`, the ECO's
   cell count.
 - The lost-track revision's RTL, model and bench as a patch (eco/), with its
@@ -126,10 +128,13 @@ Open:
 - drc of the present layout; r1's sign-off has no verdict line, so
   runs/signoff.csv is not committed and the record check has nothing to
   compare.
-- The lost-track revision's layout: the counter logic's placement and timing
-  (-6.0 ns before repair), the routing of its changed nets, its final
-  database, views and sign-off (runs/eco-2.rst). `make eco-plan`,
-  `eco-edit` and `eco-repair` run the steps so far.
+- The lost-track revision's layout (runs/eco-2.rst): timing within the
+  400-cell goal (333 cells at -2.38 ns, or 504 at -0.117 ns after the
+  repair, placement parasitics), the routing of its changed nets on run e's
+  database (`make eco-route` has run only on a synthetic change to r1), its
+  final database, views and sign-off. `make eco-plan`, `eco-edit` and
+  `eco-repair` run the steps so far; `make eco-layout` fails plainly until
+  the routing step is joined.
 - The cycle-exact comparison of the routed netlists. `make compare` matches
   the golden stream on the frozen RTL and on the placed and post-tree
   netlists of run c, and the lost-track RTL leaves it where it must (word
