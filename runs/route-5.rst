@@ -32,8 +32,44 @@ twelve of the thirteen capacitance misses at the cost of 0.7 ns of setup,
 which repair_timing then took back to -0.046 ns; the hold repair left every
 hold path above its margin.
 
-These are estimates on the repaired netlist with the changed nets' wires
-estimated from placement. The second detailed route of the changed nets was
-running when this record was written (7,626 violations at 20 % of its first
-pass), so whether it converges, and the final figures and sign-off, are
-still open.
+The lines up to ``hold`` estimate the changed nets' wires from placement.
+The router then routed the changed nets in the same session: its passes
+went 591, 60, 42, 4, 4 and 0 violations, with no antenna violation after, and
+the whole routing stage took 114 minutes. The hook's extraction of the
+result:
+
+.. code-block:: text
+
+    after    slow  setup WNS   -0.233 ns  TNS       -0.9 ns  hold WNS   0.091 ns
+    after    fast  setup WNS    3.250 ns  TNS        0.0 ns  hold WNS   0.037 ns
+    after    pins over slew 0, over capacitance 1
+    after: 0 register clock pins over 0.140 ns at slow
+
+So the repair after routing converges inside the routing session, which the
+test i1 (runs/eco-1.rst) had left unproven. Setup gave back 0.19 ns when the
+changed nets were routed; hold and slew hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, routed and extracted, slow unless named
+     - run d (no repair after routing, sign-off)
+     - run e (after the hook, hook's extraction)
+   * - setup WNS
+     - -0.422 ns
+     - -0.233 ns
+   * - setup TNS
+     - -14.8 ns
+     - -0.9 ns
+   * - hold WNS, slow / fast
+     - -0.072 / -0.069 ns
+     - +0.091 / +0.037 ns
+   * - pins over slew / capacitance
+     - 4 / 13
+     - 0 / 1
+
+Run d's figures come from sign-off with 1,831 tree nets missing their
+parasitics, run e's from the flow's own extraction with RC scaled as the
+sign-off corners define it; the two are not the same measurement. Fill, the
+final report and the GDS were running when this record was written, and run
+e has had no sign-off yet.

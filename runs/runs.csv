@@ -45,3 +45,4 @@ d-grt,grt,-0.219,-12.8,,0,,,run d repair at global routing; 42 endpoints; global
 d-route,route,-0.422,-14.81,-0.072,0,0,,run d routed before its repair after routing (hook stopped); sign-off without drc; 144 endpoints; hold at slow
 eco-d-edit,eco,-6.04,,0.05,,,,lost-track ECO edit on run d: 333 cells added; placement parasitics
 eco-d-repair,eco,-1.65,,0.049,,,,lost-track ECO repair on run d: 489 added 176 moved 58 resized; placement parasitics
+e-route,route,-0.233,-0.9,0.037,0,0,,commit 3b21a27; after the repair after routing and its second route in the same session; hook's extraction with RC scaled 1.12/0.88; hold at fast

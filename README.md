@@ -31,12 +31,12 @@ signoff/pending with their figures.
   run on it: the tree script had named 1,831 nets like tree instances, which
   Yosys refuses and which cost those nets their parasitics. Both faults are
   fixed (3b21a27), and run e repeats the flow from the tree on.
-- **e**, run d again from the tree on with those fixes (runs/route-5.rst):
-  its repair after routing took the routed layout from -0.296 ns to
-  -0.046 ns of setup and every hold path above its margin, with slew and
-  capacitance clean but one pin (estimates in the routing session, before
-  the changed nets were routed again). The second route was running when
-  this README was written.
+- **e**, run d again from the tree on with those fixes (runs/route-5.rst),
+  the first whole route through the repair after routing: the second route
+  of the changed nets ended with 0 violations, and the hook's extraction
+  reads setup -0.233 ns (TNS -0.9 ns), hold +0.091 ns at slow and +0.037 ns
+  at fast, no slew miss and one capacitance miss. Its GDS was being written
+  and it has had no sign-off yet.
 - **r1**, the last whole sign-off (commit 814684c, runs/release-1.rst), whose
   drc did not finish; runs/signoff.csv is not yet committed.
 - The lost-track revision's plan and edit on run d's final database
@@ -117,10 +117,8 @@ Closed:
 
 Open:
 
-- Timing after routing. Run d's routed layout misses setup by 0.42 ns and
-  hold by 0.07 ns before any repair after routing; that repair (flow/eco.tcl,
-  the router's POST hook) stopped in run d and has yet to finish in a whole
-  run (run e).
+- Timing after routing: run e reads -0.233 ns of setup after the repair
+  after routing (the hook's extraction); its sign-off is still to run.
 - Slew and capacitance: 4 and 13 pins in run d, for the same repair; the
   scan ports' buffers (6bac0f7) still have to pass in a routed run.
 - The checks that run d could not take (equivalence, RTL match, structure,
