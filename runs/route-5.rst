@@ -70,6 +70,6 @@ changed nets were routed; hold and slew hold.
 
 Run d's figures come from sign-off with 1,831 tree nets missing their
 parasitics, run e's from the flow's own extraction with RC scaled as the
-sign-off corners define it; the two are not the same measurement. Fill, the
-final report and the GDS were running when this record was written, and run
-e has had no sign-off yet.
+sign-off corners define it; the two are not the same measurement. ``make final``
+ended with fill, the final report and the GDS (exit 0); run e has had no
+sign-off yet.

@@ -35,8 +35,8 @@ signoff/pending with their figures.
   the first whole route through the repair after routing: the second route
   of the changed nets ended with 0 violations, and the hook's extraction
   reads setup -0.233 ns (TNS -0.9 ns), hold +0.091 ns at slow and +0.037 ns
-  at fast, no slew miss and one capacitance miss. Its GDS was being written
-  and it has had no sign-off yet.
+  at fast, no slew miss and one capacitance miss. Its `make final` ended;
+  it has had no sign-off yet.
 - **r1**, the last whole sign-off (commit 814684c, runs/release-1.rst), whose
   drc did not finish; runs/signoff.csv is not yet committed.
 - The lost-track revision's plan and edit on run d's final database
