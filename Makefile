@@ -48,6 +48,7 @@ cts: place
 # (flow/eco.tcl), which runs in the router's session.
 route: cts
 	@$(STAGE) route cts flow/config.mk\#ROUTING flow/route_layers.tcl flow/eco.tcl flow/eco_clock.tcl \
+	  flow/eco_macro_outputs.tcl flow/extract_spef.tcl \
 	  flow/scale_spef.py -- $(ORFS) do-route
 
 final: route

@@ -111,6 +111,14 @@ export ECO_SLEW_MARGIN = 40
 export ECO_CAP_MARGIN = 30
 export ECO_SETUP_ITERATIONS = 3000
 export ECO_HOLD_MARGIN = 0.05
+# Changed nets lost up to 0.19 ns from their estimates to their routes in
+# run e, so the first round repairs setup to 0.15 ns and a second round takes
+# what is left on the extracted layout.
+export ECO_ROUNDS = 2
+export ECO_SETUP_MARGINS = 0.15 0.05
+# SRAM read data pins further than this from their nearest load get a buffer
+# at the pin (um).
+export ECO_MACRO_OUTPUT_DISTANCE = 200
 
 # FINISHING
 # The stock metrics of the final report take most of its time at this size,

@@ -34,12 +34,16 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 # it lowered, as the sign-off corners are defined (maximum and minimum RC).
 # Nets that the repair changes are estimated from placement; every other net
 # keeps its extracted values.
-define_process_corner -ext_model_index 0 X
-proc eco_extract { tag } {
-  estimate_parasitics -placement
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+# extract_parasitics drops the router's patches from the database it runs on,
+# which left run e with 19,500 Min_Area misses, so the layout is extracted
+# from a written copy in a session of its own.
+proc eco_extract { tag odb } {
   set spef $::env(RESULTS_DIR)/5_2_eco_$tag.spef
-  write_spef $spef
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec [eco_env OPENROAD_EXE openroad] -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    $::env(PROJECT_DIR)/flow/extract_spef.tcl > $::env(LOG_DIR)/5_2_eco_extract_$tag.log 2>@1
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     set factor [eco_env ECO_RC_[string toupper $corner] 1.0]
     set scaled $::env(RESULTS_DIR)/5_2_eco_${tag}_$corner.spef
@@ -48,6 +52,13 @@ proc eco_extract { tag } {
     file delete $scaled
   }
   file delete $spef
+}
+
+proc eco_extract_current { tag } {
+  set odb $::env(RESULTS_DIR)/5_2_eco_$tag.odb
+  write_db $odb
+  eco_extract $tag $odb
+  file delete $odb
 }
 
 proc eco_figures { tag } {
@@ -79,14 +90,10 @@ proc eco_clock_slews { tag bar } {
   }
 }
 
-eco_extract before
+eco_extract before $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 eco_figures before
 
 set block [ord::get_db_block]
-array set before_inst {}
-foreach inst [$block getInsts] {
-  set before_inst([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
 
 # The incremental global router stopped on a heap underflow (GRT-0183) in
 # run e9 while it took the clock nets' non-default rules off to ease
@@ -106,53 +113,81 @@ eco_note "eco: non-default rule taken off $ndr_nets nets"
 # old route does not reach (GRT-0703 in runs e3 and e9).
 # The routing session has erased PRE_GLOBAL_ROUTE_TCL, a global-route variable.
 source $::env(PROJECT_DIR)/flow/route_layers.tcl
-log_cmd global_route -start_incremental
-
 source $::env(PROJECT_DIR)/flow/eco_clock.tcl
-eco_split_slow_sinks [eco_env ECO_CLOCK_SLEW 0.14]
-eco_figures clock
+source $::env(PROJECT_DIR)/flow/eco_macro_outputs.tcl
 
-log_cmd repair_design -slew_margin [eco_env ECO_SLEW_MARGIN 20] -cap_margin [eco_env ECO_CAP_MARGIN 20] -verbose
-eco_figures design
+proc eco_round { round } {
+  set block [ord::get_db_block]
+  array set before_inst {}
+  foreach inst [$block getInsts] {
+    set before_inst([$inst getName]) [[$inst getMaster] getName]
+  }
+  log_cmd global_route -start_incremental
 
-log_cmd repair_timing -setup -skip_buffer_removal -setup_margin 0 \
-  -max_iterations [eco_env ECO_SETUP_ITERATIONS 3000] -verbose
-eco_figures setup
+  # Clock leaves and SRAM outputs
+  if { $round == 1 } {
+    eco_split_slow_sinks [eco_env ECO_CLOCK_SLEW 0.14]
+    eco_buffer_macro_outputs [eco_env ECO_MACRO_OUTPUT_DISTANCE 150] [eco_env ECO_MACRO_OUTPUT_BUFFER sg13g2_buf_4]
+    eco_figures clock
+  }
 
-log_cmd repair_timing -hold -hold_margin [eco_env ECO_HOLD_MARGIN 0.05] -verbose
-eco_figures hold
+  log_cmd repair_design -slew_margin [eco_env ECO_SLEW_MARGIN 20] -cap_margin [eco_env ECO_CAP_MARGIN 20] -verbose
+  eco_figures design$round
 
-# Legalize with the untouched cells locked, so that only new and changed
-# cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![info exists before_inst($name)] } { continue }
-  if { [$inst getPlacementStatus] ne "PLACED" } { continue }
-  if { [lindex $before_inst($name) 0] eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # Nets that the repair changes are routed after it, and lose a little on
+  # their estimates, so the first round aims above zero.
+  set margin [lindex [eco_env ECO_SETUP_MARGINS "0.15 0.05"] [expr {$round - 1}]]
+  if { $margin eq "" } { set margin 0 }
+  log_cmd repair_timing -setup -skip_buffer_removal -setup_margin $margin \
+    -max_iterations [eco_env ECO_SETUP_ITERATIONS 3000] -verbose
+  eco_figures setup$round
+
+  log_cmd repair_timing -hold -hold_margin [eco_env ECO_HOLD_MARGIN 0.05] -verbose
+  eco_figures hold$round
+
+  # Legalize with the untouched cells locked, so that only new and changed
+  # cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![info exists before_inst($name)] } { continue }
+    if { [$inst getPlacementStatus] ne "PLACED" } { continue }
+    if { $before_inst($name) eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+  global_connect
+
+  # The router keeps its own copy of the routed design within the session and
+  # takes up only the nets that changed.
+  log_cmd detailed_route {*}$::all_args
+  set antenna_rounds 0
+  while { [check_antennas] && $antenna_rounds < [eco_env MAX_REPAIR_ANTENNAS_ITER_DRT 3] } {
+    repair_antennas
+    detailed_route {*}$::all_args
+    incr antenna_rounds
+  }
+
+  eco_extract_current after$round
+  eco_figures after$round
+}
+
+# A second round takes what the first left on the extracted layout.
+set last_round [eco_env ECO_ROUNDS 2]
+for { set round 1 } { $round <= $last_round } { incr round } {
+  eco_round $round
+  if { [sta::worst_slack -corner slow -max] >= 0 && [sta::worst_slack -corner fast -min] >= 0
+       && [sta::worst_slack -corner slow -min] >= 0
+       && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 } {
+    break
   }
 }
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-global_connect
-
-# The router keeps its own copy of the routed design within the session and
-# takes up only the nets that changed.
-log_cmd detailed_route {*}$::all_args
-set rounds 0
-while { [check_antennas] && $rounds < [eco_env MAX_REPAIR_ANTENNAS_ITER_DRT 3] } {
-  repair_antennas
-  detailed_route {*}$::all_args
-  incr rounds
-}
-
-eco_extract after
-eco_figures after
 eco_clock_slews after [eco_env ECO_CLOCK_SLEW 0.14]
 close $::eco_summary
