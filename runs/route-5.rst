@@ -73,3 +73,48 @@ parasitics, run e's from the flow's own extraction with RC scaled as the
 sign-off corners define it; the two are not the same measurement. ``make final``
 ended with fill, the final report and the GDS (exit 0); run e has had no
 sign-off yet.
+
+Sign-off of run e
+-----------------
+
+``signoff run signoff/lyrebird.toml`` without drc, at six cores, judged run
+e's final database (log in the run's build folder, 2,077 s). Eighteen groups
+ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - size, structure, antenna, crossings, equiv, grid, placement, macros, parasitics, corners, constrained, exceptions, sdc, power, ir, rtl, lvs
+     - pass
+   * - slack
+     - setup -0.227 ns at slow in func (11 of 19,314 endpoints, 0.86 ns in all), u_rls.operand_a[0][5] to u_rls.g_lane[0].u_lane.product_sum[12]; hold +0.037 ns; every other mode and corner passes
+   * - electrical
+     - 1 pin over its capacitance limit at slow (u_time_surface.u_slice_off.u_bank[11].u_macro/A_DOUT[33], 66.4 fF against 64); scan_in[1] and scan_out[6] meet logic without a buffer
+   * - routing
+     - 15,832 Min_Area on Metal2, 2,532 on Metal3, 1,116 on Metal4, 18 Metal2 spacing and 2 NS_Metal
+   * - clocks
+     - fail on the pending list only: the clone carried a row for clocks that nothing failed under
+   * - drc
+     - started separately, not ended at this record
+
+Equivalence, the RTL match, structure, crossings, power and IR ran for the
+first time since r1 and pass; power reads 97.2 mW on the workload and IR
+passes both rails.
+
+The Min_Area misses have one cause. The hook ran extract_parasitics in the
+routing session, and that command drops the router's patches from the
+database it runs on; signoff notes that no wire has a patch. Commit a77552a
+extracts a written copy in a session of its own (flow/extract_spef.tcl),
+which reproduced the hook's figures exactly on run e's database (setup
+-0.233 ns, hold +0.091 / +0.037 ns, one capacitance pin).
+
+The capacitance pin is an SRAM read data pin whose route detoured: 56 fF of
+wire to a buffer 218 um off. 107 read data pins of run e lie more than
+200 um from their nearest load, and a77552a gives those a buffer at the pin
+before the repair. The setup miss is the hook's own repair: it took the path
+from -1.009 ns to -0.046 ns on estimated wires, and routing the changed nets
+cost 0.19 ns. a77552a aims the first round at +0.15 ns and adds a second
+round on the extracted layout. The two scan ports are buffered at stitching
+since 6bac0f7, which run e predates. Run f takes all of these.

@@ -46,3 +46,4 @@ d-route,route,-0.422,-14.81,-0.072,0,0,,run d routed before its repair after rou
 eco-d-edit,eco,-6.04,,0.05,,,,lost-track ECO edit on run d: 333 cells added; placement parasitics
 eco-d-repair,eco,-1.65,,0.049,,,,lost-track ECO repair on run d: 489 added 176 moved 58 resized; placement parasitics
 e-route,route,-0.233,-0.9,0.037,0,0,,commit 3b21a27; after the repair after routing and its second route in the same session; hook's extraction with RC scaled 1.12/0.88; hold at fast
+e-signoff,signoff,-0.227,-0.86,0.037,,19500,,run e final judged by signoff without drc; 11 endpoints; Min_Area on Metal2-4 from patches dropped by extraction in the routing session; 1 capacitance pin; 2 scan ports unbuffered
