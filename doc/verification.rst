@@ -549,9 +549,9 @@ to 23 s (28 s with one thread), so no shortened run is needed. The RTL builds
 in about a minute and runs in 4 s.
 
 Results, from ``make compare`` on the RTL, bench and cases of commit
-3a9a101. Run c is a clean clone of commit b589331, whose RTL is that of
-3a9a101. No routed database of this RTL exists yet, so the placed database
-stands in for the base netlist (``COMPARE_BASE``).
+3a9a101, and for the routed netlist at 05ca51f, whose RTL, bench and cases are
+the same. Run c is a clean clone of commit b589331, whose RTL is that of
+3a9a101.
 
 .. list-table::
    :header-rows: 1
@@ -569,8 +569,8 @@ stands in for the base netlist (``COMPARE_BASE``).
      - 4_cts.odb of run c (after the stock clock tree)
      - pass, 28,560 words
    * - base netlist against golden
-     - base/6_final.odb (routed)
-     - not run, the database does not exist yet
+     - base/6_final.odb of run e (routed, commit 3b21a27, RTL of 3a9a101)
+     - pass, 28,560 words, the last at cycle 136,965 (build 540 s, run 38.8 s)
    * - lost-track RTL against golden
      - eco/lost_track.patch on 3a9a101
      - pass, first difference at word 26,077
@@ -586,9 +586,10 @@ run, is the first one computed from another covariance. Its model gives the
 same word. The cycles stay equal up to word 26,087, and word 26,088 comes at
 cycle 120,972 instead of 121,056, since the revision accepts that update
 earlier. The revision's stream holds 28,638 words in 4,773 updates, against
-4,760 in the golden stream. Since the routed netlists are still missing,
-``make compare`` fails today on the lost-track netlist, and on the base
-netlist too unless ``COMPARE_BASE`` names the placed database.
+4,760 in the golden stream. The routed base netlist is run e's, compared at
+commit 05ca51f with ``COMPARE_BASE`` naming its final database. Since the
+lost-track revision has no routed database yet, ``make compare`` fails today
+on the lost-track netlist.
 
 The check was seen to fail on bad input. ``--self-test`` takes the streams of
 the last run and changes them, with the frozen RTL's stream in place of a
