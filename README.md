@@ -32,11 +32,19 @@ signoff/pending with their figures.
   Yosys refuses and which cost those nets their parasitics. Both faults are
   fixed (3b21a27), and run e repeats the flow from the tree on.
 - **e**, run d again from the tree on with those fixes (runs/route-5.rst),
-  the first whole route through the repair after routing: the second route
-  of the changed nets ended with 0 violations, and the hook's extraction
-  reads setup -0.233 ns (TNS -0.9 ns), hold +0.091 ns at slow and +0.037 ns
-  at fast, no slew miss and one capacitance miss. Its `make final` ended;
-  it has had no sign-off yet.
+  the first whole route through the repair after routing, judged by
+  `signoff run` without drc: setup -0.227 ns at slow (11 endpoints, TNS
+  -0.86 ns), hold met everywhere, equivalence, RTL match, structure,
+  crossings, power, IR, parasitics and LVS pass, and the bench, coverage,
+  gate-level simulation and mutants pass on it. It fails routing on 19,480
+  Min_Area misses, since the hook's extraction dropped the router's patches,
+  and electrical on one SRAM read pin (66.4 fF against 64) and two scan
+  ports without a buffer. Its routed netlist matches the golden stream
+  cycle for cycle (`make compare`). The routed clock report reads a clk_core
+  skew of 0.493 ns against the goal of 0.30 ns.
+- **f**, commit a77552a from global placement on: the scan port buffers,
+  extraction in a session of its own, a second repair round after routing
+  and buffers at far SRAM read pins. In progress at this commit.
 - **r1**, the last whole sign-off (commit 814684c, runs/release-1.rst), whose
   drc did not finish; runs/signoff.csv is not yet committed.
 - The lost-track revision's plan and edit on run d's final database
@@ -51,26 +59,26 @@ signoff/pending with their figures.
 
 | target | goal | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.333 ns at slow, 5 % OCV | d routed, before its repair after routing: WNS -0.422 ns, TNS -14.8 ns, 144 of 19,314 endpoints; typical passes. r1: -6.10 ns | sign-off of d (without drc) |
+| core clock, setup | 8.333 ns at slow, 5 % OCV | e: WNS -0.227 ns, TNS -0.86 ns, 11 of 19,314 endpoints; typical passes. d before any repair after routing: -0.422 ns; r1: -6.10 ns | sign-off of e (without drc) |
 | placed clk_core WNS | at least -0.42 ns after the tree and its repair | d: +0.002 ns with flow/clock_tree.tcl; c: -0.07 ns with the stock tree | runs d, c |
-| hold, both modes | no miss at slow, typical, fast | d: func -0.072 ns at slow, -0.064 ns typical, -0.069 ns fast (time surface data to SRAM A_DIN); scan_shift passes. r1: -0.37 ns | sign-off of d |
-| reset recovery | no miss | d: passes | sign-off of d |
+| hold, both modes | no miss at slow, typical, fast | e: met in both modes at every corner (WNS +0.037 ns). d: -0.072 ns; r1: -0.37 ns | sign-off of e |
+| reset recovery | no miss | e: passes | sign-off of e |
 | event interval | at most 2.0 cycles | 2.0 | bench workload, `make ci` at 164cea9 |
 | update interval | at most 24.0 cycles | 24.0 | bench workload, `make ci` at 164cea9 |
 | size | at most 184,000 cells; plan 31,000 | 96,301 logic cells, 8,492 flops (r1: 91,333) | synthesis in `make ci` at 164cea9; sign-off of r1 |
 | outline | 3.5 to 1, 52 % at freeze; die at most 7,030,579 um2 | core 4,880.16 x 1,391.04 um fixed in flow/config.mk, die 7,030,578.6 um2, 53.05 % at the start | runs/freeze.rst; `make ci` at 164cea9 |
 | bench, coverage | every run passes; 90 % | 12 of 12 runs and the golden trace; 96.0 % of lines, 91.2 % of branches | `make ci` at 164cea9 |
 | mutants | 85 % of 30, 70 % of 20 | 29 of 30, 17 of 20 | `make ci` at 164cea9 |
-| gate-level simulation | every run from four starts | 24 of 24 on both netlists | sign-off of r1 |
-| equivalence, RTL match, structure, crossings | clean | pass | sign-off of r1 |
-| placement, macros, grid, routing, antenna | clean | d: pass (routing: 0 violations, antenna: none) | sign-off of d |
-| slew, capacitance | Liberty limits | d: 4 pins over slew and 13 over capacitance at slow, 1 over capacitance at typical; 3 scan ports without a buffer (fixed in 6bac0f7, not yet routed). r1: 1,029 and 322 | sign-off of d |
-| clock edges | 150 ps at the registers | d: every clocks item passes, but 1,831 tree nets lacked parasitics there | sign-off of d |
-| clk_core skew | at most 0.30 ns at slow | d: register means within -0.040 to +0.060 ns of 3.742 ns after the tree (placement parasitics); the routed clock report waits for run e | run d |
-| power | reported | 102 mW on the workload | sign-off of r1 |
-| IR drop | 3 % per rail | 0.15 % VDD, 0.15 % VSS | sign-off of r1 |
+| gate-level simulation | every run from four starts | 24 of 24 on both netlists of e | sign-off of e (project checks) |
+| equivalence, RTL match, structure, crossings | clean | e: pass | sign-off of e |
+| placement, macros, grid, routing, antenna | clean | e: routing fails on 19,480 Min_Area misses (patches dropped by the hook's extraction, fixed in a77552a); placement, macros, grid and antenna pass. d: all pass | sign-off of e |
+| slew, capacitance | Liberty limits | e: no slew miss, 1 SRAM read pin at 66.4 fF against 64; scan_in[1] and scan_out[6] without a buffer (fixed in 6bac0f7, in run f). d: 4 and 13; r1: 1,029 and 322 | sign-off of e |
+| clock edges | 150 ps at the registers | e: every clocks item passes | sign-off of e |
+| clk_core skew | at most 0.30 ns at slow | e routed: 0.493 ns (2.993 to 3.486 ns, west early, east block late); A_CLK up to 0.062 ns after the midpoint of its capture flops (goal 0.05) | `make clock-report` steps on e |
+| power | reported | e: 97.2 mW on the workload | sign-off of e |
+| IR drop | 3 % per rail | e: pass (static, feed points of signoff/power_sources.toml); r1: 0.15 % VDD, 0.15 % VSS | sign-off of e |
 | DRC | clean | p3: 0 violations (SRAMs as black boxes); r1 not finished | drc of p3 |
-| LVS | clean | d: pass | sign-off of d |
+| LVS | clean | e: pass | sign-off of e |
 | TopMetal2 | nothing drawn | no shape | `make topmetal2` in r1 |
 | scan shift, four-state | pass | scan shift: r1 pass; four-state: pass | r1; `make ci` at 164cea9 |
 | hand-off views | every view, checked | all views of r1's database; Liberty within 0.37 ps of flat timing on 190 arcs a corner | `make do-handoff` on r1 (doc/integration.rst) |
@@ -117,15 +125,18 @@ Closed:
 
 Open:
 
-- Timing after routing: run e reads -0.233 ns of setup after the repair
-  after routing (the hook's extraction); its sign-off is still to run.
-- Slew and capacitance: 4 and 13 pins in run d, for the same repair; the
-  scan ports' buffers (6bac0f7) still have to pass in a routed run.
-- The checks that run d could not take (equivalence, RTL match, structure,
-  crossings, power, IR, parasitics) and the routed clock report, for run e.
-- drc of the present layout; r1's sign-off has no verdict line, so
-  runs/signoff.csv is not committed and the record check has nothing to
-  compare.
+- Setup after routing: -0.227 ns on 11 endpoints in run e's sign-off, from
+  the repair after routing aiming at zero on estimated wires; run f repairs
+  in two rounds.
+- Routing: run e's Min_Area misses (patches dropped by the hook's
+  extraction, fixed in a77552a) and one SRAM read pin over its capacitance
+  limit; the scan ports' buffers (6bac0f7) have still to pass in a routed run.
+- clk_core skew on the routed layout: 0.493 ns against 0.30 ns, and A_CLK up
+  to 0.062 ns off its capture flops against 0.05 ns (run e). The tree is
+  balanced on placement estimates of the clock wires, which the routed
+  trunk does not follow.
+- drc of the present layout (started on run e), and a whole sign-off run,
+  after which runs/signoff.csv is committed for the record check.
 - The lost-track revision's layout (runs/eco-2.rst): timing within the
   400-cell goal (333 cells at -2.38 ns, or 504 at -0.117 ns after the
   repair, placement parasitics), the routing of its changed nets on run e's
@@ -133,12 +144,11 @@ Open:
   final database, views and sign-off. `make eco-plan`, `eco-edit` and
   `eco-repair` run the steps so far; `make eco-layout` fails plainly until
   the routing step is joined.
-- The cycle-exact comparison of the routed netlists. `make compare` matches
-  the golden stream on the frozen RTL and on the placed and post-tree
-  netlists of run c, and the lost-track RTL leaves it where it must (word
-  26,077, after 63 rejections). Run d's netlist has the same name for a net
-  and an instance, which the simulator refuses, and no ECO database is
-  routed yet, so the target fails.
+- The cycle-exact comparison of the lost-track revision's routed netlist.
+  `make compare` matches the golden stream on the frozen RTL and on run e's
+  routed netlist, word for word and cycle for cycle, and the lost-track RTL
+  leaves it where it must (word 26,077, after 63 rejections); with no routed
+  ECO database the target fails.
 - Release 1.0.
 
 ## Layout of the repository
