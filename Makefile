@@ -42,7 +42,7 @@ place: global_place
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 cts: place
-	@$(STAGE) cts place flow/config.mk\#CLOCK\ TREE flow/clock_tree.tcl flow/post_cts.tcl -- $(ORFS) do-cts
+	@$(STAGE) cts place flow/config.mk\#CLOCK\ TREE flow/clock_tree.tcl flow/post_cts.tcl flow/route_layers.tcl -- $(ORFS) do-cts
 
 # The routing stage ends with the repair after detailed routing
 # (flow/eco.tcl), which runs in the router's session.

@@ -1050,7 +1050,9 @@ parts.
   spreads over more than 500 um (x plus y) is cut into tiles, since the wire of
   a wide leaf tree skews its registers. Each tile has a tap driver over a leaf
   tree in which every buffer drives up to 8 registers within 100 um, with up
-  to 8 buffers per level above them.
+  to 8 buffers per level above them. A level that needs more than one group
+  shares its nodes out evenly, because a buffer that drives one or two nodes
+  runs early.
 - Gates and macros. Clock gates and SRAM clock pins hang on drivers at the
   centres of groups of up to 8 within 300 um. A gate drives one buffer at the
   centre of its gated tree, with another next to the gate where that centre
@@ -1062,8 +1064,20 @@ parts.
   arrival of the registers that capture its read data. The pads are
   ``sg13g2_buf_2``, ``_4`` and ``_8`` and ``sg13g2_dlygate4sd1_1`` to
   ``sd3_1``, and every chain ends in an ``sg13g2_buf_4``. The script measures
-  at the slow corner on placement parasitics after legalizing, and reworks the
-  chains in seven rounds from the pad delays that it measures.
+  at the slow corner after legalizing, and reworks the chains in seven rounds
+  from the pad delays that it measures.
+
+The placement's estimate prices every clock wire at the platform's
+2.49 ohm/um. The router puts the trunk on Metal4 and Metal5, where the
+extraction gives about 0.8 ohm/um with the vias, and the leaf nets on Metal2
+and Metal3 at about 3.4 ohm/um. A balance on that estimate therefore leaves
+the wire-heavy branches early once routed. The balance is judged on
+global-route parasitics instead. The design is routed globally once, with the
+routing stage's layers and adjustments, after the first round has been
+legalized. Each unit keeps the difference between its global-route and
+placement figures as an offset, and the later rounds, which only add and
+remove pads next to the hubs, run on the placement's estimate plus that
+offset.
 
 The goals below apply to the routed layout. The clock report measures the
 skew, insertion delay, ``A_CLK`` offsets and slew there at each corner.

@@ -71,8 +71,9 @@ proc tree_leaf {pin x y} {
 
 # Groups items {key x y} by cutting along the longer side until each group
 # has at most the given count of members and spans at most the given extent
-# (x plus y). A cut that the count forces leaves whole groups on one side, so
-# that all groups but one are full.
+# (x plus y). A cut that the count forces shares the items out so that the
+# groups come out about equal, since a buffer that drives one or two nodes
+# runs early (run e: up to 0.11 ns before the rest of its tile).
 proc tree_clusters {items extent {count 8}} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
@@ -84,7 +85,7 @@ proc tree_clusters {items extent {count 8}} {
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $index $items]
   set groups [expr {int(ceil(double([llength $items]) / $count))}]
-  set half [expr {$groups > 1 ? ($groups / 2) * $count : [llength $items] / 2}]
+  set half [expr {$groups > 1 ? int(round(double([llength $items]) * ($groups / 2) / $groups)) : [llength $items] / 2}]
   return [concat [tree_clusters [lrange $sorted 0 $half-1] $extent $count] \
     [tree_clusters [lrange $sorted $half end] $extent $count]]
 }
@@ -368,6 +369,44 @@ proc tree_legalize {} {
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   detailed_placement
+}
+
+# Each unit's mean register arrival, and how far each macro clock runs ahead
+# of the mean arrival of its capture registers, keyed by the unit's or the
+# macro's pin.
+proc tree_figures {units captures} {
+  set figures {}
+  dict for {pin sinks} $units {
+    dict set figures $pin [tree_mean $sinks]
+  }
+  dict for {pin registers} $captures {
+    dict set figures $pin [expr {[tree_mean $registers] - [tree_arrival $pin]}]
+  }
+  return $figures
+}
+
+# The balance judges the tree on global-route parasitics. The placement's
+# estimate prices every clock wire at one resistance per micron, while the
+# router takes long wires up to Metal4 and Metal5, so the branches with the
+# most wire came out early once routed (run e). The design is routed once,
+# and each figure keeps the difference between the two estimates as an
+# offset for every later round. A second global_route in one session leaves
+# nets without routes, and the incremental one stopped on a moved trunk
+# buffer (GRT-0267), so later rounds run on the placement's estimate. Their
+# edits only add and remove pads next to the hubs, on short wires where that
+# estimate agreed with routing. Congestion is allowed, since only the layers
+# and lengths of the routes are wanted.
+proc tree_route_offsets {units captures} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set routed [tree_figures $units $captures]
+  estimate_parasitics -placement
+  set placed [tree_figures $units $captures]
+  set offsets {}
+  dict for {pin value} $routed {
+    dict set offsets $pin [expr {$value - [dict get $placed $pin]}]
+  }
+  return $offsets
 }
 
 # Takes a chain of pads out again. An empty list would remove every buffer.
@@ -678,6 +717,14 @@ foreach item $macros {
   dict set macro_captures $pin [lsort -unique $captures]
 }
 
+# Routing layers and adjustments as the routing stage sets them. Their file
+# also caps the passes of the routing stage's repair when the variable below
+# is set, and the repair after the tree must keep its own.
+set passes [array get ::env GLOBAL_ROUTE_REPAIR_PASSES]
+unset -nocomplain ::env(GLOBAL_ROUTE_REPAIR_PASSES)
+source $::env(PROJECT_DIR)/flow/route_layers.tcl
+array set ::env $passes
+
 set propagated [get_property [get_clocks clk_core] is_propagated]
 set_propagated_clock [get_clocks clk_core]
 estimate_parasitics -placement
@@ -703,10 +750,18 @@ set rounds 7
 set delays {}
 for {set round 1} {$round <= $rounds} {incr round} {
   tree_legalize
-  estimate_parasitics -placement
+  if {$round == 1} {
+    set route_offsets [tree_route_offsets $balance_units $macro_captures]
+  } else {
+    estimate_parasitics -placement
+  }
+  set figures [tree_figures $balance_units $macro_captures]
+  dict for {pin offset} $route_offsets {
+    dict set figures $pin [expr {[dict get $figures $pin] + $offset}]
+  }
   set needs {}
   dict for {pin sinks} $balance_units {
-    dict set needs $pin [tree_mean $sinks]
+    dict set needs $pin [dict get $figures $pin]
   }
   if {$round == 1} {
     set target [tcl::mathfunc::max {*}[dict values $needs]]
@@ -715,7 +770,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     dict set needs $pin [expr {$target - $mean}]
   }
   dict for {pin captures} $macro_captures {
-    dict set needs $pin [expr {[tree_mean $captures] - [tree_arrival $pin]}]
+    dict set needs $pin [dict get $figures $pin]
   }
   if {$round >= 2} {
     set samples {}
@@ -764,13 +819,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts "clock tree: balance round $round, $changed pad chains reworked"
 }
 estimate_parasitics -placement
+set figures [tree_figures $balance_units $macro_captures]
 set spread {}
 dict for {pin sinks} $balance_units {
-  lappend spread [expr {[tree_mean $sinks] - $target}]
+  lappend spread [expr {[dict get $figures $pin] + [dict get $route_offsets $pin] - $target}]
 }
 set offsets {}
 dict for {pin captures} $macro_captures {
-  lappend offsets [expr {[tree_arrival $pin] - [tree_mean $captures]}]
+  lappend offsets [expr {-[dict get $figures $pin] - [dict get $route_offsets $pin]}]
 }
 set count 0
 dict for {pin chain} $pads {
@@ -779,6 +835,11 @@ dict for {pin chain} $pads {
 puts [format "clock tree: %d pads; register means %+.3f to %+.3f ns from %.3f ns, macro clocks %+.3f to %+.3f ns from their capture registers" \
   $count [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+# The routing stage starts from a database without guides.
+foreach net [$block getNets] {
+  $net clearGuides
+}
 if {!$propagated} {
   unset_propagated_clock [get_clocks clk_core]
 }

@@ -47,3 +47,6 @@ eco-d-edit,eco,-6.04,,0.05,,,,lost-track ECO edit on run d: 333 cells added; pla
 eco-d-repair,eco,-1.65,,0.049,,,,lost-track ECO repair on run d: 489 added 176 moved 58 resized; placement parasitics
 e-route,route,-0.233,-0.9,0.037,0,0,,commit 3b21a27; after the repair after routing and its second route in the same session; hook's extraction with RC scaled 1.12/0.88; hold at fast
 e-signoff,signoff,-0.227,-0.86,0.037,,19500,,run e final judged by signoff without drc; 11 endpoints; Min_Area on Metal2-4 from patches dropped by extraction in the routing session; 1 capacitance pin; 2 scan ports unbuffered
+k2-base,cts,-0.001,-11.4,0.05,,,,run f's placed database (commit a77552a); committed flow/clock_tree.tcl; 705 hold buffers; skew 0.473 ns at slow on global-route parasitics
+k2-grt,cts,-0.014,-11.4,0.05,,,,same database; balance offsets from one global route; 781 hold buffers; skew 0.361 ns at slow on global-route parasitics
+k2-grt2,cts,0.000,-11.4,0.05,,,,same database; balance offsets from one global route and even groups in the leaf levels; 815 hold buffers; skew 0.273 ns at slow on global-route parasitics
