@@ -10,7 +10,9 @@ set block [ord::get_db_block]
 set eco_dbu [$block getDbUnitsPerMicron]
 set eco_count 0
 set eco_changed [dict create]
+set eco_left [dict create]
 set eco_new_insts {}
+set fanout_limit 8
 
 proc eco_fail { text } {
   puts "FAIL: $text"
@@ -64,6 +66,7 @@ proc eco_connect { inst pin net } {
   if { $iterm eq "NULL" } { eco_fail "[$inst getName] has no pin $pin" }
   if { [$iterm getNet] ne "NULL" } {
     eco_changed [$iterm getNet]
+    dict lappend ::eco_left [[$iterm getNet] getName] $inst
     $iterm disconnect
   }
   $iterm connect $net
@@ -90,22 +93,107 @@ proc eco_distance { a b } {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# The base net of a list whose driver is nearest a point.
+proc eco_loads { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } { incr count }
+  }
+  return $count
+}
+
+# The base net of a list whose driver is nearest a point, among those with
+# room under the fanout limit if any has.
 proc eco_nearest { names point } {
   set best {}
-  set best_distance 0
+  set best_key {}
   foreach name $names {
     set net [eco_net $name]
     set driver [eco_driver_point $net]
     if { $driver eq {} } { continue }
-    set distance [eco_distance $driver $point]
-    if { $best eq {} || $distance < $best_distance } {
+    set key [list [expr {[eco_loads $net] >= $::fanout_limit}] [eco_distance $driver $point]]
+    if { $best eq {} || [lindex $key 0] < [lindex $best_key 0] ||
+         ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1]) } {
       set best $net
-      set best_distance $distance
+      set best_key $key
     }
   }
   if { $best eq {} } { eco_fail "none of [lrange $names 0 2] has a driver" }
   return $best
+}
+
+# The twins of a net that the plan takes over, less those driven through
+# buffers from another twin. Those stay behind their buffers, which then carry
+# the new value, so that the base revision's buffering of the net is kept.
+proc eco_taken_nets { names } {
+  set twins [dict create]
+  foreach name $names { dict set twins [[eco_net $name] getName] 1 }
+  set taken {}
+  foreach name $names {
+    set net [eco_net $name]
+    set source $net
+    set behind 0
+    for { set depth 0 } { $depth < 16 && !$behind } { incr depth } {
+      set driver NULL
+      foreach iterm [$source getITerms] {
+        if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+      }
+      if { $driver eq "NULL" || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]] } { break }
+      set source [[$driver findITerm A] getNet]
+      if { $source eq "NULL" } { break }
+      set behind [dict exists $twins [$source getName]]
+    }
+    if { !$behind } { lappend taken $net }
+  }
+  return $taken
+}
+
+proc eco_point { inst } {
+  set name [$inst getName]
+  if { [dict exists $::point $name] } { return [dict get $::point $name] }
+  return [eco_center $inst]
+}
+
+proc eco_mean { points } {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  set count [expr {max(1, [llength $points])}]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Input capacitance in fF of buffer inputs and mux selects, from the slow
+# corner's Liberty; other pins are taken as 3 fF.
+set pin_ff [dict create sg13g2_buf_1 2.1 sg13g2_buf_2 2.5 sg13g2_buf_4 3.5 sg13g2_buf_8 8.0 \
+  sg13g2_buf_16 15.9 sg13g2_mux2_1/S 4.6 sg13g2_mux2_2/S 4.6]
+proc eco_load_ff { iterm_or_master } {
+  if { [string match "sg13g2_buf_*" $iterm_or_master] } { return [dict get $::pin_ff $iterm_or_master] }
+  set key "[[[$iterm_or_master getInst] getMaster] getName]/[[$iterm_or_master getMTerm] getName]"
+  if { [dict exists $::pin_ff $key] } { return [dict get $::pin_ff $key] }
+  return 3.0
+}
+
+proc eco_span { points } {
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($::eco_dbu)}]
+}
+
+# Wire capacitance of a net over its points, 0.173 fF/um as in the
+# platform's signal wire estimate, on a tree 20 % longer than the bounding box.
+proc eco_wire_ff { points } {
+  return [expr {0.173 * 1.2 * [eco_span $points]}]
+}
+
+# The smallest buffer whose maximum capacitance is twelve times the load, so
+# that every stage stays fast.
+proc eco_buffer_for { load_ff } {
+  foreach {master max_ff} {sg13g2_buf_1 300 sg13g2_buf_2 600 sg13g2_buf_4 1200 sg13g2_buf_8 2400} {
+    if { $load_ff * 12 <= $max_ff } { return $master }
+  }
+  return sg13g2_buf_16
 }
 
 # FILLERS
@@ -125,10 +213,12 @@ set plan_registers {}
 set plan_cells {}
 set plan_muxes {}
 set plan_substitutions {}
+set plan_levels [dict create]
 proc eco_register { name master output inputs } { lappend ::plan_registers [list $name $master $output $inputs] }
 proc eco_cell { name master inputs outputs } { lappend ::plan_cells [list $name $master $inputs $outputs] }
 proc eco_mux { name lane lost pins } { lappend ::plan_muxes [list $name $lane $lost $pins] }
 proc eco_substitute { nets from inverted } { lappend ::plan_substitutions [list $nets $from $inverted] }
+proc eco_level { net level } { dict set ::plan_levels $net $level }
 source $::env(PLAN_TCL)
 puts "eco: plan of [llength $plan_registers] registers, [llength $plan_cells] cells,\
   [llength $plan_muxes] muxes, [llength $plan_substitutions] nets taken over"
@@ -208,8 +298,8 @@ set taken [dict create]
 foreach item $plan_substitutions {
   lassign $item nets from flip
   set from [lrange $from 0 end]
-  foreach net_name $nets {
-    foreach iterm [[eco_net $net_name] getITerms] {
+  foreach net [eco_taken_nets $nets] {
+    foreach iterm [$net getITerms] {
       if { [$iterm isInputSignal] } { dict lappend taken $from [eco_center [$iterm getInst]] }
     }
   }
@@ -265,8 +355,11 @@ for { set round 0 } { $round < 20 } { incr round } {
   }
 }
 
-# The counter, its flag and the logic that feeds them form one cluster at the
-# mean of the base nets that they read, so that their own nets stay short.
+# The counter, its flag and the logic that feeds them form one cluster, so
+# that their own nets stay short. It sits at the driver of the latest base net
+# that they read (the residual test's reject, by logic level), where that net
+# gains no long wire; the other inputs settle early in the cycle. Without
+# levels in the plan, the mean of all their base inputs serves.
 set inputs_of [dict create]
 foreach {name inputs} $floating { dict set inputs_of $name $inputs }
 set cluster {}
@@ -284,6 +377,16 @@ while { [llength $stack] } {
     }
   }
 }
+set deepest -1
+foreach name $cluster {
+  foreach {pin source} [dict get $inputs_of $name] {
+    set source [lrange $source 0 end]
+    if { $pin eq "RESET_B" || [lindex $source 0] ni {base base_inverted} } { continue }
+    foreach net [lrange $source 1 end] {
+      if { [dict exists $plan_levels $net] } { set deepest [expr {max($deepest, [dict get $plan_levels $net])}] }
+    }
+  }
+}
 set x 0
 set y 0
 set count 0
@@ -291,6 +394,10 @@ foreach name $cluster {
   foreach {pin source} [dict get $inputs_of $name] {
     set source [lrange $source 0 end]
     if { $pin eq "RESET_B" || [lindex $source 0] ni {base base_inverted} } { continue }
+    if { $deepest >= 0 } {
+      set levels [lmap net [lrange $source 1 end] {expr {[dict exists $plan_levels $net] ? [dict get $plan_levels $net] : 0}}]
+      if { [tcl::mathfunc::max {*}$levels] < $deepest } { continue }
+    }
     lassign [eco_source_point $source [dict get $point $name]] px py
     incr x $px
     incr y $py
@@ -334,6 +441,8 @@ proc eco_source_net { source here } {
       return $net
     }
     select {
+      # one mux for each pair of sources
+      if { [dict exists $::selects $source] } { return [dict get $::selects $source] }
       set split [lsearch -exact $source --]
       set clear [eco_nearest [lrange $source 1 [expr {$split - 1}]] $here]
       set set_ [eco_nearest [lrange $source [expr {$split + 1}] end] $here]
@@ -343,6 +452,7 @@ proc eco_source_net { source here } {
       eco_connect $inst A1 $set_
       eco_connect $inst S $::flag_net
       eco_connect $inst X $net
+      dict set ::selects $source $net
       return $net
     }
     constant {
@@ -364,6 +474,7 @@ proc eco_source_net { source here } {
 }
 
 set inverted [dict create]
+set selects [dict create]
 set ties [dict create]
 set clock_pins {}
 foreach {name inputs} $floating {
@@ -395,8 +506,8 @@ foreach item $plan_muxes {
 foreach item $plan_substitutions {
   lassign $item nets from flip
   set loads {}
-  foreach net_name $nets {
-    foreach iterm [[eco_net $net_name] getITerms] {
+  foreach net [eco_taken_nets $nets] {
+    foreach iterm [$net getITerms] {
       if { [$iterm isInputSignal] } { lappend loads $iterm }
     }
   }
@@ -423,22 +534,45 @@ foreach item $plan_substitutions {
 
 # CLOCKS
 # Each new register joins the nearest clk_core leaf net that has room under
-# the fanout limit of 8, so that no clock buffer is added.
+# the fanout limit of 8, so that no clock buffer is added. Leaves below a
+# clock gate are passed over, since they stop while their unit is idle. The
+# tree's pad chains hold delay cells as well as buffers.
+proc eco_clock_port { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+    }
+    if { $driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]] } { return {} }
+    set net [[$driver findITerm A] getNet]
+    if { $net eq "NULL" } { return {} }
+  }
+  return {}
+}
+
 set leaf_loads [dict create]
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } { continue }
   set sinks 0
+  set others 0
   set driver_is_buffer 0
   foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
     if { [$iterm isOutputSignal] } {
-      set driver_is_buffer [string match "sg13g2_buf*" [[[$iterm getInst] getMaster] getName]]
-    } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
+      set driver_is_buffer [string match "sg13g2_buf*" [$master getName]]
+    } elseif { [[$iterm getMTerm] getName] eq "CLK" && [string match "sg13g2_*df*" [$master getName]] } {
       incr sinks
+    } else {
+      incr others
     }
   }
-  if { $driver_is_buffer && $sinks > 0 } { dict set leaf_loads $net [llength [$net getITerms]] }
+  # a leaf drives registers alone; a net that also drives a clock gate or a
+  # macro sits on a pad chain, earlier than the registers
+  if { $driver_is_buffer && $sinks > 0 && $others == 0 && [eco_clock_port $net] eq "clk_core" } {
+    dict set leaf_loads $net [llength [$net getITerms]]
+  }
 }
-set fanout_limit 8
 foreach {inst pin} $clock_pins {
   set here [dict get $point [$inst getName]]
   set best {}
@@ -485,7 +619,55 @@ foreach line $chains {
 lassign $best chain clock index name
 set successor [$block findInst $name]
 set scan_in [[$successor findITerm SCD] getNet]
-set scan_enable [[$successor findITerm SCE] getNet]
+
+# The scan enable comes from a net of its buffer tree within 100 um of the
+# new registers that has room for them, or else through a buffer beside the
+# driver of the nearest net that has room for one more pin.
+set root [[$successor findITerm SCE] getNet]
+while { 1 } {
+  set driver NULL
+  foreach iterm [$root getITerms] {
+    if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+  }
+  if { $driver eq "NULL" || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]] } { break }
+  set root [[$driver findITerm A] getNet]
+}
+set enables [list $root]
+for { set index 0 } { $index < [llength $enables] } { incr index } {
+  foreach iterm [[lindex $enables $index] getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]] } {
+      lappend enables [[$inst findITerm X] getNet]
+    }
+  }
+}
+set here [dict get $point [eco_odb_name [lindex [lindex $plan_registers 0] 0]]]
+set best {}
+foreach need [list [llength $plan_registers] 1] {
+  foreach net $enables {
+    set driver [eco_driver_point $net]
+    if { $driver eq {} || [eco_loads $net] + $need > $fanout_limit } { continue }
+    set distance [eco_distance $driver $here]
+    if { $need > 1 && $distance > 100 * $eco_dbu } { continue }
+    if { $best eq {} || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best ne {} } { break }
+}
+if { $best eq {} } { eco_fail "no scan enable net has room for the new registers" }
+if { $need == 1 } {
+  set driver [eco_driver_point $best]
+  set load_ff [expr {[eco_wire_ff [list $driver $here]] + 5.0 * [llength $plan_registers]}]
+  set inst [eco_helper_cell [eco_buffer_for $load_ff] scan_enable $driver]
+  set scan_enable [eco_new_net "eco_lost.scan_enable_net$::eco_count"]
+  eco_connect $inst A $best
+  eco_connect $inst X $scan_enable
+} else {
+  set scan_enable $best
+}
+
 set new_names {}
 foreach item $plan_registers {
   set inst [$block findInst [eco_odb_name [lindex $item 0]]]
@@ -512,52 +694,316 @@ foreach line $chains {
 close $out
 
 # FLAG TREE
-# track_lost drives every mux select. Its loads are split by place into
-# groups of eight, the fanout limit, each behind a buffer, and so on up to
-# the register.
-proc eco_buffer_level { net level } {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } { lappend loads $iterm }
-  }
-  if { [llength $loads] <= 8 } { return 0 }
-  set placed {}
-  foreach iterm $loads {
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    set here [expr {[dict exists $::point $name] ? [dict get $::point $name] : [eco_center $inst]}]
-    lappend placed [list $iterm {*}$here]
-  }
-  set placed [lsort -integer -index 1 $placed]
-  set groups [expr {([llength $placed] + 7) / 8}]
-  set columns [expr {int(ceil(sqrt($groups)))}]
-  set per_column [expr {int(ceil([llength $placed] / double($columns)))}]
-  set buffers 0
-  for { set column 0 } { $column < $columns } { incr column } {
-    set slice [lsort -integer -index 2 [lrange $placed [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
-    for { set start 0 } { $start < [llength $slice] } { incr start 8 } {
-      set group [lrange $slice $start [expr {$start + 7}]]
-      set x 0
-      set y 0
-      foreach entry $group {
-        incr x [lindex $entry 1]
-        incr y [lindex $entry 2]
-      }
-      set here [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
-      set inst [eco_helper_cell sg13g2_buf_4 flag_buffer $here]
-      set branch [eco_new_net "eco_lost.flag_net$::eco_count"]
-      eco_connect $inst A $net
-      eco_connect $inst X $branch
-      foreach entry $group {
-        set iterm [lindex $entry 0]
-        eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $branch
-      }
-      incr buffers
+# track_lost drives every mux select, in five lanes up to a millimetre apart.
+# The tree is built by lane: a buffer at the register drives one buffer at the
+# middle of each lane, which drives groups of up to eight selects (the fanout
+# limit) through a buffer each. Flag loads in the counter stay on the
+# register. Each buffer is sized for its pins and wire as placed.
+
+# A buffer at a point that takes over a list of input pins; its input is left
+# for the caller.
+proc eco_tree_buffer { loads here } {
+  set load_ff 0.0
+  set points [list $here]
+  foreach load $loads {
+    lassign $load kind item
+    if { $kind eq "pin" } {
+      set load_ff [expr {$load_ff + [eco_load_ff $item]}]
+      lappend points [eco_point [$item getInst]]
+    } else {
+      set load_ff [expr {$load_ff + [eco_load_ff [[$item getMaster] getName]]}]
+      lappend points [eco_point $item]
     }
   }
-  return [expr {$buffers + [eco_buffer_level $net [expr {$level + 1}]]}]
+  set load_ff [expr {$load_ff + [eco_wire_ff $points]}]
+  set inst [eco_helper_cell [eco_buffer_for $load_ff] flag_buffer $here]
+  set net [eco_new_net "eco_lost.flag_net$::eco_count"]
+  eco_connect $inst X $net
+  foreach load $loads {
+    lassign $load kind item
+    if { $kind eq "pin" } {
+      eco_connect [$item getInst] [[$item getMTerm] getName] $net
+    } else {
+      eco_connect $item A $net
+    }
+  }
+  return $inst
 }
-puts "eco: [eco_buffer_level $flag_net 0] buffers on track_lost"
+
+set lane_points [dict create]
+foreach item $plan_muxes {
+  lassign $item name lane lost pins
+  dict lappend lane_points $lane [dict get $point "eco_lost.mux_$name"]
+}
+set lane_centres [dict create]
+dict for {lane points} $lane_points {
+  dict set lane_centres $lane [eco_mean $points]
+}
+set flag_register [eco_odb_name [lindex [lindex $plan_registers [lsearch -glob -index 0 $plan_registers "u_rls.track_lost*"]] 0]]
+set flag_point [dict get $point $flag_register]
+set lane_loads [dict create]
+set local_loads {}
+foreach iterm [$flag_net getITerms] {
+  if { ![$iterm isInputSignal] } { continue }
+  set inst [$iterm getInst]
+  set here [eco_point $inst]
+  if { [regexp {^eco_lost\.mux_lane(\d+)_} [$inst getName] -> lane] } {
+    dict lappend lane_loads $lane $iterm
+    continue
+  }
+  set best {}
+  dict for {lane centre} $lane_centres {
+    set distance [eco_distance $centre $here]
+    if { $best eq {} || $distance < $best_distance } {
+      set best $lane
+      set best_distance $distance
+    }
+  }
+  if { $best eq {} || [eco_distance $flag_point $here] <= $best_distance } {
+    lappend local_loads $iterm
+  } else {
+    dict lappend lane_loads $best $iterm
+  }
+}
+set lane_buffers {}
+set flag_buffers 0
+dict for {lane iterms} $lane_loads {
+  set groups [expr {([llength $iterms] + 7) / 8}]
+  set size [expr {([llength $iterms] + $groups - 1) / $groups}]
+  set placed [lmap iterm $iterms {list $iterm {*}[eco_point [$iterm getInst]]}]
+  set xs [lsort -integer [lmap entry $placed {lindex $entry 1}]]
+  set ys [lsort -integer [lmap entry $placed {lindex $entry 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set placed [lsort -integer -index $axis $placed]
+  set lane_items {}
+  if { $groups == 1 } {
+    set lane_items [lmap entry $placed {list pin [lindex $entry 0]}]
+  } else {
+    for { set start 0 } { $start < [llength $placed] } { incr start $size } {
+      set group [lrange $placed $start [expr {$start + $size - 1}]]
+      set here [eco_mean [lmap entry $group {lrange $entry 1 2}]]
+      set buffer [eco_tree_buffer [lmap entry $group {list pin [lindex $entry 0]}] $here]
+      lappend lane_items [list inst $buffer]
+      incr flag_buffers
+    }
+  }
+  set here [eco_mean [lmap entry $placed {lrange $entry 1 2}]]
+  lappend lane_buffers [list inst [eco_tree_buffer $lane_items $here]]
+  incr flag_buffers
+}
+set root [eco_tree_buffer $lane_buffers $flag_point]
+eco_connect $root A $flag_net
+incr flag_buffers
+if { [llength $local_loads] + 1 > 8 } {
+  set local [eco_tree_buffer [lmap iterm $local_loads {list pin $iterm}] $flag_point]
+  eco_connect $local A $flag_net
+  incr flag_buffers
+  set local_loads [list $local]
+}
+puts "eco: $flag_buffers buffers on track_lost in [dict size $lane_loads] lanes,\
+  [llength $local_loads] flag loads left on the register"
+
+# BASE NETS
+# A base net that gains a load far from its own pins is split at its driver:
+# a buffer beside the driver takes the new loads, so that the base path keeps
+# its wire and only the new path sees the long one.
+set new_cells [dict create]
+foreach inst $eco_new_insts { dict set new_cells [$inst getName] 1 }
+
+# A scaling mux's data input, directly or through its inverter, is as late
+# as the base pins beside it, so it gets no buffer of its own.
+proc eco_data_load { iterm } {
+  set inst [$iterm getInst]
+  if { [string match "eco_lost.mux_*" [$inst getName]] } { return [expr {[[$iterm getMTerm] getName] ne "S"}] }
+  if { ![string match "eco_lost.inv*" [$inst getName]] } { return 0 }
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if { [string match "eco_lost.mux_*" [[$load getInst] getName]] } { return 1 }
+  }
+  return 0
+}
+set split_span 50.0
+set splits 0
+foreach name [dict keys $eco_changed] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+  set driver NULL
+  set base_points {}
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [dict exists $new_cells [$inst getName]] } {
+      if { [$iterm isInputSignal] && ![eco_data_load $iterm] } { lappend new_loads $iterm }
+      continue
+    }
+    if { [$iterm isOutputSignal] } { set driver $inst }
+    lappend base_points [eco_center $inst]
+  }
+  if { $driver eq "NULL" || [llength $new_loads] == 0 } { continue }
+  # the reset and scan nets have time to spare
+  if { [llength [lsearch -all -inline -not -regexp [lmap iterm $new_loads {[$iterm getMTerm] getName}] {^(RESET_B|SCD|SCE)$}]] == 0 } {
+    continue
+  }
+  # pins that the edit moved off the net count as its own
+  if { [dict exists $eco_left $name] } {
+    foreach inst [dict get $eco_left $name] {
+      if { ![dict exists $new_cells [$inst getName]] } { lappend base_points [eco_center $inst] }
+    }
+  }
+  set new_points [lmap iterm $new_loads {eco_point [$iterm getInst]}]
+  if { [eco_span [concat $base_points $new_points]] - [eco_span $base_points] <= $split_span } { continue }
+  set here [eco_center $driver]
+  set load_ff [eco_wire_ff [concat [list $here] $new_points]]
+  foreach iterm $new_loads { set load_ff [expr {$load_ff + [eco_load_ff $iterm]}] }
+  set buffer [eco_helper_cell [eco_buffer_for $load_ff] split $here]
+  set branch [eco_new_net "eco_lost.split_net$::eco_count"]
+  eco_connect $buffer A $net
+  eco_connect $buffer X $branch
+  foreach iterm $new_loads {
+    eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $branch
+  }
+  incr splits
+}
+puts "eco: $splits base nets split for loads farther than [format %.0f $split_span] um"
+
+# DRIVE
+# Copies keep the patched netlist's masters, which synthesis sized for loads
+# behind buffers that the copy passes through. Each new gate takes the
+# smallest drive of its kind that carries its pins and wire, and a gate
+# without a drive large enough gets a buffer at the middle of its loads.
+set resized 0
+set buffered 0
+foreach inst $eco_new_insts {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(sg13g2_\w+)_(\d+)$} $master -> stem strength] } { continue }
+  if { [regexp {^sg13g2_(buf|tie)} $master] || [string match "eco_lost.flag_buffer*" [$inst getName]] } { continue }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } { continue }
+    set net [$iterm getNet]
+    set loads {}
+    set load_ff 0.0
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] } {
+        lappend loads $load
+        set load_ff [expr {$load_ff + [eco_load_ff $load]}]
+      }
+    }
+    set here [eco_point $inst]
+    set load_ff [expr {$load_ff + [eco_wire_ff [concat [list $here] [lmap load $loads {eco_point [$load getInst]}]]]}]
+    set chosen {}
+    foreach size {1 2 4} {
+      if { $size < $strength || [$db findMaster ${stem}_$size] eq "NULL" } { continue }
+      if { $load_ff * 12 <= 300 * $size } {
+        set chosen ${stem}_$size
+        break
+      }
+    }
+    if { $chosen ne {} } {
+      if { $chosen ne $master } {
+        $inst swapMaster [eco_master $chosen]
+        incr resized
+      }
+      continue
+    }
+    set centre [eco_mean [lmap load $loads {eco_point [$load getInst]}]]
+    set buffer [eco_helper_cell [eco_buffer_for [expr {$load_ff - [eco_wire_ff [list $here $centre]]}]] drive $centre]
+    set branch [eco_new_net "eco_lost.drive_net$::eco_count"]
+    eco_connect $buffer X $branch
+    foreach load $loads {
+      eco_connect [$load getInst] [[$load getMTerm] getName] $branch
+    }
+    eco_connect $buffer A $net
+    incr buffered
+  }
+}
+puts "eco: $resized new cells given a larger drive, $buffered buffered"
+
+# FANOUT
+# No net may drive more than eight pins, the library's fanout limit. A base
+# net over it hands its new loads to a buffer beside its driver. A new net
+# splits its loads by place into groups of up to eight: the first stays on
+# the driver and each other group gets a copy of the driver on the same
+# inputs, so that no stage is added, or a buffer where an input has no room.
+proc eco_input_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } { lappend pins $iterm }
+  }
+  return $pins
+}
+
+set new_cells [dict create]
+foreach inst $eco_new_insts { dict set new_cells [$inst getName] 1 }
+set fanout_buffers 0
+foreach name [lsort [dict keys $eco_changed]] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+  set loads [eco_input_pins $net]
+  if { [llength $loads] <= $fanout_limit } { continue }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+  }
+  if { $driver eq "NULL" } { continue }
+  set new_loads [lmap iterm $loads {expr {[dict exists $new_cells [[$iterm getInst] getName]] ? $iterm : [continue]}}]
+  if { ![dict exists $new_cells [$driver getName]] } {
+    if { [llength $loads] - [llength $new_loads] + 1 > $fanout_limit } {
+      puts "eco: base net $name stays over the fanout limit with [llength $loads] loads"
+      continue
+    }
+    set here [eco_center $driver]
+    set load_ff [eco_wire_ff [concat [list $here] [lmap iterm $new_loads {eco_point [$iterm getInst]}]]]
+    foreach iterm $new_loads { set load_ff [expr {$load_ff + [eco_load_ff $iterm]}] }
+    set buffer [eco_helper_cell [eco_buffer_for $load_ff] fanout $here]
+    set branch [eco_new_net "eco_lost.fanout_net$::eco_count"]
+    eco_connect $buffer X $branch
+    foreach iterm $new_loads { eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $branch }
+    eco_connect $buffer A $net
+    incr fanout_buffers
+    continue
+  }
+  set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set placed [lmap iterm $loads {list $iterm {*}[eco_point [$iterm getInst]]}]
+  set axis [expr {[eco_span [lmap entry $placed {list [lindex $entry 1] 0}]] >= [eco_span [lmap entry $placed {list 0 [lindex $entry 2]}]] ? 1 : 2}]
+  set placed [lsort -integer -index $axis $placed]
+  set inputs {}
+  set output {}
+  foreach iterm [$driver getITerms] {
+    if { [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] } { continue }
+    if { [$iterm isOutputSignal] } {
+      set output [[$iterm getMTerm] getName]
+    } else {
+      lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set clone [expr {[llength [$driver getITerms]] > 0 && ![[$driver getMaster] isSequential]}]
+  foreach {pin input} $inputs {
+    if { [eco_loads $input] + $groups - 1 > $fanout_limit } { set clone 0 }
+  }
+  for { set start [expr {$clone ? $size : 0}] } { $start < [llength $placed] } { incr start $size } {
+    set group [lrange $placed $start [expr {$start + $size - 1}]]
+    set here [eco_mean [lmap entry $group {lrange $entry 1 2}]]
+    if { $clone } {
+      set copy [eco_helper_cell [[$driver getMaster] getName] fanout [eco_point $driver]]
+      foreach {pin input} $inputs { eco_connect $copy $pin $input }
+      set branch [eco_new_net "eco_lost.fanout_net$::eco_count"]
+      eco_connect $copy $output $branch
+    } else {
+      set load_ff [eco_wire_ff [concat [list $here] [lmap entry $group {lrange $entry 1 2}]]]
+      foreach entry $group { set load_ff [expr {$load_ff + [eco_load_ff [lindex $entry 0]]}] }
+      set buffer [eco_helper_cell [eco_buffer_for $load_ff] fanout $here]
+      set branch [eco_new_net "eco_lost.fanout_net$::eco_count"]
+      eco_connect $buffer X $branch
+      eco_connect $buffer A $net
+    }
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $branch
+    }
+    incr fanout_buffers
+  }
+}
+puts "eco: $fanout_buffers copies and buffers for the fanout limit"
 
 # PLACEMENT
 # Only the new cells move: every other cell is locked while they are

@@ -31,6 +31,7 @@ DIAGONAL = re.compile(r"u_rls\.g_ceiling\[(\d+)\]\.diagonal\[(\d+)\]")
 CEILING_BIT = 28
 LANE_BITS = 32
 ATTEMPTS = 10
+COPY_SLACK = 20
 FORGET = 6
 FORGET_LOST = 4
 SIGN = 31
@@ -153,6 +154,35 @@ class Plan:
         for net, value in self.base_state.items():
             if net in self.base.driver or net in self.base.sources:
                 self.signatures[value].append(net)
+        self.levels = self.logic_levels(self.base)
+
+    def downstream(self, substitutions):
+        """Nets behind the loads that change source, which a copy must not read, or it closes a loop."""
+        found = set()
+        for substitution in substitutions:
+            for net in substitution["nets"]:
+                for instance, _ in self.base.loads.get(net, []):
+                    for cell in [instance] + self.base.fanout_cone(instance):
+                        master, pins = self.base.netlist.instances[cell]
+                        for pin in self.library.get(master, {}).get("outputs", {}):
+                            if pin in pins:
+                                found.add(self.base.resolve(pins[pin]))
+        return found
+
+    def logic_levels(self, sim):
+        """Gates between each net and the registers, macros and inputs, buffers included."""
+        levels = {net: 0 for net in sim.sources}
+        for name in sorted((name for name in sim.netlist.instances if name in sim.rank), key=sim.rank.get):
+            master, pins = sim.netlist.instances[name]
+            cell = self.library.get(master)
+            if cell is None or cell["sequential"]:
+                continue
+            level = 1 + max((levels.get(sim.resolve(pins[pin]), 0) for pin in cell["inputs"] if pin in pins),
+                            default=0)
+            for pin in cell["outputs"]:
+                if pin in pins:
+                    levels[sim.resolve(pins[pin])] = level
+        return levels
 
     def bias_covariance(self, generator):
         """Half the samples hold every covariance entry within 2^26 of the 32-bit limits.
@@ -398,8 +428,12 @@ class Plan:
                 log(f"attempt {attempt}: {result if isinstance(result, PlanError) else result[2]}")
             if not good:
                 raise PlanError(f"lane {lane}: no attempt found a plan")
+            # The shallowest copy wins among the attempts that copy at most COPY_SLACK cells more than
+            # the smallest, since each level that a copy adds lengthens the scaling step's path.
+            fewest = min(result[3][1] for _, result in good)
+            near = [(attempt, result) for attempt, result in good if result[3][1] <= fewest + COPY_SLACK]
             attempt, (lane_rewires, lane_substitutions, message, _) = min(
-                good, key=lambda item: (item[1][3], len(item[1][0]), item[0]))
+                near, key=lambda item: (item[1][3], len(item[1][0]), item[0]))
             log(f"lane {lane}: attempt {attempt} taken")
             rewires.extend(lane_rewires)
             substitutions.extend(lane_substitutions)
@@ -459,42 +493,66 @@ class Plan:
         misses = self.lane_misses(lane, inputs, lane_rewires, lane_substitutions)
         if misses:
             raise PlanError(f"lane {lane}: {misses} operand bits still differ")
-        cost = self.copy_cost(lane, inputs, lane_rewires, lane_substitutions)
+        depth, cells = self.copy_cost(lane, inputs, lane_rewires, lane_substitutions)
+        cost = (depth, cells)
         message = (f"lane {lane}: {len(lane_rewires)} of {len(candidates)} pins rewired, "
-                   f"{len(lane_substitutions)} nets taken over with {cost} cells; misses {first} at the start, "
+                   f"{len(lane_substitutions)} nets taken over with {cells} cells, {depth} levels deeper than "
+                   f"the base; misses {first} at the start, "
                    f"{after_pins} after the pins, 0 at the end")
         return lane_rewires, lane_substitutions, message, cost
 
     def copy_cost(self, lane, inputs, rewires, substitutions):
-        """Patched cells that taking the nets over would copy, buffers aside."""
+        """Logic levels that the copies add to the nets they take over, and the patched cells that
+        they copy, buffers aside.
+
+        A copy ends at base nets, whose levels are those of the shallowest base net with the same
+        values; it reads them on top of the levels of the copied gates. The deepest copy, less the
+        level of the base net that it replaces, counts."""
         override = self.overrides({lane: inputs}, rewires, substitutions)
         changed = self.base.rerun(self.base_state, self.cone_of(override), override)
         mask = self.mask
-        pairs = set()
-        clear, set_ = set(), set()
+        pairs = {}
+        clear, set_ = {}, {}
+        downstream = self.downstream(substitutions)
         for net, off in self.base_state.items():
-            on = changed.get(net, off)
-            pairs.add((off, on))
-            pairs.add((off ^ mask, on ^ mask))
-            clear.add(off)
-            set_.add(on)
-        copied = set()
-        stack = [substitution["source"] for substitution in substitutions]
-        seen = set()
-        while stack:
-            net = self.patched.resolve(stack.pop())
-            if net in seen:
+            if net in downstream or not (net in self.base.driver or net in self.base.sources):
                 continue
-            seen.add(net)
+            on = changed.get(net, off)
+            level = self.levels.get(net, 0)
+            for pair in ((off, on), (off ^ mask, on ^ mask)):
+                pairs[pair] = min(level, pairs.get(pair, level))
+            clear[off] = min(level, clear.get(off, level))
+            set_[on] = min(level, set_.get(on, level))
+        copied = set()
+        depths = {}
+
+        def depth(net):
+            net = self.patched.resolve(net)
+            if net in depths:
+                return depths[net]
             off, on = self.state_off.get(net), self.state_on.get(net)
             driver = self.patched.driver.get(net)
-            if (off, on) in pairs or (off in clear and on in set_) or driver is None or net in self.patched.sources:
-                continue
-            master, pins = self.patched.netlist.instances[driver[0]]
-            if not master.startswith("sg13g2_buf_"):
-                copied.add(driver[0])
-            stack.extend(pins[pin] for pin in self.library[master]["inputs"] if pin in pins)
-        return len(copied)
+            if (off, on) in pairs:
+                found = pairs[(off, on)]
+            elif off in clear and on in set_:
+                found = max(clear[off], set_[on]) + 1
+            elif driver is None or net in self.patched.sources:
+                found = 0
+            else:
+                master, pins = self.patched.netlist.instances[driver[0]]
+                if not master.startswith("sg13g2_buf_"):
+                    copied.add(driver[0])
+                depths[net] = 0
+                found = int(not master.startswith("sg13g2_buf_")) + max(
+                    (depth(pins[pin]) for pin in self.library[master]["inputs"] if pin in pins), default=0)
+            depths[net] = found
+            return found
+
+        deepest = 0
+        for substitution in substitutions:
+            added = depth(substitution["source"]) - max(self.levels.get(net, 0) for net in substitution["nets"])
+            deepest = max(deepest, added)
+        return deepest, len(copied)
 
     def overrides(self, lanes, rewires, substitutions=()):
         mask = self.mask
@@ -639,16 +697,7 @@ class Plan:
         has its values both with the flag clear and with it set."""
         sys.setrecursionlimit(100000)
         mask = self.mask
-        # nets behind the loads that change source would close a loop
-        downstream = set()
-        for substitution in substitutions:
-            for net in substitution["nets"]:
-                for instance, _ in self.base.loads.get(net, []):
-                    for cell in [instance] + self.base.fanout_cone(instance):
-                        master, pins = self.base.netlist.instances[cell]
-                        for pin in self.library.get(master, {}).get("outputs", {}):
-                            if pin in pins:
-                                downstream.add(self.base.resolve(pins[pin]))
+        downstream = self.downstream(substitutions)
         twins = collections.defaultdict(list)
         for net, off in self.base_state.items():
             if (net in self.base.driver or net in self.base.sources) and net not in downstream:
@@ -832,6 +881,8 @@ def tcl_plan(result):
     for substitution in result["substitutions"]:
         lines.append(f"eco_substitute {tcl_list(substitution['nets'])} {tcl_list(substitution['from'])} "
                      f"{int(substitution['inverted'])}")
+    for net, level in sorted(result["levels"].items()):
+        lines.append(f"eco_level {tcl_word(net)} {level}")
     return "\n".join(lines) + "\n"
 
 
@@ -903,7 +954,14 @@ def main():
         sys.exit(f"FAIL: {error}")
     cells, folded = absorb_inverters(cells, substitutions, registers)
     log(f"{folded} inverted inputs folded into dual gates")
-    result = dict(muxes=muxes, substitutions=substitutions, cells=cells, registers=registers)
+    levels = {}
+    for item in cells + registers:
+        for source in item["inputs"].values():
+            if source[0] in ("base", "base_inverted", "select"):
+                for net in source[1:]:
+                    if net != "--":
+                        levels[net] = plan.levels.get(net, 0)
+    result = dict(muxes=muxes, substitutions=substitutions, cells=cells, registers=registers, levels=levels)
     Path(args.out).write_text(json.dumps(result, indent=1) + "\n")
     if args.tcl:
         try:

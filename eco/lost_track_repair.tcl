@@ -1,8 +1,9 @@
 # LOST-TRACK ECO REPAIR
 # Slew, capacitance, setup and hold of the paths through the ECO's cells.
-# Every base cell and every net that the edit left alone are held, so the
-# repair can only size the new cells and buffer the changed nets. Routed
-# nets are estimated from placement like the new ones.
+# Every base cell and every net that the edit left alone are held. The edit
+# has already placed, buffered and sized the new cells for their loads, so
+# this is a last sizing of the new cells, with hold buffers on changed nets
+# where needed. Routed nets are estimated from placement like the new ones.
 
 source $::env(PROJECT_DIR)/scripts/open_design.tcl
 set block [ord::get_db_block]
@@ -30,24 +31,17 @@ proc new_cell { inst } {
                 [string match "u_rls.track_lost*" $name]}]
 }
 
-# Base cells on a changed net stay free too: the repair may size them, and it
-# cannot buffer in front of a held cell.
-set touching [dict create]
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if { $net eq "NULL" } { repair_fail "changed net $name is not in the database" }
-  foreach iterm [$net getITerms] {
-    dict set touching [[$iterm getInst] getName] 1
-  }
-}
+# Every base cell is held, so the repair can size the new cells alone. Its
+# buffering is left out, because OpenROAD stops the whole repair
+# (RSZ-3006) when a buffer would go in front of a held load, as it would on
+# every net that a copied cell drives into the base logic.
 set masters [dict create]
-foreach name [dict keys $touching] {
-  dict set masters $name [[[$block findInst $name] getMaster] getName]
-}
 set held {}
 set held_names [dict create]
 foreach inst [$block getInsts] {
-  if { ![new_cell $inst] && ![dict exists $touching [$inst getName]] } {
+  if { [new_cell $inst] } {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  } else {
     $inst setDoNotTouch 1
     lappend held $inst
     dict set held_names [$inst getName] 1
@@ -69,11 +63,16 @@ proc repair_figures { tag } {
 }
 
 repair_figures before
-repair_design -slew_margin 20 -cap_margin 20
+if { [catch { repair_design -slew_margin 20 -cap_margin 20 } message] } {
+  puts "repair: repair_design stopped: $message"
+}
 repair_figures design
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -max_iterations 500
+repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_buffer_removal -skip_pin_swap \
+  -skip_gate_cloning -max_iterations 500
 repair_figures setup
-repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning
+if { [catch { repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning } message] } {
+  puts "repair: hold repair stopped: $message"
+}
 repair_figures hold
 
 # Only the new cells and the repair's buffers move into free sites.
@@ -100,8 +99,7 @@ set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $held_names $name] } { continue }
-  if { [dict exists $masters $name] } {
-    if { [dict get $masters $name] eq [[$inst getMaster] getName] } { continue }
+  if { [dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName] } {
     incr resized
   }
   foreach iterm [$inst getITerms] {
@@ -114,5 +112,5 @@ foreach name [lsort [dict keys $routed]] {
   puts $out $name
 }
 close $out
-puts "repair: $resized base cells resized, [dict size $routed] nets to route"
+puts "repair: $resized new cells resized, [dict size $routed] nets to route"
 write_db $::env(OUT_ODB)

@@ -39,7 +39,7 @@ k1-tree,cts,-2.293,-3065.0,0.050,,,,r1 placed database; flow/clock_tree.tcl; ske
 c-place,place,-0.56,-60.1,-0.63,,,,commit b589331 (with the time surface's port-side change) from a clean clone; ideal clocks
 c-cts,cts,-0.07,-0.71,0.05,,,,run c after the stock tree and its repair; 37 endpoints; placement parasitics
 i1,route,,,,,20080,,r1 global routes; same-session second detailed route after 1129 repair buffers; 45495 / 21180 / 20080 violations over three iterations; test only
-c-grt,grt,-0.753,-96.5,,0,,,run c in the repair at global routing, iteration 4690 after 45 min at 7 threads; global-route parasitics; not finished
+c-grt,grt,-0.753,-96.5,,0,,,run c in the repair at global routing at iteration 4690 after 45 min at 7 threads; global-route parasitics; not finished
 d-cts,cts,0.002,-11.4,0.05,,,,commit 3a9a101; flow/clock_tree.tcl; after the tree and its repair; placement parasitics; 717 hold buffers
 d-grt,grt,-0.219,-12.8,,0,,,run d repair at global routing; 42 endpoints; global-route parasitics; 25 min at 10 threads
 d-route,route,-0.422,-14.81,-0.072,0,0,,run d routed before its repair after routing (hook stopped); sign-off without drc; 144 endpoints; hold at slow
@@ -50,3 +50,6 @@ e-signoff,signoff,-0.227,-0.86,0.037,,19500,,run e final judged by signoff witho
 k2-base,cts,-0.001,-11.4,0.05,,,,run f's placed database (commit a77552a); committed flow/clock_tree.tcl; 705 hold buffers; skew 0.473 ns at slow on global-route parasitics
 k2-grt,cts,-0.014,-11.4,0.05,,,,same database; balance offsets from one global route; 781 hold buffers; skew 0.361 ns at slow on global-route parasitics
 k2-grt2,cts,0.000,-11.4,0.05,,,,same database; balance offsets from one global route and even groups in the leaf levels; 815 hold buffers; skew 0.273 ns at slow on global-route parasitics
+eco-e0,eco,-3.246,-334.6,0.008,,,,lost-track edit on run e with the scripts before the lane flag tree: 333 added; worst path through a new cell at global route (wires cleared); -2.382 at placement; check fails at the new registers' clock pins (gated leaf)
+eco-e9,eco,-1.716,-100.2,0.008,,,,lost-track edit on run e with the lane flag tree; root-only takeover; free clock leaves; split base nets; drives and fanout: 345 added 0 moved; new-cell worst at global route; -0.832 at placement; check equal
+eco-e9-repair,eco,-1.718,-102.4,0.008,,,,that edit after the repair that only sizes new cells: 345 added 0 moved 0 base cells resized; new-cell worst at global route; -0.832 at placement; not routed
