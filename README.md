@@ -47,12 +47,16 @@ signoff/pending with their figures.
   and buffers at far SRAM read pins. In progress at this commit.
 - **r1**, the last whole sign-off (commit 814684c, runs/release-1.rst), whose
   drc did not finish; runs/signoff.csv is not yet committed.
-- The lost-track revision's plan and edit on run d's final database
-  (runs/eco-2.rst): 333 cells added, none moved, the edited netlist equal to
-  the patched one by simulation. Its counter paths miss setup by 2.38 ns
-  with placement parasitics, and the repair that brings them to -0.117 ns
-  resizes and moves base cells, 504 cells added or moved against the 400
-  goal. Its routing and sign-off have not run.
+- The lost-track revision's plan and edit on run e's final database
+  (runs/eco-2.rst, section Edit on run e): 345 cells added, none moved, the
+  edited netlist equal to the patched one by simulation. The worst path
+  through a new cell is -0.83 ns with placement parasitics and -1.72 ns on
+  global routes, from the copied saturation logic of lanes 3 and 4, which is
+  7 to 8 levels deeper than the net it replaces. Its routing and sign-off
+  have not run.
+- **k2** (runs/cts-2.rst): the clock tree balanced on global-route
+  parasitics, on run f's placement: clk_core skew 0.273 ns at slow on global
+  routes, against 0.473 ns with the tree of run f (c0185b0, not yet routed).
 - Earlier runs: **t1** (runs/place-4.rst), **a**, **b**, **c**
   (runs/place-5.rst), **k1** (runs/cts-1.rst), **e8**, **e9**, **i1**
   (runs/eco-1.rst).
@@ -132,18 +136,21 @@ Open:
   extraction, fixed in a77552a) and one SRAM read pin over its capacitance
   limit; the scan ports' buffers (6bac0f7) have still to pass in a routed run.
 - clk_core skew on the routed layout: 0.493 ns against 0.30 ns, and A_CLK up
-  to 0.062 ns off its capture flops against 0.05 ns (run e). The tree is
-  balanced on placement estimates of the clock wires, which the routed
-  trunk does not follow.
+  to 0.062 ns off its capture flops against 0.05 ns (run e). The tree was
+  balanced on placement estimates, which price the Metal4 and Metal5 trunk
+  three times too resistive. Since c0185b0 it is balanced on global routes
+  (run k2: 0.273 ns there), which a routed run has still to confirm. The
+  tree stage's hold repair leaves setup at about -1.4 ns with placement
+  parasitics on paths through chains of rebuffer cells (run k2), which the
+  repair at global routing takes back; the chains themselves stay.
 - drc of the present layout (started on run e), and a whole sign-off run,
   after which runs/signoff.csv is committed for the record check.
-- The lost-track revision's layout (runs/eco-2.rst): timing within the
-  400-cell goal (333 cells at -2.38 ns, or 504 at -0.117 ns after the
-  repair, placement parasitics), the routing of its changed nets on run e's
-  database (`make eco-route` has run only on a synthetic change to r1), its
-  final database, views and sign-off. `make eco-plan`, `eco-edit` and
-  `eco-repair` run the steps so far; `make eco-layout` fails plainly until
-  the routing step is joined.
+- The lost-track revision's layout (runs/eco-2.rst): setup through its new
+  cells (-1.72 ns on global routes at 345 cells), the routing of its changed
+  nets on a real base (`make eco-route` has run only on a synthetic change to
+  r1), its final database, views and sign-off. `make eco-plan`, `eco-edit`
+  and `eco-repair` run the steps so far; `make eco-layout` fails plainly
+  until the routing step is joined.
 - The cycle-exact comparison of the lost-track revision's routed netlist.
   `make compare` matches the golden stream on the frozen RTL and on run e's
   routed netlist, word for word and cycle for cycle, and the lost-track RTL
