@@ -118,3 +118,44 @@ from -1.009 ns to -0.046 ns on estimated wires, and routing the changed nets
 cost 0.19 ns. a77552a aims the first round at +0.15 ns and adds a second
 round on the extracted layout. The two scan ports are buffered at stitching
 since 6bac0f7, which run e predates. Run f takes all of these.
+
+drc of run e
+------------
+
+``signoff run signoff/lyrebird.toml --only drc`` on run e's GDS, at four
+cores, ran from 05:36 for more than four and a half hours; two of its extra
+decks had not ended when this was written, so it has no verdict. The reports
+written by then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - markers
+   * - extra5
+     - 100,666 M2.d, 15,767 M3.d, 7,070 M4.d (minimum area)
+   * - wells
+     - 2,064 NW.b1
+   * - back
+     - 4 M2.a, 7 M2.b
+   * - front, extra1 to extra3
+     - none
+
+The minimum-area markers follow from the patches that the hook's extraction
+dropped (a77552a). The M2.a and M2.b markers sit where sign-off's routing
+check found NS_Metal and Metal2 spacing faults, next to SRAM pins at y 518 um
+and in the east block.
+
+The NW.b1 markers lie in the arrays of the eight inner macros, which face
+each other across a 2 um gap: vertical strips of 1.66 um between the arrays'
+NWell columns, 258 per macro. In sign-off's checked copy the SRAM is a black
+box without Activ, Cont or GatPoly, so its NWell taps are gone, but the shapes
+of the array edge that lie near the other row's macro are kept. Each kept
+strip is then a floating net of its own, and NW.b1 (1.8 um between NWells of
+different nets) flags every pair. The kit deck's NWell table finds no marker
+in the macro's own GDS, in the flow's GDS of run e, or in clips of it, and
+finds the same 84 markers as sign-off in a clip of the checked copy; a clip
+with the kept strips removed, as at the outer rows, has none. ba24424 puts
+the inner rows one halo (5 um) apart, past the distance at which the checked
+copy was seen to keep shapes in run e (about 3.5 um). A layout run and
+sign-off's drc have still to show it.
