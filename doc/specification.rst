@@ -847,7 +847,7 @@ Every signal pin of the macro lies within 0.26 um of its lower edge in R0.
 flow/macros.tcl finds the banks by instance name and places them in four rows
 of four. Rows 1 and 2 hold the ON banks and face the north channel, and rows
 3 and 4 hold the OFF banks and face the south channel. Rows 2 and 3 sit back to
-back, 5 um apart, and rows 1 and 4 lie on the core's north and south edges.
+back, 2 um apart, and rows 1 and 4 lie on the core's north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -863,12 +863,12 @@ back, 5 um apart, and rows 1 and 4 lie on the core's north and south edges.
      - south
      - 0, 2, 4, 6 (ON, ``wx[0] = 0``)
    * - 2
-     - 716.92 to 908.26
+     - 715.42 to 906.76
      - MX
      - north
      - 1, 3, 5, 7 (ON, ``wx[0] = 1``)
    * - 3
-     - 520.58 to 711.92
+     - 522.08 to 713.42
      - R0
      - south
      - 9, 11, 13, 15 (OFF, ``wx[0] = 1``)
@@ -882,16 +882,7 @@ A bank's column is its ``y[1:0]``. Column c starts 200 + c x (784.48 + 40) um
 east of the core's west edge, snapped to the site grid, which gives x = 220.32,
 1,044.48, 1,869.12 and 2,693.76 um. The macro span runs from 220.32 to
 3,478.24 um (3,257.92 um), and the column gaps come out between 39.68 and
-40.16 um. Each channel is (1,391.04 - 4 x 191.34 - 5.0) / 2 = 310.34 um tall.
-
-Rows 2 and 3 face each other with the array edges of their macros, which are
-kept one halo apart. Sign-off's DRC takes the kit macro as a black box, but
-keeps those of its shapes that lie near another macro, without the taps that
-tie its NWell. With the rows 2 um apart, every NWell strip of the four arrays
-on each side then counted as a net of its own, and NW.b1 (1.8 um between NWells
-of different nets) flagged the 1.66 um between each pair of strips, 2,064
-markers in run e. The kit's NWell rules find nothing in the macro's own layout
-or in the flow's GDS.
+40.16 um. Each channel is (1,391.04 - 4 x 191.34 - 2.0) / 2 = 311.84 um tall.
 
 The rows follow the data flow:
 
@@ -932,11 +923,11 @@ flow/keepouts.tcl adds three kinds of keep-out once the banks are placed:
      - 0.27
      - ``PLACE_DENSITY`` 0.70
    * - north channel, inside the halos
-     - 3,257.92 x 300.34
+     - 3,257.92 x 301.84
      - 0.98
      - 40 % in global placement
    * - south channel, inside the halos
-     - 3,257.92 x 300.34
+     - 3,257.92 x 301.84
      - 0.98
      - 40 % in global placement
    * - east block

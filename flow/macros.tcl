@@ -37,10 +37,7 @@ set macro_height [expr {[$master getHeight] / double($dbu)}]
 
 # ROW HEIGHTS
 # Rows 2 and 3 sit back to back in the middle, with the two channels equal.
-# Their array edges are kept one halo apart. Sign-off's DRC keeps the shapes
-# of a kit macro that lie near another macro, but not the taps that tie its
-# NWell, so at 2 um every NWell strip of the arrays broke NW.b1.
-set middle_gap 5.0
+set middle_gap 2.0
 set pair_height [expr {2 * $macro_height + $middle_gap}]
 set channel [expr {(($core_top - $core_bottom) - 2 * $macro_height - $pair_height) / 2}]
 set row_y [dict create \
