@@ -123,39 +123,28 @@ drc of run e
 ------------
 
 ``signoff run signoff/lyrebird.toml --only drc`` on run e's GDS, at four
-cores, ran from 05:36 for more than four and a half hours; two of its extra
-decks had not ended when this was written, so it has no verdict. The reports
-written by then:
+cores, took 16,600 s and failed 5 of its 8 items:
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - deck
-     - markers
-   * - extra5
-     - 100,666 M2.d, 15,767 M3.d, 7,070 M4.d (minimum area)
-   * - wells
-     - 2,064 NW.b1
-   * - back
-     - 4 M2.a, 7 M2.b
-   * - front, extra1 to extra3
-     - none
+    fail rule/M2.a: 4 of '5.17. M2.a: Min. Metal2 width: 0.2 um.' at (1929.65, 518.35) ...
+    fail rule/M2.b: 7 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (685.54, 308.93) ...
+    fail rule/M2.d: 100666 of 'Min. Metal2 area (um2) = 0.144' ...
+    fail rule/M3.d: 15767 of 'Min. Metal3 area (um2) = 0.144' ...
+    fail rule/M4.d: 7070 of 'Min. Metal4 area (um2) = 0.144' ...
+    note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+    note: density was not checked
 
 The minimum-area markers follow from the patches that the hook's extraction
 dropped (a77552a). The M2.a and M2.b markers sit where sign-off's routing
 check found NS_Metal and Metal2 spacing faults, next to SRAM pins at y 518 um
-and in the east block.
+and in the east block, from the router.
 
-The NW.b1 markers lie in the arrays of the eight inner macros, which face
-each other across a 2 um gap: vertical strips of 1.66 um between the arrays'
-NWell columns, 258 per macro. In sign-off's checked copy the SRAM is a black
-box without Activ, Cont or GatPoly, so its NWell taps are gone, but the shapes
-of the array edge that lie near the other row's macro are kept. Each kept
-strip is then a floating net of its own, and NW.b1 (1.8 um between NWells of
-different nets) flags every pair. The kit deck's NWell table finds no marker
-in the macro's own GDS, in the flow's GDS of run e, or in clips of it, and
-finds the same 84 markers as sign-off in a clip of the checked copy; a clip
-with the kept strips removed, as at the outer rows, has none. ba24424 puts
-the inner rows one halo (5 um) apart, past the distance at which the checked
-copy was seen to keep shapes in run e (about 3.5 um). A layout run and
-sign-off's drc have still to show it.
+The deck's wells report also holds 2,064 NW.b1 markers, which the verdict
+leaves out since they lie inside the SRAMs, which sign-off takes as black
+boxes. They sit between the NWell columns of the eight inner macros' arrays,
+which face each other across the 2 um gap between the inner rows: the
+checked copy keeps those array-edge shapes without the taps that tie them.
+The kit deck's NWell table finds no marker in the macro's own GDS or in the
+flow's GDS of run e. ba24424 had put the inner rows 5 um apart for them and
+was reverted once the verdict showed that they do not count.
