@@ -42,9 +42,14 @@ signoff/pending with their figures.
   ports without a buffer. Its routed netlist matches the golden stream
   cycle for cycle (`make compare`). The routed clock report reads a clk_core
   skew of 0.493 ns against the goal of 0.30 ns.
-- **f**, commit a77552a from global placement on: the scan port buffers,
-  extraction in a session of its own, a second repair round after routing
-  and buffers at far SRAM read pins. In progress at this commit.
+- **f**, 84b2fe1 from global placement on, routed at a77552a
+  (runs/route-6.rst): the scan port buffers, extraction in a session of its
+  own, buffers at 120 far SRAM read pins and a repair after routing in two
+  rounds. The repair at global routing ended at -0.058 ns (run e: -0.219 ns),
+  the first detailed route at 0 violations, and the first round of the
+  repair after routing at +0.052 ns setup and +0.146 / +0.050 ns hold with
+  no slew or capacitance miss on estimated wires. Its second route and its
+  sign-off had not ended at this commit.
 - **r1**, the last whole sign-off (commit 814684c, runs/release-1.rst), whose
   drc did not finish; runs/signoff.csv is not yet committed.
 - The lost-track revision's plan and edit on run e's final database
