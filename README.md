@@ -86,7 +86,7 @@ signoff/pending with their figures.
 | clk_core skew | at most 0.30 ns at slow | e routed: 0.493 ns (2.993 to 3.486 ns, west early, east block late); A_CLK up to 0.062 ns after the midpoint of its capture flops (goal 0.05) | `make clock-report` steps on e |
 | power | reported | e: 97.2 mW on the workload | sign-off of e |
 | IR drop | 3 % per rail | e: pass (static, feed points of signoff/power_sources.toml); r1: 0.15 % VDD, 0.15 % VSS | sign-off of e |
-| DRC | clean | p3: 0 violations (SRAMs as black boxes); r1 not finished | drc of p3 |
+| DRC | clean | e: 100,666 M2.d, 15,767 M3.d, 7,070 M4.d (patches dropped by the hook's extraction, fixed in a77552a), 4 M2.a and 7 M2.b; p3: 0 (SRAMs as black boxes) | drc of e (16,600 s) |
 | LVS | clean | e: pass | sign-off of e |
 | TopMetal2 | nothing drawn | no shape | `make topmetal2` in r1 |
 | scan shift, four-state | pass | scan shift: r1 pass; four-state: pass | r1; `make ci` at 164cea9 |
@@ -148,8 +148,10 @@ Open:
   tree stage's hold repair leaves setup at about -1.4 ns with placement
   parasitics on paths through chains of rebuffer cells (run k2), which the
   repair at global routing takes back; the chains themselves stay.
-- drc of the present layout (started on run e), and a whole sign-off run,
-  after which runs/signoff.csv is committed for the record check.
+- drc: run e fails on minimum area (the dropped patches) and on 11 Metal2
+  width and spacing markers from the router; run f's layout is still to be
+  checked. No whole sign-off run has ended, so runs/signoff.csv is not
+  committed and the record check has nothing to compare.
 - The lost-track revision's layout (runs/eco-2.rst): setup through its new
   cells (-1.72 ns on global routes at 345 cells), the routing of its changed
   nets on a real base (`make eco-route` has run only on a synthetic change to
