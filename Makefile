@@ -155,17 +155,27 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
 
 ECO_DONT_USE = $(shell sed -n 's/^override export DONT_USE_CELLS *= *//p' flow/config.mk)
 
-.PHONY: eco-synth eco-plan eco-edit eco-repair
+.PHONY: eco-synth eco-timing eco-plan eco-edit eco-repair
 eco-synth: eco-source
 	@$(ECO_STAGE) synth "" $(ECO_SOURCE)/rtl/*.sv flow/config.mk\#SYNTHESIS -- \
 	  $(ECO_ORFS) VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_SOURCE)/rtl/*.sv | tr '\n' ' ')" do-yosys-canonicalize do-yosys
 
-eco-plan: final eco-synth
-	@$(ECO_STAGE) plan synth $(FLOW_STAMPS)/final eco/lost_track_plan.py eco/netlist_sim.py -- sh -c '\
+# The plan weighs its copies by the base revision's arrival times, read at
+# global-route parasitics.
+eco-timing: final
+	@$(ECO_STAGE) timing "" $(FLOW_STAMPS)/final eco/lost_track_timing.tcl constraints/lyrebird_func.sdc -- sh -c '\
+	  mkdir -p $(ECO_WORK) && \
+	  PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) ODB=$(FINAL_ODB) SDC=constraints/lyrebird_func.sdc \
+	  OUT=$(ECO_WORK)/base_timing.txt \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/lost_track_timing.tcl'
+
+eco-plan: final eco-synth eco-timing
+	@$(ECO_STAGE) plan synth $(FLOW_STAMPS)/final $(ECO_STAMPS)/timing eco/lost_track_plan.py eco/netlist_sim.py -- sh -c '\
 	  mkdir -p $(ECO_WORK) && \
 	  ODB=$(FINAL_ODB) OUT=$(ECO_WORK)/base.v openroad -no_init -no_splash -threads 1 -exit scripts/write_netlist.tcl && \
 	  python3 eco/lost_track_plan.py --base $(ECO_WORK)/base.v --patched $(ECO_RESULTS)/1_2_yosys.v \
-	    --liberty $(ECO_LIBERTY) --out $(ECO_WORK)/plan.json --tcl $(ECO_WORK)/plan.tcl --jobs $(NUM_CORES)'
+	    --liberty $(ECO_LIBERTY) --timing $(ECO_WORK)/base_timing.txt --out $(ECO_WORK)/plan.json \
+	    --tcl $(ECO_WORK)/plan.tcl --jobs $(NUM_CORES)'
 
 eco-edit: eco-plan
 	@$(ECO_STAGE) edit plan eco/lost_track_edit.tcl -- sh -c '\

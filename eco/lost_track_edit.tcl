@@ -102,7 +102,9 @@ proc eco_loads { net } {
 }
 
 # The base net of a list whose driver is nearest a point, among those with
-# room under the fanout limit if any has.
+# room under the fanout limit if any has. Of drivers equally near, the
+# earliest wins. Arrival alone would favour the unbuffered driver of a net
+# whose loads the base revision buffered, and load it further.
 proc eco_nearest { names point } {
   set best {}
   set best_key {}
@@ -110,7 +112,9 @@ proc eco_nearest { names point } {
     set net [eco_net $name]
     set driver [eco_driver_point $net]
     if { $driver eq {} } { continue }
-    set key [list [expr {[eco_loads $net] >= $::fanout_limit}] [eco_distance $driver $point]]
+    set arrival [expr {[dict exists $::plan_arrivals $name] ? [dict get $::plan_arrivals $name] : 0.0}]
+    set reach [expr {[eco_distance $driver $point] / double($::eco_dbu) + $arrival / 1000.0}]
+    set key [list [expr {[eco_loads $net] >= $::fanout_limit}] $reach]
     if { $best eq {} || [lindex $key 0] < [lindex $best_key 0] ||
          ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1]) } {
       set best $net
@@ -214,11 +218,17 @@ set plan_cells {}
 set plan_muxes {}
 set plan_substitutions {}
 set plan_levels [dict create]
+set plan_arrivals [dict create]
+set plan_slacks [dict create]
 proc eco_register { name master output inputs } { lappend ::plan_registers [list $name $master $output $inputs] }
 proc eco_cell { name master inputs outputs } { lappend ::plan_cells [list $name $master $inputs $outputs] }
 proc eco_mux { name lane lost pins } { lappend ::plan_muxes [list $name $lane $lost $pins] }
 proc eco_substitute { nets from inverted } { lappend ::plan_substitutions [list $nets $from $inverted] }
 proc eco_level { net level } { dict set ::plan_levels $net $level }
+proc eco_arrival { net arrival slack } {
+  dict set ::plan_arrivals $net $arrival
+  dict set ::plan_slacks $net $slack
+}
 source $::env(PLAN_TCL)
 puts "eco: plan of [llength $plan_registers] registers, [llength $plan_cells] cells,\
   [llength $plan_muxes] muxes, [llength $plan_substitutions] nets taken over"
@@ -411,6 +421,16 @@ if { $count } {
     [expr {[lindex $centre 0] / double($eco_dbu)}] [expr {[lindex $centre 1] / double($eco_dbu)}]] um"
 }
 
+# The flag itself sits halfway to the middle of the muxes, so that neither
+# its input from the counter nor its output to the five lanes takes the
+# whole distance.
+foreach item $plan_registers {
+  if { [string match "u_rls.track_lost*" [lindex $item 0]] } {
+    set name [eco_odb_name [lindex $item 0]]
+    dict set point $name [eco_mean [list [dict get $point $name] $middle]]
+  }
+}
+
 # CONNECTIONS
 proc eco_helper_cell { master prefix here } {
   set name "eco_lost.$prefix$::eco_count"
@@ -493,9 +513,10 @@ foreach item $plan_muxes {
   lassign $item name lane lost pins
   set inst [$block findInst "eco_lost.mux_$name"]
   set here [dict get $point "eco_lost.mux_$name"]
+  # the pins keep their own net with the flag clear, as the base revision
+  # buffered it for them
   set first [lindex $pins 0]
-  set shift6 [[[eco_inst [lindex $first 0]] findITerm [lindex $first 1]] getNet]
-  eco_connect $inst A0 $shift6
+  eco_connect $inst A0 [[[eco_inst [lindex $first 0]] findITerm [lindex $first 1]] getNet]
   eco_connect $inst A1 [eco_source_net $lost $here]
   eco_connect $inst S $flag_net
   set output [dict get $sources [list mux $name]]
@@ -767,18 +788,27 @@ foreach iterm [$flag_net getITerms] {
 }
 set lane_buffers {}
 set flag_buffers 0
+# A lane buffer with room under the limit drives the selects nearest it
+# itself, so a lane of up to 7 * groups + 8 selects needs only that many
+# group buffers.
 dict for {lane iterms} $lane_loads {
-  set groups [expr {([llength $iterms] + 7) / 8}]
-  set size [expr {([llength $iterms] + $groups - 1) / $groups}]
+  set count [llength $iterms]
+  set groups [expr {$count <= 8 ? 0 : int(ceil(($count - 8) / 7.0))}]
   set placed [lmap iterm $iterms {list $iterm {*}[eco_point [$iterm getInst]]}]
-  set xs [lsort -integer [lmap entry $placed {lindex $entry 1}]]
-  set ys [lsort -integer [lmap entry $placed {lindex $entry 2}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-  set placed [lsort -integer -index $axis $placed]
+  set centre [eco_mean [lmap entry $placed {lrange $entry 1 2}]]
   set lane_items {}
-  if { $groups == 1 } {
+  if { $groups == 0 } {
     set lane_items [lmap entry $placed {list pin [lindex $entry 0]}]
   } else {
+    set direct [expr {max(0, $count - 8 * $groups)}]
+    set placed [lsort -integer -index 3 [lmap entry $placed {list {*}$entry [eco_distance [lrange $entry 1 2] $centre]}]]
+    set lane_items [lmap entry [lrange $placed 0 [expr {$direct - 1}]] {list pin [lindex $entry 0]}]
+    set placed [lrange $placed $direct end]
+    set size [expr {([llength $placed] + $groups - 1) / $groups}]
+    set xs [lsort -integer [lmap entry $placed {lindex $entry 1}]]
+    set ys [lsort -integer [lmap entry $placed {lindex $entry 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set placed [lsort -integer -index $axis $placed]
     for { set start 0 } { $start < [llength $placed] } { incr start $size } {
       set group [lrange $placed $start [expr {$start + $size - 1}]]
       set here [eco_mean [lmap entry $group {lrange $entry 1 2}]]
@@ -787,8 +817,7 @@ dict for {lane iterms} $lane_loads {
       incr flag_buffers
     }
   }
-  set here [eco_mean [lmap entry $placed {lrange $entry 1 2}]]
-  lappend lane_buffers [list inst [eco_tree_buffer $lane_items $here]]
+  lappend lane_buffers [list inst [eco_tree_buffer $lane_items $centre]]
   incr flag_buffers
 }
 set root [eco_tree_buffer $lane_buffers $flag_point]
@@ -822,6 +851,7 @@ proc eco_data_load { iterm } {
   return 0
 }
 set split_span 50.0
+set split_slack 0.6
 set splits 0
 foreach name [dict keys $eco_changed] {
   set net [$block findNet $name]
@@ -839,6 +869,9 @@ foreach name [dict keys $eco_changed] {
     lappend base_points [eco_center $inst]
   }
   if { $driver eq "NULL" || [llength $new_loads] == 0 } { continue }
+  # a net with more than split_slack to spare in the base revision takes the wire
+  set slack [expr {[dict exists $plan_slacks $name] ? [dict get $plan_slacks $name] : 0.0}]
+  if { $slack eq "inf" || $slack > $split_slack } { continue }
   # the reset and scan nets have time to spare
   if { [llength [lsearch -all -inline -not -regexp [lmap iterm $new_loads {[$iterm getMTerm] getName}] {^(RESET_B|SCD|SCE)$}]] == 0 } {
     continue
@@ -869,7 +902,8 @@ puts "eco: $splits base nets split for loads farther than [format %.0f $split_sp
 # Copies keep the patched netlist's masters, which synthesis sized for loads
 # behind buffers that the copy passes through. Each new gate takes the
 # smallest drive of its kind that carries its pins and wire, and a gate
-# without a drive large enough gets a buffer at the middle of its loads.
+# without a drive large enough gets a buffer beside it, sized for the wire.
+# A buffer at the loads would leave the gate to drive the long wire itself.
 set resized 0
 set buffered 0
 foreach inst $eco_new_insts {
@@ -904,8 +938,7 @@ foreach inst $eco_new_insts {
       }
       continue
     }
-    set centre [eco_mean [lmap load $loads {eco_point [$load getInst]}]]
-    set buffer [eco_helper_cell [eco_buffer_for [expr {$load_ff - [eco_wire_ff [list $here $centre]]}]] drive $centre]
+    set buffer [eco_helper_cell [eco_buffer_for $load_ff] drive $here]
     set branch [eco_new_net "eco_lost.drive_net$::eco_count"]
     eco_connect $buffer X $branch
     foreach load $loads {

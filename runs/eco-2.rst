@@ -340,3 +340,227 @@ Open
 - Routing of the changed nets (``make eco-route``), hold after routing, the
   router's diodes, and sign-off have not run. The repaired database was not
   checked by simulation again; the repair only resizes new cells.
+
+Shallow copies on run e
+-----------------------
+
+Run e's edit lost its time in two places: the copied saturation logic of
+lanes 3 and 4, which read the adder's ripple carry into bit 25 and added seven
+or eight levels after it, and the scaling muxes at the start of the carry
+chains. We changed the plan so that the copies read signals that the base
+adder computes early, and let it weigh them by the base revision's own
+timing.
+
+Plan
+~~~~
+
+- eco/lost_track_timing.tcl writes the arrival time, slack and driver place of
+  every base net at the slow corner, func mode, propagated clocks and
+  global-route parasitics, with wires and guides cleared first
+  (``make eco-timing``). The plan reads it with ``--timing``.
+- The plan finds each lane's carries and group generates and propagates
+  among the base nets, by value: s = 6 with the flag clear and s = 4 with it
+  set, so that a net found computes its signal in both states. P[0] to P[3],
+  which no mux chain gives, come from P[4]'s selection cone evaluated on each
+  bit's covariance registers.
+- A copy's late carry is built anew from an earlier carry and the group
+  signals above it, in a21oi, a21o or o21ai stages of at most six cells: the
+  earliest way by arrival time, or of two within 0.2 ns the one with fewer
+  cells. In lane 4 the carry into bit 25 comes from the carry into bit 13 in
+  two gates, about 8.9 ns against the ripple carry's 9.73 ns.
+- A copy that would still settle later than its base net's arrival plus
+  slack, less 0.2 ns, is split on its latest input (Shannon expansion). Both
+  cofactors are copied with that input tied, the ties are folded into
+  smaller gates by truth table, and a mux selected by the rebuilt carry ends
+  the copy, so the carry passes one select arc. A copy that meets the time
+  with the rebuilt carry alone reads it instead of the ripple carry and is
+  not split.
+- Inverted inputs fold into a gate of another master where one fits, and a
+  copy that is needed inverted becomes the gate of the complementary
+  function.
+- Muxes are grouped by the value that their pins hold with the flag clear.
+  The sign's pins that take the complement of P[29] could otherwise share a
+  mux with pins of the other polarity, whose input came from the first pin.
+
+Edit
+~~~~
+
+- The flag register sits halfway between the counter and the middle of the
+  muxes. At the counter it made the selects late (-0.740 ns at placement),
+  and at the muxes its own input (-1.179 ns).
+- A lane buffer drives the selects nearest it where it has room under the
+  fanout limit, which saves a group buffer in one lane.
+- A gate whose wire needs a buffer gets it beside itself, sized for the
+  whole wire, instead of at its loads.
+- A base net that gains far loads is not split when the base revision gives
+  it more than 0.6 ns of slack.
+- Of a net's twins the nearest driver is taken, and the earlier of two as
+  near. Taking the earliest by arrival time, with the wire at 1 ps/um or by
+  the driver's drive, loaded the unbuffered nor4_1 drivers of P bits that
+  the base revision had buffered. One drove 115 fF in 2.42 ns (e10). The
+  scaling muxes take their s = 6 input from their pins' own net again, as
+  in e9.
+
+Check
+~~~~~
+
+``--check`` now stresses half of its samples. In a quarter every covariance
+entry lies within 2^26 of the 32-bit limits, and in another quarter every
+entry holds one value whose bits differ from those 4 or 6 places above, with
+one bit in sixteen flipped, so that carries run over long stretches. We tied
+low the carry input of the gate that rebuilds lane 4's carry into bit 21 in
+the final edited netlist. The check as it stood passed that netlist with
+seeds 1, 2 and 3, and the new one fails it with each, at 8, 3 and 6 pins::
+
+    FAIL: the edited netlist differs from the patched one at 8 of 30379 pins,
+    e.g. [('u_rls.operand_a[0][130]$_DFF_P_', 'D'), ...]
+
+With one bit in eight flipped it had failed at 2 pins with seed 1 and
+passed with seed 2. It also fails edit e12 below, whose rebuilt carries of
+lane 3 took their group inputs in the wrong polarity, at 65 pins (28 with the
+samples as they stood).
+
+Results
+~~~~~~~
+
+Slow corner for setup, fast for hold, func mode, propagated clocks. "New" is
+the worst path through a new cell, TNS the design's. No base cell is moved or
+resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - cells added
+     - new, placement
+     - new, global route
+     - TNS, global route
+     - check
+   * - e9, run e's final edit
+     - 345
+     - -0.832 ns
+     - -1.716 ns
+     - -100.2 ns
+     - equal
+   * - e10, split and rebuilt carries, twins by arrival at 1 ps/um
+     - 413
+     - -1.803 ns
+     - not run
+     -
+     - equal
+   * - e11, twins by arrival and drive
+     - 406
+     - -1.656 ns
+     - -1.533 ns
+     - -58.6 ns
+     - equal
+   * - e12, a21o stages, folded inverters
+     - 397
+     - -1.217 ns
+     - -0.718 ns
+     - -55.7 ns
+     - fails
+   * - e13, carry polarity mended, nearest twins, flag at the muxes
+     - 383
+     - -1.179 ns
+     - -0.664 ns
+     - -43.9 ns
+     - equal
+   * - e14, drive buffers beside the gate, lane buffers drive selects
+     - 382
+     - -0.081 ns
+     - -0.577 ns
+     - -37.7 ns
+     - equal
+   * - e15, split only below 0.2 ns, carry ties of 0.2 ns
+     - 376
+     - -0.081 ns
+     - -0.500 ns
+     - -26.3 ns
+     - equal
+   * - e16, the plan run whole, flag halfway (final)
+     - 376
+     - +0.076 ns
+     - -0.538 ns
+     - -27.2 ns
+     - equal, two seeds
+   * - e16 after the repair
+     - 378
+     - +0.076 ns
+     - -0.486 ns
+     - -34.5 ns
+     - equal
+
+In e16 the plan rebuilds carries in lanes 1 to 4 with 13 cells, splits two
+copies of lane 3 and four of lane 4, and lets five copies of lanes 1 to 3
+read a rebuilt carry: 146 copied cells against e9's 111. Edits e10 to e15
+took the plan's slow part from one run and its last steps again. The whole
+plan takes about 12 minutes at two jobs. Global routes of nearly equal
+databases differ by up to 0.25 ns on a lane (lane 1 of e16
+before and after the repair, which changed four cells). Hold through new
+cells is +0.17 ns or more at global route, and the design's hold is the base
+revision's (+0.008 ns). Slew and capacitance are clean at both.
+
+Worst new path at global route by lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - e9
+     - e16
+     - e16, what limits it
+   * - 0
+     - -0.520 ns
+     - -0.538 ns
+     - scaling mux and its s = 4 inverter on the carry chain
+   * - 1
+     - -0.282 ns
+     - +0.332 ns
+     - scaling mux on the carry chain
+   * - 2
+     - -0.499 ns
+     - -0.421 ns
+     - scaling mux and its s = 4 inverter on the carry chain
+   * - 3
+     - -1.251 ns
+     - -0.165 ns
+     - scaling mux and its s = 4 inverter on the carry chain
+   * - 4
+     - -1.716 ns
+     - -0.425 ns
+     - scaling mux on P[9], whose nor4_1 has +0.006 ns in the base
+
+The repair (eco/lost_track_repair.tcl) on e16 resizes two new cells and
+buffers one new net over the fanout limit of 8 with two cells, which makes
+378 cells added and none moved (``scripts/eco_cells.py`` against run e).
+The repaired netlist checks equal as well.
+
+Open
+~~~~
+
+- Setup through new cells at global route: -0.538 ns against the +0.10 ns
+  goal, which this structure does not reach. In lanes 0, 2, 3 and 4 the
+  worst path is a base carry chain with the scaling mux at its start, on P
+  bits whose drivers have about zero slack in the base at global route
+  (lane 4's P[9], a nor4_1, has +0.006 ns). The mux takes 0.19 to 0.47 ns,
+  more behind the nor4_1 drivers' slow edges (1.2 ns), and where the base
+  holds the s = 4 bit only inverted, an inverter adds 0.10 to 0.23 ns
+  ahead of it. Not tried: an a22oi in place of a mux and its inverter, on
+  the complements of both data inputs, with the flag and its complement as
+  selects. It needs an inverted flag in each lane and the complement of the
+  s = 6 bit among the base nets.
+- The estimates that decide a split (0.35 ns for each copied gate, 0.27 ns
+  for each carry stage) are coarse, so a copy can come out later than the
+  plan expects. They hold at placement in e16, where every new path has
+  +0.076 ns or more.
+- The frame-table endpoints behind the rejection test read -0.30 to
+  -0.34 ns at global route against the base revision's -0.25 ns, as in e9
+  (-0.33 ns), since the counter loads the reject net.
+- 378 of the 380 cells that this step may use are taken.
+- The check is still a simulation of samples. Its stressed samples find the
+  dropped carry term at only 3 to 8 pins, so a rarer fault can pass it.
+- P[0] to P[3] rest on the covariance registers' names and on registers
+  that reset to 1 being kept inverted.
+- Routing of the changed nets, hold after routing, the router's diodes and
+  sign-off have not run.

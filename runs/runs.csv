@@ -53,3 +53,11 @@ k2-grt2,cts,0.000,-11.4,0.05,,,,same database; balance offsets from one global r
 eco-e0,eco,-3.246,-334.6,0.008,,,,lost-track edit on run e with the scripts before the lane flag tree: 333 added; worst path through a new cell at global route (wires cleared); -2.382 at placement; check fails at the new registers' clock pins (gated leaf)
 eco-e9,eco,-1.716,-100.2,0.008,,,,lost-track edit on run e with the lane flag tree; root-only takeover; free clock leaves; split base nets; drives and fanout: 345 added 0 moved; new-cell worst at global route; -0.832 at placement; check equal
 eco-e9-repair,eco,-1.718,-102.4,0.008,,,,that edit after the repair that only sizes new cells: 345 added 0 moved 0 base cells resized; new-cell worst at global route; -0.832 at placement; not routed
+eco-e10,eco,-1.803,-107.57,0.048,,,,lost-track edit on run e with rebuilt carries and split copies; twins by arrival at 1 ps/um: 413 added 0 moved; new-cell worst at placement (global route not run); check equal
+eco-e11,eco,-1.533,-58.6,-0.007,,,,as e10 with twins by arrival and drive: 406 added 0 moved; new-cell worst at global route; -1.656 at placement; check equal
+eco-e12,eco,-0.718,-55.7,0.008,,,,as e11 with a21o carry stages and folded inverters: 397 added 0 moved; new-cell worst at global route; -1.217 at placement; check fails at 65 pins (carry group polarity)
+eco-e13,eco,-0.664,-43.9,0.008,,,,carry polarity mended; nearest twins; mux s = 6 input from its pins' net; flag at the muxes: 383 added 0 moved; new-cell worst at global route; -1.179 at placement; check equal
+eco-e14,eco,-0.577,-37.7,0.008,,,,drive buffers beside the gate; lane buffers drive selects: 382 added 0 moved; new-cell worst at global route; -0.081 at placement; check equal
+eco-e15,eco,-0.500,-26.3,0.008,,,,splits only below 0.2 ns; carry ties of 0.2 ns: 376 added 0 moved; new-cell worst at global route; -0.081 at placement; check equal
+eco-e16,eco,-0.538,-27.2,0.008,,,,plan run whole; flag halfway between counter and muxes: 376 added 0 moved; new-cell worst at global route; +0.076 at placement; check equal on two seeds with stressed samples
+eco-e16-repair,eco,-0.486,-34.5,0.008,,,,e16 after the repair that sizes new cells only: 378 added 0 moved (two buffers for one net over the fanout limit); new-cell worst at global route; +0.076 at placement; check equal; not routed
