@@ -53,12 +53,13 @@ signoff/pending with their figures.
 - **r1**, the last whole sign-off (commit 814684c, runs/release-1.rst), whose
   drc did not finish; runs/signoff.csv is not yet committed.
 - The lost-track revision's plan and edit on run e's final database
-  (runs/eco-2.rst, section Edit on run e): 345 cells added, none moved, the
-  edited netlist equal to the patched one by simulation. The worst path
-  through a new cell is -0.83 ns with placement parasitics and -1.72 ns on
-  global routes, from the copied saturation logic of lanes 3 and 4, which is
-  7 to 8 levels deeper than the net it replaces. Its routing and sign-off
-  have not run.
+  (runs/eco-2.rst, sections Edit on run e and Shallow copies on run e): 376
+  cells added, none moved, the edited netlist equal to the patched one by
+  simulation. Every path through a new cell has +0.076 ns or more with
+  placement parasitics; on global routes the worst is -0.538 ns, where a
+  scaling mux sits at the head of a base carry chain with no slack to give
+  (lane 4's P[9] has +0.006 ns in the base). Its routing and sign-off have
+  not run.
 - **k2** (runs/cts-2.rst): the clock tree balanced on global-route
   parasitics, on run f's placement: clk_core skew 0.273 ns at slow on global
   routes, against 0.473 ns with the tree of run f (c0185b0, not yet routed).
@@ -91,7 +92,7 @@ signoff/pending with their figures.
 | TopMetal2 | nothing drawn | no shape | `make topmetal2` in r1 |
 | scan shift, four-state | pass | scan shift: r1 pass; four-state: pass | r1; `make ci` at 164cea9 |
 | hand-off views | every view, checked | all views of r1's database; Liberty within 0.37 ps of flat timing on 190 arcs a corner | `make do-handoff` on r1 (doc/integration.rst) |
-| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches; layout: 333 cells added on run d, equal to the patched netlist by simulation; setup -2.38 ns on its counter paths (placement parasitics), -0.117 ns at 504 cells after repair; not routed | `make ci` at 164cea9; runs/eco-2.rst |
+| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches; layout on run e: 376 cells added, none moved, equal to the patched netlist by simulation; new paths +0.076 ns at placement, -0.538 ns on global routes; not routed | `make ci` at 164cea9; runs/eco-2.rst (e16) |
 
 The block is flat, so the sign-off's timing is the flat timing of the block.
 Coverage reads 95.5 % of lines in every run of the committed RTL since commit
@@ -153,7 +154,7 @@ Open:
   checked. No whole sign-off run has ended, so runs/signoff.csv is not
   committed and the record check has nothing to compare.
 - The lost-track revision's layout (runs/eco-2.rst): setup through its new
-  cells (-1.72 ns on global routes at 345 cells), the routing of its changed
+  cells (-0.538 ns on global routes at 376 cells), the routing of its changed
   nets on a real base (`make eco-route` has run only on a synthetic change to
   r1), its final database, views and sign-off. `make eco-plan`, `eco-edit`
   and `eco-repair` run the steps so far; `make eco-layout` fails plainly
