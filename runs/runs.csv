@@ -61,3 +61,4 @@ eco-e14,eco,-0.577,-37.7,0.008,,,,drive buffers beside the gate; lane buffers dr
 eco-e15,eco,-0.500,-26.3,0.008,,,,splits only below 0.2 ns; carry ties of 0.2 ns: 376 added 0 moved; new-cell worst at global route; -0.081 at placement; check equal
 eco-e16,eco,-0.538,-27.2,0.008,,,,plan run whole; flag halfway between counter and muxes: 376 added 0 moved; new-cell worst at global route; +0.076 at placement; check equal on two seeds with stressed samples
 eco-e16-repair,eco,-0.486,-34.5,0.008,,,,e16 after the repair that sizes new cells only: 378 added 0 moved (two buffers for one net over the fanout limit); new-cell worst at global route; +0.076 at placement; check equal; not routed
+f-route1,route,-0.120,-0.3,0.031,0,0,,run f after the first round of the repair after routing; extraction of a written copy with RC scaled 1.12/0.88; hold at fast; second round not ended

@@ -47,9 +47,10 @@ signoff/pending with their figures.
   own, buffers at 120 far SRAM read pins and a repair after routing in two
   rounds. The repair at global routing ended at -0.058 ns (run e: -0.219 ns),
   the first detailed route at 0 violations, and the first round of the
-  repair after routing at +0.052 ns setup and +0.146 / +0.050 ns hold with
-  no slew or capacitance miss on estimated wires. Its second route and its
-  sign-off had not ended at this commit.
+  repair after routing at +0.052 ns on estimated wires. Routed and
+  extracted after that round it reads setup -0.120 ns (TNS -0.3 ns), hold
+  +0.139 ns at slow and +0.031 ns at fast, and no slew or capacitance miss.
+  Its second round, final stage and sign-off had not ended at this commit.
 - **r1**, the last whole sign-off (commit 814684c, runs/release-1.rst), whose
   drc did not finish; runs/signoff.csv is not yet committed.
 - The lost-track revision's plan and edit on run e's final database
