@@ -112,10 +112,12 @@ export ECO_CAP_MARGIN = 30
 export ECO_SETUP_ITERATIONS = 3000
 export ECO_HOLD_MARGIN = 0.05
 # Changed nets lost up to 0.19 ns from their estimates to their routes in
-# run e, so the first round repairs setup to 0.15 ns and a second round takes
-# what is left on the extracted layout.
-export ECO_ROUNDS = 2
-export ECO_SETUP_MARGINS = 0.15 0.05
+# run e, so the first round repairs setup to 0.15 ns and the later rounds
+# take what is left on the extracted layout. In run f the second round went
+# from -0.120 to -0.013 ns and lost 0.029 ns from its estimate to its route,
+# so a third round follows.
+export ECO_ROUNDS = 3
+export ECO_SETUP_MARGINS = 0.15 0.05 0.05
 # SRAM read data pins further than this from their nearest load get a buffer
 # at the pin (um).
 export ECO_MACRO_OUTPUT_DISTANCE = 200
