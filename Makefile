@@ -200,26 +200,39 @@ eco-repair: eco-edit
 # The changed nets of a routed database whose ECO cells are placed and
 # connected (ECO_ROUTE_ODB, nets one a line in ECO_ROUTE_NETS) are routed in
 # scratch sessions from its DEF, with every other wire held as special
-# wiring, and spliced back; fill goes back in, the result is checked net by
-# net against the input, and 6_1_fill.odb and .sdc are written into the
-# ECO's variant, which eco-final finishes with the stock final stage. Every
-# round but the last stops after ECO_ROUTE_PROBE_ITERATIONS passes of the
-# router and releases the held nets that block it.
+# wiring, and spliced back. Wires that the changed nets still carry are
+# taken off first, and fill goes back into the free sites, so the edit may
+# leave both as they are. The result is checked net by net against the
+# input, and 6_1_fill.odb and .sdc are written into the ECO's variant, which
+# eco-final finishes with the stock final stage. Every round but the last
+# stops after ECO_ROUTE_PROBE_ITERATIONS passes of the router and releases
+# the held nets that block it (flow/eco_route.tcl).
+# Legalization after the ECO's repair moves base cells whose nets the repair
+# does not list, and their old wires would end short of the pins. Every net
+# of a cell that moved or changed master against the base's final DEF
+# (ECO_ROUTE_BASE_DEF), and every net whose pins changed, is therefore
+# routed too.
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/lyrebird/$(ECO_VARIANT)
 ECO_ROUTE_ODB ?= $(ECO_RESULTS)/5_eco_repair.odb
 ECO_ROUTE_NETS ?= $(ECO_WORK)/route_nets.txt
 ECO_ROUTE_SDC ?= $(FLOW_RESULTS)/6_final.sdc
+ECO_ROUTE_BASE_DEF ?= $(FLOW_RESULTS)/6_final.def
 ECO_DIODE_CELLS = sg13g2_antennanp
-ECO_ROUTE_ROUNDS ?= 3
-ECO_ROUTE_PROBE_ITERATIONS ?= 5
+# The lost-track ECO released its last held net in the seventh round.
+ECO_ROUTE_ROUNDS ?= 8
+ECO_ROUTE_PROBE_ITERATIONS ?= 6
 ECO_ROUTE_SESSION = $(call ORFS_IN,$(ECO_VARIANT)) run ECO_ROUTE_ODB=$(abspath $(ECO_ROUTE_ODB)) \
-  ECO_ROUTE_NETS=$(abspath $(ECO_ROUTE_NETS)) ECO_ROUTE_SDC=$(abspath $(ECO_ROUTE_SDC)) \
+  ECO_ROUTE_NETS=$(ECO_RESULTS)/eco_route_given.txt ECO_ROUTE_SDC=$(abspath $(ECO_ROUTE_SDC)) \
   ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_PROBE_ITERATIONS=$(ECO_ROUTE_PROBE_ITERATIONS)
 
 .PHONY: eco-route eco-final
 eco-route:
+	@test -n "$(ECO_ROUTE_ODB)" -a -n "$(ECO_ROUTE_NETS)" || { echo "eco-route needs ECO_ROUTE_ODB and ECO_ROUTE_NETS"; exit 1; }
 	rm -f $(ECO_RESULTS)/eco_route_* $(ECO_RESULTS)/6_1_fill.*
 	$(ECO_ROUTE_SESSION) RUN_SCRIPT=$(CURDIR)/flow/eco_route_export.tcl RUN_LOG_NAME_STEM=eco_route_export
+	python3 flow/eco_route_def.py patches $(ECO_RESULTS)/eco_route_in.def $(ECO_RESULTS)/eco_route_patches.txt
+	python3 flow/eco_route_def.py extend $(ECO_ROUTE_BASE_DEF) $(ECO_RESULTS)/eco_route_in.def $(ECO_ROUTE_NETS) \
+	  $(ECO_RESULTS)/eco_route_given.txt
 	for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
 	  $(ECO_ROUTE_SESSION) ECO_ROUTE_ROUND=$$round RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=eco_route_$$round || exit 1; \
@@ -229,19 +242,32 @@ eco-route:
 	  $(ECO_RESULTS)/eco_route_nets.txt $(ECO_RESULTS)/eco_route_wires.txt
 	$(ECO_ROUTE_SESSION) RUN_SCRIPT=$(CURDIR)/flow/eco_route_finish.tcl RUN_LOG_NAME_STEM=eco_route_finish
 	python3 flow/eco_route_def.py compare $(ECO_RESULTS)/eco_route_in.def $(ECO_RESULTS)/eco_route_after.def \
-	  $(ECO_RESULTS)/eco_route_out.def $(ECO_RESULTS)/eco_route_nets.txt --given $(ECO_ROUTE_NETS) \
+	  $(ECO_RESULTS)/eco_route_out.def $(ECO_RESULTS)/eco_route_nets.txt --given $(ECO_RESULTS)/eco_route_given.txt \
 	  --fill $(ECO_FILL_CELLS) --added $(ECO_DIODE_CELLS) --report $(ECO_REPORTS)/eco_route_check.txt
 
 eco-final:
+	rm -f $(ECO_RESULTS)/6_final.*
 	$(call ORFS_IN,$(ECO_VARIANT)) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
-# eco-route has run only on a synthetic change to r1's database, not yet on
-# the lost-track edit, so eco-layout stops after the repair, and it and the
-# ECO's sign-off fail until the two are joined.
-.PHONY: eco-layout eco-signoff-run
-eco-layout: eco-repair
-	@test -f $(ECO_RESULTS)/6_final.odb || { echo "eco-layout: eco-route is not yet joined to the edit, so no $(ECO_RESULTS)/6_final.odb"; exit 1; }
+# The lost-track layout: edit, repair, routing of the repair's nets and the
+# final stage, each kept by its stamp. The route's stamp also holds its round
+# and pass counts.
+ECO_ROUTE_INPUTS = flow/eco_route_export.tcl flow/eco_route_def.py flow/eco_route.tcl flow/eco_route_finish.tcl \
+  flow/route_layers.tcl flow/config.mk\#ROUTING flow/config.mk\#FINISHING
+ECO_ROUTE_STAGE = STAGE_SETTINGS="$(FLOW_SETTINGS) rounds=$(ECO_ROUTE_ROUNDS) probe=$(ECO_ROUTE_PROBE_ITERATIONS)" \
+  scripts/stage.sh $(ECO_STAMPS)
+
+.PHONY: eco-layout-route eco-layout eco-signoff-run
+eco-layout-route: eco-repair
+	@$(ECO_ROUTE_STAGE) route repair $(ECO_ROUTE_INPUTS) -- $(MAKE) --no-print-directory eco-route \
+	  ECO_ROUTE_ODB=$(ECO_RESULTS)/5_eco_repair.odb ECO_ROUTE_NETS=$(ECO_WORK)/route_nets.txt
+
+eco-layout: eco-layout-route
+	@$(ECO_STAGE) final route flow/config.mk\#FINISHING -- $(MAKE) --no-print-directory eco-final
+	@for file in 6_final.odb 6_final.gds 6_final.sdc; do \
+	  test -s $(ECO_RESULTS)/$$file || { echo "eco-layout: no $(ECO_RESULTS)/$$file"; exit 1; }; \
+	done
 
 eco-signoff-run: eco-source
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/lyrebird_eco

@@ -76,18 +76,21 @@ dict for {name net} $routed {
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/eco_route_congestion_$round.rpt -verbose
 
 # WINDOW
-# The session keeps only the cells and wires within a margin of the routed
+# The session keeps only the cells within a margin of the routed
 # nets' guides, since pin access over the whole block took 13 minutes at two
 # threads. The window is a set of squares, so that a long net brings in only
 # its own corridor.
 set square [$block micronsToDbu 10]
-set margin [$block micronsToDbu [expr {[info exists ::env(ECO_ROUTE_MARGIN)] ? $::env(ECO_ROUTE_MARGIN) : 20}]]
+set margin [expr {[info exists ::env(ECO_ROUTE_MARGIN)] ? $::env(ECO_ROUTE_MARGIN) : 20}]
+set margin [$block micronsToDbu $margin]
 array set window {}
 dict for {name net} $routed {
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    for { set x [expr {max(0, [$box xMin] - $margin) / $square}] } { $x <= ([$box xMax] + $margin) / $square } { incr x } {
-      for { set y [expr {max(0, [$box yMin] - $margin) / $square}] } { $y <= ([$box yMax] + $margin) / $square } { incr y } {
+    set x_last [expr {([$box xMax] + $margin) / $square}]
+    set y_last [expr {([$box yMax] + $margin) / $square}]
+    for { set x [expr {max(0, [$box xMin] - $margin) / $square}] } { $x <= $x_last } { incr x } {
+      for { set y [expr {max(0, [$box yMin] - $margin) / $square}] } { $y <= $y_last } { incr y } {
         set window($x,$y) 1
       }
     }
@@ -118,7 +121,10 @@ foreach inst [$block getInsts] {
 puts "ECO routing: $removed cells outside the window taken out of the session"
 
 # HELD NETS
-# Held shapes inside the window become special wires.
+# Every held shape becomes a special wire, inside the window or not. The
+# router leaves a net's guides in its later passes when it must, and once
+# ran a released net's Metal4 wire through held wires outside the window,
+# which check_drc found only on the finished database.
 set shapes 0
 set swires [dict create]
 set iterator [odb::dbWirePathItr]
@@ -132,9 +138,6 @@ foreach net $held {
   while { [$iterator getNextPath $path] } {
     while { [$iterator getNextShape $path_shape] } {
       set shape [$path_shape cget -shape]
-      if { ![in_window [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] } {
-        continue
-      }
       if { [$shape isVia] } {
         lassign [$shape getViaXY] x y
         set via [$shape getTechVia]
@@ -159,43 +162,87 @@ set tech [ord::get_db_tech]
 set stream [open $::env(RESULTS_DIR)/eco_route_patches.txt]
 while { [gets $stream line] >= 0 } {
   lassign [split $line] name layer x1 y1 x2 y2
-  if { ![dict exists $swires $name] } {
-    continue
-  }
-  if { [in_window $x1 $y1 $x2 $y2] } {
+  if { [dict exists $swires $name] } {
     odb::dbSBox_create [dict get $swires $name] [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
     incr shapes
   }
 }
 close $stream
-puts "ECO routing: [llength $held] nets held as special wiring, $shapes shapes in the window"
+puts "ECO routing: [llength $held] nets held as special wiring, $shapes shapes"
 
 # DETAILED ROUTING
 # A held wire over a new cell's pin leaves the pin without access, and the
 # router cannot move it: the first runs stalled at 315 Metal2 shorts and
-# spacing faults, each between a routed and a held net. A round therefore
-# stops after a few passes and releases the held nets that take part in its
-# faults, and the next round routes them too. Once no held net takes part,
-# the next round gets the router's full 64 passes.
+# spacing faults, most of them between a routed and a held net. A round
+# therefore stops after a few passes and releases the held nets that take
+# part in its faults, and the next round routes them too. Once no held net
+# takes part, the next round gets the router's full 64 passes.
 proc read_faults { report routed } {
   set faults 0
   set blocking [dict create]
+  set boxes {}
+  set held_source 0
   set stream [open $report]
   while { [gets $stream line] >= 0 } {
     if { [string match "violation type:*" $line] } {
       incr faults
+      set held_source 0
     } elseif { [string match "*srcs:*" $line] } {
       # The names keep their escapes, so the line is split, not read as a list.
       foreach source [split [string trim $line]] {
         set name [string range $source 4 end]
         if { [string match "net:*" $source] && ![dict exists $routed $name] } {
           dict set blocking $name 1
+          set held_source 1
         }
       }
+    } elseif { !$held_source && [string match "*bbox = *" $line] } {
+      lappend boxes [string trim $line]
     }
   }
   close $stream
-  return [list $faults [dict keys $blocking]]
+  return [list $faults [dict keys $blocking] $boxes]
+}
+
+# A fault between routed nets alone can stay from round to round, such as a
+# spacing fault between the wires to two neighbouring pins of one cell that
+# stayed through three rounds and 64 passes. Where such a fault lies where
+# the round before had one, the held nets with a shape within 1 um of it are
+# released too, which gives the router the room that it had in the base
+# route.
+proc held_near { boxes blocking } {
+  global block swires
+  set reach [$block micronsToDbu 1]
+  set areas {}
+  foreach line $boxes {
+    regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2
+    lappend areas [list [expr {[$block micronsToDbu $x1] - $reach}] [expr {[$block micronsToDbu $y1] - $reach}] \
+      [expr {[$block micronsToDbu $x2] + $reach}] [expr {[$block micronsToDbu $y2] + $reach}]]
+  }
+  set found {}
+  if { [llength $areas] == 0 } {
+    return $found
+  }
+  dict for {name swire} $swires {
+    if { $name in $blocking } {
+      continue
+    }
+    foreach shape [$swire getWires] {
+      set near 0
+      foreach area $areas {
+        lassign $area x1 y1 x2 y2
+        if { [$shape xMax] >= $x1 && [$shape xMin] <= $x2 && [$shape yMax] >= $y1 && [$shape yMin] <= $y2 } {
+          set near 1
+          break
+        }
+      }
+      if { $near } {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return $found
 }
 
 set report $::env(REPORTS_DIR)/eco_route_drc_$round.rpt
@@ -204,9 +251,17 @@ if { $round == $rounds || ($round > 1 && [dict size $newly_released] == 0) } {
   set iterations 64
 }
 log_cmd detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
-lassign [read_faults $report $routed] faults blocking
+lassign [read_faults $report $routed] faults blocking boxes
+set earlier {}
+if { $round > 1 } {
+  lassign [read_faults $::env(REPORTS_DIR)/eco_route_drc_[expr {$round - 1}].rpt $routed] - - earlier
+}
+set staying [lmap box $boxes { expr {$box in $earlier ? $box : [continue]} }]
+set nearby [held_near $staying $blocking]
 puts "ECO routing: round $round ends with $faults router faults after at most $iterations passes,\
-  [llength $blocking] held nets take part"
+  [llength $blocking] held nets take part, [llength $staying] faults between routed nets alone stay\
+  from the round before, [llength $nearby] held nets lie next to them"
+lappend blocking {*}$nearby
 
 # ANTENNAS
 # Diodes may only take the place of fill cells, so fill leaves the session
@@ -219,25 +274,45 @@ set output $::env(RESULTS_DIR)/eco_route_out.def
 set repairs 0
 if { $faults == 0 } {
   write_def $output
-  set status [dict create]
+  set locked [dict create]
   foreach inst [$block getInsts] {
     if { [lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0 } {
       odb::dbInst_destroy $inst
     } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-      dict set status [$inst getName] $inst
+      dict set locked [$inst getName] $inst
       $inst setPlacementStatus LOCKED
     }
   }
-  set most_repairs [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 5}]
+  set most_repairs 5
+  if { [info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)] } {
+    set most_repairs $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
+  }
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    dict set present [$inst getName] 1
+  }
+  set diodes 0
   while { $faults == 0 && $repairs < $most_repairs && [check_antennas] } {
     repair_antennas
     log_cmd detailed_route -output_drc $report -droute_end_iter $::env(ECO_ROUTE_PROBE_ITERATIONS) -verbose 1
     lassign [read_faults $report $routed] faults blocking
     incr repairs
-    puts "ECO routing: antenna repair $repairs ends with $faults router faults, [llength $blocking] held nets take part"
+    puts "ECO routing: antenna repair $repairs ends with $faults router faults,\
+      [llength $blocking] held nets take part"
   }
-  dict for {name inst} $status {
+  dict for {name inst} $locked {
     $inst setPlacementStatus PLACED
+  }
+
+  # The session lacks the cells outside the window, so the repair can give a
+  # diode the name of one of them (the base's ANTENNA_7 in the first run that
+  # kept diodes). Every new diode is renamed once the router is done with
+  # it, since the router finds the repair's diodes by name.
+  foreach inst [$block getInsts] {
+    if { ![dict exists $present [$inst getName]] } {
+      incr diodes
+      $inst rename "eco_route_antenna_${round}_$diodes"
+    }
   }
   if { $faults > 0 && $round == $rounds } {
     utl::warn FLW 803 "Antenna repair leaves $faults router faults; the route before it is kept."
@@ -254,8 +329,8 @@ if { $faults > 0 && ($iterations < 64 || $repairs > 0) } {
 }
 
 # OUTPUT
-# The held nets leave as they came in, so the DEF carries only the new
-# wiring.
+# A route written before the antenna repair still carries the held nets as
+# special wiring; the splice reads only the routed nets.
 set stream [open $::env(RESULTS_DIR)/eco_route_nets.txt w]
 puts $stream [join [lsort [dict keys $routed]] "\n"]
 close $stream

@@ -162,23 +162,31 @@ def splice(args):
         elif placement(entry) != placement(cells_given[name]):
             sys.exit(f"splice: {name} moved in the scratch session")
 
-    unrouted = []
+    # A net that the edit left with its driver alone gets no wiring, and
+    # its old wire is taken off.
+    cleared = []
+    open_nets = []
     for name in names:
-        new_pins = connections(nets[name]) - connections(given["NETS"].get(name, ""))
+        pins = connections(nets[name])
+        new_pins = pins - connections(given["NETS"].get(name, ""))
         _, clauses = split_net(nets[name])
-        if not clauses:
-            unrouted.append(name)
-            continue
-        encoded = encode(name, clauses)
-        steps.append(encoded[0])
-        steps.extend(f"connect {instance} {pin}" for instance, pin in sorted(new_pins))
-        steps.extend(encoded[1:])
+        if clauses:
+            encoded = encode(name, clauses)
+            steps.append(encoded[0])
+            steps.extend(f"connect {instance} {pin}" for instance, pin in sorted(new_pins))
+            steps.extend(encoded[1:])
+        elif len(pins) <= 1:
+            cleared.append(name)
+            steps.append(f"clear {name}")
+        else:
+            open_nets.append(name)
+    if open_nets:
+        sys.exit(f"splice: {len(open_nets)} nets of several pins have no wiring, first {open_nets[0]}")
     with open(args.steps, "w") as stream:
         stream.write("\n".join(steps) + "\n")
     cells = sum(step.startswith("cell ") for step in steps)
-    print(f"splice: wiring of {len(names) - len(unrouted)} nets and {cells} new cells written to {args.steps}")
-    for name in unrouted:
-        print(f"splice: no wiring on {name}")
+    print(f"splice: wiring of {len(names) - len(cleared)} nets and {cells} new cells written to {args.steps}, "
+          f"{len(cleared)} nets of one pin left without wiring")
 
 
 def patches(args):
@@ -203,6 +211,36 @@ def patches(args):
     print(f"patches: {count} patch boxes written to {args.output}")
 
 
+# NETS TO ROUTE
+
+def extend(args):
+    """The given nets, and every other net that would keep wiring that no
+    longer fits: its pins differ from the base, or one of its cells moved or
+    changed master there."""
+    names = read_names(args.nets)
+    given = set(names)
+    _, base = read_def(args.base_def)
+    _, sections = read_def(args.input_def)
+    cells_base = base["COMPONENTS"]
+    moved = {name for name, entry in sections["COMPONENTS"].items()
+             if name in cells_base and placement(entry) != placement(cells_base[name])}
+    added = []
+    by_cells = 0
+    for name, entry in sections["NETS"].items():
+        if name in given:
+            continue
+        pins = connections(entry)
+        if any(instance in moved for instance, _ in pins):
+            added.append(name)
+            by_cells += 1
+        elif name not in base["NETS"] or pins != connections(base["NETS"][name]):
+            added.append(name)
+    with open(args.output, "w") as stream:
+        stream.write("\n".join(names + sorted(added)) + "\n")
+    print(f"extend: {len(moved)} cells moved or resized against the base; {by_cells} of their nets and "
+          f"{len(added) - by_cells} nets with other pins than in the base added to the {len(names)} given")
+
+
 # COMPARISON
 
 def compare(args):
@@ -222,11 +260,18 @@ def compare(args):
 
     if header_before != header_after:
         fault("header lines differ (outline, rows, tracks or grid)")
+    # A supply net's connections are written one by one or by pattern,
+    # depending on the session, so only its wiring is compared.
+    def held_part(section, entry):
+        if section == "SPECIALNETS" and entry is not None and " + " in entry:
+            return entry[entry.index(" + "):]
+        return entry
+
     for section in ("VIAS", "NONDEFAULTRULES", "PINS", "BLOCKAGES", "SPECIALNETS", "REGIONS", "GROUPS"):
         old = before.get(section, {})
         new = after.get(section, {})
         for name, entry in old.items():
-            if new.get(name) != entry:
+            if held_part(section, new.get(name)) != held_part(section, entry):
                 fault(f"{section} {name} differs")
         extra = set(new) - set(old)
         if extra and section != "VIAS":
@@ -242,7 +287,7 @@ def compare(args):
     added = [name for name in cells_after if name not in cells_before]
     foreign = [name for name in added if cells_after[name].split()[2] not in args.added]
     for name in foreign[:20]:
-        fault(f"component {name} added that is not a fill cell")
+        fault(f"component {name} added that is neither fill nor an allowed master")
 
     old = before["NETS"]
     new = after["NETS"]
@@ -274,8 +319,8 @@ def compare(args):
             fault(f"changed net {name}: pins of the input missing")
         if pins_after != connections(routed["NETS"].get(name, "")):
             fault(f"changed net {name}: pins differ from the scratch route")
-        if clauses_after != clauses_routed or not clauses_after:
-            fault(f"changed net {name}: wiring differs from the scratch route")
+        if clauses_after != clauses_routed or (not clauses_after and len(pins_after) > 1):
+            fault(f"changed net {name}: wiring differs from the scratch route or is missing")
         else:
             spliced += 1
 
@@ -312,6 +357,12 @@ def main():
     command.add_argument("input_def", help="DEF of the input database")
     command.add_argument("output", help="one patch a line: net, layer, box")
     command.set_defaults(run=patches)
+    command = commands.add_parser("extend", help="add the nets that the ECO changed but did not list")
+    command.add_argument("base_def", help="DEF of the base revision's final database")
+    command.add_argument("input_def", help="DEF of the input database")
+    command.add_argument("nets", help="the ECO's changed nets, one a line")
+    command.add_argument("output", help="the nets to route, one a line")
+    command.set_defaults(run=extend)
     command = commands.add_parser("compare", help="compare the ECO's database before and after routing, by net")
     command.add_argument("before", help="DEF of the input database")
     command.add_argument("after", help="DEF of the routed and filled database")

@@ -62,3 +62,10 @@ eco-e15,eco,-0.500,-26.3,0.008,,,,splits only below 0.2 ns; carry ties of 0.2 ns
 eco-e16,eco,-0.538,-27.2,0.008,,,,plan run whole; flag halfway between counter and muxes: 376 added 0 moved; new-cell worst at global route; +0.076 at placement; check equal on two seeds with stressed samples
 eco-e16-repair,eco,-0.486,-34.5,0.008,,,,e16 after the repair that sizes new cells only: 378 added 0 moved (two buffers for one net over the fanout limit); new-cell worst at global route; +0.076 at placement; check equal; not routed
 f-route1,route,-0.120,-0.3,0.031,0,0,,run f after the first round of the repair after routing; extraction of a written copy with RC scaled 1.12/0.88; hold at fast; second round not ended
+er1,eco-route,,,,,315,,synthetic 166-cell change on r1's routed database; whole block in one scratch session; stalled on Metal2 at pass 7; stopped
+er2,eco-route,,,,,325,,as er1 within the changed nets' box plus 20 um; same faults; pin access 2:15 against 12:37; stopped after pass 5
+er3,eco-route,,,,,,,release of blocking held nets within one session; DRT-0218 on 40 released nets after a second global route
+er4,eco-route,,,,,15,,release rounds in sessions of their own; check_drc found 68 on the spliced database since patches were missing in the scratch session
+er5,eco-route,,,,,4,,patches; window along the guides; held wires counted by global routing; last of three rounds stalled at 4; stopped
+er6,eco-route,,,,,0,,six rounds with 101 held nets released; check_drc 0; 116450 other nets identical; 2 nets over the antenna rule; 92 min at 2 threads
+er7,eco-route,,,,,0,,er6 again in a clean variant with the committed scripts; the same faults in every pass and the same final DEF; 112 min at 2 threads; make eco-final 9 min
