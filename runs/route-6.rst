@@ -86,9 +86,18 @@ After its first round run f reads -0.120 ns of setup (TNS -0.3 ns), hold met
 at both corners and no slew or capacitance miss on the extracted layout,
 where run e's hook ended at -0.233 ns with one capacitance pin. Routing the
 changed nets cost 0.17 ns, about what run e lost, so the 0.15 ns aim was just
-short. The second round repaired to +0.016 ns on estimated wires; its route,
-the final extraction, fill, the final report and the GDS had not ended when
-this record was written, and run f has had no sign-off.
+short. The second round repaired to +0.016 ns on estimated wires, and its
+route and extraction read:
+
+.. code-block:: text
+
+    after2   slow  setup WNS   -0.013 ns  TNS       -0.0 ns  hold WNS   0.094 ns
+    after2   fast  setup WNS    3.347 ns  TNS        0.0 ns  hold WNS   0.012 ns
+    after2   pins over slew 0, over capacitance 0
+
+The second round lost 0.029 ns from its estimate to its route. The routing
+stage took 4 h 43 min, with three detailed routes (first route, then one a
+round), and fill, the final report and the GDS 10 min more.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +114,61 @@ this record was written, and run f has had no sign-off.
    * - pins over slew / capacitance
      - 0 / 1
      - 0 / 0
+
+Sign-off of run f
+-----------------
+
+``signoff run signoff/lyrebird.toml`` without drc and the project's own
+checks, at four threads, judged run f's final database in 2,460 s. Nineteen
+groups pass: size, placement, structure, antenna, crossings, grid, equiv,
+macros, parasitics, corners, power (97.1 mW), exceptions, constrained,
+clocks, sdc, routing, ir (0.14 %), lvs and rtl. Electrical has no miss, and
+fails only because the pending list still carried its row.
+
+.. code-block:: text
+
+    OPEN  slack        38 of 39 items passed, 678 s
+      fail setup/func/slow_1p08V_125C: -0.008725 ns (at least 0),
+        u_rls.u_frame_table.finish_update[8]$_DFF_PN0_/Q to
+        u_rls.g_cov[2].value[25]$_DFF_PN0_/D; 2 of 19314 endpoints miss,
+        by 0.01605 ns in all
+    PASS  routing      6 of 6 items passed, 1847 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - run e
+     - run f
+   * - setup, func, slow
+     - -0.227 ns, 11 endpoints
+     - -0.009 ns, 2 endpoints
+   * - hold, func, slow / typical / fast
+     - +0.037 ns worst
+     - +0.094 / +0.045 / +0.012 ns
+   * - hold, scan_shift, slow / typical / fast
+     - met
+     - +0.159 / +0.105 / +0.053 ns
+   * - slew and capacitance misses
+     - 0 and 1
+     - 0 and 0
+   * - routing
+     - 19,480 Min_Area, 18 spacing, 2 NS_Metal
+     - pass
+   * - power, IR
+     - 97.2 mW, pass
+     - 97.1 mW, 0.14 %
+
+Sign-off's setup lies 4 ps better than the flow's own extraction after the
+second round. The worst path runs from the frame table's finish_update[8]
+(fanout 4) through 37 cells of the covariance update into
+``u_rls.g_cov[2].value[25]``. The third round of a later commit (0840cbb)
+repairs on this layout's figures.
+
+The clock report at slow on the final SPEF (``scripts/clock_report.tcl``)
+reads a clk_core skew of 0.481 ns (2.983 to 3.464 ns), and each A_CLK lies
+between 0.031 ns before and 0.090 ns after the midpoint of its read-capture
+flops (goal 0.05 ns). Run f's
+tree predates c0185b0, which balances on global routes.
+
+drc of run f had not ended when this record was written.

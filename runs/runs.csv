@@ -69,3 +69,5 @@ er4,eco-route,,,,,15,,release rounds in sessions of their own; check_drc found 6
 er5,eco-route,,,,,4,,patches; window along the guides; held wires counted by global routing; last of three rounds stalled at 4; stopped
 er6,eco-route,,,,,0,,six rounds with 101 held nets released; check_drc 0; 116450 other nets identical; 2 nets over the antenna rule; 92 min at 2 threads
 er7,eco-route,,,,,0,,er6 again in a clean variant with the committed scripts; the same faults in every pass and the same final DEF; 112 min at 2 threads; make eco-final 9 min
+f-route2,route,-0.013,-0.0,0.012,0,0,,run f after the second round of the repair after routing; flow's extraction with RC scaled 1.12/0.88; hold at fast
+f-signoff,signoff,-0.009,-0.016,0.012,,,1688617,run f's final database; signoff without drc and project checks; 2 endpoints; routing electrical lvs ir power pass; clock report skew 0.481 ns
