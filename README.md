@@ -10,7 +10,7 @@ OpenROAD-flow-scripts and judged by the `signoff` command.
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed block of run d (`make picture` on its final
+The picture is the routed block of run f (`make picture` on its final
 database, filler cells left out): the 16 SRAM macros in four rows, the ON and
 OFF slices in the channels between them, the ingress at the west end of the
 north channel (purple), and the east block with the RLS engine, the contour
@@ -45,12 +45,17 @@ signoff/pending with their figures.
 - **f**, 84b2fe1 from global placement on, routed at a77552a
   (runs/route-6.rst): the scan port buffers, extraction in a session of its
   own, buffers at 120 far SRAM read pins and a repair after routing in two
-  rounds. The repair at global routing ended at -0.058 ns (run e: -0.219 ns),
-  the first detailed route at 0 violations, and the first round of the
-  repair after routing at +0.052 ns on estimated wires. Routed and
-  extracted after that round it reads setup -0.120 ns (TNS -0.3 ns), hold
-  +0.139 ns at slow and +0.031 ns at fast, and no slew or capacitance miss.
-  Its second round, final stage and sign-off had not ended at this commit.
+  rounds. Judged by `signoff run` without drc and the project's checks:
+  setup -0.009 ns at slow on 2 of 19,314 endpoints (TNS -0.016 ns), hold met
+  in both modes at every corner (+0.012 ns at fast), and every other group
+  passes, routing, electrical, LVS, IR (0.14 %) and power (97.1 mW) among
+  them. Its routed clk_core skew is 0.481 ns. `make do-handoff` wrote and
+  checked every view of it (Liberty within 0.43 ps of flat timing). Its drc
+  had not ended at this commit.
+- **g**, run f's placement through the tree of c0185b0 and a repair after
+  routing in three rounds (0840cbb): the tree stage gave the figures of run
+  k2 to the digit, the repair at global routing ended at -0.273 ns (38
+  endpoints); its routing had not ended at this commit.
 - **r1**, the last whole sign-off (commit 814684c, runs/release-1.rst), whose
   drc did not finish; runs/signoff.csv is not yet committed.
 - The lost-track revision's plan and edit on run e's final database
@@ -70,10 +75,10 @@ signoff/pending with their figures.
 
 | target | goal | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.333 ns at slow, 5 % OCV | e: WNS -0.227 ns, TNS -0.86 ns, 11 of 19,314 endpoints; typical passes. d before any repair after routing: -0.422 ns; r1: -6.10 ns | sign-off of e (without drc) |
+| core clock, setup | 8.333 ns at slow, 5 % OCV | f: WNS -0.009 ns, TNS -0.016 ns, 2 of 19,314 endpoints; typical and fast pass. e: -0.227 ns; d before any repair after routing: -0.422 ns; r1: -6.10 ns | sign-off of f (without drc) |
 | placed clk_core WNS | at least -0.42 ns after the tree and its repair | d: +0.002 ns with flow/clock_tree.tcl; c: -0.07 ns with the stock tree | runs d, c |
-| hold, both modes | no miss at slow, typical, fast | e: met in both modes at every corner (WNS +0.037 ns). d: -0.072 ns; r1: -0.37 ns | sign-off of e |
-| reset recovery | no miss | e: passes | sign-off of e |
+| hold, both modes | no miss at slow, typical, fast | f: met in both modes at every corner (func +0.094 / +0.045 / +0.012 ns, scan_shift +0.159 / +0.105 / +0.053 ns). d: -0.072 ns; r1: -0.37 ns | sign-off of f |
+| reset recovery | no miss | f: passes | sign-off of f |
 | event interval | at most 2.0 cycles | 2.0 | bench workload, `make ci` at 164cea9 |
 | update interval | at most 24.0 cycles | 24.0 | bench workload, `make ci` at 164cea9 |
 | size | at most 184,000 cells; plan 31,000 | 96,301 logic cells, 8,492 flops (r1: 91,333) | synthesis in `make ci` at 164cea9; sign-off of r1 |
@@ -81,18 +86,18 @@ signoff/pending with their figures.
 | bench, coverage | every run passes; 90 % | 12 of 12 runs and the golden trace; 96.0 % of lines, 91.2 % of branches | `make ci` at 164cea9 |
 | mutants | 85 % of 30, 70 % of 20 | 29 of 30, 17 of 20 | `make ci` at 164cea9 |
 | gate-level simulation | every run from four starts | 24 of 24 on both netlists of e | sign-off of e (project checks) |
-| equivalence, RTL match, structure, crossings | clean | e: pass | sign-off of e |
-| placement, macros, grid, routing, antenna | clean | e: routing fails on 19,480 Min_Area misses (patches dropped by the hook's extraction, fixed in a77552a); placement, macros, grid and antenna pass. d: all pass | sign-off of e |
-| slew, capacitance | Liberty limits | e: no slew miss, 1 SRAM read pin at 66.4 fF against 64; scan_in[1] and scan_out[6] without a buffer (fixed in 6bac0f7, in run f). d: 4 and 13; r1: 1,029 and 322 | sign-off of e |
-| clock edges | 150 ps at the registers | e: every clocks item passes | sign-off of e |
-| clk_core skew | at most 0.30 ns at slow | e routed: 0.493 ns (2.993 to 3.486 ns, west early, east block late); A_CLK up to 0.062 ns after the midpoint of its capture flops (goal 0.05) | `make clock-report` steps on e |
-| power | reported | e: 97.2 mW on the workload | sign-off of e |
-| IR drop | 3 % per rail | e: pass (static, feed points of signoff/power_sources.toml); r1: 0.15 % VDD, 0.15 % VSS | sign-off of e |
+| equivalence, RTL match, structure, crossings | clean | f: pass | sign-off of f |
+| placement, macros, grid, routing, antenna | clean | f: pass. e: routing failed on 19,480 Min_Area misses (patches dropped by the hook's extraction, fixed in a77552a) | sign-off of f |
+| slew, capacitance | Liberty limits | f: no miss at any corner, every port buffered. e: 1 SRAM read pin at 66.4 fF against 64; d: 4 and 13; r1: 1,029 and 322 | sign-off of f |
+| clock edges | 150 ps at the registers | f: every clocks item passes | sign-off of f |
+| clk_core skew | at most 0.30 ns at slow | f routed: 0.481 ns (2.983 to 3.464 ns, west early, east block late); A_CLK from 0.031 ns before to 0.090 ns after the midpoint of its capture flops (goal 0.05). e: 0.493 ns. k2 on global routes with the tree of c0185b0: 0.273 ns | clock report on f (slow, final SPEF); runs/cts-2.rst |
+| power | reported | f: 97.1 mW on the workload | sign-off of f |
+| IR drop | 3 % per rail | f: 0.14 % (1.71 mV, static, feed points of signoff/power_sources.toml) | sign-off of f |
 | DRC | clean | e: 100,666 M2.d, 15,767 M3.d, 7,070 M4.d (patches dropped by the hook's extraction, fixed in a77552a), 4 M2.a and 7 M2.b; p3: 0 (SRAMs as black boxes) | drc of e (16,600 s) |
-| LVS | clean | e: pass | sign-off of e |
+| LVS | clean | f: pass (SRAMs as black boxes) | sign-off of f |
 | TopMetal2 | nothing drawn | no shape | `make topmetal2` in r1 |
 | scan shift, four-state | pass | scan shift: r1 pass; four-state: pass | r1; `make ci` at 164cea9 |
-| hand-off views | every view, checked | all views of r1's database; Liberty within 0.37 ps of flat timing on 190 arcs a corner | `make do-handoff` on r1 (doc/integration.rst) |
+| hand-off views | every view, checked | all views of f's database; Liberty within 0.43 ps of flat timing on 190 arcs a corner | `make do-handoff` on f at f8ef388 (doc/integration.rst) |
 | lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches; layout on run e: 376 cells added, none moved, equal to the patched netlist by simulation; new paths +0.076 ns at placement, -0.538 ns on global routes; not routed | `make ci` at 164cea9; runs/eco-2.rst (e16) |
 
 The block is flat, so the sign-off's timing is the flat timing of the block.
@@ -136,30 +141,26 @@ Closed:
 
 Open:
 
-- Setup after routing: -0.227 ns on 11 endpoints in run e's sign-off, from
-  the repair after routing aiming at zero on estimated wires; run f repairs
-  in two rounds.
-- Routing: run e's Min_Area misses (patches dropped by the hook's
-  extraction, fixed in a77552a) and one SRAM read pin over its capacitance
-  limit; the scan ports' buffers (6bac0f7) have still to pass in a routed run.
-- clk_core skew on the routed layout: 0.493 ns against 0.30 ns, and A_CLK up
-  to 0.062 ns off its capture flops against 0.05 ns (run e). The tree was
+- Setup after routing: -0.009 ns on 2 endpoints in run f's sign-off, after
+  two rounds of the repair after routing; 0840cbb adds a third round (run g).
+- clk_core skew on the routed layout: 0.481 ns against 0.30 ns, and A_CLK up
+  to 0.090 ns off its capture flops against 0.05 ns (run f). That tree was
   balanced on placement estimates, which price the Metal4 and Metal5 trunk
   three times too resistive. Since c0185b0 it is balanced on global routes
-  (run k2: 0.273 ns there), which a routed run has still to confirm. The
-  tree stage's hold repair leaves setup at about -1.4 ns with placement
-  parasitics on paths through chains of rebuffer cells (run k2), which the
-  repair at global routing takes back; the chains themselves stay.
-- drc: run e fails on minimum area (the dropped patches) and on 11 Metal2
-  width and spacing markers from the router; run f's layout is still to be
-  checked. No whole sign-off run has ended, so runs/signoff.csv is not
-  committed and the record check has nothing to compare.
+  (run k2: 0.273 ns there), which run g routes. The tree stage's hold repair
+  leaves setup at about -1.4 ns with placement parasitics on paths through
+  chains of rebuffer cells (run k2), which the repair at global routing
+  takes back; the chains themselves stay.
+- drc: run e failed on minimum area (the dropped patches) and on 11 Metal2
+  width and spacing markers from the router; run f's drc is running. No
+  whole sign-off run has ended, so runs/signoff.csv is not committed and the
+  record check has nothing to compare.
 - The lost-track revision's layout (runs/eco-2.rst): setup through its new
   cells (-0.538 ns on global routes at 376 cells), the routing of its changed
   nets on a real base (`make eco-route` has run only on a synthetic change to
-  r1), its final database, views and sign-off. `make eco-plan`, `eco-edit`
-  and `eco-repair` run the steps so far; `make eco-layout` fails plainly
-  until the routing step is joined.
+  r1), its final database, views and sign-off. `make eco-layout` runs edit,
+  repair, routing and the final stage since c858454, and has not yet ended
+  on a real base.
 - The cycle-exact comparison of the lost-track revision's routed netlist.
   `make compare` matches the golden stream on the frozen RTL and on run e's
   routed netlist, word for word and cycle for cycle, and the lost-track RTL
@@ -206,8 +207,7 @@ the clock report at both corners in both modes, the TopMetal2 check and the
 four-state simulation, then `signoff run` on the final database; then the
 lost-track revision's layout, its cell count, its `signoff run`
 (signoff/lyrebird_eco.toml) and the cycle-exact comparison. It fails if any
-of them fails, and today the lost-track layout fails by design: no committed
-step routes its changed nets yet. Each flow stage reruns only when the content of its inputs
+of them fails. Each flow stage reruns only when the content of its inputs
 changed. The sign-off run writes its main figures to runs/signoff.csv, which
 the record check of the next run compares with; it is committed after a run
 that moves them.
@@ -238,6 +238,13 @@ base-lost-track), plans the ECO against the base revision's final database
 edited netlist against the patched one by simulation, and repairs the new
 cells' paths (eco/lost_track_repair.tcl), each a stage of its own in
 build/flow/stamps/base-lost-track.
+
+    make eco-layout
+
+This continues from the repair: the changed nets, and the nets of every cell
+that moved, are routed in scratch sessions with every other wire held
+(`make eco-route`, flow/eco_route*), spliced into the database, checked net
+by net against the base, and finished with the stock final stage.
 
     make compare
 
