@@ -171,4 +171,17 @@ between 0.031 ns before and 0.090 ns after the midpoint of its read-capture
 flops (goal 0.05 ns). Run f's
 tree predates c0185b0, which balances on global routes.
 
-drc of run f had not ended when this record was written.
+``signoff run signoff/lyrebird.toml --only drc`` on run f's GDS, at four
+threads beside the other runs, passed in 12,703 s:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 12703 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The minimum-area markers of run e are gone with the extraction in a session
+of its own, and the 11 Metal2 width and spacing markers with the router
+faults that caused them. Run f thus misses sign-off only on the 2 setup
+endpoints above; the project's own checks (bench, coverage, mutants,
+gate-level simulation, faults, record) were not part of these two runs.

@@ -71,3 +71,4 @@ er6,eco-route,,,,,0,,six rounds with 101 held nets released; check_drc 0; 116450
 er7,eco-route,,,,,0,,er6 again in a clean variant with the committed scripts; the same faults in every pass and the same final DEF; 112 min at 2 threads; make eco-final 9 min
 f-route2,route,-0.013,-0.0,0.012,0,0,,run f after the second round of the repair after routing; flow's extraction with RC scaled 1.12/0.88; hold at fast
 f-signoff,signoff,-0.009,-0.016,0.012,,,1688617,run f's final database; signoff without drc and project checks; 2 endpoints; routing electrical lvs ir power pass; clock report skew 0.481 ns
+f-drc,signoff,,,,,0,,run f's GDS; signoff drc alone in 12703 s at 4 threads; pass

@@ -49,9 +49,9 @@ signoff/pending with their figures.
   setup -0.009 ns at slow on 2 of 19,314 endpoints (TNS -0.016 ns), hold met
   in both modes at every corner (+0.012 ns at fast), and every other group
   passes, routing, electrical, LVS, IR (0.14 %) and power (97.1 mW) among
-  them. Its routed clk_core skew is 0.481 ns. `make do-handoff` wrote and
-  checked every view of it (Liberty within 0.43 ps of flat timing). Its drc
-  had not ended at this commit.
+  them. drc passes (12,703 s). Its routed clk_core skew is 0.481 ns. `make
+  do-handoff` wrote and checked every view of it (Liberty within 0.43 ps of
+  flat timing).
 - **g**, run f's placement through the tree of c0185b0 and a repair after
   routing in three rounds (0840cbb): the tree stage gave the figures of run
   k2 to the digit, the repair at global routing ended at -0.273 ns (38
@@ -93,7 +93,7 @@ signoff/pending with their figures.
 | clk_core skew | at most 0.30 ns at slow | f routed: 0.481 ns (2.983 to 3.464 ns, west early, east block late); A_CLK from 0.031 ns before to 0.090 ns after the midpoint of its capture flops (goal 0.05). e: 0.493 ns. k2 on global routes with the tree of c0185b0: 0.273 ns | clock report on f (slow, final SPEF); runs/cts-2.rst |
 | power | reported | f: 97.1 mW on the workload | sign-off of f |
 | IR drop | 3 % per rail | f: 0.14 % (1.71 mV, static, feed points of signoff/power_sources.toml) | sign-off of f |
-| DRC | clean | e: 100,666 M2.d, 15,767 M3.d, 7,070 M4.d (patches dropped by the hook's extraction, fixed in a77552a), 4 M2.a and 7 M2.b; p3: 0 (SRAMs as black boxes) | drc of e (16,600 s) |
+| DRC | clean | f: pass (SRAMs as black boxes, density not checked). e: 100,666 M2.d, 15,767 M3.d, 7,070 M4.d (patches dropped by the hook's extraction, fixed in a77552a), 4 M2.a and 7 M2.b | drc of f (12,703 s) |
 | LVS | clean | f: pass (SRAMs as black boxes) | sign-off of f |
 | TopMetal2 | nothing drawn | no shape | `make topmetal2` in r1 |
 | scan shift, four-state | pass | scan shift: r1 pass; four-state: pass | r1; `make ci` at 164cea9 |
@@ -151,9 +151,8 @@ Open:
   leaves setup at about -1.4 ns with placement parasitics on paths through
   chains of rebuffer cells (run k2), which the repair at global routing
   takes back; the chains themselves stay.
-- drc: run e failed on minimum area (the dropped patches) and on 11 Metal2
-  width and spacing markers from the router; run f's drc is running. No
-  whole sign-off run has ended, so runs/signoff.csv is not committed and the
+- No whole sign-off run has ended (run f was judged in two parts, without
+  the project's own checks), so runs/signoff.csv is not committed and the
   record check has nothing to compare.
 - The lost-track revision's layout (runs/eco-2.rst): setup through its new
   cells (-0.538 ns on global routes at 376 cells), the routing of its changed
