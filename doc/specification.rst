@@ -1079,6 +1079,17 @@ placement figures as an offset, and the later rounds, which only add and
 remove pads next to the hubs, run on the placement's estimate plus that
 offset.
 
+A global route still misses the routed arrivals by up to 0.2 ns a unit, so
+the first round of the repair after routing balances the tree again on the
+extracted layout at the slow corner (flow/eco_clock.tcl, switched by
+``ECO_CLOCK_BALANCE``). It picks the common target that the fewest changes
+reach and brings every unit's mean register arrival to it, and every
+``A_CLK`` to the midpoint of its capture registers, each within 0.010 ns.
+Pads are swapped between the pad cells, which changes no net, and a tail may
+take a stronger cell where the edge at its unit gets no slower. A pad is
+added ahead of a tail only where no swap gives the delay, and none is
+removed. Leaf, tap, hub and trunk cells stay as they are.
+
 The goals below apply to the routed layout. The clock report measures the
 skew, insertion delay, ``A_CLK`` offsets and slew there at each corner.
 
@@ -1173,7 +1184,8 @@ repair that follows the tree, the two trees compare as follows.
      - 1,692
      - 908
 
-The repair after routing leaves the macro clocks as this tree balanced them.
+The repair after routing sets the macro clocks again on the extracted
+layout, as described above.
 
 Power grid
 ~~~~~~~~~~

@@ -107,6 +107,12 @@ export ECO_RC_SLOW = 1.12
 export ECO_RC_FAST = 0.88
 # Register clock pins over this slew at slow get a buffer of their own.
 export ECO_CLOCK_SLEW = 0.14
+# The first round balances clk_core again on the extracted layout at slow, in
+# the tree's pad chains (flow/eco_clock.tcl). Every unit's mean register
+# arrival is brought to a common target and every SRAM clock to the midpoint
+# of its capture registers, within the tree's own tolerance (ns).
+export ECO_CLOCK_BALANCE = 1
+export ECO_CLOCK_BALANCE_TOLERANCE = 0.010
 export ECO_SLEW_MARGIN = 40
 export ECO_CAP_MARGIN = 30
 export ECO_SETUP_ITERATIONS = 3000

@@ -37,21 +37,50 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 # extract_parasitics drops the router's patches from the database it runs on,
 # which left run e with 19,500 Min_Area misses, so the layout is extracted
 # from a written copy in a session of its own.
+# The scaled files stay until the next extraction, so that the clock balance
+# can load them again after its edits.
+set ::eco_spefs {}
 proc eco_extract { tag odb } {
   set spef $::env(RESULTS_DIR)/5_2_eco_$tag.spef
   set ::env(EXTRACT_ODB) $odb
   set ::env(EXTRACT_SPEF) $spef
   exec [eco_env OPENROAD_EXE openroad] -no_init -no_splash -threads $::env(NUM_CORES) -exit \
     $::env(PROJECT_DIR)/flow/extract_spef.tcl > $::env(LOG_DIR)/5_2_eco_extract_$tag.log 2>@1
+  eco_drop_spefs
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     set factor [eco_env ECO_RC_[string toupper $corner] 1.0]
     set scaled $::env(RESULTS_DIR)/5_2_eco_${tag}_$corner.spef
     exec python3 $::env(PROJECT_DIR)/flow/scale_spef.py $spef $scaled $factor
     read_spef -corner $corner $scaled
-    file delete $scaled
+    dict set ::eco_spefs $corner $scaled
   }
   file delete $spef
+}
+
+# read_spef drops the estimates of nets that the extraction does not know,
+# those made since, so each net driven by a cell without extracted values is
+# estimated again. A net that only gained or lost pins keeps its extracted
+# wire.
+proc eco_reload {} {
+  estimate_parasitics -placement
+  dict for {corner scaled} $::eco_spefs {
+    read_spef -corner $corner $scaled
+  }
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set log [utl::redirectStringEnd]
+  foreach line [split $log "\n"] {
+    if { [string match "Found * partially unannotated *" $line] } { break }
+    if { [regexp {^ (\S+/\S+)$} $line -> driver] } {
+      est::estimate_parasitic_net [get_nets -of_objects [get_pins $driver]]
+    }
+  }
+}
+
+proc eco_drop_spefs {} {
+  file delete {*}[dict values $::eco_spefs]
+  set ::eco_spefs {}
 }
 
 proc eco_extract_current { tag } {
@@ -124,10 +153,13 @@ proc eco_round { round } {
   }
   log_cmd global_route -start_incremental
 
-  # Clock leaves and SRAM outputs
+  # Clock leaves, SRAM outputs and clock balance
   if { $round == 1 } {
     eco_split_slow_sinks [eco_env ECO_CLOCK_SLEW 0.14]
     eco_buffer_macro_outputs [eco_env ECO_MACRO_OUTPUT_DISTANCE 150] [eco_env ECO_MACRO_OUTPUT_BUFFER sg13g2_buf_4]
+    if { [eco_env ECO_CLOCK_BALANCE 0] } {
+      eco_balance_clock [eco_env ECO_CLOCK_BALANCE_TOLERANCE 0.010] eco_reload
+    }
     eco_figures clock
   }
 
@@ -190,4 +222,5 @@ for { set round 1 } { $round <= $last_round } { incr round } {
   }
 }
 eco_clock_slews after [eco_env ECO_CLOCK_SLEW 0.14]
+eco_drop_spefs
 close $::eco_summary

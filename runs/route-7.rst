@@ -86,8 +86,15 @@ that the step changed:
     setup2   slow  setup WNS    0.051 ns  TNS        0.0 ns  hold WNS  -0.006 ns
     hold2    slow  setup WNS    0.051 ns  TNS        0.0 ns  hold WNS   0.152 ns
     hold2    fast  setup WNS    3.285 ns  TNS        0.0 ns  hold WNS   0.050 ns
+    after2   slow  setup WNS   -0.100 ns  TNS       -0.1 ns  hold WNS   0.108 ns
+    after2   fast  setup WNS    3.286 ns  TNS        0.0 ns  hold WNS   0.028 ns
+    setup3   slow  setup WNS    0.054 ns  TNS        0.0 ns  hold WNS   0.108 ns
+    hold3    fast  setup WNS    3.286 ns  TNS        0.0 ns  hold WNS   0.050 ns
 
 The first round fell short of its 0.15 ns aim (+0.029 ns) and lost 0.230 ns
-from its estimate to its route, more than run f's 0.17 ns. The changed nets
+from its estimate to its route, more than run f's 0.17 ns. The second lost
+0.151 ns (run f: 0.029 ns), and the third round's route had not ended when
+this record was written. No pin missed its slew or capacitance limit after
+any round. The changed nets
 are priced on the placement's estimate, so a repair on global-route
 parasitics of the changed nets is the next thing to try there.

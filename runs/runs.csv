@@ -72,3 +72,5 @@ er7,eco-route,,,,,0,,er6 again in a clean variant with the committed scripts; th
 f-route2,route,-0.013,-0.0,0.012,0,0,,run f after the second round of the repair after routing; flow's extraction with RC scaled 1.12/0.88; hold at fast
 f-signoff,signoff,-0.009,-0.016,0.012,,,1688617,run f's final database; signoff without drc and project checks; 2 endpoints; routing electrical lvs ir power pass; clock report skew 0.481 ns
 f-drc,signoff,,,,,0,,run f's GDS; signoff drc alone in 12703 s at 4 threads; pass
+k3-step,clock tree,-0.045,-0.053,-0.032,,,,run f's routed layout in a session of our own; clk_core balance step of the repair after routing; skew 0.518 to 0.161 ns at slow with RC x1.12; 399 pads swapped and 83 added; hold at fast; not routed
+k3-repair,clock tree,0.004,0.0,0.040,,,,k3-step after the round-1 repair (13 setup cells and 61 hold cells) and legalizing; parasitics loaded again; skew 0.165 ns; without the step that repair took 22 and 2 cells
