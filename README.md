@@ -53,9 +53,17 @@ signoff/pending with their figures.
   do-handoff` wrote and checked every view of it (Liberty within 0.43 ps of
   flat timing).
 - **g**, run f's placement through the tree of c0185b0 and a repair after
-  routing in three rounds (0840cbb): the tree stage gave the figures of run
-  k2 to the digit, the repair at global routing ended at -0.273 ns (38
-  endpoints); its routing had not ended at this commit.
+  routing in three rounds (0840cbb, runs/route-7.rst): the tree stage gave
+  the figures of run k2 to the digit, the repair at global routing ended at
+  -0.273 ns (38 endpoints), and the first detailed route at 0 violations.
+  Routed, before the repair after routing, clk_core skew reads 0.406 ns
+  (run f 0.481 ns). The repair after routing read -0.201 ns after its first
+  round and -0.100 ns after its second (flow's extraction); its third round,
+  the final stage and sign-off had not ended at this commit.
+- **k3** (runs/clock-eco-1.rst): a balance of clk_core on the extracted
+  layout in the first round of the repair after routing (5b8ddec), tried on
+  run f's routed layout in a session of its own: skew 0.518 to 0.161 ns at
+  slow with RC raised 12 %, 399 pads swapped and 83 added. Not yet routed.
 - **r1**, the last whole sign-off (commit 814684c, runs/release-1.rst), whose
   drc did not finish; runs/signoff.csv is not yet committed.
 - The lost-track revision's plan and edit on run e's final database
@@ -146,8 +154,12 @@ Open:
 - clk_core skew on the routed layout: 0.481 ns against 0.30 ns, and A_CLK up
   to 0.090 ns off its capture flops against 0.05 ns (run f). That tree was
   balanced on placement estimates, which price the Metal4 and Metal5 trunk
-  three times too resistive. Since c0185b0 it is balanced on global routes
-  (run k2: 0.273 ns there), which run g routes. The tree stage's hold repair
+  three times too resistive. The balance on global routes (c0185b0) routed
+  to 0.406 ns in run g. Since 5b8ddec the repair after routing balances the
+  tree again on the extracted layout (run k3: 0.161 ns in a session of its
+  own), which no routing run has used yet. The A_CLK figures take the
+  midpoint of the capture flops' arrivals, where the specification's goal
+  names their mean. The tree stage's hold repair
   leaves setup at about -1.4 ns with placement parasitics on paths through
   chains of rebuffer cells (run k2), which the repair at global routing
   takes back; the chains themselves stay.
