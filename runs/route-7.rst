@@ -65,8 +65,9 @@ flow/extract_spef.tcl at nominal RC, as the final SPEF is):
 
 The balance on global routes took 0.075 ns off the routed skew, where run
 k2 had promised 0.20 ns on global routes; the goal of 0.30 ns is still
-missed by 0.106 ns. The repair after routing splits slow leaves only, so
-the final figures will differ little.
+missed by 0.106 ns. The repair after routing of 0840cbb splits slow leaves
+only, so the final figures will differ little. Since 5b8ddec its first round
+balances the tree again on the extracted layout (runs/clock-eco-1.rst).
 
 The repair after routing
 ------------------------
@@ -90,11 +91,23 @@ that the step changed:
     after2   fast  setup WNS    3.286 ns  TNS        0.0 ns  hold WNS   0.028 ns
     setup3   slow  setup WNS    0.054 ns  TNS        0.0 ns  hold WNS   0.108 ns
     hold3    fast  setup WNS    3.286 ns  TNS        0.0 ns  hold WNS   0.050 ns
+    after3   slow  setup WNS   -0.118 ns  TNS       -0.1 ns  hold WNS   0.108 ns
+    after3   fast  setup WNS    3.286 ns  TNS        0.0 ns  hold WNS   0.028 ns
+    after3   pins over slew 0, over capacitance 0
 
 The first round fell short of its 0.15 ns aim (+0.029 ns) and lost 0.230 ns
 from its estimate to its route, more than run f's 0.17 ns. The second lost
-0.151 ns (run f: 0.029 ns), and the third round's route had not ended when
-this record was written. No pin missed its slew or capacitance limit after
-any round. The changed nets
+0.151 ns (run f: 0.029 ns) and the third 0.172 ns, so the third round ended
+0.018 ns worse than the second. No pin missed its slew or capacitance limit
+after any round, and hold held at both corners.
+
+The rounds do not converge: each repairs to about +0.05 ns on estimated
+wires, and routing the changed nets takes 0.15 to 0.23 ns back. The changed
+nets are priced on the placement's estimate, whose loss here is several
+times the margin the repair reaches. Two changes follow from this run and
+are not yet made: price the changed nets on global-route parasitics after
+the incremental global route, and end with a round that only resizes cells,
+whose nets keep their routes. The final stage and sign-off of run g had not
+ended when this record was written. The changed nets
 are priced on the placement's estimate, so a repair on global-route
 parasitics of the changed nets is the next thing to try there.

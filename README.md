@@ -57,9 +57,10 @@ signoff/pending with their figures.
   the figures of run k2 to the digit, the repair at global routing ended at
   -0.273 ns (38 endpoints), and the first detailed route at 0 violations.
   Routed, before the repair after routing, clk_core skew reads 0.406 ns
-  (run f 0.481 ns). The repair after routing read -0.201 ns after its first
-  round and -0.100 ns after its second (flow's extraction); its third round,
-  the final stage and sign-off had not ended at this commit.
+  (run f 0.481 ns). The repair after routing read -0.201, -0.100 and
+  -0.118 ns after its three rounds (flow's extraction): each round repairs to
+  about +0.05 ns on estimated wires and loses 0.15 to 0.23 ns to routing.
+  Its final stage and sign-off had not ended at this commit.
 - **k3** (runs/clock-eco-1.rst): a balance of clk_core on the extracted
   layout in the first round of the repair after routing (5b8ddec), tried on
   run f's routed layout in a session of its own: skew 0.518 to 0.161 ns at
@@ -150,7 +151,10 @@ Closed:
 Open:
 
 - Setup after routing: -0.009 ns on 2 endpoints in run f's sign-off, after
-  two rounds of the repair after routing; 0840cbb adds a third round (run g).
+  two rounds of the repair after routing. Run g's third round (0840cbb) ended
+  worse than its second, since routing the changed nets takes back more than
+  the repair's margin on estimated wires; pricing them on global routes and a
+  last round of resizing only are the next changes.
 - clk_core skew on the routed layout: 0.481 ns against 0.30 ns, and A_CLK up
   to 0.090 ns off its capture flops against 0.05 ns (run f). That tree was
   balanced on placement estimates, which price the Metal4 and Metal5 trunk
