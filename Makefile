@@ -5,7 +5,7 @@ FLOW_VARIANT ?= base
 VERILOG_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 
 .PHONY: all
-all: final
+all: closure
 
 # FLOW
 # Each stage reruns only when the hash of its inputs, its settings and the
@@ -53,6 +53,44 @@ route: cts
 
 final: route
 	@$(STAGE) final route flow/config.mk\#FINISHING -- $(ORFS) do-finish do-gds
+
+# CLOSURE
+# The final database resized against its own extraction (flow/closure.tcl),
+# its changed nets routed by the ECO routing step with every other wire held,
+# and finished again, in a variant of its own. Its final database is the base
+# revision's sign-off layout.
+BASE_VARIANT = base-closure
+BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(BASE_VARIANT)
+CLOSURE_WORK = $(CURDIR)/build/closure
+CLOSURE_STAMPS = $(FLOW_WORK)/stamps/$(BASE_VARIANT)
+CLOSURE_STAGE = STAGE_SETTINGS="$(FLOW_SETTINGS)" scripts/stage.sh $(CLOSURE_STAMPS)
+
+.PHONY: closure-repair closure-route closure
+closure-repair: final
+	@$(CLOSURE_STAGE) repair "" $(FLOW_STAMPS)/final flow/closure.tcl flow/extract_spef.tcl flow/scale_spef.py \
+	  scripts/open_design.tcl flow/config.mk\#ROUTING -- sh -c '\
+	  mkdir -p $(CLOSURE_WORK) $(BASE_RESULTS) && \
+	  $(call ORFS_IN,$(BASE_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=closure \
+	    ODB=$(FLOW_RESULTS)/6_final.odb CLOSURE_WORK=$(CLOSURE_WORK) OUT_ODB=$(BASE_RESULTS)/5_closure.odb \
+	    OUT_NETS=$(CLOSURE_WORK)/route_nets.txt CLOSURE_REPORT=$(CLOSURE_WORK)/closure.txt'
+
+# A closure that changed nothing passes the final stage's filled database on.
+closure-route: closure-repair
+	@STAGE_SETTINGS="$(FLOW_SETTINGS) rounds=$(ECO_ROUTE_ROUNDS) probe=$(ECO_ROUTE_PROBE_ITERATIONS)" \
+	  scripts/stage.sh $(CLOSURE_STAMPS) route repair $(ECO_ROUTE_INPUTS) -- sh -c '\
+	  if test -s $(CLOSURE_WORK)/route_nets.txt; then \
+	    $(MAKE) --no-print-directory eco-route ECO_VARIANT=$(BASE_VARIANT) ECO_ROUTE_ODB=$(BASE_RESULTS)/5_closure.odb \
+	      ECO_ROUTE_NETS=$(CLOSURE_WORK)/route_nets.txt ECO_ROUTE_BASE_DEF=$(FLOW_RESULTS)/6_final.def \
+	      ECO_ROUTE_SDC=$(FLOW_RESULTS)/6_final.sdc; \
+	  else \
+	    cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(BASE_RESULTS); \
+	  fi'
+
+closure: closure-route
+	@$(CLOSURE_STAGE) final route flow/config.mk\#FINISHING -- $(MAKE) --no-print-directory eco-final ECO_VARIANT=$(BASE_VARIANT)
+	@for file in 6_final.odb 6_final.gds 6_final.sdc 6_final.v; do \
+	  test -s $(BASE_RESULTS)/$$file || { echo "closure: no $(BASE_RESULTS)/$$file"; exit 1; }; \
+	done
 
 # The flow through global placement, held to its constraint, macro, supply,
 # floorplan and scan checks.
@@ -162,15 +200,15 @@ eco-synth: eco-source
 
 # The plan weighs its copies by the base revision's arrival times, read at
 # global-route parasitics.
-eco-timing: final
-	@$(ECO_STAGE) timing "" $(FLOW_STAMPS)/final eco/lost_track_timing.tcl constraints/lyrebird_func.sdc -- sh -c '\
+eco-timing: closure
+	@$(ECO_STAGE) timing "" $(CLOSURE_STAMPS)/final eco/lost_track_timing.tcl constraints/lyrebird_func.sdc -- sh -c '\
 	  mkdir -p $(ECO_WORK) && \
 	  PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) ODB=$(FINAL_ODB) SDC=constraints/lyrebird_func.sdc \
 	  OUT=$(ECO_WORK)/base_timing.txt \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/lost_track_timing.tcl'
 
-eco-plan: final eco-synth eco-timing
-	@$(ECO_STAGE) plan synth $(FLOW_STAMPS)/final $(ECO_STAMPS)/timing eco/lost_track_plan.py eco/netlist_sim.py -- sh -c '\
+eco-plan: closure eco-synth eco-timing
+	@$(ECO_STAGE) plan synth $(CLOSURE_STAMPS)/final $(ECO_STAMPS)/timing eco/lost_track_plan.py eco/netlist_sim.py -- sh -c '\
 	  mkdir -p $(ECO_WORK) && \
 	  ODB=$(FINAL_ODB) OUT=$(ECO_WORK)/base.v openroad -no_init -no_splash -threads 1 -exit scripts/write_netlist.tcl && \
 	  python3 eco/lost_track_plan.py --base $(ECO_WORK)/base.v --patched $(ECO_RESULTS)/1_2_yosys.v \
@@ -215,8 +253,8 @@ eco-repair: eco-edit
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/lyrebird/$(ECO_VARIANT)
 ECO_ROUTE_ODB ?= $(ECO_RESULTS)/5_eco_repair.odb
 ECO_ROUTE_NETS ?= $(ECO_WORK)/route_nets.txt
-ECO_ROUTE_SDC ?= $(FLOW_RESULTS)/6_final.sdc
-ECO_ROUTE_BASE_DEF ?= $(FLOW_RESULTS)/6_final.def
+ECO_ROUTE_SDC ?= $(BASE_RESULTS)/6_final.sdc
+ECO_ROUTE_BASE_DEF ?= $(BASE_RESULTS)/6_final.def
 ECO_DIODE_CELLS = sg13g2_antennanp
 # The lost-track ECO released its last held net in the seventh round.
 ECO_ROUTE_ROUNDS ?= 8
@@ -276,7 +314,7 @@ eco-signoff-run: eco-source
 # Cells added, removed, moved and resized between the two final databases,
 # held to the goal of signoff/lyrebird_eco.toml. Filler cells are counted
 # apart. It builds neither database, so it can be pointed at any two.
-ECO_BASE_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/base/6_final.odb
+ECO_BASE_ODB ?= $(BASE_RESULTS)/6_final.odb
 ECO_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/base-lost-track/6_final.odb
 ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/config.mk)
 
@@ -291,7 +329,7 @@ eco-cells:
 # $(COMPARE_WORK)/report.txt. COMPARE_BASE and COMPARE_ECO name a database,
 # whose netlist is written if the flow left none beside it, or a netlist.
 COMPARE_WORK ?= $(CURDIR)/build/compare
-COMPARE_BASE ?= $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/base/6_final.odb
+COMPARE_BASE ?= $(BASE_RESULTS)/6_final.odb
 COMPARE_ECO ?= $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/base-lost-track/6_final.odb
 COMPARE_CORES ?= 2
 
@@ -311,7 +349,7 @@ picture:
 # SIGN-OFF
 # `make signoff` takes the flow to the GDS, runs the project's own checks and
 # the signoff command, and fails if any of them fails.
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_ODB = $(BASE_RESULTS)/6_final.odb
 OWN = build/own
 
 .PHONY: signoff signoff-run power-sources four-state scan-shift clock-report topmetal2
@@ -320,7 +358,7 @@ signoff:
 
 # The run writes its main figures to runs/signoff.csv, which the next run's
 # record check compares with; commit the file after a run that moves them.
-signoff-run: final
+signoff-run: closure
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/lyrebird
 
 # The table of pins and supply straps for the integration notes. The floorplan
@@ -340,26 +378,26 @@ power-sources: place
 four-state:
 	python3 scripts/four_state_sim.py --out $(OWN)/four_state
 
-scan-shift: final
-	python3 scripts/scan_shift_sim.py $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt \
+scan-shift: closure
+	python3 scripts/scan_shift_sim.py $(BASE_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt \
 	  --work $(OWN)/scan_shift --threads $(NUM_CORES)
 
 # One corner per session, since several loaded corners mix their latencies.
-clock-report: final
+clock-report: closure
 	mkdir -p $(OWN)/clocks
 	for mode in func scan_shift; do for corner in slow fast; do \
 	  ODB=$(FINAL_ODB) SDC=constraints/lyrebird_$$mode.sdc CORNER=$$corner REPORT=$(OWN)/clocks/$$mode-$$corner.txt \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl || exit 1; \
 	done; done
 
-topmetal2: final
-	$(PYTHON_EXE) scripts/check_topmetal2.py $(FLOW_RESULTS)/6_final.gds
+topmetal2: closure
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(BASE_RESULTS)/6_final.gds
 
 # HAND-OFF
 # The views of a finished database for chip integration, in build/handoff.
 # HANDOFF_VARIANT names another finished variant; the base revision's
 # final database is built first.
-HANDOFF_VARIANT ?= $(FLOW_VARIANT)
+HANDOFF_VARIANT ?= $(BASE_VARIANT)
 HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(HANDOFF_VARIANT)
 HANDOFF_DIR ?= $(CURDIR)/build/handoff/$(HANDOFF_VARIANT)
 HANDOFF_WORK ?= $(CURDIR)/build/handoff_work/$(HANDOFF_VARIANT)
@@ -373,7 +411,7 @@ HANDOFF_RC_SLOW = $(shell sed -n 's/^export ECO_RC_SLOW *= *//p' flow/config.mk)
 HANDOFF_RC_FAST = $(shell sed -n 's/^export ECO_RC_FAST *= *//p' flow/config.mk)
 
 .PHONY: handoff do-handoff
-handoff: final
+handoff: closure
 	@$(MAKE) --no-print-directory do-handoff
 
 # The timing models are written from a copy of the func constraints without

@@ -451,8 +451,9 @@ lengths and a chain file of its own.
 Views
 -----
 
-``make handoff`` writes the views of the base revision's final database to
-build/handoff/base, and ``make handoff HANDOFF_VARIANT=base-lost-track`` those
+``make handoff`` writes the views of the base revision's final database,
+the closed layout of the variant base-closure, to build/handoff/base-closure,
+and ``make handoff HANDOFF_VARIANT=base-lost-track`` those
 of the ECO revision once its database exists. The target builds the base
 revision's database first and ends with scripts/handoff_check.py, so a view
 that fails its check fails the target. Both revisions take the same SDC files.

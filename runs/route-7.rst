@@ -107,7 +107,46 @@ nets are priced on the placement's estimate, whose loss here is several
 times the margin the repair reaches. Two changes follow from this run and
 are not yet made: price the changed nets on global-route parasitics after
 the incremental global route, and end with a round that only resizes cells,
-whose nets keep their routes. The final stage and sign-off of run g had not
-ended when this record was written. The changed nets
-are priced on the placement's estimate, so a repair on global-route
-parasitics of the changed nets is the next thing to try there.
+whose nets keep their routes. The second of them is the closure step of
+runs/closure-1.rst.
+
+Sign-off without drc
+--------------------
+
+``signoff run signoff/lyrebird.toml`` without drc and the project's own
+checks, on run g's final database, at four threads (1,937 s). Every group
+but slack passes. Routing and electrical report only that the clone's
+pending list, older than f8ef388, still held rows for them.
+
+.. code-block:: text
+
+    OPEN  slack        38 of 39 items passed, 537 s
+            fail setup/func/slow_1p08V_125C: -0.12022 ns (at least 0), u_rls.u_frame_table.finish_update[2]$_DFF_PN0_/Q to u_rls.g_cov[10].value[8]$_DFF_PN0_/D; 1 of 19315 endpoints miss, by 0.1202 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off without drc
+     - run g
+     - run f
+   * - setup, func, slow
+     - -0.120 ns, 1 endpoint
+     - -0.009 ns, 2 endpoints
+   * - hold, func, slow / typical / fast
+     - +0.105 / +0.061 / +0.031 ns
+     - +0.094 / +0.045 / +0.012 ns
+   * - hold, scan_shift, slow / typical / fast
+     - +0.207 / +0.113 / +0.055 ns
+     - +0.159 / +0.105 / +0.053 ns
+   * - clock skew (sign-off's figure)
+     - 0.394 ns
+     - not recorded
+   * - power, IR drop
+     - 97.0 mW, 0.12 % (1.41 mV)
+     - 97.1 mW, 0.14 % (1.71 mV)
+   * - cell area, wire
+     - 1,690,349 um2, 7.82 m
+     - 1,688,617 um2, 7.82 m
+
+The flow's extraction read -0.118 ns after the third round, 2 ps from
+sign-off's figure. drc was not run on run g.

@@ -76,3 +76,4 @@ k3-step,clock tree,-0.045,-0.053,-0.032,,,,run f's routed layout in a session of
 k3-repair,clock tree,0.004,0.0,0.040,,,,k3-step after the round-1 repair (13 setup cells and 61 hold cells) and legalizing; parasitics loaded again; skew 0.165 ns; without the step that repair took 22 and 2 cells
 g-route0,route,-0.478,-12.6,-0.039,0,0,,run g before the repair after routing; clock report on that layout: clk_core skew 0.406 ns at slow
 g-route3,route,-0.118,-0.1,0.028,0,0,,run g after the third round of the repair after routing; flow's extraction with RC scaled 1.12/0.88; hold at fast; rounds 2 and 3 lost 0.151 and 0.172 ns from estimate to route
+g-signoff,signoff,-0.120,-0.120,0.031,,,1690349,run g's final database; signoff without drc and project checks at 4 threads; 1 endpoint; every other group passes; skew 0.394 ns by sign-off

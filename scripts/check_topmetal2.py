@@ -6,7 +6,7 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
-DEFAULT_GDS = "build/flow/results/ihp-sg13g2/lyrebird/base/6_final.gds"
+DEFAULT_GDS = "build/flow/results/ihp-sg13g2/lyrebird/base-closure/6_final.gds"
 
 
 def fail(message):

@@ -13,7 +13,7 @@ STEPS = {
         ("flow and early sign-off", ["make", "early"]),
     ],
     "signoff": [
-        ("flow to the GDS", ["make", "final"]),
+        ("flow to the GDS", ["make", "closure"]),
         ("four-state simulation", ["make", "four-state"]),
         ("scan shift simulation", ["make", "scan-shift"]),
         ("clock report", ["make", "clock-report"]),

@@ -7,7 +7,7 @@ patience = 3
 # A stage before the final one can stand in for a partial run while
 # working, for example -D final=3_place for the crossings.
 [vars]
-variant = "base"
+variant = "base-closure"
 final = "6_final"
 
 [files]

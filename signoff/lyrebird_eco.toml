@@ -9,7 +9,7 @@ patience = 3
 # database the ECO begins from.
 [vars]
 variant = "base-lost-track"
-start = "base"
+start = "base-closure"
 final = "6_final"
 
 [files]

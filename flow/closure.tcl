@@ -1,0 +1,140 @@
+# CLOSURE ON THE ROUTED LAYOUT
+# A last repair of the final database against its own extraction. The repair
+# after routing prices the nets that it changes on placement estimates, and
+# routing them took back up to 0.03 ns in run f, so this step only resizes.
+# A resized cell keeps its nets, whose extracted wires stay
+# annotated, so each move is priced on the layout. The changed cells' nets
+# are then routed by the ECO routing step with every other wire held.
+
+source $::env(PROJECT_DIR)/scripts/open_design.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(LYREBIRD_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc closure_env { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } { return $::env($name) }
+  return $default
+}
+
+set summary [open $::env(CLOSURE_REPORT) w]
+proc closure_note { text } {
+  puts $text
+  puts $::summary $text
+  flush $::summary
+}
+
+proc closure_figures { tag } {
+  foreach corner {slow fast} {
+    closure_note [format "%-7s %-5s setup WNS %8.4f ns  TNS %8.3f ns  hold WNS %8.4f ns" $tag $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min]]
+  }
+  closure_note [format "%-7s pins over slew %d, over capacitance %d" $tag \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# EXTRACTION
+# Extracted in a session of its own, as in the repair after routing, and
+# scaled to the sign-off corners' maximum and minimum RC.
+set spef $::env(CLOSURE_WORK)/closure.spef
+set ::env(EXTRACT_ODB) $::env(ODB)
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+  $::env(PROJECT_DIR)/flow/extract_spef.tcl > $::env(CLOSURE_WORK)/extract.log 2>@1
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set factor [closure_env ECO_RC_[string toupper $corner] 1.0]
+  set scaled $::env(CLOSURE_WORK)/closure_$corner.spef
+  exec python3 $::env(PROJECT_DIR)/flow/scale_spef.py $spef $scaled $factor
+  read_spef -corner $corner $scaled
+}
+file delete $spef
+closure_figures before
+
+# CELLS BEFORE
+set before [dict create]
+foreach inst [$block getInsts] {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] $pins]
+}
+
+# REPAIR
+# The router's callbacks on the database are live once it is read, and a
+# resize outside an incremental global route crashes in them.
+unset -nocomplain ::env(GLOBAL_ROUTE_REPAIR_PASSES)
+source $::env(PROJECT_DIR)/flow/route_layers.tcl
+global_route -start_incremental
+set margin [closure_env CLOSURE_SETUP_MARGIN 0.03]
+repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap \
+  -max_iterations [closure_env CLOSURE_ITERATIONS 500] -verbose
+closure_figures setup
+
+# Hold buffers go in only where the sizing broke hold.
+if { [sta::worst_slack -corner fast -min] < 0 || [sta::worst_slack -corner slow -min] < 0 } {
+  repair_timing -hold -hold_margin [closure_env ECO_HOLD_MARGIN 0.05] -skip_pin_swap -skip_gate_cloning -verbose
+  closure_figures hold
+}
+
+# LEGALIZATION
+# Filler goes back in the routing step. Every cell that kept its master stays
+# where it is.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED" } { continue }
+  if { [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+
+# NETS TO ROUTE
+# Every net of a cell that is new, resized or rewired.
+set routed [dict create]
+set resized 0
+set rewired 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { [string match "sg13g2_fill_*" $master] } { continue }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  if { ![dict exists $before $name] } {
+    incr added
+  } elseif { [lindex [dict get $before $name] 0] ne $master } {
+    incr resized
+  } elseif { [lindex [dict get $before $name] 1] ne $pins } {
+    incr rewired
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } { dict set routed [$net getName] 1 }
+  }
+}
+set out [open $::env(OUT_NETS) w]
+foreach name [lsort [dict keys $routed]] {
+  puts $out $name
+}
+close $out
+closure_note "closure: $resized cells resized, $rewired rewired, $added added, [dict size $routed] nets to route"
+close $summary
+write_db $::env(OUT_ODB)

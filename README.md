@@ -217,7 +217,8 @@ to a cache folder.
 
     make signoff
 
-This takes the flow to the GDS (`make final`), runs the scan shift simulation,
+This takes the flow to the GDS and through the closure on the routed layout
+(`make closure`, runs/closure-1.rst), runs the scan shift simulation,
 the clock report at both corners in both modes, the TopMetal2 check and the
 four-state simulation, then `signoff run` on the final database; then the
 lost-track revision's layout, its cell count, its `signoff run`
@@ -229,8 +230,9 @@ that moves them.
 
     make handoff
 
-This builds the final database and writes its views into build/handoff/base
-(integration notes, section Views), then checks them.
+This builds the closed database and writes its views into
+build/handoff/base-closure (integration notes, section Views), then checks
+them.
 
     make eco-bench
 
