@@ -76,3 +76,57 @@ repair took about 9 minutes, the routing 15 and the final stage 10.
 The same step on run f's final database (-0.0128 ns by the flow's
 extraction) stopped at +0.0093 ns after 10 resizes, short of its margin, and
 was not routed.
+
+Sign-off without drc
+--------------------
+
+``signoff run signoff/lyrebird.toml`` without drc and the project's checks,
+on gc's final database at five threads (1,971 s), passes every group it ran:
+
+.. code-block:: text
+
+    PASS  electrical   19 of 19 items passed, 513 s
+    PASS  slack        39 of 39 items passed, 528 s
+    PASS  routing      6 of 6 items passed, 1216 s
+    PASS  rtl          7 of 7 items passed, 1608 s
+    PASS  ir           2 of 2 items passed, 1682 s
+    PASS  lvs          10 of 10 items passed, 1971 s
+    SIGNOFF PARTIAL lyrebird (not signed off): 21 passed; not run: lock, design, bench, coverage, mutants, gatesim, frozen, drc, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off
+     - run g
+     - run gc
+   * - setup, func, slow
+     - -0.120 ns, 1 endpoint
+     - +0.047 ns
+   * - setup, func, typical / fast
+     - +2.499 / +3.304 ns
+     - +2.499 / +3.304 ns
+   * - hold, func, slow / typical / fast
+     - +0.105 / +0.061 / +0.031 ns
+     - +0.105 / +0.061 / +0.031 ns
+   * - hold, scan_shift, slow / typical / fast
+     - +0.207 / +0.113 / +0.055 ns
+     - +0.207 / +0.113 / +0.055 ns
+   * - power, IR drop
+     - 97.0 mW, 0.12 %
+     - 97.0 mW, 0.12 % (1.41 mV)
+   * - cell area
+     - 1,690,349 um2
+     - 1,690,418 um2
+
+The flow's extraction had promised +0.052 ns, 5 ps above sign-off's figure.
+The worst path now ends at ``u_rls.g_cov[10].value[8]`` with +0.047 ns,
+next to four more between +0.051 and +0.060 ns.
+
+The clock report at slow on the final SPEF reads a clk_core skew of 0.356 ns
+(3.072 to 3.429 ns), and each ``A_CLK`` lies between 0.014 ns before and
+0.082 ns after the midpoint of its capture flops. Run g's routed layout
+before its repair after routing read 0.406 ns. Both still miss the goals of
+0.30 and 0.05 ns (signoff/pending).
+
+drc and the project's checks were started on the same layout after this
+run; their results follow below once they end.

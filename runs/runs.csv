@@ -77,3 +77,5 @@ k3-repair,clock tree,0.004,0.0,0.040,,,,k3-step after the round-1 repair (13 set
 g-route0,route,-0.478,-12.6,-0.039,0,0,,run g before the repair after routing; clock report on that layout: clk_core skew 0.406 ns at slow
 g-route3,route,-0.118,-0.1,0.028,0,0,,run g after the third round of the repair after routing; flow's extraction with RC scaled 1.12/0.88; hold at fast; rounds 2 and 3 lost 0.151 and 0.172 ns from estimate to route
 g-signoff,signoff,-0.120,-0.120,0.031,,,1690349,run g's final database; signoff without drc and project checks at 4 threads; 1 endpoint; every other group passes; skew 0.394 ns by sign-off
+gc-closure,closure,0.052,0.0,0.028,0,0,,run g's final database through flow/closure.tcl; flow's extraction RC x1.12/0.88; 16 cells resized; 49 nets routed in 3 rounds; every other net identical
+gc-signoff,signoff,0.047,0.0,0.031,,,1690418,gc's final database; signoff without drc and project checks at 5 threads; all 21 groups pass; clock report skew 0.356 ns

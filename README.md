@@ -20,9 +20,19 @@ among them most of the RLS engine's, and the repair and clock buffers.
 
 ## Status
 
-The design is **not signed off**. The items that fail are listed in
+The design is **not signed off**: no single `signoff run` has yet judged
+every group on one layout, and the items still open are listed in
 signoff/pending with their figures.
 
+- **gc**, the base revision's sign-off layout (runs/closure-1.rst): run g's
+  final database closed by resizing 16 cells on its own extraction and
+  routing their 49 nets with every other wire held (`make closure`,
+  a7fa3e0). `signoff run` without drc and the project's checks passes all
+  21 groups: setup +0.047 ns at slow, hold +0.031 ns at fast (func) and
+  +0.055 ns (scan_shift), routing, electrical, equivalence, RTL match, LVS,
+  IR (0.12 %) and power (97.0 mW). Its routed clk_core skew is 0.356 ns by
+  the clock report at slow. Its drc and the project's checks were started
+  on the same layout at a7fa3e0.
 - **d**, `make final` at commit 3a9a101 (runs/route-4.rst): the present RTL
   with flow/clock_tree.tcl, routed to 0 router violations. Its repair after
   routing stopped on an erased variable, so the routed database before that
@@ -84,10 +94,10 @@ signoff/pending with their figures.
 
 | target | goal | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.333 ns at slow, 5 % OCV | f: WNS -0.009 ns, TNS -0.016 ns, 2 of 19,314 endpoints; typical and fast pass. e: -0.227 ns; d before any repair after routing: -0.422 ns; r1: -6.10 ns | sign-off of f (without drc) |
+| core clock, setup | 8.333 ns at slow, 5 % OCV | gc: +0.047 ns at slow; typical +2.50 ns, fast +3.30 ns. g before the closure: -0.120 ns (1 endpoint); f: -0.009 ns (2 endpoints); r1: -6.10 ns | sign-off of gc without drc, a7fa3e0 |
 | placed clk_core WNS | at least -0.42 ns after the tree and its repair | d: +0.002 ns with flow/clock_tree.tcl; c: -0.07 ns with the stock tree | runs d, c |
-| hold, both modes | no miss at slow, typical, fast | f: met in both modes at every corner (func +0.094 / +0.045 / +0.012 ns, scan_shift +0.159 / +0.105 / +0.053 ns). d: -0.072 ns; r1: -0.37 ns | sign-off of f |
-| reset recovery | no miss | f: passes | sign-off of f |
+| hold, both modes | no miss at slow, typical, fast | gc: func +0.105 / +0.061 / +0.031 ns, scan_shift +0.207 / +0.113 / +0.055 ns. f: func +0.012 ns at fast; r1: -0.37 ns | sign-off of gc without drc |
+| reset recovery | no miss | gc: passes | sign-off of gc without drc |
 | event interval | at most 2.0 cycles | 2.0 | bench workload, `make ci` at 164cea9 |
 | update interval | at most 24.0 cycles | 24.0 | bench workload, `make ci` at 164cea9 |
 | size | at most 184,000 cells; plan 31,000 | 96,301 logic cells, 8,492 flops (r1: 91,333) | synthesis in `make ci` at 164cea9; sign-off of r1 |
@@ -95,15 +105,15 @@ signoff/pending with their figures.
 | bench, coverage | every run passes; 90 % | 12 of 12 runs and the golden trace; 96.0 % of lines, 91.2 % of branches | `make ci` at 164cea9 |
 | mutants | 85 % of 30, 70 % of 20 | 29 of 30, 17 of 20 | `make ci` at 164cea9 |
 | gate-level simulation | every run from four starts | 24 of 24 on both netlists of e | sign-off of e (project checks) |
-| equivalence, RTL match, structure, crossings | clean | f: pass | sign-off of f |
-| placement, macros, grid, routing, antenna | clean | f: pass. e: routing failed on 19,480 Min_Area misses (patches dropped by the hook's extraction, fixed in a77552a) | sign-off of f |
-| slew, capacitance | Liberty limits | f: no miss at any corner, every port buffered. e: 1 SRAM read pin at 66.4 fF against 64; d: 4 and 13; r1: 1,029 and 322 | sign-off of f |
-| clock edges | 150 ps at the registers | f: every clocks item passes | sign-off of f |
-| clk_core skew | at most 0.30 ns at slow | f routed: 0.481 ns (2.983 to 3.464 ns, west early, east block late); A_CLK from 0.031 ns before to 0.090 ns after the midpoint of its capture flops (goal 0.05). e: 0.493 ns. k2 on global routes with the tree of c0185b0: 0.273 ns | clock report on f (slow, final SPEF); runs/cts-2.rst |
-| power | reported | f: 97.1 mW on the workload | sign-off of f |
-| IR drop | 3 % per rail | f: 0.14 % (1.71 mV, static, feed points of signoff/power_sources.toml) | sign-off of f |
+| equivalence, RTL match, structure, crossings | clean | gc: pass | sign-off of gc without drc |
+| placement, macros, grid, routing, antenna | clean | gc: pass, 0 router violations. e: routing failed on 19,480 Min_Area misses (fixed in a77552a) | sign-off of gc without drc |
+| slew, capacitance | Liberty limits | gc: no miss at any corner. e: 1 SRAM read pin at 66.4 fF against 64; r1: 1,029 and 322 | sign-off of gc without drc |
+| clock edges | 150 ps at the registers | gc: every clocks item passes | sign-off of gc without drc |
+| clk_core skew | at most 0.30 ns at slow | gc: 0.356 ns (3.072 to 3.429 ns); A_CLK from 0.014 ns before to 0.082 ns after the midpoint of its capture flops (goal 0.05). f: 0.481 ns; e: 0.493 ns | clock report on gc (slow, final SPEF) |
+| power | reported | gc: 97.0 mW on the workload | sign-off of gc without drc |
+| IR drop | 3 % per rail | gc: 0.12 % (1.41 mV, static, feed points of signoff/power_sources.toml) | sign-off of gc without drc |
 | DRC | clean | f: pass (SRAMs as black boxes, density not checked). e: 100,666 M2.d, 15,767 M3.d, 7,070 M4.d (patches dropped by the hook's extraction, fixed in a77552a), 4 M2.a and 7 M2.b | drc of f (12,703 s) |
-| LVS | clean | f: pass (SRAMs as black boxes) | sign-off of f |
+| LVS | clean | gc: pass (SRAMs as black boxes) | sign-off of gc without drc |
 | TopMetal2 | nothing drawn | no shape | `make topmetal2` in r1 |
 | scan shift, four-state | pass | scan shift: r1 pass; four-state: pass | r1; `make ci` at 164cea9 |
 | hand-off views | every view, checked | all views of f's database; Liberty within 0.43 ps of flat timing on 190 arcs a corner | `make do-handoff` on f at f8ef388 (doc/integration.rst) |
@@ -150,30 +160,26 @@ Closed:
 
 Open:
 
-- Setup after routing: -0.009 ns on 2 endpoints in run f's sign-off, after
-  two rounds of the repair after routing. Run g's third round (0840cbb) ended
-  worse than its second, since routing the changed nets takes back more than
-  the repair's margin on estimated wires; pricing them on global routes and a
-  last round of resizing only are the next changes.
-- clk_core skew on the routed layout: 0.481 ns against 0.30 ns, and A_CLK up
-  to 0.090 ns off its capture flops against 0.05 ns (run f). That tree was
-  balanced on placement estimates, which price the Metal4 and Metal5 trunk
-  three times too resistive. The balance on global routes (c0185b0) routed
-  to 0.406 ns in run g. Since 5b8ddec the repair after routing balances the
-  tree again on the extracted layout (run k3: 0.161 ns in a session of its
-  own), which no routing run has used yet. The A_CLK figures take the
-  midpoint of the capture flops' arrivals, where the specification's goal
-  names their mean. The tree stage's hold repair
-  leaves setup at about -1.4 ns with placement parasitics on paths through
-  chains of rebuffer cells (run k2), which the repair at global routing
-  takes back; the chains themselves stay.
-- No whole sign-off run has ended (run f was judged in two parts, without
-  the project's own checks), so runs/signoff.csv is not committed and the
-  record check has nothing to compare.
+- clk_core skew on the routed layout: 0.356 ns against 0.30 ns, and A_CLK up
+  to 0.082 ns after the midpoint of its capture flops against 0.05 ns (gc,
+  clock report at slow on the final SPEF). The tree of c0185b0 is balanced on
+  global routes, which still miss the routed arrivals of the long trunk
+  wires. The balance on the extracted layout in the repair after routing
+  (5b8ddec, run k3: 0.161 ns in a session of its own) has not been routed
+  and is off in flow/config.mk. The A_CLK figures take the midpoint of the
+  capture flops' arrivals, where the specification's goal names their mean.
+  The tree stage's hold repair leaves setup at about -1.4 ns with placement
+  parasitics on paths through chains of rebuffer cells (run k2), which the
+  repair at global routing takes back; the chains themselves stay.
+- No whole sign-off run has ended: gc is judged in three runs on one layout
+  (without drc, drc alone, the project's checks alone), and the layout was
+  made from run g's database rather than by `make signoff` from a clean
+  checkout. runs/signoff.csv is therefore not committed, and the record check
+  has nothing to compare.
 - The lost-track revision's layout (runs/eco-2.rst): setup through its new
   cells (-0.538 ns on global routes at 376 cells), the routing of its changed
-  nets on a real base (`make eco-route` has run only on a synthetic change to
-  r1), its final database, views and sign-off. `make eco-layout` runs edit,
+  nets on a real base, its final database, views and sign-off. The routing
+  step has closed gc's 49 nets, not yet the ECO's. `make eco-layout` runs edit,
   repair, routing and the final stage since c858454, and has not yet ended
   on a real base.
 - The cycle-exact comparison of the lost-track revision's routed netlist.
