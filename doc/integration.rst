@@ -10,9 +10,9 @@ lost-track ECO revision. The ECO changes cells inside the block only, so both
 have the same outline, ports, pins and supply straps.
 
 The block is not signed off yet (section Open items). The views in hand are
-those of run r1, the frozen RTL. Pins, outline and straps are fixed and hold for
-every later run, while netlists, timing models, parasitics and GDS will be
-written again from the final run.
+those of run gc, the base revision's closed layout. Pins, outline and straps
+are fixed and hold for every later run, while netlists, timing models,
+parasitics and GDS are written again from each final run.
 
 Pins
 ----
@@ -153,7 +153,7 @@ scripts/power_sources.tcl writes from the placed grid. If the chip's straps lie
 elsewhere, the script takes another pitch and offset (``PITCH``, ``OFFSET``),
 and the block's IR check must then be run again with the new points.
 
-Nothing of the block is drawn on TopMetal2 (the TopMetal2 check of run r1
+Nothing of the block is drawn on TopMetal2 (the TopMetal2 check of run gc
 found no shape in its GDS), so the chip's TopMetal2 is free over the whole
 block, for straps and signals alike. The chip must still keep the kit's TM2.bR
 rule among its own lines, 5 um between two TopMetal2 lines that run side by
@@ -174,20 +174,19 @@ the block's share is held by reading each sign-off figure against it.
    * - rail
      - block's share
      - chip's share
-     - measured in the block, run r1
+     - measured in the block, run gc
    * - ``VDD``
      - 1 %, 12 mV
      - 2 %, 24 mV
-     - 0.15 %, 1.74 mV
+     - 0.12 %, 1.41 mV
    * - ``VSS``
      - 1 %, 12 mV
      - 2 %, 24 mV
-     - 0.15 %, 1.79 mV
+     - 0.09 %, 1.14 mV
 
-Run r1 is the last run that measured the drop, in the sign-off's static
-analysis at the typical corner with the workload's 102 mW and the feed points
-above (run p3 before it read 0.14 % and 0.22 %). The final run's figure is
-still to come.
+These figures come from the sign-off's static analysis of run gc, the base
+revision's closed layout, at the typical corner with the workload's 97.0 mW
+and the feed points above (run r1 read 0.15 % on both rails at 102 mW).
 
 Clocks
 ------
@@ -201,25 +200,21 @@ their phases. The port registers are clocked on the rising edge.
    * - clock
      - period in func
      - period in scan_shift
-     - registers, r1
-     - registers, run c
+     - registers, run gc
    * - ``clk_core``
      - 8.333 ns (120 MHz)
      - 40 ns
-     - 6,664
      - 7,453
    * - ``clk_evt``
      - 10 ns (100 MHz)
      - 40 ns
      - 510
-     - 510
    * - ``clk_ring``
      - 40 ns (25 MHz)
      - 40 ns
      - 529
-     - 529
 
-The register counts are those of each run's scan chains. The constraints add a
+The register counts are those of the clock report on the routed layout. The constraints add a
 clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and derates of
 5 % early and late on cells and nets. Every crossing inside the block is bounded
 by ``set_max_delay -ignore_clock_latency`` in the block's constraints. A chip
@@ -228,42 +223,44 @@ clock groups or false paths in their place would drop the bounds.
 
 The ``clk_core`` tree of flow/clock_tree.tcl is a trunk along both channels
 with balanced taps, and it balances each SRAM clock against the flops that
-capture its read data. The other two trees are local. Run r1 still has the
-stock tree, and no routed run has used the new one yet.
+capture its read data. The other two trees are local. The tree is balanced
+on global-route parasitics, and the routed layout still misses two of its
+goals.
 
 .. list-table::
    :header-rows: 1
 
    * - ``clk_core``, slow corner unless named
      - goal
+     - run gc, routed
      - run r1, routed, stock tree
-     - run k1, r1's placement with flow/clock_tree.tcl
-   * - skew over the registers and SRAM clock pins
+   * - skew over the registers
      - 0.30 ns at most
+     - 0.356 ns
      - 1.05 ns
-     - 0.22 ns
    * - insertion delay at the registers
      - 4.0 ns at most
+     - 3.07 to 3.43 ns
      - 3.80 to 4.85 ns
-     - 3.52 to 3.74 ns
-   * - ``A_CLK`` against the mean of its read-capture flops
+   * - ``A_CLK`` against its read-capture flops
      - within 0.05 ns
+     - 0.014 ns early to 0.082 ns late
      - 0.04 to 0.23 ns late
-     - within 0.014 ns
    * - register clock-pin slew at the typical corner
      - 150 ps at most
+     - passes
      - 4 of 7,703 pins over, worst 490 ps
-     - 30 ps at worst
 
-The r1 skew, insertion and ``A_CLK`` figures come from its clock report, which
-then estimated the parasitics from the placement, and its slew figure from its
-sign-off. Run k1 used placement parasitics throughout. The goal of at most 8
+The gc figures come from its clock report on the final SPEF, arrivals taken
+midway between early and late latency, and against the midpoint of the
+capture flops' arrivals rather than their mean. Its slew figure is the
+sign-off's clocks group. The r1 figures came from placement parasitics. The goal of at most 8
 loads on a clock net is the kit's fanout limit, which sign-off judges with the
 other electrical limits.
 
 The timing models give the insertion delay that a chip balances against. They
-are written on extracted parasitics without derates, and in run r1 they read as
-follows (earliest to latest register, ns).
+are written on extracted parasitics, and in run gc they read as follows
+(earliest to latest register, ns).
 
 .. list-table::
    :header-rows: 1
@@ -273,17 +270,17 @@ follows (earliest to latest register, ns).
      - typical
      - fast
    * - ``clk_core``
-     - 3.11 to 4.23
-     - 2.02 to 2.78
-     - 1.39 to 1.95
+     - 3.14 to 3.53
+     - 1.99 to 2.24
+     - 1.33 to 1.49
    * - ``clk_evt``
-     - 0.94 to 1.07
-     - 0.60 to 0.69
-     - 0.42 to 0.48
+     - 0.86 to 0.99
+     - 0.55 to 0.63
+     - 0.38 to 0.43
    * - ``clk_ring``
-     - 0.90 to 1.06
-     - 0.59 to 0.70
-     - 0.42 to 0.49
+     - 0.90 to 1.14
+     - 0.61 to 0.77
+     - 0.42 to 0.54
 
 Resets
 ------
@@ -474,8 +471,9 @@ SDC       lyrebird_func.sdc               copy of constraints/lyrebird_func.sdc
 \         lyrebird_scan_shift.sdc         copy of constraints/lyrebird_scan_shift.sdc
 ========  ==============================  =========================================================
 
-The views of the base revision were written from run r1's final database. The
-ECO revision has no views yet.
+The views of the base revision were written from run gc's final database
+(``make do-handoff`` on the base-closure variant at a7fa3e0), and their check
+passed. The ECO revision has no views yet.
 
 Abstract
 ~~~~~~~~
@@ -490,7 +488,7 @@ Netlists
 ~~~~~~~~
 
 Both netlists leave out the fill cells, which hold no device, and keep every
-other cell, the antenna diodes (524 in run r1) among them. lyrebird.v has no
+other cell, the antenna diodes (475 in run gc) among them. lyrebird.v has no
 supply pins and is meant for simulation and timing. lyrebird_pg.v connects
 ``VDD`` and ``VSS`` to every cell and is meant for LVS at the chip. The kit's
 Verilog models have no supply pins, so only lyrebird.v can be simulated.
@@ -599,14 +597,14 @@ clock-to-output     ``res_valid``, ``res_last``, ``res_data``,        late and e
 insertion           ``clk_core``, ``clk_evt``, ``clk_ring``           earliest and latest arrival at a register
 ==================  ================================================  ====================================================
 
-On run r1 every check passed. Each corner compared 190 arcs:
+On run gc every check passed. Each corner compared 190 arcs:
 
 ======  ================================  ==========================
 corner  largest difference, ps            arc
 ======  ================================  ==========================
-slow    0.37                              ``res_data[13]`` early, fall
-typ     0.22                              ``res_data[18]`` early, fall
-fast    0.12                              ``res_data[22]`` early, rise
+slow    0.68                              ``res_data[9]`` early, rise
+typ     0.24                              ``res_data[25]`` early, fall
+fast    0.13                              ``res_data[29]`` early, rise
 ======  ================================  ==========================
 
 The check fails as it should on a LEF without the pin ``res_last``, on a fast
@@ -632,24 +630,15 @@ Open items
 These come from the sign-off's pending list (signoff/pending), the README and
 the sections above.
 
-- The block is not signed off. Run r1, the last whole sign-off and the source
-  of the views, misses ``clk_core`` setup by 6.10 ns at slow (TNS -5,992 ns) and
-  hold by 0.37 ns, has a recovery miss of 1.34 ns into the RLS engine, and has
-  1,029 pins over their slew limit and 322 over their capacitance limit. Its
-  DRC did not finish, so it has no verdict.
-- No run of the present RTL is routed. Run c reads -0.07 ns after the stock
-  tree and its repair (placement parasitics). Its repair at global routing
-  stood at -0.753 ns after 45 minutes, and it has no routed result. The repair
-  after routing now runs in the routing session, and no whole route has run
-  with it yet.
-- The views will change with the final run. Port timing, insertion delays,
-  capacitances, netlists, parasitics and the GDS of section Views are all r1's.
-  The pins, outline and supply straps will not change.
-- The ``clk_core`` tree of the routed block misses its goals in run r1
-  (1.05 ns of skew, SRAM clocks up to 0.23 ns late). The new tree meets them on
-  placement parasitics only (run k1), and its routed figures are still to come.
-- The IR drop of the final run is still to come, and it must be read against
-  the block's share of 1 % per rail. The last figure is r1's.
+- The block is not signed off. Run gc, the source of the views, passes every
+  group of the sign-off without drc (setup +0.047 ns at slow, hold +0.031 ns
+  at fast), and its drc and the project's checks ran apart from it. No single
+  sign-off run, and no ``make signoff`` from a clean checkout, has judged it
+  whole.
+- The ``clk_core`` tree of the routed block misses two of its goals in run gc
+  (0.356 ns of skew, SRAM clocks up to 0.082 ns after their capture flops).
+- The views may change with a later run. The pins, outline and supply straps
+  will not.
 - The ECO revision has no layout yet. The script that adds its cells to the
   routed base database, its 400-cell count, the cycle-exact comparison of the
   netlists, its chain file, its views and its sign-off are all open.

@@ -10,7 +10,7 @@ OpenROAD-flow-scripts and judged by the `signoff` command.
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed block of run f (`make picture` on its final
+The picture is the routed block of run gc (`make picture` on its final
 database, filler cells left out): the 16 SRAM macros in four rows, the ON and
 OFF slices in the channels between them, the ingress at the west end of the
 north channel (purple), and the east block with the RLS engine, the contour
@@ -104,7 +104,7 @@ signoff/pending with their figures.
 | outline | 3.5 to 1, 52 % at freeze; die at most 7,030,579 um2 | core 4,880.16 x 1,391.04 um fixed in flow/config.mk, die 7,030,578.6 um2, 53.05 % at the start | runs/freeze.rst; `make ci` at 164cea9 |
 | bench, coverage | every run passes; 90 % | 12 of 12 runs and the golden trace; 96.0 % of lines, 91.2 % of branches | `make ci` at 164cea9 |
 | mutants | 85 % of 30, 70 % of 20 | 29 of 30, 17 of 20 | `make ci` at 164cea9 |
-| gate-level simulation | every run from four starts | 24 of 24 on both netlists of e | sign-off of e (project checks) |
+| gate-level simulation | every run from four starts | gc: 24 of 24 on both netlists | sign-off of gc, project checks |
 | equivalence, RTL match, structure, crossings | clean | gc: pass | sign-off of gc without drc |
 | placement, macros, grid, routing, antenna | clean | gc: pass, 0 router violations. e: routing failed on 19,480 Min_Area misses (fixed in a77552a) | sign-off of gc without drc |
 | slew, capacitance | Liberty limits | gc: no miss at any corner. e: 1 SRAM read pin at 66.4 fF against 64; r1: 1,029 and 322 | sign-off of gc without drc |
@@ -114,9 +114,9 @@ signoff/pending with their figures.
 | IR drop | 3 % per rail | gc: 0.12 % (1.41 mV, static, feed points of signoff/power_sources.toml) | sign-off of gc without drc |
 | DRC | clean | f: pass (SRAMs as black boxes, density not checked). e: 100,666 M2.d, 15,767 M3.d, 7,070 M4.d (patches dropped by the hook's extraction, fixed in a77552a), 4 M2.a and 7 M2.b | drc of f (12,703 s) |
 | LVS | clean | gc: pass (SRAMs as black boxes) | sign-off of gc without drc |
-| TopMetal2 | nothing drawn | no shape | `make topmetal2` in r1 |
-| scan shift, four-state | pass | scan shift: r1 pass; four-state: pass | r1; `make ci` at 164cea9 |
-| hand-off views | every view, checked | all views of f's database; Liberty within 0.43 ps of flat timing on 190 arcs a corner | `make do-handoff` on f at f8ef388 (doc/integration.rst) |
+| TopMetal2 | nothing drawn | gc: no shape | scripts/check_topmetal2.py on gc's GDS |
+| scan shift, four-state | pass | scan shift: gc pass (8 chains, 248 s); four-state: pass | scripts/scan_shift_sim.py on gc's netlist; `make ci` at 164cea9 |
+| hand-off views | every view, checked | all views of gc's database; Liberty within 0.68 ps of flat timing on 190 arcs a corner | `make do-handoff` on gc at a7fa3e0 (doc/integration.rst) |
 | lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches; layout on run e: 376 cells added, none moved, equal to the patched netlist by simulation; new paths +0.076 ns at placement, -0.538 ns on global routes; not routed | `make ci` at 164cea9; runs/eco-2.rst (e16) |
 
 The block is flat, so the sign-off's timing is the flat timing of the block.
