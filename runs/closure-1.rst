@@ -128,5 +128,43 @@ The clock report at slow on the final SPEF reads a clk_core skew of 0.356 ns
 before its repair after routing read 0.406 ns. Both still miss the goals of
 0.30 and 0.05 ns (signoff/pending).
 
-drc and the project's checks were started on the same layout after this
-run; their results follow below once they end.
+Project checks
+--------------
+
+``signoff run signoff/lyrebird.toml --only`` the function and project groups
+(lock, design, bench, coverage, mutants, gatesim, frozen, rebuilt, levels,
+goals, faults, record) on the same layout at three threads:
+
+.. code-block:: text
+
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        17 of 17 items passed, 402 s
+    PASS  coverage     3 of 3 items passed, 428 s
+    PASS  gatesim      24 of 24 items passed, 680 s
+    PASS  mutants      2 of 2 items passed, 1208 s
+    ERROR goals        2 of 3 items passed, 0 s
+            error die_area_um2: this run measured no figure die_area_um2; ...
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for lyrebird: run once with --record, and commit it
+
+Coverage read 95.95 % of lines and 91.2 % of branches, mutants 96.7 % of all
+and 85.0 % of control. The goals group needs the die area, which only the
+layout groups measure, so it cannot pass in a run without them. The record
+group has no runs/signoff.csv to compare with, which the first whole run
+with ``--record`` writes. The lock group found no locked limits beside the
+clone it ran in and was not applicable there. The same run's scan shift simulation of gc's
+final netlist (scripts/scan_shift_sim.py) passed all eight chains in 248 s,
+and the TopMetal2 check found no shape.
+
+Open
+----
+
+- drc of gc was started at the same time as the sign-off without drc and had
+  not ended when this was written.
+- gc was judged in three runs on one layout. A whole run, with ``--record``,
+  has not been made on it.
+- gc's layout comes from run g's database, made from a clone at 0840cbb.
+  a7fa3e0 runs the same flow with the balance after routing off; its run from
+  a clean checkout (run h) gave synthesis, placement and tree databases
+  identical to run g's, byte for byte (3_place.odb, 4_cts.odb), and its
+  routing had not ended.
