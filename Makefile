@@ -55,42 +55,49 @@ final: route
 	@$(STAGE) final route flow/config.mk\#FINISHING -- $(ORFS) do-finish do-gds
 
 # CLOSURE
-# The final database resized against its own extraction (flow/closure.tcl),
+# A final database resized against its own extraction (flow/closure.tcl),
 # its changed nets routed by the ECO routing step with every other wire held,
-# and finished again, in a variant of its own. Its final database is the base
-# revision's sign-off layout.
+# and finished again, in a variant of its own. The base revision's closed
+# database is its sign-off layout; the lost-track revision's closure
+# (eco-closure) may resize only the ECO's own cells.
 BASE_VARIANT = base-closure
 BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(BASE_VARIANT)
-CLOSURE_WORK = $(CURDIR)/build/closure
 CLOSURE_STAMPS = $(FLOW_WORK)/stamps/$(BASE_VARIANT)
-CLOSURE_STAGE = STAGE_SETTINGS="$(FLOW_SETTINGS)" scripts/stage.sh $(CLOSURE_STAMPS)
 
-.PHONY: closure-repair closure-route closure
-closure-repair: final
-	@$(CLOSURE_STAGE) repair "" $(FLOW_STAMPS)/final flow/closure.tcl flow/extract_spef.tcl flow/scale_spef.py \
-	  scripts/open_design.tcl flow/config.mk\#ROUTING -- sh -c '\
-	  mkdir -p $(CLOSURE_WORK) $(BASE_RESULTS) && \
-	  $(call ORFS_IN,$(BASE_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=closure \
-	    ODB=$(FLOW_RESULTS)/6_final.odb CLOSURE_WORK=$(CLOSURE_WORK) OUT_ODB=$(BASE_RESULTS)/5_closure.odb \
-	    OUT_NETS=$(CLOSURE_WORK)/route_nets.txt CLOSURE_REPORT=$(CLOSURE_WORK)/closure.txt'
-
-# A closure that changed nothing passes the final stage's filled database on.
-closure-route: closure-repair
-	@STAGE_SETTINGS="$(FLOW_SETTINGS) rounds=$(ECO_ROUTE_ROUNDS) probe=$(ECO_ROUTE_PROBE_ITERATIONS)" \
-	  scripts/stage.sh $(CLOSURE_STAMPS) route repair $(ECO_ROUTE_INPUTS) -- sh -c '\
-	  if test -s $(CLOSURE_WORK)/route_nets.txt; then \
-	    $(MAKE) --no-print-directory eco-route ECO_VARIANT=$(BASE_VARIANT) ECO_ROUTE_ODB=$(BASE_RESULTS)/5_closure.odb \
-	      ECO_ROUTE_NETS=$(CLOSURE_WORK)/route_nets.txt ECO_ROUTE_BASE_DEF=$(FLOW_RESULTS)/6_final.def \
-	      ECO_ROUTE_SDC=$(FLOW_RESULTS)/6_final.sdc; \
-	  else \
-	    cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(BASE_RESULTS); \
-	  fi'
-
-closure: closure-route
-	@$(CLOSURE_STAGE) final route flow/config.mk\#FINISHING -- $(MAKE) --no-print-directory eco-final ECO_VARIANT=$(BASE_VARIANT)
+.PHONY: closure closure-stages
+closure: final
+	@$(MAKE) --no-print-directory closure-stages CLOSURE_FROM=$(FLOW_RESULTS) CLOSURE_AFTER=$(FLOW_STAMPS)/final \
+	  CLOSURE_VARIANT=$(BASE_VARIANT) CLOSURE_WORK=$(CURDIR)/build/closure CLOSURE_FREE_CELLS=
 	@for file in 6_final.odb 6_final.gds 6_final.sdc 6_final.v; do \
 	  test -s $(BASE_RESULTS)/$$file || { echo "closure: no $(BASE_RESULTS)/$$file"; exit 1; }; \
 	done
+
+# The stages of one closure, each kept by its stamp in the closed variant. A
+# closure that changed nothing passes the final stage's filled database on.
+CLOSURE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(CLOSURE_VARIANT)
+CLOSURE_SETTINGS = $(FLOW_SETTINGS) free=$(CLOSURE_FREE_CELLS)
+CLOSURE_STAGE = STAGE_SETTINGS="$(CLOSURE_SETTINGS)" scripts/stage.sh $(FLOW_WORK)/stamps/$(CLOSURE_VARIANT)
+closure-stages:
+	@test -n "$(CLOSURE_FROM)" -a -n "$(CLOSURE_VARIANT)" -a -n "$(CLOSURE_WORK)" || \
+	  { echo "closure-stages needs CLOSURE_FROM, CLOSURE_VARIANT and CLOSURE_WORK"; exit 1; }
+	@$(CLOSURE_STAGE) repair "" $(CLOSURE_AFTER) flow/closure.tcl flow/extract_spef.tcl flow/scale_spef.py \
+	  scripts/open_design.tcl flow/route_layers.tcl flow/config.mk\#ROUTING -- sh -c '\
+	  mkdir -p $(CLOSURE_WORK) $(CLOSURE_RESULTS) && \
+	  $(call ORFS_IN,$(CLOSURE_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=closure \
+	    ODB=$(CLOSURE_FROM)/6_final.odb CLOSURE_WORK=$(CLOSURE_WORK) OUT_ODB=$(CLOSURE_RESULTS)/5_closure.odb \
+	    OUT_NETS=$(CLOSURE_WORK)/route_nets.txt CLOSURE_REPORT=$(CLOSURE_WORK)/closure.txt \
+	    CLOSURE_FREE_CELLS="$(CLOSURE_FREE_CELLS)"'
+	@STAGE_SETTINGS="$(CLOSURE_SETTINGS) rounds=$(ECO_ROUTE_ROUNDS) probe=$(ECO_ROUTE_PROBE_ITERATIONS)" \
+	  scripts/stage.sh $(FLOW_WORK)/stamps/$(CLOSURE_VARIANT) route repair $(ECO_ROUTE_INPUTS) -- sh -c '\
+	  if test -s $(CLOSURE_WORK)/route_nets.txt; then \
+	    $(MAKE) --no-print-directory eco-route ECO_VARIANT=$(CLOSURE_VARIANT) \
+	      ECO_ROUTE_ODB=$(CLOSURE_RESULTS)/5_closure.odb ECO_ROUTE_NETS=$(CLOSURE_WORK)/route_nets.txt \
+	      ECO_ROUTE_BASE_DEF=$(CLOSURE_FROM)/6_final.def ECO_ROUTE_SDC=$(CLOSURE_FROM)/6_final.sdc; \
+	  else \
+	    cp $(CLOSURE_FROM)/6_1_fill.odb $(CLOSURE_FROM)/6_1_fill.sdc $(CLOSURE_RESULTS); \
+	  fi'
+	@$(CLOSURE_STAGE) final route flow/config.mk\#FINISHING -- \
+	  $(MAKE) --no-print-directory eco-final ECO_VARIANT=$(CLOSURE_VARIANT)
 
 # The flow through global placement, held to its constraint, macro, supply,
 # floorplan and scan checks.
@@ -307,6 +314,21 @@ eco-layout: eco-layout-route
 	  test -s $(ECO_RESULTS)/$$file || { echo "eco-layout: no $(ECO_RESULTS)/$$file"; exit 1; }; \
 	done
 
+# The ECO's own cells are resized on the extracted layout, with every base
+# cell held for the frozen placement.
+ECO_CLOSED_VARIANT = base-lost-track-closure
+ECO_CLOSED_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(ECO_CLOSED_VARIANT)
+ECO_FREE_CELLS = eco_lost* u_rls.reject_run* u_rls.track_lost*
+
+.PHONY: eco-closure
+eco-closure: eco-layout
+	@$(MAKE) --no-print-directory closure-stages CLOSURE_FROM=$(ECO_RESULTS) CLOSURE_AFTER=$(ECO_STAMPS)/final \
+	  CLOSURE_VARIANT=$(ECO_CLOSED_VARIANT) CLOSURE_WORK=$(CURDIR)/build/eco/closure \
+	  CLOSURE_FREE_CELLS="$(ECO_FREE_CELLS)"
+	@for file in 6_final.odb 6_final.gds 6_final.sdc 6_final.v; do \
+	  test -s $(ECO_CLOSED_RESULTS)/$$file || { echo "eco-closure: no $(ECO_CLOSED_RESULTS)/$$file"; exit 1; }; \
+	done
+
 eco-signoff-run: eco-source
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/lyrebird_eco
 
@@ -315,7 +337,7 @@ eco-signoff-run: eco-source
 # held to the goal of signoff/lyrebird_eco.toml. Filler cells are counted
 # apart. It builds neither database, so it can be pointed at any two.
 ECO_BASE_ODB ?= $(BASE_RESULTS)/6_final.odb
-ECO_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/base-lost-track/6_final.odb
+ECO_ODB ?= $(ECO_CLOSED_RESULTS)/6_final.odb
 ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/config.mk)
 
 .PHONY: eco-cells
@@ -330,7 +352,7 @@ eco-cells:
 # whose netlist is written if the flow left none beside it, or a netlist.
 COMPARE_WORK ?= $(CURDIR)/build/compare
 COMPARE_BASE ?= $(BASE_RESULTS)/6_final.odb
-COMPARE_ECO ?= $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/base-lost-track/6_final.odb
+COMPARE_ECO ?= $(ECO_CLOSED_RESULTS)/6_final.odb
 COMPARE_CORES ?= 2
 
 .PHONY: compare

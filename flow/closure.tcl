@@ -70,15 +70,44 @@ foreach inst [$block getInsts] {
 unset -nocomplain ::env(GLOBAL_ROUTE_REPAIR_PASSES)
 source $::env(PROJECT_DIR)/flow/route_layers.tcl
 global_route -start_incremental
+
+# Cells held for a frozen base
+# With CLOSURE_FREE_CELLS set, only cells whose names match one of its
+# patterns may change, as in an ECO that must leave the base placement alone.
+set held {}
+set free_patterns [closure_env CLOSURE_FREE_CELLS ""]
+if { $free_patterns ne "" } {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set free 0
+    foreach pattern $free_patterns {
+      if { [string match $pattern $name] } { set free 1 ; break }
+    }
+    if { !$free } {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  closure_note "closure: [llength $held] cells held"
+}
+
 set margin [closure_env CLOSURE_SETUP_MARGIN 0.03]
 repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap \
   -max_iterations [closure_env CLOSURE_ITERATIONS 500] -verbose
 closure_figures setup
 
 # Hold buffers go in only where the sizing broke hold.
+# A held load in front of which a buffer would go stops the whole repair
+# (RSZ-3006), so the hold repair may end early where cells are held.
 if { [sta::worst_slack -corner fast -min] < 0 || [sta::worst_slack -corner slow -min] < 0 } {
-  repair_timing -hold -hold_margin [closure_env ECO_HOLD_MARGIN 0.05] -skip_pin_swap -skip_gate_cloning -verbose
+  if { [catch { repair_timing -hold -hold_margin [closure_env ECO_HOLD_MARGIN 0.05] -skip_pin_swap \
+                  -skip_gate_cloning -verbose } message] } {
+    closure_note "closure: hold repair stopped: $message"
+  }
   closure_figures hold
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
 }
 
 # LEGALIZATION

@@ -156,6 +156,23 @@ clone it ran in and was not applicable there. The same run's scan shift simulati
 final netlist (scripts/scan_shift_sim.py) passed all eight chains in 248 s,
 and the TopMetal2 check found no shape.
 
+The step again
+--------------
+
+The stages were written again as ``closure-stages``, which the base's
+``closure`` and the ECO's ``eco-closure`` call with their own input, variant
+and free cells. Run on gc's final database into a scratch variant, the step
+found nothing under its margin (+0.0478 ns by the flow's extraction), routed
+nothing, passed the filled database to the final stage, and kept all three
+stamps when called again.
+
+With ``CLOSURE_FREE_CELLS`` naming the lost-track ECO's cells, the step held
+every other cell of the ECO's layout on run f's base (made by the ECO's own
+scripts in a separate clone, runs/eco-2.rst) and read -0.689 ns at slow
+(TNS -27.8 ns) on its extraction. Resizing the ECO's own cells recovered
+nothing: 2 cells resized, WNS unchanged. The ECO's misses lie on base cells,
+which its frozen placement may not move, and have to be met by the ECO's plan.
+
 Open
 ----
 

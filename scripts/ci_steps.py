@@ -20,6 +20,7 @@ STEPS = {
         ("TopMetal2 check", ["make", "topmetal2"]),
         ("sign-off", ["make", "signoff-run"]),
         ("lost-track layout", ["make", "eco-layout"]),
+        ("lost-track closure", ["make", "eco-closure"]),
         ("lost-track cell count", ["make", "eco-cells"]),
         ("lost-track sign-off", ["make", "eco-signoff-run"]),
         ("cycle-exact comparison", ["make", "compare"]),

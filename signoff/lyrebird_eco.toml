@@ -3,17 +3,17 @@ design = "build/eco/source/design.json"
 patience = 3
 
 # The lost-track ECO is judged on a copy of the frozen sources with its patch
-# applied (make eco-source). Its layout is the base revision's final database
-# with the ECO's cells added, finished in a variant of its own: base-eco is
-# already the repair after routing. start names the variant whose final
-# database the ECO begins from.
+# applied (make eco-source). Its layout is the base revision's closed database
+# with the ECO's cells added (variant base-lost-track) and its own cells
+# resized on the extracted layout (base-lost-track-closure). start names the
+# variant whose final database the ECO begins from.
 [vars]
-variant = "base-lost-track"
+variant = "base-lost-track-closure"
 start = "base-closure"
 final = "6_final"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/lyrebird/$variant/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/lyrebird/base-lost-track/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/lyrebird/$variant/$final.odb"
 gds = "build/flow/results/ihp-sg13g2/lyrebird/$variant/6_final.gds"
 

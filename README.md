@@ -227,7 +227,7 @@ This takes the flow to the GDS and through the closure on the routed layout
 (`make closure`, runs/closure-1.rst), runs the scan shift simulation,
 the clock report at both corners in both modes, the TopMetal2 check and the
 four-state simulation, then `signoff run` on the final database; then the
-lost-track revision's layout, its cell count, its `signoff run`
+lost-track revision's layout and its closure, its cell count, its `signoff run`
 (signoff/lyrebird_eco.toml) and the cycle-exact comparison. It fails if any
 of them fails. Each flow stage reruns only when the content of its inputs
 changed. The sign-off run writes its main figures to runs/signoff.csv, which
@@ -268,6 +268,15 @@ This continues from the repair: the changed nets, and the nets of every cell
 that moved, are routed in scratch sessions with every other wire held
 (`make eco-route`, flow/eco_route*), spliced into the database, checked net
 by net against the base, and finished with the stock final stage.
+
+    make closure
+    make eco-closure
+
+These resize cells on a final database's own extraction (flow/closure.tcl),
+route the changed nets with `make eco-route` and finish again, in the
+variants base-closure and base-lost-track-closure, which sign-off judges.
+The ECO's closure may resize only the ECO's own cells, so that the base
+placement stays frozen.
 
     make compare
 
