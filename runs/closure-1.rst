@@ -120,7 +120,27 @@ on gc's final database at five threads (1,971 s), passes every group it ran:
 
 The flow's extraction had promised +0.052 ns, 5 ps above sign-off's figure.
 The worst path now ends at ``u_rls.g_cov[10].value[8]`` with +0.047 ns,
-next to four more between +0.051 and +0.060 ns.
+next to four more between +0.051 and +0.060 ns. Its tail, from the sign-off's
+setup report (func, slow; clock tree cells left out):
+
+.. code-block:: text
+
+    Startpoint: u_rls.u_frame_table.finish_gain_add[2]$_DFF_PN0_
+    Endpoint: u_rls.g_cov[10].value[8]$_DFF_PN0_
+    Fanout       Cap      Slew     Delay      Time   Description
+         2   17.6402    0.1173    0.3901    4.0616 v u_rls.u_frame_table.finish_gain_add[2]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+         ...
+         2   86.1027    0.0872    0.1797    9.9217 ^ place41077/X (sg13g2_buf_8)
+         3   15.4007    0.0660    0.1953   10.1169 ^ place41076/X (sg13g2_buf_2)
+         1   53.9231    0.7748    0.6413   10.7582 v _224352_/Y (sg13g2_nand3_1)
+         1    3.9723    0.1730    0.3103   11.0686 ^ _224356_/Y (sg13g2_a21oi_1)
+                                           11.0689   data arrival time
+                                           11.1160   data required time
+                                            0.0472   slack (MET)
+
+Its last NAND still drives 54 fF at a slew of 0.77 ns. The step stops at its
+margin, so paths above 0.03 ns keep such cells; a larger margin would take
+them up at the cost of more nets to route.
 
 The clock report at slow on the final SPEF reads a clk_core skew of 0.356 ns
 (3.072 to 3.429 ns), and each ``A_CLK`` lies between 0.014 ns before and
