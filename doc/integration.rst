@@ -632,7 +632,7 @@ the sections above.
 
 - The block is not signed off. Run gc, the source of the views, passes every
   group of the sign-off without drc (setup +0.047 ns at slow, hold +0.031 ns
-  at fast), and its drc and the project's checks ran apart from it. No single
+  at fast), and its drc and the project's checks passed in runs of their own. No single
   sign-off run, and no ``make signoff`` from a clean checkout, has judged it
   whole.
 - The ``clk_core`` tree of the routed block misses two of its goals in run gc

@@ -193,11 +193,21 @@ scripts in a separate clone, runs/eco-2.rst) and read -0.689 ns at slow
 nothing: 2 cells resized, WNS unchanged. The ECO's misses lie on base cells,
 which its frozen placement may not move, and have to be met by the ECO's plan.
 
+drc
+---
+
+``signoff run signoff/lyrebird.toml --only drc`` on gc's GDS, at four threads
+beside the other runs, passed in 11,776 s:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 11776 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
 Open
 ----
 
-- drc of gc was started at the same time as the sign-off without drc and had
-  not ended when this was written.
 - gc was judged in three runs on one layout. A whole run, with ``--record``,
   has not been made on it.
 - gc's layout comes from run g's database, made from a clone at 0840cbb.

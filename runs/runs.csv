@@ -79,3 +79,4 @@ g-route3,route,-0.118,-0.1,0.028,0,0,,run g after the third round of the repair 
 g-signoff,signoff,-0.120,-0.120,0.031,,,1690349,run g's final database; signoff without drc and project checks at 4 threads; 1 endpoint; every other group passes; skew 0.394 ns by sign-off
 gc-closure,closure,0.052,0.0,0.028,0,0,,run g's final database through flow/closure.tcl; flow's extraction RC x1.12/0.88; 16 cells resized; 49 nets routed in 3 rounds; every other net identical
 gc-signoff,signoff,0.047,0.0,0.031,,,1690418,gc's final database; signoff without drc and project checks at 5 threads; all 21 groups pass; clock report skew 0.356 ns
+gc-drc,drc,,,,,0,,gc's GDS; signoff --only drc at 4 threads; PASS in 11776 s; SRAMs as black boxes; density not checked

@@ -30,9 +30,10 @@ signoff/pending with their figures.
   a7fa3e0). `signoff run` without drc and the project's checks passes all
   21 groups: setup +0.047 ns at slow, hold +0.031 ns at fast (func) and
   +0.055 ns (scan_shift), routing, electrical, equivalence, RTL match, LVS,
-  IR (0.12 %) and power (97.0 mW). Its routed clk_core skew is 0.356 ns by
-  the clock report at slow. Its drc and the project's checks were started
-  on the same layout at a7fa3e0.
+  IR (0.12 %) and power (97.0 mW). Its drc passes (11,776 s), and so do the
+  bench, coverage, gate-level simulation and mutants, the scan shift
+  simulation and the TopMetal2 check on the same layout. Its routed clk_core
+  skew is 0.356 ns by the clock report at slow.
 - **d**, `make final` at commit 3a9a101 (runs/route-4.rst): the present RTL
   with flow/clock_tree.tcl, routed to 0 router violations. Its repair after
   routing stopped on an erased variable, so the routed database before that
@@ -112,7 +113,7 @@ signoff/pending with their figures.
 | clk_core skew | at most 0.30 ns at slow | gc: 0.356 ns (3.072 to 3.429 ns); A_CLK from 0.014 ns before to 0.082 ns after the midpoint of its capture flops (goal 0.05). f: 0.481 ns; e: 0.493 ns | clock report on gc (slow, final SPEF) |
 | power | reported | gc: 97.0 mW on the workload | sign-off of gc without drc |
 | IR drop | 3 % per rail | gc: 0.12 % (1.41 mV, static, feed points of signoff/power_sources.toml) | sign-off of gc without drc |
-| DRC | clean | f: pass (SRAMs as black boxes, density not checked). e: 100,666 M2.d, 15,767 M3.d, 7,070 M4.d (patches dropped by the hook's extraction, fixed in a77552a), 4 M2.a and 7 M2.b | drc of f (12,703 s) |
+| DRC | clean | gc: pass (SRAMs as black boxes, density not checked). f: pass; e: 100,666 M2.d, 15,767 M3.d, 7,070 M4.d (fixed in a77552a) | drc of gc (11,776 s) |
 | LVS | clean | gc: pass (SRAMs as black boxes) | sign-off of gc without drc |
 | TopMetal2 | nothing drawn | gc: no shape | scripts/check_topmetal2.py on gc's GDS |
 | scan shift, four-state | pass | scan shift: gc pass (8 chains, 248 s); four-state: pass | scripts/scan_shift_sim.py on gc's netlist; `make ci` at 164cea9 |
