@@ -263,8 +263,10 @@ ECO_ROUTE_NETS ?= $(ECO_WORK)/route_nets.txt
 ECO_ROUTE_SDC ?= $(BASE_RESULTS)/6_final.sdc
 ECO_ROUTE_BASE_DEF ?= $(BASE_RESULTS)/6_final.def
 ECO_DIODE_CELLS = sg13g2_antennanp
-# The lost-track ECO released its last held net in the seventh round.
-ECO_ROUTE_ROUNDS ?= 8
+# On run f the lost-track ECO released its last held net in the fourth to
+# sixth round. Each round of antenna diodes after that routes every net again,
+# so it can leave another gate pin over the limit for the next round.
+ECO_ROUTE_ROUNDS ?= 10
 ECO_ROUTE_PROBE_ITERATIONS ?= 6
 ECO_ROUTE_SESSION = $(call ORFS_IN,$(ECO_VARIANT)) run ECO_ROUTE_ODB=$(abspath $(ECO_ROUTE_ODB)) \
   ECO_ROUTE_NETS=$(ECO_RESULTS)/eco_route_given.txt ECO_ROUTE_SDC=$(abspath $(ECO_ROUTE_SDC)) \

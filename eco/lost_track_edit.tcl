@@ -47,7 +47,10 @@ proc eco_changed { net } {
   dict set ::eco_changed [$net getName] 1
 }
 
+# Verilog gives nets and instances one name space: Yosys and Verilator refuse
+# a net named like an instance, and OpenSTA reads its SPEF nodes as pins.
 proc eco_new_net { name } {
+  if { [$::block findInst $name] ne "NULL" } { eco_fail "net $name would take the name of an instance" }
   set net [odb::dbNet_create $::block $name]
   if { $net eq "NULL" } { eco_fail "net $name exists already" }
   eco_changed $net
@@ -55,6 +58,7 @@ proc eco_new_net { name } {
 }
 
 proc eco_new_inst { master name } {
+  if { [$::block findNet $name] ne "NULL" } { eco_fail "instance $name would take the name of a net" }
   set inst [odb::dbInst_create $::block [eco_master $master] $name]
   if { $inst eq "NULL" } { eco_fail "instance $name exists already" }
   lappend ::eco_new_insts $inst
@@ -171,9 +175,10 @@ proc eco_mean { points } {
 # Input capacitance in fF of buffer inputs and mux selects, from the slow
 # corner's Liberty; other pins are taken as 3 fF.
 set pin_ff [dict create sg13g2_buf_1 2.1 sg13g2_buf_2 2.5 sg13g2_buf_4 3.5 sg13g2_buf_8 8.0 \
+  sg13g2_inv_1 2.7 sg13g2_inv_2 5.3 sg13g2_inv_4 10.6 sg13g2_inv_8 21.1 \
   sg13g2_buf_16 15.9 sg13g2_mux2_1/S 4.6 sg13g2_mux2_2/S 4.6]
 proc eco_load_ff { iterm_or_master } {
-  if { [string match "sg13g2_buf_*" $iterm_or_master] } { return [dict get $::pin_ff $iterm_or_master] }
+  if { [dict exists $::pin_ff $iterm_or_master] } { return [dict get $::pin_ff $iterm_or_master] }
   set key "[[[$iterm_or_master getInst] getMaster] getName]/[[$iterm_or_master getMTerm] getName]"
   if { [dict exists $::pin_ff $key] } { return [dict get $::pin_ff $key] }
   return 3.0
@@ -222,7 +227,9 @@ set plan_arrivals [dict create]
 set plan_slacks [dict create]
 proc eco_register { name master output inputs } { lappend ::plan_registers [list $name $master $output $inputs] }
 proc eco_cell { name master inputs outputs } { lappend ::plan_cells [list $name $master $inputs $outputs] }
-proc eco_mux { name lane lost pins } { lappend ::plan_muxes [list $name $lane $lost $pins] }
+proc eco_mux { name lane lost pins {form mux} {keep_inverse {}} {lost_inverse {}} } {
+  lappend ::plan_muxes [list $name $lane $lost $pins $form $keep_inverse $lost_inverse]
+}
 proc eco_substitute { nets from inverted } { lappend ::plan_substitutions [list $nets $from $inverted] }
 proc eco_level { net level } { dict set ::plan_levels $net $level }
 proc eco_arrival { net arrival slack } {
@@ -252,17 +259,34 @@ dict set sources [list flag] $flag_net
 foreach item $plan_cells {
   lassign $item name master inputs outputs
   set inst [eco_new_inst $master "eco_lost$name"]
+  # the plan names a split or rebuilt copy and its output alike
   foreach {pin net_name} $outputs {
-    set net [eco_new_net "eco_lost$net_name"]
+    set new_name "eco_lost$net_name"
+    if { [$block findInst $new_name] ne "NULL" } { append new_name _net }
+    set net [eco_new_net $new_name]
     eco_connect $inst $pin $net
     dict set sources [list copy $net_name] $net
   }
 }
+# A scaling mux whose data inputs the base also holds inverted, earlier than
+# the mux would settle, becomes an a22oi on those complements, with the flag
+# on B1 and its complement on A2. One whose s = 4 input the base holds only
+# inverted becomes an o21ai on it, with a nand2 of the s = 6 input and the
+# flag's complement on B1.
 foreach item $plan_muxes {
-  lassign $item name lane lost pins
-  set inst [eco_new_inst sg13g2_mux2_1 "eco_lost.mux_$name"]
+  lassign $item name lane lost pins form
+  if { $form eq "a22oi" } {
+    set inst [eco_new_inst sg13g2_a22oi_1 "eco_lost.mux_$name"]
+    set output_pin Y
+  } elseif { $form eq "o21ai" } {
+    set inst [eco_new_inst sg13g2_o21ai_1 "eco_lost.mux_$name"]
+    set output_pin Y
+  } else {
+    set inst [eco_new_inst sg13g2_mux2_1 "eco_lost.mux_$name"]
+    set output_pin X
+  }
   set net [eco_new_net "eco_lost.$name"]
-  eco_connect $inst X $net
+  eco_connect $inst $output_pin $net
   dict set sources [list mux $name] $net
 }
 
@@ -509,16 +533,35 @@ foreach {name inputs} $floating {
     eco_connect $inst $pin [eco_source_net $source $here]
   }
 }
+set inverted_selects [dict create]
 foreach item $plan_muxes {
-  lassign $item name lane lost pins
+  lassign $item name lane lost pins form keep_inverse lost_inverse
   set inst [$block findInst "eco_lost.mux_$name"]
   set here [dict get $point "eco_lost.mux_$name"]
-  # the pins keep their own net with the flag clear, as the base revision
-  # buffered it for them
-  set first [lindex $pins 0]
-  eco_connect $inst A0 [[[eco_inst [lindex $first 0]] findITerm [lindex $first 1]] getNet]
-  eco_connect $inst A1 [eco_source_net $lost $here]
-  eco_connect $inst S $flag_net
+  if { $form eq "a22oi" } {
+    # the late data take the faster arcs, A1 and B2; A2 waits for the
+    # flag tree's complement
+    eco_connect $inst A1 [eco_source_net $keep_inverse $here]
+    eco_connect $inst B2 [eco_source_net $lost_inverse $here]
+    eco_connect $inst B1 $flag_net
+    dict lappend inverted_selects $lane [$inst findITerm A2]
+  } elseif { $form eq "o21ai" } {
+    set first [lindex $pins 0]
+    set nand [eco_helper_cell sg13g2_nand2_1 scale_nand $here]
+    set nand_net [eco_new_net "eco_lost.scale_nand_net$::eco_count"]
+    eco_connect $nand A [[[eco_inst [lindex $first 0]] findITerm [lindex $first 1]] getNet]
+    eco_connect $nand Y $nand_net
+    eco_connect $inst B1 $nand_net
+    eco_connect $inst A1 [eco_source_net $lost_inverse $here]
+    dict lappend inverted_selects $lane [$inst findITerm A2] [$nand findITerm B]
+  } else {
+    # the pins keep their own net with the flag clear, as the base revision
+    # buffered it for them
+    set first [lindex $pins 0]
+    eco_connect $inst A0 [[[eco_inst [lindex $first 0]] findITerm [lindex $first 1]] getNet]
+    eco_connect $inst A1 [eco_source_net $lost $here]
+    eco_connect $inst S $flag_net
+  }
   set output [dict get $sources [list mux $name]]
   foreach pin $pins {
     eco_connect [eco_inst [lindex $pin 0]] [lindex $pin 1] $output
@@ -719,7 +762,8 @@ close $out
 # The tree is built by lane: a buffer at the register drives one buffer at the
 # middle of each lane, which drives groups of up to eight selects (the fanout
 # limit) through a buffer each. Flag loads in the counter stay on the
-# register. Each buffer is sized for its pins and wire as placed.
+# register. Each buffer is sized for its pins and wire as placed. A lane with
+# a22oi selects also drives an inverter for their complement inputs.
 
 # A buffer at a point that takes over a list of input pins; its input is left
 # for the caller.
@@ -748,6 +792,53 @@ proc eco_tree_buffer { loads here } {
       eco_connect $item A $net
     }
   }
+  return $inst
+}
+
+# An inverter at the middle of a lane's complement inputs, through group
+# buffers beyond the fanout limit; its input is left for the caller.
+proc eco_tree_inverter { iterms } {
+  set here [eco_mean [lmap iterm $iterms {eco_point [$iterm getInst]}]]
+  set loads [lmap iterm $iterms {list pin $iterm}]
+  if { [llength $iterms] > $::fanout_limit } {
+    set groups [expr {([llength $iterms] + $::fanout_limit - 1) / $::fanout_limit}]
+    set size [expr {([llength $iterms] + $groups - 1) / $groups}]
+    set placed [lsort -integer -index 1 [lmap iterm $iterms {list $iterm {*}[eco_point [$iterm getInst]]}]]
+    set loads {}
+    for { set start 0 } { $start < [llength $placed] } { incr start $size } {
+      set group [lrange $placed $start [expr {$start + $size - 1}]]
+      set buffer [eco_tree_buffer [lmap entry $group {list pin [lindex $entry 0]}] \
+        [eco_mean [lmap entry $group {lrange $entry 1 2}]]]
+      lappend loads [list inst $buffer]
+      incr ::flag_buffers
+    }
+  }
+  set load_ff 0.0
+  set points [list $here]
+  foreach load $loads {
+    lassign $load kind item
+    if { $kind eq "pin" } {
+      set load_ff [expr {$load_ff + [eco_load_ff $item]}]
+      lappend points [eco_point [$item getInst]]
+    } else {
+      set load_ff [expr {$load_ff + [eco_load_ff [[$item getMaster] getName]]}]
+      lappend points [eco_point $item]
+    }
+  }
+  set load_ff [expr {$load_ff + [eco_wire_ff $points]}]
+  set master [string map {sg13g2_buf_ sg13g2_inv_} [eco_buffer_for $load_ff]]
+  set inst [eco_helper_cell $master flag_inverter $here]
+  set net [eco_new_net "eco_lost.flag_inverted_net$::eco_count"]
+  eco_connect $inst Y $net
+  foreach load $loads {
+    lassign $load kind item
+    if { $kind eq "pin" } {
+      eco_connect [$item getInst] [[$item getMTerm] getName] $net
+    } else {
+      eco_connect $item A $net
+    }
+  }
+  incr ::flag_buffers
   return $inst
 }
 
@@ -790,9 +881,10 @@ set lane_buffers {}
 set flag_buffers 0
 # A lane buffer with room under the limit drives the selects nearest it
 # itself, so a lane of up to 7 * groups + 8 selects needs only that many
-# group buffers.
+# group buffers. The lane's inverter counts as one of them.
 dict for {lane iterms} $lane_loads {
-  set count [llength $iterms]
+  set extra [dict exists $inverted_selects $lane]
+  set count [expr {[llength $iterms] + $extra}]
   set groups [expr {$count <= 8 ? 0 : int(ceil(($count - 8) / 7.0))}]
   set placed [lmap iterm $iterms {list $iterm {*}[eco_point [$iterm getInst]]}]
   set centre [eco_mean [lmap entry $placed {lrange $entry 1 2}]]
@@ -800,7 +892,7 @@ dict for {lane iterms} $lane_loads {
   if { $groups == 0 } {
     set lane_items [lmap entry $placed {list pin [lindex $entry 0]}]
   } else {
-    set direct [expr {max(0, $count - 8 * $groups)}]
+    set direct [expr {max(0, $count - 8 * $groups - $extra)}]
     set placed [lsort -integer -index 3 [lmap entry $placed {list {*}$entry [eco_distance [lrange $entry 1 2] $centre]}]]
     set lane_items [lmap entry [lrange $placed 0 [expr {$direct - 1}]] {list pin [lindex $entry 0]}]
     set placed [lrange $placed $direct end]
@@ -816,6 +908,9 @@ dict for {lane iterms} $lane_loads {
       lappend lane_items [list inst $buffer]
       incr flag_buffers
     }
+  }
+  if { $extra } {
+    lappend lane_items [list inst [eco_tree_inverter [dict get $inverted_selects $lane]]]
   }
   lappend lane_buffers [list inst [eco_tree_buffer $lane_items $centre]]
   incr flag_buffers
@@ -839,11 +934,12 @@ puts "eco: $flag_buffers buffers on track_lost in [dict size $lane_loads] lanes,
 set new_cells [dict create]
 foreach inst $eco_new_insts { dict set new_cells [$inst getName] 1 }
 
-# A scaling mux's data input, directly or through its inverter, is as late
+# A scaling gate's data input, directly or through an inverter or nand2, is as late
 # as the base pins beside it, so it gets no buffer of its own.
 proc eco_data_load { iterm } {
   set inst [$iterm getInst]
   if { [string match "eco_lost.mux_*" [$inst getName]] } { return [expr {[[$iterm getMTerm] getName] ne "S"}] }
+  if { [string match "eco_lost.scale_nand*" [$inst getName]] } { return 1 }
   if { ![string match "eco_lost.inv*" [$inst getName]] } { return 0 }
   foreach load [[[$inst findITerm Y] getNet] getITerms] {
     if { [string match "eco_lost.mux_*" [[$load getInst] getName]] } { return 1 }
@@ -909,7 +1005,7 @@ set buffered 0
 foreach inst $eco_new_insts {
   set master [[$inst getMaster] getName]
   if { ![regexp {^(sg13g2_\w+)_(\d+)$} $master -> stem strength] } { continue }
-  if { [regexp {^sg13g2_(buf|tie)} $master] || [string match "eco_lost.flag_buffer*" [$inst getName]] } { continue }
+  if { [regexp {^sg13g2_(buf|tie)} $master] || [string match "eco_lost.flag_*" [$inst getName]] } { continue }
   foreach iterm [$inst getITerms] {
     if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } { continue }
     set net [$iterm getNet]

@@ -47,6 +47,66 @@ foreach list_file $lists {
 puts "ECO routing: round $round of $rounds, [dict size $routed] nets to route,\
   [dict size $newly_released] of them released by the round before"
 
+# ANTENNA DIODES
+# Earlier rounds that ended clean but broke the antenna rule listed a diode
+# for each gate pin over the limit. They are placed beside their gates in the
+# whole block, before the window is cut, so that they take only free sites,
+# and their nets are routed to them in this round. OpenROAD's repair_antennas
+# is not used here, since it crashed in this session on the lost-track ECO
+# (signal 11 in dbInst::getBBox, called from RepairAntennas::setDiodeLoc).
+set diode_master NULL
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master getType] eq "CORE_ANTENNACELL" } {
+      set diode_master $master
+    }
+  }
+}
+set diodes {}
+for { set earlier 1 } { $earlier < $round } { incr earlier } {
+  set list_file $::env(RESULTS_DIR)/eco_route_diodes_$earlier.txt
+  if { ![file exists $list_file] } {
+    continue
+  }
+  set stream [open $list_file]
+  while { [gets $stream line] >= 0 } {
+    lassign [split $line] name net_name gate_name
+    set gate [$block findInst $gate_name]
+    set net [$block findNet $net_name]
+    if { $gate eq "NULL" || $net eq "NULL" } {
+      utl::error FLW 804 "Diode $name: gate $gate_name or net $net_name is not in the design."
+    }
+    set diode [odb::dbInst_create $block $diode_master $name]
+    $diode setOrient [$gate getOrient]
+    $diode setLocation {*}[$gate getLocation]
+    $diode setPlacementStatus PLACED
+    foreach mterm [$diode_master getMTerms] {
+      if { [$mterm getSigType] eq "SIGNAL" } {
+        [$diode findITerm [$mterm getName]] connect $net
+      }
+    }
+    lappend diodes $diode
+  }
+  close $stream
+}
+if { [llength $diodes] > 0 } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach diode $diodes {
+    $diode setPlacementStatus LOCKED
+  }
+  puts "ECO routing: [llength $diodes] antenna diodes placed"
+}
+
 # A net to route that still has wires is routed from scratch.
 set cleared 0
 dict for {name net} $routed {
@@ -57,9 +117,12 @@ dict for {name net} $routed {
 }
 puts "ECO routing: old wires taken off $cleared nets"
 
-# GLOBAL ROUTING
-# Every other wired net is made special first. The global router then routes
-# only the nets handed to it and counts the held wires as used tracks.
+# HELD NETS
+# Every other wired net becomes a special net, and each of its shapes a
+# special wire, inside the window or not. The router leaves a net's guides in
+# its later passes when it must, and once ran a released net's Metal4 wire
+# through held wires outside the window, which check_drc found only on the
+# finished database.
 set held {}
 foreach net [$block getNets] {
   if { [$net getWire] ne "NULL" } {
@@ -67,13 +130,69 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
+set shapes 0
+set swires [dict create]
+set iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net $held {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  dict set swires [$net getName] $swire
+  $iterator begin $wire
+  while { [$iterator getNextPath $path] } {
+    while { [$iterator getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { [$shape isVia] } {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+  }
+  odb::dbWire_destroy $wire
+}
+
+# The path iterator leaves out the patches at pins, so they come from the DEF
+# (flow/eco_route_def.py patches). Without them the router missed 53 spacing
+# faults against held patches that check_drc found on the finished database.
+set tech [ord::get_db_tech]
+set stream [open $::env(RESULTS_DIR)/eco_route_patches.txt]
+while { [gets $stream line] >= 0 } {
+  lassign [split $line] name layer x1 y1 x2 y2
+  if { [dict exists $swires $name] } {
+    odb::dbSBox_create [dict get $swires $name] [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+    incr shapes
+  }
+}
+close $stream
+puts "ECO routing: [llength $held] nets held as special wiring, $shapes shapes"
+
+# GLOBAL ROUTING
+# The global router routes only the nets handed to it and takes the held
+# special wires as obstructions. It is run after the held wires have become
+# special wires: with them still regular, its demand counted the routed nets
+# alone, and the flow's layer adjustments then left so little room where the
+# base is dense that the lost-track counter's nets took 370 um for 50 um
+# (guides of 600 um, against 100 um with the held wires as obstructions).
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 # Nets are handed over by database object, since get_nets reads the brackets
 # of bus names as patterns.
 dict for {name net} $routed {
   grt::add_net_to_route $net
 }
-log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/eco_route_congestion_$round.rpt -verbose
+# Congestion is allowed, since the detailed router and the release rounds
+# resolve a few gcells over by one track (GRT-0116 in the lost-track ECO's
+# first run).
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/eco_route_congestion_$round.rpt -verbose \
+  -allow_congestion
 
 # WINDOW
 # The session keeps only the cells within a margin of the routed
@@ -120,56 +239,6 @@ foreach inst [$block getInsts] {
 }
 puts "ECO routing: $removed cells outside the window taken out of the session"
 
-# HELD NETS
-# Every held shape becomes a special wire, inside the window or not. The
-# router leaves a net's guides in its later passes when it must, and once
-# ran a released net's Metal4 wire through held wires outside the window,
-# which check_drc found only on the finished database.
-set shapes 0
-set swires [dict create]
-set iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net $held {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  dict set swires [$net getName] $swire
-  $iterator begin $wire
-  while { [$iterator getNextPath $path] } {
-    while { [$iterator getNextShape $path_shape] } {
-      set shape [$path_shape cget -shape]
-      if { [$shape isVia] } {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if { $via eq "NULL" } {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] \
-          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-      incr shapes
-    }
-  }
-  odb::dbWire_destroy $wire
-}
-
-# The path iterator leaves out the patches at pins, so they come from the DEF
-# (flow/eco_route_def.py patches). Without them the router missed 53 spacing
-# faults against held patches that check_drc found on the finished database.
-set tech [ord::get_db_tech]
-set stream [open $::env(RESULTS_DIR)/eco_route_patches.txt]
-while { [gets $stream line] >= 0 } {
-  lassign [split $line] name layer x1 y1 x2 y2
-  if { [dict exists $swires $name] } {
-    odb::dbSBox_create [dict get $swires $name] [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
-    incr shapes
-  }
-}
-close $stream
-puts "ECO routing: [llength $held] nets held as special wiring, $shapes shapes"
-
 # DETAILED ROUTING
 # A held wire over a new cell's pin leaves the pin without access, and the
 # router cannot move it: the first runs stalled at 315 Metal2 shorts and
@@ -189,9 +258,11 @@ proc read_faults { report routed } {
       set held_source 0
     } elseif { [string match "*srcs:*" $line] } {
       # The names keep their escapes, so the line is split, not read as a list.
+      # Only held signal nets can be released: round 2 of the lost-track ECO
+      # named VDD, whose grid the router never routes.
       foreach source [split [string trim $line]] {
         set name [string range $source 4 end]
-        if { [string match "net:*" $source] && ![dict exists $routed $name] } {
+        if { [string match "net:*" $source] && ![dict exists $routed $name] && [dict exists $::swires $name] } {
           dict set blocking $name 1
           set held_source 1
         }
@@ -264,77 +335,61 @@ puts "ECO routing: round $round ends with $faults router faults after at most $i
 lappend blocking {*}$nearby
 
 # ANTENNAS
-# Diodes may only take the place of fill cells, so fill leaves the session
-# and every other cell is locked while the repair places them. The finishing
-# session takes out the fill under each diode. The diodes' nets are routed
-# again with the short pass count, and a fault against a held net releases
-# it as above; in the last round the route from before the repair is kept
-# instead.
+# A clean route is checked for the antenna rule. Each gate pin over the limit
+# gets a diode in the next round, which routes again with the full pass
+# count. The last round keeps its route and warns.
 set output $::env(RESULTS_DIR)/eco_route_out.def
-set repairs 0
+set diode_round 0
 if { $faults == 0 } {
+  set antenna_report $::env(REPORTS_DIR)/eco_route_antennas_$round.rpt
+  check_antennas -report_file $antenna_report
+  set gates {}
+  set stream [open $antenna_report]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^Net: (\S+)} $line -> net_name] } {
+      continue
+    }
+    if { [regexp {^\s+Pin:\s+(\S+)/[^/\s]+ } $line -> gate_name] } {
+      continue
+    }
+    if { [string match "*(VIOLATED)*" $line] && [lsearch -exact $gates [list $net_name $gate_name]] < 0 } {
+      lappend gates [list $net_name $gate_name]
+    }
+  }
+  close $stream
+  if { [llength $gates] > 0 && $round < $rounds } {
+    set stream [open $::env(RESULTS_DIR)/eco_route_diodes_$round.txt w]
+    set count 0
+    foreach gate $gates {
+      incr count
+      puts $stream "eco_route_antenna_${round}_$count [lindex $gate 0] [lindex $gate 1]"
+    }
+    close $stream
+    set diode_round 1
+    puts "ECO routing: [llength $gates] gate pins over the antenna limit get a diode in the next round"
+  } elseif { [llength $gates] > 0 } {
+    utl::warn FLW 803 "[llength $gates] gate pins over the antenna limit, and no round is left for their diodes."
+  }
   write_def $output
-  set locked [dict create]
-  foreach inst [$block getInsts] {
-    if { [lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0 } {
-      odb::dbInst_destroy $inst
-    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-      dict set locked [$inst getName] $inst
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  set most_repairs 5
-  if { [info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)] } {
-    set most_repairs $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
-  }
-  set present [dict create]
-  foreach inst [$block getInsts] {
-    dict set present [$inst getName] 1
-  }
-  set diodes 0
-  while { $faults == 0 && $repairs < $most_repairs && [check_antennas] } {
-    repair_antennas
-    log_cmd detailed_route -output_drc $report -droute_end_iter $::env(ECO_ROUTE_PROBE_ITERATIONS) -verbose 1
-    lassign [read_faults $report $routed] faults blocking
-    incr repairs
-    puts "ECO routing: antenna repair $repairs ends with $faults router faults,\
-      [llength $blocking] held nets take part"
-  }
-  dict for {name inst} $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # The session lacks the cells outside the window, so the repair can give a
-  # diode the name of one of them (the base's ANTENNA_7 in the first run that
-  # kept diodes). Every new diode is renamed once the router is done with
-  # it, since the router finds the repair's diodes by name.
-  foreach inst [$block getInsts] {
-    if { ![dict exists $present [$inst getName]] } {
-      incr diodes
-      $inst rename "eco_route_antenna_${round}_$diodes"
-    }
-  }
-  if { $faults > 0 && $round == $rounds } {
-    utl::warn FLW 803 "Antenna repair leaves $faults router faults; the route before it is kept."
-    set faults 0
-    set repairs 0
-  }
 }
 
-# The release list exists only when another round follows.
-if { $faults > 0 && ($iterations < 64 || $repairs > 0) } {
+# The release list exists only when another round follows. A round of the
+# full pass count that ends with faults against held nets releases them too,
+# since the diodes of the round before can sit under a held wire.
+set another [expr {$round < $rounds && ($diode_round || ($faults > 0 && ($iterations < 64 || [llength $blocking] > 0)))}]
+if { $another } {
   set stream [open $::env(RESULTS_DIR)/eco_route_release_$round.txt w]
   puts $stream [join [lsort $blocking] "\n"]
   close $stream
 }
 
 # OUTPUT
-# A route written before the antenna repair still carries the held nets as
-# special wiring; the splice reads only the routed nets.
+# A clean route is written with the held nets still special; the splice reads
+# only the routed nets.
 set stream [open $::env(RESULTS_DIR)/eco_route_nets.txt w]
 puts $stream [join [lsort [dict keys $routed]] "\n"]
 close $stream
-if { $repairs > 0 || $faults > 0 } {
+if { $faults > 0 } {
   foreach net $held {
     $net destroySWires
     $net clearSpecial
@@ -342,6 +397,6 @@ if { $repairs > 0 || $faults > 0 } {
   write_def $output
 }
 
-if { $faults > 0 && $iterations == 64 && $repairs == 0 } {
+if { $faults > 0 && !$another } {
   utl::error FLW 802 "ECO routing ends with $faults router faults ($report)."
 }

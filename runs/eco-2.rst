@@ -564,3 +564,241 @@ Open
   that reset to 1 being kept inverted.
 - Routing of the changed nets, hold after routing, the router's diodes and
   sign-off have not run.
+
+Layout on run f
+---------------
+
+We took the lost-track layout through ``make eco-layout`` on run f's routed
+base database. The build folder held a copy of run f's results, whose stamps
+for synthesis to the final stage had been rewritten with ``make final
+ORFS=true``, so no base stage ran again. This is an experiment on run f's
+database, not a release: the base revision's sign-off layout is now gc
+(runs/closure-1.rst), on which the ECO has not run. Every
+step ran at four threads.
+
+Edit
+~~~~
+
+The edit (e17) is e16's plan with one change to the scaling muxes. A mux
+that would make its pins late becomes an ``a22oi`` on the complements of both
+data inputs, with the flag on B1 and its complement on A2, where the base
+holds both complements (4 muxes). Where the base holds the s = 4 input only
+inverted, an ``o21ai`` on it replaces the mux and its inverter, with a
+``nand2`` of the s = 6 input and the flag's complement on B1 (2 muxes). Each
+lane with such a gate gets an inverter on its flag buffer (5). The check
+passed as before, at all 30,379 pins over 16,384 samples, half of them
+stressed. The repair buffered two nets with 4 cells and resized nothing,
+which leaves 382 cells and -0.098 ns through new cells with placement
+parasitics.
+
+The gain is small. In a scratch session on global routes, with every wire
+cleared first, the worst new path went from -0.652 ns with muxes alone to
+-0.636 ns, and the worst gate is now the ``o21ai`` of lane 2's P[6].
+
+Routing
+~~~~~~~
+
+flow/eco_route.tcl changed in three ways before this run:
+
+- Held nets become special wiring before global routing, so that the global
+  router counts their wires as obstructions. With them still regular, the
+  counter's nets got guides of about 600 um for 50 um (100 um after).
+- Diodes are placed by the step itself. ``repair_antennas`` crashed in the
+  scratch session on this edit (signal 11 in ``RepairAntennas::setDiodeLoc``).
+  A clean round that leaves gate pins over the antenna rule lists a diode for
+  each, and the next round places them beside their gates in the whole block,
+  before the window is cut, and routes again with 64 passes.
+- Only held signal nets are released (round 2 had named VDD), and
+  ``global_route`` runs with ``-allow_congestion`` (GRT-0116 in the first
+  run). A round of 64 passes whose faults name held nets now releases them
+  instead of stopping the step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed
+     - released before
+     - window
+     - faults after each pass
+     - held nets in the faults
+     - diodes
+   * - 1
+     - 706
+     - 0
+     - 0.554 mm2
+     - 3368, 1996, 1906, 880, 712, 610, 597
+     - 192
+     - 0
+   * - 2
+     - 898
+     - 192
+     - 0.822 mm2
+     - 3580, 1586, 1451, 190, 38, 32, 32
+     - 23
+     - 0
+   * - 3
+     - 921
+     - 23
+     - 0.956 mm2
+     - 3511, 1475, 1331, 114, 13, 6, 6
+     - 4
+     - 0
+   * - 4
+     - 925
+     - 4
+     - 0.956 mm2
+     - 3496, 1504, 1362, 138, 20, 1, 1
+     - 1
+     - 0
+   * - 5
+     - 926
+     - 1
+     - 0.956 mm2
+     - 3519, 1446, 1428, 149, 21, 0
+     - 0
+     - 0, then 6 gate pins over the rule
+   * - 6
+     - 926
+     - 0
+     - 0.956 mm2
+     - 3497, 1465, 1357, 144, 11, 6, 3, 3, 1, 1, 1, 0
+     - 0
+     - 6, then 1 gate pin over the rule
+   * - 7
+     - 926
+     - 0
+     - 0.956 mm2
+     - 3494, 1471, 1386, 141, 25, 20, 20, 3, 0
+     - 0
+     - 7, no pin over the rule
+
+Each round took 12 to 18 minutes, and the step about 1 h 55 min. The diode
+rounds reroute every net, so a pin that was well under the rule can go over
+it: the buffer input ``fanout56659/A`` went from 0.09 of the limit in round 5 to 1.58
+in round 6. The finishing session and the comparison::
+
+    ECO routing: wiring written on 902 nets, old wires taken off 544
+    ECO routing: 7 antenna diodes placed, 0 fill cells under them taken out
+    [INFO ANT-0002] Found 0 net violations.
+    ECO routing: check_drc finds 0 faults in (1416560 55940 4677040 1282180)
+
+    unchanged nets identical: 127336 of 127336 (127332 with wiring), 0 differ
+    changed nets with the scratch route's wiring: 926 of 926
+    held nets released and routed again: 220
+    cells other than fill kept in place: 127682 of 127682, cells added: 7 (0 not of sg13g2_antennanp)
+
+Names
+~~~~~
+
+The first final database of e17 could not be simulated or read by Yosys. The
+plan names a split or rebuilt copy and its output alike, and the edit gave
+both names to the database, so 50 nets shared their names with their
+drivers::
+
+    %Error: .../6_final.v:425204:17: Unsupported in C: Instance has the same name as variable: 'eco_lostcarry3_21_n'
+    ERROR: Cannot add cell `\eco_lost_136019__n' because a signal with the same name was already created
+
+``make compare`` failed on it, and so did the sign-off's rtl, structure and
+crossings. The stock final report's SPEF reader took those nets' nodes for
+pins (STA-1652, past its limit of 1,000 messages), so their parasitics were
+not read. The edit now appends ``_net`` to such an output and stops on any new
+net or instance that would take the other's name. We ran the layout again
+from the edit. Every step gave the same figures, the router the same faults
+in every pass of every round, and no name is shared.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first final database
+     - after the rename
+   * - cells added / moved / resized (``make eco-cells``)
+     - 389 / 0 / 0
+     - 389 / 0 / 0
+   * - router faults, ``check_drc`` over the new wiring
+     - 0, 0
+     - 0, 0
+   * - gate pins over the antenna rule
+     - 0
+     - 0
+   * - other nets' wiring identical to the input
+     - 127,336 of 127,336
+     - 127,336 of 127,336
+   * - nets named like an instance
+     - 50
+     - 0
+   * - ``make compare``, lost-track netlist against its RTL
+     - fails (Verilator build)
+     - passes, all 28,638 words in cycle
+   * - worst setup / hold through the whole design, extracted
+     - not read
+     - -0.682 ns (131 endpoints, TNS -30.95 ns) / +0.012 ns at fast
+
+The 389 cells are e17's 382 and the 7 diodes, against the goal of 400.
+
+``make compare`` passes all four comparisons on the renamed database. The
+lost-track netlist gives the lost-track RTL's 28,638 words, word for word and
+cycle for cycle, and the base netlist the golden trace's 28,560.
+
+We ran ``signoff run signoff/lyrebird_eco.toml`` with ``--only
+frozen,size,placement,structure,equiv,antenna,parasitics,corners,slack,electrical,goals``
+at four jobs (9 min)::
+
+    FAIL  frozen       6 of 7 items passed, 291 s
+            fail listed: 1 frozen.except names that match no change: FILLER_*
+            note: clock_tree: frozen.except allows 7 changes
+    FAIL  equiv        5 of 6 items passed, 388 s
+            fail registers: 2 of 8499 registers' next states differ from the synthesised netlist: u_rls.operand_a[0][158], u_rls.operand_a[0][28]
+    FAIL  slack        38 of 39 items passed, 518 s
+            fail setup/func/slow_1p08V_125C: -0.68172 ns (at least 0), u_rls.u_frame_table.issue_entry_select[20]$_DFF_PN0_/Q to u_rls.operand_a[0][46]$_DFF_P_/D; 131 of 19328 endpoints miss, by 30.95 ns in all
+
+Size, placement, structure, antenna, parasitics, corners and electrical pass.
+The frozen check's placement, ports and pins items pass, and its clock tree
+takes the seven new flops under ``except``. Its one failure is the entry
+``FILLER_*`` of that list, which matches no change that the check counts. goals errors on the bench's two
+figures, since the bench was not in the run, and reads 382 changed cells
+(the diodes apart).
+
+equiv finds a counterexample at two operand registers, which the plan's
+check by simulation passed over 16,384 samples and the workload's stream does
+not show. Whether the difference needs a register state that the
+design can reach has not been decided.
+
+The worst setup path at slow (func) runs through no new cell. In the base,
+``place47754`` (``buf_1``) behind a ``nor4_1`` drove four nearby gates of
+lane 1. The edit moved one of them to a scaling mux and hung the data inputs
+of two muxes, of lanes 0 and 1, on that net, which now takes 170 fF and 1.03
+ns with a 1.08 ns slew. The scaling gates load base nets this way in every
+lane, and the a22oi and o21ai leave that as it is. The closure step with only the ECO's cells free
+(runs/closure-1.rst, section The step again) resized 2 of them on this layout
+and left -0.689 ns by the flow's extraction, so these base nets must be
+relieved by the plan, or the closure must be allowed to resize base cells in
+place where the frozen placement allows it. Its starting figures are setup -0.682 ns at slow (131 of
+19,328 endpoints, TNS -30.95 ns) and hold +0.012 ns at fast (func), both
+extracted.
+
+Not done
+~~~~~~~~
+
+- Setup at slow: -0.682 ns on 131 endpoints. The base revision's figure on
+  this database has not been read by the same run.
+- equiv: the counterexample at ``u_rls.operand_a[0][158]`` and
+  ``u_rls.operand_a[0][28]``.
+- frozen: the ``FILLER_*`` entry of ``[frozen]`` ``except`` in
+  signoff/lyrebird_eco.toml matches nothing and must go.
+- Not run on this layout: gatesim, rtl, crossings, macros, grid, routing,
+  power, ir, lvs, clocks, sdc, constrained, exceptions, levels, faults and
+  drc. The bench, coverage, mutants and lock belong to ``make eco-bench`` and
+  ``make eco-mutants``. A first sign-off run on the database before the
+  rename was stopped after rtl, structure and crossings had stopped on the
+  names.
+- 12 of the 220 released held nets are clock nets (gated, leaf, east hub and
+  delay pad nets of clk_core). Their new wiring has been timed only as part
+  of the whole design.
+- The plan's check is a simulation of samples and missed the equiv
+  difference. A check by proof of the edited netlist against the patched one
+  would catch it before routing.

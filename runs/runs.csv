@@ -80,3 +80,5 @@ g-signoff,signoff,-0.120,-0.120,0.031,,,1690349,run g's final database; signoff 
 gc-closure,closure,0.052,0.0,0.028,0,0,,run g's final database through flow/closure.tcl; flow's extraction RC x1.12/0.88; 16 cells resized; 49 nets routed in 3 rounds; every other net identical
 gc-signoff,signoff,0.047,0.0,0.031,,,1690418,gc's final database; signoff without drc and project checks at 5 threads; all 21 groups pass; clock report skew 0.356 ns
 gc-drc,drc,,,,,0,,gc's GDS; signoff --only drc at 4 threads; PASS in 11776 s; SRAMs as black boxes; density not checked
+eco-f1,eco-route,,,,,0,,lost-track edit e17 (a22oi and o21ai scaling gates) on run f's routed base with rewritten stamps (experiment base): 7 rounds; 220 held nets released; 7 diodes; check_drc 0; 389 added 0 moved; 50 nets named like their instances so Verilator and Yosys refuse the netlist
+eco-f2,eco,-0.682,-30.95,0.012,,0,1694000,eco-f1 again from the edit with those nets renamed: same faults in every pass; make compare passes; sign-off subset: slack frozen (FILLER_* entry) and equiv (2 operand registers) fail; hold at fast; drc not run

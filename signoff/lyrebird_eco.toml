@@ -18,13 +18,12 @@ odb = "build/flow/results/ihp-sg13g2/lyrebird/$variant/$final.odb"
 gds = "build/flow/results/ihp-sg13g2/lyrebird/$variant/6_final.gds"
 
 # Macros, clock tree and base placement stay as they are. The seven new
-# flops join existing clock leaves, and the ECO's cells take the place of
-# filler cells.
+# flops join existing clock leaves.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/lyrebird/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_rls.reject_run*", "u_rls.track_lost*", "FILLER_*"]
-reason = "the rejection count and the lost-track flag are new sinks of clk_core leaf nets, and filler cells give way to the ECO's cells"
+except = ["u_rls.reject_run*", "u_rls.track_lost*"]
+reason = "the rejection count and the lost-track flag are new sinks of clk_core leaf nets"
 
 [[goal]]
 figure = "eco_cells_changed"

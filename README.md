@@ -34,25 +34,12 @@ signoff/pending with their figures.
   bench, coverage, gate-level simulation and mutants, the scan shift
   simulation and the TopMetal2 check on the same layout. Its routed clk_core
   skew is 0.356 ns by the clock report at slow.
-- **d**, `make final` at commit 3a9a101 (runs/route-4.rst): the present RTL
-  with flow/clock_tree.tcl, routed to 0 router violations. Its repair after
-  routing stopped on an erased variable, so the routed database before that
-  repair was finished with the stock fill, final and GDS steps and judged by
-  `signoff run` without drc (lvs passes). Equivalence, RTL match, structure, crossings, power and IR did not
-  run on it: the tree script had named 1,831 nets like tree instances, which
-  Yosys refuses and which cost those nets their parasitics. Both faults are
-  fixed (3b21a27), and run e repeats the flow from the tree on.
-- **e**, run d again from the tree on with those fixes (runs/route-5.rst),
-  the first whole route through the repair after routing, judged by
-  `signoff run` without drc: setup -0.227 ns at slow (11 endpoints, TNS
-  -0.86 ns), hold met everywhere, equivalence, RTL match, structure,
-  crossings, power, IR, parasitics and LVS pass, and the bench, coverage,
-  gate-level simulation and mutants pass on it. It fails routing on 19,480
-  Min_Area misses, since the hook's extraction dropped the router's patches,
-  and electrical on one SRAM read pin (66.4 fF against 64) and two scan
-  ports without a buffer. Its routed netlist matches the golden stream
-  cycle for cycle (`make compare`). The routed clock report reads a clk_core
-  skew of 0.493 ns against the goal of 0.30 ns.
+- **h**, `make closure` from a clean checkout of a7fa3e0 at eight threads,
+  started to show that the flow rebuilds gc: its synthesis, placement and
+  tree databases equal run g's byte for byte (3_place.odb, 4_cts.odb), its
+  global routing log equals run g's but for paths, and its repair after
+  routing gave run g's figures up to the first round's hold repair. It had not ended at
+  this commit.
 - **f**, 84b2fe1 from global placement on, routed at a77552a
   (runs/route-6.rst): the scan port buffers, extraction in a session of its
   own, buffers at 120 far SRAM read pins and a repair after routing in two
@@ -71,13 +58,18 @@ signoff/pending with their figures.
   (run f 0.481 ns). The repair after routing read -0.201, -0.100 and
   -0.118 ns after its three rounds (flow's extraction): each round repairs to
   about +0.05 ns on estimated wires and loses 0.15 to 0.23 ns to routing.
-  Its final stage and sign-off had not ended at this commit.
+  Sign-off without drc: setup -0.120 ns on 1 endpoint, every other group
+  passes. Run gc closes it.
 - **k3** (runs/clock-eco-1.rst): a balance of clk_core on the extracted
   layout in the first round of the repair after routing (5b8ddec), tried on
   run f's routed layout in a session of its own: skew 0.518 to 0.161 ns at
   slow with RC raised 12 %, 399 pads swapped and 83 added. Not yet routed.
 - **r1**, the last whole sign-off (commit 814684c, runs/release-1.rst), whose
   drc did not finish; runs/signoff.csv is not yet committed.
+- **eco-f2** (runs/eco-2.rst, section Layout on run f): the lost-track ECO
+  end to end on run f's base, 389 cells, routed clean, netlist equal to its
+  RTL cycle for cycle; setup -0.682 ns and an equivalence miss on two
+  operand registers.
 - The lost-track revision's plan and edit on run e's final database
   (runs/eco-2.rst, sections Edit on run e and Shallow copies on run e): 376
   cells added, none moved, the edited netlist equal to the patched one by
@@ -89,7 +81,7 @@ signoff/pending with their figures.
 - **k2** (runs/cts-2.rst): the clock tree balanced on global-route
   parasitics, on run f's placement: clk_core skew 0.273 ns at slow on global
   routes, against 0.473 ns with the tree of run f (c0185b0, not yet routed).
-- Earlier runs: **t1** (runs/place-4.rst), **a**, **b**, **c**
+- Earlier runs: **d** (runs/route-4.rst), **e** (runs/route-5.rst), **t1** (runs/place-4.rst), **a**, **b**, **c**
   (runs/place-5.rst), **k1** (runs/cts-1.rst), **e8**, **e9**, **i1**
   (runs/eco-1.rst).
 
@@ -118,7 +110,7 @@ signoff/pending with their figures.
 | TopMetal2 | nothing drawn | gc: no shape | scripts/check_topmetal2.py on gc's GDS |
 | scan shift, four-state | pass | scan shift: gc pass (8 chains, 248 s); four-state: pass | scripts/scan_shift_sim.py on gc's netlist; `make ci` at 164cea9 |
 | hand-off views | every view, checked | all views of gc's database; Liberty within 0.68 ps of flat timing on 190 arcs a corner | `make do-handoff` on gc at a7fa3e0 (doc/integration.rst) |
-| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches; layout on run e: 376 cells added, none moved, equal to the patched netlist by simulation; new paths +0.076 ns at placement, -0.538 ns on global routes; not routed | `make ci` at 164cea9; runs/eco-2.rst (e16) |
+| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches. Layout on run f's base (experiment, not on gc): 389 cells added (382 and 7 diodes), none moved, routed with 0 faults and every other net identical; its netlist matches its RTL cycle for cycle; sign-off subset: setup -0.682 ns (131 endpoints), equiv fails on 2 operand registers | `make ci` at 164cea9; runs/eco-2.rst (Layout on run f, eco-f2) |
 
 The block is flat, so the sign-off's timing is the flat timing of the block.
 Coverage reads 95.5 % of lines in every run of the committed RTL since commit
@@ -177,17 +169,15 @@ Open:
   made from run g's database rather than by `make signoff` from a clean
   checkout. runs/signoff.csv is therefore not committed, and the record check
   has nothing to compare.
-- The lost-track revision's layout (runs/eco-2.rst): setup through its new
-  cells (-0.538 ns on global routes at 376 cells), the routing of its changed
-  nets on a real base, its final database, views and sign-off. The routing
-  step has closed gc's 49 nets, not yet the ECO's. `make eco-layout` runs edit,
-  repair, routing and the final stage since c858454, and has not yet ended
-  on a real base.
-- The cycle-exact comparison of the lost-track revision's routed netlist.
-  `make compare` matches the golden stream on the frozen RTL and on run e's
-  routed netlist, word for word and cycle for cycle, and the lost-track RTL
-  leaves it where it must (word 26,077, after 63 rejections); with no routed
-  ECO database the target fails.
+- The lost-track revision on the base revision's sign-off layout: it has
+  run end to end only on run f's base (runs/eco-2.rst, section Layout on run
+  f), where the layout routes cleanly within 389 cells and its netlist
+  matches its RTL cycle for cycle (`make compare`), but setup misses by
+  0.682 ns at slow on 131 endpoints, where the scaling gates load base nets
+  (the ECO's closure, free to resize only the ECO's cells, recovers nothing),
+  and sign-off's equivalence check finds two operand registers of lane 0
+  whose next state differs from the patched netlist, which the plan's check
+  by simulation passed. Its views and its full sign-off are open.
 - Release 1.0.
 
 ## Layout of the repository
