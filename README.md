@@ -148,6 +148,10 @@ Closed:
   (`make eco-route`).
 - `make compare`, the cycle-exact comparison, and `make eco-cells`, the ECO's
   cell count.
+- Setup, hold, slew and capacitance after routing: the closure on the routed
+  layout (flow/closure.tcl, `make closure`) took run g from -0.120 ns to
+  +0.047 ns at sign-off (run gc), and every sign-off group passes on gc in
+  one of its three runs but goals and record, which need a whole run.
 - The lost-track revision's RTL, model and bench as a patch (eco/), with its
   sign-off configuration; its bench runs in CI.
 
