@@ -59,7 +59,7 @@ final: route
 # its changed nets routed by the ECO routing step with every other wire held,
 # and finished again, in a variant of its own. The base revision's closed
 # database is its sign-off layout; the lost-track revision's closure
-# (eco-closure) may resize only the ECO's own cells.
+# (eco-closure) moves no base cell.
 BASE_VARIANT = base-closure
 BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(BASE_VARIANT)
 CLOSURE_STAMPS = $(FLOW_WORK)/stamps/$(BASE_VARIANT)
@@ -75,7 +75,7 @@ closure: final
 # The stages of one closure, each kept by its stamp in the closed variant. A
 # closure that changed nothing passes the final stage's filled database on.
 CLOSURE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(CLOSURE_VARIANT)
-CLOSURE_SETTINGS = $(FLOW_SETTINGS) free=$(CLOSURE_FREE_CELLS)
+CLOSURE_SETTINGS = $(FLOW_SETTINGS) free=$(CLOSURE_FREE_CELLS) in_place=$(CLOSURE_RESIZE_IN_PLACE)
 CLOSURE_STAGE = STAGE_SETTINGS="$(CLOSURE_SETTINGS)" scripts/stage.sh $(FLOW_WORK)/stamps/$(CLOSURE_VARIANT)
 closure-stages:
 	@test -n "$(CLOSURE_FROM)" -a -n "$(CLOSURE_VARIANT)" -a -n "$(CLOSURE_WORK)" || \
@@ -86,7 +86,7 @@ closure-stages:
 	  $(call ORFS_IN,$(CLOSURE_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=closure \
 	    ODB=$(CLOSURE_FROM)/6_final.odb CLOSURE_WORK=$(CLOSURE_WORK) OUT_ODB=$(CLOSURE_RESULTS)/5_closure.odb \
 	    OUT_NETS=$(CLOSURE_WORK)/route_nets.txt CLOSURE_REPORT=$(CLOSURE_WORK)/closure.txt \
-	    CLOSURE_FREE_CELLS="$(CLOSURE_FREE_CELLS)"'
+	    CLOSURE_FREE_CELLS="$(CLOSURE_FREE_CELLS)" CLOSURE_RESIZE_IN_PLACE=$(CLOSURE_RESIZE_IN_PLACE)'
 	@STAGE_SETTINGS="$(CLOSURE_SETTINGS) rounds=$(ECO_ROUTE_ROUNDS) probe=$(ECO_ROUTE_PROBE_ITERATIONS)" \
 	  scripts/stage.sh $(FLOW_WORK)/stamps/$(CLOSURE_VARIANT) route repair $(ECO_ROUTE_INPUTS) -- sh -c '\
 	  if test -s $(CLOSURE_WORK)/route_nets.txt; then \
@@ -214,16 +214,29 @@ eco-timing: closure
 	  OUT=$(ECO_WORK)/base_timing.txt \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/lost_track_timing.tcl'
 
+# The plan proves each twin that its copies and substitutions read, and takes
+# as samples the counterexamples that the proof of an earlier edit found
+# (ECO_PLAN_CASES, written by eco/cone_check.py).
+ECO_PLAN_CASES = tests/cases/eco_plan_cases.txt
+
 eco-plan: closure eco-synth eco-timing
-	@$(ECO_STAGE) plan synth $(CLOSURE_STAMPS)/final $(ECO_STAMPS)/timing eco/lost_track_plan.py eco/netlist_sim.py -- sh -c '\
+	@$(ECO_STAGE) plan synth $(CLOSURE_STAMPS)/final $(ECO_STAMPS)/timing eco/lost_track_plan.py eco/netlist_sim.py \
+	  eco/cone_check.py $(ECO_PLAN_CASES) -- sh -c '\
 	  mkdir -p $(ECO_WORK) && \
 	  ODB=$(FINAL_ODB) OUT=$(ECO_WORK)/base.v openroad -no_init -no_splash -threads 1 -exit scripts/write_netlist.tcl && \
 	  python3 eco/lost_track_plan.py --base $(ECO_WORK)/base.v --patched $(ECO_RESULTS)/1_2_yosys.v \
 	    --liberty $(ECO_LIBERTY) --timing $(ECO_WORK)/base_timing.txt --out $(ECO_WORK)/plan.json \
-	    --tcl $(ECO_WORK)/plan.tcl --jobs $(NUM_CORES)'
+	    --tcl $(ECO_WORK)/plan.tcl --jobs $(NUM_CORES) --prove --cases $(ECO_PLAN_CASES)'
+
+# The edited netlist is simulated against the patched one, and the next state
+# of each operand register, of the counter and the flag, and of every register
+# whose cone holds a new cell is proved equal to the patched netlist's
+# (eco/cone_check.py); a counterexample goes to $(ECO_WORK)/cases.txt, for
+# ECO_PLAN_CASES.
+ECO_PROVED = u_rls.operand_a* u_rls.track_lost* u_rls.reject_run*
 
 eco-edit: eco-plan
-	@$(ECO_STAGE) edit plan eco/lost_track_edit.tcl -- sh -c '\
+	@$(ECO_STAGE) edit plan eco/lost_track_edit.tcl eco/cone_check.py -- sh -c '\
 	  BASE_ODB=$(FINAL_ODB) PLAN_TCL=$(ECO_WORK)/plan.tcl FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt OUT_CHAINS=$(ECO_RESULTS)/scan_chains.txt \
 	  OUT_ODB=$(ECO_RESULTS)/5_eco_edit.odb OUT_NETS=$(ECO_WORK)/changed_nets.txt \
@@ -231,7 +244,9 @@ eco-edit: eco-plan
 	  ODB=$(ECO_RESULTS)/5_eco_edit.odb OUT=$(ECO_WORK)/edited.v \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/write_netlist.tcl && \
 	  python3 eco/lost_track_plan.py --check $(ECO_WORK)/edited.v --patched $(ECO_RESULTS)/1_2_yosys.v \
-	    --liberty $(ECO_LIBERTY)'
+	    --liberty $(ECO_LIBERTY) && \
+	  python3 eco/cone_check.py $(ECO_RESULTS)/1_2_yosys.v $(ECO_WORK)/edited.v --liberty $(ECO_LIBERTY) \
+	    --registers $(foreach pattern,$(ECO_PROVED),"$(pattern)") --touched "eco_lost*" --out $(ECO_WORK)/proof.txt --cases $(ECO_WORK)/cases.txt'
 
 eco-repair: eco-edit
 	@$(ECO_STAGE) repair edit eco/lost_track_repair.tcl constraints/lyrebird_func.sdc -- sh -c '\
@@ -316,8 +331,9 @@ eco-layout: eco-layout-route
 	  test -s $(ECO_RESULTS)/$$file || { echo "eco-layout: no $(ECO_RESULTS)/$$file"; exit 1; }; \
 	done
 
-# The ECO's own cells are resized on the extracted layout, with every base
-# cell held for the frozen placement.
+# The ECO's own cells are resized on the extracted layout. A base cell keeps
+# its place for the frozen placement, and may change master only where the
+# new one fits on the spot (flow/closure.tcl).
 ECO_CLOSED_VARIANT = base-lost-track-closure
 ECO_CLOSED_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(ECO_CLOSED_VARIANT)
 ECO_FREE_CELLS = eco_lost* u_rls.reject_run* u_rls.track_lost*
@@ -326,7 +342,7 @@ ECO_FREE_CELLS = eco_lost* u_rls.reject_run* u_rls.track_lost*
 eco-closure: eco-layout
 	@$(MAKE) --no-print-directory closure-stages CLOSURE_FROM=$(ECO_RESULTS) CLOSURE_AFTER=$(ECO_STAMPS)/final \
 	  CLOSURE_VARIANT=$(ECO_CLOSED_VARIANT) CLOSURE_WORK=$(CURDIR)/build/eco/closure \
-	  CLOSURE_FREE_CELLS="$(ECO_FREE_CELLS)"
+	  CLOSURE_FREE_CELLS="$(ECO_FREE_CELLS)" CLOSURE_RESIZE_IN_PLACE=1
 	@for file in 6_final.odb 6_final.gds 6_final.sdc 6_final.v; do \
 	  test -s $(ECO_CLOSED_RESULTS)/$$file || { echo "eco-closure: no $(ECO_CLOSED_RESULTS)/$$file"; exit 1; }; \
 	done

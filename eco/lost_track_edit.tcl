@@ -1134,6 +1134,57 @@ foreach name [lsort [dict keys $eco_changed]] {
 }
 puts "eco: $fanout_buffers copies and buffers for the fanout limit"
 
+# SHIELDS
+# A base net keeps its own load. Where the edit hangs new data inputs on a
+# base net that lost no pin to it, and their wire and pins come to 20 fF or
+# more, they move behind a buffer beside the net's driver, sized for them:
+# the base driver then sees one buffer input and a short wire. On run f's
+# layout a base buf_1 drove 172 fF after the edit hung two far muxes on its
+# net (runs/eco-2.rst). The heaviest go first, while the cell count leaves
+# room for ten antenna diodes under the goal of 400.
+set shield_ff 20.0
+set shield_room [expr {390 - [llength $eco_new_insts]}]
+set shield_pins {CLK SCE SCD RESET_B SET_B}
+set candidates {}
+foreach name [dict keys $eco_changed] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [string match "eco_lost*" $name] || [$net isSpecial] ||
+       [$net getSigType] ne "SIGNAL" || [dict exists $eco_left $name] } { continue }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { set driver $iterm }
+  }
+  if { $driver eq {} || [lsearch -exact $eco_new_insts [$driver getInst]] >= 0 } { continue }
+  set new_loads {}
+  set points {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [lsearch -exact $eco_new_insts [$iterm getInst]] >= 0 &&
+         [lsearch -exact $shield_pins [[$iterm getMTerm] getName]] < 0 } {
+      lappend new_loads $iterm
+      lappend points [eco_point [$iterm getInst]]
+    }
+  }
+  if { ![llength $new_loads] } { continue }
+  set here [eco_center [$driver getInst]]
+  set load_ff [eco_wire_ff [concat [list $here] $points]]
+  foreach iterm $new_loads { set load_ff [expr {$load_ff + [eco_load_ff $iterm]}] }
+  if { $load_ff >= $shield_ff } { lappend candidates [list $load_ff $net $here $new_loads] }
+}
+set shields 0
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  if { $shields >= $shield_room } { break }
+  lassign $candidate load_ff net here new_loads
+  set buffer [eco_helper_cell [eco_buffer_for $load_ff] shield $here]
+  set branch [eco_new_net "eco_lost.shield_net$::eco_count"]
+  foreach iterm $new_loads {
+    eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $branch
+  }
+  eco_connect $buffer A $net
+  eco_connect $buffer X $branch
+  incr shields
+}
+puts "eco: [llength $candidates] base nets with 20 fF or more of new load, $shields of them shielded"
+
 # PLACEMENT
 # Only the new cells move: every other cell is locked while they are
 # legalized into the free sites.

@@ -76,9 +76,19 @@ global_route -start_incremental
 # patterns may change, as in an ECO that must leave the base placement alone.
 set held {}
 set free_patterns [closure_env CLOSURE_FREE_CELLS ""]
+set in_place [expr {$free_patterns ne "" && [closure_env CLOSURE_RESIZE_IN_PLACE 0]}]
+proc closure_filler { inst } {
+  set master [[$inst getMaster] getName]
+  foreach pattern $::env(FILL_CELLS) {
+    if { [string match $pattern $master] } { return 1 }
+  }
+  return 0
+}
 if { $free_patterns ne "" } {
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    # filler goes before legalization, and the routing step puts it back
+    if { [closure_filler $inst] } { continue }
     set free 0
     foreach pattern $free_patterns {
       if { [string match $pattern $name] } { set free 1 ; break }
@@ -91,10 +101,92 @@ if { $free_patterns ne "" } {
   closure_note "closure: [llength $held] cells held"
 }
 
+# With CLOSURE_RESIZE_IN_PLACE = 1 as well, the held cells may still change
+# master where the new one fits on the spot: after each round of the repair,
+# a held cell whose new outline would overlap another cell or leave its row
+# gets its old master back and is held for the next round. Filler counts as
+# room, since the routing step puts it back around the result. Registers
+# stay as they are, so that the clock tree's sinks keep their masters.
+if { $in_place } {
+  foreach inst $held {
+    if { ![[$inst getMaster] isSequential] } {
+      $inst setDoNotTouch 0
+    }
+  }
+}
+
+proc closure_rows {} {
+  set rows [dict create]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  return $rows
+}
+
+# Cells that a held cell's new outline overlaps, or the row it leaves.
+proc closure_misfits { candidates } {
+  set rows [closure_rows]
+  set by_row [dict create]
+  foreach inst [$::block getInsts] {
+    if { ![[$inst getMaster] isCore] || [closure_filler $inst] } { continue }
+    set box [$inst getBBox]
+    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  set misfits {}
+  foreach inst $candidates {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y [$box yMin]
+    set fits [dict exists $rows $y]
+    if { $fits } {
+      lassign [dict get $rows $y] row0 row1
+      set fits [expr {$x0 >= $row0 && $x1 <= $row1}]
+    }
+    if { $fits && [dict exists $by_row $y] } {
+      foreach other [dict get $by_row $y] {
+        lassign $other o0 o1 name
+        if { $name ne [$inst getName] && $o0 < $x1 && $o1 > $x0 } {
+          set fits 0
+          break
+        }
+      }
+    }
+    if { !$fits } { lappend misfits $inst }
+  }
+  return $misfits
+}
+
 set margin [closure_env CLOSURE_SETUP_MARGIN 0.03]
-repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap \
-  -max_iterations [closure_env CLOSURE_ITERATIONS 500] -verbose
+set rounds [expr {$in_place ? 8 : 1}]
+set reverted 0
+for { set round 1 } { $round <= $rounds } { incr round } {
+  repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+    -skip_pin_swap -max_iterations [closure_env CLOSURE_ITERATIONS 500] -verbose
+  if { !$in_place } { break }
+  set changed_held {}
+  foreach inst $held {
+    if { [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName] } {
+      lappend changed_held $inst
+    }
+  }
+  set misfits [closure_misfits $changed_held]
+  foreach inst $misfits {
+    replace_cell [$inst getName] [lindex [dict get $before [$inst getName]] 0]
+    $inst setDoNotTouch 1
+  }
+  incr reverted [llength $misfits]
+  closure_note "closure: round $round, [llength $changed_held] held cells resized, [llength $misfits] of them back to their old master for want of room"
+  if { ![llength $misfits] } { break }
+}
 closure_figures setup
+if { $in_place } {
+  # the held cells that kept their new master stay where they are, like the rest
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Hold buffers go in only where the sizing broke hold.
 # A held load in front of which a buffer would go stops the whole repair
@@ -112,13 +204,17 @@ foreach inst $held {
 
 # LEGALIZATION
 # Filler goes back in the routing step. Every cell that kept its master stays
-# where it is.
+# where it is, and so does every held cell.
 remove_fillers
+set held_names [dict create]
+foreach inst $held {
+  dict set held_names [$inst getName] 1
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED" } { continue }
-  if { [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
+  if { [dict exists $held_names $name] || [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
