@@ -1136,12 +1136,24 @@ puts "eco: $fanout_buffers copies and buffers for the fanout limit"
 
 # SHIELDS
 # A base net keeps its own load. Where the edit hangs new data inputs on a
-# base net that lost no pin to it, and their wire and pins come to 20 fF or
-# more, they move behind a buffer beside the net's driver, sized for them:
-# the base driver then sees one buffer input and a short wire. On run f's
-# layout a base buf_1 drove 172 fF after the edit hung two far muxes on its
-# net (runs/eco-2.rst). The heaviest go first, while the cell count leaves
-# room for ten antenna diodes under the goal of 400.
+# base net, and their wire and pins come to 20 fF or more, they move behind a
+# buffer beside the net's driver, sized for them: the base driver then sees
+# one buffer input and a short wire. On run f's layout a base buf_1 drove
+# 172 fF after the edit hung two far muxes on its net (runs/eco-2.rst). The
+# input by which a scaling gate keeps the base value with the flag clear
+# stays on the net: a mux's A0, an a22oi's A1 and the A of an o21ai's nand.
+# The heaviest go first, while the cell count leaves room for ten antenna
+# diodes under the goal of 400.
+proc eco_keeps { iterm } {
+  set name [[$iterm getInst] getName]
+  set master [[[$iterm getInst] getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if { [string match "eco_lost.mux_*" $name] } {
+    return [expr {($pin eq "A0" && [string match "sg13g2_mux2_*" $master]) ||
+                  ($pin eq "A1" && [string match "sg13g2_a22oi_*" $master])}]
+  }
+  return [expr {[string match "eco_lost.scale_nand*" $name] && $pin eq "A"}]
+}
 set shield_ff 20.0
 set shield_room [expr {390 - [llength $eco_new_insts]}]
 set shield_pins {CLK SCE SCD RESET_B SET_B}
@@ -1149,7 +1161,7 @@ set candidates {}
 foreach name [dict keys $eco_changed] {
   set net [$block findNet $name]
   if { $net eq "NULL" || [string match "eco_lost*" $name] || [$net isSpecial] ||
-       [$net getSigType] ne "SIGNAL" || [dict exists $eco_left $name] } { continue }
+       [$net getSigType] ne "SIGNAL" } { continue }
   set driver {}
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } { set driver $iterm }
@@ -1159,7 +1171,7 @@ foreach name [dict keys $eco_changed] {
   set points {}
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] && [lsearch -exact $eco_new_insts [$iterm getInst]] >= 0 &&
-         [lsearch -exact $shield_pins [[$iterm getMTerm] getName]] < 0 } {
+         [lsearch -exact $shield_pins [[$iterm getMTerm] getName]] < 0 && ![eco_keeps $iterm] } {
       lappend new_loads $iterm
       lappend points [eco_point [$iterm getInst]]
     }

@@ -255,11 +255,24 @@ foreach inst [$block getInsts] {
     if { $net ne "NULL" && ![$net isSpecial] } { dict set routed [$net getName] 1 }
   }
 }
+# The incremental global route takes the wiring off every net of a cell that
+# changed, so a cell resized and given its old master back leaves nets
+# without wires whose cells look unchanged: every signal net with two or more
+# pins and no wire is routed too.
+set unwired 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL" } { continue }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } { continue }
+  if { ![dict exists $routed [$net getName]] } {
+    dict set routed [$net getName] 1
+    incr unwired
+  }
+}
 set out [open $::env(OUT_NETS) w]
 foreach name [lsort [dict keys $routed]] {
   puts $out $name
 }
 close $out
-closure_note "closure: $resized cells resized, $rewired rewired, $added added, [dict size $routed] nets to route"
+closure_note "closure: $resized cells resized, $rewired rewired, $added added, $unwired other nets without wires, [dict size $routed] nets to route"
 close $summary
 write_db $::env(OUT_ODB)
