@@ -450,8 +450,8 @@ Views
 
 ``make handoff`` writes the views of the base revision's final database,
 the closed layout of the variant base-closure, to build/handoff/base-closure,
-and ``make handoff HANDOFF_VARIANT=base-lost-track`` those
-of the ECO revision once its database exists. The target builds the base
+and ``make handoff HANDOFF_VARIANT=base-lost-track-closure`` those
+of the ECO revision, from its closed layout, once that exists. The target builds the base
 revision's database first and ends with scripts/handoff_check.py, so a view
 that fails its check fails the target. Both revisions take the same SDC files.
 The ECO revision's sign-off holds its ports, pins, pin order and outline to
@@ -634,14 +634,17 @@ the sections above.
   group of the sign-off without drc (setup +0.047 ns at slow, hold +0.031 ns
   at fast), and its drc and the project's checks passed in runs of their own. No single
   sign-off run, and no ``make signoff`` from a clean checkout, has judged it
-  whole.
+  whole yet (runs/signoff-1.rst).
 - The ``clk_core`` tree of the routed block misses two of its goals in run gc
   (0.356 ns of skew, SRAM clocks up to 0.082 ns after their capture flops).
 - The views may change with a later run. The pins, outline and supply straps
   will not.
-- The ECO revision has no layout yet. The script that adds its cells to the
-  routed base database, its 400-cell count, the cycle-exact comparison of the
-  netlists, its chain file, its views and its sign-off are all open.
+- The ECO revision's layout on run gc (runs/eco-3.rst, run eco-g) adds 387
+  cells, routes with 0 faults and leaves every other net as it was, and its
+  edit is proved equal to the patched RTL's synthesis register by register.
+  Its setup misses at slow (-0.473 ns after its closure, flow's extraction),
+  so its views, its cycle-exact comparison on that layout and its sign-off
+  are open.
 - The scan chain file is not part of the views, and no pattern set has been
   generated from it.
 - LVS with lyrebird_pg.v at the chip, and a chip route against the abstract,

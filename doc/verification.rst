@@ -506,7 +506,7 @@ fails.
      - the revision's copy of the sources (``make eco-source``)
      - the revision's ``lyrebird_tb``
    * - lost-track netlist
-     - netlist of the final database of variant base-lost-track (``COMPARE_ECO``)
+     - netlist of the final database of variant base-lost-track-closure, the closed ECO layout (``COMPARE_ECO``)
      - the revision's ``lyrebird_tb``
 
 The comparisons and what each must show:

@@ -82,3 +82,7 @@ gc-signoff,signoff,0.047,0.0,0.031,,,1690418,gc's final database; signoff withou
 gc-drc,drc,,,,,0,,gc's GDS; signoff --only drc at 4 threads; PASS in 11776 s; SRAMs as black boxes; density not checked
 eco-f1,eco-route,,,,,0,,lost-track edit e17 (a22oi and o21ai scaling gates) on run f's routed base with rewritten stamps (experiment base): 7 rounds; 220 held nets released; 7 diodes; check_drc 0; 389 added 0 moved; 50 nets named like their instances so Verilator and Yosys refuse the netlist
 eco-f2,eco,-0.682,-30.95,0.012,,0,1694000,eco-f1 again from the edit with those nets renamed: same faults in every pass; make compare passes; sign-off subset: slack frozen (FILLER_* entry) and equiv (2 operand registers) fail; hold at fast; drc not run
+ipt-f2,eco-closure,-0.369,-7.329,0.012,,,,eco-f2's final database through flow/closure.tcl with base cells resized in place (4 rounds then; 91 cells resized; no base cell moved); flow's extraction RC x1.12/0.88; not routed
+eco-g1,eco-edit,,,,,,,lost-track plan on gc's base with run f's 2 counterexamples as samples; 377 new cells; eco/cone_check.py: 165 of 167 registers proved (operand_a[0][158] and [0][28] differ)
+eco-g3,eco-edit,,,,,,,plan with proved twins and 4 counterexamples; 372 new cells; 167 of 167 registers proved; simulation check passes
+eco-g4,eco-repair,-0.167,,0.050,,,,eco-g3's plan with the edit's shields (15 base nets); 387 new cells; 167 of 167 proved; ECO repair on placement parasitics (setup slow / hold fast)

@@ -20,10 +20,33 @@ among them most of the RLS engine's, and the repair and clock buffers.
 
 ## Status
 
-The design is **not signed off**: no single `signoff run` has yet judged
-every group on one layout, and the items still open are listed in
+The design is **not signed off**. The items still open are listed in
 signoff/pending with their figures.
 
+- **gc whole** (runs/signoff-1.rst): a whole `signoff run --record` of run
+  gc's layout, from a checkout of f2ba4fd in which the lock check runs. The
+  first, started at 05:27, passed 21 groups (lock, design, size, structure,
+  crossings, bench, placement, equivalence, grid, coverage, antenna,
+  electrical, parasitics, slack, corners, constrained, clocks, exceptions,
+  sdc, macros, LVS) before the kernel's out-of-memory killer ended it at
+  06:23, while a plan of this session's ECO ran beside it; its drc deck's
+  longest part went on alone and found 0 errors. The run again started at
+  09:25 and had not ended at this commit, so runs/signoff.csv is still not
+  committed.
+- **eco-g** (runs/eco-3.rst): the lost-track ECO on gc's base, `make
+  eco-closure` at 5f3a9ba and 4ed98c0. The plan's twins are proved, and
+  eco/cone_check.py proves the edit for all 167 registers that it reaches
+  (it fails eco-f2's edit on the two operand registers that sign-off's
+  equivalence check named). 387 new cells, 15 base nets shielded from far new
+  loads; routed in five rounds with 0 faults and every other net identical.
+  Setup at slow on the layout's own extraction: -0.723 ns, and -0.473 ns
+  after the closure, which now resizes base cells where the new master fits
+  on the spot. The closure's routing and the sign-off follow in the record.
+- **h** (release run): `make signoff` in a checkout of f2ba4fd in which the
+  lock check runs, whose build folder holds run h's synthesis, placement and
+  tree (from a clean checkout of a7fa3e0, byte for byte run g's); each stage
+  reran only where its inputs' content changed. It was routing at this
+  commit.
 - **gc**, the base revision's sign-off layout (runs/closure-1.rst): run g's
   final database closed by resizing 16 cells on its own extraction and
   routing their 49 nets with every other wire held (`make closure`,
@@ -34,12 +57,6 @@ signoff/pending with their figures.
   bench, coverage, gate-level simulation and mutants, the scan shift
   simulation and the TopMetal2 check on the same layout. Its routed clk_core
   skew is 0.356 ns by the clock report at slow.
-- **h**, `make closure` from a clean checkout of a7fa3e0 at eight threads,
-  started to show that the flow rebuilds gc: its synthesis, placement and
-  tree databases equal run g's byte for byte (3_place.odb, 4_cts.odb), its
-  global routing log equals run g's but for paths, and its repair after
-  routing gave run g's figures up to the first round's hold repair. It had not ended at
-  this commit.
 - **f**, 84b2fe1 from global placement on, routed at a77552a
   (runs/route-6.rst): the scan port buffers, extraction in a session of its
   own, buffers at 120 far SRAM read pins and a repair after routing in two
@@ -110,7 +127,7 @@ signoff/pending with their figures.
 | TopMetal2 | nothing drawn | gc: no shape | scripts/check_topmetal2.py on gc's GDS |
 | scan shift, four-state | pass | scan shift: gc pass (8 chains, 248 s); four-state: pass | scripts/scan_shift_sim.py on gc's netlist; `make ci` at 164cea9 |
 | hand-off views | every view, checked | all views of gc's database; Liberty within 0.68 ps of flat timing on 190 arcs a corner | `make do-handoff` on gc at a7fa3e0 (doc/integration.rst) |
-| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches. Layout on run f's base (experiment, not on gc): 389 cells added (382 and 7 diodes), none moved, routed with 0 faults and every other net identical; its netlist matches its RTL cycle for cycle; sign-off subset: setup -0.682 ns (131 endpoints), equiv fails on 2 operand registers | `make ci` at 164cea9; runs/eco-2.rst (Layout on run f, eco-f2) |
+| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches. Layout on gc's base (eco-g): 388 cells added, none moved (`make eco-cells` before the closure); routed with 0 faults and every other net identical; edit proved for all 167 registers it reaches (eco/cone_check.py); setup -0.473 ns at slow after the closure (flow's extraction). eco-f2 on run f: equiv failed on 2 operand registers, setup -0.682 ns | `make ci` at 164cea9; runs/eco-3.rst (eco-g, 5f3a9ba and 4ed98c0) |
 
 The block is flat, so the sign-off's timing is the flat timing of the block.
 Coverage reads 95.5 % of lines in every run of the committed RTL since commit
@@ -135,8 +152,10 @@ Closed:
   surface forms each bank's write enable and window test at the bank's port
   (design review S7).
 - The project's own checks: four-state simulation (in CI), scan shift
-  simulation, clock report, TopMetal2 check, hand-off view check and the ECO
-  cell count (`make eco-cells`), all seen to fail on bad inputs.
+  simulation, clock report, TopMetal2 check, hand-off view check, the ECO
+  cell count (`make eco-cells`) and the ECO's proof of each touched
+  register (eco/cone_check.py, which fails eco-f2's netlist on two operand
+  registers), all seen to fail on bad inputs.
 - `make handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC.
 - The clk_core tree of the specification in the flow (flow/clock_tree.tcl):
   run d met the placed bound after it (+0.002 ns) and routed without
@@ -173,15 +192,18 @@ Open:
   made from run g's database rather than by `make signoff` from a clean
   checkout. runs/signoff.csv is therefore not committed, and the record check
   has nothing to compare.
-- The lost-track revision on the base revision's sign-off layout: it has
-  run end to end only on run f's base (runs/eco-2.rst, section Layout on run
-  f), where the layout routes cleanly within 389 cells and its netlist
-  matches its RTL cycle for cycle (`make compare`), but setup misses by
-  0.682 ns at slow on 131 endpoints, where the scaling gates load base nets
-  (the ECO's closure, free to resize only the ECO's cells, recovers nothing),
-  and sign-off's equivalence check finds two operand registers of lane 0
-  whose next state differs from the patched netlist, which the plan's check
-  by simulation passed. Its views and its full sign-off are open.
+- The lost-track revision on the base revision's sign-off layout (run
+  eco-g, runs/eco-3.rst): its edit is proved equal to the patched synthesis
+  for every register that it reaches, and it routes clean within 388 cells,
+  but setup misses at slow (-0.723 ns on its own extraction, -0.473 ns after
+  the closure, which may resize base cells only where the new master fits on
+  the spot). The worst paths run through base gates whose nets took new
+  loads; the shields' second form (eco-g5) has not been routed. The
+  counterexample cases stand in as samples for a plan on another base, and
+  the plan takes a net that is constant over its samples as a constant
+  without proof; eco/cone_check.py in `make eco-edit` catches a wrong one, as
+  it did once. Its views, its cycle-exact comparison on that layout and its
+  whole sign-off are open.
 - Release 1.0.
 
 ## Layout of the repository
@@ -252,10 +274,14 @@ ECO_BASE_ODB and ECO_ODB name other databases.
 
 This synthesizes the lost-track revision's RTL alone (variant
 base-lost-track), plans the ECO against the base revision's final database
-(eco/lost_track_plan.py), adds its cells (eco/lost_track_edit.tcl), checks the
-edited netlist against the patched one by simulation, and repairs the new
-cells' paths (eco/lost_track_repair.tcl), each a stage of its own in
-build/flow/stamps/base-lost-track.
+(eco/lost_track_plan.py, which proves each twin that it reads), adds its
+cells (eco/lost_track_edit.tcl), checks the edited netlist against the
+patched one by simulation and proves each touched register's next state
+equal (eco/cone_check.py, with ABC), and repairs the new cells' paths
+(eco/lost_track_repair.tcl), each a stage of its own in
+build/flow/stamps/base-lost-track. A counterexample of the proof goes to
+build/eco/layout/cases.txt; tests/cases/eco_plan_cases.txt holds those that
+the plan takes as samples.
 
     make eco-layout
 
@@ -270,8 +296,9 @@ by net against the base, and finished with the stock final stage.
 These resize cells on a final database's own extraction (flow/closure.tcl),
 route the changed nets with `make eco-route` and finish again, in the
 variants base-closure and base-lost-track-closure, which sign-off judges.
-The ECO's closure may resize only the ECO's own cells, so that the base
-placement stays frozen.
+The ECO's closure moves no base cell, so that the base placement stays
+frozen: a base cell other than a register may change master only where the
+new one fits on the spot. Every signal net left without wires is routed too.
 
     make compare
 
