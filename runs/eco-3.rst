@@ -240,3 +240,41 @@ within 390 new cells, eco/cone_check.py proves all 167 registers, and the
 ECO's repair reads -0.167 ns at slow on placement parasitics, as eco-g4's.
 Its routing was stopped after the repair to leave memory to the other runs
 of the session; its stamps keep the stages before it.
+
+The closure's routing, from 09:35 at five threads, released held nets round
+by round without converging: 82, 22, 27, 8, 13, 13 and 39 router faults after
+the six probe passes of rounds 1 to 7, with 52, 16, 10, 8, 7, 3 and 7 held
+nets taking part. Its eighth round was running when this record was
+written, so the closed layout, its sign-off and its views do not exist yet.
+
+Cell count
+~~~~~~~~~~
+
+``make eco-cells`` on the routed layout before the closure
+(``ECO_ODB=.../base-lost-track/6_final.odb``) against gc::
+
+    added          388     545
+    removed          0     863
+    moved            0       0
+    cells added plus moved: 388, goal at most 400 (signoff/lyrebird_eco.toml): met
+
+The 388 are the edit's 387 and one cell of the ECO's repair; filler is
+counted apart.
+
+Not done
+--------
+
+- The closure's routing (above), and with it the closed layout, its
+  sign-off (setup stood at -0.473 ns on the flow's extraction after the
+  resizing), its hand-off views and the cycle-exact comparison on it.
+  Sign-off's own equivalence check has not judged any eco-g database; the
+  proof of eco/cone_check.py on the edited netlist stands for it until then.
+- eco-g5, the shields' second form, stopped in its routing.
+- The plan still takes a patched net that is constant over its samples as a
+  constant without proof. A variant that proves those too gave a plan of the
+  same size on gc's base (148 muxes, 137 copied cells, 167 of 167 registers
+  proved) but another structure; it is not committed, since eco-g's layout
+  comes from the plan of 5f3a9ba.
+- The counterexample cases of tests/cases/eco_plan_cases.txt come from the
+  netlists of runs f and gc. On another base they are still valid samples,
+  but the proofs, not the cases, keep the plan sound.

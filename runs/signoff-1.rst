@@ -46,3 +46,9 @@ Second run
 
 Started at 09:25 with the same command in the same clone. It had not ended
 when this record was written.
+
+By 10:40 it had passed lock, design, size, structure, crossings, antenna,
+placement, bench, equiv, grid, parasitics, electrical, slack, corners,
+macros, coverage, exceptions, constrained, clocks, sdc and power (frozen and
+rebuilt N/A), with no group failed; drc, which took 12,396 s in the first run,
+was still running.

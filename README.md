@@ -29,10 +29,11 @@ signoff/pending with their figures.
   crossings, bench, placement, equivalence, grid, coverage, antenna,
   electrical, parasitics, slack, corners, constrained, clocks, exceptions,
   sdc, macros, LVS) before the kernel's out-of-memory killer ended it at
-  06:23, while a plan of this session's ECO ran beside it; its drc deck's
+  06:23, while a plan of the ECO with proofs ran beside it; its drc deck's
   longest part went on alone and found 0 errors. The run again started at
-  09:25 and had not ended at this commit, so runs/signoff.csv is still not
-  committed.
+  09:25 and had passed 22 groups (power among them) and no group had failed
+  when this commit was made; its drc takes about 3.4 hours, so
+  runs/signoff.csv is still not committed.
 - **eco-g** (runs/eco-3.rst): the lost-track ECO on gc's base, `make
   eco-closure` at 5f3a9ba and 4ed98c0. The plan's twins are proved, and
   eco/cone_check.py proves the edit for all 167 registers that it reaches
@@ -40,13 +41,15 @@ signoff/pending with their figures.
   equivalence check named). 387 new cells, 15 base nets shielded from far new
   loads; routed in five rounds with 0 faults and every other net identical.
   Setup at slow on the layout's own extraction: -0.723 ns, and -0.473 ns
-  after the closure, which now resizes base cells where the new master fits
-  on the spot. The closure's routing and the sign-off follow in the record.
+  after the resizing of the closure, which now resizes base cells where the
+  new master fits on the spot; `make eco-cells` counts 388 cells added and
+  none moved. The closure's routing had not converged after seven rounds
+  at this commit, so the ECO has no closed layout and no sign-off yet.
 - **h** (release run): `make signoff` in a checkout of f2ba4fd in which the
   lock check runs, whose build folder holds run h's synthesis, placement and
   tree (from a clean checkout of a7fa3e0, byte for byte run g's); each stage
-  reran only where its inputs' content changed. It was routing at this
-  commit.
+  reran only where its inputs' content changed. It was in the route
+  stage's repair after routing at this commit.
 - **gc**, the base revision's sign-off layout (runs/closure-1.rst): run g's
   final database closed by resizing 16 cells on its own extraction and
   routing their 49 nets with every other wire held (`make closure`,
