@@ -31,7 +31,7 @@ signoff/pending with their figures.
   sdc, macros, LVS) before the kernel's out-of-memory killer ended it at
   06:23, while a plan of the ECO with proofs ran beside it; its drc deck's
   longest part went on alone and found 0 errors. The run again started at
-  09:25 and had passed 22 groups (power among them) and no group had failed
+  09:25 and had passed 21 groups (power among them) and no group had failed
   when this commit was made; its drc takes about 3.4 hours, so
   runs/signoff.csv is still not committed.
 - **eco-g** (runs/eco-3.rst): the lost-track ECO on gc's base, `make
