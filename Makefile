@@ -67,7 +67,7 @@ CLOSURE_STAMPS = $(FLOW_WORK)/stamps/$(BASE_VARIANT)
 .PHONY: closure closure-stages
 closure: final
 	@$(MAKE) --no-print-directory closure-stages CLOSURE_FROM=$(FLOW_RESULTS) CLOSURE_AFTER=$(FLOW_STAMPS)/final \
-	  CLOSURE_VARIANT=$(BASE_VARIANT) CLOSURE_WORK=$(CURDIR)/build/closure CLOSURE_FREE_CELLS=
+	  CLOSURE_VARIANT=$(BASE_VARIANT) CLOSURE_WORK=$(CURDIR)/build/closure CLOSURE_FREE_CELLS= CLOSURE_BUFFERS=0
 	@for file in 6_final.odb 6_final.gds 6_final.sdc 6_final.v; do \
 	  test -s $(BASE_RESULTS)/$$file || { echo "closure: no $(BASE_RESULTS)/$$file"; exit 1; }; \
 	done
@@ -75,19 +75,21 @@ closure: final
 # The stages of one closure, each kept by its stamp in the closed variant. A
 # closure that changed nothing passes the final stage's filled database on.
 CLOSURE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(CLOSURE_VARIANT)
-CLOSURE_SETTINGS = $(FLOW_SETTINGS) free=$(CLOSURE_FREE_CELLS) in_place=$(CLOSURE_RESIZE_IN_PLACE)
+CLOSURE_SETTINGS = $(FLOW_SETTINGS) free=$(CLOSURE_FREE_CELLS) in_place=$(CLOSURE_RESIZE_IN_PLACE) \
+  buffers=$(CLOSURE_BUFFERS)
 CLOSURE_STAGE = STAGE_SETTINGS="$(CLOSURE_SETTINGS)" scripts/stage.sh $(FLOW_WORK)/stamps/$(CLOSURE_VARIANT)
 closure-stages:
 	@test -n "$(CLOSURE_FROM)" -a -n "$(CLOSURE_VARIANT)" -a -n "$(CLOSURE_WORK)" || \
 	  { echo "closure-stages needs CLOSURE_FROM, CLOSURE_VARIANT and CLOSURE_WORK"; exit 1; }
-	@$(CLOSURE_STAGE) repair "" $(CLOSURE_AFTER) flow/closure.tcl flow/extract_spef.tcl flow/scale_spef.py \
+	@$(CLOSURE_STAGE) repair "" $(CLOSURE_AFTER) flow/closure.tcl flow/closure_buffers.tcl flow/extract_spef.tcl flow/scale_spef.py \
 	  scripts/open_design.tcl flow/route_layers.tcl flow/config.mk\#ROUTING -- sh -c '\
 	  mkdir -p $(CLOSURE_WORK) $(CLOSURE_RESULTS) && \
 	  $(call ORFS_IN,$(CLOSURE_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=closure \
 	    ODB=$(CLOSURE_FROM)/6_final.odb CLOSURE_WORK=$(CLOSURE_WORK) OUT_ODB=$(CLOSURE_RESULTS)/5_closure.odb \
 	    OUT_NETS=$(CLOSURE_WORK)/route_nets.txt CLOSURE_REPORT=$(CLOSURE_WORK)/closure.txt \
-	    CLOSURE_FREE_CELLS="$(CLOSURE_FREE_CELLS)" CLOSURE_RESIZE_IN_PLACE=$(CLOSURE_RESIZE_IN_PLACE)'
-	@STAGE_SETTINGS="$(CLOSURE_SETTINGS) rounds=$(ECO_ROUTE_ROUNDS) probe=$(ECO_ROUTE_PROBE_ITERATIONS)" \
+	    CLOSURE_FREE_CELLS="$(CLOSURE_FREE_CELLS)" CLOSURE_RESIZE_IN_PLACE=$(CLOSURE_RESIZE_IN_PLACE) \
+	    CLOSURE_BUFFERS=$(CLOSURE_BUFFERS)'
+	@STAGE_SETTINGS="$(CLOSURE_SETTINGS) rounds=$(ECO_ROUTE_ROUNDS) probe=$(ECO_ROUTE_PROBE_ITERATIONS)x$(ECO_ROUTE_PROBE_ROUNDS)" \
 	  scripts/stage.sh $(FLOW_WORK)/stamps/$(CLOSURE_VARIANT) route repair $(ECO_ROUTE_INPUTS) -- sh -c '\
 	  if test -s $(CLOSURE_WORK)/route_nets.txt; then \
 	    $(MAKE) --no-print-directory eco-route ECO_VARIANT=$(CLOSURE_VARIANT) \
@@ -283,9 +285,11 @@ ECO_DIODE_CELLS = sg13g2_antennanp
 # so it can leave another gate pin over the limit for the next round.
 ECO_ROUTE_ROUNDS ?= 10
 ECO_ROUTE_PROBE_ITERATIONS ?= 6
+ECO_ROUTE_PROBE_ROUNDS ?= 5
 ECO_ROUTE_SESSION = $(call ORFS_IN,$(ECO_VARIANT)) run ECO_ROUTE_ODB=$(abspath $(ECO_ROUTE_ODB)) \
   ECO_ROUTE_NETS=$(ECO_RESULTS)/eco_route_given.txt ECO_ROUTE_SDC=$(abspath $(ECO_ROUTE_SDC)) \
-  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_PROBE_ITERATIONS=$(ECO_ROUTE_PROBE_ITERATIONS)
+  ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_PROBE_ITERATIONS=$(ECO_ROUTE_PROBE_ITERATIONS) \
+  ECO_ROUTE_PROBE_ROUNDS=$(ECO_ROUTE_PROBE_ROUNDS)
 
 .PHONY: eco-route eco-final
 eco-route:
@@ -317,7 +321,7 @@ eco-final:
 # and pass counts.
 ECO_ROUTE_INPUTS = flow/eco_route_export.tcl flow/eco_route_def.py flow/eco_route.tcl flow/eco_route_finish.tcl \
   flow/route_layers.tcl flow/config.mk\#ROUTING flow/config.mk\#FINISHING
-ECO_ROUTE_STAGE = STAGE_SETTINGS="$(FLOW_SETTINGS) rounds=$(ECO_ROUTE_ROUNDS) probe=$(ECO_ROUTE_PROBE_ITERATIONS)" \
+ECO_ROUTE_STAGE = STAGE_SETTINGS="$(FLOW_SETTINGS) rounds=$(ECO_ROUTE_ROUNDS) probe=$(ECO_ROUTE_PROBE_ITERATIONS)x$(ECO_ROUTE_PROBE_ROUNDS)" \
   scripts/stage.sh $(ECO_STAMPS)
 
 .PHONY: eco-layout-route eco-layout eco-signoff-run
@@ -337,12 +341,15 @@ eco-layout: eco-layout-route
 ECO_CLOSED_VARIANT = base-lost-track-closure
 ECO_CLOSED_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(ECO_CLOSED_VARIANT)
 ECO_FREE_CELLS = eco_lost* u_rls.reject_run* u_rls.track_lost*
+# Buffers where a base cell has no room to grow (flow/closure.tcl): eco-g's
+# edit and repair added 388 cells, and the goal is 400.
+ECO_CLOSURE_BUFFERS = 8
 
 .PHONY: eco-closure
 eco-closure: eco-layout
 	@$(MAKE) --no-print-directory closure-stages CLOSURE_FROM=$(ECO_RESULTS) CLOSURE_AFTER=$(ECO_STAMPS)/final \
 	  CLOSURE_VARIANT=$(ECO_CLOSED_VARIANT) CLOSURE_WORK=$(CURDIR)/build/eco/closure \
-	  CLOSURE_FREE_CELLS="$(ECO_FREE_CELLS)" CLOSURE_RESIZE_IN_PLACE=1
+	  CLOSURE_FREE_CELLS="$(ECO_FREE_CELLS)" CLOSURE_RESIZE_IN_PLACE=1 CLOSURE_BUFFERS=$(ECO_CLOSURE_BUFFERS)
 	@for file in 6_final.odb 6_final.gds 6_final.sdc 6_final.v; do \
 	  test -s $(ECO_CLOSED_RESULTS)/$$file || { echo "eco-closure: no $(ECO_CLOSED_RESULTS)/$$file"; exit 1; }; \
 	done
@@ -435,8 +442,10 @@ topmetal2: closure
 
 # HAND-OFF
 # The views of a finished database for chip integration, in build/handoff.
-# HANDOFF_VARIANT names another finished variant; the base revision's
-# final database is built first.
+# `make handoff` builds both revisions' final databases and writes the views
+# of each, the base revision's in build/handoff/base-closure and the
+# lost-track revision's in build/handoff/base-lost-track-closure; do-handoff
+# writes those of the finished variant that HANDOFF_VARIANT names.
 HANDOFF_VARIANT ?= $(BASE_VARIANT)
 HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(HANDOFF_VARIANT)
 HANDOFF_DIR ?= $(CURDIR)/build/handoff/$(HANDOFF_VARIANT)
@@ -451,8 +460,9 @@ HANDOFF_RC_SLOW = $(shell sed -n 's/^export ECO_RC_SLOW *= *//p' flow/config.mk)
 HANDOFF_RC_FAST = $(shell sed -n 's/^export ECO_RC_FAST *= *//p' flow/config.mk)
 
 .PHONY: handoff do-handoff
-handoff: closure
-	@$(MAKE) --no-print-directory do-handoff
+handoff: closure eco-closure
+	@$(MAKE) --no-print-directory do-handoff HANDOFF_VARIANT=$(BASE_VARIANT)
+	@$(MAKE) --no-print-directory do-handoff HANDOFF_VARIANT=$(ECO_CLOSED_VARIANT)
 
 # The timing models are written from a copy of the func constraints without
 # set_driving_cell and set_load, since write_timing_model would count the

@@ -159,26 +159,51 @@ proc closure_misfits { candidates } {
 }
 
 set margin [closure_env CLOSURE_SETUP_MARGIN 0.03]
-set rounds [expr {$in_place ? 8 : 1}]
 set reverted 0
-for { set round 1 } { $round <= $rounds } { incr round } {
-  repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
-    -skip_pin_swap -max_iterations [closure_env CLOSURE_ITERATIONS 500] -verbose
-  if { !$in_place } { break }
-  set changed_held {}
-  foreach inst $held {
-    if { [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName] } {
-      lappend changed_held $inst
+proc closure_resize_rounds { rounds } {
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    repair_timing -setup -setup_margin $::margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+      -skip_pin_swap -max_iterations [closure_env CLOSURE_ITERATIONS 500] -verbose
+    if { !$::in_place } { break }
+    set changed_held {}
+    foreach inst $::held {
+      if { [lindex [dict get $::before [$inst getName]] 0] ne [[$inst getMaster] getName] } {
+        lappend changed_held $inst
+      }
     }
+    set misfits [closure_misfits $changed_held]
+    foreach inst $misfits {
+      replace_cell [$inst getName] [lindex [dict get $::before [$inst getName]] 0]
+      $inst setDoNotTouch 1
+    }
+    incr ::reverted [llength $misfits]
+    closure_note "closure: round $round, [llength $changed_held] held cells resized, [llength $misfits] of them back to their old master for want of room"
+    if { ![llength $misfits] } { break }
   }
-  set misfits [closure_misfits $changed_held]
-  foreach inst $misfits {
-    replace_cell [$inst getName] [lindex [dict get $before [$inst getName]] 0]
-    $inst setDoNotTouch 1
+}
+closure_resize_rounds [expr {$in_place ? 8 : 1}]
+
+# BUFFERS WHERE NO RESIZE FITS
+# In place, a held base cell with no room to grow can be left driving far
+# loads with a slow edge: on eco-g's layout the worst paths ran through
+# single-strength base gates (a221oi_1, nor4_1, buf_1) whose nets the edit
+# had given far scaling muxes, with edges of 0.9 to 1.3 ns. With
+# CLOSURE_BUFFERS above 0, the slowest edge over CLOSURE_BUFFER_SLEW on the
+# worst failing path that has one gets a buffer beside its driver, which
+# takes over all of the net's loads; the buffer stays only where total
+# negative slack improves and the worst slack does not fall, up to
+# CLOSURE_BUFFERS buffers (the ECO's cell count holds them to its goal).
+# The buffers are new cells, so the legalization below places them on free
+# sites and the routing step routes their nets.
+source $::env(PROJECT_DIR)/flow/closure_buffers.tcl
+set buffer_limit [closure_env CLOSURE_BUFFERS 0]
+if { $in_place && $buffer_limit > 0 } {
+  set buffers [closure_buffers $buffer_limit [closure_env CLOSURE_BUFFER_SLEW 0.5] $margin]
+  closure_note "closure: [llength $buffers] buffers where no resize fits"
+  if { [llength $buffers] > 0 } {
+    closure_figures buffers
+    closure_resize_rounds 8
   }
-  incr reverted [llength $misfits]
-  closure_note "closure: round $round, [llength $changed_held] held cells resized, [llength $misfits] of them back to their old master for want of room"
-  if { ![llength $misfits] } { break }
 }
 closure_figures setup
 if { $in_place } {

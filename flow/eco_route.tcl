@@ -316,9 +316,14 @@ proc held_near { boxes blocking } {
   return $found
 }
 
+# Probe rounds that stop converging also end here: on eco-g's closure the
+# rounds after the fourth went on between 8 and 39 faults, and one round of
+# the full pass count after the seventh left 2 faults on one held net. So
+# every round after the first ECO_ROUTE_PROBE_ROUNDS gets the full count
+# too (the ECO routing of eco-g itself ended clean in its fifth probe round).
 set report $::env(REPORTS_DIR)/eco_route_drc_$round.rpt
 set iterations $::env(ECO_ROUTE_PROBE_ITERATIONS)
-if { $round == $rounds || ($round > 1 && [dict size $newly_released] == 0) } {
+if { $round == $rounds || $round > $::env(ECO_ROUTE_PROBE_ROUNDS) || ($round > 1 && [dict size $newly_released] == 0) } {
   set iterations 64
 }
 log_cmd detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
