@@ -54,6 +54,11 @@ file delete $spef
 closure_figures before
 
 # CELLS BEFORE
+# Input pins that nothing drives are listed too: the changes below must add
+# none (a first version of the buffer step's undo left four, which sign-off's
+# structure check found on eco-h's layout).
+source $::env(PROJECT_DIR)/flow/closure_buffers.tcl
+set undriven_before [closure_undriven_pins]
 set before [dict create]
 foreach inst [$block getInsts] {
   set pins {}
@@ -195,7 +200,6 @@ closure_resize_rounds [expr {$in_place ? 8 : 1}]
 # CLOSURE_BUFFERS buffers (the ECO's cell count holds them to its goal).
 # The buffers are new cells, so the legalization below places them on free
 # sites and the routing step routes their nets.
-source $::env(PROJECT_DIR)/flow/closure_buffers.tcl
 set buffer_limit [closure_env CLOSURE_BUFFERS 0]
 if { $in_place && $buffer_limit > 0 } {
   set buffers [closure_buffers $buffer_limit [closure_env CLOSURE_BUFFER_SLEW 0.5] $margin]
@@ -250,6 +254,15 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_route -end_incremental
+
+set undriven_new {}
+foreach pin [closure_undriven_pins] {
+  if { [lsearch -exact -sorted $undriven_before $pin] < 0 } { lappend undriven_new $pin }
+}
+if { [llength $undriven_new] > 0 } {
+  utl::error FLW 816 "The closure leaves [llength $undriven_new] input pins undriven: [lrange $undriven_new 0 9]"
+}
+closure_note "closure: [llength $undriven_before] undriven input pins before and no new one after"
 
 # NETS TO ROUTE
 # Every net of a cell that is new, resized or rewired.

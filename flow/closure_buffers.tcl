@@ -20,17 +20,63 @@ proc closure_slowest_pin { path_end tried floor } {
   return $best
 }
 
-# Puts a buffer's loads back on the net that it was inserted on, and takes
-# the buffer and its output net out.
-proc closure_unbuffer { buffer driver_net } {
+# Takes a buffer out again and leaves the net that it was inserted on as it
+# was. insert_buffer may leave that net on either side of the buffer, so the
+# pins and ports of the other side move back onto it.
+proc closure_unbuffer { buffer net } {
+  set in_net [[$buffer findITerm A] getNet]
   set out_net [[$buffer findITerm X] getNet]
-  foreach iterm [$out_net getITerms] {
-    if { [$iterm getInst] eq $buffer } { continue }
-    $iterm disconnect
-    $iterm connect $driver_net
-  }
+  set other [expr {[$in_net getName] eq [$net getName] ? $out_net : $in_net}]
   odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $out_net
+  foreach iterm [$other getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach bterm [$other getBTerms] {
+    $bterm disconnect
+    $bterm connect $net
+  }
+  odb::dbNet_destroy $other
+}
+
+# The input pins of cells that are on no net, or on a signal net that
+# nothing drives (no output pin of a cell and no input port).
+# flow/closure.tcl compares the list before and after its changes.
+proc closure_undriven_pins {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] eq "NULL" && [$iterm isInputSignal] } {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  foreach net [$::block getNets] {
+    if { [$net getSigType] ne "SIGNAL" } { continue }
+    set driven 0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driven 1
+        break
+      }
+      if { [$iterm isInputSignal] } {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if { !$driven } {
+      foreach bterm [$net getBTerms] {
+        if { [$bterm getIoType] eq "INPUT" } {
+          set driven 1
+          break
+        }
+      }
+    }
+    if { !$driven } {
+      lappend pins {*}$loads
+    }
+  }
+  return [lsort $pins]
 }
 
 # Up to limit buffers on the worst failing paths (slack under margin at
