@@ -341,9 +341,10 @@ eco-layout: eco-layout-route
 ECO_CLOSED_VARIANT = base-lost-track-closure
 ECO_CLOSED_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(ECO_CLOSED_VARIANT)
 ECO_FREE_CELLS = eco_lost* u_rls.reject_run* u_rls.track_lost*
-# Buffers where a base cell has no room to grow (flow/closure.tcl): eco-g's
-# edit and repair added 388 cells, and the goal is 400.
-ECO_CLOSURE_BUFFERS = 8
+# Buffers for the fanout and capacitance limits and where a base cell has no
+# room to grow (flow/closure.tcl): eco-g's edit and repair added 388 cells,
+# and the goal is 400.
+ECO_CLOSURE_BUFFERS = 10
 
 .PHONY: eco-closure
 eco-closure: eco-layout

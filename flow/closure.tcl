@@ -201,6 +201,22 @@ closure_resize_rounds [expr {$in_place ? 8 : 1}]
 # The buffers are new cells, so the legalization below places them on free
 # sites and the routing step routes their nets.
 set buffer_limit [closure_env CLOSURE_BUFFERS 0]
+
+# The same buffers serve the fanout and capacitance limits first: a driver
+# over either at slow or fast gets a buffer that takes the farther half of
+# its loads (eco-h: eco_lost.fanout79 with 12 loads against 8, and the reset
+# buffer _364626_ at 0.35 pF against 0.30 after the new flops joined it).
+if { $in_place && $buffer_limit > 0 } {
+  foreach pin [closure_electrical_violators] {
+    if { $buffer_limit == 0 } {
+      closure_note "closure: no buffer left for $pin"
+      continue
+    }
+    closure_note "closure: $pin over its fanout or capacitance limit, [closure_split_loads $pin]"
+    incr buffer_limit -1
+  }
+  closure_note "closure: after the splits, [llength [closure_electrical_violators]] pins over their fanout or capacitance limit"
+}
 if { $in_place && $buffer_limit > 0 } {
   set buffers [closure_buffers $buffer_limit [closure_env CLOSURE_BUFFER_SLEW 0.5] $margin]
   closure_note "closure: [llength $buffers] buffers where no resize fits"

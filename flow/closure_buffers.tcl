@@ -98,7 +98,7 @@ proc closure_buffers { limit floor margin } {
     if { $pin eq "" } { break }
     lappend tried [get_full_name $pin]
     set slew [get_property $pin slew_max]
-    set driver [$::block findInst [get_full_name [$pin instance]]]
+    set driver [sta::sta_to_db_inst [$pin instance]]
     set net [[$driver findITerm [get_property $pin lib_pin_name]] getNet]
     set count [llength [$net getITerms]]
     lassign [$driver getLocation] x y
@@ -109,7 +109,7 @@ proc closure_buffers { limit floor margin } {
     set held_driver [$driver isDoNotTouch]
     $driver setDoNotTouch 0
     set failed [catch { insert_buffer -buffer_cell [closure_env CLOSURE_BUFFER_CELL sg13g2_buf_4] \
-      -net [get_nets [$net getName]] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -net [$pin net] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name closure_buffer -net_name closure_buffer_net } message]
     $driver setDoNotTouch $held_driver
     if { $failed } {
@@ -137,4 +137,50 @@ proc closure_buffers { limit floor margin } {
     }
   }
   return $added
+}
+
+# The driver pins over their fanout or capacitance limit at either corner,
+# as report_check_types lists them.
+proc closure_electrical_violators {} {
+  set pins [dict create]
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -max_fanout -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] } {
+        dict set pins $pin 1
+      }
+    }
+  }
+  return [dict keys $pins]
+}
+
+# Moves the farther half of a driver pin's loads behind a buffer at their
+# centre; returns a note of the loads moved.
+proc closure_split_loads { pin_name } {
+  set pin [get_pins $pin_name]
+  set driver [sta::sta_to_db_inst [$pin instance]]
+  lassign [$driver getLocation] dx dy
+  set loads {}
+  foreach load [get_pins -of_objects [$pin net]] {
+    if { [get_property $load direction] ne "input" || [$load instance] eq "NULL" } { continue }
+    lassign [[sta::sta_to_db_inst [$load instance]] getLocation] x y
+    lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $load $x $y]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+  set sx 0
+  set sy 0
+  set moved {}
+  foreach load $far {
+    lassign $load - load_pin x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    lappend moved $load_pin
+  }
+  set count [llength $far]
+  insert_buffer -buffer_cell [closure_env CLOSURE_BUFFER_CELL sg13g2_buf_4] -load_pins $moved \
+    -location [list [expr {$sx / $count / 1000.0}] [expr {$sy / $count / 1000.0}]] \
+    -buffer_name closure_split -net_name closure_split_net
+  return "[llength $loads] loads, the $count farthest moved behind a buffer"
 }
