@@ -247,6 +247,164 @@ the six probe passes of rounds 1 to 7, with 52, 16, 10, 8, 7, 3 and 7 held
 nets taking part. Its eighth round was running when this record was
 written, so the closed layout, its sign-off and its views do not exist yet.
 
+A round of the full pass count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All faults of the closure's seventh round lay in one window of about 20 by
+23 um at (3,685 to 3,705, 618 to 641) um, around the rejection counter's and
+the flag's gates, Metal2 and Metal3 shorts and spacing faults between new
+nets, the closure's resized cells' nets and a few held nets. Its eighth
+round was run alone as the last one (``ECO_ROUTE_ROUNDS=8``, so 64 passes,
+with the seven rounds' releases; run eco-g7, five threads, 1,058 s): it
+ended with 2 faults, a Metal2 spacing fault between ``_138868_`` and the held
+net ``net51607``. The probe rounds had stopped converging after the fourth,
+and the full pass count clears what the probes leave, so flow/eco_route.tcl
+now gives every round after the fifth (``ECO_ROUTE_PROBE_ROUNDS = 5``) the
+full pass count (23938ca). eco-g's own ECO routing ended clean in its fifth
+round, so its rounds are the same under this rule.
+
+Buffers where no resize fits (eco-h)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the in-place resizing, the twelve endpoints under 0 ns at slow
+(flow's extraction) were operand registers of lane 0's scaling and three
+frame-table registers. The paths to the first nine ran through
+single-strength base gates whose nets carry far scaling muxes and that had
+no room to grow: ``_225130_`` (``a221oi_1``, 63 fF, 1.28 ns edge, every
+load 118 to 146 um away), then, once that was buffered, ``_225248_``
+(``nor4_1``, 1.08 ns), and ``place47747`` (``buf_1``, 164 fF). In a session
+on the closure's database, one ``sg13g2_buf_4`` beside ``_225130_`` that
+takes over its five loads took the worst path from -0.473 to +0.240 ns.
+
+flow/closure.tcl therefore adds, in place and with ``CLOSURE_BUFFERS`` above
+0 (``make eco-closure`` sets 8, since the edit and the ECO's repair added 388
+cells against the goal of 400), a buffer beside the driver of the slowest
+edge over 0.5 ns on the worst failing path that has one, and keeps it only
+where total negative slack improves and the worst slack does not fall
+(flow/closure_buffers.tcl); the sizing rounds then run again. A driver that
+was given its old master back is held, and the insertion refused it
+(``RSZ-3003`` on ``net47746``) until the step frees it for the insertion
+alone. Run eco-h (a clone at 23938ca whose build is a copy of eco-g's;
+``make -o closure -o eco-layout-route eco-closure``, five threads), closure
+on the layout's own extraction::
+
+    before  slow  setup WNS  -0.7226 ns  TNS  -20.569 ns  hold WNS   0.1079 ns
+    closure: round 5, 55 held cells resized, 0 of them back to their old master for want of room
+    closure: buffer closure_buffer63353 on _139915_ (sg13g2_a221oi_1, 6 pins, slew 1.283 ns): WNS -0.4728 to -0.3485 ns, TNS -2.201 to -1.603 ns
+    closure: buffer closure_buffer63354 on _140033_ (sg13g2_nor4_1, 6 pins, slew 1.082 ns): WNS -0.3485 to -0.1924 ns, TNS -1.603 to -0.992 ns
+    closure: buffer closure_buffer63355 on _140092_ (sg13g2_a221oi_1, 5 pins, slew 0.926 ns): WNS -0.1924 to -0.1924 ns, TNS -0.992 to -0.980 ns
+    closure: buffer closure_buffer63356 on _140116_ (sg13g2_nor4_1, 6 pins, slew 1.279 ns): WNS -0.1924 to -0.1924 ns, TNS -0.980 to -0.793 ns
+    closure: buffer closure_buffer63357 on _139824_ (sg13g2_a221oi_1, 6 pins, slew 1.140 ns): WNS -0.1924 to -0.1924 ns, TNS -0.793 to -0.710 ns
+    closure: buffer closure_buffer63358 on net47746 (sg13g2_buf_1, 5 pins, slew 1.041 ns): WNS -0.1924 to -0.1924 ns, TNS -0.710 to -0.634 ns
+    closure: buffer closure_buffer63359 on _140007_ (sg13g2_nor4_2, 7 pins, slew 0.949 ns): WNS -0.1924 to -0.1924 ns, TNS -0.634 to -0.615 ns
+    closure: buffer taken out again, closure_buffer63360 on _140180_ (sg13g2_nor4_1, 5 pins, slew 0.843 ns): WNS -0.1924 to -0.1924 ns, TNS -0.615 to -0.615 ns
+    closure: 7 buffers where no resize fits
+    setup   slow  setup WNS  -0.1924 ns  TNS   -0.615 ns  hold WNS   0.1079 ns
+    setup   fast  setup WNS   3.2843 ns  TNS    0.000 ns  hold WNS   0.0282 ns
+    closure: 57 cells resized, 12 rewired, 7 added, 141 other nets without wires, 332 nets to route
+
+The slew figure of a kept buffer's line is read before the insertion.
+
+The path left at -0.192 ns runs from
+``u_rls.u_frame_table.issue_entry_select[2]`` through base buffers ``rebuffer62527`` (``buf_4``) and ``rebuffer62526``
+(``buf_1``, 35 fF), the new ``eco_lost.inv24`` and lane 0's
+``eco_lost.mux_lane0_p7_p5`` into ``u_rls.operand_a[0][22]``: no edge on it is
+over 0.45 ns, and its cells had no room to grow.
+
+The routing of eco-h's first closure, rounds 1 to 5 of six probe passes and
+round 6 of the full count::
+
+    ECO routing: round 1 ends with 89 router faults after at most 6 passes, 56 held nets take part, ...
+    ECO routing: round 2 ends with 22 router faults after at most 6 passes, 16 held nets take part, ...
+    ECO routing: round 3 ends with 31 router faults after at most 6 passes, 8 held nets take part, ...
+    ECO routing: round 4 ends with 35 router faults after at most 6 passes, 12 held nets take part, ...
+    ECO routing: round 5 ends with 3 router faults after at most 6 passes, 3 held nets take part, ...
+    ECO routing: round 6 ends with 0 router faults after at most 64 passes, 0 held nets take part, ...
+    ECO routing: wiring written on 432 nets, old wires taken off 136
+    ECO routing: 0 antenna diodes placed, 0 fill cells under them taken out
+
+    ECO routing: check_drc finds 0 faults in (3487280 294500 4659760 1062520)
+
+Its net-by-net check: all 128,000 unchanged nets identical, 433 changed nets
+with the scratch route's wiring, 101 held nets released and routed again,
+127,817 cells other than fill in place, no cell added by the routing, 0
+faults. The closure's repair took 11:46 to 12:01 and its routing 12:01 to
+12:51; the final stage (report and GDS) ended at 13:00.
+
+``make eco-cells`` on eco-h's closed layout against gc::
+
+    moved            0       0
+    cells added plus moved: 395, goal at most 400 (signoff/lyrebird_eco.toml): met
+
+The 395 are the edit's 387, the ECO repair's one and the closure's 7
+buffers; 55 base cells changed master in place (the closure's count of 57
+resized cells includes new ones), and no base cell was removed.
+
+
+This first eco-h layout is not the one signed off. Its whole sign-off run
+(``signoff run signoff/lyrebird_eco.toml -j 4``, started 13:06 in a clone of
+23938ca whose build is eco-h's) failed its structure check after 84 s::
+
+    FAIL  structure    6 of 7 items passed, 84 s
+            fail undriven: 4 undriven nets and pins not listed under [[allow]] what = "undriven": _225398_.B, _225400_.B, _226595_.A2, eco_lost.mux_lane4_p6_p4_n.A1
+
+These are the four loads of ``_140180_``, the net whose buffer was taken out
+again. ``insert_buffer`` had left the net's name on the buffer's output side,
+and the undo moved the loads onto that same net and then destroyed it, so
+they were left on no net. The run was stopped. The undo now moves the pins
+and ports of whichever side is not the original net back onto it and
+destroys the other (3b72017), and flow/closure.tcl lists the cell input
+pins that are on no net or on a net that nothing drives before its changes
+and stops with ``FLW-0816`` if any is new at the end. On the stopped
+closure's database that list holds exactly the four pins, and on its input
+(eco-g's ECO layout) none::
+
+    UNDRIVEN 4: _225398_/B _225400_/B _226595_/A2 eco_lost.mux_lane4_p6_p4_n/A1
+    UNDRIVEN 0:
+
+The closure ran again from its repair (eco-h2, 13:17), with the same
+figures to the digit and 7 cells rewired instead of 12.
+
+Fanout and capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure above reads one pin over its capacitance limit, from eco-g's
+edit on; the closure's figures do not count fanout. ``report_check_types
+-max_capacitance -max_fanout -max_slew -violators`` at slow on eco-h2's
+closure database (the flow's extraction) lists two drivers::
+
+    eco_lost.fanout79/X     fanout limit 8, fanout 12
+    _364626_/X              capacitance limit 0.30 pF, 0.35 pF
+
+``eco_lost.fanout79`` is a buffer of the edit. ``_364626_`` is a base buffer
+of the core reset, whose net the seven new flops' reset pins joined. Both
+would fail sign-off's electrical check. In the same session, one buffer
+for the farther half of each driver's loads, at their centre, left no pin
+over a limit at slow or fast, with setup (-0.1924 ns, TNS -0.615 ns) and
+hold (+0.0282 ns at fast) as they were. flow/closure.tcl now does this
+first, from the same budget of buffers, which ``make eco-closure`` raises to
+10 (b70f3e0). eco-h2 was stopped in its fourth routing round.
+
+Run eco-h3 repeats the closure from its repair in a copy of eco-h2's build
+(a clone at b70f3e0, six threads; a first start of it ran twice in the same
+build folder and was stopped)::
+
+    closure: eco_lost.fanout79/X over its fanout or capacitance limit, 12 loads, the 6 farthest moved behind a buffer
+    closure: _364626_/X over its fanout or capacitance limit, 8 loads, the 4 farthest moved behind a buffer
+    closure: after the splits, 0 pins over their fanout or capacitance limit
+    closure: buffer closure_buffer63355 on _139915_ (sg13g2_a221oi_1, 6 pins, slew 1.283 ns): WNS -0.4728 to -0.3485 ns, TNS -2.201 to -1.603 ns
+    ...
+    closure: 7 buffers where no resize fits
+    setup   slow  setup WNS  -0.1924 ns  TNS   -0.615 ns  hold WNS   0.1079 ns
+    setup   fast  setup WNS   3.2843 ns  TNS    0.000 ns  hold WNS   0.0282 ns
+    setup   pins over slew 0, over capacitance 0
+    closure: 0 undriven input pins before and no new one after
+    closure: 57 cells resized, 17 rewired, 9 added, 142 other nets without wires, 350 nets to route
+
+The seven buffers are those of eco-h, on the same nets.
+
+ECO_H3_ROUTE
+
 Cell count
 ~~~~~~~~~~
 

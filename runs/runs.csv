@@ -86,3 +86,9 @@ ipt-f2,eco-closure,-0.369,-7.329,0.012,,,,eco-f2's final database through flow/c
 eco-g1,eco-edit,,,,,,,lost-track plan on gc's base with run f's 2 counterexamples as samples; 377 new cells; eco/cone_check.py: 165 of 167 registers proved (operand_a[0][158] and [0][28] differ)
 eco-g3,eco-edit,,,,,,,plan with proved twins and 4 counterexamples; 372 new cells; 167 of 167 registers proved; simulation check passes
 eco-g4,eco-repair,-0.167,,0.050,,,,eco-g3's plan with the edit's shields (15 base nets); 387 new cells; 167 of 167 proved; ECO repair on placement parasitics (setup slow / hold fast)
+eco-g,eco-route,,,,,0,,eco-g4's layout routed: 5 rounds of 6 passes; 0 faults; 127484 other nets identical; 234 held nets released; make eco-cells 388 added 0 moved
+eco-g6,eco-closure,-0.473,-2.201,0.028,,39,,eco-g's final database through the in-place closure (57 cells resized; -0.723 before on its own extraction); routing stopped after 7 probe rounds of 82 22 27 8 13 13 39 faults
+eco-g7,eco-route,,,,,2,,eco-g6's eighth routing round alone as the last one (64 passes): 2 faults on one held net (net51607)
+eco-h,eco-closure,-0.192,-0.615,0.028,,0,,eco-g's final database; in-place closure then 7 buffers where no resize fits; routed in 6 rounds (the last of 64 passes) 0 faults; 395 cells; the buffer undo left 4 input pins on no net (sign-off structure); superseded
+eco-h3,eco-closure,-0.192,-0.615,0.028,,,,as eco-h with the undo fixed and 2 buffers for the fanout and capacitance limits first; 0 pins over a limit; 397 cells; figures of the closure on the flow's extraction before routing
+h3,closure,,,,,0,,release build (clean checkout of a7fa3e0; stages kept by content) closed at 3b72017 with 8 threads: netlist and SDC equal to gc's; 28 of the 49 rerouted nets wired differently from gc; not signed off
