@@ -430,6 +430,13 @@ scan-shift: closure
 	python3 scripts/scan_shift_sim.py $(BASE_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt \
 	  --work $(OWN)/scan_shift --threads $(NUM_CORES)
 
+# The lost-track revision's chains: its seven flops join existing chains, and
+# the edit writes the new chain list.
+.PHONY: eco-scan-shift
+eco-scan-shift: eco-closure
+	python3 scripts/scan_shift_sim.py $(ECO_CLOSED_RESULTS)/6_final.v --chains $(ECO_RESULTS)/scan_chains.txt \
+	  --work $(OWN)/eco_scan_shift --threads $(NUM_CORES)
+
 # One corner per session, since several loaded corners mix their latencies.
 clock-report: closure
 	mkdir -p $(OWN)/clocks

@@ -22,6 +22,7 @@ STEPS = {
         ("lost-track layout", ["make", "eco-layout"]),
         ("lost-track closure", ["make", "eco-closure"]),
         ("lost-track cell count", ["make", "eco-cells"]),
+        ("lost-track scan shift simulation", ["make", "eco-scan-shift"]),
         ("lost-track sign-off", ["make", "eco-signoff-run"]),
         ("cycle-exact comparison", ["make", "compare"]),
     ],
