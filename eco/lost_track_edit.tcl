@@ -696,9 +696,11 @@ while { 1 } {
   if { $driver eq "NULL" || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]] } { break }
   set root [[$driver findITerm A] getNet]
 }
+# (the loop has a variable of its own: the chain position in index is
+# needed again for the chain list below)
 set enables [list $root]
-for { set index 0 } { $index < [llength $enables] } { incr index } {
-  foreach iterm [[lindex $enables $index] getITerms] {
+for { set position 0 } { $position < [llength $enables] } { incr position } {
+  foreach iterm [[lindex $enables $position] getITerms] {
     set inst [$iterm getInst]
     if { [$iterm isInputSignal] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]] } {
       lappend enables [[$inst findITerm X] getNet]
