@@ -10,7 +10,8 @@ lost-track ECO revision. The ECO changes cells inside the block only, so both
 have the same outline, ports, pins and supply straps.
 
 The block is not signed off yet (section Open items). The views in hand are
-those of run gc, the base revision's closed layout. Pins, outline and straps
+those of run gc, the base revision's closed layout, and of run eco-h3, the
+lost-track revision's closed layout on gc's base. Pins, outline and straps
 are fixed and hold for every later run, while netlists, timing models,
 parasitics and GDS are written again from each final run.
 
@@ -443,17 +444,21 @@ On run r1 the scan shift simulation shifted and captured all eight chains of
 the final netlist, with 1,165 of its 7,703 flops masked in capture: the 1,024
 read-capture flops and 141 flops that receive a crossing. The seven flops of the
 ECO revision join existing ``clk_core`` chains, so that revision has chain
-lengths and a chain file of its own.
+lengths and a chain file of its own. In run eco-h3 they sit in chain 3, ahead
+of ``u_rls.g_gain[1].value[4]``, which grows from 1,242 to 1,249 flops; the
+other seven chains keep their lengths (1,242 or 1,243 on clk_core, 510 on
+clk_evt, 529 on clk_ring).
 
 Views
 -----
 
-``make handoff`` writes the views of the base revision's final database,
-the closed layout of the variant base-closure, to build/handoff/base-closure,
-and ``make handoff HANDOFF_VARIANT=base-lost-track-closure`` those
-of the ECO revision, from its closed layout, once that exists. The target builds the base
-revision's database first and ends with scripts/handoff_check.py, so a view
-that fails its check fails the target. Both revisions take the same SDC files.
+``make handoff`` builds both revisions' final databases and writes the views
+of the base revision's closed layout (variant base-closure) to
+build/handoff/base-closure and those of the ECO revision's closed layout
+(variant base-lost-track-closure) to build/handoff/base-lost-track-closure;
+``make do-handoff HANDOFF_VARIANT=...`` writes those of one finished
+variant. Each ends with scripts/handoff_check.py, so a view that fails its
+check fails the target. Both revisions take the same SDC files.
 The ECO revision's sign-off holds its ports, pins, pin order and outline to
 those of the base revision's final database, so its abstract and pin table are
 those of the base revision.
@@ -472,8 +477,11 @@ SDC       lyrebird_func.sdc               copy of constraints/lyrebird_func.sdc
 ========  ==============================  =========================================================
 
 The views of the base revision were written from run gc's final database
-(``make do-handoff`` on the base-closure variant at a7fa3e0), and their check
-passed. The ECO revision has no views yet.
+(``make do-handoff`` on the base-closure variant at a7fa3e0), and those of
+the ECO revision from run eco-h3's (``make do-handoff
+HANDOFF_VARIANT=base-lost-track-closure`` in a clone at b70f3e0 whose build
+holds eco-h3 and a copy of gc); both checks passed. The two LEF files are
+identical.
 
 Abstract
 ~~~~~~~~
@@ -606,6 +614,10 @@ slow    0.68                              ``res_data[9]`` early, rise
 typ     0.24                              ``res_data[25]`` early, fall
 fast    0.13                              ``res_data[29]`` early, rise
 ======  ================================  ==========================
+
+On the ECO revision (run eco-h3) every check passed as well, with the same
+190 arcs a corner; the largest differences were 0.68 ps at slow
+(``res_data[9]`` early, rise), 0.23 ps at typical and 0.14 ps at fast.
 
 The check fails as it should on a LEF without the pin ``res_last``, on a fast
 view written with both corners loaded (152 output arcs and the corner's

@@ -548,10 +548,9 @@ Verilator builds a netlist in 7 to 8 minutes and runs the whole workload in 19
 to 23 s (28 s with one thread), so no shortened run is needed. The RTL builds
 in about a minute and runs in 4 s.
 
-Results, from ``make compare`` on the RTL, bench and cases of commit
-3a9a101, and for the routed netlist at 05ca51f, whose RTL, bench and cases are
-the same. Run c is a clean clone of commit b589331, whose RTL is that of
-3a9a101.
+Results, from ``make compare`` in a clone at b70f3e0 (RTL, bench and cases
+those of 3a9a101; the report names the commit) whose build holds run gc's
+final database and run eco-h3's, 688 s in all:
 
 .. list-table::
    :header-rows: 1
@@ -560,23 +559,24 @@ the same. Run c is a clean clone of commit b589331, whose RTL is that of
      - design
      - result
    * - frozen RTL against golden
-     - rtl/ of 3a9a101
+     - rtl/
      - pass, 28,560 words, the last at cycle 136,965
    * - base netlist against golden
-     - 3_place.odb of run c (placed, scan stitched)
-     - pass, 28,560 words
-   * - base netlist against golden
-     - 4_cts.odb of run c (after the stock clock tree)
-     - pass, 28,560 words
-   * - base netlist against golden
-     - base/6_final.odb of run e (routed, commit 3b21a27, RTL of 3a9a101)
-     - pass, 28,560 words, the last at cycle 136,965 (build 540 s, run 38.8 s)
+     - base-closure/6_final.odb of run gc (routed, the base revision's sign-off layout)
+     - pass, 28,560 words, the last at cycle 136,965
    * - lost-track RTL against golden
-     - eco/lost_track.patch on 3a9a101
+     - eco/lost_track.patch on the frozen tree
      - pass, first difference at word 26,077
    * - lost-track netlist against lost-track RTL
-     - base-lost-track/6_final.odb (routed)
-     - not run, the database does not exist yet
+     - base-lost-track-closure/6_final.odb of run eco-h3 (routed and closed, on gc's base)
+     - pass, 28,638 words equal in cycle, word and ``res_last``
+
+Earlier runs gave the same on the placed and clock-tree databases of run c
+and the routed database of run e (commit 05ca51f). On eco-h's first closed
+layout, whose buffer undo had left four input pins on no net
+(runs/eco-3.rst), the same target failed as it should: the lost-track
+netlist's bench failed with 11 errors, 19,875 of its 22,902 words differ
+from the lost-track RTL's, the first at word 5.
 
 The lost-track RTL leaves the golden stream at word 26,077, the ``a`` of
 update 4,346, at cycle 120,695 (0x07c34399 against 0x07d72f1f). The header
@@ -586,10 +586,8 @@ run, is the first one computed from another covariance. Its model gives the
 same word. The cycles stay equal up to word 26,087, and word 26,088 comes at
 cycle 120,972 instead of 121,056, since the revision accepts that update
 earlier. The revision's stream holds 28,638 words in 4,773 updates, against
-4,760 in the golden stream. The routed base netlist is run e's, compared at
-commit 05ca51f with ``COMPARE_BASE`` naming its final database. Since the
-lost-track revision has no routed database yet, ``make compare`` fails today
-on the lost-track netlist.
+4,760 in the golden stream. The lost-track netlist of run eco-h3 gives the lost-track
+RTL's 28,638 words word for word and cycle for cycle.
 
 The check was seen to fail on bad input. ``--self-test`` takes the streams of
 the last run and changes them, with the frozen RTL's stream in place of a

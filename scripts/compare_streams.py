@@ -326,7 +326,8 @@ def compare_departure(title, golden, stream, eco_cases):
 def commit_of(paths):
     def git(*command):
         result = subprocess.run(["git", *command], cwd=ROOT, capture_output=True, text=True)
-        return result.stdout.strip() if result.returncode == 0 else ""
+        # rstrip, since a porcelain line starts with a blank status column
+        return result.stdout.rstrip() if result.returncode == 0 else ""
     commit = git("rev-parse", "--short", "HEAD") or "unknown"
     changed = git("status", "--porcelain", "--", *paths)
     return commit + (" with uncommitted changes in " + ", ".join(sorted({line[3:].split("/")[0] + "/"
