@@ -642,21 +642,21 @@ Open items
 These come from the sign-off's pending list (signoff/pending), the README and
 the sections above.
 
-- The block is not signed off. Run gc, the source of the views, passes every
-  group of the sign-off without drc (setup +0.047 ns at slow, hold +0.031 ns
-  at fast), and its drc and the project's checks passed in runs of their own. No single
-  sign-off run, and no ``make signoff`` from a clean checkout, has judged it
-  whole yet (runs/signoff-1.rst).
+- The block is not signed off. Run gc, the source of the base revision's
+  views, passed every group of its whole sign-off run but rtl (setup +0.047
+  ns at slow, hold +0.031 ns at fast, drc clean); rtl passed when run alone
+  and stands as a ``tool:`` row in signoff/pending (runs/signoff-1.rst). No
+  ``make signoff`` from a clean checkout has judged it whole.
 - The ``clk_core`` tree of the routed block misses two of its goals in run gc
   (0.356 ns of skew, SRAM clocks up to 0.082 ns after their capture flops).
 - The views may change with a later run. The pins, outline and supply straps
   will not.
-- The ECO revision's layout on run gc (runs/eco-3.rst, run eco-g) adds 387
-  cells, routes with 0 faults and leaves every other net as it was, and its
-  edit is proved equal to the patched RTL's synthesis register by register.
-  Its setup misses at slow (-0.473 ns after its closure, flow's extraction),
-  so its views, its cycle-exact comparison on that layout and its sign-off
-  are open.
+- The ECO revision's layout on run gc (runs/eco-3.rst, run eco-h3) adds 399
+  cells and moves none, leaves every other net as it was, and passes
+  equivalence, the frozen check, electrical and hold at sign-off, the
+  cycle-exact comparison and the scan shift simulation. Its setup misses at
+  slow by 0.256 ns on 47 endpoints (signoff/pending), and its drc had not
+  ended when these notes were written. Its views are written and checked.
 - The scan chain file is not part of the views, and no pattern set has been
   generated from it.
 - LVS with lyrebird_pg.v at the chip, and a chip route against the abstract,

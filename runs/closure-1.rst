@@ -205,13 +205,29 @@ beside the other runs, passed in 11,776 s:
             note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
             note: density was not checked
 
+The release build (run h3)
+--------------------------
+
+Run h's build folder (a clean checkout of a7fa3e0, its stages kept by
+content) went on in a checkout of f2ba4fd and then of 3b72017. Its routed
+database equals run g's: the netlist byte for byte, and the DEF in every
+line but the header. ``make closure`` then ran at six threads (h2) and again
+at eight from the repair (h3): both resized the same 16 cells and routed the
+same 37 nets and 12 released held nets in three rounds of 18, 2 and 0 router
+faults, as gc did, and their netlist and SDC equal gc's. The wiring of 28 of
+those 49 nets differs from gc's in both, although gc's routing also ran at
+eight threads; why was not found. So gc's sign-off does not stand for h3's
+layout byte for byte. ``signoff run signoff/lyrebird.toml --only
+equiv,structure,placement,routing,antenna,parasitics,corners,slack,electrical,clocks
+-j 4`` on h3 passes all ten groups: setup +0.0497 ns at slow (gc +0.0472),
+hold +0.0311 ns at fast, 0 router violations, clk_core skew 0.394 ns by
+sign-off's clock figure.
+
 Open
 ----
 
-- gc was judged in three runs on one layout. A whole run, with ``--record``,
-  has not been made on it.
+- gc's whole sign-off run (runs/signoff-1.rst) failed on rtl alone, which
+  passes when run by itself.
 - gc's layout comes from run g's database, made from a clone at 0840cbb.
-  a7fa3e0 runs the same flow with the balance after routing off; its run from
-  a clean checkout (run h) gave synthesis, placement and tree databases
-  identical to run g's, byte for byte (3_place.odb, 4_cts.odb), and its
-  routing had not ended.
+  The release build's closed layout (h3) differs from it in 28 nets' wiring,
+  and its whole sign-off has not run.

@@ -403,7 +403,138 @@ build folder and was stopped)::
 
 The seven buffers are those of eco-h, on the same nets.
 
-ECO_H3_ROUTE
+Its routing (14:02 to 15:07)::
+
+    ECO routing: round 1 ends with 140 router faults after at most 6 passes, 72 held nets take part, ...
+    ECO routing: round 2 ends with 42 router faults after at most 6 passes, 15 held nets take part, ...
+    ECO routing: round 3 ends with 15 router faults after at most 6 passes, 10 held nets take part, ...
+    ECO routing: round 4 ends with 21 router faults after at most 6 passes, 7 held nets take part, ...
+    ECO routing: round 5 ends with 1 router faults after at most 6 passes, 1 held nets take part, ...
+    ECO routing: round 6 ends with 0 router faults after at most 64 passes, 0 held nets take part, ...
+    ECO routing: 2 antenna diodes placed
+    ECO routing: round 7 ends with 0 router faults after at most 64 passes, 0 held nets take part, ...
+    ECO routing: wiring written on 455 nets, old wires taken off 154
+    ECO routing: check_drc finds 0 faults in (2121680 219740 4659760 1062520)
+
+Its net-by-net check: all 127,980 unchanged nets identical, 455 changed nets
+with the scratch route's wiring, 105 held nets released and routed again,
+127,819 cells other than fill in place, and 2 cells added by the routing,
+both ``sg13g2_antennanp``; 0 faults. The final stage ended at 15:18.
+``make eco-cells`` against gc::
+
+    added          399     695
+    removed          0    1036
+    moved            0       0
+    resized         55     155
+    cells added plus moved: 399, goal at most 400 (signoff/lyrebird_eco.toml): met
+
+The 399 are the edit's 387, the ECO repair's one, the closure's 9 buffers
+and the routing's 2 diodes; 55 base cells changed master in place.
+
+The scan chain list
+~~~~~~~~~~~~~~~~~~~
+
+``make eco-scan-shift`` (new, 1f1fbbb) on eco-h3's netlist failed::
+
+    FAIL: chain 3 position 361: netlist has u_rls.reject_run[0]$_DFFE_PN0P_ on clk_core, chain list u_rls.g_gain[1].value[4]$_DFF_P_ on clk_core
+    scan shift simulation: FAIL in 256 s
+
+The netlist is as the edit meant it (``eco: 7 registers enter chain 3 ahead
+of u_rls.g_gain\[1\].value\[4\]$_DFF_P_``), but the chain list that the
+edit wrote was the base's, line for line: the scan enable search in
+eco/lost_track_edit.tcl counted its loop in the variable that held the chain
+position, so no line matched where the new registers go. The loop has its
+own variable now (ef8c105). The edit was not run again, since everything
+after it would follow; the list that the fixed edit writes (the seven
+registers in the plan's order, reject_run[0] to [5] and track_lost, at chain
+3 positions 361 to 367, every later position of chain 3 moved by 7) was
+written in the session from the base list, and with it the simulation
+passes::
+
+    chain 3: clk_core, 1249 flops, 0 inversions, last u_rls.g_lane[1].u_lane.product_sum[52]$_DFF_P_
+    capture masks: 1165 of 8499 flops, listed in build/own/eco_scan_shift/masked_flops.txt
+    patterns: flush of 2498 cycles, 8 captures on each clock, 33747 tester cycles
+    scan shift simulation: PASS in 69 s
+
+Views and comparison
+~~~~~~~~~~~~~~~~~~~~
+
+``make do-handoff HANDOFF_VARIANT=base-lost-track-closure`` (three threads)
+wrote every view of eco-h3 and its check passed, with the Liberty views
+within 0.68 ps of flat timing on 190 arcs a corner; the LEF is identical to
+gc's. ``make compare`` passes all four comparisons (688 s): the lost-track
+netlist gives the lost-track RTL's 28,638 words word for word and cycle for
+cycle, and gc's netlist the golden trace's 28,560 (Lyrebird-PT
+verification, section Cycle-exact comparison). On eco-h's first layout the
+same target had failed, as it should, with 19,875 of 22,902 words different.
+
+Sign-off of eco-h3
+~~~~~~~~~~~~~~~~~~
+
+In a clone of 9684a5d whose build is eco-h3's, in a folder where the lock
+check runs, from 15:19: every group but drc in one run, and drc in a run of
+its own beside it::
+
+    signoff run signoff/lyrebird_eco.toml --only lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record -j 4 --out build/signoff/lyrebird_eco
+    signoff run signoff/lyrebird_eco.toml --only drc -j 1 --out build/signoff/lyrebird_eco_drc
+
+The groups that had ended when this record was written::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 77 s
+    PASS  structure    7 of 7 items passed, 118 s
+    PASS  placement    3 of 3 items passed, 399 s
+    PASS  crossings    9 of 9 items passed, 470 s
+    PASS  equiv        6 of 6 items passed, 567 s
+    PASS  coverage     3 of 3 items passed, 617 s
+    PASS  antenna      1 of 1 items passed, 763 s
+    PASS  bench        17 of 17 items passed, 902 s
+    PASS  grid         7 of 7 items passed, 999 s
+    PASS  parasitics   3 of 3 items passed, 1042 s
+    PASS  electrical   19 of 19 items passed, 1043 s
+    FAIL  slack        38 of 39 items passed, 1048 s
+            fail setup/func/slow_1p08V_125C: -0.25551 ns (at least 0), u_rls.u_frame_table.issue_entry_select[2]$_DFF_PN0_/Q to u_rls.operand_a[0][22]$_DFF_P_/D; 47 of 19329 endpoints miss, by 3.208 ns in all
+    PASS  corners      12 of 12 items passed, 1052 s
+    PASS  frozen       7 of 7 items passed, 1062 s
+    PASS  macros       7 of 7 items passed, 1400 s
+    PASS  power        5 of 5 items passed, 1528 s
+
+ECO_H3_MORE
+The worst path at slow (func), from sign-off's setup report::
+
+    0.5883    4.2306 v u_rls.u_frame_table.issue_entry_select[2]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+    0.2721    4.5026 v place53748/X (sg13g2_buf_8)
+    0.0836    4.5862 ^ _232082_/Y (sg13g2_nand2_2)
+    0.4371    5.0233 v _232084_/Y (sg13g2_nand3_1)
+    0.2956    5.3189 ^ _232086_/Y (sg13g2_a221oi_1)
+    0.2876    5.6064 ^ rebuffer62527/X (sg13g2_buf_4)
+    0.2840    5.8905 ^ rebuffer62526/X (sg13g2_buf_1)
+    0.1081    5.9986 v eco_lost.inv24/Y (sg13g2_inv_1)
+    0.2017    6.2003 v eco_lost.mux_lane0_p7_p5/X (sg13g2_mux2_1)
+    ... 24 base gates of lane 0's scaling and carry chain ...
+    0.1098   11.3968 v _233771_/Y (sg13g2_o21ai_1)
+                       u_rls.operand_a[0][22]$_DFF_P_/D, slack -0.2555
+
+It is the path that the closure left at -0.192 ns on the flow's extraction;
+routing the closure's nets took 0.063 ns more from it, and the endpoints
+under 0 went from 12 to 47 (TNS -0.615 to -3.208 ns). The miss stands in
+signoff/pending with the three attempts behind it: the closure free to
+resize only new cells (eco-f2, -0.682 ns at sign-off), base cells resized in
+place (eco-g, -0.473 ns on the flow's extraction), and buffers beside base
+drivers with no room to grow (eco-h3, -0.256 ns at sign-off). The budget of
+400 cells is spent (399).
+
+Not done on eco-h3
+~~~~~~~~~~~~~~~~~~
+
+- drc: running in its own run when this record was written (about 3.4 hours
+  on this GDS size).
+- The groups of the first run that had not ended (listed above as absent).
+- A single whole run of both parts, and ``make signoff`` from a clean
+  checkout: eco-h3 comes from run g's database through gc and eco-g's build.
+- The edit with the fixed chain list (ef8c105) has not run; eco-h3's build
+  holds the base's chain list.
 
 Cell count
 ~~~~~~~~~~
@@ -422,12 +553,12 @@ counted apart.
 Not done
 --------
 
-- The closure's routing (above), and with it the closed layout, its
-  sign-off (setup stood at -0.473 ns on the flow's extraction after the
-  resizing), its hand-off views and the cycle-exact comparison on it.
-  Sign-off's own equivalence check has not judged any eco-g database; the
-  proof of eco/cone_check.py on the edited netlist stands for it until then.
-- eco-g5, the shields' second form, stopped in its routing.
+- eco-g's own closure was not routed to the end (its seventh probe round
+  was its last); eco-h3 took its place. Sign-off's equivalence check passes
+  on eco-h3, whose edit is eco-g's.
+- eco-h3's setup miss and its drc (section Sign-off of eco-h3).
+- eco-g5, the shields' second form, stopped in its routing. Shielding more
+  base nets in the edit would take cells from the same budget of 400.
 - The plan still takes a patched net that is constant over its samples as a
   constant without proof. A variant that proves those too gave a plan of the
   same size on gc's base (148 muxes, 137 copied cells, 167 of 167 registers

@@ -20,117 +20,78 @@ among them most of the RLS engine's, and the repair and clock buffers.
 
 ## Status
 
-The design is **not signed off**. The items still open are listed in
+Neither revision is signed off. The items still open are listed in
 signoff/pending with their figures.
 
-- **gc whole** (runs/signoff-1.rst): a whole `signoff run --record` of run
-  gc's layout, from a checkout of f2ba4fd in which the lock check runs. The
-  first, started at 05:27, passed 21 groups (lock, design, size, structure,
-  crossings, bench, placement, equivalence, grid, coverage, antenna,
-  electrical, parasitics, slack, corners, constrained, clocks, exceptions,
-  sdc, macros, LVS) before the kernel's out-of-memory killer ended it at
-  06:23, while a plan of the ECO with proofs ran beside it; its drc deck's
-  longest part went on alone and found 0 errors. The run again started at
-  09:25 and had passed 21 groups (power among them) and no group had failed
-  when this commit was made; its drc takes about 3.4 hours, so
-  runs/signoff.csv is still not committed.
-- **eco-g** (runs/eco-3.rst): the lost-track ECO on gc's base, `make
-  eco-closure` at 5f3a9ba and 4ed98c0. The plan's twins are proved, and
-  eco/cone_check.py proves the edit for all 167 registers that it reaches
-  (it fails eco-f2's edit on the two operand registers that sign-off's
-  equivalence check named). 387 new cells, 15 base nets shielded from far new
-  loads; routed in five rounds with 0 faults and every other net identical.
-  Setup at slow on the layout's own extraction: -0.723 ns, and -0.473 ns
-  after the resizing of the closure, which now resizes base cells where the
-  new master fits on the spot; `make eco-cells` counts 388 cells added and
-  none moved. The closure's routing had not converged after seven rounds
-  at this commit, so the ECO has no closed layout and no sign-off yet.
-- **h** (release run): `make signoff` in a checkout of f2ba4fd in which the
-  lock check runs, whose build folder holds run h's synthesis, placement and
-  tree (from a clean checkout of a7fa3e0, byte for byte run g's); each stage
-  reran only where its inputs' content changed. It was in the route
-  stage's repair after routing at this commit.
+- **gc whole** (runs/signoff-1.rst, third run): the first whole `signoff run
+  --record` of the base revision's sign-off layout that ended, in a checkout
+  of 46f153c in which the lock check runs, 11:17 to 14:40. 28 groups pass,
+  drc among them (0 violations, 12,132 s), with setup +0.047 ns and hold
+  +0.031 ns; runs/signoff.csv comes from this run. Its verdict is SIGNOFF
+  FAIL on rtl alone: its first reading of the RTL gave no answer in about
+  8,100 s, and the proof it fell back on left 49 registers unpaired and
+  called 416 different. The same check alone on the same layout passes (651
+  s). That item is a `tool:` row in signoff/pending, with equiv, gatesim and
+  the cycle-exact comparison standing in.
+- **eco-h3** (runs/eco-3.rst): the lost-track revision on gc's base, its
+  closure now with buffers where a base cell has no room to grow and for the
+  fanout and capacitance limits (b70f3e0). 399 cells added, none moved
+  (`make eco-cells`; goal 400), routed with 0 faults and every other net
+  identical. Its sign-off without drc, in a checkout of 9684a5d (started
+  15:19): setup -0.256 ns at slow on 47 of 19,329 endpoints (a signoff/pending
+  row, with the three attempts behind it); equiv, frozen, electrical,
+  structure, placement, power and every other group that had ended by this
+  commit pass (runs/eco-3.rst). Its drc runs on its own. The cycle-exact
+  comparison (4 of 4), the scan shift simulation and the hand-off views pass
+  on it.
+- **h3** (release build): the build folder of a clean checkout of a7fa3e0
+  (run h, byte for byte run g through routing), brought to 3b72017 and
+  closed with `make closure` at eight threads: its netlist and SDC equal
+  gc's, but 28 of the 49 nets that the closure reroutes are wired
+  differently, so gc's sign-off does not stand for it. `signoff run
+  --only` equiv, structure, placement, routing, antenna, parasitics, corners,
+  slack, electrical and clocks passes on it (setup +0.050 ns, hold +0.031
+  ns); its whole sign-off and its lost-track layout have not run.
 - **gc**, the base revision's sign-off layout (runs/closure-1.rst): run g's
   final database closed by resizing 16 cells on its own extraction and
   routing their 49 nets with every other wire held (`make closure`,
-  a7fa3e0). `signoff run` without drc and the project's checks passes all
-  21 groups: setup +0.047 ns at slow, hold +0.031 ns at fast (func) and
-  +0.055 ns (scan_shift), routing, electrical, equivalence, RTL match, LVS,
-  IR (0.12 %) and power (97.0 mW). Its drc passes (11,776 s), and so do the
-  bench, coverage, gate-level simulation and mutants, the scan shift
-  simulation and the TopMetal2 check on the same layout. Its routed clk_core
-  skew is 0.356 ns by the clock report at slow.
-- **f**, 84b2fe1 from global placement on, routed at a77552a
-  (runs/route-6.rst): the scan port buffers, extraction in a session of its
-  own, buffers at 120 far SRAM read pins and a repair after routing in two
-  rounds. Judged by `signoff run` without drc and the project's checks:
-  setup -0.009 ns at slow on 2 of 19,314 endpoints (TNS -0.016 ns), hold met
-  in both modes at every corner (+0.012 ns at fast), and every other group
-  passes, routing, electrical, LVS, IR (0.14 %) and power (97.1 mW) among
-  them. drc passes (12,703 s). Its routed clk_core skew is 0.481 ns. `make
-  do-handoff` wrote and checked every view of it (Liberty within 0.43 ps of
-  flat timing).
-- **g**, run f's placement through the tree of c0185b0 and a repair after
-  routing in three rounds (0840cbb, runs/route-7.rst): the tree stage gave
-  the figures of run k2 to the digit, the repair at global routing ended at
-  -0.273 ns (38 endpoints), and the first detailed route at 0 violations.
-  Routed, before the repair after routing, clk_core skew reads 0.406 ns
-  (run f 0.481 ns). The repair after routing read -0.201, -0.100 and
-  -0.118 ns after its three rounds (flow's extraction): each round repairs to
-  about +0.05 ns on estimated wires and loses 0.15 to 0.23 ns to routing.
-  Sign-off without drc: setup -0.120 ns on 1 endpoint, every other group
-  passes. Run gc closes it.
-- **k3** (runs/clock-eco-1.rst): a balance of clk_core on the extracted
-  layout in the first round of the repair after routing (5b8ddec), tried on
-  run f's routed layout in a session of its own: skew 0.518 to 0.161 ns at
-  slow with RC raised 12 %, 399 pads swapped and 83 added. Not yet routed.
-- **r1**, the last whole sign-off (commit 814684c, runs/release-1.rst), whose
-  drc did not finish; runs/signoff.csv is not yet committed.
-- **eco-f2** (runs/eco-2.rst, section Layout on run f): the lost-track ECO
-  end to end on run f's base, 389 cells, routed clean, netlist equal to its
-  RTL cycle for cycle; setup -0.682 ns and an equivalence miss on two
-  operand registers.
-- The lost-track revision's plan and edit on run e's final database
-  (runs/eco-2.rst, sections Edit on run e and Shallow copies on run e): 376
-  cells added, none moved, the edited netlist equal to the patched one by
-  simulation. Every path through a new cell has +0.076 ns or more with
-  placement parasitics; on global routes the worst is -0.538 ns, where a
-  scaling mux sits at the head of a base carry chain with no slack to give
-  (lane 4's P[9] has +0.006 ns in the base). Its routing and sign-off have
-  not run.
-- **k2** (runs/cts-2.rst): the clock tree balanced on global-route
-  parasitics, on run f's placement: clk_core skew 0.273 ns at slow on global
-  routes, against 0.473 ns with the tree of run f (c0185b0, not yet routed).
-- Earlier runs: **d** (runs/route-4.rst), **e** (runs/route-5.rst), **t1** (runs/place-4.rst), **a**, **b**, **c**
-  (runs/place-5.rst), **k1** (runs/cts-1.rst), **e8**, **e9**, **i1**
-  (runs/eco-1.rst).
+  a7fa3e0). Its routed clk_core skew is 0.356 ns by the clock report at
+  slow.
+- **eco-g** and **eco-h** (runs/eco-3.rst): the ECO on gc's base with the
+  in-place closure (-0.473 ns, routing unconverged after seven probe
+  rounds), and with the first form of the closure's buffers (-0.192 ns; its
+  undo left four pins on no net, which sign-off's structure check found).
+- **f**, **g** (runs/route-6.rst, runs/route-7.rst), **k2**, **k3**
+  (runs/cts-2.rst, runs/clock-eco-1.rst), **eco-f2** (runs/eco-2.rst) and the
+  earlier runs **d**, **e**, **t1**, **a**, **b**, **c**, **k1**, **e8**,
+  **e9**, **i1** and **r1** are recorded in runs/ and runs/runs.csv.
 
 | target | goal | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.333 ns at slow, 5 % OCV | gc: +0.047 ns at slow; typical +2.50 ns, fast +3.30 ns. g before the closure: -0.120 ns (1 endpoint); f: -0.009 ns (2 endpoints); r1: -6.10 ns | sign-off of gc without drc, a7fa3e0 |
+| core clock, setup | 8.333 ns at slow, 5 % OCV | gc: +0.047 ns at slow; typical +2.50 ns, fast +3.30 ns. h3 (release build): +0.050 ns. g before the closure: -0.120 ns (1 endpoint); f: -0.009 ns (2 endpoints); r1: -6.10 ns | whole sign-off of gc at 46f153c; h3: sign-off subset at 3b72017 |
 | placed clk_core WNS | at least -0.42 ns after the tree and its repair | d: +0.002 ns with flow/clock_tree.tcl; c: -0.07 ns with the stock tree | runs d, c |
-| hold, both modes | no miss at slow, typical, fast | gc: func +0.105 / +0.061 / +0.031 ns, scan_shift +0.207 / +0.113 / +0.055 ns. f: func +0.012 ns at fast; r1: -0.37 ns | sign-off of gc without drc |
-| reset recovery | no miss | gc: passes | sign-off of gc without drc |
+| hold, both modes | no miss at slow, typical, fast | gc: func +0.105 / +0.061 / +0.031 ns, scan_shift +0.207 / +0.113 / +0.055 ns. f: func +0.012 ns at fast; r1: -0.37 ns | whole sign-off of gc at 46f153c |
+| reset recovery | no miss | gc: passes | whole sign-off of gc at 46f153c |
 | event interval | at most 2.0 cycles | 2.0 | bench workload, `make ci` at 164cea9 |
 | update interval | at most 24.0 cycles | 24.0 | bench workload, `make ci` at 164cea9 |
 | size | at most 184,000 cells; plan 31,000 | 96,301 logic cells, 8,492 flops (r1: 91,333) | synthesis in `make ci` at 164cea9; sign-off of r1 |
 | outline | 3.5 to 1, 52 % at freeze; die at most 7,030,579 um2 | core 4,880.16 x 1,391.04 um fixed in flow/config.mk, die 7,030,578.6 um2, 53.05 % at the start | runs/freeze.rst; `make ci` at 164cea9 |
 | bench, coverage | every run passes; 90 % | 12 of 12 runs and the golden trace; 96.0 % of lines, 91.2 % of branches | `make ci` at 164cea9 |
 | mutants | 85 % of 30, 70 % of 20 | 29 of 30, 17 of 20 | `make ci` at 164cea9 |
-| gate-level simulation | every run from four starts | gc: 24 of 24 on both netlists | sign-off of gc, project checks |
-| equivalence, RTL match, structure, crossings | clean | gc: pass | sign-off of gc without drc |
-| placement, macros, grid, routing, antenna | clean | gc: pass, 0 router violations. e: routing failed on 19,480 Min_Area misses (fixed in a77552a) | sign-off of gc without drc |
-| slew, capacitance | Liberty limits | gc: no miss at any corner. e: 1 SRAM read pin at 66.4 fF against 64; r1: 1,029 and 322 | sign-off of gc without drc |
-| clock edges | 150 ps at the registers | gc: every clocks item passes | sign-off of gc without drc |
+| gate-level simulation | every run from four starts | gc: 24 of 24 on both netlists | whole sign-off of gc at 46f153c |
+| equivalence, RTL match, structure, crossings | clean | gc: equiv, structure, crossings pass; RTL match failed in the whole run after a fallback reading (tool: row) and passes alone (651 s) | whole sign-off of gc at 46f153c; rtl alone at 46f153c |
+| placement, macros, grid, routing, antenna | clean | gc: pass, 0 router violations. e: routing failed on 19,480 Min_Area misses (fixed in a77552a) | whole sign-off of gc at 46f153c |
+| slew, capacitance | Liberty limits | gc: no miss at any corner. e: 1 SRAM read pin at 66.4 fF against 64; r1: 1,029 and 322 | whole sign-off of gc at 46f153c |
+| clock edges | 150 ps at the registers | gc: every clocks item passes | whole sign-off of gc at 46f153c |
 | clk_core skew | at most 0.30 ns at slow | gc: 0.356 ns (3.072 to 3.429 ns); A_CLK from 0.014 ns before to 0.082 ns after the midpoint of its capture flops (goal 0.05). f: 0.481 ns; e: 0.493 ns | clock report on gc (slow, final SPEF) |
-| power | reported | gc: 97.0 mW on the workload | sign-off of gc without drc |
-| IR drop | 3 % per rail | gc: 0.12 % (1.41 mV, static, feed points of signoff/power_sources.toml) | sign-off of gc without drc |
-| DRC | clean | gc: pass (SRAMs as black boxes, density not checked). f: pass; e: 100,666 M2.d, 15,767 M3.d, 7,070 M4.d (fixed in a77552a) | drc of gc (11,776 s) |
-| LVS | clean | gc: pass (SRAMs as black boxes) | sign-off of gc without drc |
+| power | reported | gc: 97.0 mW on the workload | whole sign-off of gc at 46f153c |
+| IR drop | 3 % per rail | gc: 0.12 % (1.41 mV, static, feed points of signoff/power_sources.toml) | whole sign-off of gc at 46f153c |
+| DRC | clean | gc: pass, 0 violations of 862 rules (SRAMs as black boxes, density not checked). f: pass; e: 100,666 M2.d, 15,767 M3.d, 7,070 M4.d (fixed in a77552a) | whole sign-off of gc at 46f153c (drc 12,132 s) |
+| LVS | clean | gc: pass (SRAMs as black boxes) | whole sign-off of gc at 46f153c |
 | TopMetal2 | nothing drawn | gc: no shape | scripts/check_topmetal2.py on gc's GDS |
 | scan shift, four-state | pass | scan shift: gc pass (8 chains, 248 s); four-state: pass | scripts/scan_shift_sim.py on gc's netlist; `make ci` at 164cea9 |
-| hand-off views | every view, checked | all views of gc's database; Liberty within 0.68 ps of flat timing on 190 arcs a corner | `make do-handoff` on gc at a7fa3e0 (doc/integration.rst) |
-| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches. Layout on gc's base (eco-g): 388 cells added, none moved (`make eco-cells` before the closure); routed with 0 faults and every other net identical; edit proved for all 167 registers it reaches (eco/cone_check.py); setup -0.473 ns at slow after the closure (flow's extraction). eco-f2 on run f: equiv failed on 2 operand registers, setup -0.682 ns | `make ci` at 164cea9; runs/eco-3.rst (eco-g, 5f3a9ba and 4ed98c0) |
+| hand-off views | every view, checked, both revisions | all views of gc's and of eco-h3's database; Liberty within 0.68 ps of flat timing on 190 arcs a corner in both; the two LEFs identical | `make do-handoff` on gc at a7fa3e0 and on eco-h3 at b70f3e0 (doc/integration.rst) |
+| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches. Layout on gc's base (eco-h3): 399 cells added, none moved; routed with 0 faults and every other net identical; edit proved for all 167 registers it reaches (eco/cone_check.py). Its sign-off without drc (groups ended by this commit): setup -0.256 ns at slow on 47 of 19,329 endpoints, hold, electrical, equiv, frozen, structure, placement, power and the rest that ended pass. Cycle-exact comparison: pass. Scan shift: pass (chain 3 at 1,249 flops). eco-f2 on run f: equiv failed, setup -0.682 ns | `make ci` at 164cea9; runs/eco-3.rst (eco-h3, b70f3e0; sign-off in a checkout of 9684a5d) |
 
 The block is flat, so the sign-off's timing is the flat timing of the block.
 Coverage reads 95.5 % of lines in every run of the committed RTL since commit
@@ -159,7 +120,8 @@ Closed:
   cell count (`make eco-cells`) and the ECO's proof of each touched
   register (eco/cone_check.py, which fails eco-f2's netlist on two operand
   registers), all seen to fail on bad inputs.
-- `make handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC.
+- `make handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC,
+  for both revisions.
 - The clk_core tree of the specification in the flow (flow/clock_tree.tcl):
   run d met the placed bound after it (+0.002 ns) and routed without
   violations.
@@ -169,11 +131,18 @@ Closed:
   routing step for its changed nets with every other wire held
   (`make eco-route`).
 - `make compare`, the cycle-exact comparison, and `make eco-cells`, the ECO's
-  cell count.
+  cell count. The comparison passes on gc's and eco-h3's routed netlists.
+- The first whole sign-off run that ended (gc, runs/signoff-1.rst), with
+  runs/signoff.csv committed from it.
+- The lost-track revision's closed layout on gc's base (eco-h3): 399 cells
+  added and none moved, the frozen check passing, the edit proved register
+  by register, equiv, electrical and hold passing at sign-off; its hand-off
+  views (`make handoff` now writes both revisions') and its scan shift
+  simulation (`make eco-scan-shift`).
 - Setup, hold, slew and capacitance after routing: the closure on the routed
   layout (flow/closure.tcl, `make closure`) took run g from -0.120 ns to
-  +0.047 ns at sign-off (run gc), and every sign-off group passes on gc in
-  one of its three runs but goals and record, which need a whole run.
+  +0.047 ns at sign-off (run gc), and in gc's whole sign-off run every group
+  but rtl passes, goals among them (runs/signoff-1.rst).
 - The lost-track revision's RTL, model and bench as a patch (eco/), with its
   sign-off configuration; its bench runs in CI.
 
@@ -187,27 +156,28 @@ Open:
   (5b8ddec, run k3: 0.161 ns in a session of its own) has not been routed
   and is off in flow/config.mk. The A_CLK figures take the midpoint of the
   capture flops' arrivals, where the specification's goal names their mean.
-  The tree stage's hold repair leaves setup at about -1.4 ns with placement
-  parasitics on paths through chains of rebuffer cells (run k2), which the
-  repair at global routing takes back; the chains themselves stay.
-- No whole sign-off run has ended: gc is judged in three runs on one layout
-  (without drc, drc alone, the project's checks alone), and the layout was
-  made from run g's database rather than by `make signoff` from a clean
-  checkout. runs/signoff.csv is therefore not committed, and the record check
-  has nothing to compare.
-- The lost-track revision on the base revision's sign-off layout (run
-  eco-g, runs/eco-3.rst): its edit is proved equal to the patched synthesis
-  for every register that it reaches, and it routes clean within 388 cells,
-  but setup misses at slow (-0.723 ns on its own extraction, -0.473 ns after
-  the closure, which may resize base cells only where the new master fits on
-  the spot). The worst paths run through base gates whose nets took new
-  loads; the shields' second form (eco-g5) has not been routed. The
-  counterexample cases stand in as samples for a plan on another base, and
-  the plan takes a net that is constant over its samples as a constant
-  without proof; eco/cone_check.py in `make eco-edit` catches a wrong one, as
-  it did once. Its views, its cycle-exact comparison on that layout and its
-  whole sign-off are open.
-- Release 1.0.
+- The base revision's whole sign-off run failed on rtl alone, which passes
+  when run by itself; the item stands as a `tool:` row in signoff/pending.
+  Why the check's first reading of the RTL ran over twelve times as long in
+  the whole run was not found.
+- `make signoff` from a clean checkout has not run to its end: the release
+  build (run h) reached the closed base layout (h3), whose netlist equals
+  gc's but whose closure routed 28 of its 49 nets differently, and a
+  sign-off subset passed on it. Its whole sign-off, its lost-track layout and
+  everything after them in `make signoff` have not run, so gc's and eco-h3's
+  figures stand for layouts made from run g's database, not by that target.
+- The lost-track revision misses setup at slow by 0.256 ns (eco-h3, 47
+  endpoints): the scaling muxes sit on base paths with about 0.1 ns to spare,
+  the base cells there have no room to grow, and the cell budget (399 of 400)
+  is spent. Its drc had not ended at this commit, and its groups were judged
+  in two runs (without drc, and drc alone), not one.
+- eco-h3's chain list was written by the edit before its fix (ef8c105) and is
+  the base's; the scan shift simulation read a list written in the session by
+  the fixed rule. The edit has not run again.
+- The ECO plan takes a patched net that is constant over its samples as a
+  constant without proof; eco/cone_check.py in `make eco-edit` catches a
+  wrong one, as it did once.
+- Release 1.0, since neither revision is signed off.
 
 ## Layout of the repository
 
@@ -247,8 +217,9 @@ This takes the flow to the GDS and through the closure on the routed layout
 (`make closure`, runs/closure-1.rst), runs the scan shift simulation,
 the clock report at both corners in both modes, the TopMetal2 check and the
 four-state simulation, then `signoff run` on the final database; then the
-lost-track revision's layout and its closure, its cell count, its `signoff run`
-(signoff/lyrebird_eco.toml) and the cycle-exact comparison. It fails if any
+lost-track revision's layout and its closure, its cell count, its scan shift
+simulation, its `signoff run` (signoff/lyrebird_eco.toml) and the cycle-exact
+comparison. It fails if any
 of them fails. Each flow stage reruns only when the content of its inputs
 changed. The sign-off run writes its main figures to runs/signoff.csv, which
 the record check of the next run compares with; it is committed after a run
@@ -256,9 +227,9 @@ that moves them.
 
     make handoff
 
-This builds the closed database and writes its views into
-build/handoff/base-closure (integration notes, section Views), then checks
-them.
+This builds both revisions' closed databases and writes the views of each
+into build/handoff/base-closure and build/handoff/base-lost-track-closure
+(integration notes, section Views), then checks them.
 
     make eco-bench
 
@@ -301,7 +272,10 @@ route the changed nets with `make eco-route` and finish again, in the
 variants base-closure and base-lost-track-closure, which sign-off judges.
 The ECO's closure moves no base cell, so that the base placement stays
 frozen: a base cell other than a register may change master only where the
-new one fits on the spot. Every signal net left without wires is routed too.
+new one fits on the spot, and up to 10 new buffers serve the fanout and
+capacitance limits and base drivers that have no room to grow. Every signal
+net left without wires is routed too, and the step stops if it leaves an
+input pin undriven.
 
     make compare
 
