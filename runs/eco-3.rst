@@ -500,7 +500,23 @@ The groups that had ended when this record was written::
     PASS  macros       7 of 7 items passed, 1400 s
     PASS  power        5 of 5 items passed, 1528 s
 
-ECO_H3_MORE
+After that, by 15:57::
+
+    PASS  constrained  19 of 19 items passed, 1680 s
+    PASS  exceptions   3 of 3 items passed, 1680 s
+    PASS  sdc          22 of 22 items passed, 1680 s
+    PASS  routing      6 of 6 items passed, 2006 s
+
+Since the base revision's whole run had failed rtl after a fallback reading
+(runs/signoff-1.rst), the rtl check also ran alone on eco-h3
+(``--only rtl -j 1 --out build/signoff/eco-rtl-alone``, 15:47)::
+
+    PASS  rtl          7 of 7 items passed, 554 s
+            note: not a full proof: 54 of 30094 compare points rest on 20000 random cycles (u_gate.phi_cross[10], u_gate.phi_cross[6], u_gate.phi_cross[7] and 51 more)
+
+so the ECO revision's final netlist is proved equal to the patched RTL but
+for the same 54 compare points of the contour gate as the base revision's.
+
 The worst path at slow (func), from sign-off's setup report::
 
     0.5883    4.2306 v u_rls.u_frame_table.issue_entry_select[2]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
