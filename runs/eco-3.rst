@@ -507,6 +507,27 @@ After that, by 15:57::
     PASS  sdc          22 of 22 items passed, 1680 s
     PASS  routing      6 of 6 items passed, 2006 s
 
+and then, to the run's end at 16:13::
+
+    PASS  clocks       22 of 22 items passed, 1680 s
+    PASS  gatesim      24 of 24 items passed, 2382 s
+    PASS  lvs          10 of 10 items passed, 2406 s
+    PASS  ir           2 of 2 items passed, 2500 s
+    PASS  rtl          7 of 7 items passed, 2722 s
+    PASS  mutants      2 of 2 items passed, 2782 s
+    PASS  goals        4 of 4 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for lyrebird_eco: run once with --record, and commit it
+    SIGNOFF FAIL lyrebird_eco (not signed off): 28 passed; failed: slack, record; not applicable: rebuilt, levels, faults; not run: drc
+
+Its figures: power 97.16 mW (gc 97.02 mW), hold +0.0311 ns, 40,883 timed
+endpoints, 199,080 synthesized cells, and ``eco_cells_changed`` 397, the
+goal's cells added plus moved, which leaves out the routing's two antenna
+diodes that ``make eco-cells`` counts (399). The record error came from
+runs/signoff.csv, which holds the base revision's rows alone since its first
+commit (9684a5d). A run of the groups that give the main figures with
+``--record`` followed (section Record).
+
 Since the base revision's whole run had failed rtl after a fallback reading
 (runs/signoff-1.rst), the rtl check also ran alone on eco-h3
 (``--only rtl -j 1 --out build/signoff/eco-rtl-alone``, 15:47)::
@@ -541,12 +562,23 @@ place (eco-g, -0.473 ns on the flow's extraction), and buffers beside base
 drivers with no room to grow (eco-h3, -0.256 ns at sign-off). The budget of
 400 cells is spent (399).
 
+Record
+~~~~~~
+
+``signoff run signoff/lyrebird_eco.toml --only
+bench,size,placement,frozen,routing,power,slack,constrained,exceptions,goals,record
+--record -j 4`` on eco-h3 (16:16 to 16:40) gave the same verdicts as the run
+above (slack fails with -0.25551 ns; the other nine pass) and wrote the
+revision's 17 main figures, which runs/signoff.csv now holds beside the base
+revision's: setup -0.255506 ns, hold +0.031122 ns, power 97.1572 mW, cell area
+1,696,360 um2, wire length 7,858,030 um, 40,883 timed endpoints, 397 cells
+changed.
+
 Not done on eco-h3
 ~~~~~~~~~~~~~~~~~~
 
 - drc: running in its own run when this record was written (about 3.4 hours
   on this GDS size).
-- The groups of the first run that had not ended (listed above as absent).
 - A single whole run of both parts, and ``make signoff`` from a clean
   checkout: eco-h3 comes from run g's database through gc and eco-g's build.
 - The edit with the fixed chain list (ef8c105) has not run; eco-h3's build

@@ -37,11 +37,13 @@ signoff/pending with their figures.
   closure now with buffers where a base cell has no room to grow and for the
   fanout and capacitance limits (b70f3e0). 399 cells added, none moved
   (`make eco-cells`; goal 400), routed with 0 faults and every other net
-  identical. Its sign-off without drc, in a checkout of 9684a5d (started
-  15:19): setup -0.256 ns at slow on 47 of 19,329 endpoints (a signoff/pending
-  row, with the three attempts behind it); equiv, frozen, electrical,
-  structure, placement, power and every other group that had ended by this
-  commit pass (runs/eco-3.rst). Its drc runs on its own. The cycle-exact
+  identical. Its sign-off without drc, in a checkout of 9684a5d (15:19 to
+  16:13): SIGNOFF FAIL on slack, setup -0.256 ns at slow on 47 of 19,329
+  endpoints (a signoff/pending row, with the three attempts behind it), and on
+  record, since runs/signoff.csv had no row for the revision; the other 28
+  groups pass, equiv, rtl, frozen, electrical, hold, gatesim, mutants, lvs,
+  ir and power (97.16 mW) among them (runs/eco-3.rst). Its drc runs on its
+  own. The cycle-exact
   comparison (4 of 4), the scan shift simulation and the hand-off views pass
   on it.
 - **h3** (release build): the build folder of a clean checkout of a7fa3e0
@@ -91,7 +93,7 @@ signoff/pending with their figures.
 | TopMetal2 | nothing drawn | gc: no shape | scripts/check_topmetal2.py on gc's GDS |
 | scan shift, four-state | pass | scan shift: gc pass (8 chains, 248 s); four-state: pass | scripts/scan_shift_sim.py on gc's netlist; `make ci` at 164cea9 |
 | hand-off views | every view, checked, both revisions | all views of gc's and of eco-h3's database; Liberty within 0.68 ps of flat timing on 190 arcs a corner in both; the two LEFs identical | `make do-handoff` on gc at a7fa3e0 and on eco-h3 at b70f3e0 (doc/integration.rst) |
-| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches. Layout on gc's base (eco-h3): 399 cells added, none moved; routed with 0 faults and every other net identical; edit proved for all 167 registers it reaches (eco/cone_check.py). Its sign-off without drc (groups ended by this commit): setup -0.256 ns at slow on 47 of 19,329 endpoints, hold, electrical, equiv, frozen, structure, placement, power and the rest that ended pass. Cycle-exact comparison: pass. Scan shift: pass (chain 3 at 1,249 flops). eco-f2 on run f: equiv failed, setup -0.682 ns | `make ci` at 164cea9; runs/eco-3.rst (eco-h3, b70f3e0; sign-off in a checkout of 9684a5d) |
+| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches. Layout on gc's base (eco-h3): 399 cells added, none moved; routed with 0 faults and every other net identical; edit proved for all 167 registers it reaches (eco/cone_check.py). Its sign-off without drc: setup -0.256 ns at slow on 47 of 19,329 endpoints; the other 28 groups pass but record (no row yet). Cycle-exact comparison: pass. Scan shift: pass (chain 3 at 1,249 flops). eco-f2 on run f: equiv failed, setup -0.682 ns | `make ci` at 164cea9; runs/eco-3.rst (eco-h3, b70f3e0; sign-off in a checkout of 9684a5d) |
 
 The block is flat, so the sign-off's timing is the flat timing of the block.
 Coverage reads 95.5 % of lines in every run of the committed RTL since commit
