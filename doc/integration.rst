@@ -656,7 +656,7 @@ the sections above.
   equivalence, the frozen check, electrical and hold at sign-off, the
   cycle-exact comparison and the scan shift simulation. Its setup misses at
   slow by 0.256 ns on 47 endpoints (signoff/pending), and its drc had not
-  ended when these notes were written. Its views are written and checked.
+  ended when these notes were written, so it has no verdict. Its views are written and checked.
 - The scan chain file is not part of the views, and no pattern set has been
   generated from it.
 - LVS with lyrebird_pg.v at the chip, and a chip route against the abstract,

@@ -577,8 +577,10 @@ changed.
 Not done on eco-h3
 ~~~~~~~~~~~~~~~~~~
 
-- drc: running in its own run when this record was written (about 3.4 hours
-  on this GDS size).
+- drc: its run (``--only drc -j 1``, started 15:19) reads the kit's deck in a
+  single KLayout process, unlike the four parts that the base revision's
+  whole run at four jobs ran side by side; it had not ended at 16:45, when
+  this record was written, and has no verdict.
 - A single whole run of both parts, and ``make signoff`` from a clean
   checkout: eco-h3 comes from run g's database through gc and eco-g's build.
 - The edit with the fixed chain list (ef8c105) has not run; eco-h3's build

@@ -42,8 +42,8 @@ signoff/pending with their figures.
   endpoints (a signoff/pending row, with the three attempts behind it), and on
   record, since runs/signoff.csv had no row for the revision; the other 28
   groups pass, equiv, rtl, frozen, electrical, hold, gatesim, mutants, lvs,
-  ir and power (97.16 mW) among them (runs/eco-3.rst). Its drc runs on its
-  own. The cycle-exact
+  ir and power (97.16 mW) among them (runs/eco-3.rst). Its drc, in a run of
+  its own, had not ended at this commit and has no verdict. The cycle-exact
   comparison (4 of 4), the scan shift simulation and the hand-off views pass
   on it.
 - **h3** (release build): the build folder of a clean checkout of a7fa3e0
@@ -171,8 +171,9 @@ Open:
 - The lost-track revision misses setup at slow by 0.256 ns (eco-h3, 47
   endpoints): the scaling muxes sit on base paths with about 0.1 ns to spare,
   the base cells there have no room to grow, and the cell budget (399 of 400)
-  is spent. Its drc had not ended at this commit, and its groups were judged
-  in two runs (without drc, and drc alone), not one.
+  is spent. Its drc had not ended at this commit and has no verdict, and its
+  groups were judged in runs of their own (without drc, drc alone, rtl alone,
+  and the figures with --record), not in one whole run.
 - eco-h3's chain list was written by the edit before its fix (ef8c105) and is
   the base's; the scan shift simulation read a list written in the session by
   the fixed rule. The edit has not run again.
