@@ -448,8 +448,8 @@ own variable now (ef8c105). The edit was not run again, since everything
 after it would follow; the list that the fixed edit writes (the seven
 registers in the plan's order, reject_run[0] to [5] and track_lost, at chain
 3 positions 361 to 367, every later position of chain 3 moved by 7) was
-written in the session from the base list, and with it the simulation
-passes::
+written from the base list by a one-off script (not committed), and with it
+the simulation passes::
 
     chain 3: clk_core, 1249 flops, 0 inversions, last u_rls.g_lane[1].u_lane.product_sum[52]$_DFF_P_
     capture masks: 1165 of 8499 flops, listed in build/own/eco_scan_shift/masked_flops.txt

@@ -175,8 +175,8 @@ Open:
   groups were judged in runs of their own (without drc, drc alone, rtl alone,
   and the figures with --record), not in one whole run.
 - eco-h3's chain list was written by the edit before its fix (ef8c105) and is
-  the base's; the scan shift simulation read a list written in the session by
-  the fixed rule. The edit has not run again.
+  the base's; the scan shift simulation read a list that a one-off script (not
+  committed) wrote from the base list by the fixed rule. The edit has not run again.
 - The ECO plan takes a patched net that is constant over its samples as a
   constant without proof; eco/cone_check.py in `make eco-edit` catches a
   wrong one, as it did once.
