@@ -579,8 +579,8 @@ Not done on eco-h3
 
 - drc: its run (``--only drc -j 1``, started 15:19) reads the kit's deck in a
   single KLayout process, unlike the four parts that the base revision's
-  whole run at four jobs ran side by side; it had not ended at 16:45, when
-  this record was written, and has no verdict.
+  whole run at four jobs ran side by side; it had not ended when it was
+  stopped at 16:43, at the end of this work, and has no verdict.
 - A single whole run of both parts, and ``make signoff`` from a clean
   checkout: eco-h3 comes from run g's database through gc and eco-g's build.
 - The edit with the fixed chain list (ef8c105) has not run; eco-h3's build
