@@ -401,8 +401,11 @@ FINAL_ODB = $(BASE_RESULTS)/6_final.odb
 OWN = build/own
 
 .PHONY: signoff signoff-run power-sources four-state scan-shift clock-report topmetal2
+# The two levels' sign-off runs go side by side once both layouts and the
+# own checks are done, each at SIGNOFF_PAIR_CORES jobs.
+SIGNOFF_PAIR_CORES ?= 4
 signoff:
-	python3 scripts/ci_steps.py signoff
+	SIGNOFF_PAIR_CORES=$(SIGNOFF_PAIR_CORES) python3 scripts/ci_steps.py signoff
 
 # The run writes its main figures to runs/signoff.csv, which the next run's
 # record check compares with; commit the file after a run that moves them.

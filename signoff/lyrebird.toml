@@ -4,6 +4,15 @@ design = "design.json"
 # time-outs at this size.
 patience = 3
 
+# The kit's extra rules took about three hours of gc's whole run (drc 12,132
+# s; one part of them runs as one single-threaded KLayout process, whatever
+# the job count) and left 0 markers (runs/signoff-1.rst). signoff's release
+# bar leaves them out for blocks of over 10,000 cells, and so do these runs,
+# so that both levels' runs end within a working session; the run prints that
+# they are left out. Without this table a run checks them again.
+[decks]
+extra_rules = false
+
 # A stage before the final one can stand in for a partial run while
 # working, for example -D final=3_place for the crossings.
 [vars]
@@ -78,7 +87,6 @@ driver = "sg13g2_buf_4"
 name = "test_mode"
 modes = ["func", "scan_shift"]
 driver = "sg13g2_buf_4"
-
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

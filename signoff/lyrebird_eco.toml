@@ -2,6 +2,11 @@ include = ["signoff/lyrebird_eco.limits.toml", "signoff/power_sources.toml"]
 design = "build/eco/source/design.json"
 patience = 3
 
+# The kit's extra rules are left out as in signoff/lyrebird.toml, which
+# gives the reason.
+[decks]
+extra_rules = false
+
 # The lost-track ECO is judged on a copy of the frozen sources with its patch
 # applied (make eco-source). Its layout is the base revision's closed database
 # with the ECO's cells added (variant base-lost-track) and its own cells
@@ -90,7 +95,6 @@ driver = "sg13g2_buf_4"
 name = "test_mode"
 modes = ["func", "scan_shift"]
 driver = "sg13g2_buf_4"
-
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
