@@ -355,8 +355,9 @@ eco-closure: eco-layout
 	  test -s $(ECO_CLOSED_RESULTS)/$$file || { echo "eco-closure: no $(ECO_CLOSED_RESULTS)/$$file"; exit 1; }; \
 	done
 
+# Like the base revision's run, it writes its main figures to runs/signoff.csv.
 eco-signoff-run: eco-source
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/lyrebird_eco
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/lyrebird_eco
 
 # ECO CELL COUNT
 # Cells added, removed, moved and resized between the two final databases,
@@ -401,11 +402,8 @@ FINAL_ODB = $(BASE_RESULTS)/6_final.odb
 OWN = build/own
 
 .PHONY: signoff signoff-run power-sources four-state scan-shift clock-report topmetal2
-# The two levels' sign-off runs go side by side once both layouts and the
-# own checks are done, each at SIGNOFF_PAIR_CORES jobs.
-SIGNOFF_PAIR_CORES ?= 4
 signoff:
-	SIGNOFF_PAIR_CORES=$(SIGNOFF_PAIR_CORES) python3 scripts/ci_steps.py signoff
+	python3 scripts/ci_steps.py signoff
 
 # The run writes its main figures to runs/signoff.csv, which the next run's
 # record check compares with; commit the file after a run that moves them.

@@ -92,3 +92,5 @@ eco-g7,eco-route,,,,,2,,eco-g6's eighth routing round alone as the last one (64 
 eco-h,eco-closure,-0.192,-0.615,0.028,,0,,eco-g's final database; in-place closure then 7 buffers where no resize fits; routed in 6 rounds (the last of 64 passes) 0 faults; 395 cells; the buffer undo left 4 input pins on no net (sign-off structure); superseded
 eco-h3,eco-closure,-0.192,-0.615,0.028,,,,as eco-h with the undo fixed and 2 buffers for the fanout and capacitance limits first; 0 pins over a limit; 397 cells; figures of the closure on the flow's extraction before routing
 h3,closure,,,,,0,,release build (clean checkout of a7fa3e0; stages kept by content) closed at 3b72017 with 8 threads: netlist and SDC equal to gc's; 28 of the 49 rerouted nets wired differently from gc; not signed off
+h4,closure,,,,,0,,release build closed again at f11539c with 8 threads (closure.tcl changed): 16 cells resized; 49 nets routed in 3 rounds; 0 faults; netlist equal to gc's; 28 of the 49 nets wired differently from gc as in h3
+h4-signoff,signoff,0.050,0.0,0.031,,0,1690418,h4's final database; whole signoff run --record at 4 jobs in a clone of eff7042 (extra DRC rules left out): SIGNOFF PASS; 29 groups pass; 65.5 min

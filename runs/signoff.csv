@@ -10,11 +10,11 @@ lyrebird,exceptions,25
 lyrebird,hold_slack_ns,0.031122
 lyrebird,max_delays_ns,58.333
 lyrebird,period_ns,8.333
-lyrebird,power_mw,97.0227
-lyrebird,setup_slack_ns,0.047152
+lyrebird,power_mw,97.0212
+lyrebird,setup_slack_ns,0.049658
 lyrebird,synth_cells,197444
 lyrebird,timed_endpoints,40841
-lyrebird,wire_length_um,7.82272e+06
+lyrebird,wire_length_um,7.8227e+06
 lyrebird_eco,bench_cycles,140247
 lyrebird_eco,bench_event_interval_cycles,2
 lyrebird_eco,bench_update_interval_cycles,24
