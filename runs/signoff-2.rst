@@ -95,3 +95,43 @@ Not run on h4 in this record: the scan shift simulation, the clock report,
 the TopMetal2 check and the hand-off views ran on gc (runs/closure-1.rst,
 doc/integration.rst), whose netlist h4 shares and whose wiring differs in 28
 nets. ``make signoff`` runs the first three on the release build.
+
+Worst paths
+-----------
+
+The worst item of each kind in the slack check of this run (report.json):
+
+- setup, func, slow: +0.049658 ns,
+  ``u_rls.u_frame_table.finish_update[2]`` to ``u_rls.g_cov[10].value[8]``;
+- hold, func, fast: +0.031122 ns, ``u_time_surface.u_slice_on.u_bank[6].address_q[2]``
+  to the bank's ``A_ADDR`` pin;
+- hold, scan_shift, fast: +0.054784 ns, ``u_ring.u_queue.g_word[2].word[12]``
+  to ``u_ring.taken_group[1]``'s SCD pin;
+- recovery, func, slow: +2.6589 ns, from ``u_core_reset_sync.stage2``.
+
+The setup path at slow, from timing/func/slow_1p08V_125C/setup.rpt, with the
+clock tree's buffers left out of the launch and capture clocks (3.667 ns and
+11.573 ns of insertion at the two flops)::
+
+    Startpoint: u_rls.u_frame_table.finish_update[2]$_DFF_PN0_
+    Endpoint: u_rls.g_cov[10].value[8]$_DFF_PN0_
+    Fanout       Cap      Slew     Delay      Time   Description
+                        0.0288    0.0006    3.6670 ^ u_rls.u_frame_table.finish_update[2]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+         3   23.0706    0.1654    0.4148    4.0819 ^ u_rls.u_frame_table.finish_update[2]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+         5   61.2746    0.1180    0.1543    4.2361 v _187633_/Y (sg13g2_inv_4)
+       ... 35 more cells, logic and repair buffers ...
+         3   15.5828    0.0668    0.1934   10.1140 ^ place41076/X (sg13g2_buf_2)
+         1   53.9231    0.7748    0.6417   10.7557 v _224352_/Y (sg13g2_nand3_1)
+         1    3.9723    0.1730    0.3103   11.0661 ^ _224356_/Y (sg13g2_a21oi_1)
+                        0.1730    0.0003   11.0664 ^ u_rls.g_cov[10].value[8]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                           11.0664   data arrival time
+         1   18.6646    0.1335    0.2002   11.1582 ^ u_rls.g_cov[10].u_gate.u_gate/GCLK (sg13g2_slgcp_1)
+                        0.0371    0.0014   11.5734 ^ u_rls.g_cov[10].value[8]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+                                 -0.2500   11.3234   clock uncertainty
+                                  0.1600   11.4834   clock reconvergence pessimism
+                                 -0.3674   11.1160   library setup time
+                                           11.1160   data required time
+                                            0.0497   slack (MET)
+
+The path's last nand3_1 drives 53.9 fF with a 0.77 ns slew, the largest
+stage delay on it (0.64 ns).

@@ -20,45 +20,47 @@ among them most of the RLS engine's, and the repair and clock buffers.
 
 ## Status
 
-Neither revision is signed off. The items still open are listed in
+The base revision is signed off on the release build's closed layout (h4):
+its whole `signoff run` gives SIGNOFF PASS. The lost-track revision is not
+signed off, and `make signoff` from a clean checkout has not run to its end,
+so release 1.0 is not made. The items still open are listed in
 signoff/pending with their figures.
 
-- **gc whole** (runs/signoff-1.rst, third run): the first whole `signoff run
-  --record` of the base revision's sign-off layout that ended, in a checkout
-  of 46f153c in which the lock check runs, 11:17 to 14:40. 28 groups pass,
-  drc among them (0 violations, 12,132 s), with setup +0.047 ns and hold
-  +0.031 ns; runs/signoff.csv comes from this run. Its verdict is SIGNOFF
-  FAIL on rtl alone: its first reading of the RTL gave no answer in about
-  8,100 s, and the proof it fell back on left 49 registers unpaired and
-  called 416 different. The same check alone on the same layout passes (651
-  s). That item is a `tool:` row in signoff/pending, with equiv, gatesim and
-  the cycle-exact comparison standing in.
-- **eco-h3** (runs/eco-3.rst): the lost-track revision on gc's base, its
-  closure now with buffers where a base cell has no room to grow and for the
-  fanout and capacitance limits (b70f3e0). 399 cells added, none moved
-  (`make eco-cells`; goal 400), routed with 0 faults and every other net
-  identical. Its sign-off without drc, in a checkout of 9684a5d (15:19 to
-  16:13): SIGNOFF FAIL on slack, setup -0.256 ns at slow on 47 of 19,329
-  endpoints (a signoff/pending row, with the three attempts behind it), and on
-  record, since runs/signoff.csv had no row for the revision; the other 28
-  groups pass, equiv, rtl, frozen, electrical, hold, gatesim, mutants, lvs,
-  ir and power (97.16 mW) among them (runs/eco-3.rst). Its drc, in a run of
-  its own, had not ended at this commit and has no verdict. The cycle-exact
-  comparison (4 of 4), the scan shift simulation and the hand-off views pass
-  on it.
-- **h3** (release build): the build folder of a clean checkout of a7fa3e0
-  (run h, byte for byte run g through routing), brought to 3b72017 and
-  closed with `make closure` at eight threads: its netlist and SDC equal
-  gc's, but 28 of the 49 nets that the closure reroutes are wired
-  differently, so gc's sign-off does not stand for it. `signoff run
-  --only` equiv, structure, placement, routing, antenna, parasitics, corners,
-  slack, electrical and clocks passes on it (setup +0.050 ns, hold +0.031
-  ns); its whole sign-off and its lost-track layout have not run.
-- **gc**, the base revision's sign-off layout (runs/closure-1.rst): run g's
-  final database closed by resizing 16 cells on its own extraction and
-  routing their 49 nets with every other wire held (`make closure`,
-  a7fa3e0). Its routed clk_core skew is 0.356 ns by the clock report at
+- **h4 whole** (runs/signoff-2.rst): the release build (the build folder of
+  a clean checkout of a7fa3e0, stages kept by content) closed again with
+  `make closure` at f11539c, its netlist byte for byte gc's, and judged by
+  `signoff run signoff/lyrebird.toml -j 4 --record` in a clone of eff7042
+  (no flow input changed against f11539c; the lock check compares), 18:07 to
+  19:13: SIGNOFF PASS, 29 groups pass, with setup +0.0497 ns at slow, hold
+  +0.0311 ns at fast, 97.02 mW and drc clean. The kit's extra DRC rules were
+  left out, as at signoff's release bar for blocks of over 10,000 cells
+  (signoff/lyrebird.toml gives the reason); they ran with 0 markers in gc's
+  whole run, not on h4. runs/signoff.csv comes from this run.
+- **gc whole** (runs/signoff-1.rst, third run): the first whole run that
+  ended, on gc (run g's database closed at a7fa3e0), with the extra rules:
+  28 groups pass, drc among them (0 violations, 12,132 s). It failed on rtl,
+  whose first reading of the RTL gave no answer in about 8,100 s; the check
+  passed alone (651 s) and in h4's whole run, so its `tool:` row is removed.
+- **eco-h3** (runs/eco-3.rst, runs/eco-4.rst): the lost-track revision on
+  gc's base, 399 cells added and none moved (`make eco-cells`; goal 400),
+  routed with 0 faults and every other net identical. Its groups were judged
+  in runs of their own at 9684a5d: slack fails (setup -0.256 ns at slow on 47
+  of 19,329 endpoints; a signoff/pending row with three attempts), and the
+  other 28 groups but drc pass. Its drc has no verdict: the run of it alone
+  was stopped after 84 minutes, and a whole run at f11539c was stopped at
+  18:06, when a plan of the ECO beside it took memory, after 19 groups had
+  passed. The cycle-exact comparison (4 of 4), the scan shift simulation and
+  the hand-off views pass on it.
+- **eco-h4** (runs/eco-4.rst): the lost-track revision built by `make
+  eco-closure` on h4 in the release build at f11539c, with the edit's chain
+  list fixed (ef8c105). Its closure read -0.182 ns before routing; its
+  routing and sign-off had not ended at this commit.
+- **gc** (runs/closure-1.rst): run g's final database closed by resizing 16
+  cells on its own extraction and routing their 49 nets with every other
+  wire held. Its routed clk_core skew is 0.356 ns by the clock report at
   slow.
+- **h3** (runs/closure-1.rst): the release build's first closure at
+  3b72017; a sign-off subset of ten groups passed on it.
 - **eco-g** and **eco-h** (runs/eco-3.rst): the ECO on gc's base with the
   in-place closure (-0.473 ns, routing unconverged after seven probe
   rounds), and with the first form of the closure's buffers (-0.192 ns; its
@@ -70,26 +72,26 @@ signoff/pending with their figures.
 
 | target | goal | measured | run |
 |---|---|---|---|
-| core clock, setup | 8.333 ns at slow, 5 % OCV | gc: +0.047 ns at slow; typical +2.50 ns, fast +3.30 ns. h3 (release build): +0.050 ns. g before the closure: -0.120 ns (1 endpoint); f: -0.009 ns (2 endpoints); r1: -6.10 ns | whole sign-off of gc at 46f153c; h3: sign-off subset at 3b72017 |
+| core clock, setup | 8.333 ns at slow, 5 % OCV | h4: +0.0497 ns at slow; typical +2.50 ns, fast +3.30 ns. gc: +0.047 ns. g before the closure: -0.120 ns (1 endpoint); f: -0.009 ns (2 endpoints); r1: -6.10 ns | whole sign-off of h4 at eff7042; gc: whole sign-off at 46f153c |
 | placed clk_core WNS | at least -0.42 ns after the tree and its repair | d: +0.002 ns with flow/clock_tree.tcl; c: -0.07 ns with the stock tree | runs d, c |
-| hold, both modes | no miss at slow, typical, fast | gc: func +0.105 / +0.061 / +0.031 ns, scan_shift +0.207 / +0.113 / +0.055 ns. f: func +0.012 ns at fast; r1: -0.37 ns | whole sign-off of gc at 46f153c |
-| reset recovery | no miss | gc: passes | whole sign-off of gc at 46f153c |
+| hold, both modes | no miss at slow, typical, fast | h4: func +0.105 / +0.061 / +0.031 ns, scan_shift +0.207 / +0.113 / +0.055 ns (gc: the same to 1 ps). f: func +0.012 ns at fast; r1: -0.37 ns | whole sign-off of h4 at eff7042 |
+| reset recovery | no miss | h4: +2.659 ns at slow | whole sign-off of h4 at eff7042 |
 | event interval | at most 2.0 cycles | 2.0 | bench workload, `make ci` at 164cea9 |
 | update interval | at most 24.0 cycles | 24.0 | bench workload, `make ci` at 164cea9 |
 | size | at most 184,000 cells; plan 31,000 | 96,301 logic cells, 8,492 flops (r1: 91,333) | synthesis in `make ci` at 164cea9; sign-off of r1 |
 | outline | 3.5 to 1, 52 % at freeze; die at most 7,030,579 um2 | core 4,880.16 x 1,391.04 um fixed in flow/config.mk, die 7,030,578.6 um2, 53.05 % at the start | runs/freeze.rst; `make ci` at 164cea9 |
 | bench, coverage | every run passes; 90 % | 12 of 12 runs and the golden trace; 96.0 % of lines, 91.2 % of branches | `make ci` at 164cea9 |
 | mutants | 85 % of 30, 70 % of 20 | 29 of 30, 17 of 20 | `make ci` at 164cea9 |
-| gate-level simulation | every run from four starts | gc: 24 of 24 on both netlists | whole sign-off of gc at 46f153c |
-| equivalence, RTL match, structure, crossings | clean | gc: equiv, structure, crossings pass; RTL match failed in the whole run after a fallback reading (tool: row) and passes alone (651 s) | whole sign-off of gc at 46f153c; rtl alone at 46f153c |
-| placement, macros, grid, routing, antenna | clean | gc: pass, 0 router violations. e: routing failed on 19,480 Min_Area misses (fixed in a77552a) | whole sign-off of gc at 46f153c |
-| slew, capacitance | Liberty limits | gc: no miss at any corner. e: 1 SRAM read pin at 66.4 fF against 64; r1: 1,029 and 322 | whole sign-off of gc at 46f153c |
-| clock edges | 150 ps at the registers | gc: every clocks item passes | whole sign-off of gc at 46f153c |
+| gate-level simulation | every run from four starts | h4: 24 of 24 on both netlists | whole sign-off of h4 at eff7042 |
+| equivalence, RTL match, structure, crossings | clean | h4: all four pass (rtl: 54 of 30,073 compare points on 20,000 random cycles, the rest proved). gc: rtl failed in its whole run after a fallback reading, and passed alone (651 s) | whole sign-off of h4 at eff7042; gc at 46f153c |
+| placement, macros, grid, routing, antenna | clean | h4: pass. e: routing failed on 19,480 Min_Area misses (fixed in a77552a) | whole sign-off of h4 at eff7042 |
+| slew, capacitance | Liberty limits | h4: no miss at any corner (worst slew 0.411 of 0.595 ns, capacitance 53.5 of 64 fF at slow). e: 1 SRAM read pin at 66.4 fF against 64; r1: 1,029 and 322 | whole sign-off of h4 at eff7042 |
+| clock edges | 150 ps at the registers | h4: every clocks item passes | whole sign-off of h4 at eff7042 |
 | clk_core skew | at most 0.30 ns at slow | gc: 0.356 ns (3.072 to 3.429 ns); A_CLK from 0.014 ns before to 0.082 ns after the midpoint of its capture flops (goal 0.05). f: 0.481 ns; e: 0.493 ns | clock report on gc (slow, final SPEF) |
-| power | reported | gc: 97.0 mW on the workload | whole sign-off of gc at 46f153c |
-| IR drop | 3 % per rail | gc: 0.12 % (1.41 mV, static, feed points of signoff/power_sources.toml) | whole sign-off of gc at 46f153c |
-| DRC | clean | gc: pass, 0 violations of 862 rules (SRAMs as black boxes, density not checked). f: pass; e: 100,666 M2.d, 15,767 M3.d, 7,070 M4.d (fixed in a77552a) | whole sign-off of gc at 46f153c (drc 12,132 s) |
-| LVS | clean | gc: pass (SRAMs as black boxes) | whole sign-off of gc at 46f153c |
+| power | reported | h4: 97.02 mW on the workload (typical) | whole sign-off of h4 at eff7042 |
+| IR drop | 3 % per rail | h4: 0.118 % (1.41 mV, static, feed points of signoff/power_sources.toml) | whole sign-off of h4 at eff7042 |
+| DRC | clean | h4: pass, 0 markers of the kit's 590 main rules (extra rules left out; SRAMs as black boxes, density not checked). gc: 0 of 862 rules with the extra ones. e: 100,666 M2.d, 15,767 M3.d, 7,070 M4.d (fixed in a77552a) | whole sign-off of h4 at eff7042; gc at 46f153c (drc 12,132 s) |
+| LVS | clean | h4: pass (SRAMs as black boxes) | whole sign-off of h4 at eff7042 |
 | TopMetal2 | nothing drawn | gc: no shape | scripts/check_topmetal2.py on gc's GDS |
 | scan shift, four-state | pass | scan shift: gc pass (8 chains, 248 s); four-state: pass | scripts/scan_shift_sim.py on gc's netlist; `make ci` at 164cea9 |
 | hand-off views | every view, checked, both revisions | all views of gc's and of eco-h3's database; Liberty within 0.68 ps of flat timing on 190 arcs a corner in both; the two LEFs identical | `make do-handoff` on gc at a7fa3e0 and on eco-h3 at b70f3e0 (doc/integration.rst) |
@@ -136,6 +138,10 @@ Closed:
   cell count. The comparison passes on gc's and eco-h3's routed netlists.
 - The first whole sign-off run that ended (gc, runs/signoff-1.rst), with
   runs/signoff.csv committed from it.
+- The base revision's sign-off: the release build's closed layout (h4)
+  passes its whole `signoff run` (SIGNOFF PASS, runs/signoff-2.rst), with
+  the kit's extra DRC rules left out as signoff's release bar does for
+  blocks of this size; runs/signoff.csv is committed from that run.
 - The lost-track revision's closed layout on gc's base (eco-h3): 399 cells
   added and none moved, the frozen check passing, the edit proved register
   by register, equiv, electrical and hold passing at sign-off; its hand-off
@@ -158,16 +164,14 @@ Open:
   (5b8ddec, run k3: 0.161 ns in a session of its own) has not been routed
   and is off in flow/config.mk. The A_CLK figures take the midpoint of the
   capture flops' arrivals, where the specification's goal names their mean.
-- The base revision's whole sign-off run failed on rtl alone, which passes
-  when run by itself; the item stands as a `tool:` row in signoff/pending.
-  Why the check's first reading of the RTL ran over twelve times as long in
-  the whole run was not found.
-- `make signoff` from a clean checkout has not run to its end: the release
-  build (run h) reached the closed base layout (h3), whose netlist equals
-  gc's but whose closure routed 28 of its 49 nets differently, and a
-  sign-off subset passed on it. Its whole sign-off, its lost-track layout and
-  everything after them in `make signoff` have not run, so gc's and eco-h3's
-  figures stand for layouts made from run g's database, not by that target.
+- `make signoff` from a clean checkout has not run to its end. Its base
+  part ran as separate steps on the release build (h4: closure, then the
+  whole sign-off), and its lost-track part (eco-h4) had not ended at this
+  commit. A whole run takes about 65 minutes at four jobs without the extra
+  rules, so both levels' runs fit one working session once the layouts are
+  built.
+- The kit's extra DRC rules have not run on h4 or on any lost-track layout
+  (gc: 0 markers).
 - The lost-track revision misses setup at slow by 0.256 ns (eco-h3, 47
   endpoints): the scaling muxes sit on base paths with about 0.1 ns to spare,
   the base cells there have no room to grow, and the cell budget (399 of 400)
@@ -176,11 +180,13 @@ Open:
   and the figures with --record), not in one whole run.
 - eco-h3's chain list was written by the edit before its fix (ef8c105) and is
   the base's; the scan shift simulation read a list that a one-off script (not
-  committed) wrote from the base list by the fixed rule. The edit has not run again.
+  committed) wrote from the base list by the fixed rule. eco-h4's edit ran
+  with the fix.
 - The ECO plan takes a patched net that is constant over its samples as a
   constant without proof; eco/cone_check.py in `make eco-edit` catches a
   wrong one, as it did once.
-- Release 1.0, since neither revision is signed off.
+- Release 1.0, since the lost-track revision is not signed off and `make
+  signoff` has not run to its end.
 
 ## Layout of the repository
 
