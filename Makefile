@@ -342,15 +342,29 @@ ECO_CLOSED_VARIANT = base-lost-track-closure
 ECO_CLOSED_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(ECO_CLOSED_VARIANT)
 ECO_FREE_CELLS = eco_lost* u_rls.reject_run* u_rls.track_lost*
 # Buffers for the fanout and capacitance limits and where a base cell has no
-# room to grow (flow/closure.tcl): eco-g's edit and repair added 388 cells,
-# and the goal is 400.
+# room to grow (flow/closure.tcl): at most ECO_CLOSURE_BUFFERS, and no more
+# than the cell goal leaves after the cells that the layout added, less
+# ECO_CLOSURE_DIODES kept for antenna diodes of the closure's routing.
+# eco-h4's layout added 396 cells, and its closure, with 10 buffers allowed,
+# used 9 and took it to 405. With the 4 that the goal left it read -0.2115 ns
+# before routing, against -0.1818 ns with 9 (runs/eco-4.rst). eco-h4's
+# closure routing placed no diode and eco-h3's placed 2; a diode that takes
+# the count over the goal fails `make eco-cells`.
 ECO_CLOSURE_BUFFERS = 10
+ECO_CLOSURE_DIODES = 0
+ECO_LAYOUT_CELLS = build/eco/layout_cells.txt
 
 .PHONY: eco-closure
 eco-closure: eco-layout
-	@$(MAKE) --no-print-directory closure-stages CLOSURE_FROM=$(ECO_RESULTS) CLOSURE_AFTER=$(ECO_STAMPS)/final \
+	@python3 scripts/eco_cells.py $(ECO_BASE_ODB) $(ECO_RESULTS)/6_final.odb --config $(ECO_CONFIG) \
+	  --fill $(ECO_FILL_CELLS) --out $(ECO_LAYOUT_CELLS) > /dev/null || { cat $(ECO_LAYOUT_CELLS); exit 1; }
+	@added=$$(sed -n 's/^cells added plus moved: \([0-9]*\), goal at most \([0-9]*\).*/\2 \1/p' $(ECO_LAYOUT_CELLS)); \
+	test -n "$$added" || { echo "eco-closure: no count in $(ECO_LAYOUT_CELLS)"; exit 1; }; \
+	buffers=$$(echo $$added | awk '{ left = $$1 - $$2 - $(ECO_CLOSURE_DIODES); print (left < $(ECO_CLOSURE_BUFFERS) ? (left > 0 ? left : 0) : $(ECO_CLOSURE_BUFFERS)) }'); \
+	echo "eco-closure: the layout adds or moves $$(echo $$added | cut -d' ' -f2) cells against a goal of $$(echo $$added | cut -d' ' -f1); up to $$buffers buffers"; \
+	$(MAKE) --no-print-directory closure-stages CLOSURE_FROM=$(ECO_RESULTS) CLOSURE_AFTER=$(ECO_STAMPS)/final \
 	  CLOSURE_VARIANT=$(ECO_CLOSED_VARIANT) CLOSURE_WORK=$(CURDIR)/build/eco/closure \
-	  CLOSURE_FREE_CELLS="$(ECO_FREE_CELLS)" CLOSURE_RESIZE_IN_PLACE=1 CLOSURE_BUFFERS=$(ECO_CLOSURE_BUFFERS)
+	  CLOSURE_FREE_CELLS="$(ECO_FREE_CELLS)" CLOSURE_RESIZE_IN_PLACE=1 CLOSURE_BUFFERS=$$buffers
 	@for file in 6_final.odb 6_final.gds 6_final.sdc 6_final.v; do \
 	  test -s $(ECO_CLOSED_RESULTS)/$$file || { echo "eco-closure: no $(ECO_CLOSED_RESULTS)/$$file"; exit 1; }; \
 	done
