@@ -9,11 +9,18 @@ its east edge. Two revisions are delivered, the base revision and the
 lost-track ECO revision. The ECO changes cells inside the block only, so both
 have the same outline, ports, pins and supply straps.
 
-The block is not signed off yet (section Open items). The views in hand are
-those of run gc, the base revision's closed layout, and of run eco-h3, the
-lost-track revision's closed layout on gc's base. Pins, outline and straps
-are fixed and hold for every later run, while netlists, timing models,
-parasitics and GDS are written again from each final run.
+The base revision is signed off on run h4, the release build's closed layout
+(runs/signoff-2.rst, runs/release-2.rst); the lost-track revision is not
+(section Open items).
+The views in hand are those of run h4 and of run eco-h3, the lost-track
+revision's closed layout on run gc. Runs gc and h4 have the same netlist, and
+28 of the 49 nets that their closures routed are wired differently; where a
+figure below names run gc, h4's own reading is within 3 ps of it (clock
+report: skew 0.354 ns, register arrivals 3.072 to 3.426 ns, A_CLK from 0.014
+ns early to 0.081 ns late; IR drop 1.41 mV on ``VDD`` and 1.14 mV on
+``VSS``). Pins, outline and straps are fixed and hold for every later run,
+while netlists, timing models, parasitics and GDS are written again from each
+final run.
 
 Pins
 ----
@@ -476,12 +483,13 @@ SDC       lyrebird_func.sdc               copy of constraints/lyrebird_func.sdc
 \         lyrebird_scan_shift.sdc         copy of constraints/lyrebird_scan_shift.sdc
 ========  ==============================  =========================================================
 
-The views of the base revision were written from run gc's final database
-(``make do-handoff`` on the base-closure variant at a7fa3e0), and those of
-the ECO revision from run eco-h3's (``make do-handoff
+The views of the base revision were written from run h4's final database
+(``make do-handoff`` on the base-closure variant in a clone of eff7042 whose
+build is the release build), and before that from run gc's (at a7fa3e0);
+those of the ECO revision from run eco-h3's (``make do-handoff
 HANDOFF_VARIANT=base-lost-track-closure`` in a clone at b70f3e0 whose build
-holds eco-h3 and a copy of gc); both checks passed. The two LEF files are
-identical.
+holds eco-h3 and a copy of gc). Every check passed. The LEF files of h4, gc
+and eco-h3 are identical.
 
 Abstract
 ~~~~~~~~
@@ -605,15 +613,17 @@ clock-to-output     ``res_valid``, ``res_last``, ``res_data``,        late and e
 insertion           ``clk_core``, ``clk_evt``, ``clk_ring``           earliest and latest arrival at a register
 ==================  ================================================  ====================================================
 
-On run gc every check passed. Each corner compared 190 arcs:
+On run h4 every check passed. Each corner compared 190 arcs:
 
 ======  ================================  ==========================
 corner  largest difference, ps            arc
 ======  ================================  ==========================
-slow    0.68                              ``res_data[9]`` early, rise
+slow    0.67                              ``res_data[9]`` early, rise
 typ     0.24                              ``res_data[25]`` early, fall
 fast    0.13                              ``res_data[29]`` early, rise
 ======  ================================  ==========================
+
+Run gc's views gave 0.68, 0.24 and 0.13 ps on the same arcs.
 
 On the ECO revision (run eco-h3) every check passed as well, with the same
 190 arcs a corner; the largest differences were 0.68 ps at slow
@@ -642,21 +652,21 @@ Open items
 These come from the sign-off's pending list (signoff/pending), the README and
 the sections above.
 
-- The block is not signed off. Run gc, the source of the base revision's
-  views, passed every group of its whole sign-off run but rtl (setup +0.047
-  ns at slow, hold +0.031 ns at fast, drc clean); rtl passed when run alone
-  and stands as a ``tool:`` row in signoff/pending (runs/signoff-1.rst). No
-  ``make signoff`` from a clean checkout has judged it whole.
+- The base revision is signed off on run h4: ``make signoff`` from a clean
+  checkout of 98045e7 gives SIGNOFF PASS for it (runs/release-2.rst; setup
+  +0.050 ns at slow, hold +0.031 ns at fast, drc clean without the kit's
+  extra rules, which ran clean on gc).
 - The ``clk_core`` tree of the routed block misses two of its goals in run gc
   (0.356 ns of skew, SRAM clocks up to 0.082 ns after their capture flops).
 - The views may change with a later run. The pins, outline and supply straps
   will not.
-- The ECO revision's layout on run gc (runs/eco-3.rst, run eco-h3) adds 399
-  cells and moves none, leaves every other net as it was, and passes
-  equivalence, the frozen check, electrical and hold at sign-off, the
-  cycle-exact comparison and the scan shift simulation. Its setup misses at
-  slow by 0.256 ns on 47 endpoints (signoff/pending), and its drc had not
-  ended when these notes were written, so it has no verdict. Its views are written and checked.
+- The ECO revision is not signed off. On run h4 (run eco-h4, runs/eco-4.rst,
+  judged in the same release run) it adds 405 cells (signoff's count 402)
+  against the goal of 400, and misses setup at slow by 0.166 ns on 14
+  endpoints; equivalence, the frozen check, drc, lvs, electrical and hold
+  pass, and so does the scan shift simulation. On run gc (run eco-h3,
+  runs/eco-3.rst) it added 399 cells and missed setup by 0.256 ns. The views
+  of the ECO revision are eco-h3's; eco-h4's have not been written.
 - The scan chain file is not part of the views, and no pattern set has been
   generated from it.
 - LVS with lyrebird_pg.v at the chip, and a chip route against the abstract,

@@ -10,8 +10,10 @@ OpenROAD-flow-scripts and judged by the `signoff` command.
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed block of run gc (`make picture` on its final
-database, filler cells left out): the 16 SRAM macros in four rows, the ON and
+The picture is the routed block of run h4, the base revision's sign-off
+layout (`make picture` on its final database, filler cells left out; the
+file is byte for byte the one that run gc gave, since the picture draws cells
+and the two differ only in wires): the 16 SRAM macros in four rows, the ON and
 OFF slices in the channels between them, the ingress at the west end of the
 north channel (purple), and the east block with the RLS engine, the contour
 gate (orange), the ring node (cyan) and the packetizer. Grey dots are cells
@@ -20,12 +22,32 @@ among them most of the RLS engine's, and the repair and clock buffers.
 
 ## Status
 
-The base revision is signed off on the release build's closed layout (h4):
-its whole `signoff run` gives SIGNOFF PASS. The lost-track revision is not
-signed off, and `make signoff` from a clean checkout has not run to its end,
-so release 1.0 is not made. The items still open are listed in
-signoff/pending with their figures.
+The base revision is signed off: `make signoff` from a clean checkout of
+98045e7, its build folder linked to the release build's cache (release run
+2, runs/release-2.rst), gives SIGNOFF PASS for signoff/lyrebird.toml, and
+the base's own checks in it pass. The lost-track revision is not signed off:
+in the same run it fails its cell goal (402 by signoff's count, 405 by
+`make eco-cells`, against 400) and misses setup at slow by 0.166 ns, so
+`make signoff` fails and release 1.0 is not made. The items still open are
+listed in signoff/pending with their figures.
 
+- **release run 2** (runs/release-2.rst): `make signoff NUM_CORES=8
+  SIGNOFF_CORES=4` from a clean clone of 98045e7, 19:45 to 22:20 for the
+  sign-off steps; every flow stage kept. Base: SIGNOFF PASS, 29 groups pass,
+  setup +0.0497 ns at slow, hold +0.0311 ns at fast, 97.02 mW, drc clean
+  without the kit's extra rules; four-state, scan shift, clock report and
+  TopMetal2 pass. Lost-track revision (eco-h4): SIGNOFF FAIL on goals
+  (eco_cells_changed 402), slack open (-0.166 ns on 14 endpoints), 28 groups
+  pass, drc, lvs, rtl, frozen (7 of 7), equiv and gatesim among them; its
+  scan shift simulation passes; its cell count fails (405). The cycle-exact
+  comparison had not ended at this commit.
+- **eco-h4** (runs/eco-4.rst): the lost-track revision built by `make
+  eco-closure` on h4 at f11539c, with the edit's chain rule fixed (ef8c105):
+  390 edit cells, 3 repair buffers and 3 diodes, then 9 closure buffers,
+  routed with 0 faults and every other net identical. The closure's limit of
+  10 buffers did not follow the layout's count; from b81e73a it does, and
+  with the 4 cells left (eco-h4b) the closure read -0.2115 ns before routing.
+  That closure has not reached sign-off.
 - **h4 whole** (runs/signoff-2.rst): the release build (the build folder of
   a clean checkout of a7fa3e0, stages kept by content) closed again with
   `make closure` at f11539c, its netlist byte for byte gc's, and judged by
@@ -51,10 +73,6 @@ signoff/pending with their figures.
   18:06, when a plan of the ECO beside it took memory, after 19 groups had
   passed. The cycle-exact comparison (4 of 4), the scan shift simulation and
   the hand-off views pass on it.
-- **eco-h4** (runs/eco-4.rst): the lost-track revision built by `make
-  eco-closure` on h4 in the release build at f11539c, with the edit's chain
-  list fixed (ef8c105). Its closure read -0.182 ns before routing; its
-  routing and sign-off had not ended at this commit.
 - **gc** (runs/closure-1.rst): run g's final database closed by resizing 16
   cells on its own extraction and routing their 49 nets with every other
   wire held. Its routed clk_core skew is 0.356 ns by the clock report at
@@ -87,15 +105,15 @@ signoff/pending with their figures.
 | placement, macros, grid, routing, antenna | clean | h4: pass. e: routing failed on 19,480 Min_Area misses (fixed in a77552a) | whole sign-off of h4 at eff7042 |
 | slew, capacitance | Liberty limits | h4: no miss at any corner (worst slew 0.411 of 0.595 ns, capacitance 53.5 of 64 fF at slow). e: 1 SRAM read pin at 66.4 fF against 64; r1: 1,029 and 322 | whole sign-off of h4 at eff7042 |
 | clock edges | 150 ps at the registers | h4: every clocks item passes | whole sign-off of h4 at eff7042 |
-| clk_core skew | at most 0.30 ns at slow | gc: 0.356 ns (3.072 to 3.429 ns); A_CLK from 0.014 ns before to 0.082 ns after the midpoint of its capture flops (goal 0.05). f: 0.481 ns; e: 0.493 ns | clock report on gc (slow, final SPEF) |
+| clk_core skew | at most 0.30 ns at slow | h4: 0.354 ns (3.072 to 3.426 ns); A_CLK from 0.014 ns before to 0.081 ns after the midpoint of its capture flops (goal 0.05). gc: 0.356 ns; f: 0.481 ns; e: 0.493 ns | clock report in release run 2 at 98045e7 (slow, final SPEF) |
 | power | reported | h4: 97.02 mW on the workload (typical) | whole sign-off of h4 at eff7042 |
 | IR drop | 3 % per rail | h4: 0.118 % (1.41 mV, static, feed points of signoff/power_sources.toml) | whole sign-off of h4 at eff7042 |
 | DRC | clean | h4: pass, 0 markers of the kit's 590 main rules (extra rules left out; SRAMs as black boxes, density not checked). gc: 0 of 862 rules with the extra ones. e: 100,666 M2.d, 15,767 M3.d, 7,070 M4.d (fixed in a77552a) | whole sign-off of h4 at eff7042; gc at 46f153c (drc 12,132 s) |
 | LVS | clean | h4: pass (SRAMs as black boxes) | whole sign-off of h4 at eff7042 |
-| TopMetal2 | nothing drawn | gc: no shape | scripts/check_topmetal2.py on gc's GDS |
-| scan shift, four-state | pass | scan shift: gc pass (8 chains, 248 s); four-state: pass | scripts/scan_shift_sim.py on gc's netlist; `make ci` at 164cea9 |
-| hand-off views | every view, checked, both revisions | all views of gc's and of eco-h3's database; Liberty within 0.68 ps of flat timing on 190 arcs a corner in both; the two LEFs identical | `make do-handoff` on gc at a7fa3e0 and on eco-h3 at b70f3e0 (doc/integration.rst) |
-| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches. Layout on gc's base (eco-h3): 399 cells added, none moved; routed with 0 faults and every other net identical; edit proved for all 167 registers it reaches (eco/cone_check.py). Its sign-off without drc: setup -0.256 ns at slow on 47 of 19,329 endpoints; the other 28 groups pass but record (no row yet). Cycle-exact comparison: pass. Scan shift: pass (chain 3 at 1,249 flops). eco-f2 on run f: equiv failed, setup -0.682 ns | `make ci` at 164cea9; runs/eco-3.rst (eco-h3, b70f3e0; sign-off in a checkout of 9684a5d) |
+| TopMetal2 | nothing drawn | h4: no shape | scripts/check_topmetal2.py in release run 2 at 98045e7 |
+| scan shift, four-state | pass | scan shift: h4 pass (8 chains, 3.9 min), eco-h4 pass; four-state: pass | release run 2 at 98045e7 |
+| hand-off views | every view, checked, both revisions | all views of h4's database (Liberty within 0.67 ps of flat timing on 190 arcs a corner) and of eco-h3's (0.68 ps); the LEFs of h4, gc and eco-h3 identical; none yet of eco-h4 | `make do-handoff` on h4 at eff7042 and on eco-h3 at b70f3e0 (doc/integration.rst) |
+| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches. eco-h4 (release run 2): 405 cells added by `make eco-cells` (signoff: 402), none moved, against 400; setup -0.166 ns at slow on 14 of 19,329 endpoints; the other 28 groups pass, drc (main rules), lvs, rtl, frozen, equiv, electrical, hold and gatesim among them; scan shift passes. eco-h3 on gc's base: 399 cells, setup -0.256 ns, drc without a verdict; cycle-exact comparison passes. eco-f2 on run f: equiv failed, setup -0.682 ns | `make ci` at 164cea9; release run 2 at 98045e7 (runs/release-2.rst); runs/eco-3.rst |
 
 The block is flat, so the sign-off's timing is the flat timing of the block.
 Coverage reads 95.5 % of lines in every run of the committed RTL since commit
@@ -138,10 +156,12 @@ Closed:
   cell count. The comparison passes on gc's and eco-h3's routed netlists.
 - The first whole sign-off run that ended (gc, runs/signoff-1.rst), with
   runs/signoff.csv committed from it.
-- The base revision's sign-off: the release build's closed layout (h4)
-  passes its whole `signoff run` (SIGNOFF PASS, runs/signoff-2.rst), with
-  the kit's extra DRC rules left out as signoff's release bar does for
-  blocks of this size; runs/signoff.csv is committed from that run.
+- The base revision's sign-off: `make signoff` from a clean checkout of
+  98045e7 (release run 2) gives SIGNOFF PASS for signoff/lyrebird.toml on the
+  release build's closed layout (h4), as h4's own whole run did, with the
+  kit's extra DRC rules left out as signoff's release bar does for blocks of
+  this size; the base's own checks in that run pass. runs/signoff.csv is
+  committed from that run.
 - The lost-track revision's closed layout on gc's base (eco-h3): 399 cells
   added and none moved, the frozen check passing, the edit proved register
   by register, equiv, electrical and hold passing at sign-off; its hand-off
@@ -156,28 +176,26 @@ Closed:
 
 Open:
 
-- clk_core skew on the routed layout: 0.356 ns against 0.30 ns, and A_CLK up
-  to 0.082 ns after the midpoint of its capture flops against 0.05 ns (gc,
-  clock report at slow on the final SPEF). The tree of c0185b0 is balanced on
-  global routes, which still miss the routed arrivals of the long trunk
-  wires. The balance on the extracted layout in the repair after routing
-  (5b8ddec, run k3: 0.161 ns in a session of its own) has not been routed
-  and is off in flow/config.mk. The A_CLK figures take the midpoint of the
-  capture flops' arrivals, where the specification's goal names their mean.
-- `make signoff` from a clean checkout has not run to its end. Its base
-  part ran as separate steps on the release build (h4: closure, then the
-  whole sign-off), and its lost-track part (eco-h4) had not ended at this
-  commit. A whole run takes about 65 minutes at four jobs without the extra
-  rules, so both levels' runs fit one working session once the layouts are
-  built.
+- clk_core skew on the routed layout: 0.354 ns against 0.30 ns, and A_CLK up
+  to 0.081 ns after the midpoint of its capture flops against 0.05 ns (h4,
+  clock report at slow on the final SPEF in release run 2; gc: 0.356 and
+  0.082 ns). The tree of c0185b0 is balanced on global routes, which still
+  miss the routed arrivals of the long trunk wires. The balance on the
+  extracted layout in the repair after routing (5b8ddec, run k3: 0.161 ns in
+  a session of its own) has not been routed and is off in flow/config.mk.
+  The A_CLK figures take the midpoint of the capture flops' arrivals, where
+  the specification's goal names their mean.
+- `make signoff` fails on the lost-track revision (release run 2): its cell
+  count is 405 (signoff's 402) against 400, because the ECO closure's limit of
+  10 buffers did not follow the layout's count. b81e73a makes the limit
+  follow it; the closure so limited (eco-h4b, -0.2115 ns before routing) has
+  not been routed to sign-off, and the release run has not been repeated.
 - The kit's extra DRC rules have not run on h4 or on any lost-track layout
   (gc: 0 markers).
-- The lost-track revision misses setup at slow by 0.256 ns (eco-h3, 47
-  endpoints): the scaling muxes sit on base paths with about 0.1 ns to spare,
-  the base cells there have no room to grow, and the cell budget (399 of 400)
-  is spent. Its drc had not ended at this commit and has no verdict, and its
-  groups were judged in runs of their own (without drc, drc alone, rtl alone,
-  and the figures with --record), not in one whole run.
+- The lost-track revision misses setup at slow: -0.166 ns on 14 endpoints
+  (eco-h4, with 405 cells), -0.256 ns on 47 (eco-h3, 399 cells). The scaling
+  muxes sit on base paths with about 0.13 ns to spare, the base cells there
+  have no room to grow, and the plan leaves the closure 4 of the 400 cells.
 - eco-h3's chain list was written by the edit before its fix (ef8c105) and is
   the base's; the scan shift simulation read a list that a one-off script (not
   committed) wrote from the base list by the fixed rule. eco-h4's edit ran
@@ -185,8 +203,9 @@ Open:
 - The ECO plan takes a patched net that is constant over its samples as a
   constant without proof; eco/cone_check.py in `make eco-edit` catches a
   wrong one, as it did once.
-- Release 1.0, since the lost-track revision is not signed off and `make
-  signoff` has not run to its end.
+- The cycle-exact comparison of release run 2 had not ended at this commit;
+  it passed on gc and eco-h3.
+- Release 1.0, since the lost-track revision is not signed off.
 
 ## Layout of the repository
 
@@ -228,11 +247,16 @@ the clock report at both corners in both modes, the TopMetal2 check and the
 four-state simulation, then `signoff run` on the final database; then the
 lost-track revision's layout and its closure, its cell count, its scan shift
 simulation, its `signoff run` (signoff/lyrebird_eco.toml) and the cycle-exact
-comparison. It fails if any
-of them fails. Each flow stage reruns only when the content of its inputs
-changed. The sign-off run writes its main figures to runs/signoff.csv, which
-the record check of the next run compares with; it is committed after a run
-that moves them.
+comparison. It fails if any of them fails. Each flow stage reruns only when
+the content of its inputs changed, so a clean checkout whose build/ is linked
+to a cache folder of an earlier build keeps the stages that still hold. Both
+sign-off runs write their main figures to runs/signoff.csv, which the record
+check of a run without `--record` compares with; it is committed after a run
+that moves them. The release run is `make signoff NUM_CORES=8
+SIGNOFF_CORES=4`. At four jobs a whole sign-off run took 65.5 minutes on h4,
+with the machine under 24.1 GB in all beside an ECO routing step
+(runs/signoff-2.rst); the lost-track revision's stages took about three and
+a half hours on eco-h4 (runs/eco-4.rst).
 
     make handoff
 
