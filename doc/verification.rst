@@ -589,6 +589,13 @@ earlier. The revision's stream holds 28,638 words in 4,773 updates, against
 4,760 in the golden stream. The lost-track netlist of run eco-h3 gives the lost-track
 RTL's 28,638 words word for word and cycle for cycle.
 
+The same comparison in release run 2 (``make signoff`` from a clean checkout
+of 98045e7, runs/release-2.rst), on the final databases of run h4 and run
+eco-h4, passed 4 of 4 in 19.7 minutes with the same words and cycles: h4's
+netlist gives the golden stream's 28,560 words (last at cycle 136,965), the
+lost-track RTL first differs at word 26,077, and eco-h4's netlist gives the
+lost-track RTL's 28,638 words word for word and cycle for cycle.
+
 The check was seen to fail on bad input. ``--self-test`` takes the streams of
 the last run and changes them, with the frozen RTL's stream in place of a
 netlist's. Each of twelve copies fails: a golden word with one bit changed, a

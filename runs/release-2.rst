@@ -64,8 +64,8 @@ Steps
      - 72.5
      - SIGNOFF FAIL: goals (eco_cells_changed 402, at most 400); slack open (pending row); 28 groups pass
    * - cycle-exact comparison
-     - (running)
-     - had not ended at this record's commit
+     - 19.7
+     - COMPARE PASS: 4 of 4 comparisons pass
 
 The base revision's sign-off
 ----------------------------
@@ -125,6 +125,15 @@ marker on eco-h4 (extra rules left out, as for the base). Its figures went
 into runs/signoff.csv: setup -0.166401 ns, hold +0.031121 ns, 97.1878 mW,
 eco_cells_changed 402. signoff's count leaves out the 3 antenna diodes that
 ``make eco-cells`` counts (405).
+
+The cycle-exact comparison (``make compare`` on h4's and eco-h4's final
+databases) passed 4 of 4: the frozen RTL and h4's netlist give the golden
+stream word for word and cycle for cycle (28,560 words, last at cycle
+136,965); the lost-track RTL equals the golden trace up to word 26,076 and
+first differs at word 26,077, the first update after a run of 63
+rejections, where its model gives the same word; eco-h4's netlist equals the
+lost-track RTL in all 28,638 words. The run ended at 22:39:25 with ``10
+passed, 2 failed`` (lost-track cell count, lost-track sign-off) and exit 2.
 
 Verdict
 -------

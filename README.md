@@ -40,7 +40,7 @@ listed in signoff/pending with their figures.
   (eco_cells_changed 402), slack open (-0.166 ns on 14 endpoints), 28 groups
   pass, drc, lvs, rtl, frozen (7 of 7), equiv and gatesim among them; its
   scan shift simulation passes; its cell count fails (405). The cycle-exact
-  comparison had not ended at this commit.
+  comparison passes 4 of 4. The run ended with 10 steps passed and 2 failed.
 - **eco-h4** (runs/eco-4.rst): the lost-track revision built by `make
   eco-closure` on h4 at f11539c, with the edit's chain rule fixed (ef8c105):
   390 edit cells, 3 repair buffers and 3 diodes, then 9 closure buffers,
@@ -113,7 +113,7 @@ listed in signoff/pending with their figures.
 | TopMetal2 | nothing drawn | h4: no shape | scripts/check_topmetal2.py in release run 2 at 98045e7 |
 | scan shift, four-state | pass | scan shift: h4 pass (8 chains, 3.9 min), eco-h4 pass; four-state: pass | release run 2 at 98045e7 |
 | hand-off views | every view, checked, both revisions | all views of h4's database (Liberty within 0.67 ps of flat timing on 190 arcs a corner) and of eco-h3's (0.68 ps); the LEFs of h4, gc and eco-h3 identical; none yet of eco-h4 | `make do-handoff` on h4 at eff7042 and on eco-h3 at b70f3e0 (doc/integration.rst) |
-| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches. eco-h4 (release run 2): 405 cells added by `make eco-cells` (signoff: 402), none moved, against 400; setup -0.166 ns at slow on 14 of 19,329 endpoints; the other 28 groups pass, drc (main rules), lvs, rtl, frozen, equiv, electrical, hold and gatesim among them; scan shift passes. eco-h3 on gc's base: 399 cells, setup -0.256 ns, drc without a verdict; cycle-exact comparison passes. eco-f2 on run f: equiv failed, setup -0.682 ns | `make ci` at 164cea9; release run 2 at 98045e7 (runs/release-2.rst); runs/eco-3.rst |
+| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches. eco-h4 (release run 2): 405 cells added by `make eco-cells` (signoff: 402), none moved, against 400; setup -0.166 ns at slow on 14 of 19,329 endpoints; the other 28 groups pass, drc (main rules), lvs, rtl, frozen, equiv, electrical, hold and gatesim among them; scan shift passes. eco-h4 and eco-h3: cycle-exact comparison passes. eco-h3 on gc's base: 399 cells, setup -0.256 ns, drc without a verdict. eco-f2 on run f: equiv failed, setup -0.682 ns | `make ci` at 164cea9; release run 2 at 98045e7 (runs/release-2.rst); runs/eco-3.rst |
 
 The block is flat, so the sign-off's timing is the flat timing of the block.
 Coverage reads 95.5 % of lines in every run of the committed RTL since commit
@@ -153,7 +153,8 @@ Closed:
   routing step for its changed nets with every other wire held
   (`make eco-route`).
 - `make compare`, the cycle-exact comparison, and `make eco-cells`, the ECO's
-  cell count. The comparison passes on gc's and eco-h3's routed netlists.
+  cell count. The comparison passes on h4's and eco-h4's routed netlists
+  (release run 2) and on gc's and eco-h3's.
 - The first whole sign-off run that ended (gc, runs/signoff-1.rst), with
   runs/signoff.csv committed from it.
 - The base revision's sign-off: `make signoff` from a clean checkout of
@@ -203,8 +204,6 @@ Open:
 - The ECO plan takes a patched net that is constant over its samples as a
   constant without proof; eco/cone_check.py in `make eco-edit` catches a
   wrong one, as it did once.
-- The cycle-exact comparison of release run 2 had not ended at this commit;
-  it passed on gc and eco-h3.
 - Release 1.0, since the lost-track revision is not signed off.
 
 ## Layout of the repository
