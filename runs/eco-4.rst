@@ -100,14 +100,51 @@ The closure within the goal (eco-h4b)
 -------------------------------------
 
 The same closure with ``CLOSURE_BUFFERS=4``, the cells that the goal leaves
-after the layout's 396, in a variant of its own (base-lost-track-budget) of
-the same build: the same five resizing rounds and the two splits, then the
-first two of eco-h4's buffers (-0.8149 to -0.4302 to -0.2523 ns), and three
-more resizing rounds, which took it to -0.2115 ns (TNS -1.294 ns) before
-routing, with hold +0.028 ns at fast; 81 cells resized, 4 added, 465 nets to
-route. Its routing had reached its seventh round with 1 router fault at this
-record's commit; it has no cell count after routing and no sign-off. From
-b81e73a on, ``make eco-closure`` sets this limit itself.
+after the layout's 396: the same five resizing rounds and the two splits,
+then the first two of eco-h4's buffers (-0.8149 to -0.4302 to -0.2523 ns),
+and three more resizing rounds, which took it to -0.2115 ns (TNS -1.294 ns)
+before routing, with hold +0.028 ns at fast; 81 cells resized, 4 added, 465
+nets to route. It ran twice at eight threads with the same figures at every
+step: first by hand in a variant of its own (base-lost-track-budget, whose
+routing was stopped in its seventh round at the end of a session and then
+taken on from that round), then as ``make eco-closure NUM_CORES=8`` in a
+clean clone of 4b9e8c8 (from b81e73a the target sets this limit itself:
+"the layout adds or moves 396 cells against a goal of 400; up to 4
+buffers"), 23:17 to 01:52, in the release build.
+
+Its routing of 465 nets took nine rounds, where eco-h4's took seven:
+
+- rounds 1 to 5 at 6 passes: 98, 19, 24, 5 and 2 router faults, with 63,
+  16, 12, 3 and 2 held nets released;
+- rounds 6 and 7 at 64 passes: 1 fault each, a Metal2 spacing fault between
+  net63351 (the net of fanout63352, a buffer of the layout's repair, with 8
+  loads; one of the closure's nets to route) and a held ECO net: first
+  eco_lost.fanout_net77, at the pins B and C of eco_lost_142334__c0
+  (nand3_1), then eco_lost.inv_net17, about 25 um away, once the first was
+  released; 25 and 39 minutes in ``make eco-closure``;
+- round 8 at 64 passes: 0 faults, and 4 gate pins over the antenna limit
+  (on eco_lost.drive_net73 and u_rls.issue_entry_select[73], both of the
+  closure's own list, and at two gates of net56773, a base net released in
+  round 2), each of which got a diode;
+- round 9 at 64 passes: 0 faults, 0 antenna violations.
+
+In all 98 held nets were released and routed again; check_drc found 0
+faults in the window, 127,872 of 127,872 unchanged nets are identical and no
+cell other than fill moved.
+
+scripts/eco_cells.py (``make eco-cells``, in release run 3) against h4's
+final database: 404 cells added and none moved, over the goal of 400. They
+are the layout's 396 (3 of them diodes), the closure's 4 buffers and the 4
+diodes of its routing, so 7 of the 404 are sg13g2_antennanp; 78 cells are
+resized. signoff's count leaves the diodes out (runs/release-3.rst). The
+limit of b81e73a keeps room only for the diodes that ECO_CLOSURE_DIODES
+names (0, since eco-h4's closure routing placed none); the routing of this
+closure placed 4.
+
+``make do-handoff HANDOFF_VARIANT=base-lost-track-closure`` in the same
+build (01:55 to 02:02) wrote every view of eco-h4b; its check passed, the
+Liberty within 0.67 ps of flat timing on 190 arcs a corner (slow 0.67, typ
+0.23, fast 0.13 ps at worst), and its LEF is byte for byte h4's.
 
 Sign-off of eco-h4
 ------------------
