@@ -10,12 +10,13 @@ lost-track ECO revision. The ECO changes cells inside the block only, so both
 have the same outline, ports, pins and supply straps.
 
 The base revision is signed off on run h4, the release build's closed layout
-(runs/signoff-2.rst, runs/release-2.rst); the lost-track revision is not
-(section Open items).
-The views in hand are those of run h4 and of run eco-h3, the lost-track
-revision's closed layout on run gc. Runs gc and h4 have the same netlist, and
-28 of the 49 nets that their closures routed are wired differently; where a
-figure below names run gc, h4's own reading is within 3 ps of it (clock
+(runs/signoff-2.rst, runs/release-2.rst, runs/release-3.rst); the lost-track
+revision is not (section Open items).
+The views in hand are those of run h4 and of run eco-h4b, the lost-track
+revision's closed layout on h4 within signoff's cell goal (runs/eco-4.rst),
+and the earlier ones of run eco-h3, the lost-track revision on run gc. Runs
+gc and h4 have the same netlist, and 28 of the 49 nets that their closures
+routed are wired differently; where a figure below names run gc, h4's own reading is within 3 ps of it (clock
 report: skew 0.354 ns, register arrivals 3.072 to 3.426 ns, A_CLK from 0.014
 ns early to 0.081 ns late; IR drop 1.41 mV on ``VDD`` and 1.14 mV on
 ``VSS``). Pins, outline and straps are fixed and hold for every later run,
@@ -451,8 +452,9 @@ On run r1 the scan shift simulation shifted and captured all eight chains of
 the final netlist, with 1,165 of its 7,703 flops masked in capture: the 1,024
 read-capture flops and 141 flops that receive a crossing. The seven flops of the
 ECO revision join existing ``clk_core`` chains, so that revision has chain
-lengths and a chain file of its own. In run eco-h3 they sit in chain 3, ahead
-of ``u_rls.g_gain[1].value[4]``, which grows from 1,242 to 1,249 flops; the
+lengths and a chain file of its own. In runs eco-h3, eco-h4 and eco-h4b they
+sit in chain 3, ahead of ``u_rls.g_gain[1].value[4]``, which grows from 1,242
+to 1,249 flops; the
 other seven chains keep their lengths (1,242 or 1,243 on clk_core, 510 on
 clk_evt, 529 on clk_ring).
 
@@ -488,8 +490,9 @@ The views of the base revision were written from run h4's final database
 build is the release build), and before that from run gc's (at a7fa3e0);
 those of the ECO revision from run eco-h3's (``make do-handoff
 HANDOFF_VARIANT=base-lost-track-closure`` in a clone at b70f3e0 whose build
-holds eco-h3 and a copy of gc). Every check passed. The LEF files of h4, gc
-and eco-h3 are identical.
+holds eco-h3 and a copy of gc), and then from run eco-h4b's (the same target
+in a clean clone of 4b9e8c8 whose build is the release build). Every check
+passed. The LEF files of h4, gc, eco-h3 and eco-h4b are identical.
 
 Abstract
 ~~~~~~~~
@@ -625,9 +628,11 @@ fast    0.13                              ``res_data[29]`` early, rise
 
 Run gc's views gave 0.68, 0.24 and 0.13 ps on the same arcs.
 
-On the ECO revision (run eco-h3) every check passed as well, with the same
-190 arcs a corner; the largest differences were 0.68 ps at slow
-(``res_data[9]`` early, rise), 0.23 ps at typical and 0.14 ps at fast.
+On the ECO revision (run eco-h4b) every check passed as well, with the same
+190 arcs a corner; the largest differences were 0.67 ps at slow
+(``res_data[9]`` early, rise), 0.23 ps at typical (``res_data[25]`` early,
+fall) and 0.13 ps at fast (``res_data[29]`` early, rise). Run eco-h3's gave
+0.68, 0.23 and 0.14 ps.
 
 The check fails as it should on a LEF without the pin ``res_last``, on a fast
 view written with both corners loaded (152 output arcs and the corner's
@@ -652,21 +657,25 @@ Open items
 These come from the sign-off's pending list (signoff/pending), the README and
 the sections above.
 
-- The base revision is signed off on run h4: ``make signoff`` from a clean
-  checkout of 98045e7 gives SIGNOFF PASS for it (runs/release-2.rst; setup
-  +0.050 ns at slow, hold +0.031 ns at fast, drc clean without the kit's
-  extra rules, which ran clean on gc).
-- The ``clk_core`` tree of the routed block misses two of its goals in run gc
-  (0.356 ns of skew, SRAM clocks up to 0.082 ns after their capture flops).
+- The base revision is signed off on run h4: ``make signoff`` from clean
+  checkouts of 98045e7 and 4b9e8c8 gives SIGNOFF PASS for it
+  (runs/release-2.rst, runs/release-3.rst; setup +0.050 ns at slow, hold
+  +0.031 ns at fast, drc clean without the kit's extra rules, which ran clean
+  on gc).
+- The ``clk_core`` tree of the routed block misses two of its goals in run h4
+  (0.354 ns of skew, SRAM clocks up to 0.081 ns after the midpoint of their
+  capture flops).
 - The views may change with a later run. The pins, outline and supply straps
   will not.
-- The ECO revision is not signed off. On run h4 (run eco-h4, runs/eco-4.rst,
-  judged in the same release run) it adds 405 cells (signoff's count 402)
-  against the goal of 400, and misses setup at slow by 0.166 ns on 14
-  endpoints; equivalence, the frozen check, drc, lvs, electrical and hold
-  pass, and so does the scan shift simulation. On run gc (run eco-h3,
-  runs/eco-3.rst) it added 399 cells and missed setup by 0.256 ns. The views
-  of the ECO revision are eco-h3's; eco-h4's have not been written.
+- The ECO revision is not signed off. Its layout within signoff's cell goal
+  (run eco-h4b, judged in release run 3) misses setup at slow by 0.219 ns on
+  46 endpoints, and adds 404 cells by the project's own count, 7 of them
+  antenna diodes, against the goal of 400 (signoff's count, without the
+  diodes, 397); equivalence, the frozen check, drc, lvs, electrical, hold
+  and the rest pass, and so does the scan shift simulation. eco-h4, with 9
+  closure buffers, missed setup by 0.166 ns with 405 cells; eco-h3 on run gc
+  added 399 cells and missed setup by 0.256 ns. The views of the ECO
+  revision are eco-h4b's.
 - The scan chain file is not part of the views, and no pattern set has been
   generated from it.
 - LVS with lyrebird_pg.v at the chip, and a chip route against the abstract,

@@ -596,6 +596,13 @@ netlist gives the golden stream's 28,560 words (last at cycle 136,965), the
 lost-track RTL first differs at word 26,077, and eco-h4's netlist gives the
 lost-track RTL's 28,638 words word for word and cycle for cycle.
 
+In release run 3 (``make signoff`` from a clean checkout of 4b9e8c8,
+runs/release-3.rst), on the final databases of run h4 and run eco-h4b, the
+lost-track revision's layout within signoff's cell goal, the comparison
+passed 4 of 4 in 11.6 minutes with the same words and cycles, eco-h4b's
+netlist giving the lost-track RTL's 28,638 words word for word and cycle for
+cycle.
+
 The check was seen to fail on bad input. ``--self-test`` takes the streams of
 the last run and changes them, with the frozen RTL's stream in place of a
 netlist's. Each of twelve copies fails: a golden word with one bit changed, a

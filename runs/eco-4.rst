@@ -106,7 +106,7 @@ and three more resizing rounds, which took it to -0.2115 ns (TNS -1.294 ns)
 before routing, with hold +0.028 ns at fast; 81 cells resized, 4 added, 465
 nets to route. It ran twice at eight threads with the same figures at every
 step: first by hand in a variant of its own (base-lost-track-budget, whose
-routing was stopped in its seventh round at the end of a session and then
+routing was stopped in its seventh round and then
 taken on from that round), then as ``make eco-closure NUM_CORES=8`` in a
 clean clone of 4b9e8c8 (from b81e73a the target sets this limit itself:
 "the layout adds or moves 396 cells against a goal of 400; up to 4

@@ -95,5 +95,6 @@ h3,closure,,,,,0,,release build (clean checkout of a7fa3e0; stages kept by conte
 h4,closure,,,,,0,,release build closed again at f11539c with 8 threads (closure.tcl changed): 16 cells resized; 49 nets routed in 3 rounds; 0 faults; netlist equal to gc's; 28 of the 49 nets wired differently from gc as in h3
 h4-signoff,signoff,0.050,0.0,0.031,,0,1690418,h4's final database; whole signoff run --record at 4 jobs in a clone of eff7042 (extra DRC rules left out): SIGNOFF PASS; 29 groups pass; 65.5 min
 eco-h4,eco-closure,-0.166,-0.477,0.031,,0,1696720,lost-track revision by make eco-closure on h4 in the release build at f11539c (edit with the fixed chain rule): 390 edit cells + 3 repair + 3 diodes + 9 closure buffers = 405 (signoff 402) against 400; routed 0 faults; figures from the release run's sign-off (SIGNOFF FAIL on goals; slack open)
-eco-h4b,eco-closure,-0.2115,-1.294,0.028,,,,eco-h4's closure with the 4 buffers that the goal leaves (CLOSURE_BUFFERS=4); figures before routing; routing not ended at this record
-release-2,signoff,0.050,0.0,0.031,,0,1690418,make signoff NUM_CORES=8 SIGNOFF_CORES=4 from a clean clone of 98045e7 with build linked to the release build: base SIGNOFF PASS (29 groups); lost-track cell count FAILED (405); lost-track SIGNOFF FAIL (goals 402; slack -0.166 open); compare 4 of 4 pass; 10 steps passed, 2 failed
+eco-h4b,eco-closure,-0.219,-2.248,0.031,,0,1696672,"eco-h4's closure with the 4 buffers that the goal leaves, by make eco-closure at 4b9e8c8 (-0.2115 ns before routing); routed in 9 rounds with 0 faults, 98 held nets released, 4 antenna diodes; 404 cells by make eco-cells (7 diodes), 397 by signoff; figures from release run 3's sign-off"
+release-2,signoff,0.050,0.0,0.031,,0,1690418,"make signoff NUM_CORES=8 SIGNOFF_CORES=4 from a clean clone of 98045e7 with build linked to the release build: base SIGNOFF PASS (29 groups); lost-track cell count FAILED (405); lost-track SIGNOFF FAIL (goals 402; slack -0.166 open); compare 4 of 4 pass; 10 steps passed, 2 failed"
+release-3,signoff,0.050,0.0,0.031,,0,1690418,"make signoff NUM_CORES=8 SIGNOFF_CORES=4 from a clean clone of 4b9e8c8 with build linked to the release build: base SIGNOFF PASS (29 groups); lost-track cell count FAILED (404); lost-track SIGNOFF FAIL (goals: a pending row with nothing left to hold, eco_cells_changed 397; slack -0.219 open); compare 4 of 4 pass; 10 steps passed, 2 failed"

@@ -20,102 +20,88 @@ gate (orange), the ring node (cyan) and the packetizer. Grey dots are cells
 without a unit name: the combinational cells that flat synthesis numbers,
 among them most of the RLS engine's, and the repair and clock buffers.
 
-## Status
+## Targets of both revisions
 
-The base revision is signed off: `make signoff` from a clean checkout of
-98045e7, its build folder linked to the release build's cache (release run
-2, runs/release-2.rst), gives SIGNOFF PASS for signoff/lyrebird.toml, and
-the base's own checks in it pass. The lost-track revision is not signed off:
-in the same run it fails its cell goal (402 by signoff's count, 405 by
-`make eco-cells`, against 400) and misses setup at slow by 0.166 ns, so
-`make signoff` fails and release 1.0 is not made. The items still open are
-listed in signoff/pending with their figures.
+Release 1.0 is the commit that adds this sentence (tag v1.0). Its build
+inputs are those of 4b9e8c8, and it differs from 50c2e2d only in README.md,
+runs/ and doc/. The base revision is signed off; the lost-track revision is
+not: it misses setup at slow and the own cell count, each listed in
+signoff/pending with three attempts. Unless a row names another run, the
+figures come from release run 3 (runs/release-3.rst): `make signoff
+NUM_CORES=8 SIGNOFF_CORES=4` from a clean clone of 4b9e8c8, which judged the
+base revision's layout h4 and the lost-track revision's layout eco-h4b.
 
-- **release run 2** (runs/release-2.rst): `make signoff NUM_CORES=8
-  SIGNOFF_CORES=4` from a clean clone of 98045e7, 19:45 to 22:20 for the
-  sign-off steps; every flow stage kept. Base: SIGNOFF PASS, 29 groups pass,
-  setup +0.0497 ns at slow, hold +0.0311 ns at fast, 97.02 mW, drc clean
-  without the kit's extra rules; four-state, scan shift, clock report and
-  TopMetal2 pass. Lost-track revision (eco-h4): SIGNOFF FAIL on goals
-  (eco_cells_changed 402), slack open (-0.166 ns on 14 endpoints), 28 groups
-  pass, drc, lvs, rtl, frozen (7 of 7), equiv and gatesim among them; its
-  scan shift simulation passes; its cell count fails (405). The cycle-exact
-  comparison passes 4 of 4. The run ended with 10 steps passed and 2 failed.
-- **eco-h4** (runs/eco-4.rst): the lost-track revision built by `make
-  eco-closure` on h4 at f11539c, with the edit's chain rule fixed (ef8c105):
-  390 edit cells, 3 repair buffers and 3 diodes, then 9 closure buffers,
-  routed with 0 faults and every other net identical. The closure's limit of
-  10 buffers did not follow the layout's count; from b81e73a it does, and
-  with the 4 cells left (eco-h4b) the closure read -0.2115 ns before routing.
-  That closure has not reached sign-off.
-- **h4 whole** (runs/signoff-2.rst): the release build (the build folder of
-  a clean checkout of a7fa3e0, stages kept by content) closed again with
-  `make closure` at f11539c, its netlist byte for byte gc's, and judged by
-  `signoff run signoff/lyrebird.toml -j 4 --record` in a clone of eff7042
-  (no flow input changed against f11539c; the lock check compares), 18:07 to
-  19:13: SIGNOFF PASS, 29 groups pass, with setup +0.0497 ns at slow, hold
-  +0.0311 ns at fast, 97.02 mW and drc clean. The kit's extra DRC rules were
-  left out, as at signoff's release bar for blocks of over 10,000 cells
-  (signoff/lyrebird.toml gives the reason); they ran with 0 markers in gc's
-  whole run, not on h4. runs/signoff.csv comes from this run.
-- **gc whole** (runs/signoff-1.rst, third run): the first whole run that
-  ended, on gc (run g's database closed at a7fa3e0), with the extra rules:
-  28 groups pass, drc among them (0 violations, 12,132 s). It failed on rtl,
-  whose first reading of the RTL gave no answer in about 8,100 s; the check
-  passed alone (651 s) and in h4's whole run, so its `tool:` row is removed.
-- **eco-h3** (runs/eco-3.rst, runs/eco-4.rst): the lost-track revision on
-  gc's base, 399 cells added and none moved (`make eco-cells`; goal 400),
-  routed with 0 faults and every other net identical. Its groups were judged
-  in runs of their own at 9684a5d: slack fails (setup -0.256 ns at slow on 47
-  of 19,329 endpoints; a signoff/pending row with three attempts), and the
-  other 28 groups but drc pass. Its drc has no verdict: the run of it alone
-  was stopped after 84 minutes, and a whole run at f11539c was stopped at
-  18:06, when a plan of the ECO beside it took memory, after 19 groups had
-  passed. The cycle-exact comparison (4 of 4), the scan shift simulation and
-  the hand-off views pass on it.
-- **gc** (runs/closure-1.rst): run g's final database closed by resizing 16
-  cells on its own extraction and routing their 49 nets with every other
-  wire held. Its routed clk_core skew is 0.356 ns by the clock report at
-  slow.
-- **h3** (runs/closure-1.rst): the release build's first closure at
-  3b72017; a sign-off subset of ten groups passed on it.
-- **eco-g** and **eco-h** (runs/eco-3.rst): the ECO on gc's base with the
-  in-place closure (-0.473 ns, routing unconverged after seven probe
-  rounds), and with the first form of the closure's buffers (-0.192 ns; its
-  undo left four pins on no net, which sign-off's structure check found).
-- **f**, **g** (runs/route-6.rst, runs/route-7.rst), **k2**, **k3**
-  (runs/cts-2.rst, runs/clock-eco-1.rst), **eco-f2** (runs/eco-2.rst) and the
-  earlier runs **d**, **e**, **t1**, **a**, **b**, **c**, **k1**, **e8**,
-  **e9**, **i1** and **r1** are recorded in runs/ and runs/runs.csv.
-
-| target | goal | measured | run |
-|---|---|---|---|
-| core clock, setup | 8.333 ns at slow, 5 % OCV | h4: +0.0497 ns at slow; typical +2.50 ns, fast +3.30 ns. gc: +0.047 ns. g before the closure: -0.120 ns (1 endpoint); f: -0.009 ns (2 endpoints); r1: -6.10 ns | whole sign-off of h4 at eff7042; gc: whole sign-off at 46f153c |
-| placed clk_core WNS | at least -0.42 ns after the tree and its repair | d: +0.002 ns with flow/clock_tree.tcl; c: -0.07 ns with the stock tree | runs d, c |
-| hold, both modes | no miss at slow, typical, fast | h4: func +0.105 / +0.061 / +0.031 ns, scan_shift +0.207 / +0.113 / +0.055 ns (gc: the same to 1 ps). f: func +0.012 ns at fast; r1: -0.37 ns | whole sign-off of h4 at eff7042 |
-| reset recovery | no miss | h4: +2.659 ns at slow | whole sign-off of h4 at eff7042 |
-| event interval | at most 2.0 cycles | 2.0 | bench workload, `make ci` at 164cea9 |
-| update interval | at most 24.0 cycles | 24.0 | bench workload, `make ci` at 164cea9 |
-| size | at most 184,000 cells; plan 31,000 | 96,301 logic cells, 8,492 flops (r1: 91,333) | synthesis in `make ci` at 164cea9; sign-off of r1 |
-| outline | 3.5 to 1, 52 % at freeze; die at most 7,030,579 um2 | core 4,880.16 x 1,391.04 um fixed in flow/config.mk, die 7,030,578.6 um2, 53.05 % at the start | runs/freeze.rst; `make ci` at 164cea9 |
-| bench, coverage | every run passes; 90 % | 12 of 12 runs and the golden trace; 96.0 % of lines, 91.2 % of branches | `make ci` at 164cea9 |
-| mutants | 85 % of 30, 70 % of 20 | 29 of 30, 17 of 20 | `make ci` at 164cea9 |
-| gate-level simulation | every run from four starts | h4: 24 of 24 on both netlists | whole sign-off of h4 at eff7042 |
-| equivalence, RTL match, structure, crossings | clean | h4: all four pass (rtl: 54 of 30,073 compare points on 20,000 random cycles, the rest proved). gc: rtl failed in its whole run after a fallback reading, and passed alone (651 s) | whole sign-off of h4 at eff7042; gc at 46f153c |
-| placement, macros, grid, routing, antenna | clean | h4: pass. e: routing failed on 19,480 Min_Area misses (fixed in a77552a) | whole sign-off of h4 at eff7042 |
-| slew, capacitance | Liberty limits | h4: no miss at any corner (worst slew 0.411 of 0.595 ns, capacitance 53.5 of 64 fF at slow). e: 1 SRAM read pin at 66.4 fF against 64; r1: 1,029 and 322 | whole sign-off of h4 at eff7042 |
-| clock edges | 150 ps at the registers | h4: every clocks item passes | whole sign-off of h4 at eff7042 |
-| clk_core skew | at most 0.30 ns at slow | h4: 0.354 ns (3.072 to 3.426 ns); A_CLK from 0.014 ns before to 0.081 ns after the midpoint of its capture flops (goal 0.05). gc: 0.356 ns; f: 0.481 ns; e: 0.493 ns | clock report in release run 2 at 98045e7 (slow, final SPEF) |
-| power | reported | h4: 97.02 mW on the workload (typical) | whole sign-off of h4 at eff7042 |
-| IR drop | 3 % per rail | h4: 0.118 % (1.41 mV, static, feed points of signoff/power_sources.toml) | whole sign-off of h4 at eff7042 |
-| DRC | clean | h4: pass, 0 markers of the kit's 590 main rules (extra rules left out; SRAMs as black boxes, density not checked). gc: 0 of 862 rules with the extra ones. e: 100,666 M2.d, 15,767 M3.d, 7,070 M4.d (fixed in a77552a) | whole sign-off of h4 at eff7042; gc at 46f153c (drc 12,132 s) |
-| LVS | clean | h4: pass (SRAMs as black boxes) | whole sign-off of h4 at eff7042 |
-| TopMetal2 | nothing drawn | h4: no shape | scripts/check_topmetal2.py in release run 2 at 98045e7 |
-| scan shift, four-state | pass | scan shift: h4 pass (8 chains, 3.9 min), eco-h4 pass; four-state: pass | release run 2 at 98045e7 |
-| hand-off views | every view, checked, both revisions | all views of h4's database (Liberty within 0.67 ps of flat timing on 190 arcs a corner) and of eco-h3's (0.68 ps); the LEFs of h4, gc and eco-h3 identical; none yet of eco-h4 | `make do-handoff` on h4 at eff7042 and on eco-h3 at b70f3e0 (doc/integration.rst) |
-| lost-track revision | bench, coverage, mutants; at most 400 cells; then SIGNOFF PASS | 12 runs pass, 98.7 % of lines, 96.9 % of branches. eco-h4 (release run 2): 405 cells added by `make eco-cells` (signoff: 402), none moved, against 400; setup -0.166 ns at slow on 14 of 19,329 endpoints; the other 28 groups pass, drc (main rules), lvs, rtl, frozen, equiv, electrical, hold and gatesim among them; scan shift passes. eco-h4 and eco-h3: cycle-exact comparison passes. eco-h3 on gc's base: 399 cells, setup -0.256 ns, drc without a verdict. eco-f2 on run f: equiv failed, setup -0.682 ns | `make ci` at 164cea9; release run 2 at 98045e7 (runs/release-2.rst); runs/eco-3.rst |
+| target | goal | base revision (h4) | lost-track revision (eco-h4b) | run |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS, 29 groups pass | not signed off: SIGNOFF OPEN, 30 groups pass and slack is open on the pending list. In release run 3 itself SIGNOFF FAIL, on a pending row that the goal's pass (397 of 400) had left with nothing to hold; 50c2e2d removes it | whole run at 50c2e2d; release run 3 |
+| core clock, setup | 8.333 ns at slow, 5 % OCV | +0.0497 ns; typical +2.499 ns, fast +3.304 ns | -0.219 ns on 46 of 19,329 endpoints (TNS -2.25 ns); typical +2.497 ns, fast +3.303 ns. eco-h4 (9 closure buffers, 405 cells): -0.166 ns on 14 | release run 3; eco-h4: release run 2 at 98045e7 |
+| hold, both modes | no miss at slow, typical, fast | func +0.105 / +0.061 / +0.031 ns, scan_shift +0.207 / +0.113 / +0.055 ns | func +0.105 / +0.061 / +0.031 ns, scan_shift +0.208 / +0.115 / +0.055 ns | release run 3 |
+| reset recovery | no miss | +2.659 ns at slow | +2.768 ns at slow | release run 3 |
+| cells added or moved | at most 400, by an own count | none (the frozen base) | 404 added, none moved, by `make eco-cells`: missed, 7 of them antenna diodes; signoff's eco_cells_changed, which leaves the diodes out, 397 | release run 3 |
+| frozen macros, clock tree, placement | kept | the frozen base | frozen 7 of 7; no base cell moved; 127,872 of 127,872 unchanged nets identical | release run 3; `make eco-closure` (runs/eco-4.rst) |
+| event and update intervals | at most 2.0 and 24.0 cycles | 2.0 and 24.0 | 2.0 and 24.0 | release run 3 (bench) |
+| size | at most 184,000 cells; plan 31,000 | 96,301 logic cells, 8,492 registers | 97,115 logic cells, 8,499 registers | release run 3 |
+| outline | 3.5 to 1, 52 % at freeze; die at most 7,030,579 um2 | core 4,880.16 x 1,391.04 um fixed in flow/config.mk, die 7,030,578.6 um2 | the same | runs/freeze.rst; release run 3 |
+| bench, coverage | every run passes; 90 % | 12 of 12 runs and the golden trace; 96.0 % of lines, 91.2 % of branches | the runs with the lost-track cases pass; 98.7 % of lines, 96.9 % of branches | release run 3 |
+| mutants | 85 % of 30, 70 % of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | release run 3 |
+| gate-level simulation | every run from four starts | 24 of 24 on both netlists | 24 of 24, with the lost-track cases | release run 3 |
+| equivalence, RTL match, structure, crossings | clean | pass (rtl: 54 of 30,073 compare points on 20,000 random cycles, the rest proved) | pass (rtl: 54 of 30,094 the same way) | release run 3 |
+| placement, macros, grid, routing, antenna | clean | pass | pass | release run 3 |
+| slew, capacitance, fanout | Liberty limits | no miss (worst slew 0.411 of 0.595 ns, capacitance 53.5 of 64 fF at slow) | no miss, the same worst pins | release run 3 |
+| clock edges | 150 ps at the registers | every clocks item passes | every clocks item passes | release run 3 |
+| clk_core skew | at most 0.30 ns at slow | 0.354 ns (3.072 to 3.426 ns); A_CLK from 0.014 ns before to 0.081 ns after the midpoint of its capture flops (goal 0.05): missed, pending rows | 0.354 ns over 7,460 registers (3.072 to 3.426 ns); A_CLK from 0.014 ns before to 0.082 ns after: missed as on h4 | clock report in release run 3 (slow, final SPEF); eco-h4b: the recipe's commands by hand at 50c2e2d |
+| power | reported | 97.02 mW on the workload (typical) | 97.19 mW | release run 3 |
+| IR drop | 3 % per rail | 0.118 % (1.41 mV, static, feed points of signoff/power_sources.toml) | 0.118 % (1.41 mV) | release run 3 |
+| DRC | clean | 0 markers of the kit's 590 main rules (extra rules left out; SRAMs as black boxes, density not checked) | the same | release run 3 |
+| LVS | clean | pass (SRAMs as black boxes) | pass | release run 3 |
+| TopMetal2 | nothing drawn | no shape | no shape | release run 3; eco-h4b: by hand at 50c2e2d |
+| scan shift, four-state | pass | scan shift pass (8 chains, 55 s); four-state pass | scan shift pass (chain 3 with the 7 new flops, 230 s) | release run 3 |
+| cycle-exact comparison | the stream, cycle by cycle, against the golden trace | the frozen RTL and h4's netlist equal the golden stream, 28,560 words, cycle for cycle | the lost-track RTL first differs at word 26,077, the update after a run of 63 rejections, as its model does; eco-h4b's netlist equals that RTL in all 28,638 words | release run 3 |
+| hand-off views | every view, checked, both revisions | all of h4's; Liberty within 0.67 ps of flat timing on 190 arcs a corner | all of eco-h4b's; Liberty within 0.67 ps; LEF byte for byte h4's | `make do-handoff` on h4 at eff7042 and on eco-h4b at 4b9e8c8 (doc/integration.rst) |
 
 The block is flat, so the sign-off's timing is the flat timing of the block.
+The kit's extra DRC rules have run only on gc (0 markers), whose netlist is
+h4's.
+
+## Status
+
+- **release run 3** (runs/release-3.rst): `make signoff NUM_CORES=8
+  SIGNOFF_CORES=4` from a clean clone of 4b9e8c8, 00:33 to 03:18, every
+  base stage kept. Base: SIGNOFF PASS, and four-state, scan shift, clock
+  report and TopMetal2 pass. Lost-track revision (eco-h4b): its cell count
+  fails (404 against 400), its scan shift simulation passes, and its
+  sign-off gives SIGNOFF FAIL on goals, because the pending row written for
+  eco-h4's count had nothing left to hold (the goal itself passes at 397),
+  with setup open; the other 28 groups pass. The cycle-exact comparison on
+  h4 and eco-h4b passes 4 of 4. The run ended with 10 steps passed and 2
+  failed (the lost-track cell count and the lost-track sign-off).
+- **whole lost-track run at 50c2e2d** (runs/release-3.rst): `signoff run
+  signoff/lyrebird_eco.toml -j 4` on eco-h4b in a clean clone of 50c2e2d,
+  whose pending list drops the row of eco_cells_changed: SIGNOFF OPEN, every
+  group but slack passes, and the record check finds the figures of
+  runs/signoff.csv from release run 3.
+- **eco-h4b** (runs/eco-4.rst): the lost-track closure with the 4 buffers
+  that the goal leaves after the layout's 396 cells (`make eco-closure` at
+  4b9e8c8, 23:17 to 01:52): -0.2115 ns before routing, routed in nine rounds
+  with 0 faults, 98 held nets released and 4 antenna diodes; every other net
+  identical. Its hand-off views are written and checked.
+- **release run 2** (runs/release-2.rst, at 98045e7): the base SIGNOFF PASS
+  with the same figures; the lost-track revision as eco-h4 (9 closure
+  buffers): 405 cells by `make eco-cells`, 402 by signoff, setup -0.166 ns
+  on 14 endpoints; compare 4 of 4.
+- **h4 whole** (runs/signoff-2.rst): the release build closed again with
+  `make closure` at f11539c, its netlist byte for byte gc's, and its first
+  whole sign-off run (SIGNOFF PASS, 29 groups, 65.5 minutes at four jobs).
+  The kit's extra DRC rules are left out (signoff/lyrebird.toml gives the
+  reason, signoff's release bar for blocks over 10,000 cells).
+- **gc whole** (runs/signoff-1.rst): the first whole run that ended, with
+  the extra rules (drc 0 violations in 12,132 s); its rtl check gave no
+  answer in that run and passed alone and in every later run.
+- **eco-h3** (runs/eco-3.rst, runs/eco-4.rst): the lost-track revision on
+  gc's base, 399 cells, setup -0.256 ns; its drc has no verdict.
+- The earlier runs (gc, h3, eco-g, eco-h, f, g, k2, k3, eco-f2, d, e, t1, a,
+  b, c, k1, e8, e9, i1, r1) are recorded in runs/ and runs/runs.csv.
+
 Coverage reads 95.5 % of lines in every run of the committed RTL since commit
 541bc3d, which wrote the seed table as a case statement; the 99.0 % once
 given for p3 came from a working tree before it (doc/verification.rst).
@@ -142,69 +128,59 @@ Closed:
   cell count (`make eco-cells`) and the ECO's proof of each touched
   register (eco/cone_check.py, which fails eco-f2's netlist on two operand
   registers), all seen to fail on bad inputs.
-- `make handoff`: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC,
-  for both revisions.
-- The clk_core tree of the specification in the flow (flow/clock_tree.tcl):
-  run d met the placed bound after it (+0.002 ns) and routed without
-  violations.
-- The lost-track revision's functional ECO as a script on the base's final
-  database (eco/lost_track_plan.py, eco/lost_track_edit.tcl): 333 cells on
-  run d, equal to the patched netlist by simulation (runs/eco-2.rst), and a
-  routing step for its changed nets with every other wire held
-  (`make eco-route`).
-- `make compare`, the cycle-exact comparison, and `make eco-cells`, the ECO's
-  cell count. The comparison passes on h4's and eco-h4's routed netlists
-  (release run 2) and on gc's and eco-h3's.
-- The first whole sign-off run that ended (gc, runs/signoff-1.rst), with
-  runs/signoff.csv committed from it.
-- The base revision's sign-off: `make signoff` from a clean checkout of
-  98045e7 (release run 2) gives SIGNOFF PASS for signoff/lyrebird.toml on the
-  release build's closed layout (h4), as h4's own whole run did, with the
-  kit's extra DRC rules left out as signoff's release bar does for blocks of
-  this size; the base's own checks in that run pass. runs/signoff.csv is
-  committed from that run.
-- The lost-track revision's closed layout on gc's base (eco-h3): 399 cells
-  added and none moved, the frozen check passing, the edit proved register
-  by register, equiv, electrical and hold passing at sign-off; its hand-off
-  views (`make handoff` now writes both revisions') and its scan shift
-  simulation (`make eco-scan-shift`).
-- Setup, hold, slew and capacitance after routing: the closure on the routed
-  layout (flow/closure.tcl, `make closure`) took run g from -0.120 ns to
-  +0.047 ns at sign-off (run gc), and in gc's whole sign-off run every group
-  but rtl passes, goals among them (runs/signoff-1.rst).
+- The clk_core tree of the specification in the flow (flow/clock_tree.tcl).
+- Setup, hold, slew and capacitance after routing on the base: the closure
+  on the routed layout (flow/closure.tcl, `make closure`).
+- The base revision's sign-off: `make signoff` from clean checkouts of
+  98045e7 (release run 2) and 4b9e8c8 (release run 3) gives SIGNOFF PASS for
+  signoff/lyrebird.toml on h4, and the base's own checks pass in both.
+  runs/signoff.csv is committed from release run 3.
 - The lost-track revision's RTL, model and bench as a patch (eco/), with its
   sign-off configuration; its bench runs in CI.
+- The lost-track revision's functional ECO as make targets on the base's
+  final database: plan and edit (eco/lost_track_plan.py,
+  eco/lost_track_edit.tcl), proof of each touched register, repair, routing
+  of the changed nets with every other wire held (`make eco-layout`), and
+  the closure within the cells that the goal leaves (`make eco-closure`,
+  b81e73a). On eco-h4b the frozen check passes, no base cell moves, and
+  every group of signoff but setup passes.
+- signoff's cell goal on the lost-track revision: eco_cells_changed 397 of
+  400 on eco-h4b (release run 3).
+- `make compare`, the cycle-exact comparison; `make handoff`, with GDS, LEF,
+  Liberty at three corners, netlists, SPEF and SDC for both revisions, the
+  views of h4 and eco-h4b written and checked.
 
 Open:
 
+- The lost-track revision misses setup at slow: -0.219 ns on 46 endpoints
+  on eco-h4b, the layout within signoff's cell goal; eco-h4 reached -0.166
+  ns with 5 cells over it, eco-h3 -0.256 ns on gc's base. The scaling muxes
+  sit on base paths with about 0.13 ns to spare, the base cells there have
+  no room to grow in place, and the plan's 396 cells leave the closure 4
+  (signoff/pending, three attempts).
+- The own cell count of the lost-track revision: 404 against 400 on eco-h4b,
+  since the closure's routing placed 4 antenna diodes and the limit kept no
+  room for them (ECO_CLOSURE_DIODES = 0); signoff's count, without diodes,
+  passes (signoff/pending, eco_cell_count).
 - clk_core skew on the routed layout: 0.354 ns against 0.30 ns, and A_CLK up
-  to 0.081 ns after the midpoint of its capture flops against 0.05 ns (h4,
-  clock report at slow on the final SPEF in release run 2; gc: 0.356 and
-  0.082 ns). The tree of c0185b0 is balanced on global routes, which still
-  miss the routed arrivals of the long trunk wires. The balance on the
-  extracted layout in the repair after routing (5b8ddec, run k3: 0.161 ns in
-  a session of its own) has not been routed and is off in flow/config.mk.
-  The A_CLK figures take the midpoint of the capture flops' arrivals, where
-  the specification's goal names their mean.
-- `make signoff` fails on the lost-track revision (release run 2): its cell
-  count is 405 (signoff's 402) against 400, because the ECO closure's limit of
-  10 buffers did not follow the layout's count. b81e73a makes the limit
-  follow it; the closure so limited (eco-h4b, -0.2115 ns before routing) has
-  not been routed to sign-off, and the release run has not been repeated.
+  to 0.081 ns after the midpoint of its capture flops against 0.05 ns
+  (h4's clock report at slow on the final SPEF). The tree of c0185b0 is
+  balanced on global routes, which still miss the routed arrivals of the
+  long trunk wires; the balance on the extracted layout (5b8ddec, run k3:
+  0.161 ns in a session of its own) has not been routed and is off in
+  flow/config.mk. The A_CLK figures take the midpoint of the capture flops'
+  arrivals, where the specification's goal names their mean.
 - The kit's extra DRC rules have not run on h4 or on any lost-track layout
   (gc: 0 markers).
-- The lost-track revision misses setup at slow: -0.166 ns on 14 endpoints
-  (eco-h4, with 405 cells), -0.256 ns on 47 (eco-h3, 399 cells). The scaling
-  muxes sit on base paths with about 0.13 ns to spare, the base cells there
-  have no room to grow, and the plan leaves the closure 4 of the 400 cells.
-- eco-h3's chain list was written by the edit before its fix (ef8c105) and is
-  the base's; the scan shift simulation read a list that a one-off script (not
-  committed) wrote from the base list by the fixed rule. eco-h4's edit ran
-  with the fix.
+- `make signoff` runs the clock report and the TopMetal2 check on the base
+  revision only; on eco-h4b they ran by hand, with the commands of their make
+  recipes, at 50c2e2d (both pass; the clock report's goals miss as on h4).
+- eco-h3's chain list was written by the edit before its fix (ef8c105); its
+  scan shift simulation read a list that a one-off script (not committed)
+  wrote. eco-h4's and eco-h4b's edit ran with the fix.
 - The ECO plan takes a patched net that is constant over its samples as a
   constant without proof; eco/cone_check.py in `make eco-edit` catches a
   wrong one, as it did once.
-- Release 1.0, since the lost-track revision is not signed off.
 
 ## Layout of the repository
 
@@ -254,8 +230,8 @@ check of a run without `--record` compares with; it is committed after a run
 that moves them. The release run is `make signoff NUM_CORES=8
 SIGNOFF_CORES=4`. At four jobs a whole sign-off run took 65.5 minutes on h4,
 with the machine under 24.1 GB in all beside an ECO routing step
-(runs/signoff-2.rst); the lost-track revision's stages took about three and
-a half hours on eco-h4 (runs/eco-4.rst).
+(runs/signoff-2.rst); the lost-track closure alone took 2.6 hours on
+eco-h4b, nine routing rounds (runs/eco-4.rst).
 
     make handoff
 
@@ -304,8 +280,10 @@ route the changed nets with `make eco-route` and finish again, in the
 variants base-closure and base-lost-track-closure, which sign-off judges.
 The ECO's closure moves no base cell, so that the base placement stays
 frozen: a base cell other than a register may change master only where the
-new one fits on the spot, and up to 10 new buffers serve the fanout and
-capacitance limits and base drivers that have no room to grow. Every signal
+new one fits on the spot, and new buffers serve the fanout and capacitance
+limits and base drivers that have no room to grow: up to 10, and no more
+than the cell goal leaves after the cells that the layout added
+(ECO_CLOSURE_DIODES of them kept for antenna diodes, 0 by default). Every signal
 net left without wires is routed too, and the step stops if it leaves an
 input pin undriven.
 
