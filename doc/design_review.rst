@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements by reading and arithmetic, with
 no tool run, in two rounds. Each row is a failing case that the review showed,
 the fix that the plan took and the test or run that covers it. Rows R1 to R10
-are from the first round and S1 to S6 from the second.
+are from the first round and S1 to S6 from the second. S8 came from working
+legal inputs through the time base after RTL freeze, with bench runs that
+showed each case.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +26,8 @@ are from the first round and S1 to S6 from the second.
      - Aging scrub in free bank slots. Ages of 2^15 or more count as old.
        ``window_us`` and ``refractory_us`` are 14-bit. A scrub write loses to an
        event write on the same word. The specification rewrites cells at an age
-       of 2^14 to exactly 2^14 rather than at 2^15, which leaves 3 * 2^14 us for
-       each visit (section Aging scrub).
+       of 2^14 plus the largest lag of a legal event, which leaves 47,104 us of
+       ``now`` for each visit (section Aging scrub).
      - bench runs ``workload`` and ``wrap`` (two wraps, idle regions, scrub
        racing an event write), compared with the reference model
    * - R2
@@ -122,7 +124,8 @@ are from the first round and S1 to S6 from the second.
        microseconds when the readout time lay near its wrap.
      - serious
      - The first event after a reset is placed at ``now``, which starts at
-       2^15, so cleared cells start exactly 2^15 us old.
+       the scrub's rewrite age, so cleared cells start exactly as old as
+       rewritten ones (S8).
      - bench run ``epoch``
    * - S5
      - A reset of one domain cleared crossing flops of the live domain
@@ -154,3 +157,17 @@ are from the first round and S1 to S6 from the second.
        ``refractory_us`` are now sampled at edge R, so a ring write in the
        same cycles as an event can give that event either value.
      - bench runs against the golden trace; four-state run; not yet placed with the flow's settings
+   * - S8
+     - Three legal inputs left the ideal rule. Cleared cells were 2^15 us old
+       and wrapped to young 2^15 us after the sweep, before a pass of more
+       than 2^15 us had reached them. An event behind ``now`` read a cell that
+       the scrub had rewritten to 2^14 us old as young, for a lag of more than
+       2^14 - ``window_us``. With the core clock fast against the readout,
+       ``now`` ran ahead of the events without bound until ``d`` wrapped.
+     - serious
+     - ``now`` holds its steps while the newest event lies behind it, so it
+       never steps back and the lag stays near the transport delay. Events
+       may lie at most 2,048 us behind ``now``. The scrub rewrites at, and
+       to, an age of 18,432 us, and ``now`` starts there after the sweep
+       (sections Event ingress and Aging scrub).
+     - bench runs ``first_pass``, ``behind`` and ``drift``

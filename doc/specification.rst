@@ -74,9 +74,8 @@ per transaction and has no notion of a clock.
    * - result words and counters
      - ``LyrebirdModel``, ``result_words`` and ``Counters``
 
-The ideal filter rule matches the RTL only while the scrub revisits every word
-in less than 3 * 2^14 us of core time, waits for free slots included (see
-Aging scrub).
+The ideal filter rule matches the RTL for legal events (Event ingress) while
+the scrub bound of Aging scrub holds.
 
 A candidate is updated as soon as it is queued. In the RTL it waits in the
 queue, and up to about 18 candidates can be between the gate and the end of
@@ -110,24 +109,40 @@ On the core side the ingress bins the event to ``x = column[7:1]`` and
 follows. The core keeps a 16-bit microsecond time ``now`` and a 15-bit
 ``offset``.
 
-- After the clear sweep ends, ``now`` is 2^15. It is incremented by one every
-  ``cycles_per_us`` core cycles (register, default 120).
+- After the clear sweep ends, ``now`` is 18,432, the scrub's rewrite age (see
+  Aging scrub). It steps by one every ``cycles_per_us`` core cycles (register,
+  default 120) unless the step is held.
 - At the first event after a core reset, ``offset = (now - timestamp) mod 2^15``.
 - For every event, ``d = (timestamp + offset - now) mod 2^15`` is read as a
-  signed 15-bit number, ``t = (now + d) mod 2^16``, and ``now`` is set to ``t``
-  when ``d`` is zero or positive. An event behind ``now`` leaves it alone,
-  because stepping back would leave stored cells ahead of ``now``, and the
-  scrub would take them for old.
+  signed 15-bit number and ``t = (now + d) mod 2^16``.
+- When ``d`` is zero or positive, ``now`` is set to ``t``. When ``d`` is
+  negative, ``now`` stays where it is and its next ``-d`` steps are held, so
+  that it waits for the readout's time, counted on from the event, to catch
+  up. The next event ends a hold. One at or ahead of ``now`` sets ``now`` to
+  its ``t``, and one behind ``now`` holds the next ``-d`` steps of its own.
 
-So the first event after a reset is at ``t = now``, and every cleared cell
-(value 0) is then exactly 2^15 us old, which counts as old. A quiet period of
-any length is bridged correctly, because ``now`` keeps counting. Two events must
-lie less than 2^14 us apart in readout time, or closer to ``now`` than 2^14 us,
-which always holds when ``cycles_per_us`` matches the core clock.
+So ``now`` never steps back, and the first event after a reset is at
+``t = now``. An event is legal when ``d`` lies between -2,048 and 16,383, that
+is at most 2,048 us behind ``now`` and less than 2^14 us ahead of it. For every
+legal event the filter's decisions are those of the ideal rule (Filter rule),
+given the scrub bound of Aging scrub. An event outside that range is extended
+to the wrong epoch or meets scrubbed cells that read as young.
+
+Events normally lie a little behind ``now``, by the readout's transport delay
+and by the drift between the two clocks. With a core microsecond
+(``cycles_per_us`` core cycles) shorter than the readout's by a fraction e,
+each event finds ``now`` ahead by the transport delay plus e times the time
+since the previous event, and the hold keeps this lag from adding up while
+events arrive. In a quiet period of Q us ``now`` keeps counting, so the first
+event after it lies e * Q behind ``now``, or ahead of it when the core
+microsecond is the longer one. A quiet period may therefore last at most
+2,048 / e us with the faster core and 16,383 / e us with the slower one: 20 s
+and 163 s at a difference of 100 ppm.
 
 The extension is made in the cycle in which the event enters the ingress output
 register. In that cycle ``now`` takes ``t``, plus one if a microsecond ends in
-the same cycle. A new ``cycles_per_us`` takes effect at the next step of
+the same cycle. An event behind ``now`` that meets the end of a microsecond
+holds ``-d - 1`` further steps. A new ``cycles_per_us`` takes effect at the next step of
 ``now``. No event enters the output register before the clear sweep has ended.
 
 The ingress hands at most one event every two core cycles to the time surface.
@@ -233,16 +248,16 @@ read stage, so ``window_us`` and ``refractory_us`` are sampled at edge R. This i
 Aging scrub
 ~~~~~~~~~~~
 
-The scrub keeps every stored age below 2^16, so that no cell comes back as
-young after a wrap. Each slice has its own scrub, which visits its 4,096 words
-in bank-major order, starting a visit every ``scrub_interval`` core cycles
-(register, default 480, which visits every word once per 2^14 us at 120 MHz).
-A visit reads the word in a read slot in which the event does not use that bank,
-and writes back, under ``A_BM``, each cell whose age against ``now`` is 2^14
-or more, with the value ``(now - 2^14) mod 2^16``. The write goes into a later
-write slot in which no event writes that bank. It is dropped when an event
-wrote the same word after the scrub read it. A visit that has not found a free
-read slot waits, and the next visit starts only after it has ended.
+The scrub keeps every stored age against ``now`` below 2^16, so that no cell
+comes back as young after a wrap. Each slice has its own scrub, which visits its
+4,096 words in bank-major order, starting a visit every ``scrub_interval`` core
+cycles (register, default 480, which visits every word once per 2^14 us at
+120 MHz). A visit reads the word in a read slot in which the event does not use
+that bank, and writes back, under ``A_BM``, each cell whose age against ``now``
+is 18,432 or more, with the value ``(now - 18432) mod 2^16``. The write goes
+into a later write slot in which no event writes that bank. It is dropped when
+an event wrote the same word after the scrub read it. A visit that has not found
+a free read slot waits, and the next visit starts only after it has ended.
 
 A visit uses the slots as follows, with R its read edge:
 
@@ -259,16 +274,25 @@ scrub write is dropped does not arise in this design. The interval timer
 restarts when a visit starts, and a visit that finds its slot at once ends at
 most five cycles after it starts, inside the minimum interval of 8 cycles.
 
-The scrub starts at word 0 of bank 0 when the clear sweep ends. A cell of age
-2^14 or more is beyond every window and refractory time (both are 14-bit), so
-rewriting it to an age of exactly 2^14 changes no decision. After a rewrite the
-cell has 3 * 2^14 us before its age would wrap, so the filter's decisions are
-those of the ideal rule with unbounded time as long as each word is visited
-in less than 3 * 2^14 us of core time, waits for free slots included. The
-plan's rewrite to an age of 2^15 left only 2^15 us, which the minimum
-``scrub_interval`` of 8 at ``cycles_per_us`` 1 just missed. Verification uses
-the equivalence, and the testbench sets ``scrub_interval`` and
-``cycles_per_us`` to keep it.
+The scrub starts at word 0 of bank 0 when the clear sweep ends. The rewrite age
+of 18,432 us is 2^14 plus the largest lag of a legal event. A cell of that age
+against ``now`` is at least 2^14 us old for every legal event, behind ``now`` or
+ahead of it, and so beyond every window and refractory time (both are 14-bit).
+Rewriting it to exactly that age changes no decision, and no cell that a legal
+event could read as young is ever rewritten. Cleared cells start at the same
+age, because ``now`` starts at 18,432. A cleared or rewritten cell then has
+2^16 - 18,432 = 47,104 us before its age would wrap.
+
+The filter's decisions are therefore those of the ideal rule on unbounded time
+as long as ``now`` advances by less than 47,104 us between two visits of every
+word. ``now`` advances by its steps and by its moves to events ahead of it.
+Without waits a pass takes ``4096 * scrub_interval / cycles_per_us`` us of core
+time. A visit waits only while events use its bank, and the wait delays the
+next visit only when it outlasts ``scrub_interval``. The largest
+``scrub_interval`` is ``7 * cycles_per_us`` (840 at 120 MHz). A pass then takes
+at most 28,672 us without waits, which leaves room for a move to an event
+16,383 us ahead and for 2,048 us of waits. A larger value is correct only
+while the pass, the waits and the moves ahead stay within the bound.
 
 Clear sweep
 ~~~~~~~~~~~

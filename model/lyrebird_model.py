@@ -7,7 +7,7 @@ GRID = 128
 CENTRE = 64
 TIME_WRAP = 1 << 16
 OLD_AGE = 1 << 15
-NOW_AFTER_SWEEP = 1 << 15
+NOW_AFTER_SWEEP = 18432
 P0 = 262144
 P_CEILING = 1 << 28
 FORGET_SHIFT = 6
@@ -100,21 +100,28 @@ class Registers:
 # TIMESTAMP EXTENSION
 
 class TimeBase:
-    """Core time `now` and `offset`, with `now` kept as an unbounded integer.
+    """Core time `now`, its lag behind the newest event and `offset`.
 
-    The 16-bit core time of the RTL is `now % 2**16`. The unbounded value is
-    what the ideal filter rule compares, so the model never needs the scrub.
+    `now` is kept as an unbounded integer, and the 16-bit core time of the
+    RTL is `now % 2**16`. The unbounded event times are what the ideal filter
+    rule compares, so the model never needs the scrub.
     """
 
     def __init__(self):
         self.now = NOW_AFTER_SWEEP
+        self.lag = 0
         self.offset = None
 
+    def advance(self, microseconds):
+        """now and lag after `microseconds` steps, the first `lag` of them held."""
+        held = min(self.lag, microseconds)
+        return self.now + microseconds - held, self.lag - held
+
     def tick(self, microseconds):
-        self.now += microseconds
+        self.now, self.lag = self.advance(microseconds)
 
     def peek(self, timestamp, elapsed=0):
-        now = self.now + elapsed
+        now, _ = self.advance(elapsed)
         timestamp &= 0x7FFF
         offset = self.offset
         if offset is None:
@@ -122,9 +129,15 @@ class TimeBase:
         step = signed(timestamp + offset - now, 15)
         return now + step, offset
 
+    def commit(self, time, offset, elapsed=0):
+        now, _ = self.advance(elapsed)
+        self.offset = offset
+        self.now = max(now, time)
+        self.lag = self.now - time
+
     def extend(self, timestamp, elapsed=0):
-        time, self.offset = self.peek(timestamp, elapsed)
-        self.now = max(time, self.now + elapsed)
+        time, offset = self.peek(timestamp, elapsed)
+        self.commit(time, offset, elapsed)
         return time
 
 
@@ -414,6 +427,7 @@ class Proposal:
     word: int
     time: int
     offset: int
+    elapsed: int
     decision: FilterDecision
     gate: list
 
@@ -463,12 +477,11 @@ class LyrebirdModel:
             first = max(0, len(self.snapshots) - 1 - history)
             gate = [in_annulus(x, y, ths, self.registers.annulus)
                     for ths in self.snapshots[first:]]
-        return Proposal(word, time, offset, decision, gate)
+        return Proposal(word, time, offset, elapsed, decision, gate)
 
     def commit(self, proposal):
         """Apply an event. Returns the update result of its candidate, or None."""
-        self.time.now = proposal.time
-        self.time.offset = proposal.offset
+        self.time.commit(proposal.time, proposal.offset, proposal.elapsed)
         self.surface.commit(proposal.decision)
         self.counters.bump("event_count")
         if not proposal.decision.passed:

@@ -46,6 +46,10 @@ module evt_ingress (
     logic [15:0] stamp_difference;
     logic [15:0] event_time;
     logic        event_behind;
+    logic        event_taken;
+    logic [14:0] lag;                        // us by which the newest event lies behind now
+    logic [14:0] behind_by;
+    logic        lag_zero;
     logic        sweep_done;
     logic        sweep_active;
     logic [8:0]  sweep_address;
@@ -174,10 +178,9 @@ module evt_ingress (
     // equals now + d without a second adder.
     assign stamp_difference = {1'b0, word_sum} - {1'b0, now[14:0]};
     assign event_time = first_event ? now : {now[15] ^ stamp_difference[15] ^ stamp_difference[14], word_sum};
-
-    // An event behind now (d < 0) leaves now alone. Stepping back would put
-    // stored cells ahead of now, and the scrub would take them for old.
+    assign event_taken = out_load && !first_event;
     assign event_behind = !first_event && stamp_difference[14];
+    assign behind_by = now[14:0] - word_sum;
 
     // now + tick and event_time + tick are selected between the value and
     // its increment, both taken from registers, so that the tick, the sweep
@@ -187,15 +190,42 @@ module evt_ingress (
     assign word_sum_plus = word_sum + 15'd1;
     assign later_time = us_tick ? {event_time[15] ^ (&word_sum), word_sum_plus} : event_time;
 
+    // An event behind now leaves now where it is and holds its steps until
+    // the readout's time, counted on from that event, has caught up. So now
+    // never steps back, and a core clock faster than the readout's
+    // microsecond adds no lag beyond one event interval's drift. After the
+    // sweep now is 18,432, the scrub's rewrite age, so that every cleared
+    // cell reads exactly as old as a rewritten one.
+    assign lag_zero = lag == 15'd0;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            now <= 16'h8000;
+            now <= 16'h4800;
         end else if (!sweep_done) begin
-            now <= 16'h8000;
-        end else if (out_load && !first_event && !event_behind) begin
+            now <= 16'h4800;
+        end else if (event_taken && !event_behind) begin
             now <= later_time;
-        end else if (us_tick) begin
+        end else if (us_tick && lag_zero && !event_taken) begin
             now <= now_plus;
+        end
+    end
+
+    // ~d is the lag less the tick of the same cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lag <= '0;
+        end else if (!sweep_done) begin
+            lag <= '0;
+        end else if (event_taken) begin
+            if (!event_behind) begin
+                lag <= '0;
+            end else if (us_tick) begin
+                lag <= ~stamp_difference[14:0];
+            end else begin
+                lag <= behind_by;
+            end
+        end else if (us_tick && !lag_zero) begin
+            lag <= lag - 15'd1;
         end
     end
 

@@ -109,16 +109,19 @@ module ts_port (
     end
 
     // OLD CELLS OF A SCRUB VISIT
+    // A cell is old at an age of 18,432 us (2^14 plus the largest lag of an
+    // event behind now) and is rewritten to exactly that age, which no event
+    // within the lag reads as younger than 2^14.
     logic [3:0]       old_cells;
     logic [3:0][15:0] age;
     logic [15:0]      scrub_data;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_age
         assign age[lane] = visit_now - read_word[16*lane +: 16];
-        assign old_cells[lane] = age[lane][15] | age[lane][14];
+        assign old_cells[lane] = age[lane] >= 16'h4800;
     end
 
-    assign scrub_data = visit_now - 16'd16384;
+    assign scrub_data = visit_now - 16'h4800;
 
     // NEXT ACCESS
     assign enable_next = sweep_active | event_read | scrub_read | own_capture | scrub_write_slot;

@@ -106,7 +106,7 @@ class CaseBuilder:
         proposal = self.model.propose(word, elapsed, GATE_HISTORY)
         if self.core is not None:
             # Keep clear of the 2^14 us limit of the timestamp extension.
-            step = proposal.time - (self.model.time.now + elapsed)
+            step = proposal.time - self.model.time.advance(elapsed)[0]
             assert abs(step) < 12288, (self.name, step)
 
         # Skip an event whose gate decision depends on which snapshot is current.
