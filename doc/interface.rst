@@ -114,9 +114,9 @@ A word with ``ring_in_valid`` high leaves on ``ring_out_data`` in the next
 is a write or read to node 5 with ``done`` clear, which is answered in place:
 
 - write: the mirror takes ``data`` (writable registers only), the write is
-  queued to the core, and ``done`` is set. If the ring write FIFO is full, or
-  the node is not answering (below), nothing is written and ``done`` stays
-  clear.
+  queued to the core, and ``done`` is set. While the ring write FIFO is full,
+  a write to any address is refused with ``done`` clear. If the node is not
+  answering (below), nothing is written and ``done`` stays clear.
 - read: ``data`` is replaced by the mirror's value and ``done`` is set. If the
   node is not answering, the word leaves unchanged.
 
@@ -151,7 +151,7 @@ Widths are in bits. Unused high bits read 0.
      - rw
      - 1
      - 0
-     - bit 0 ``enable``: tracking on. While 0 the fit is held at the initial circle and no candidate is queued
+     - bit 0 ``enable``: tracking on. While 0 the fit is held at the initial circle and no candidate is queued. The engine takes a clear at the end of the running frame. To restart from the initial circle, hold ``enable`` at 0 until ``status`` bit 1 reads 0
    * - 0x01
      - ``window_us``
      - rw
@@ -223,7 +223,7 @@ Widths are in bits. Unused high bits read 0.
      - ro
      - 16
      - 0
-     - events taken by the time surface, wrapping
+     - events taken by the time surface
    * - 0x12
      - ``pass_count``
      - ro
@@ -255,6 +255,8 @@ Widths are in bits. Unused high bits read 0.
      - 0
      - accepted updates
 
+Every counter is 16 bits wide and wraps.
+
 Requests that meet
 ------------------
 
@@ -280,7 +282,7 @@ Requests that meet
    * - event FIFO holding words at ``rst_core_n``
      - the words are discarded; ``evt_ready`` is low until both sides are out of reset and re-initialized
    * - event FIFO holding words at ``rst_evt_n`` alone
-     - words not yet read by the core are discarded, and up to two words already in the core's read stage are still delivered; ``evt_ready`` is low until both sides are re-initialized
+     - the words that the core reads up to its third edge after the fall are delivered, and the rest are discarded; ``evt_ready`` is low until both sides are re-initialized
    * - candidate queue full
      - the new candidate is dropped and counted in ``drop_count`` and in the next header
    * - result FIFO without room for six words

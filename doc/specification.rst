@@ -102,7 +102,8 @@ An event word is ``column[31:24]``, ``row[23:16]``, ``polarity[15]`` (1 = ON)
 and ``timestamp[14:0]`` in microseconds. It is written into the FIFO on a
 ``clk_evt`` edge with ``evt_valid`` and ``evt_ready`` both high. The FIFO holds
 16 words in flip-flops, with 5-bit Gray-coded pointers that cross through
-three flip-flop stages (see Resets and modes).
+three flip-flop stages (see Resets and modes). With the read stage, the port
+takes 17 words while the ingress hands no event on, as during the clear sweep.
 
 On the core side the ingress bins the event to ``x = column[7:1]`` and
 ``y = row[7:1]`` and extends the timestamp to the 16-bit core time ``t`` as
@@ -1502,7 +1503,7 @@ rest follows from the synchronizer delays above.
    * - ``rst_core_n`` falls
      - ``evt_ready`` falls within four ``clk_evt`` edges; words taken on those edges are discarded with the FIFO
    * - ``rst_evt_n`` falls
-     - ``evt_ready`` falls at once; the core reads no FIFO word after its third edge, and at most the two words already in the ingress pipeline still reach the time surface
+     - ``evt_ready`` falls at once; the words that the core reads up to its third edge after the fall are delivered, and the rest are discarded
    * - either ingress reset ends
      - ``evt_ready`` rises once both sides are out of reset and unblocked, within eight ``clk_evt`` edges after the later release
    * - ``rst_core_n`` falls, ring side
@@ -1510,7 +1511,7 @@ rest follows from the synchronizer delays above.
    * - ``rst_ring_n`` falls
      - writes already read by the core are applied, the rest of the queue is discarded; the core configuration does not change otherwise
    * - either ring node reset ends
-     - requests are forwarded with ``done`` clear until the node has applied one full snapshot round, at most 30 ring cycles after the later release, so that no read returns a value that the core did not hold
+     - ring words on the first two ``clk_ring`` edges after ``rst_ring_n`` rises (three if the rise is near an edge) are not forwarded; later requests are forwarded with ``done`` clear until the node has applied one full snapshot round, at most 30 ring cycles after the later release, so that no read returns a value that the core did not hold
 
 In ``scan_shift``, ``test_mode`` and ``scan_en`` are 1, the three clocks run at
 25 MHz, the reset synchronizers pass their ports straight through, every clock
