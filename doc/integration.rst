@@ -223,9 +223,12 @@ their phases. The port registers are clocked on the rising edge.
      - 40 ns
      - 529
 
-These periods are the only ones supported. In func, ``clk_evt`` and
-``clk_ring`` may stop while no reset is low, but ``clk_core`` must keep
-running, because it counts the microsecond time ``now``.
+Each clock runs at the period in this table, within the tolerance of a crystal,
+and no other frequency or ratio is supported. The specification's section
+Event ingress gives how long a quiet period of events may last for a given
+difference between the core's and the readout's microsecond. In func,
+``clk_evt`` and ``clk_ring`` may stop while no reset is low, but ``clk_core``
+must keep running, because it counts the microsecond time ``now``.
 
 The register counts are those of the clock report on the routed layout. The constraints add a
 clock uncertainty of 0.25 ns for setup and 0.05 ns for hold, and derates of
