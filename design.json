@@ -82,7 +82,7 @@
       "+test=reset_core +seed=4",
       "+test=reset_evt +seed=5",
       "+test=reset_ring +seed=6",
-      "+test=reset_all +seed=7"
+      "+test=reset_all +seed=7 +then=first_pass,behind,drift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -161,6 +161,47 @@ module lyrebird_tb;
         finish_run();
     endtask
 
+    // Case runs named by +then=NAME,NAME follow the run's own test, each from
+    // a power-on of its own. Sign-off takes twelve runs at most, so further
+    // cases share a run this way.
+    string follow_tests [$];
+
+    function automatic void split_names(input string list, ref string names [$]);
+        int first;
+        first = 0;
+        for (int i = 0; i <= list.len(); i++)
+            if (i == list.len() || list[i] == ",") begin
+                if (i > first)
+                    names.push_back(list.substr(first, i - 1));
+                first = i + 1;
+            end
+    endfunction
+
+    task automatic end_run();
+        foreach (follow_tests[i]) begin
+            $display("case %s follows", follow_tests[i]);
+            run_case(follow_tests[i], 1);
+        end
+        finish_run();
+    endtask
+
+    function automatic bit is_case_test(input string name);
+        return name == "quiet" || name == "wrap" || name == "epoch" || name == "ceiling" || name == "first_pass"
+               || name == "behind" || name == "drift";
+    endfunction
+
+    function automatic real run_limit_ns(input string name);
+        if (name == "wrap")
+            return 8.0e6;
+        if (name == "workload")
+            return 3.0e6;
+        if (name == "drift")
+            return 3.5e6;
+        if (name == "behind")
+            return 2.5e6;
+        return 1.5e6;
+    endfunction
+
     bit abort_run = 0;
 
     initial begin : error_limit
@@ -1067,9 +1108,9 @@ module lyrebird_tb;
         read_counters(counts);
         for (int i = 0; i < 6; i++)
             if (counts[i] !== file_counts[i])
-                fail($sformatf("%s reads %0d, expected %0d", names[i], counts[i], file_counts[i]));
+                fail($sformatf("%s: %s reads %0d, expected %0d", case_name, names[i], counts[i], file_counts[i]));
         if (words_seen != int'(file_counts[6]))
-            fail($sformatf("%0d result words, expected %0d", words_seen, file_counts[6]));
+            fail($sformatf("%s: %0d result words, expected %0d", case_name, words_seen, file_counts[6]));
         $display("counters: events %0d, passed %0d, candidates %0d, dropped %0d, rejected %0d, updates %0d",
                  counts[0], counts[1], counts[2], counts[3], counts[4], counts[5]);
         $display("events written into the FIFO: %0d", evt_transfers);
@@ -2205,8 +2246,9 @@ module lyrebird_tb;
         real limit;
         bit known;
         string tests [$];
+        string follow_list;
         tests = '{"workload", "quiet", "wrap", "epoch", "ceiling", "ring", "queue", "backpressure", "reset_core",
-                  "reset_evt", "reset_ring", "reset_all"};
+                  "reset_evt", "reset_ring", "reset_all", "first_pass", "behind", "drift"};
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         if (!$value$plusargs("seed=%d", seed))
@@ -2222,14 +2264,13 @@ module lyrebird_tb;
         noise_state = 32'h27D4_EB2F ^ (seed * 32'h0000_1001) | 1;
         config_model_defaults();
         model_clear_surface();
+        if ($value$plusargs("then=%s", follow_list))
+            split_names(follow_list, follow_tests);
         // watchdog at about twice the normal length of each run
         if (!$value$plusargs("limit_ns=%f", limit)) begin
-            if (test_name == "wrap")
-                limit = 8.0e6;
-            else if (test_name == "workload")
-                limit = 3.0e6;
-            else
-                limit = 1.5e6;
+            limit = run_limit_ns(test_name);
+            foreach (follow_tests[i])
+                limit += run_limit_ns(follow_tests[i]);
         end
         fork
             watchdog(limit);
@@ -2244,6 +2285,16 @@ module lyrebird_tb;
             fail($sformatf("unknown test %s", test_name));
             finish_run();
         end
+        foreach (follow_tests[k]) begin
+            known = 0;
+            foreach (tests[i])
+                if (tests[i] == follow_tests[k] && is_case_test(tests[i]))
+                    known = 1;
+            if (!known) begin
+                fail($sformatf("%s cannot follow another test, only case runs can", follow_tests[k]));
+                finish_run();
+            end
+        end
     end
 
     // One process per run keeps each coroutine small.
@@ -2251,15 +2302,15 @@ module lyrebird_tb;
         #0.1;
         if (test_name == "workload") begin
             test_workload();
-            finish_run();
+            end_run();
         end
     end
 
     initial begin
         #0.1;
-        if (test_name == "quiet" || test_name == "wrap" || test_name == "epoch" || test_name == "ceiling") begin
+        if (is_case_test(test_name)) begin
             test_case(test_name);
-            finish_run();
+            end_run();
         end
     end
 
@@ -2267,7 +2318,7 @@ module lyrebird_tb;
         #0.1;
         if (test_name == "ring") begin
             test_ring();
-            finish_run();
+            end_run();
         end
     end
 
@@ -2275,7 +2326,7 @@ module lyrebird_tb;
         #0.1;
         if (test_name == "queue") begin
             test_queue();
-            finish_run();
+            end_run();
         end
     end
 
@@ -2283,7 +2334,7 @@ module lyrebird_tb;
         #0.1;
         if (test_name == "backpressure") begin
             test_backpressure();
-            finish_run();
+            end_run();
         end
     end
 
@@ -2291,7 +2342,7 @@ module lyrebird_tb;
         #0.1;
         if (test_name == "reset_core") begin
             test_reset_core();
-            finish_run();
+            end_run();
         end
     end
 
@@ -2299,7 +2350,7 @@ module lyrebird_tb;
         #0.1;
         if (test_name == "reset_evt") begin
             test_reset_evt();
-            finish_run();
+            end_run();
         end
     end
 
@@ -2307,7 +2358,7 @@ module lyrebird_tb;
         #0.1;
         if (test_name == "reset_ring") begin
             test_reset_ring();
-            finish_run();
+            end_run();
         end
     end
 
@@ -2315,7 +2366,7 @@ module lyrebird_tb;
         #0.1;
         if (test_name == "reset_all") begin
             test_reset_all();
-            finish_run();
+            end_run();
         end
     end
 

@@ -22,11 +22,16 @@ STRETCH_MINIMUM = 40
 STRETCH_OCCUPANCY = 3
 IDLE_WORD = 0xFFFFFFFF
 MAX_GAP = 254  # an idle line of gap 255 would read as the end marker
+LAG_LIMIT = 2048
+LEAD_LIMIT = 16383
+REWRITE_AGE = 18432
+SCRUB_BOUND = (1 << 16) - REWRITE_AGE
+SCRUB_WORDS = 4096
 
 
-def register_writes(**values):
+def register_writes(enable=1, **values):
     writes = [(lm.REGISTER_ADDRESS[name], value & 0xFFFF) for name, value in values.items()]
-    return writes + [(lm.REGISTER_ADDRESS["control"], 1)]
+    return writes + [(lm.REGISTER_ADDRESS["control"], enable)]
 
 
 def initial_circle(centre_x, centre_y, radius):
@@ -73,11 +78,15 @@ class CaseBuilder:
         self.candidates = []
         self.skipped = Counter()
         self.smallest_eigenvalue = float("inf")
+        self.steps = []
 
     # timing estimate
 
     def idle(self, readout_cycles):
         self.pending_gap += readout_cycles
+
+    def idle_until(self, readout_cycle):
+        self.idle(max(0, readout_cycle - (self.readout + 1 + self.pending_gap)))
 
     def next_times(self):
         readout = self.readout + 1 + self.pending_gap
@@ -90,6 +99,29 @@ class CaseBuilder:
 
     def core_us(self):
         return int(self.next_times()[1] // self.cycles_per_us)
+
+    def readout_us(self, core_cycles_per_us):
+        """Readout time at the next offer, for a readout microsecond of the given core cycles."""
+        return int(CORE_PER_READOUT * self.next_times()[0] // core_cycles_per_us)
+
+    def largest_advance(self):
+        """Bound on the us by which now advances between two scrub visits of one word.
+
+        Every event is taken to delay the scrub by one read slot, and every
+        move of now to an event ahead of it inside the pass is added.
+        """
+        interval = max(8, self.model.registers.scrub_interval)
+        length = SCRUB_WORDS * interval + 2 * len(self.steps)
+        moves = 0
+        first = 0
+        total = 0
+        for core, step in self.steps:
+            total += max(0, step)
+            while self.steps[first][0] < core - length:
+                total -= max(0, self.steps[first][1])
+                first += 1
+            moves = max(moves, total)
+        return length / self.cycles_per_us + moves
 
     def occupancy(self, time):
         return sum(1 for done in self.completions if done > time)
@@ -104,10 +136,12 @@ class CaseBuilder:
         if self.core is not None:
             elapsed = int(core // self.cycles_per_us) - int(self.core // self.cycles_per_us)
         proposal = self.model.propose(word, elapsed, GATE_HISTORY)
+        step = 0
         if self.core is not None:
             # Keep clear of the 2^14 us limit of the timestamp extension.
             step = proposal.time - self.model.time.advance(elapsed)[0]
             assert abs(step) < 12288, (self.name, step)
+            assert -LAG_LIMIT <= step <= LEAD_LIMIT, (self.name, step)
 
         # Skip an event whose gate decision depends on which snapshot is current.
         if len(set(proposal.gate)) > 1:
@@ -127,6 +161,7 @@ class CaseBuilder:
         self.readout = readout
         self.core = core
         self.core_history.append(core)
+        self.steps.append((core, step))
 
         packet = len(self.model.updates)
         result = self.model.commit(proposal)
@@ -560,6 +595,211 @@ def build_ceiling():
                          lead=max(weights).bit_length() - 1)
 
 
+# FIRST PASS
+
+def build_first_pass():
+    rng = random.Random(6553)
+    cycles_per_us = 2
+    writes = register_writes(
+        cycles_per_us=cycles_per_us, scrub_interval=20, window_us=2000, refractory_us=0,
+        support_min=1, enable=0)
+    builder = CaseBuilder("first_pass", writes)
+    start = 5000
+    quiet_us = (1 << 15) + 200
+    spacing_readout = 10
+    builder.idle(math.ceil(quiet_us * cycles_per_us / CORE_PER_READOUT))
+
+    # Cells three apart, so that no probe has an earlier probe within two cells.
+    lattice = [(x, y) for x in range(1, lm.GRID - 1, 3) for y in range(1, lm.GRID - 1, 3)]
+    probes = rng.sample(lattice, 200)
+    for index, (x, y) in enumerate(probes):
+        if index > 0:
+            builder.idle(spacing_readout - 1)
+        column, row = sensor_address(rng, x, y)
+        timestamp = start + builder.readout_us(cycles_per_us)
+        builder.offer(column, row, rng.randrange(2), timestamp & 0x7FFF)
+
+    pass_us = SCRUB_WORDS * 20 // cycles_per_us
+    assert (1 << 15) < pass_us < SCRUB_BOUND
+    assert builder.largest_advance() < SCRUB_BOUND
+    assert builder.model.counters.pass_count == 0
+    first_core = builder.core_history[0]
+    last_core = builder.core_history[-1]
+    return builder, dict(quiet_us=quiet_us, pass_us=pass_us, probes=len(probes),
+                         first_us=first_core / cycles_per_us - (1 << 15),
+                         last_us=last_core / cycles_per_us - (1 << 15),
+                         spacing_us=spacing_readout * CORE_PER_READOUT / cycles_per_us)
+
+
+# BEHIND
+
+def scrub_cell(word, lane):
+    bank, address = divmod(word, 512)
+    y = ((address >> 4) << 2) | (bank >> 1)
+    x = ((((address & 15) << 1) | (bank & 1)) << 2) | lane
+    return x, y
+
+
+def behind_pairs(rng, count):
+    """Cells A and B next to each other, A in one word in 4096 / count of the scrub order."""
+    spacing = SCRUB_WORDS // count
+    pairs = []
+    taken = []
+    for index in range(count):
+        choices = [(offset, lane, dx, dy) for offset in range(spacing) for lane in range(4)
+                   for dx in (-1, 0, 1) for dy in (-1, 0, 1) if dx or dy]
+        rng.shuffle(choices)
+        for offset, lane, dx, dy in choices:
+            word = index * spacing + offset
+            first = scrub_cell(word, lane)
+            second = (first[0] + dx, first[1] + dy)
+            if not (0 <= second[0] < lm.GRID and 0 <= second[1] < lm.GRID):
+                continue
+            if all(max(abs(cell[0] - other[0]), abs(cell[1] - other[1])) >= 3
+                   for cell in (first, second) for other in taken):
+                break
+        else:
+            raise AssertionError("no room for pair", index)
+        assert scrub_word(*first) == word
+        pairs.append((first, second, word))
+        taken += [first, second]
+    return pairs
+
+
+def build_behind():
+    rng = random.Random(2048)
+    cycles_per_us = 2
+    scrub_interval = 8
+    writes = register_writes(
+        cycles_per_us=cycles_per_us, scrub_interval=scrub_interval, window_us=16383,
+        refractory_us=0, support_min=1, enable=0)
+    builder = CaseBuilder("behind", writes)
+    start = 3000
+    quiet_us = 32000
+    lead_us = 1024
+    fillers = 12
+    pairs = behind_pairs(rng, 128)
+
+    def offer_at(cell, polarity, timestamp):
+        column, row = sensor_address(rng, *cell)
+        builder.offer(column, row, polarity, timestamp & 0x7FFF)
+        return builder.steps[-1][1]
+
+    for first, _, _ in pairs:
+        offer_at(first, 1, start + builder.readout_us(cycles_per_us))
+    last_first = builder.model.time.now
+
+    # OFF events back to back fill the event FIFO, so that the lead event and
+    # the first B enter the ingress two core cycles apart. now then steps
+    # exactly once between them, and the first B lies exactly 2,048 us behind.
+    builder.idle(math.ceil(quiet_us * cycles_per_us / CORE_PER_READOUT))
+    for index in range(fillers):
+        offer_at((4 * index + 2, 120), 0, start + builder.readout_us(cycles_per_us))
+    lead_stamp = start + builder.readout_us(cycles_per_us) + lead_us
+    assert offer_at((64, 64), 0, lead_stamp) > 0
+    lead_time = builder.model.time.now
+    lead_core = builder.core
+
+    behind_steps = []
+    for _, second, _ in pairs:
+        behind_steps.append(offer_at(second, 1, lead_stamp - LAG_LIMIT + 1))
+    assert builder.core_history[-len(pairs)] == lead_core + 2
+    assert behind_steps == [-LAG_LIMIT] * len(pairs)
+    behind_time = lead_time + 1 - LAG_LIMIT
+    assert 16383 <= behind_time - last_first < lm.OLD_AGE
+    assert builder.largest_advance() < SCRUB_BOUND
+    assert builder.model.counters.pass_count == 0
+
+    pass_us = SCRUB_WORDS * scrub_interval // cycles_per_us
+    return builder, dict(pairs=len(pairs), quiet_us=quiet_us, lead_us=lead_us, pass_us=pass_us,
+                         spacing=SCRUB_WORDS // len(pairs), fillers=fillers,
+                         age=behind_time - last_first)
+
+
+# DRIFT
+
+def build_drift():
+    rng = random.Random(1250)
+    cycles_per_us = 2
+    readout_cycles_per_us = 2.5
+    writes = register_writes(
+        cycles_per_us=cycles_per_us, scrub_interval=8, window_us=20, refractory_us=0,
+        support_min=1, enable=0)
+    builder = CaseBuilder("drift", writes)
+    start = 20000
+    pair_us = 8
+    sparse_us = 256
+    dense_from = 56000
+    dense_to = 84000
+
+    # Pair sites four columns and three rows apart, so that no site is next
+    # to another, each used again only after every other site.
+    sites = [(x, y) for x in range(0, lm.GRID - 1, 4) for y in range(0, lm.GRID, 3)]
+    rng.shuffle(sites)
+    site_index = 0
+
+    def next_site():
+        nonlocal site_index
+        site = sites[site_index % len(sites)]
+        site_index += 1
+        return site, rng.randrange(2)
+
+    def offer_at(cell, polarity):
+        column, row = sensor_address(rng, *cell)
+        timestamp = start + builder.readout_us(readout_cycles_per_us)
+        builder.offer(column, row, polarity, timestamp & 0x7FFF)
+        return builder.model.counters.pass_count
+
+    def wait_until(readout_us):
+        builder.idle_until(math.ceil(readout_us * readout_cycles_per_us / CORE_PER_READOUT))
+
+    passes = 0
+
+    def first_of_pair(site, polarity):
+        before = builder.model.counters.pass_count
+        assert offer_at(site, polarity) == before
+
+    def second_of_pair(site, polarity):
+        nonlocal passes
+        before = builder.model.counters.pass_count
+        assert offer_at((site[0] + 1, site[1]), polarity) == before + 1
+        passes += 1
+
+    # Sparse pairs while a lag without the hold would still lie far below 2^14 us.
+    time = 0
+    while time < dense_from:
+        site, polarity = next_site()
+        wait_until(time)
+        first_of_pair(site, polarity)
+        wait_until(time + pair_us)
+        second_of_pair(site, polarity)
+        time += sparse_us
+
+    # Dense pairs, each slot holding the first event of one pair and the
+    # second of the previous one. Every interval between two events then lies
+    # inside some pair, wherever the lag passes 2^14 us.
+    previous = None
+    while time < dense_to:
+        wait_until(time)
+        current = next_site()
+        first_of_pair(*current)
+        if previous is not None:
+            second_of_pair(*previous)
+        previous = current
+        time += pair_us
+    wait_until(time)
+    second_of_pair(*previous)
+
+    assert builder.largest_advance() < SCRUB_BOUND
+    assert builder.model.counters.pass_count == passes
+    steps = [step for _, step in builder.steps]
+    span = builder.core_history[-1] - builder.core_history[0]
+    unheld_lag = span * (1 / cycles_per_us - 1 / readout_cycles_per_us)
+    return builder, dict(pairs=passes, sites=len(sites), span=span, dense_from=dense_from,
+                         dense_to=dense_to, sparse_us=sparse_us, pair_us=pair_us,
+                         largest_lag=-min(steps), unheld_lag=unheld_lag, start=start)
+
+
 # INFO FILES
 
 GENERATOR_NOTE = (
@@ -756,10 +996,112 @@ def write_ceiling(builder, facts):
     ))
 
 
+SWEEP_NOTE = (
+    "The testbench must apply the configuration right after the clear sweep and offer "
+    "the events without further delay, since the case places them against the core "
+    "time that has passed since the sweep."
+)
+
+GAP_NOTE = (
+    "The testbench must apply the configuration before the first event and offer the "
+    "events with the gaps of the events file."
+)
+
+
+def write_first_pass(builder, facts):
+    builder.write(paragraphs(
+        "Probes at never-written cells while a first scrub pass of more than 2^15 us is "
+        "under way. " + GENERATOR_NOTE,
+        f"Configuration in write order: {describe_writes(builder.writes)}. With "
+        "cycles_per_us 2 and scrub_interval 20 a pass of the scrub takes "
+        f"{SCRUB_WORDS} x 20 = {SCRUB_WORDS * 20:,} core cycles, or {facts['pass_us']:,} us "
+        f"of now, which is longer than 2^15 us and shorter than the bound of {SCRUB_BOUND:,} "
+        "us of Aging scrub.",
+        f"The events file starts with {facts['quiet_us']:,} us of core time without events "
+        f"(2^15 us and 200 us more, counted from the configuration). Then {facts['probes']} "
+        f"probes follow {facts['spacing_us']:.0f} us apart, from {facts['first_us']:.0f} to "
+        f"{facts['last_us']:,.0f} us after the 2^15 us mark. Each probe is stamped with the "
+        "readout's current time and lies on a lattice of cells three apart, so that no "
+        "cell within two cells of it was ever written, on either polarity.",
+        "Every neighbour of a probe is therefore a cleared cell. Cleared cells start at the "
+        "scrub's rewrite age, because now starts at 18,432 after the sweep (Event ingress, "
+        "Clear sweep), and the first pass reaches every word before that age can wrap "
+        "(Aging scrub). A cleared cell that wrapped to young before the scrub reached it "
+        "would give its probe support, so each such probe raises pass_count.",
+        f"Expected counts: {describe_counts(builder)}.",
+        SWEEP_NOTE,
+    ))
+
+
+def write_behind(builder, facts):
+    builder.write(paragraphs(
+        "Events at the largest legal lag next to scrubbed cells. " + GENERATOR_NOTE,
+        f"Configuration in write order: {describe_writes(builder.writes)}. A pass of the "
+        f"scrub takes {facts['pass_us']:,} us of now.",
+        f"First, {facts['pairs']} ON events (A) fall on separate cells, the first at the "
+        f"readout's time T1. The A cells lie in one word in {facts['spacing']} of the "
+        "scrub's visiting order (Bank map, Aging scrub), so that whatever the scrub's "
+        "phase, about one in eight of them lies in a word visited in any stretch of "
+        f"2,048 us. After {facts['quiet_us']:,} us without events, {facts['fillers']} OFF "
+        "events come back to back, which fills the event FIFO, and then an OFF event "
+        f"about {facts['lead_us']:,} us ahead of now, which sets now to its own time "
+        "(Event ingress). Right after it, one ON event (B) falls next to each A cell, "
+        "all stamped 2,047 us before the OFF event. No two pairs are within two cells "
+        "of each other.",
+        "While the FIFO holds words, the OFF event and the first B enter the ingress "
+        "output register two core cycles apart, and with cycles_per_us 2 now steps "
+        "exactly once in those two cycles, in the OFF event's cycle or the next. The "
+        "first B therefore lies exactly 2,048 us behind now, the largest legal lag, and "
+        "now holds its steps from there on, so every B lies at that lag.",
+        f"Each B lies {facts['age']:,} us after the last A in readout time, beyond "
+        "window_us, so no B passes under the ideal rule (Filter rule). Every word near a "
+        "B that the scrub visited in the last 2,048 us before it held cells at least "
+        "18,432 us old, so the scrub rewrote them to that age (Aging scrub), and a B "
+        "reads them as at least 16,384 us old. A scrubbed cell that a B read as younger than "
+        "window_us would let it pass and raise pass_count.",
+        f"Expected counts: {describe_counts(builder)}.",
+        GAP_NOTE,
+    ))
+
+
+def write_drift(builder, facts):
+    builder.write(paragraphs(
+        "A readout microsecond longer than the core's, held over 2^14 us of lag. "
+        + GENERATOR_NOTE,
+        f"Configuration in write order: {describe_writes(builder.writes)}.",
+        "The readout's microsecond is 2.5 core cycles (2.5 / 1.2 clk_evt cycles at the "
+        "bench's clocks), while now steps every 2 core cycles, so now gains 0.1 us per "
+        "core cycle on the readout. The events are stamped with the readout's time. "
+        "Under Event ingress each event then lies a little behind now, and now holds "
+        f"its steps until the readout has caught up, so the model's largest lag is "
+        f"{facts['largest_lag']} us. Without the hold the lag would grow by 0.1 us per "
+        f"core cycle and reach {facts['unheld_lag']:,.0f} us by the last event, "
+        f"{facts['span']:,.0f} core cycles after the first. An event offered in clk_evt "
+        f"cycle n of the events file carries the timestamp {facts['start']:,} + "
+        "floor(0.48 n), modulo 2^15. A pass of the scrub takes 16,384 us of now, well "
+        "inside the bound of Aging scrub.",
+        f"Events come in pairs {facts['pair_us']} us apart in readout time, the second "
+        "next to the first (one column to the right) on the same polarity, so the second "
+        "passes on the first and the first passes on nothing. Pair sites lie four "
+        f"columns and three rows apart, {facts['sites']:,} of them in a fixed shuffled "
+        "order, so a site is used again only long after window_us. Up to readout time "
+        f"{facts['dense_from']:,} us a pair starts every {facts['sparse_us']} us. From "
+        f"then to {facts['dense_to']:,} us a pair starts every {facts['pair_us']} us, and "
+        "the first event of each pair goes just before the second event of the previous "
+        "one. Every interval between two events then lies inside some pair, so an "
+        "extension that slips by 2^15 us between two events splits a pair and loses its "
+        "pass.",
+        f"Expected counts: {describe_counts(builder)}. pass_count equals the number of "
+        "pairs.",
+        GAP_NOTE,
+    ))
+
+
 def main():
     for build, write in ((build_workload, write_workload), (build_quiet, write_quiet),
                          (build_wrap, write_wrap), (build_epoch, write_epoch),
-                         (build_ceiling, write_ceiling)):
+                         (build_ceiling, write_ceiling), (build_first_pass, write_first_pass),
+                         (build_behind, write_behind), (build_drift, write_drift)):
         builder, facts = build()
         write(builder, facts)
         print(builder.summary())
