@@ -20,9 +20,23 @@ gate (orange), the ring node (cyan) and the packetizer. Grey dots are cells
 without a unit name: the combinational cells that flat synthesis numbers,
 among them most of the RLS engine's, and the repair and clock buffers.
 
+## Time base repair
+
+Since commit c0a716c the RTL holds the time base's steps while the newest
+event lies behind `now`, allows events up to 2,048 us behind `now`, and lets
+the aging scrub rewrite cells at and to an age of 18,432 us, where `now` also
+starts after the clear sweep (specification, sections Event ingress and Aging
+scrub; design review row S8). The bench's first_pass, behind and drift runs
+cover it and fail on the earlier RTL (runs/timebase-1.rst). The change is in
+the ingress and the time surface, which both revisions carry, so both must be
+laid out and signed off again. The base revision's new layout (run n1,
+runs/base-n1.rst) is under way; neither revision of the repaired RTL is signed
+off yet. The targets below are those of release 1.0, whose RTL is the one
+before the repair.
+
 ## Targets of both revisions
 
-Release 1.0 is the commit that adds this sentence (tag v1.0). Its build
+Release 1.0 is commit a3f2dff (tag v1.0). Its build
 inputs are those of 4b9e8c8, and it differs from 50c2e2d only in README.md,
 runs/ and doc/. The base revision is signed off; the lost-track revision is
 not: it misses setup at slow and the own cell count, each listed in
