@@ -211,7 +211,7 @@ Widths are in bits. Unused high bits read 0.
      - rw
      - 16
      - 480
-     - core cycles between scrub visits in each slice (values under 8 are taken as 8)
+     - core cycles between scrub visits in each slice (values under 8 are taken as 8, the largest value is given in the specification, section Aging scrub)
    * - 0x10
      - ``status``
      - ro
@@ -297,5 +297,7 @@ Requests that meet
      - discarded, including writes answered in the first three ring cycles after ``rst_core_n`` falls; the configuration returns to its defaults, and the snapshot brings the defaults back to the mirror
    * - ring writes queued but not applied at a ring reset
      - discarded; the core keeps its configuration, and the snapshot refills the mirror
+   * - an event whose timestamp lies behind ``now`` (late or out of order)
+     - it is decided at the time it carries, if that lies at most 2,048 us behind ``now``, and ``now`` holds its steps until the readout's time has caught up (specification, section Event ingress)
    * - readout timestamps restarted after ``rst_evt_n`` alone
      - ``offset`` is taken again only after a core reset, so the readout must keep its timestamp running across its own reset
