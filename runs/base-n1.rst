@@ -92,3 +92,70 @@ flow/closure.tcl on the final database's own extraction
 The 35 nets routed in four rounds with every other wire held, and the
 region check found 0 faults. The closed database (variant base-closure) is
 the base revision's sign-off layout.
+
+Sign-off and own checks
+-----------------------
+
+At commit 272973e, whose flow inputs are those of c0a716c, in the same clone,
+``make signoff-run SIGNOFF_CORES=6`` ran 01:11 to 01:44 (``signoff run
+signoff/lyrebird.toml -j 6 --record``) beside the own checks::
+
+    SIGNOFF PASS lyrebird: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - n1
+     - h4 (release 1.0, RTL before the repair)
+   * - setup at slow, typical, fast
+     - +0.042, +2.227, +3.145 ns
+     - +0.050, +2.499, +3.304 ns
+   * - hold func at slow, typical, fast
+     - +0.081, +0.063, +0.042 ns
+     - +0.105, +0.061, +0.031 ns
+   * - hold scan_shift at slow, typical, fast
+     - +0.081, +0.063, +0.044 ns
+     - +0.207, +0.113, +0.055 ns
+   * - cells (signoff's size, buffers and ties aside)
+     - 97,550
+     - 96,301
+   * - cell area, wire length
+     - 1,737,360 um2, 8.24 m
+     - 1,690,420 um2, 7.82 m
+   * - power (workload, typical)
+     - 102.12 mW
+     - 97.02 mW
+   * - IR drop
+     - 0.124 % (1.48 mV, VDD)
+     - 0.118 %
+   * - worst slew, capacitance at slow
+     - 0.457 of 0.595 ns, 56.9 of 64 fF
+     - 0.411 ns, 53.5 fF
+   * - DRC, LVS
+     - 0 markers of the 590 main rules (extra rules left out), LVS pass
+     - the same
+
+The own checks on the closed database: four-state pass, scan shift
+simulation pass (142 s), TopMetal2 pass, and the clock report, whose goals
+miss by more than on h4: clk_core register arrivals 4.251 to 5.036 ns, a
+skew of 0.785 ns against 0.30 (h4: 0.354 ns), and each ``A_CLK`` from 0.047
+ns before to 0.130 ns after the midpoint of its capture flops against 0.05
+(h4: 0.014 before to 0.081 after). Which registers arrive late has not been
+read. The tree is built by the same scripts as h4's, so the difference comes
+from this placement; the pending rows carry the figures.
+
+Lost-track plan
+---------------
+
+``make eco-layout NUM_CORES=4`` on n1's closed database stopped in the plan
+(eco/lost_track_plan.py) after the patched synthesis and the base timing::
+
+    with u_rls.track_lost clear no pin differs; with it set 155 operand register inputs differ
+    FAIL: lane 3: mux chains of 14 and 8 nets
+
+The plan expects each lane's scaling step as two chains of 15 and 13 muxes,
+which it found in every lane of gc's and h4's netlists. Synthesis of the
+repaired RTL maps lane 3 otherwise. The lost-track revision of the repaired
+RTL therefore has no layout yet, and the plan's recognition of the chains
+must follow the new netlist before the ECO can run again.

@@ -98,3 +98,5 @@ eco-h4,eco-closure,-0.166,-0.477,0.031,,0,1696720,lost-track revision by make ec
 eco-h4b,eco-closure,-0.219,-2.248,0.031,,0,1696672,"eco-h4's closure with the 4 buffers that the goal leaves, by make eco-closure at 4b9e8c8 (-0.2115 ns before routing); routed in 9 rounds with 0 faults, 98 held nets released, 4 antenna diodes; 404 cells by make eco-cells (7 diodes), 397 by signoff; figures from release run 3's sign-off"
 release-2,signoff,0.050,0.0,0.031,,0,1690418,"make signoff NUM_CORES=8 SIGNOFF_CORES=4 from a clean clone of 98045e7 with build linked to the release build: base SIGNOFF PASS (29 groups); lost-track cell count FAILED (405); lost-track SIGNOFF FAIL (goals 402; slack -0.166 open); compare 4 of 4 pass; 10 steps passed, 2 failed"
 release-3,signoff,0.050,0.0,0.031,,0,1690418,"make signoff NUM_CORES=8 SIGNOFF_CORES=4 from a clean clone of 4b9e8c8 with build linked to the release build: base SIGNOFF PASS (29 groups); lost-track cell count FAILED (404); lost-track SIGNOFF FAIL (goals: a pending row with nothing left to hold, eco_cells_changed 397; slack -0.219 open); compare 4 of 4 pass; 10 steps passed, 2 failed"
+n1,signoff,0.042,0.0,0.042,0,0,1737360,"repaired time base (c0a716c) from synthesis in a clean clone: make closure at 8 threads to the clock tree and 10 after it (3 h 5 min); closure 17 cells resized, 35 nets routed; signoff run -j 6 at 272973e: SIGNOFF PASS, 29 groups; own checks pass; clock report skew 0.785 ns (pending); lost-track plan fails on its netlist (lane 3 mux chains of 14 and 8 nets)"
+n1-eco,eco-plan,,,,,,,"lost-track plan on n1's closed database at 272973e: eco-synth and eco-timing kept, eco-plan stops with 'lane 3: mux chains of 14 and 8 nets' (15 and 13 expected); no lost-track layout of the repaired RTL"

@@ -28,11 +28,35 @@ the aging scrub rewrite cells at and to an age of 18,432 us, where `now` also
 starts after the clear sweep (specification, sections Event ingress and Aging
 scrub; design review row S8). The bench's first_pass, behind and drift runs
 cover it and fail on the earlier RTL (runs/timebase-1.rst). The change is in
-the ingress and the time surface, which both revisions carry, so both must be
-laid out and signed off again. The base revision's new layout (run n1,
-runs/base-n1.rst) is under way; neither revision of the repaired RTL is signed
-off yet. The targets below are those of release 1.0, whose RTL is the one
-before the repair.
+the ingress and the time surface, which both revisions carry, so both are laid
+out again.
+
+The base revision of the repaired RTL is signed off on its new layout, run n1
+(runs/base-n1.rst): the flow from synthesis at c0a716c, and `signoff run
+signoff/lyrebird.toml -j 6 --record` at 272973e, whose flow inputs are the
+same. The lost-track revision of the repaired RTL has no layout: the ECO plan
+stops on n1's netlist, whose lane 3 maps the scaling muxes as chains of 14 and
+8 nets where the plan expects 15 and 13. It is not signed off.
+
+| target | goal | base revision of the repaired RTL (n1) |
+|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups pass |
+| core clock, setup | 8.333 ns at slow, 5 % OCV | +0.042 ns; typical +2.227 ns, fast +3.145 ns |
+| hold, both modes | no miss at slow, typical, fast | func +0.081 / +0.063 / +0.042 ns, scan_shift +0.081 / +0.063 / +0.044 ns |
+| event and update intervals | at most 2.0 and 24.0 cycles | 2.0 and 24.0 |
+| size | at most 184,000 cells | 97,550 cells |
+| bench, coverage, mutants, gate-level simulation | pass | pass, 17 bench items with the three time base cases |
+| equivalence, RTL match, structure, crossings | clean | pass |
+| slew, capacitance, fanout | Liberty limits | no miss (worst slew 0.457 of 0.595 ns, capacitance 56.9 of 64 fF at slow) |
+| power | reported | 102.12 mW on the workload (typical) |
+| IR drop | 3 % per rail | 0.124 % |
+| DRC, LVS | clean | 0 markers of the kit's 590 main rules (extra rules left out), LVS pass |
+| four-state, scan shift, TopMetal2 | pass | pass |
+| clk_core skew | at most 0.30 ns at slow | 0.785 ns, and A_CLK up to 0.130 ns after the midpoint of its capture flops against 0.05: missed, pending rows |
+| lost-track revision | SIGNOFF PASS | no layout: the ECO plan stops on this netlist |
+
+The table below is release 1.0's, whose RTL is the one before the repair.
+Its lost-track revision is the best that has been laid out and judged.
 
 ## Targets of both revisions
 
@@ -79,6 +103,11 @@ h4's.
 
 ## Status
 
+- **run n1** (runs/base-n1.rst): the repaired time base from synthesis in a
+  clean clone, 20:51 to 23:56 at 8 and then 10 threads; the closure resized
+  17 cells and routed 35 nets. Base SIGNOFF PASS (29 groups) at 272973e;
+  four-state, scan shift and TopMetal2 pass; the clock report misses its
+  goals (0.785 ns). The lost-track plan on it stops in lane 3.
 - **release run 3** (runs/release-3.rst): `make signoff NUM_CORES=8
   SIGNOFF_CORES=4` from a clean clone of 4b9e8c8, 00:33 to 03:18, every
   base stage kept. Base: SIGNOFF PASS, and four-state, scan shift, clock
@@ -122,6 +151,9 @@ given for p3 came from a working tree before it (doc/verification.rst).
 
 Closed:
 
+- The time base repair (c0a716c) with its bench cases, and the base
+  revision of the repaired RTL signed off on run n1 (SIGNOFF PASS at
+  272973e, runs/base-n1.rst).
 - Specification with floorplan, clocking and power, interface, integration
   notes, design review, reference model and test cases; synthesized cells by
   unit (`make unit-cells`).
@@ -166,6 +198,14 @@ Closed:
 
 Open:
 
+- The lost-track revision of the repaired RTL: the ECO plan
+  (eco/lost_track_plan.py) must recognise lane 3's scaling muxes in n1's
+  netlist (chains of 14 and 8 nets found, 15 and 13 expected); then its
+  layout, closure, cell count, scan shift simulation, sign-off and the
+  cycle-exact comparison on n1 and its ECO. The figures of eco-h4b below
+  belong to the RTL before the repair.
+- clk_core skew on n1: 0.785 ns against 0.30 (h4: 0.354 ns); which registers
+  arrive late has not been read.
 - The lost-track revision misses setup at slow: -0.219 ns on 46 endpoints
   on eco-h4b, the layout within signoff's cell goal; eco-h4 reached -0.166
   ns with 5 cells over it, eco-h3 -0.256 ns on gc's base. The scaling muxes
