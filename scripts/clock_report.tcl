@@ -458,6 +458,8 @@ foreach port [all_outputs] {
 # registers to the report only.
 set lines {}
 set details {}
+set late_details {}
+set late_count 40
 proc output {text} {
   global lines
   puts $text
@@ -522,6 +524,7 @@ dict for {name network} $networks {
   set registers {}
   set macros {}
   set data_sinks {}
+  set register_pins {}
   set unpropagated 0
   dict for {pin entry} [dict get $network sinks] {
     lassign $entry kind time
@@ -537,6 +540,7 @@ dict for {name network} $networks {
       lappend macros $pin
     } else {
       lappend registers $time
+      lappend register_pins [list $time $pin]
     }
   }
 
@@ -552,6 +556,17 @@ dict for {name network} $networks {
   }
 
   lassign [statistics $registers] count low mean high skew
+  # The latest registers and the clock cell that drives each, for the file.
+  set late {}
+  foreach item [lrange [lsort -real -decreasing -index 0 $register_pins] 0 [expr {$late_count - 1}]] {
+    lassign $item time pin
+    set leaf -
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set leaf [get_full_name $driver]
+    }
+    lappend late [list [get_full_name [$pin instance]] $leaf [ns $time] [signed [expr {$time - $mean}]]]
+  }
+  lappend late_details [list $name $late]
   set tree [expr {[dict get $kinds buffer] + [dict get $kinds inverter]}]
   lappend summary [list $name [ns [get_property $clock period]] $count [llength $macros] $tree \
     [dict get $kinds gate] [dict get $kinds mux] [ns $low] [ns $mean] [ns $high] [ns $skew]]
@@ -723,6 +738,14 @@ set file [open $report_path w]
 puts $file [join $lines "\n"]
 foreach message $failures {
   puts $file "FAIL: $message"
+}
+foreach entry $late_details {
+  lassign $entry name listed
+  puts $file "\nlatest $late_count registers of $name"
+  puts $file [format "%-60s  %-40s  %8s  %8s" instance clock_driver arrival offset]
+  foreach row $listed {
+    puts $file [format "%-60s  %-40s  %8s  %8s" {*}$row]
+  }
 }
 foreach entry $details {
   lassign $entry name listed
