@@ -739,22 +739,19 @@ puts $file [join $lines "\n"]
 foreach message $failures {
   puts $file "FAIL: $message"
 }
-foreach entry $late_details {
-  lassign $entry name listed
-  puts $file "\nlatest $late_count registers of $name"
-  puts $file [format "%-60s  %-40s  %8s  %8s" instance clock_driver arrival offset]
-  foreach row $listed {
-    puts $file [format "%-60s  %-40s  %8s  %8s" {*}$row]
+proc write_listing {file title format header entries} {
+  foreach entry $entries {
+    lassign $entry name listed
+    puts $file "\n$title $name"
+    puts $file [format $format {*}$header]
+    foreach row $listed {
+      puts $file [format $format {*}$row]
+    }
   }
 }
-foreach entry $details {
-  lassign $entry name listed
-  puts $file "\nport registers of $name"
-  puts $file [format "%-60s  %-8s  %8s  %8s" instance kind arrival offset]
-  foreach row $listed {
-    puts $file [format "%-60s  %-8s  %8s  %8s" {*}$row]
-  }
-}
+write_listing $file "latest $late_count registers of" "%-60s  %-40s  %8s  %8s" \
+  {instance clock_driver arrival offset} $late_details
+write_listing $file "port registers of" "%-60s  %-8s  %8s  %8s" {instance kind arrival offset} $details
 close $file
 if {[llength $failures]} {
   exit 1
