@@ -159,3 +159,6 @@ which it found in every lane of gc's and h4's netlists. Synthesis of the
 repaired RTL maps lane 3 otherwise. The lost-track revision of the repaired
 RTL therefore has no layout yet, and the plan's recognition of the chains
 must follow the new netlist before the ECO can run again.
+
+The plan's repair, the lost-track layouts on n1, the kit's extra DRC rules
+on n1 and the registers that arrive late are in runs/eco-5.rst.

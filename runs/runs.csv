@@ -100,3 +100,6 @@ release-2,signoff,0.050,0.0,0.031,,0,1690418,"make signoff NUM_CORES=8 SIGNOFF_C
 release-3,signoff,0.050,0.0,0.031,,0,1690418,"make signoff NUM_CORES=8 SIGNOFF_CORES=4 from a clean clone of 4b9e8c8 with build linked to the release build: base SIGNOFF PASS (29 groups); lost-track cell count FAILED (404); lost-track SIGNOFF FAIL (goals: a pending row with nothing left to hold, eco_cells_changed 397; slack -0.219 open); compare 4 of 4 pass; 10 steps passed, 2 failed"
 n1,signoff,0.042,0.0,0.042,0,0,1737360,"repaired time base (c0a716c) from synthesis in a clean clone: make closure at 8 threads to the clock tree and 10 after it (3 h 5 min); closure 17 cells resized, 35 nets routed; signoff run -j 6 at 272973e: SIGNOFF PASS, 29 groups; own checks pass; clock report skew 0.785 ns (pending); lost-track plan fails on its netlist (lane 3 mux chains of 14 and 8 nets)"
 n1-eco,eco-plan,,,,,,,"lost-track plan on n1's closed database at 272973e: eco-synth and eco-timing kept, eco-plan stops with 'lane 3: mux chains of 14 and 8 nets' (15 and 13 expected); no lost-track layout of the repaired RTL"
+n1-drc-extra,signoff,,,,,0,,"signoff run --only drc of a copy of signoff/lyrebird.toml with extra_rules = true, -j 4, on n1: 862 rules, 0 markers, 5968 s"
+eco-n1a,signoff,-0.093,-0.958,0.042,,0,1743392,"lost-track ECO on n1 at b4759c2: plan names lane 3's inputs by bit position; 386 cells (goal 400: met); closure -0.129 ns before routing; signoff run -j 8: SIGNOFF OPEN, setup -0.093 ns on 17 endpoints (pending), 29 groups pass; scan shift, compare 4 of 4, TopMetal2 pass; extra DRC rules 0 markers of 862; the revision's layout"
+eco-n1b,signoff,-0.071,-0.216,0.042,,0,1743403,"eco-n1a with copies' loads of 8 fF or more shielded on base nets with under 0.3 ns to spare (1 net): 388 cells; closure +0.006 ns before routing; signoff: SIGNOFF FAIL, electrical (reset mux _369478_ 300.9 of 300 fF), setup -0.071 ns on 6 endpoints; not committed"

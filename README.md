@@ -10,13 +10,12 @@ OpenROAD-flow-scripts and judged by the `signoff` command.
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed block of run h4, the base revision's sign-off
-layout (`make picture` on its final database, filler cells left out; the
-file is byte for byte the one that run gc gave, since the picture draws cells
-and the two differ only in wires): the 16 SRAM macros in four rows, the ON and
-OFF slices in the channels between them, the ingress at the west end of the
-north channel (purple), and the east block with the RLS engine, the contour
-gate (orange), the ring node (cyan) and the packetizer. Grey dots are cells
+The picture is the routed block of run n1, the base revision's sign-off
+layout of the repaired RTL (`make picture` on its final database, filler
+cells left out): the 16 SRAM macros in four rows, the ON and OFF slices in
+the channels between them, the ingress at the west end of the north channel
+(purple), and the east block with the RLS engine, the contour gate
+(orange), the ring node (cyan) and the packetizer. Grey dots are cells
 without a unit name: the combinational cells that flat synthesis numbers,
 among them most of the RLS engine's, and the repair and clock buffers.
 
@@ -34,26 +33,36 @@ out again.
 The base revision of the repaired RTL is signed off on its new layout, run n1
 (runs/base-n1.rst): the flow from synthesis at c0a716c, and `signoff run
 signoff/lyrebird.toml -j 6 --record` at 272973e, whose flow inputs are the
-same. The lost-track revision of the repaired RTL has no layout: the ECO plan
-stops on n1's netlist, whose lane 3 maps the scaling muxes as chains of 14 and
-8 nets where the plan expects 15 and 13. It is not signed off.
+same. The lost-track revision of the repaired RTL is laid out on n1 by the
+ECO of b4759c2, layout eco-n1a (runs/eco-5.rst): `make eco-closure`, and
+`signoff run signoff/lyrebird_eco.toml -j 8 --record` with the tree at
+b4759c2 (04:17 run). It is not signed off: SIGNOFF OPEN, setup at slow
+misses by 0.093 ns on 17 endpoints, on the pending list. runs/signoff.csv
+holds both runs' figures.
 
-| target | goal | base revision of the repaired RTL (n1) |
-|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups pass |
-| core clock, setup | 8.333 ns at slow, 5 % OCV | +0.042 ns; typical +2.227 ns, fast +3.145 ns |
-| hold, both modes | no miss at slow, typical, fast | func +0.081 / +0.063 / +0.042 ns, scan_shift +0.081 / +0.063 / +0.044 ns |
-| event and update intervals | at most 2.0 and 24.0 cycles | 2.0 and 24.0 |
-| size | at most 184,000 cells | 97,550 cells |
-| bench, coverage, mutants, gate-level simulation | pass | pass, 17 bench items with the three time base cases |
-| equivalence, RTL match, structure, crossings | clean | pass |
-| slew, capacitance, fanout | Liberty limits | no miss (worst slew 0.457 of 0.595 ns, capacitance 56.9 of 64 fF at slow) |
-| power | reported | 102.12 mW on the workload (typical) |
-| IR drop | 3 % per rail | 0.124 % |
-| DRC, LVS | clean | 0 markers of the kit's 590 main rules (extra rules left out), LVS pass |
-| four-state, scan shift, TopMetal2 | pass | pass |
-| clk_core skew | at most 0.30 ns at slow | 0.785 ns, and A_CLK up to 0.130 ns after the midpoint of its capture flops against 0.05: missed, pending rows |
-| lost-track revision | SIGNOFF PASS | no layout: the ECO plan stops on this netlist |
+| target | goal | base revision (n1) | lost-track revision (eco-n1a) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups pass | SIGNOFF OPEN: 29 groups pass, slack open (pending) |
+| core clock, setup | 8.333 ns at slow, 5 % OCV | +0.042 ns; typical +2.227 ns, fast +3.145 ns | -0.093 ns on 17 of 19,358 endpoints (TNS -0.958 ns), a base path of the frame table that the edit loaded; typical +2.229 ns, fast +3.147 ns |
+| hold, both modes | no miss at slow, typical, fast | func +0.081 / +0.063 / +0.042 ns, scan_shift +0.081 / +0.063 / +0.044 ns | func +0.080 / +0.062 / +0.042 ns, scan_shift +0.080 / +0.062 / +0.044 ns |
+| cells added or moved | at most 400, by an own count | none (the frozen base) | 386 added, none moved (`make eco-cells`; 6 antenna diodes); signoff's eco_cells_changed 380 |
+| frozen base | kept | - | frozen 7 of 7; no base cell moved; 131,890 of 131,890 unchanged nets identical |
+| event and update intervals | at most 2.0 and 24.0 cycles | 2.0 and 24.0 | 2.0 and 24.0 |
+| size | at most 184,000 cells | 97,550 cells | 97,770 cells |
+| bench, coverage, mutants, gate-level simulation | pass | pass, 17 bench items with the three time base cases | pass; 98.7 % of lines, 96.9 % of branches |
+| equivalence, RTL match, structure, crossings | clean | pass | pass |
+| slew, capacitance, fanout | Liberty limits | no miss (worst slew 0.457 of 0.595 ns, capacitance 56.9 of 64 fF at slow) | no miss; the reset mux `_369478_`, which the edit gives the six new counter registers' resets, at 297.9 of 300 fF |
+| power | reported | 102.12 mW on the workload (typical) | 102.34 mW |
+| IR drop | 3 % per rail | 0.124 % | 0.124 % |
+| DRC, LVS | clean | 0 markers of the kit's 590 main rules, LVS pass; the extra rules, run apart: 0 markers of 862 | the same |
+| four-state, scan shift, TopMetal2 | pass | pass | scan shift pass (190 s), TopMetal2 pass |
+| cycle-exact comparison | the stream against the golden trace | n1's netlist equals the golden stream, 28,560 words, cycle for cycle | the lost-track RTL first differs at word 26,077, as its model does; eco-n1a's netlist equals that RTL in all 28,638 words (4 of 4 pass) |
+| clk_core skew | at most 0.30 ns at slow | 0.785 ns, and A_CLK up to 0.130 ns after the midpoint of its capture flops against 0.05: missed, pending rows | 0.780 ns, A_CLK the same: missed as on n1 |
+
+The extra DRC rules ran as `signoff run --only drc` of configuration copies
+with `extra_rules = true` (runs/eco-5.rst); the whole runs leave them out as
+before. The clock skew's cause is read: the reduce stage's registers lie far
+east of where their gated branch turns back (signoff/pending, clock_spine).
 
 The table below is release 1.0's, whose RTL is the one before the repair.
 Its lost-track revision is the best that has been laid out and judged.
@@ -103,11 +112,21 @@ h4's.
 
 ## Status
 
+- **eco-n1a and eco-n1b** (runs/eco-5.rst): the lost-track revision of the
+  repaired RTL on n1's base. eco-n1a (`make eco-closure` at b4759c2, 02:52
+  to 04:01): 386 cells, closure -0.129 ns before routing; SIGNOFF OPEN
+  (setup -0.093 ns, the rest of 29 groups pass); scan shift, compare (4 of
+  4), TopMetal2 and the clock report's own checks pass; the kit's extra DRC
+  rules leave 0 markers of 862. eco-n1b shielded the counter's copies on
+  one tight base net: setup -0.071 ns, but a capacitance miss at the reset
+  mux (300.9 of 300 fF) fails its electrical group, so the tree keeps
+  eco-n1a's edit. The extra rules on n1: 0 markers of 862.
 - **run n1** (runs/base-n1.rst): the repaired time base from synthesis in a
   clean clone, 20:51 to 23:56 at 8 and then 10 threads; the closure resized
   17 cells and routed 35 nets. Base SIGNOFF PASS (29 groups) at 272973e;
   four-state, scan shift and TopMetal2 pass; the clock report misses its
-  goals (0.785 ns). The lost-track plan on it stops in lane 3.
+  goals (0.785 ns). The lost-track plan on it stopped in lane 3 until
+  b4759c2.
 - **release run 3** (runs/release-3.rst): `make signoff NUM_CORES=8
   SIGNOFF_CORES=4` from a clean clone of 4b9e8c8, 00:33 to 03:18, every
   base stage kept. Base: SIGNOFF PASS, and four-state, scan shift, clock
@@ -153,7 +172,12 @@ Closed:
 
 - The time base repair (c0a716c) with its bench cases, and the base
   revision of the repaired RTL signed off on run n1 (SIGNOFF PASS at
-  272973e, runs/base-n1.rst).
+  272973e, runs/base-n1.rst); the kit's extra DRC rules on n1 (0 markers of
+  862, runs/eco-5.rst).
+- The lost-track revision of the repaired RTL laid out on n1 (eco-n1a,
+  runs/eco-5.rst): the plan names lane 3's inputs by bit position
+  (b4759c2); own cell count 386 of 400 (met); frozen base, scan shift,
+  TopMetal2, cycle-exact comparison (4 of 4) and the extra DRC rules pass.
 - Specification with floorplan, clocking and power, interface, integration
   notes, design review, reference model and test cases; synthesized cells by
   unit (`make unit-cells`).
@@ -198,25 +222,29 @@ Closed:
 
 Open:
 
-- The lost-track revision of the repaired RTL: the ECO plan
-  (eco/lost_track_plan.py) must recognise lane 3's scaling muxes in n1's
-  netlist (chains of 14 and 8 nets found, 15 and 13 expected); then its
-  layout, closure, cell count, scan shift simulation, sign-off and the
-  cycle-exact comparison on n1 and its ECO. The figures of eco-h4b below
-  belong to the RTL before the repair.
-- clk_core skew on n1: 0.785 ns against 0.30 (h4: 0.354 ns); which registers
-  arrive late has not been read.
-- The lost-track revision misses setup at slow: -0.219 ns on 46 endpoints
-  on eco-h4b, the layout within signoff's cell goal; eco-h4 reached -0.166
+- The lost-track revision of the repaired RTL is not signed off: setup at
+  slow misses by 0.093 ns on 17 endpoints on eco-n1a (SIGNOFF OPEN), on a
+  base path of the frame table where the edit hung three pins of the
+  reject counter's copies on a base buf_1. Shielding them (eco-n1b) took
+  the miss to -0.071 ns but put the reset mux `_369478_` over its
+  capacitance limit (300.9 of 300 fF; 297.9 on eco-n1a), which fails
+  sign-off; a split of that reset net is the next step, with the shield
+  (signoff/pending, with the attempts on this RTL and on the one before).
+- clk_core skew on n1: 0.785 ns against 0.30 (h4: 0.354 ns), and A_CLK up
+  to 0.130 ns after the midpoint of its capture flops: the reduce stage's
+  registers lie east of where their gated branch turns back, 0.28 to 0.60
+  ns after the mean (signoff/pending, clock_spine). The fix changes the
+  base layout and so waits for the next layout of both revisions.
+- On the RTL before the repair (release 1.0), the lost-track revision
+  misses setup at slow: -0.219 ns on 46 endpoints on eco-h4b, the layout within signoff's cell goal; eco-h4 reached -0.166
   ns with 5 cells over it, eco-h3 -0.256 ns on gc's base. The scaling muxes
   sit on base paths with about 0.13 ns to spare, the base cells there have
   no room to grow in place, and the plan's 396 cells leave the closure 4
   (signoff/pending, three attempts).
-- The own cell count of the lost-track revision: 404 against 400 on eco-h4b,
-  since the closure's routing placed 4 antenna diodes and the limit kept no
-  room for them (ECO_CLOSURE_DIODES = 0); signoff's count, without diodes,
-  passes (signoff/pending, eco_cell_count).
-- clk_core skew on the routed layout: 0.354 ns against 0.30 ns, and A_CLK up
+- The own cell count on the RTL before the repair: 404 against 400 on
+  eco-h4b (release 1.0), since the closure's routing placed 4 antenna
+  diodes and the limit kept no room for them; eco-n1a meets it (386).
+- clk_core skew on h4 (release 1.0): 0.354 ns against 0.30 ns, and A_CLK up
   to 0.081 ns after the midpoint of its capture flops against 0.05 ns
   (h4's clock report at slow on the final SPEF). The tree of c0185b0 is
   balanced on global routes, which still miss the routed arrivals of the
@@ -224,11 +252,12 @@ Open:
   0.161 ns in a session of its own) has not been routed and is off in
   flow/config.mk. The A_CLK figures take the midpoint of the capture flops'
   arrivals, where the specification's goal names their mean.
-- The kit's extra DRC rules have not run on h4 or on any lost-track layout
-  (gc: 0 markers).
+- The kit's extra DRC rules have not run on h4 or eco-h4b (gc: 0 markers);
+  on n1 and eco-n1a they ran apart from the whole runs (0 markers).
 - `make signoff` runs the clock report and the TopMetal2 check on the base
-  revision only; on eco-h4b they ran by hand, with the commands of their make
-  recipes, at 50c2e2d (both pass; the clock report's goals miss as on h4).
+  revision only; on eco-h4b (at 50c2e2d) and eco-n1a (at 5463b1c) they ran
+  by hand, with the commands of their make recipes (both pass; the clock
+  report's goals miss as on the base).
 - eco-h3's chain list was written by the edit before its fix (ef8c105); its
   scan shift simulation read a list that a one-off script (not committed)
   wrote. eco-h4's and eco-h4b's edit ran with the fix.
