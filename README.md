@@ -72,8 +72,9 @@ Its lost-track revision is the best that has been laid out and judged.
 Release 1.0 is commit a3f2dff (tag v1.0). Its build
 inputs are those of 4b9e8c8, and it differs from 50c2e2d only in README.md,
 runs/ and doc/. The base revision is signed off; the lost-track revision is
-not: it misses setup at slow and the own cell count, each listed in
-signoff/pending with three attempts. Unless a row names another run, the
+not: it misses setup at slow and the own cell count (release run 3; the
+pending list now holds the repaired RTL's rows, with these as earlier
+attempts). Unless a row names another run, the
 figures come from release run 3 (runs/release-3.rst): `make signoff
 NUM_CORES=8 SIGNOFF_CORES=4` from a clean clone of 4b9e8c8, which judged the
 base revision's layout h4 and the lost-track revision's layout eco-h4b.
