@@ -9,17 +9,16 @@ its east edge. Two revisions are delivered, the base revision and the
 lost-track ECO revision. The ECO changes cells inside the block only, so both
 have the same outline, ports, pins and supply straps.
 
-The base revision is signed off on run h4, the release build's closed layout
-(runs/signoff-2.rst, runs/release-2.rst, runs/release-3.rst); the lost-track
-revision is not (section Open items).
-The views in hand are those of run h4 and of run eco-h4b, the lost-track
-revision's closed layout on h4 within signoff's cell goal (runs/eco-4.rst),
-and the earlier ones of run eco-h3, the lost-track revision on run gc. Runs
-gc and h4 have the same netlist, and 28 of the 49 nets that their closures
-routed are wired differently; where a figure below names run gc, h4's own reading is within 3 ps of it (clock
-report: skew 0.354 ns, register arrivals 3.072 to 3.426 ns, A_CLK from 0.014
-ns early to 0.081 ns late; IR drop 1.41 mV on ``VDD`` and 1.14 mV on
-``VSS``). Pins, outline and straps are fixed and hold for every later run,
+The base revision is signed off on run n1, the closed layout of the RTL with
+the repaired time base (runs/base-n1.rst); the lost-track revision is not
+(section Open items). The views in hand are those of run n1 and of run
+eco-n1a, the lost-track revision's closed layout on n1 (runs/eco-5.rst).
+Release 1.0's views were those of runs h4 and eco-h4b, on the RTL before the
+repair; figures below that name run gc (whose netlist is h4's) come from
+that RTL and have not been read again on n1, apart from those given here.
+Run n1's clock report: skew 0.785 ns, register arrivals 4.251 to
+5.036 ns, A_CLK from 0.047 ns early to 0.130 ns late; IR drop 1.48 mV on
+``VDD`` and 1.28 mV on ``VSS``. Pins, outline and straps are fixed and hold for every later run,
 while netlists, timing models, parasitics and GDS are written again from each
 final run.
 
@@ -463,7 +462,8 @@ lengths and a chain file of its own. In runs eco-h3, eco-h4 and eco-h4b they
 sit in chain 3, ahead of ``u_rls.g_gain[1].value[4]``, which grows from 1,242
 to 1,249 flops; the
 other seven chains keep their lengths (1,242 or 1,243 on clk_core, 510 on
-clk_evt, 529 on clk_ring).
+clk_evt, 529 on clk_ring). In run eco-n1a they sit in chain 3 ahead of
+``u_rls.u_frame_table.issue_row_select[41]``.
 
 Views
 -----
@@ -492,14 +492,12 @@ SDC       lyrebird_func.sdc               copy of constraints/lyrebird_func.sdc
 \         lyrebird_scan_shift.sdc         copy of constraints/lyrebird_scan_shift.sdc
 ========  ==============================  =========================================================
 
-The views of the base revision were written from run h4's final database
-(``make do-handoff`` on the base-closure variant in a clone of eff7042 whose
-build is the release build), and before that from run gc's (at a7fa3e0);
-those of the ECO revision from run eco-h3's (``make do-handoff
-HANDOFF_VARIANT=base-lost-track-closure`` in a clone at b70f3e0 whose build
-holds eco-h3 and a copy of gc), and then from run eco-h4b's (the same target
-in a clean clone of 4b9e8c8 whose build is the release build). Every check
-passed. The LEF files of h4, gc, eco-h3 and eco-h4b are identical.
+The views of both revisions were written from runs n1's and eco-n1a's
+final databases with ``make handoff NUM_CORES=4`` in the clone that built
+them, at 5463b1c (06:54 to 07:02). Every check passed. The LEF files of n1
+and eco-n1a are identical. Earlier views came from runs gc, h4, eco-h3 and
+eco-h4b (at a7fa3e0, eff7042, b70f3e0 and 4b9e8c8), whose LEF files were
+identical too.
 
 Abstract
 ~~~~~~~~
@@ -623,23 +621,20 @@ clock-to-output     ``res_valid``, ``res_last``, ``res_data``,        late and e
 insertion           ``clk_core``, ``clk_evt``, ``clk_ring``           earliest and latest arrival at a register
 ==================  ================================================  ====================================================
 
-On run h4 every check passed. Each corner compared 190 arcs:
+On run n1 every check passed. Each corner compared 190 arcs:
 
 ======  ================================  ==========================
 corner  largest difference, ps            arc
 ======  ================================  ==========================
-slow    0.67                              ``res_data[9]`` early, rise
-typ     0.24                              ``res_data[25]`` early, fall
-fast    0.13                              ``res_data[29]`` early, rise
+slow    0.37                              ``scan_out[0]`` early, fall
+typ     0.43                              ``scan_out[0]`` early, rise
+fast    0.14                              ``res_data[1]`` early, rise
 ======  ================================  ==========================
 
-Run gc's views gave 0.68, 0.24 and 0.13 ps on the same arcs.
-
-On the ECO revision (run eco-h4b) every check passed as well, with the same
-190 arcs a corner; the largest differences were 0.67 ps at slow
-(``res_data[9]`` early, rise), 0.23 ps at typical (``res_data[25]`` early,
-fall) and 0.13 ps at fast (``res_data[29]`` early, rise). Run eco-h3's gave
-0.68, 0.23 and 0.14 ps.
+On the ECO revision (run eco-n1a) every check passed as well, with the same
+190 arcs a corner and the same largest differences on the same arcs. Run
+h4's views gave 0.67, 0.24 and 0.13 ps, and eco-h4b's 0.67, 0.23 and 0.13
+ps.
 
 The check fails as it should on a LEF without the pin ``res_last``, on a fast
 view written with both corners loaded (152 output arcs and the corner's
@@ -664,25 +659,19 @@ Open items
 These come from the sign-off's pending list (signoff/pending), the README and
 the sections above.
 
-- The base revision is signed off on run h4: ``make signoff`` from clean
-  checkouts of 98045e7 and 4b9e8c8 gives SIGNOFF PASS for it
-  (runs/release-2.rst, runs/release-3.rst; setup +0.050 ns at slow, hold
-  +0.031 ns at fast, drc clean without the kit's extra rules, which ran clean
-  on gc).
-- The ``clk_core`` tree of the routed block misses two of its goals in run h4
-  (0.354 ns of skew, SRAM clocks up to 0.081 ns after the midpoint of their
-  capture flops).
+- The base revision is signed off on run n1 (runs/base-n1.rst; setup
+  +0.042 ns at slow, hold +0.042 ns at fast, drc clean on the main rules in
+  the sign-off run and on the kit's extra rules in a run of its own).
+- The ``clk_core`` tree of the routed block misses two of its goals in run n1
+  (0.785 ns of skew, SRAM clocks up to 0.130 ns after the midpoint of their
+  capture flops); the reduce stage's registers arrive up to 0.60 ns late.
 - The views may change with a later run. The pins, outline and supply straps
   will not.
-- The ECO revision is not signed off. Its layout within signoff's cell goal
-  (run eco-h4b, judged in release run 3) misses setup at slow by 0.219 ns on
-  46 endpoints, and adds 404 cells by the project's own count, 7 of them
-  antenna diodes, against the goal of 400 (signoff's count, without the
-  diodes, 397); equivalence, the frozen check, drc, lvs, electrical, hold
-  and the rest pass, and so does the scan shift simulation. eco-h4, with 9
-  closure buffers, missed setup by 0.166 ns with 405 cells; eco-h3 on run gc
-  added 399 cells and missed setup by 0.256 ns. The views of the ECO
-  revision are eco-h4b's.
+- The ECO revision is not signed off. Its layout on n1 (run eco-n1a) misses
+  setup at slow by 0.093 ns on 17 endpoints and adds 386 cells by the
+  project's own count, within the goal of 400; every other group of the
+  sign-off passes, and so do the scan shift simulation and the cycle-exact
+  comparison. The views of the ECO revision are eco-n1a's.
 - The scan chain file is not part of the views, and no pattern set has been
   generated from it.
 - LVS with lyrebird_pg.v at the chip, and a chip route against the abstract,

@@ -158,6 +158,15 @@ stages, ``clk_core_repeater57780`` to ``57779``, spans 913 um and 0.354 pF
 and takes 0.556 ns. The fix changes the base layout, so it is left for the
 next layout of both revisions (signoff/pending, clock_spine).
 
+Hand-off views
+--------------
+
+``make handoff NUM_CORES=4`` in the same clone at 5463b1c, with eco-n1a's
+databases back in the build (06:54 to 07:02), wrote and checked the views of
+n1 and eco-n1a: both checks passed, 190 arcs a corner, the Liberty views
+within 0.37, 0.43 and 0.14 ps of flat timing at slow, typical and fast on
+both revisions, and the two LEF files byte for byte equal.
+
 Where this leaves the revision
 ------------------------------
 

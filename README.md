@@ -57,11 +57,13 @@ holds both runs' figures.
 | DRC, LVS | clean | 0 markers of the kit's 590 main rules, LVS pass; the extra rules, run apart: 0 markers of 862 | the same |
 | four-state, scan shift, TopMetal2 | pass | pass | scan shift pass (190 s), TopMetal2 pass |
 | cycle-exact comparison | the stream against the golden trace | n1's netlist equals the golden stream, 28,560 words, cycle for cycle | the lost-track RTL first differs at word 26,077, as its model does; eco-n1a's netlist equals that RTL in all 28,638 words (4 of 4 pass) |
+| hand-off views | every view, checked, both revisions | all of n1's; Liberty within 0.43 ps of flat timing on 190 arcs a corner | all of eco-n1a's; the same differences; LEF byte for byte n1's |
 | clk_core skew | at most 0.30 ns at slow | 0.785 ns, and A_CLK up to 0.130 ns after the midpoint of its capture flops against 0.05: missed, pending rows | 0.780 ns, A_CLK the same: missed as on n1 |
 
 The extra DRC rules ran as `signoff run --only drc` of configuration copies
 with `extra_rules = true` (runs/eco-5.rst); the whole runs leave them out as
-before. The clock skew's cause is read: the reduce stage's registers lie far
+before. The hand-off views of both are from `make handoff NUM_CORES=4` at
+5463b1c (runs/eco-5.rst; integration notes, section Views). The clock skew's cause is read: the reduce stage's registers lie far
 east of where their gated branch turns back (signoff/pending, clock_spine).
 
 The table below is release 1.0's, whose RTL is the one before the repair.
