@@ -1078,12 +1078,16 @@ parts.
   to 8 buffers per level above them. A level that needs more than one group
   shares its nodes out evenly, because a buffer that drives one or two nodes
   runs early.
-- Gates and macros. Clock gates and SRAM clock pins hang on drivers at the
-  centres of groups of up to 8 within 300 um. A gate drives one buffer at the
-  centre of its gated tree, with another next to the gate where that centre
-  lies away from it, since the gate's own drive is weak. The registers of a
-  gate that spreads over more than a tile get a subtree for each tile.
-- Balance. Every tile, every gate or gated tile, and every SRAM clock pin is a
+- Gates and macros. A clock gate whose registers spread over more than a
+  tile is copied once for each further tile. Each copy stands at the centre
+  of its tile and shares the gate's enable and test-enable nets, and the gate
+  keeps the tile nearest to it, so no gated clock runs back across the die to
+  registers that placement has spread away from their gate. Clock gates,
+  their copies and SRAM clock pins hang on drivers at the centres of groups of
+  up to 8 within 300 um. A gate drives one buffer at the centre of its gated
+  tree, with another next to the gate where that centre lies away from it,
+  since the gate's own drive is weak.
+- Balance. Every tile, every gate or gate copy, and every SRAM clock pin is a
   unit with a chain of pads ahead of it. The chains bring every unit's mean
   register arrival to that of the latest unit, and every ``A_CLK`` to the mean
   arrival of the registers that capture its read data. The pads are
@@ -1116,7 +1120,12 @@ added ahead of a tail only where no swap gives the delay, and none is
 removed. Leaf, tap, hub and trunk cells stay as they are.
 
 The goals below apply to the routed layout. The clock report measures the
-skew, insertion delay, ``A_CLK`` offsets and slew there at each corner.
+skew, insertion delay, ``A_CLK`` offsets and slew there at each corner, and
+in the func mode it judges each goal at its corner, on both revisions
+(``make clock-report`` and ``make eco-clock-report``). A miss fails the
+report, and with it ``make signoff``, unless signoff/pending has a row
+``clock_goal:NAME`` (skew, insertion, a_clk, slew or loads) that gives the
+report's figure.
 
 .. list-table::
    :header-rows: 1

@@ -498,6 +498,65 @@ foreach item [tree_pins $root_net] {
   }
 }
 
+# GATE COPIES
+# A clock gate whose registers spread over more than a tile gets a copy for
+# each further tile, placed at that tile's centre and driven from the trunk
+# like any other gate. The copies share the gate's enable and test-enable
+# nets, so every register keeps its enable, and no gated clock runs back
+# across the die to registers that placement spread away from their gate.
+# The gate itself keeps the tile nearest to it.
+set copies 0
+set split {}
+foreach item $gates {
+  lassign $item pin x y net
+  set parts [tree_clusters [tree_pins $net] $::env(CLOCK_TREE_TILE_SPAN) 1e9]
+  if {[llength $parts] == 1} {
+    lappend split $item
+    continue
+  }
+  set nearest 0
+  set best 1e9
+  for {set k 0} {$k < [llength $parts]} {incr k} {
+    set distance [tree_distance [list $x $y] [tree_centroid [lmap sink [lindex $parts $k] {lrange $sink 1 2}]]]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $k
+    }
+  }
+  set gate [tree_instance [file dirname $pin]]
+  for {set k 0} {$k < [llength $parts]} {incr k} {
+    if {$k == $nearest} continue
+    set part [lindex $parts $k]
+    set name clk_core_gate_copy$copies
+    incr copies
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    set point [tree_clamp [tree_centroid [lmap sink $part {lrange $sink 1 2}]] $core_area]
+    $copy setLocation [expr {round([lindex $point 0] * $microns)}] [expr {round([lindex $point 1] * $microns)}]
+    $copy setPlacementStatus PLACED
+    set gated [odb::dbNet_create $block ${name}_gclk]
+    $gated setSigType CLOCK
+    foreach iterm [$gate getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      if {[$iterm isOutputSignal]} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $gated
+      } else {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    foreach sink $part {
+      set iterm [[tree_instance [file dirname [lindex $sink 0]]] findITerm [file tail [lindex $sink 0]]]
+      $iterm disconnect
+      $iterm connect $gated
+    }
+    lappend split [list $name/CLK {*}$point $gated]
+  }
+  lappend split $item
+  puts [format "clock tree: %s drives %d registers in %d tiles, %d of them through copies" \
+    [file dirname $pin] [llength [concat {*}$parts]] [llength $parts] [expr {[llength $parts] - 1}]]
+}
+set gates $split
+puts "clock tree: $copies gate copies"
+
 # MACRO ROWS AND CHANNELS
 # Rows are the distinct lower edges of the clocked macros. A gap of more than
 # 40 um between two rows is a channel, and rows that sit back to back are not.
@@ -573,27 +632,14 @@ foreach item [concat $gates $macros] {
 # LEAF TREES
 # Below every clock gate, one buffer drives the gated tree from its centre,
 # with another next to the gate where that centre lies away from it, since
-# the gate's own drive is weak. A gate whose registers spread wider than a
-# tile gets a subtree for each tile, and the subtrees are balanced apart.
-# Each register tile gets a tap driver at the centre of its leaf tree.
+# the gate's own drive is weak. Each register tile gets a tap driver at the
+# centre of its leaf tree.
 set balance_units {}
 foreach item $gates {
   lassign $item pin x y net
   set sinks [tree_pins $net]
-  set parts [tree_clusters $sinks $::env(CLOCK_TREE_TILE_SPAN) 1e9]
-  if {[llength $parts] == 1} {
-    set tops [tree_leaves $sinks $core_area clk_core_leaf]
-    dict set balance_units $pin [lmap sink $sinks {lindex $sink 0}]
-  } else {
-    set tops {}
-    foreach part $parts {
-      set leaves [tree_leaves $part $core_area clk_core_leaf]
-      set node [tree_node $leaves [tree_clamp [tree_centre [tree_node_points $leaves]] $core_area] clk_core_gated]
-      lappend tops $node
-      dict set balance_units [dict get $node pin] [lmap sink $part {lindex $sink 0}]
-    }
-    set tops [tree_fanout $tops $core_area clk_core_gated]
-  }
+  set tops [tree_leaves $sinks $core_area clk_core_leaf]
+  dict set balance_units $pin [lmap sink $sinks {lindex $sink 0}]
   set root [tree_node $tops [tree_clamp [tree_centre [tree_node_points $tops]] $core_area] clk_core_gated]
   if {[tree_distance [list $x $y] [list [dict get $root x] [dict get $root y]]] > $::env(CLOCK_TREE_LEAF_SPAN)} {
     tree_node [list $root] [list $x $y] clk_core_gated
