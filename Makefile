@@ -453,12 +453,26 @@ eco-scan-shift: eco-closure
 	  --work $(OWN)/eco_scan_shift --threads $(NUM_CORES)
 
 # One corner per session, since several loaded corners mix their latencies.
+# The func runs judge the specification's clk_core goals against the
+# pending list; eco-clock-report does the same on the lost-track revision.
+CLOCK_REPORT_ODB ?= $(FINAL_ODB)
+CLOCK_REPORT_DIR ?= $(OWN)/clocks
+.PHONY: eco-clock-report do-clock-report
 clock-report: closure
-	mkdir -p $(OWN)/clocks
-	for mode in func scan_shift; do for corner in slow fast; do \
-	  ODB=$(FINAL_ODB) SDC=constraints/lyrebird_$$mode.sdc CORNER=$$corner REPORT=$(OWN)/clocks/$$mode-$$corner.txt \
-	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl || exit 1; \
-	done; done
+	@$(MAKE) --no-print-directory do-clock-report
+
+eco-clock-report: eco-closure
+	@$(MAKE) --no-print-directory do-clock-report CLOCK_REPORT_ODB=$(ECO_CLOSED_RESULTS)/6_final.odb \
+	  CLOCK_REPORT_DIR=$(OWN)/eco_clocks
+
+do-clock-report:
+	mkdir -p $(CLOCK_REPORT_DIR)
+	status=0; for run in func:slow func:typ func:fast scan_shift:slow scan_shift:fast; do \
+	  mode=$${run%%:*}; corner=$${run#*:}; goals=; test $$mode = func && goals=signoff/pending; \
+	  ODB=$(CLOCK_REPORT_ODB) SDC=constraints/lyrebird_$$mode.sdc CORNER=$$corner GOALS=$$goals \
+	    REPORT=$(CLOCK_REPORT_DIR)/$$mode-$$corner.txt \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl || status=1; \
+	done; exit $$status
 
 topmetal2: closure
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(BASE_RESULTS)/6_final.gds

@@ -23,6 +23,7 @@ STEPS = {
         ("lost-track closure", ["make", "eco-closure"]),
         ("lost-track cell count", ["make", "eco-cells"]),
         ("lost-track scan shift simulation", ["make", "eco-scan-shift"]),
+        ("lost-track clock report", ["make", "eco-clock-report"]),
         ("lost-track sign-off", ["make", "eco-signoff-run"]),
         ("cycle-exact comparison", ["make", "compare"]),
     ],

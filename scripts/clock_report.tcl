@@ -1,5 +1,9 @@
 # Clock trees of a routed database with its extracted parasitics, at one corner and in one mode.
-# Environment: ODB, SDC, CORNER (slow or fast), REPORT, and SPEF, by default the SPEF beside the database.
+# Environment: ODB, SDC, CORNER (slow, typ or fast), REPORT, and SPEF, by default the SPEF beside the database.
+# With GOALS set to the pending list's path, the report also judges the
+# clk_core goals of the specification (Clocking, the table of goals for the
+# routed layout) that fall on its corner, and fails on a miss that the list
+# does not name with the figure of this run.
 
 set failures {}
 proc fail {message} {
@@ -32,11 +36,14 @@ switch -- $corner {
   slow {
     set views [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib]
   }
+  typ {
+    set views [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib ${sram}_typ_1p20V_25C.lib]
+  }
   fast {
     set views [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib]
   }
   default {
-    stop "CORNER must be slow or fast, not $corner"
+    stop "CORNER must be slow, typ or fast, not $corner"
   }
 }
 set odb [setting ODB]
@@ -518,6 +525,8 @@ set port_rows {}
 set sram_rows {}
 set slew_rows {}
 set offenders {}
+set goal_figures {}
+set a_clk_offsets {}
 dict for {name network} $networks {
   set clock [dict get $network clock]
   set kinds [dict get $network kinds]
@@ -633,8 +642,31 @@ dict for {name network} $networks {
     if {abs($capture_high - $macro_time) > abs($worst)} {
       set worst [expr {$capture_high - $macro_time}]
     }
-    lappend sram_rows [list $macro_name [ns $macro_time] $capture_count [ns $capture_low] [ns $capture_high] [signed $worst]]
+    set offset [expr {$macro_time - $capture_mean}]
+    lappend sram_rows [list $macro_name [ns $macro_time] $capture_count [ns $capture_low] [ns $capture_high] \
+      [signed $worst] [signed $offset]]
+    dict lappend a_clk_offsets $name $offset
   }
+  dict set goal_figures $name arrivals [concat $registers [lmap macro $macros {
+    lindex [dict get [dict get $network sinks] $macro] 1}]]
+  dict set goal_figures $name insertion $high
+
+  # Loads on each net of the clock network, and the slew at register clock
+  # pins
+  set most_loads 0
+  foreach pin [dict get $network pins] {
+    if {[$pin is_driver]} {
+      set most_loads [expr {max($most_loads, [llength [connected_loads $pin]])}]
+    }
+  }
+  dict set goal_figures $name loads $most_loads
+  set register_slew 0.0
+  dict for {pin entry} [dict get $network sinks] {
+    if {[lindex $entry 0] eq "register"} {
+      set register_slew [expr {max($register_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  dict set goal_figures $name slew $register_slew
 
   # Slew on the clock network
   set clock_limit ""
@@ -701,9 +733,9 @@ output ""
 output "port registers (offsets from the clock's mean register arrival)"
 table {clock count arrival_min arrival_max skew offset_min offset_max} $port_rows
 output ""
-output "SRAM clock against the read-capture flops (difference = flop - A_CLK)"
+output "SRAM clock against the read-capture flops (difference = flop - A_CLK, offset = A_CLK - flop mean)"
 if {[llength $sram_rows]} {
-  table {macro a_clk flops flop_min flop_max worst_difference} [lsort -dictionary -index 0 $sram_rows]
+  table {macro a_clk flops flop_min flop_max worst_difference offset} [lsort -dictionary -index 0 $sram_rows]
 } else {
   output "no macro on any clock"
 }
@@ -719,6 +751,75 @@ if {[llength $offenders]} {
     lappend rows [list $name $pin [ns $slew] [ns $limit] [signed $margin]]
   }
   table {clock pin slew limit margin} $rows
+}
+
+# GOALS
+# The specification's goals for clk_core on the routed layout, each judged at
+# its corner. A miss passes only where the pending list has a row keyed
+# clock_goal:NAME whose text holds this run's figure as printed here.
+if {[info exists ::env(GOALS)] && $::env(GOALS) ne ""} {
+  set pending_rows {}
+  if {[catch {open $::env(GOALS)} pending_file]} {
+    stop "GOALS: $pending_file"
+  }
+  while {[gets $pending_file line] >= 0} {
+    if {[regexp {^(\S+)\s+(.*)$} $line -> key reason]} {
+      dict set pending_rows $key $reason
+    }
+  }
+  close $pending_file
+  if {![dict exists $goal_figures clk_core]} {
+    stop "GOALS: no clk_core network to judge"
+  }
+  set figures [dict get $goal_figures clk_core]
+  if {![dict exists $a_clk_offsets clk_core]} {
+    stop "GOALS: no SRAM clock of clk_core has read-capture flops"
+  }
+  set goal_rows {}
+  set arrivals [dict get $figures arrivals]
+  set offsets [dict get $a_clk_offsets clk_core]
+  set worst_offset [lindex [lsort -real -command {apply {{a b} {
+    expr {abs($a) < abs($b) ? 1 : abs($a) > abs($b) ? -1 : 0}}}} $offsets] 0]
+  # name corner figure limit printed-figure
+  set goals [list \
+    [list skew slow [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] 0.30 ns] \
+    [list insertion slow [dict get $figures insertion] 4.0 ns] \
+    [list a_clk slow [expr {abs($worst_offset)}] 0.05 signed:$worst_offset] \
+    [list slew typ [dict get $figures slew] 0.150 ns] \
+    [list loads slow [dict get $figures loads] 8 count]]
+  foreach goal $goals {
+    lassign $goal goal_name goal_corner value limit printing
+    if {$goal_corner ne $corner} continue
+    switch -glob -- $printing {
+      ns { set printed "[ns $value] ns" ; set shown_limit "[ns $limit] ns" }
+      count { set printed $value ; set shown_limit $limit }
+      signed:* { set printed "[signed [string range $printing 7 end]] ns" ; set shown_limit "+-[ns $limit] ns" }
+    }
+    set key clock_goal:$goal_name
+    if {$value <= $limit + 1e-9} {
+      set verdict met
+      if {[dict exists $pending_rows $key]} {
+        set verdict "met, pending row $key names a miss"
+      }
+    } elseif {[dict exists $pending_rows $key] && [string first $printed [dict get $pending_rows $key]] >= 0} {
+      set verdict "missed, pending"
+    } else {
+      set verdict MISSED
+      if {[dict exists $pending_rows $key]} {
+        fail "goal $goal_name: $printed against $shown_limit; the pending row $key does not give $printed"
+      } else {
+        fail "goal $goal_name: $printed against $shown_limit, and no pending row $key"
+      }
+    }
+    lappend goal_rows [list $goal_name $shown_limit $printed $verdict]
+  }
+  output ""
+  output "clk_core goals at this corner (skew over registers and SRAM clock pins; insertion: latest register; a_clk: worst A_CLK - flop mean; slew: register clock pins; loads: most on one net)"
+  if {[llength $goal_rows]} {
+    table {goal limit figure verdict} $goal_rows
+  } else {
+    output "no goal falls on the $corner corner"
+  }
 }
 
 if {[llength $notes]} {
