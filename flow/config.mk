@@ -107,13 +107,11 @@ export ECO_RC_SLOW = 1.12
 export ECO_RC_FAST = 0.88
 # Register clock pins over this slew at slow get a buffer of their own.
 export ECO_CLOCK_SLEW = 0.14
-# The first round can balance clk_core again on the extracted layout at slow,
+# The first round balances clk_core again on the extracted layout at slow,
 # in the tree's pad chains (flow/eco_clock.tcl): every unit's mean register
 # arrival to a common target and every SRAM clock to the midpoint of its
-# capture registers, within the tree's own tolerance (ns). It is off, since
-# no layout with it has been routed yet (run k3 tried it in a session of its
-# own), and the base revision's layout is run g's, which was made without it.
-export ECO_CLOCK_BALANCE = 0
+# capture registers, within the tree's own tolerance (ns).
+export ECO_CLOCK_BALANCE = 1
 export ECO_CLOCK_BALANCE_TOLERANCE = 0.010
 export ECO_SLEW_MARGIN = 40
 export ECO_CAP_MARGIN = 30
