@@ -1145,7 +1145,11 @@ puts "eco: $fanout_buffers copies and buffers for the fanout limit"
 # input by which a scaling gate keeps the base value with the flag clear
 # stays on the net: a mux's A0, an a22oi's A1 and the A of an o21ai's nand.
 # The heaviest go first, while the cell count leaves room for ten antenna
-# diodes under the goal of 400.
+# diodes under the goal of 400. A net with less than shield_slack to spare in
+# the base revision (the plan's slack at its driver) is shielded from
+# shield_tight_ff of new load on, the tightest first after the heavy ones,
+# since a few pins of copies on a weak base driver can take more than that
+# slack from the base path. Only the copies' pins move behind such a shield.
 proc eco_keeps { iterm } {
   set name [[$iterm getInst] getName]
   set master [[[$iterm getInst] getMaster] getName]
@@ -1157,9 +1161,12 @@ proc eco_keeps { iterm } {
   return [expr {[string match "eco_lost.scale_nand*" $name] && $pin eq "A"}]
 }
 set shield_ff 20.0
+set shield_tight_ff 8.0
+set shield_slack 0.3
 set shield_room [expr {390 - [llength $eco_new_insts]}]
 set shield_pins {CLK SCE SCD RESET_B SET_B}
 set candidates {}
+set tight {}
 foreach name [dict keys $eco_changed] {
   set net [$block findNet $name]
   if { $net eq "NULL" || [string match "eco_lost*" $name] || [$net isSpecial] ||
@@ -1182,12 +1189,39 @@ foreach name [dict keys $eco_changed] {
   set here [eco_center [$driver getInst]]
   set load_ff [eco_wire_ff [concat [list $here] $points]]
   foreach iterm $new_loads { set load_ff [expr {$load_ff + [eco_load_ff $iterm]}] }
-  if { $load_ff >= $shield_ff } { lappend candidates [list $load_ff $net $here $new_loads] }
+  set slack [expr {[dict exists $plan_slacks $name] ? [dict get $plan_slacks $name] : "inf"}]
+  if { $load_ff >= $shield_ff } {
+    lappend candidates [list $load_ff $net $here $new_loads]
+  } elseif { $slack ne "inf" && $slack < $shield_slack } {
+    # the scaling gates stay on the net: a buffer ahead of them would delay
+    # the operand path that they start
+    set copy_loads {}
+    set copy_points [list $here]
+    foreach iterm $new_loads {
+      if { ![string match "eco_lost.mux_*" [[$iterm getInst] getName]] &&
+           ![string match "eco_lost.scale_*" [[$iterm getInst] getName]] } {
+        lappend copy_loads $iterm
+        lappend copy_points [eco_point [$iterm getInst]]
+      }
+    }
+    set copy_ff [eco_wire_ff $copy_points]
+    foreach iterm $copy_loads { set copy_ff [expr {$copy_ff + [eco_load_ff $iterm]}] }
+    if { [llength $copy_loads] && $copy_ff >= $shield_tight_ff } {
+      lappend tight [list $slack $net $here $copy_loads $copy_ff]
+    }
+  }
 }
 set shields 0
-foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+set tight_shields 0
+set ordered [lsort -real -decreasing -index 0 $candidates]
+foreach candidate [lsort -real -increasing -index 0 $tight] {
+  lassign $candidate slack net here new_loads load_ff
+  lappend ordered [list $load_ff $net $here $new_loads tight]
+}
+foreach candidate $ordered {
   if { $shields >= $shield_room } { break }
-  lassign $candidate load_ff net here new_loads
+  lassign $candidate load_ff net here new_loads kind
+  if { $kind eq "tight" } { incr tight_shields }
   set buffer [eco_helper_cell [eco_buffer_for $load_ff] shield $here]
   set branch [eco_new_net "eco_lost.shield_net$::eco_count"]
   foreach iterm $new_loads {
@@ -1197,7 +1231,8 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
   eco_connect $buffer X $branch
   incr shields
 }
-puts "eco: [llength $candidates] base nets with 20 fF or more of new load, $shields of them shielded"
+puts "eco: [llength $candidates] base nets with 20 fF or more of new load and [llength $tight] with $shield_tight_ff fF or more\
+  and less than $shield_slack ns to spare; $shields of them shielded, $tight_shields of the second kind"
 
 # PLACEMENT
 # Only the new cells move: every other cell is locked while they are
