@@ -208,12 +208,13 @@ eco-synth: eco-source
 	  $(ECO_ORFS) VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_SOURCE)/rtl/*.sv | tr '\n' ' ')" do-yosys-canonicalize do-yosys
 
 # The plan weighs its copies by the base revision's arrival times, read at
-# global-route parasitics.
+# global-route parasitics, and the edit keeps clear of nets near their
+# capacitance limit.
 eco-timing: closure
 	@$(ECO_STAGE) timing "" $(CLOSURE_STAMPS)/final eco/lost_track_timing.tcl constraints/lyrebird_func.sdc -- sh -c '\
 	  mkdir -p $(ECO_WORK) && \
 	  PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) ODB=$(FINAL_ODB) SDC=constraints/lyrebird_func.sdc \
-	  OUT=$(ECO_WORK)/base_timing.txt \
+	  OUT=$(ECO_WORK)/base_timing.txt CAPACITANCE_OUT=$(ECO_WORK)/base_capacitance.txt \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/lost_track_timing.tcl'
 
 # The plan proves each twin that its copies and substitutions read, and takes
@@ -239,7 +240,8 @@ ECO_PROVED = u_rls.operand_a* u_rls.track_lost* u_rls.reject_run*
 
 eco-edit: eco-plan
 	@$(ECO_STAGE) edit plan eco/lost_track_edit.tcl eco/cone_check.py -- sh -c '\
-	  BASE_ODB=$(FINAL_ODB) PLAN_TCL=$(ECO_WORK)/plan.tcl FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  BASE_ODB=$(FINAL_ODB) PLAN_TCL=$(ECO_WORK)/plan.tcl CAPACITANCE=$(ECO_WORK)/base_capacitance.txt \
+	  FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  SCAN_CHAINS=$(FLOW_RESULTS)/scan_chains.txt OUT_CHAINS=$(ECO_RESULTS)/scan_chains.txt \
 	  OUT_ODB=$(ECO_RESULTS)/5_eco_edit.odb OUT_NETS=$(ECO_WORK)/changed_nets.txt \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit eco/lost_track_edit.tcl && \
