@@ -1124,8 +1124,8 @@ skew, insertion delay, ``A_CLK`` offsets and slew there at each corner, and
 in the func mode it judges each goal at its corner, on both revisions
 (``make clock-report`` and ``make eco-clock-report``). A miss fails the
 report, and with it ``make signoff``, unless signoff/pending has a row
-``clock_goal:NAME`` (skew, insertion, a_clk, slew or loads) that gives the
-report's figure.
+``clock_goal_NAME`` (NAME one of skew, insertion, a_clk, slew or loads)
+that gives the report's figure.
 
 .. list-table::
    :header-rows: 1

@@ -756,7 +756,7 @@ if {[llength $offenders]} {
 # GOALS
 # The specification's goals for clk_core on the routed layout, each judged at
 # its corner. A miss passes only where the pending list has a row keyed
-# clock_goal:NAME whose text holds this run's figure as printed here.
+# clock_goal_NAME whose text holds this run's figure as printed here.
 if {[info exists ::env(GOALS)] && $::env(GOALS) ne ""} {
   set pending_rows {}
   if {[catch {open $::env(GOALS)} pending_file]} {
@@ -795,7 +795,7 @@ if {[info exists ::env(GOALS)] && $::env(GOALS) ne ""} {
       count { set printed $value ; set shown_limit $limit }
       signed:* { set printed "[signed [string range $printing 7 end]] ns" ; set shown_limit "+-[ns $limit] ns" }
     }
-    set key clock_goal:$goal_name
+    set key clock_goal_$goal_name
     if {$value <= $limit + 1e-9} {
       set verdict met
       if {[dict exists $pending_rows $key]} {
