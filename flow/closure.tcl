@@ -69,6 +69,23 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] $pins]
 }
 
+# BUFFER CHAINS ON FAILING PATHS
+# Where no cell is held, chains of buffers on the failing paths come out
+# first where hold has room for it (flow/closure_buffers.tcl). On run n2's
+# final database the worst setup paths ran through chains of up to 24 buf_1
+# within 30 um, 2.5 ns at slow, where hold had 1.8 ns to spare at fast; the
+# resizer's own buffer removal stops with a crash on this database. The
+# merged nets are priced on the placement estimate until the routing step
+# routes them, and the hold repair below mends any hold that a removal
+# breaks. The incremental global route below cannot merge routed nets
+# (GRT-0703), so this comes before it.
+if { [closure_env CLOSURE_FREE_CELLS ""] eq "" } {
+  set chain_buffers [closure_remove_chains [closure_env CLOSURE_SETUP_MARGIN 0.03] \
+    [closure_env CLOSURE_CHAIN_HOLD_GUARD 0.10] [closure_env CLOSURE_CHAIN_SPAN 200] \
+    [closure_env CLOSURE_CHAIN_ROUNDS 5]]
+  closure_note "closure: [llength $chain_buffers] buffers of chains taken out"
+}
+
 # REPAIR
 # The router's callbacks on the database are live once it is read, and a
 # resize outside an incremental global route crashes in them.
@@ -327,6 +344,10 @@ foreach name [lsort [dict keys $routed]] {
   puts $out $name
 }
 close $out
-closure_note "closure: $resized cells resized, $rewired rewired, $added added, $unwired other nets without wires, [dict size $routed] nets to route"
+set removed 0
+foreach name [dict keys $before] {
+  if { [$block findInst $name] eq "NULL" } { incr removed }
+}
+closure_note "closure: $resized cells resized, $rewired rewired, $added added, $removed removed, $unwired other nets without wires, [dict size $routed] nets to route"
 close $summary
 write_db $::env(OUT_ODB)

@@ -184,3 +184,127 @@ proc closure_split_loads { pin_name } {
     -buffer_name closure_split -net_name closure_split_net
   return "[llength $loads] loads, the $count farthest moved behind a buffer"
 }
+
+# BUFFER CHAINS
+# A chain is two or more buffers in a row on a timing path, each driving
+# nothing but the next one or the chain's one load. The chains of a failing
+# path at slow (slack under margin) come out where the hold slack through the
+# chain's end, less the chain's own earliest delay, keeps hold_guard, and
+# where the chain's cells, its driver and its load lie within span um
+# (half-perimeter), so that no long wire is left unbuffered. Returns the
+# names of the buffers taken out.
+proc closure_chain_buffer { inst } {
+  if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch] } { return 0 }
+  set net [[$inst findITerm X] getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 } { return 0 }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } { incr loads }
+  }
+  return [expr {$loads == 1}]
+}
+
+proc closure_earliest { pin } {
+  return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+}
+
+# The chains on a path, each a list of buffer instances in path order.
+proc closure_path_chains { path_end } {
+  set chains {}
+  set chain {}
+  foreach pin [[$path_end path] pins] {
+    if { [$pin instance] eq "NULL" || [get_property $pin direction] ne "output" } { continue }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { [closure_chain_buffer $inst] } {
+      lappend chain $inst
+      continue
+    }
+    if { [llength $chain] >= 2 } { lappend chains $chain }
+    set chain {}
+  }
+  if { [llength $chain] >= 2 } { lappend chains $chain }
+  # in signal order: each buffer drives the next
+  set ordered {}
+  foreach chain $chains {
+    if { [[[lindex $chain 0] findITerm X] getNet] ne [[[lindex $chain 1] findITerm A] getNet] } {
+      set chain [lreverse $chain]
+    }
+    lappend ordered [lmap inst $chain { $inst getName }]
+  }
+  return $ordered
+}
+
+proc closure_chain_span { names } {
+  set chain [lmap name $names { $::block findInst $name }]
+  set first [[lindex $chain 0] findITerm A]
+  set last_net [[[lindex $chain end] findITerm X] getNet]
+  set insts $chain
+  foreach iterm [[$first getNet] getITerms] {
+    if { [$iterm isOutputSignal] } { lappend insts [$iterm getInst] }
+  }
+  foreach iterm [$last_net getITerms] {
+    if { [$iterm isInputSignal] } { lappend insts [$iterm getInst] }
+  }
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {($width + $height) / double([$::block getDbUnitsPerMicron])}]
+}
+
+proc closure_remove_chains { margin hold_guard span rounds } {
+  set removed {}
+  set tried [dict create]
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set worst [sta::worst_slack -corner slow -max]
+    if { $worst >= $margin } { break }
+    # the chains first, since reading arrivals updates the timing that the
+    # path ends point into
+    set chains {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 200 \
+                        -endpoint_path_count 1 -slack_max $margin] {
+      foreach names [closure_path_chains $path_end] {
+        if { [dict exists $tried [lindex $names 0]] } { continue }
+        dict set tried [lindex $names 0] 1
+        lappend chains $names
+      }
+    }
+    set taken {}
+    foreach names $chains {
+      set start [get_pins [lindex $names 0]/A]
+      set end [get_pins [lindex $names end]/X]
+      set delay [expr {[closure_earliest $end] - [closure_earliest $start]}]
+      set hold [get_property $end slack_min]
+      set extent [closure_chain_span $names]
+      set text [format "%d buffers from %s (earliest delay %.3f ns, hold slack %.3f ns, span %.1f um)" \
+        [llength $names] [lindex $names 0] $delay $hold $extent]
+      if { $hold - $delay < $hold_guard || $extent > $span } {
+        closure_note "closure: chain kept, $text"
+        continue
+      }
+      closure_note "closure: chain taken out, $text"
+      lappend taken {*}$names
+    }
+    if { ![llength $taken] } { break }
+    set taken [lsort -unique $taken]
+    # the chains' nets lose their routed wires, which the routing step of
+    # the closure draws again
+    foreach name $taken {
+      foreach iterm [[$::block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    remove_buffers {*}$taken
+    lappend removed {*}$taken
+    closure_figures chains$round
+  }
+  return $removed
+}
