@@ -179,9 +179,24 @@ proc closure_split_loads { pin_name } {
     lappend moved $load_pin
   }
   set count [llength $far]
+  # A held load (a base cell of a frozen placement) keeps its place and
+  # master; only its pin moves onto the buffer's net, which the insertion
+  # refuses while the cell is held (RSZ-3006 on eco-n2, at a clock gate
+  # copy's enable).
+  set held_loads {}
+  foreach load_pin $moved {
+    set inst [sta::sta_to_db_inst [$load_pin instance]]
+    if { [$inst isDoNotTouch] } {
+      $inst setDoNotTouch 0
+      lappend held_loads $inst
+    }
+  }
   insert_buffer -buffer_cell [closure_env CLOSURE_BUFFER_CELL sg13g2_buf_4] -load_pins $moved \
     -location [list [expr {$sx / $count / 1000.0}] [expr {$sy / $count / 1000.0}]] \
     -buffer_name closure_split -net_name closure_split_net
+  foreach inst $held_loads {
+    $inst setDoNotTouch 1
+  }
   return "[llength $loads] loads, the $count farthest moved behind a buffer"
 }
 
