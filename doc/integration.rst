@@ -9,16 +9,16 @@ its east edge. Two revisions are delivered, the base revision and the
 lost-track ECO revision. The ECO changes cells inside the block only, so both
 have the same outline, ports, pins and supply straps.
 
-The base revision is signed off on run n1, the closed layout of the RTL with
-the repaired time base (runs/base-n1.rst); the lost-track revision is not
-(section Open items). The views in hand are those of run n1 and of run
-eco-n1a, the lost-track revision's closed layout on n1 (runs/eco-5.rst).
-Release 1.0's views were those of runs h4 and eco-h4b, on the RTL before the
-repair; figures below that name run gc (whose netlist is h4's) come from
-that RTL and have not been read again on n1, apart from those given here.
-Run n1's clock report: skew 0.785 ns, register arrivals 4.251 to
-5.036 ns, A_CLK from 0.047 ns early to 0.130 ns late; IR drop 1.48 mV on
-``VDD`` and 1.28 mV on ``VSS``. Pins, outline and straps are fixed and hold for every later run,
+The base revision is signed off on run n2, the closed layout of the RTL
+with the repaired time base and the clock tree with gate copies
+(runs/base-n2.rst). The lost-track revision is not signed off (section Open items). The views in hand are those of run n2 and
+of layout eco-n2, the lost-track revision's closed layout on n2
+(runs/eco-6.rst). Release 1.0's views were those of runs h4 and eco-h4b, on
+the RTL before the repair; figures below that name run gc (whose netlist is
+h4's) come from that RTL and have not been read again on n2. Run n2's clock
+report: skew 0.151 ns, register arrivals 3.093 to 3.243 ns, ``A_CLK``
+from 0.015 ns before to 0.038 ns after the mean of its capture flops; IR
+drop 1.57 mV on ``VDD`` and 1.12 mV on ``VSS``. Pins, outline and straps are fixed and hold for every later run,
 while netlists, timing models, parasitics and GDS are written again from each
 final run.
 
@@ -182,19 +182,19 @@ the block's share is held by reading each sign-off figure against it.
    * - rail
      - block's share
      - chip's share
-     - measured in the block, run gc
+     - measured in the block, run n2
    * - ``VDD``
      - 1 %, 12 mV
      - 2 %, 24 mV
-     - 0.12 %, 1.41 mV
+     - 0.13 %, 1.57 mV
    * - ``VSS``
      - 1 %, 12 mV
      - 2 %, 24 mV
-     - 0.09 %, 1.14 mV
+     - 0.09 %, 1.12 mV
 
-These figures come from the sign-off's static analysis of run gc, the base
-revision's closed layout, at the typical corner with the workload's 97.0 mW
-and the feed points above (run r1 read 0.15 % on both rails at 102 mW).
+These figures come from the sign-off's static analysis of run n2, the base
+revision's closed layout, at the typical corner with the workload's 101.4 mW
+and the feed points above.
 
 Clocks
 ------
@@ -208,11 +208,11 @@ their phases. The port registers are clocked on the rising edge.
    * - clock
      - period in func
      - period in scan_shift
-     - registers, run gc
+     - registers, run n2
    * - ``clk_core``
      - 8.333 ns (120 MHz)
      - 40 ns
-     - 7,453
+     - 7,468
    * - ``clk_evt``
      - 10 ns (100 MHz)
      - 40 ns
@@ -238,44 +238,49 @@ clock groups or false paths in their place would drop the bounds.
 
 The ``clk_core`` tree of flow/clock_tree.tcl is a trunk along both channels
 with balanced taps, and it balances each SRAM clock against the flops that
-capture its read data. The other two trees are local. The tree is balanced
-on global-route parasitics, and the routed layout still misses two of its
-goals.
+capture its read data. A clock gate whose registers spread over more than
+one tile has a copy at each further tile. The other two trees are local.
+The tree is balanced on global-route parasitics and again on the extracted
+layout in the repair after routing, and the routed layout of both revisions
+meets every goal. The clock report judges each goal at its corner (``make
+clock-report`` and ``make eco-clock-report``).
 
 .. list-table::
    :header-rows: 1
 
    * - ``clk_core``, slow corner unless named
      - goal
-     - run gc, routed
-     - run r1, routed, stock tree
-   * - skew over the registers
+     - run n2, routed
+     - layout eco-n2, routed
+   * - skew over every register and SRAM clock pin
      - 0.30 ns at most
-     - 0.356 ns
-     - 1.05 ns
+     - 0.151 ns
+     - 0.151 ns
    * - insertion delay at the registers
      - 4.0 ns at most
-     - 3.07 to 3.43 ns
-     - 3.80 to 4.85 ns
-   * - ``A_CLK`` against its read-capture flops
+     - 3.093 to 3.243 ns
+     - 3.094 to 3.245 ns
+   * - ``A_CLK`` against the mean of its read-capture flops
      - within 0.05 ns
-     - 0.014 ns early to 0.082 ns late
-     - 0.04 to 0.23 ns late
+     - 0.015 ns early to 0.038 ns late
+     - 0.015 ns early to 0.038 ns late
    * - register clock-pin slew at the typical corner
      - 150 ps at most
-     - passes
-     - 4 of 7,703 pins over, worst 490 ps
+     - 28 ps
+     - 31 ps
+   * - loads on one clock net
+     - 8 at most
+     - 8
+     - 8
 
-The gc figures come from its clock report on the final SPEF, arrivals taken
-midway between early and late latency, and against the midpoint of the
-capture flops' arrivals rather than their mean. Its slew figure is the
-sign-off's clocks group. The r1 figures came from placement parasitics. The goal of at most 8
-loads on a clock net is the kit's fanout limit, which sign-off judges with the
-other electrical limits.
+The figures come from the clock report on the final SPEF of each layout,
+arrivals taken midway between early and late latency (runs/base-n2.rst,
+runs/eco-6.rst). Sign-off judges the loads with the other electrical
+limits as well.
 
 The timing models give the insertion delay that a chip balances against. They
-are written on extracted parasitics, and in run gc they read as follows
-(earliest to latest register, ns).
+are written on extracted parasitics, and in run n2 they read as follows
+(earliest to latest register, ns; layout eco-n2's ``clk_core`` figures are the same to the hundredth).
 
 .. list-table::
    :header-rows: 1
@@ -285,17 +290,17 @@ are written on extracted parasitics, and in run gc they read as follows
      - typical
      - fast
    * - ``clk_core``
-     - 3.14 to 3.53
-     - 1.99 to 2.24
-     - 1.33 to 1.49
+     - 3.06 to 3.40
+     - 1.97 to 2.17
+     - 1.31 to 1.45
    * - ``clk_evt``
-     - 0.86 to 0.99
-     - 0.55 to 0.63
-     - 0.38 to 0.43
+     - 0.87 to 1.01
+     - 0.56 to 0.65
+     - 0.38 to 0.45
    * - ``clk_ring``
-     - 0.90 to 1.14
-     - 0.61 to 0.77
-     - 0.42 to 0.54
+     - 0.82 to 1.09
+     - 0.55 to 0.74
+     - 0.38 to 0.52
 
 Resets
 ------
@@ -462,7 +467,7 @@ lengths and a chain file of its own. In runs eco-h3, eco-h4 and eco-h4b they
 sit in chain 3, ahead of ``u_rls.g_gain[1].value[4]``, which grows from 1,242
 to 1,249 flops; the
 other seven chains keep their lengths (1,242 or 1,243 on clk_core, 510 on
-clk_evt, 529 on clk_ring). In run eco-n1a they sit in chain 3 ahead of
+clk_evt, 529 on clk_ring). In runs eco-n1a and eco-n2 they sit in chain 3 ahead of
 ``u_rls.u_frame_table.issue_row_select[41]``.
 
 Views
@@ -492,12 +497,16 @@ SDC       lyrebird_func.sdc               copy of constraints/lyrebird_func.sdc
 \         lyrebird_scan_shift.sdc         copy of constraints/lyrebird_scan_shift.sdc
 ========  ==============================  =========================================================
 
-The views of both revisions were written from runs n1's and eco-n1a's
-final databases with ``make handoff NUM_CORES=4`` in the clone that built
-them, at 5463b1c (06:54 to 07:02). Every check passed. The LEF files of n1
-and eco-n1a are identical. Earlier views came from runs gc, h4, eco-h3 and
-eco-h4b (at a7fa3e0, eff7042, b70f3e0 and 4b9e8c8), whose LEF files were
-identical too.
+The base revision's views were written from run n2's closed database with
+``make do-handoff HANDOFF_VARIANT=base-closure NUM_CORES=2`` in the clone
+that built it, with the tree at 954c154 (18:26 to 18:31). The lost-track
+revision's views were written from layout eco-n2 before its closure, which
+stopped, with ``make do-handoff HANDOFF_VARIANT=base-lost-track
+NUM_CORES=2`` (19:34 to 19:39); the delivered variant
+base-lost-track-closure does not exist for eco-n2, so ``make handoff``
+fails on it. Every check passed, and the LEF files of n2 and eco-n2 are
+identical. Earlier views came from runs n1, eco-n1a, gc, h4, eco-h3 and
+eco-h4b, whose LEF files were identical too.
 
 Abstract
 ~~~~~~~~
@@ -621,20 +630,19 @@ clock-to-output     ``res_valid``, ``res_last``, ``res_data``,        late and e
 insertion           ``clk_core``, ``clk_evt``, ``clk_ring``           earliest and latest arrival at a register
 ==================  ================================================  ====================================================
 
-On run n1 every check passed. Each corner compared 190 arcs:
+On run n2 every check passed. Each corner compared 190 arcs:
 
 ======  ================================  ==========================
 corner  largest difference, ps            arc
 ======  ================================  ==========================
-slow    0.37                              ``scan_out[0]`` early, fall
-typ     0.43                              ``scan_out[0]`` early, rise
-fast    0.14                              ``res_data[1]`` early, rise
+slow    0.49                              ``res_data[8]`` early, fall
+typ     0.46                              ``scan_out[0]`` early, rise
+fast    0.15                              ``res_data[5]`` early, rise
 ======  ================================  ==========================
 
-On the ECO revision (run eco-n1a) every check passed as well, with the same
-190 arcs a corner and the same largest differences on the same arcs. Run
-h4's views gave 0.67, 0.24 and 0.13 ps, and eco-h4b's 0.67, 0.23 and 0.13
-ps.
+On the ECO revision (layout eco-n2) every check passed as well, with 190
+arcs a corner and largest differences of 0.49, 0.46 and 0.15 ps on the same
+arcs. Run n1's views gave 0.37, 0.43 and 0.14 ps.
 
 The check fails as it should on a LEF without the pin ``res_last``, on a fast
 view written with both corners loaded (152 output arcs and the corner's
@@ -659,19 +667,17 @@ Open items
 These come from the sign-off's pending list (signoff/pending), the README and
 the sections above.
 
-- The base revision is signed off on run n1 (runs/base-n1.rst; setup
-  +0.042 ns at slow, hold +0.042 ns at fast, drc clean on the main rules in
-  the sign-off run and on the kit's extra rules in a run of its own).
-- The ``clk_core`` tree of the routed block misses two of its goals in run n1
-  (0.785 ns of skew, SRAM clocks up to 0.130 ns after the midpoint of their
-  capture flops); the reduce stage's registers arrive up to 0.60 ns late.
+- The base revision is signed off on run n2 (runs/base-n2.rst; setup
+  +0.064 ns at slow, hold +0.036 ns at fast, DRC clean on the main rules;
+  the kit's extra rules have not run on n2).
 - The views may change with a later run. The pins, outline and supply straps
   will not.
-- The ECO revision is not signed off. Its layout on n1 (run eco-n1a) misses
-  setup at slow by 0.093 ns on 17 endpoints and adds 386 cells by the
-  project's own count, within the goal of 400; every other group of the
-  sign-off passes, and so do the scan shift simulation and the cycle-exact
-  comparison. The views of the ECO revision are eco-n1a's.
+- The ECO revision is not signed off. Its layout on n2 (eco-n2, before its
+  closure, which stopped) misses setup at slow by 0.666 ns on 84 endpoints,
+  drives 369.5 fF from the reset mux ``_369478_`` against 300, and leaves one
+  net over an antenna ratio; it adds 397 cells by the project's own count,
+  within the goal of 400, and meets every ``clk_core`` goal. The views of
+  the ECO revision are eco-n2's.
 - The scan chain file is not part of the views, and no pattern set has been
   generated from it.
 - LVS with lyrebird_pg.v at the chip, and a chip route against the abstract,

@@ -103,3 +103,6 @@ n1-eco,eco-plan,,,,,,,"lost-track plan on n1's closed database at 272973e: eco-s
 n1-drc-extra,signoff,,,,,0,,"signoff run --only drc of a copy of signoff/lyrebird.toml with extra_rules = true, -j 4, on n1: 862 rules, 0 markers, 5968 s"
 eco-n1a,signoff,-0.093,-0.958,0.042,,0,1743392,"lost-track ECO on n1 at b4759c2: plan names lane 3's inputs by bit position; 386 cells (goal 400: met); closure -0.129 ns before routing; signoff run -j 8: SIGNOFF OPEN, setup -0.093 ns on 17 endpoints (pending), 29 groups pass; scan shift, compare 4 of 4, TopMetal2 pass; extra DRC rules 0 markers of 862; the revision's layout"
 eco-n1b,signoff,-0.071,-0.216,0.042,,0,1743403,"eco-n1a with copies' loads of 8 fF or more shielded on base nets with under 0.3 ns to spare (1 net): 388 cells; closure +0.006 ns before routing; signoff: SIGNOFF FAIL, electrical (reset mux _369478_ 300.9 of 300 fF), setup -0.071 ns on 6 endpoints; not committed"
+n2-first,signoff,-0.174,-1.205,,0,0,,"n1's placement with the clock tree of c381f9a (96 gate copies) and the balance on the extracted layout (60cc255), make closure NUM_CORES=10 at 2fca7bf in a clean clone (09:15 to 12:04); closure 42 cells resized, -0.107 ns before routing; signoff run -j 6: SIGNOFF FAIL on slack alone, worst path through a chain of 23 buf_1 with 1.8 ns of hold slack; clock report meets every clk_core goal (skew 0.151 ns)"
+n2,signoff,0.064,0.0,0.036,0,0,1712278,"n2-first's final database closed again at 954c154: 82 buffers of six chains on failing paths taken out, +0.055 ns before routing, 20 nets routed with 0 faults; signoff run -j 5 --record: SIGNOFF PASS, 28 groups (lock not in the clone; signoff lock in the checkout: LOCK PASS); clock report: skew 0.151 ns, insertion 3.093 to 3.243 ns, A_CLK -0.015 to +0.038 ns, every goal met; scan shift, TopMetal2 and hand-off views pass; the base revision's layout"
+eco-n2,signoff,-0.666,-17.86,,,,,"lost-track ECO on n2's closed database, plan of 26b0ef5 (clock gate copies): 397 cells of 400, edit equal to the patched netlist, proof of every touched register, routing in 8 rounds with 0 faults; the closure stopped (RSZ-3006, a held load in a split); signoff run -j 7 of a copy of signoff/lyrebird_eco.toml on the layout before the closure: SIGNOFF FAIL on slack (84 endpoints), electrical (_369478_ 369.5 of 300 fF) and antenna (1 net); clock report meets every goal"

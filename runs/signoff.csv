@@ -2,19 +2,19 @@ name,figure,value
 lyrebird,bench_cycles,140247
 lyrebird,bench_event_interval_cycles,2
 lyrebird,bench_update_interval_cycles,24
-lyrebird,cell_area_um2,1.73736e+06
+lyrebird,cell_area_um2,1.71228e+06
 lyrebird,core_area_um2,6.7885e+06
 lyrebird,die_area_um2,7.03058e+06
-lyrebird,excepted_endpoints,4942
+lyrebird,excepted_endpoints,4950
 lyrebird,exceptions,25
-lyrebird,hold_slack_ns,0.042369
+lyrebird,hold_slack_ns,0.035812
 lyrebird,max_delays_ns,58.333
 lyrebird,period_ns,8.333
-lyrebird,power_mw,102.123
-lyrebird,setup_slack_ns,0.041551
+lyrebird,power_mw,101.391
+lyrebird,setup_slack_ns,0.064159
 lyrebird,synth_cells,199957
-lyrebird,timed_endpoints,40929
-lyrebird,wire_length_um,8.2364e+06
+lyrebird,timed_endpoints,41125
+lyrebird,wire_length_um,8.23706e+06
 lyrebird_eco,bench_cycles,140247
 lyrebird_eco,bench_event_interval_cycles,2
 lyrebird_eco,bench_update_interval_cycles,24
