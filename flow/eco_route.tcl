@@ -77,6 +77,9 @@ for { set earlier 1 } { $earlier < $round } { incr earlier } {
       utl::error FLW 804 "Diode $name: gate $gate_name or net $net_name is not in the design."
     }
     set diode [odb::dbInst_create $block $diode_master $name]
+    if { $diode eq "NULL" } {
+      utl::error FLW 805 "Diode $name: an instance of that name is in the design."
+    }
     $diode setOrient [$gate getOrient]
     $diode setLocation {*}[$gate getLocation]
     $diode setPlacementStatus PLACED
@@ -364,9 +367,15 @@ if { $faults == 0 } {
   close $stream
   if { [llength $gates] > 0 && $round < $rounds } {
     set stream [open $::env(RESULTS_DIR)/eco_route_diodes_$round.txt w]
+    # The layout that is routed can hold diodes of an earlier ECO routing,
+    # named by the same rule (a closure's routing after the lost-track
+    # layout's, whose rounds also placed eco_route_antenna_7_1 and on).
     set count 0
     foreach gate $gates {
       incr count
+      while { [$block findInst eco_route_antenna_${round}_$count] ne "NULL" } {
+        incr count
+      }
       puts $stream "eco_route_antenna_${round}_$count [lindex $gate 0] [lindex $gate 1]"
     }
     close $stream
