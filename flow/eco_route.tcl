@@ -232,6 +232,14 @@ proc in_window { x_min y_min x_max y_max } {
 puts "ECO routing: window of [array size window] squares of 10 um,\
   [format %.3f [expr {[array size window] * 1e-4}]] mm2"
 
+# The names of diodes that the whole layout holds, inside the window or not,
+# for the names of this round's new diodes.
+set diode_names [dict create]
+foreach inst [$block getInsts] {
+  if { [string match eco_route_antenna_* [$inst getName]] } {
+    dict set diode_names [$inst getName] 1
+  }
+}
 set removed 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -369,11 +377,12 @@ if { $faults == 0 } {
     set stream [open $::env(RESULTS_DIR)/eco_route_diodes_$round.txt w]
     # The layout that is routed can hold diodes of an earlier ECO routing,
     # named by the same rule (a closure's routing after the lost-track
-    # layout's, whose rounds also placed eco_route_antenna_7_1 and on).
+    # layout's, whose rounds also placed eco_route_antenna_7_1 and on), also
+    # outside the window.
     set count 0
     foreach gate $gates {
       incr count
-      while { [$block findInst eco_route_antenna_${round}_$count] ne "NULL" } {
+      while { [dict exists $diode_names eco_route_antenna_${round}_$count] } {
         incr count
       }
       puts $stream "eco_route_antenna_${round}_$count [lindex $gate 0] [lindex $gate 1]"
