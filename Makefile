@@ -75,7 +75,10 @@ closure: final
 # The stages of one closure, each kept by its stamp in the closed variant. A
 # closure that changed nothing passes the final stage's filled database on.
 CLOSURE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lyrebird/$(CLOSURE_VARIANT)
+# The resizing's setup margin (ns). The base closure keeps 0.03.
+CLOSURE_SETUP_MARGIN ?= 0.03
 CLOSURE_SETTINGS = $(FLOW_SETTINGS) free=$(CLOSURE_FREE_CELLS) in_place=$(CLOSURE_RESIZE_IN_PLACE) \
+  margin=$(CLOSURE_SETUP_MARGIN) \
   buffers=$(CLOSURE_BUFFERS)
 CLOSURE_STAGE = STAGE_SETTINGS="$(CLOSURE_SETTINGS)" scripts/stage.sh $(FLOW_WORK)/stamps/$(CLOSURE_VARIANT)
 closure-stages:
@@ -88,6 +91,7 @@ closure-stages:
 	    ODB=$(CLOSURE_FROM)/6_final.odb CLOSURE_WORK=$(CLOSURE_WORK) OUT_ODB=$(CLOSURE_RESULTS)/5_closure.odb \
 	    OUT_NETS=$(CLOSURE_WORK)/route_nets.txt CLOSURE_REPORT=$(CLOSURE_WORK)/closure.txt \
 	    CLOSURE_FREE_CELLS="$(CLOSURE_FREE_CELLS)" CLOSURE_RESIZE_IN_PLACE=$(CLOSURE_RESIZE_IN_PLACE) \
+	    CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) \
 	    CLOSURE_BUFFERS=$(CLOSURE_BUFFERS)'
 	@STAGE_SETTINGS="$(CLOSURE_SETTINGS) rounds=$(ECO_ROUTE_ROUNDS) probe=$(ECO_ROUTE_PROBE_ITERATIONS)x$(ECO_ROUTE_PROBE_ROUNDS)" \
 	  scripts/stage.sh $(FLOW_WORK)/stamps/$(CLOSURE_VARIANT) route repair $(ECO_ROUTE_INPUTS) -- sh -c '\
@@ -351,9 +355,14 @@ ECO_FREE_CELLS = eco_lost* u_rls.reject_run* u_rls.track_lost*
 # used 9 and took it to 405. With the 4 that the goal left it read -0.2115 ns
 # before routing, against -0.1818 ns with 9 (runs/eco-4.rst). eco-h4's
 # closure routing placed no diode and eco-h3's placed 2; a diode that takes
-# the count over the goal fails `make eco-cells`.
+# the count over the goal fails `make eco-cells`. eco-n2c's closure routing
+# placed 2, which took the count to 401.
 ECO_CLOSURE_BUFFERS = 10
-ECO_CLOSURE_DIODES = 0
+ECO_CLOSURE_DIODES = 2
+# The ECO's closure resizes before its changed nets are routed again: on
+# eco-n2c it read +0.035 ns there at a margin of 0.03 ns, and sign-off read
+# -0.060 ns on the routed layout.
+ECO_CLOSURE_SETUP_MARGIN = 0.12
 ECO_LAYOUT_CELLS = build/eco/layout_cells.txt
 
 .PHONY: eco-closure
@@ -366,7 +375,8 @@ eco-closure: eco-layout
 	echo "eco-closure: the layout adds or moves $$(echo $$added | cut -d' ' -f2) cells against a goal of $$(echo $$added | cut -d' ' -f1); up to $$buffers buffers"; \
 	$(MAKE) --no-print-directory closure-stages CLOSURE_FROM=$(ECO_RESULTS) CLOSURE_AFTER=$(ECO_STAMPS)/final \
 	  CLOSURE_VARIANT=$(ECO_CLOSED_VARIANT) CLOSURE_WORK=$(CURDIR)/build/eco/closure \
-	  CLOSURE_FREE_CELLS="$(ECO_FREE_CELLS)" CLOSURE_RESIZE_IN_PLACE=1 CLOSURE_BUFFERS=$$buffers
+	  CLOSURE_FREE_CELLS="$(ECO_FREE_CELLS)" CLOSURE_RESIZE_IN_PLACE=1 CLOSURE_BUFFERS=$$buffers \
+	  CLOSURE_SETUP_MARGIN=$(ECO_CLOSURE_SETUP_MARGIN)
 	@for file in 6_final.odb 6_final.gds 6_final.sdc 6_final.v; do \
 	  test -s $(ECO_CLOSED_RESULTS)/$$file || { echo "eco-closure: no $(ECO_CLOSED_RESULTS)/$$file"; exit 1; }; \
 	done

@@ -139,16 +139,46 @@ proc closure_buffers { limit floor margin } {
   return $added
 }
 
-# The driver pins over their fanout or capacitance limit at either corner,
-# as report_check_types lists them.
+# An antenna diode's pin is no load for the fanout limit, as sign-off counts
+# it: OpenSTA counts it, and on eco-n2c the closure split fanout63846/X for 10
+# loads, four of them diodes, where sign-off reads a fanout of 6 of 8.
+proc closure_is_diode { pin } {
+  set inst [$pin instance]
+  if { $inst eq "NULL" } { return 0 }
+  return [expr {[[[sta::sta_to_db_inst $inst] getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+
+proc closure_fanout { pin } {
+  set count 0
+  foreach load [get_pins -of_objects [$pin net]] {
+    if { [get_property $load direction] eq "input" && ![closure_is_diode $load] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The driver pins over their capacitance limit at either corner, as
+# report_check_types lists them, and those over their fanout limit with
+# diodes left out of the count.
 proc closure_electrical_violators {} {
   set pins [dict create]
   foreach corner {slow fast} {
     sta::redirect_string_begin
-    report_check_types -max_capacitance -max_fanout -violators -corner $corner
+    report_check_types -max_capacitance -violators -corner $corner
     set text [sta::redirect_string_end]
     foreach line [split $text "\n"] {
       if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] } {
+        dict set pins $pin 1
+      }
+    }
+    # The slack column of a fanout line can be empty.
+    sta::redirect_string_begin
+    report_check_types -max_fanout -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if { [regexp {^(\S+)\s+(\d+)\s+\d+\s.*\(VIOLATED\)} $line -> pin limit]
+           && [closure_fanout [get_pins $pin]] > $limit } {
         dict set pins $pin 1
       }
     }
@@ -164,7 +194,10 @@ proc closure_split_loads { pin_name } {
   lassign [$driver getLocation] dx dy
   set loads {}
   foreach load [get_pins -of_objects [$pin net]] {
-    if { [get_property $load direction] ne "input" || [$load instance] eq "NULL" } { continue }
+    # A diode stays on the driver's net.
+    if { [get_property $load direction] ne "input" || [$load instance] eq "NULL" || [closure_is_diode $load] } {
+      continue
+    }
     lassign [[sta::sta_to_db_inst [$load instance]] getLocation] x y
     lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $load $x $y]
   }
