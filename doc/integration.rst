@@ -12,8 +12,8 @@ have the same outline, ports, pins and supply straps.
 The base revision is signed off on run n2, the closed layout of the RTL
 with the repaired time base and the clock tree with gate copies
 (runs/base-n2.rst). The lost-track revision is not signed off (section Open items). The views in hand are those of run n2 and
-of layout eco-n2, the lost-track revision's closed layout on n2
-(runs/eco-6.rst). Release 1.0's views were those of runs h4 and eco-h4b, on
+of layout eco-n2c, the lost-track revision's closed layout on n2
+(runs/eco-7.rst). Release 1.0's views were those of runs h4 and eco-h4b, on
 the RTL before the repair; figures below that name run gc (whose netlist is
 h4's) come from that RTL and have not been read again on n2. Run n2's clock
 report: skew 0.151 ns, register arrivals 3.093 to 3.243 ns, ``A_CLK``
@@ -251,15 +251,15 @@ clock-report`` and ``make eco-clock-report``).
    * - ``clk_core``, slow corner unless named
      - goal
      - run n2, routed
-     - layout eco-n2, routed
+     - layout eco-n2c, routed
    * - skew over every register and SRAM clock pin
      - 0.30 ns at most
      - 0.151 ns
-     - 0.151 ns
+     - 0.153 ns
    * - insertion delay at the registers
      - 4.0 ns at most
      - 3.093 to 3.243 ns
-     - 3.094 to 3.245 ns
+     - 3.088 to 3.241 ns
    * - ``A_CLK`` against the mean of its read-capture flops
      - within 0.05 ns
      - 0.015 ns early to 0.038 ns late
@@ -267,7 +267,7 @@ clock-report`` and ``make eco-clock-report``).
    * - register clock-pin slew at the typical corner
      - 150 ps at most
      - 28 ps
-     - 31 ps
+     - 35 ps
    * - loads on one clock net
      - 8 at most
      - 8
@@ -275,12 +275,12 @@ clock-report`` and ``make eco-clock-report``).
 
 The figures come from the clock report on the final SPEF of each layout,
 arrivals taken midway between early and late latency (runs/base-n2.rst,
-runs/eco-6.rst). Sign-off judges the loads with the other electrical
+runs/eco-7.rst). Sign-off judges the loads with the other electrical
 limits as well.
 
 The timing models give the insertion delay that a chip balances against. They
 are written on extracted parasitics, and in run n2 they read as follows
-(earliest to latest register, ns; layout eco-n2's ``clk_core`` figures are the same to the hundredth).
+(earliest to latest register, ns; layout eco-n2c's ``clk_core`` figures are the same to the hundredth).
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +467,7 @@ lengths and a chain file of its own. In runs eco-h3, eco-h4 and eco-h4b they
 sit in chain 3, ahead of ``u_rls.g_gain[1].value[4]``, which grows from 1,242
 to 1,249 flops; the
 other seven chains keep their lengths (1,242 or 1,243 on clk_core, 510 on
-clk_evt, 529 on clk_ring). In runs eco-n1a and eco-n2 they sit in chain 3 ahead of
+clk_evt, 529 on clk_ring). In runs eco-n1a, eco-n2 and eco-n2c they sit in chain 3 ahead of
 ``u_rls.u_frame_table.issue_row_select[41]``.
 
 Views
@@ -497,15 +497,12 @@ SDC       lyrebird_func.sdc               copy of constraints/lyrebird_func.sdc
 \         lyrebird_scan_shift.sdc         copy of constraints/lyrebird_scan_shift.sdc
 ========  ==============================  =========================================================
 
-The base revision's views were written from run n2's closed database with
-``make do-handoff HANDOFF_VARIANT=base-closure NUM_CORES=2`` in the clone
-that built it, with the tree at 954c154 (18:26 to 18:31). The lost-track
-revision's views were written from layout eco-n2 before its closure, which
-stopped, with ``make do-handoff HANDOFF_VARIANT=base-lost-track
-NUM_CORES=2`` (19:34 to 19:39); the delivered variant
-base-lost-track-closure does not exist for eco-n2, so ``make handoff``
-fails on it. Every check passed, and the LEF files of n2 and eco-n2 are
-identical. Earlier views came from runs n1, eco-n1a, gc, h4, eco-h3 and
+The views were written in the clone that built the layouts, with ``make
+do-handoff NUM_CORES=1``: the lost-track revision's from layout eco-n2c
+(``HANDOFF_VARIANT=base-lost-track-closure``), then the base revision's
+from run n2's closed database as rebuilt at 8b260b9 (runs/eco-7.rst).
+Every check passed, and the LEF files of n2 and eco-n2c are identical.
+Earlier views came from runs n1, eco-n1a, eco-n2, gc, h4, eco-h3 and
 eco-h4b, whose LEF files were identical too.
 
 Abstract
@@ -640,9 +637,8 @@ typ     0.46                              ``scan_out[0]`` early, rise
 fast    0.15                              ``res_data[5]`` early, rise
 ======  ================================  ==========================
 
-On the ECO revision (layout eco-n2) every check passed as well, with 190
-arcs a corner and largest differences of 0.49, 0.46 and 0.15 ps on the same
-arcs. Run n1's views gave 0.37, 0.43 and 0.14 ps.
+On the ECO revision (layout eco-n2c) every check passed as well, with 190
+arcs a corner and the largest difference 0.49 ps. Run n1's views gave 0.37, 0.43 and 0.14 ps.
 
 The check fails as it should on a LEF without the pin ``res_last``, on a fast
 view written with both corners loaded (152 output arcs and the corner's
@@ -668,16 +664,16 @@ These come from the sign-off's pending list (signoff/pending), the README and
 the sections above.
 
 - The base revision is signed off on run n2 (runs/base-n2.rst; setup
-  +0.064 ns at slow, hold +0.036 ns at fast, DRC clean on the main rules;
-  the kit's extra rules have not run on n2).
+  +0.064 ns at slow, hold +0.036 ns at fast, DRC clean on the main rules
+  and, in a run of their own, on the kit's 862 extra rules).
 - The views may change with a later run. The pins, outline and supply straps
   will not.
-- The ECO revision is not signed off. Its layout on n2 (eco-n2, before its
-  closure, which stopped) misses setup at slow by 0.666 ns on 84 endpoints,
-  drives 369.5 fF from the reset mux ``_369478_`` against 300, and leaves one
-  net over an antenna ratio; it adds 397 cells by the project's own count,
-  within the goal of 400, and meets every ``clk_core`` goal. The views of
-  the ECO revision are eco-n2's.
+- The ECO revision is not signed off. Its closed layout on n2 (eco-n2c)
+  misses setup at slow by 0.060 ns on 11 endpoints, and adds 401 cells by
+  the project's own count against the goal of 400 (385 by sign-off's,
+  which counts no antenna diode); every other sign-off group passes, and
+  every ``clk_core`` goal is met. The views of the ECO revision are
+  eco-n2c's.
 - The scan chain file is not part of the views, and no pattern set has been
   generated from it.
 - LVS with lyrebird_pg.v at the chip, and a chip route against the abstract,

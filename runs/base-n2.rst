@@ -233,3 +233,19 @@ Weaknesses found
 - The resizer's buffer removal crashes on this database (signal 11 in
   ``Resizer::stitchTrees``), so the closure removes the chains itself.
 - The closure's count of removed cells includes the filler.
+
+Built again at 8b260b9
+----------------------
+
+The lost-track closure's rerun (runs/eco-7.rst) ran n2's closure again,
+since flow/closure_buffers.tcl is among its inputs. It took out the same
+chains, read the same figures, and ``signoff run signoff/lyrebird.toml -j 5
+--record`` on the result (21:58 to 22:40) gave SIGNOFF PASS with every
+figure of runs/signoff.csv unchanged; the clock report and the TopMetal2
+check gave this record's results again, and the hand-off views passed
+their check.
+
+The kit's extra DRC rules, in a ``signoff run`` of a copy of
+signoff/lyrebird.toml with ``extra_rules = true``, ``--only drc -j 4``
+(23:01 to 01:07): drc 3 of 3 items passed, 862 KLayout rules, 0 markers,
+7,566 s. The copy lived in the build folder and is not committed.

@@ -106,3 +106,5 @@ eco-n1b,signoff,-0.071,-0.216,0.042,,0,1743403,"eco-n1a with copies' loads of 8 
 n2-first,signoff,-0.174,-1.205,,0,0,,"n1's placement with the clock tree of c381f9a (96 gate copies) and the balance on the extracted layout (60cc255), make closure NUM_CORES=10 at 2fca7bf in a clean clone (09:15 to 12:04); closure 42 cells resized, -0.107 ns before routing; signoff run -j 6: SIGNOFF FAIL on slack alone, worst path through a chain of 23 buf_1 with 1.8 ns of hold slack; clock report meets every clk_core goal (skew 0.151 ns)"
 n2,signoff,0.064,0.0,0.036,0,0,1712278,"n2-first's final database closed again at 954c154: 82 buffers of six chains on failing paths taken out, +0.055 ns before routing, 20 nets routed with 0 faults; signoff run -j 5 --record: SIGNOFF PASS, 28 groups (lock not in the clone; signoff lock in the checkout: LOCK PASS); clock report: skew 0.151 ns, insertion 3.093 to 3.243 ns, A_CLK -0.015 to +0.038 ns, every goal met; scan shift, TopMetal2 and hand-off views pass; the base revision's layout"
 eco-n2,signoff,-0.666,-17.86,,,,,"lost-track ECO on n2's closed database, plan of 26b0ef5 (clock gate copies): 397 cells of 400, edit equal to the patched netlist, proof of every touched register, routing in 8 rounds with 0 faults; the closure stopped (RSZ-3006, a held load in a split); signoff run -j 7 of a copy of signoff/lyrebird_eco.toml on the layout before the closure: SIGNOFF FAIL on slack (84 endpoints), electrical (_369478_ 369.5 of 300 fF) and antenna (1 net); clock report meets every goal"
+n2-extra,signoff,,,,,0,,"signoff run of a copy of signoff/lyrebird.toml with extra_rules = true, --only drc -j 4, on n2's final GDS as rebuilt at 8b260b9: drc 3 of 3 items, 862 KLayout rules, 0 markers, 7566 s (runs/eco-7.rst)"
+eco-n2c,signoff,-0.060,-0.309,0.036,,0,1718551,"eco-n2 laid out again and closed at 8b260b9 (NUM_CORES=10), its closure routing at a736e7c and 1c2c50d: closure +0.035 ns before routing, splits of fanout63846 and _369478_, 317 nets routed with 0 faults and 2 diodes; signoff run -j 10 --record: SIGNOFF FAIL, setup -0.060 ns on 11 endpoints (pending), antenna and electrical rows of eco-n2 stale; own cell count 401 of 400 (missed); clock report meets every goal (skew 0.153 ns); scan shift, TopMetal2, hand-off views and comparison pass (runs/eco-7.rst)"

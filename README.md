@@ -25,41 +25,45 @@ The delivered design is the RTL of commit c0a716c in two revisions. The
 base revision is run n2 (runs/base-n2.rst): run n1's placement with the
 clock tree, routing and closure of commit 954c154, judged with `signoff run
 signoff/lyrebird.toml -j 5 --record` in the clone that built it, and signed
-off. The lost-track revision is layout eco-n2 (runs/eco-6.rst), the ECO of
-26b0ef5 on n2's closed database. Its closure stopped, so it was judged
-before the closure, with a copy of signoff/lyrebird_eco.toml whose variant
-names that layout; it is not signed off. The figures below come from those
-runs, from the project's own checks on the same databases, and from
-runs/signoff.csv, which holds the base run's figures (its lost-track
-figures are still eco-n1a's, runs/eco-5.rst).
+off; its closure was built again at 8b260b9 with the same figures
+(runs/eco-7.rst). The lost-track revision is layout eco-n2c
+(runs/eco-7.rst), the ECO of 26b0ef5 on n2's closed database, closed at
+8b260b9 with the ECO routing of 1c2c50d, and judged with `make
+eco-signoff-run`. It is not signed off: setup misses by 0.060 ns, and the
+own cell count reads 401 of 400. The figures below come from those runs,
+from the project's own checks on the same databases, and from
+runs/signoff.csv.
 
-| target | goal | base revision (n2) | lost-track revision (eco-n2) |
+| target | goal | base revision (n2) | lost-track revision (eco-n2c) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups pass; the lock group needs the locked limits beside the checkout, and `signoff lock` in the checkout gives LOCK PASS | not signed off: the closure stopped (RSZ-3006); a copy of the configuration pointed at the layout before it gives SIGNOFF FAIL on slack, electrical and antenna (pending) |
-| core clock, setup | 8.333 ns at slow, 5 % OCV | +0.064 ns; typical +2.414 ns, fast +3.277 ns | -0.666 ns on 84 of 19,454 endpoints (TNS -17.86 ns) before the closure, worst from u_rls.u_frame_table.issue_entry_select[1] to u_rls.operand_a[0][9]: missed (pending) |
-| hold, both modes | no miss at slow, typical, fast | func +0.151 / +0.084 / +0.036 ns, scan_shift +0.254 / +0.120 / +0.046 ns | func fast +0.036 ns |
-| slew, capacitance, fanout | Liberty limits | no miss | the reset mux `_369478_` at 369.5 of 300 fF at slow: missed (pending) |
-| clk_core skew | at most 0.30 ns at slow, over every register and SRAM clock pin | 0.151 ns | 0.151 ns |
-| clk_core insertion delay | at most 4.0 ns at slow | 3.093 to 3.243 ns | 3.094 to 3.245 ns |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups pass; the lock group needs the locked limits beside the checkout, and `signoff lock` in the checkout gives LOCK PASS | SIGNOFF FAIL: slack open (pending), and antenna and electrical failed only on their stale pending rows, since removed; the other 26 groups pass |
+| core clock, setup | 8.333 ns at slow, 5 % OCV | +0.064 ns; typical +2.414 ns, fast +3.277 ns | -0.060 ns on 11 of 19,454 endpoints (TNS -0.309 ns), worst from u_rls.u_frame_table.issue_entry_select[64] to u_rls.operand_a[0][158]: missed (pending); typical +2.414 ns, fast +3.278 ns |
+| hold, both modes | no miss at slow, typical, fast | func +0.151 / +0.084 / +0.036 ns, scan_shift +0.254 / +0.120 / +0.046 ns | func +0.151 / +0.084 / +0.036 ns, scan_shift +0.257 / +0.122 / +0.047 ns |
+| slew, capacitance, fanout | Liberty limits | no miss | no miss |
+| clk_core skew | at most 0.30 ns at slow, over every register and SRAM clock pin | 0.151 ns | 0.153 ns |
+| clk_core insertion delay | at most 4.0 ns at slow | 3.093 to 3.243 ns | 3.088 to 3.241 ns |
 | A_CLK against its capture flops' mean | within 0.05 ns at slow | -0.015 to +0.038 ns | -0.015 to +0.038 ns |
 | register clock slew, loads per clock net | 150 ps at typical, 8 | 28 ps, 8 | 31 ps, 8 |
-| size | at most 184,000 cells | 97,550 logic cells, 8,507 registers | the base plus 383 cells by signoff's count |
+| size | at most 184,000 cells | 97,550 logic cells, 8,507 registers | 97,770 logic cells, 8,514 registers |
 | event and update intervals | at most 2.0 and 24.0 cycles | 2.0 and 24.0 | 2.0 and 24.0 |
 | bench, coverage, mutants, gate-level simulation | pass; 90 % of lines; 85 % of 30 and 70 % of 20 mutants | pass; 96.0 % of lines, 91.3 % of branches; 29 of 30 and 17 of 20 mutants; 24 of 24 gate-level runs | bench 17 of 17 and gate-level 24 of 24 pass; mutants pass; the lost-track bench also in CI |
 | equivalence, RTL match, structure, crossings, placement, routing | clean | pass | pass |
-| power | reported | 101.39 mW on the workload (typical) | 101.62 mW |
-| IR drop | 3 % per rail | 0.131 % (1.57 mV) | pass |
-| DRC, LVS | clean | 0 markers of the kit's 590 main rules, LVS pass | 0 markers of the main rules, LVS pass |
-| four-state, scan shift, TopMetal2 | pass | pass; scan shift 215 s | scan shift pass (194 s), TopMetal2 pass |
-| cells added or moved | at most 400, by an own count | none (the frozen base) | 397 added, none moved (eco/layout_cells.txt of `make eco-closure`), 14 of them antenna diodes: met |
-| frozen base | kept | not applicable | frozen 7 of 7; no base cell moved; 129,458 of 129,458 unchanged nets identical |
-| cycle-exact comparison | the stream against the golden trace | n2's netlist equals the golden stream, 28,560 words, cycle for cycle | the lost-track RTL first differs at word 26,077, as its model does; eco-n2's netlist equals that RTL in all 28,638 words (4 of 4 pass) |
-| hand-off views | every view, checked, both revisions | all of n2's; Liberty within 0.49 ps of flat timing on 190 arcs a corner | all of eco-n2's (before its closure); Liberty within 0.49 ps; LEF byte for byte n2's |
+| power | reported | 101.39 mW on the workload (typical) | 101.63 mW |
+| IR drop | 3 % per rail | 0.131 % (1.57 mV) | 0.131 % (1.57 mV) |
+| DRC, LVS | clean | 0 markers of the kit's 590 main rules, LVS pass | 0 markers of the 590 main rules, LVS pass |
+| four-state, scan shift, TopMetal2 | pass | pass; scan shift 215 s | scan shift pass (267 s), TopMetal2 pass |
+| cells added or moved | at most 400, by an own count | none (the frozen base) | 401 added, none moved (`make eco-cells`): missed by one; 16 of them antenna diodes, 2 of them the closure routing's; signoff's eco_cells_changed, which counts no diode, 385 of 400 |
+| frozen base | kept | not applicable | frozen 7 of 7; no base cell moved; 129,980 of 129,980 unchanged nets identical after the closure's routing |
+| cycle-exact comparison | the stream against the golden trace | n2's netlist equals the golden stream, 28,560 words, cycle for cycle | the lost-track RTL first differs at word 26,077, as its model does; eco-n2c's netlist equals that RTL in all 28,638 words (4 of 4 pass) |
+| hand-off views | every view, checked, both revisions | all of n2's; Liberty within 0.49 ps of flat timing on 190 arcs a corner | all of eco-n2c's; Liberty within 0.49 ps; LEF byte for byte n2's |
 
 The block is flat, so the sign-off's timing is the flat timing of the block.
 The whole sign-off runs leave out the kit's extra DRC rules, for the reason
 given in signoff/lyrebird.toml (signoff's release bar for blocks over 10,000
-cells). They have not run on n2 or eco-n2.
+cells). On n2's GDS a run of them alone (`signoff run` of a copy of the
+configuration with `extra_rules = true`, `--only drc -j 4`) passed: 862
+rules, 0 markers, 7,566 s (runs/eco-7.rst).
+On eco-n2c's GDS the same run had not ended at this commit.
 
 Release 1.0 is tagged v1.0 (commit a3f2dff) and holds the RTL before the
 time base repair; its figures are in runs/release-3.rst. Every run is listed
@@ -84,11 +88,14 @@ Closed:
   revisions and fails `make signoff` on a miss that signoff/pending does
   not name with its figure, under a key `clock_goal_NAME`; it failed on
   run n1's layout (runs/base-n2.rst).
-- The lost-track ECO on n2's base (eco-n2, runs/eco-6.rst): the plan with
-  the clock gate copies (26b0ef5), the edit with its simulation against the
-  patched netlist and the proof of each touched register, and the routing of
-  the changed nets with 0 faults; 397 cells added of the goal's 400, none
-  moved. Its clock report meets every clk_core goal.
+- The lost-track ECO on n2's base, closed (eco-n2c, runs/eco-7.rst): the
+  plan with the clock gate copies (26b0ef5), the edit with its simulation
+  against the patched netlist and the proof of each touched register, the
+  routing of the changed nets with 0 faults, and the closure, which took
+  setup from -0.683 ns to +0.035 ns before its routing and split the reset
+  mux `_369478_` under its capacitance limit. On it sign-off passes every
+  group but setup; the frozen base is kept, every clk_core goal is met, and
+  the comparison, scan shift and hand-off views pass.
 - Specification with floorplan, clocking and power, interface, integration
   notes, design review, reference model and test cases, and the synthesized
   cells by unit (`make unit-cells`).
@@ -114,25 +121,28 @@ Closed:
 
 Open:
 
-- The lost-track revision is not signed off. Its layout on n2, eco-n2
-  (runs/eco-6.rst), adds 397 cells against the goal of 400 and meets every
-  clk_core goal, but its closure stopped before any change: the split of a
-  net over its fanout or capacitance limit (net63845) had to move a held
-  load, a clock gate copy's enable pin, which the insertion refuses
-  (RSZ-3006). 8b260b9 lets the split move held loads; it has not run,
-  since rerunning that closure reruns the base closure, whose inputs the
-  file is among, and the ECO after it. `signoff run` of a copy of
-  signoff/lyrebird_eco.toml pointed at the layout before the closure gave
-  SIGNOFF FAIL: setup -0.666 ns on 84 endpoints, the reset mux
-  `_369478_` at 369.5 of 300 fF, and one net over an antenna ratio
-  (eco_lost.flag_net56, 309 of 200), the rest passing (signoff/pending).
-- The kit's extra DRC rules have not run on n2 or eco-n2 (on n1 and eco-n1a,
-  0 markers of 862, runs/eco-5.rst).
+- The lost-track revision is not signed off. On eco-n2c (runs/eco-7.rst)
+  setup misses by 0.060 ns on 11 endpoints at slow (signoff/pending): the
+  closure resizes at a margin of 0.03 ns before its changed nets are
+  routed, and their routing cost 0.095 ns. The own cell count reads 401 of
+  400: the closure's budget kept no cell for the two antenna diodes of its
+  own routing, and one of its two splits (`fanout63846`) answered a fanout
+  that counted four diodes as loads, which sign-off does not count.
+  e32f7c8 leaves diodes out of the closure's fanout, keeps 2 cells of the
+  goal for the routing's diodes and resizes at a margin of 0.12 ns. A
+  trial of it on eco-n2c's layout, outside the make flow, read +0.103 ns
+  before routing with no cell added (runs/eco-7.rst); `make eco-closure`
+  has not run it, and neither sign-off nor the cell count has judged it.
+- eco-n2c's last two routing stages ran by their make recipes' commands
+  outside the stage runner, after a736e7c and 1c2c50d had mended the
+  diodes' names (runs/eco-7.rst); `make eco-closure` at 1c2c50d or later
+  reruns them, and the base closure's routing before them, since
+  flow/eco_route.tcl is among its inputs.
 - No `make signoff` run has covered n2: it was built with the flow's make
   targets and judged with `signoff run` and the own checks' make targets in
   the clone that built it (runs/base-n2.rst).
 - `make signoff` runs the TopMetal2 check on the base revision only; on
-  eco-n2 it ran with the command of its make recipe (no shape).
+  eco-n2c it ran with the command of its make recipe (no shape).
 - The placement kept from n1 puts two of the reduce stage's registers at
   x = 34 um, 4.2 mm from their data; the gate copies serve them, but the
   placement has not been run again.
