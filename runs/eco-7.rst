@@ -166,11 +166,29 @@ CLOSURE_SETUP_MARGIN=0.12, from eco-n2c's layout into a variant of its own
     setup   slow  setup WNS   0.1031 ns  TNS    0.000 ns  hold WNS   0.1560 ns
     closure: 115 cells resized, 0 rewired, 0 added, 246312 removed, 205 other nets without wires, 500 nets to route
 
-The resizing left no pin over a limit, so no split was made, and the two
+The resizing left no pin over a limit (the reset mux ``_369478_`` became a
+mux2_2, whose limit holds its 351 fF), so no split was made, and the two
 buffers that the closure tried where no resize fits were taken out again.
-Its routing of the 500 nets had not ended at this record's commit. The
-trial is no make stage's result: the delivered lost-track layout stays
-eco-n2c until ``make eco-closure`` has run with e32f7c8.
+Its routing of 500 nets ended in four rounds with 0 faults and no antenna
+diode, and the final stage followed (to 01:58). ``make eco-cells`` with
+ECO_ODB on the trial: 397 cells added, none moved, 108 resized: met.
+
+``signoff run`` of a copy of signoff/lyrebird_eco.toml whose variant is
+the trial's, ``-j 7``, 01:59 to 02:26, without ``--record``: SIGNOFF FAIL on
+slack, and on record, which has no row for the copy's name; the other 28
+groups passed, electrical and antenna among them (power 101.64 mW,
+signoff's cells_added 383). Setup at slow -0.0362 ns on 5 of 19,454
+endpoints (TNS -0.125 ns), worst from ``u_rls.u_reciprocal.product[0]`` to
+``u_rls.u_frame_table.finish_hold[12]``, a base path with no ECO cell,
+which the closure had read at +0.103 ns or more; typical +2.412 ns, fast
++3.277 ns; hold func +0.151 / +0.084 / +0.036 ns, scan_shift +0.253 /
++0.119 / +0.045 ns. The routing of the 500 nets cost at least 0.139 ns against the
+closure's reading, more than the margin of 0.12 ns.
+
+The trial is no make stage's result: the delivered lost-track layout stays
+eco-n2c until ``make eco-closure`` has run with e32f7c8. A resize-only
+pass on the routed layout, judged on its own extraction after routing, is
+the step that neither closure has.
 
 Weaknesses found
 ----------------

@@ -130,9 +130,13 @@ Open:
   that counted four diodes as loads, which sign-off does not count.
   e32f7c8 leaves diodes out of the closure's fanout, keeps 2 cells of the
   goal for the routing's diodes and resizes at a margin of 0.12 ns. A
-  trial of it on eco-n2c's layout, outside the make flow, read +0.103 ns
-  before routing with no cell added (runs/eco-7.rst); `make eco-closure`
-  has not run it, and neither sign-off nor the cell count has judged it.
+  trial of it on eco-n2c's layout, outside the make flow (runs/eco-7.rst),
+  read +0.103 ns before routing with no cell added, kept the count at 397,
+  and passed every sign-off group but setup, which its routing took to
+  -0.036 ns on 5 endpoints of a base path, and record, which has no row
+  for the copy of the configuration that judged it. `make eco-closure` has not run
+  it. The closure judges setup only before its routing; a resize-only pass
+  on the routed layout is not written.
 - eco-n2c's last two routing stages ran by their make recipes' commands
   outside the stage runner, after a736e7c and 1c2c50d had mended the
   diodes' names (runs/eco-7.rst); `make eco-closure` at 1c2c50d or later
