@@ -148,6 +148,11 @@ recipe's command:
   first differs at word 26,077, as its model does; eco-n2c's netlist
   equals that RTL in all 28,638 words.
 
+The kit's extra DRC rules on eco-n2c's GDS, in a ``signoff run`` of a copy
+of signoff/lyrebird_eco.toml with ``extra_rules = true``, ``--only drc -j
+4`` (01:09 to 02:50): drc 3 of 3 items passed, 862 KLayout rules, 0
+markers, 6,031 s. The copy lived in the build folder and is not committed.
+
 Trial of e32f7c8's closure
 --------------------------
 

@@ -109,3 +109,4 @@ eco-n2,signoff,-0.666,-17.86,,,,,"lost-track ECO on n2's closed database, plan o
 n2-extra,signoff,,,,,0,,"signoff run of a copy of signoff/lyrebird.toml with extra_rules = true, --only drc -j 4, on n2's final GDS as rebuilt at 8b260b9: drc 3 of 3 items, 862 KLayout rules, 0 markers, 7566 s (runs/eco-7.rst)"
 eco-n2c,signoff,-0.060,-0.309,0.036,,0,1718551,"eco-n2 laid out again and closed at 8b260b9 (NUM_CORES=10), its closure routing at a736e7c and 1c2c50d: closure +0.035 ns before routing, splits of fanout63846 and _369478_, 317 nets routed with 0 faults and 2 diodes; signoff run -j 10 --record: SIGNOFF FAIL, setup -0.060 ns on 11 endpoints (pending), antenna and electrical rows of eco-n2 stale; own cell count 401 of 400 (missed); clock report meets every goal (skew 0.153 ns); scan shift, TopMetal2, hand-off views and comparison pass (runs/eco-7.rst)"
 eco-n2x,signoff,-0.036,-0.125,0.036,,0,,"trial of e32f7c8's closure on eco-n2c's layout by make closure-stages into a variant of its own (CLOSURE_BUFFERS=1, margin 0.12 ns): +0.103 ns before routing, no cell added, 500 nets routed in 4 rounds with 0 faults and no diode; own count 397 of 400; signoff run -j 7 of a copy of signoff/lyrebird_eco.toml: SIGNOFF FAIL on slack (-0.036 ns on 5 endpoints, a base path) and record (no row for the copy), 28 groups pass; no make stage's result (runs/eco-7.rst)"
+eco-n2c-extra,signoff,,,,,0,,"signoff run of a copy of signoff/lyrebird_eco.toml with extra_rules = true, --only drc -j 4, on eco-n2c's final GDS: drc 3 of 3 items, 862 KLayout rules, 0 markers, 6031 s (runs/eco-7.rst)"
