@@ -43,7 +43,7 @@ runs/signoff.csv.
 | clk_core skew | at most 0.30 ns at slow, over every register and SRAM clock pin | 0.151 ns | 0.153 ns |
 | clk_core insertion delay | at most 4.0 ns at slow | 3.093 to 3.243 ns | 3.088 to 3.241 ns |
 | A_CLK against its capture flops' mean | within 0.05 ns at slow | -0.015 to +0.038 ns | -0.015 to +0.038 ns |
-| register clock slew, loads per clock net | 150 ps at typical, 8 | 28 ps, 8 | 31 ps, 8 |
+| register clock slew, loads per clock net | 150 ps at typical, 8 | 28 ps, 8 | 35 ps, 8 |
 | size | at most 184,000 cells | 97,550 logic cells, 8,507 registers | 97,770 logic cells, 8,514 registers |
 | event and update intervals | at most 2.0 and 24.0 cycles | 2.0 and 24.0 | 2.0 and 24.0 |
 | bench, coverage, mutants, gate-level simulation | pass; 90 % of lines; 85 % of 30 and 70 % of 20 mutants | pass; 96.0 % of lines, 91.3 % of branches; 29 of 30 and 17 of 20 mutants; 24 of 24 gate-level runs | bench 17 of 17 and gate-level 24 of 24 pass; mutants pass; the lost-track bench also in CI |
